@@ -1,0 +1,385 @@
+Torus-NME specification
+=======================
+
+Torus-NME is the noise-map sensitivity engine of the wafer-inspection image
+processor. Every cycle each of its sensor taps delivers an aligned test
+pixel, a reference pixel and a care-area class. For every bin of every tap
+the engine keeps an exponentially weighted mean and variance of the
+test-minus-reference difference, and it flags a pixel whose squared
+deviation from the bin mean exceeds the class threshold squared times the
+bin variance. Flags become 64-bit candidate records in a 256-record queue
+that the defect-merge block drains. The host reads and writes the maps
+over AXI4-Lite. The chip carries two engines, one per optical channel.
+
+The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). It has two
+levels: the top ``torus_nme`` and one hardened partition ``tap_group``,
+placed four times (``u_group0`` to ``u_group3``).
+
+Ports, registers and everything else seen from outside are given in the
+Torus-NME interface note. This document gives the arithmetic, the
+pipelines and the physical plan.
+
+Sizing
+------
+
+``TAPS_PER_GROUP`` is the number of tap pipelines in one ``tap_group``. It
+is 4 (16 taps, 16 Gpixel/s) unless the first synthesis shows that 3
+brings the design nearer 106,000 cells. ``TAPS`` = 4 * ``TAPS_PER_GROUP``.
+Nothing else is scaled to reach a size.
+
+============= ============================================== ======== ========
+level         units                                          cells    macros
+============= ============================================== ======== ========
+``tap_group`` ``tap_pipe`` per tap, ``group_map_port``,       24,000   4 maps
+              ``group_cfg``
+``torus_nme`` ``nme_ingress``, ``nme_spine``, ``nme_binkey``  10,000   2 queue
+              per group, ``nme_collect``, ``nme_cand_queue``,
+              ``nme_axil``, ``nme_map_bridge``, ``nme_clkgen``,
+              ``nme_rst_sync``
+============= ============================================== ======== ========
+
+Cell counts are the plan's estimates. The measured counts are in the run
+records.
+
+Every RAM is a ``fakeregfile_128x64`` (128 words of 64 bits, one read and
+one write port, 8.36 x 33.6 um, pins on its west edge on M4) behind the
+wrapper ``nme_ram_128x64``. Clock gates (``nme_icg``), synchronizers
+(``nme_sync2``) and the test clock mux (``nme_clkmux``) have wrappers too.
+The RAM's Liberty view is typical only, so its timing carries a 10% derate
+and every figure that rests on it is an estimate.
+
+Number formats
+--------------
+
+============ ======== ========= ============================================
+quantity     bits     format    note
+============ ======== ========= ============================================
+s            11       s11.0     test - ref, -1023 to 1023
+mean M       19       s11.8     value M / 256
+variance V   33       u22.11    value V / 2048
+count C      12       u12       saturates at 4095
+d            20       s12.8     s * 256 - M
+q            38       u22.16    d * d
+dd           33       u22.11    q >> 5, q in variance units
+T            8        u4.4      class threshold
+T2           16       u8.8      T * T, computed when the register is written
+============ ======== ========= ============================================
+
+A map word holds one bin:
+
+======== =============
+bits     field
+======== =============
+[18:0]   mean M
+[51:19]  variance V
+[63:52]  count C
+======== =============
+
+The plan's formats were a mean of s11.5 and a variance of u22.6 with 8
+unused bits. At k = 8 these could not learn a quiet bin: an alternating
+s = +1, -1 moved the mean by one LSB down and never up, and (d*d - V) >>> 8
+stayed below one variance LSB, so every pixel was flagged. The unused bits
+now extend the fractions, three for the mean and five for the variance.
+With them, the same input gives a mean within 1/256 of 0 and a variance
+that settles at 0.875, and nothing is flagged with T = 4.
+
+Bin key
+-------
+
+The bin key is ``{class[2:0], level[3:0]}``, so each tap has 128 bins. The
+level is the number of the 15 gray thresholds ``GRAY_THR0`` to
+``GRAY_THR14`` that the reference pixel reaches (ref >= threshold). The
+thresholds need not be ordered.
+
+Update and detection
+--------------------
+
+For a pixel of tap t with key b, let (M, V, C) be the bin's state left by
+the previous update of bin b of tap t (see "Forwarding"). Then, in the base
+revision (truncation):
+
+- d = s * 256 - M
+- M' = M + (d >>> k)
+- q = d * d, dd = q >> 5
+- V' = V + ((dd - V) >>> k), computed at 34 bits signed
+- C' = min(C + 1, 4095)
+
+``>>>`` is an arithmetic shift, which rounds toward minus infinity. M' lies
+between M and s * 256, and V' between V and dd, so neither overflows.
+
+The rounding revision replaces the two shifts by rounding to nearest,
+with halves rounded up, and changes nothing else:
+
+- M' = M + ((d + 2^(k-1)) >>> k)
+- V' = V + ((dd - V + 2^(k-1)) >>> k)
+
+The pixel is flagged when all of these hold:
+
+- detection is enabled for its class (``CLASS_EN[8 + class]``),
+- C >= ``MIN_COUNT``,
+- q * 8 > T2 * V, compared exactly at 49 bits (both sides in units of
+  2^-19).
+
+The update is written back, and only then, when learning is enabled for
+the class (``CLASS_EN[class]``). Detection uses the old state (M, V, C) of
+the bin, the same state that the update starts from. A detect-only pixel
+leaves its bin as it was for the next pixel.
+
+Because the key contains the class, two pixels of one bin always have the
+same learn and detect enables.
+
+Tap pipeline
+------------
+
+Each ``tap_pipe`` takes one pixel per cycle and never stalls. Stages count
+from the partition's input register:
+
+====== =========================================================================
+stage  work
+====== =========================================================================
+P0     input register; the bin key is the map read address
+P1     map read at the P0/P1 edge; read data registered at the end of P1
+P2     key compares against every update in the forwarding window, registered
+       as forward selects; premux of the older forward sources
+P3     mean forward mux, d, mean loop (M' back to P3 in one cycle), count
+P4     q = d * d
+P5     variance forward mux and loop (V' back to P5 in one cycle); T2 * V
+       partial products from the forward-mux output, in carry-save form
+P6     write-back of M', V', C' at the P6/P7 edge; product summed into the
+       detect compare
+P7     flag register at the partition's outputs
+====== =========================================================================
+
+Read to write-back is P1 to P6, five cycles, within the limit of eight.
+Detection uses V exactly as the variance loop sees it, so a pixel that
+follows an update of its bin by one cycle is judged against that update's
+variance.
+
+Forwarding
+~~~~~~~~~~
+
+Let pixel A of a tap enter P0 in cycle a and pixel B of the same tap and
+bin enter P0 in cycle b = a + g. A's write-back is committed on the edge
+at the end of cycle a + 6. B's read is on the edge at the end of cycle b.
+The RAM's result for a read and a write of one address on one edge is
+never used. So B must take A's state from the pipeline whenever
+a + 6 >= b, that is for every gap g from 1 to 6. From g = 7 on the map
+holds A's update when B reads it.
+
+When several updates of the bin lie in the window, the one with the
+smallest gap is used, since it already contains the others. Only updates
+that are written back are forward sources.
+
+The mean and count are needed at B's P3 (cycle b + 3), where A's M' and C'
+have been registered since cycle a + 4. The variance is needed at B's P5
+(cycle b + 5), where A's V' has been registered since cycle a + 6. So the
+sources are:
+
+===== ========================== ==============================
+gap   mean and count at B's P3   variance at B's P5
+===== ========================== ==============================
+1     A in P4 (the mean loop)    A in P6 (the variance loop)
+2     A in P5                    A in P7
+3     A in P6                    A in P8
+4     A in P7                    A in P9
+5     A in P8                    A in P10
+6     A in P9                    A in P11
+none  map read data              map read data
+===== ========================== ==============================
+
+Each pipe therefore keeps its key, write-back flag and state for five
+cycles after P6 (P7 to P11). Only the gap-1 source is inside a one-cycle
+loop. The older sources are selected one cycle earlier, at P2 for the
+mean and at P4 for the variance, and registered.
+
+Pipeline bubbles (``tap_valid`` = 0) move through the stages like pixels,
+so gaps are counted in cycles, not in pixels.
+
+Top pipeline and latency
+------------------------
+
+Data flows west to east. Edge 0 is the edge that accepts a pixel cycle.
+
+================================================== ============ ==========
+segment                                            edges        registers
+================================================== ============ ==========
+port register (``nme_ingress``)                    0            1
+spine to the group's tap-off (``nme_spine``)       1, 2         2
+bin key and difference (``nme_binkey``)            3            1
+partition P0 to P7                                 4 to 11      8
+flag return to the collector                       12, 13       2
+collector register and queue write                 14, 15       2
+total, west port to queue                                       16
+================================================== ============ ==========
+
+All groups see the same latency, so one pixel index, counted at the
+ingress and delayed to edge 14, stamps every record. The spine carries the
+registered raw pixels (16 taps of 10 + 10 + 3 bits, plus valid: 369 wires)
+along the south strip. Under each group an ``nme_binkey`` forms the keys
+and differences of that group's taps and drives its ``tap_`` inputs.
+
+Candidate queue
+~~~~~~~~~~~~~~~
+
+The collector forms at most one record per cycle, at a fixed latency. The
+records go alternately into the two queue RAMs, so record n is word
+(n / 2) mod 128 of RAM n mod 2. The queue head is read ahead into a small
+output stage whose first register drives ``cand_valid`` and ``cand_data``.
+The occupancy counts every record held, in the RAMs and in the output
+stage, and a record is dropped only at an occupancy of 256 with no record
+leaving on the same edge. With ``cand_ready`` held high the output stage
+delivers one record per cycle.
+
+Map access
+----------
+
+Host map accesses pass from ``nme_axil`` (``cfg_clk``) to ``nme_map_bridge``
+(``clk``) to the group's ``map_`` port. ``cfg_clk`` is synchronous to ``clk``,
+so these are single-cycle paths. The bridge checks, in the ``clk`` domain,
+that the engine is stopped and drained and no map clear is under way, and
+otherwise answers SLVERR at once. ``group_map_port`` gives the pipelines
+both RAM ports whenever a valid pixel is in a stage that uses them, and
+answers a request that meets one with an error. The bridge's checks make
+that case unreachable in normal use.
+
+Configuration hold
+------------------
+
+The configuration registers live in the ``cfg_clk`` domain. The datapath
+uses copies held in the ``clk`` domain (the gray thresholds in each
+``nme_binkey``, the rest in each ``group_cfg``), loaded on every cycle in
+which the engine is not running, no pixel is in flight and no clear is
+under way. While a scan runs or drains, the copies hold, even through a
+``cfg_rst_n`` reset. Configuration writes are also refused with SLVERR
+while the engine runs or is busy, so software sees the rule.
+
+Clocks, resets and modes
+------------------------
+
+===================== =============================== ======= ==========
+clock                 source                          func    shift
+===================== =============================== ======= ==========
+``clk``               port, southwest corner          1.0 ns  10.0 ns
+``cfg_clk``           phase register and clock gate   2.0 ns  ``clk``
+                      in ``nme_clkgen``
+===================== =============================== ======= ==========
+
+``cfg_clk`` is the output of a clock gate on ``clk`` whose enable is the
+phase register, so its rising edges are rising edges of ``clk``, and paths
+between the two clocks are ordinary single-cycle paths with no exception.
+The phase register toggles every cycle. During a chip reset it loads the
+registered ``cfg_phase`` input instead. Because ``cfg_phase`` alternates,
+its registered copy equals the port's value one cycle later, so the phase
+register then matches ``cfg_phase`` cycle for cycle and the block's
+``cfg_clk`` rises with the AXI master's clock. Outside a chip reset
+it ignores ``cfg_phase``, and a reset of one domain alone never stops or
+moves the other domain's clock.
+
+The plan cleared the divider asynchronously while both resets were low.
+Two engines released by one chip reset could then start their dividers one
+``clk`` cycle apart, because the release is asynchronous to ``clk``, and the
+host's clock cannot rise with both. Taking the phase from the host's own
+divider gives every engine the same phase.
+
+Each reset port has its own synchronizer in ``nme_rst_sync``:
+
+1. Two flops with an asynchronous clear from the port and D tied high. Their
+   output is asserted at once and released synchronously. It drives only
+   flops with an asynchronous clear.
+2. Two plain flops on ``clk`` after them. Their output is the domain's
+   synchronous reset, asserted and released on ``clk`` edges. It drives
+   every synchronous reset and every handshake gate.
+
+The second step keeps an asynchronous assertion away from the D inputs of
+running logic. Without it a ``cfg_rst_n`` edge just before a ``cfg_clk`` edge
+could reach ``CTRL.RUN`` inside its setup window, and ``cand_valid`` could
+fall inside the defect-merge block's setup window.
+
+The synchronous reset is asserted on the second ``clk`` edge after the
+port falls and released on the fourth after it rises. With the minimum
+assertion of 8 ``clk`` cycles it lasts at least 8 cycles, which covers
+four ``cfg_clk`` edges, so every synchronous reset of the configuration
+domain takes effect, and it clears the longest pipeline state that needs a
+reset (the valid bits) in one cycle. ``clk`` runs through every reset.
+
+The partition receives the core reset already synchronized, on its
+``rst_n`` port, and registers it at its boundary.
+
+The flops with an asynchronous clear are the first two stages of each
+reset synchronizer. No ASAP7 scan flop has an asynchronous reset, so they
+stay out of the scan chains, and in test mode the synchronizer outputs are
+bypassed to the reset ports.
+
+Modes:
+
+============ =========== ========= =======================================
+mode         test_mode   scan_en   clocks
+============ =========== ========= =======================================
+``func``     0           0         ``clk`` 1.0 ns, ``cfg_clk`` 2.0 ns
+``shift``    1           1         ``clk`` 10 ns; the test mux clocks the
+                                   configuration domain from ``clk``, and
+                                   every clock gate is forced on
+============ =========== ========= =======================================
+
+Full scan. The partition has 4 chains (``scan_in[3:0]``,
+``scan_out[3:0]``). The top has 4 chains of its own and passes the 16
+partition chains to its ports (``scan_in[19:0]``, ``scan_out[19:0]``).
+Chains are stitched by location after the first global placement, and no
+chain ends on a synchronizer's first stage.
+
+Physical plan
+-------------
+
+Utilization is one figure at both levels: standard cells, taps and macros
+over the core area, with each partition counted as a macro at the top.
+Each level's core is sized so that its synthesized netlist starts at its
+target, 54% for the partition and 52% for the top.
+
+The plan's first estimate, to be replaced by the first synthesis:
+
+- Partition: about 2,700 um2 of cells (3,100 scan flops, 21,000 gates)
+  plus 1,124 um2 of RAM, so about 7,100 um2 of core at 54%, about
+  76 x 94 um.
+- Top: four partitions (28,600 um2), about 1,900 um2 of its own cells and
+  560 um2 of queue RAM, so about 59,000 um2 at 52%. The die is about
+  384 x 154 um (2.5:1).
+
+Floorplan:
+
+- The four partitions sit in one row along the north side, with channels
+  of 10 um between them (at most 12). The top's logic and queue take the
+  strip along the south, about 60 um high, which also carries the spine
+  and the clock trunk.
+- Pixel ingress is on the west edge and candidates leave on the east
+  edge. AXI4-Lite is on the south edge near the middle. The clock enters at
+  the southwest corner.
+- Inside a partition the ports sit on the south edge, facing the spine.
+  The four RAMs stand in two stacks flush with the west and east edges,
+  the west stack mirrored (MY), so every RAM's pins face the logic between
+  them. Each tap pipeline is placed beside its RAM.
+- In the top strip: ingress registers at the west, a spine repeater stage
+  and an ``nme_binkey`` under each group's pins, the collector and the two
+  queue RAMs at the east with pins facing the logic, and ``nme_axil``,
+  ``nme_clkgen`` and ``nme_map_bridge`` on the south edge near the middle.
+
+Layers and power:
+
+- Partition signals on M1 to M6, its grid up to M6 with supply pins there.
+  Top signals on M1 to M7. M8 and M9 carry only power and reach the
+  partitions' M6 straps through M7.
+- Static IR drop is shared as 0.5% in the partition and 2.5% at the top,
+  with each RAM at 3 mW. The top is fed at modelled bumps on a 50 um
+  pitch, each bump as several source points on the M9 straps under its
+  pad.
+
+Clock tree:
+
+- From the southwest pin along the strip to its centre, then a balanced
+  two-level tree to the four partition clock pins at the middle of each
+  south edge. The budgets are 350 ps to a partition pin and 250 ps inside
+  the partition. The top's own registers and RAMs are balanced to the same
+  total.
+- Every sink is within 600 ps (700 ps through the clock gate of
+  ``cfg_clk``), and skew is within 100 ps across the levels, measured flat.
+- LVT for registers and the clock tree, SLVT only where a path needs it, at
+  most 32% of cells.
