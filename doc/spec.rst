@@ -212,8 +212,12 @@ collector register and queue write                 14, 15       2
 total, west port to queue                                       16
 ================================================== ============ ==========
 
-All groups see the same latency, so one pixel index, counted at the
-ingress and delayed to edge 14, stamps every record. The spine carries the
+All groups see the same latency, so one pixel index stamps every record.
+Rather than delay 48 index bits through 14 registers, the collector keeps
+the index counter itself. It is advanced by the pixel valid bit and
+cleared by a restart bit (``RUN`` rising, or the end of a ``clk`` reset),
+and both bits travel with the pixels from the port register, so the
+collector's count equals the one the ingress would have stamped. The spine carries the
 registered raw pixels (16 taps of 10 + 10 + 3 bits, plus valid: 369 wires)
 along the south strip. Under each group an ``nme_binkey`` forms the keys
 and differences of that group's taps and drives its ``tap_`` inputs.
