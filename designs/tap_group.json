@@ -1,0 +1,46 @@
+{
+  "top": "tap_group",
+  "files": [
+    "rtl/nme_pkg.sv",
+    "rtl/nme_icg.sv",
+    "rtl/nme_ram_128x64.sv",
+    "rtl/tap_pipe.sv",
+    "rtl/group_map_port.sv",
+    "rtl/group_cfg.sv",
+    "rtl/tap_group.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "torus_nme_tb",
+    "files": [
+      "rtl/nme_sync2.sv",
+      "rtl/nme_clkmux.sv",
+      "rtl/nme_rst_sync.sv",
+      "rtl/nme_clkgen.sv",
+      "rtl/nme_ingress.sv",
+      "rtl/nme_spine.sv",
+      "rtl/nme_binkey.sv",
+      "rtl/nme_collect.sv",
+      "rtl/nme_cand_queue.sv",
+      "rtl/nme_axil.sv",
+      "rtl/nme_map_bridge.sv",
+      "rtl/torus_nme.sv",
+      "tb/models/fakeregfile_128x64.v",
+      "tb/torus_nme_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_group0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/nme_model.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/tap_group_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

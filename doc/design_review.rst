@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers with no part in it,
+who worked concrete cases through it and reported only faults they could
+show. A second reading of the plan against the requirements found four
+more cases (N1 to N4). Every row below was fixed in the plan or in the
+specification before the RTL was written. The last column names the bench
+run, model or sign-off item that covers the case. Bench runs are named by
+their ``+test`` argument.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The detect product used a stale variance. With two pixels of one
+       bin on consecutive cycles, the second formed T2 * V in P4 while the
+       first was still updating V in P5 (k = 1, T2 = 4, V = 4, first
+       d = 10, second s = 12: the model gives no flag, the plan flagged).
+     - high
+     - The product starts in P5 from the variance loop's forward-mux output,
+       in carry-save form, and is summed into the compare in P6. No new
+       stage.
+     - Bench run ``flat`` (same bin every cycle, k = 1 and 8, flags compared
+       every cycle); pipeline model ``tap_forward``.
+   * - R2
+     - The forwarding window ended at P7. A bin repeating after 4, 5 or 6
+       cycles read the map before the earlier write had landed, while the
+       earlier pixel had already left the pipe. Map contents drifted from
+       the model.
+     - high
+     - Write-back history to P11 as forward sources, separate variance
+       forward points up to P5, window of gaps 1 to 6 derived from the write
+       edge in the specification.
+     - Bench run ``gaps`` (repeat periods 1 to 8 on every tap, map compared
+       after the scan); pipeline model over every gap.
+   * - R3
+     - The collector broke the 16-cycle limit. Three taps flagging in one
+       cycle put a record in the queue at cycle 17, sixteen taps at cycle 23,
+       and a second burst dropped flags while the queue was nearly empty.
+     - high
+     - One record per pixel cycle (index and tap mask), one write a cycle at
+       a fixed latency into alternating RAMs, drop and count only at a full
+       queue.
+     - Bench runs ``allflag`` (all taps every cycle, bursts, latency
+       assertion at the ports) and ``overflow`` (``cand_ready`` low, exact drop
+       rule).
+   * - R4
+     - Holding the divider under both resets stopped the configuration
+       domain's synchronous resets. From a random start with AWREADY and
+       BVALID high, they stayed high through a chip reset, so the port
+       accepted a transfer while in reset.
+     - high
+     - The configuration clock keeps running through every reset (the phase
+       register never stops), the synchronous reset lasts at least four
+       ``cfg_clk`` edges, and handshake outputs are cleared by it.
+     - Bench run ``resets`` (each reset alone and together at the minimum
+       length, from random starts); the four-state reset check; gate-level
+       runs from random starts.
+   * - R5
+     - The AXI ports had neither the divided clock nor its phase at the
+       boundary. After half of all resets an aligned master saw 0.1 ns of
+       margin instead of 1.1 ns, while the constraints assumed aligned
+       edges.
+     - high
+     - The phase is set from the master's own ``cfg_phase`` during a chip
+       reset (see N4), the AXI ports are timed against ``cfg_clk``, and the
+       integration notes require the master's clock to rise on the
+       ``cfg_phase`` edges.
+     - Bench run ``phase`` (master aligned by ``cfg_phase``, assertion that
+       AXI outputs change only on the master's edges, both phases at chip
+       reset).
+   * - R6
+     - Map access during a reset of the ``clk`` domain alone. A read accepted
+       while the bridge was in reset never got RVALID, and a ``cfg_rst_n``
+       reset during a bridge response let stale data complete the next
+       access.
+     - medium
+     - SLVERR for map accesses while the ``clk`` domain is in reset or cut
+       off by it. A ``cfg_rst_n`` reset clears the bridge's return path.
+     - Bench run ``resets`` (each reset alone in the middle of a map read and
+       a map write, and an access in the first cycle after each reset); map
+       access model ``map_access``.
+   * - R7
+     - Top utilization had no fixed definition. Counting the partitions as
+       macros gave 67%, excluding them 11%, so no check could fail.
+     - medium
+     - One definition at both levels (cells, taps and macros over the core,
+       partitions as macros at the top).
+     - The floorplan check in CI and the utilization of every placement
+       run.
+   * - R8
+     - The IR share was unbalanced. With one source point a bump the top
+       read about 3.4% against a 2% share, while the partition needed
+       about 0.2% of its 1%.
+     - medium
+     - Shares of 0.5% (partition) and 2.5% (top), each bump modelled as
+       several points under its pad.
+     - signoff's ir check at both levels with the stated sources.
+   * - R9
+     - A detect-only class forwarded values it never wrote. With learn = 0
+       and detect = 1, a second pixel of the bin was judged against the
+       first pixel's unwritten state.
+     - medium
+     - Only updates that are written back are forward sources.
+     - Bench run ``detect`` (learning off on flat regions); pipeline model
+       with the learn bit free.
+   * - R10
+     - The spine had no room for the bin level: a key formed before the
+       spine carried no level, and 16 x 23 bits plus valid is 369 wires.
+     - low
+     - Raw pixels on the spine, keys formed under each group by
+       ``nme_binkey``.
+     - Port table of the interface note; bench.
+   * - N1
+     - At k = 8 the plan's formats (mean s11.5, variance u22.6) could not
+       learn a quiet bin. With mean and variance 0 and s = +1, -1, ... the
+       mean fell one LSB and never rose, (d*d - V) >>> 8 stayed below one
+       variance LSB, and every +1 pixel was flagged. The rounding revision
+       left both at 0 and flagged every pixel.
+     - high
+     - The eight unused map bits extend the fractions (mean s11.8,
+       variance u22.11) in both revisions.
+     - Bench run ``quiet``; reference model tests.
+   * - N2
+     - An asynchronous reset assertion reached synchronous-reset flops and
+       handshake gates that running logic samples. A ``cfg_rst_n`` edge just
+       before a ``cfg_clk`` edge could make ``CTRL.RUN`` metastable, and
+       ``cand_valid`` could fall inside the neighbour's setup window.
+     - medium
+     - Assertion passes two flops on ``clk`` before it drives any
+       synchronous reset or handshake output. Only the synchronizers' own
+       first stages take the raw reset.
+     - Structure of ``nme_rst_sync`` in the crossing check; bench run
+       ``resets`` with resets at random points in the cycle.
+   * - N3
+     - Configuration could change under pixels still in the pipeline. A
+       write of k after RUN was cleared reached the partition before the
+       last pixels reached P3, and a ``cfg_rst_n`` reset during a scan did
+       the same.
+     - medium
+     - The datapath uses copies held in the ``clk`` domain, loaded only with
+       the engine stopped and drained. Configuration writes end with SLVERR
+       unless RUN = 0 and BUSY = 0.
+     - Bench run ``cfghold``.
+   * - N4
+     - The ``cfg_clk`` phase after a chip reset was random. The divider's
+       clear followed the raw reset ports, so two engines released by one
+       chip reset could start one ``clk`` cycle apart, and the host's clock
+       could not rise with both.
+     - high
+     - ``cfg_phase`` is an input from the host's own divider, loaded into
+       the phase register during a chip reset. The divider has no
+       asynchronous clear.
+     - Bench run ``phase``.
