@@ -82,9 +82,11 @@ running, the block accepts one pixel per tap: ``pix_test``, ``pix_ref`` and
 stalls. Pixels sampled while the engine is not running are ignored and
 are not counted.
 
-The engine is running when ``CTRL.RUN`` is 1 and the ``clk`` domain is
-out of reset. ``CTRL.RUN`` reaches the ingress within two ``clk`` cycles of
-the ``cfg_clk`` edge that writes it, before the write response is given.
+The engine is running when a ``clk``-domain copy of ``CTRL.RUN`` is 1. The
+copy is 0 while the ``clk`` domain is in reset. The first edge that can
+accept a pixel is the second ``clk`` edge after the ``cfg_clk`` edge that
+sets ``RUN``, and the last is the first ``clk`` edge after the ``cfg_clk``
+edge that clears it.
 A host that starts the pixel stream after the response to the write that
 sets ``RUN``, and clears ``RUN`` after its last pixel, gets every pixel
 accepted.
@@ -141,14 +143,18 @@ slave serves one transfer at a time.
 - When a complete write and a read are both waiting to be executed on the
   same edge, the write goes first. A read issued after the response of a
   write to the same address returns the written value.
-- Register accesses are answered at least one ``cfg_clk`` cycle after the
-  access is complete. Map accesses take several ``clk`` cycles more.
+- A register write is executed on the edge on which address and data are
+  both held, and ``axi_bvalid`` rises on that edge. A register read is
+  answered on the edge after it is accepted. Map accesses take several
+  ``clk`` cycles more.
+- While a response waits for its ready, no other transfer is executed.
 - ``axi_bresp`` and ``axi_rresp`` are OKAY (0) or SLVERR (2). A read that
   ends with SLVERR returns 0 in ``axi_rdata``. A write that ends with
   SLVERR changes nothing.
 
 Every address is word-aligned. ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]``
-are ignored. A write with ``axi_wstrb`` other than 4'b1111 ends with SLVERR.
+are ignored. A write with ``axi_wstrb`` other than 4'b1111 ends with SLVERR, whatever
+its address.
 An address not listed below ends with SLVERR, for reads and writes.
 
 Registers
@@ -173,10 +179,15 @@ are 0 everywhere, except ``WEIGHT`` (k - 1 = 0) and ``MIN_COUNT`` (0).
 ``DROPS`` and ``STATUS`` are ``clk``-domain state and are cleared by a
 ``clk`` reset.
 
-``STATUS.BUSY`` is 1 while any accepted pixel has not yet reached the
-queue, while a map clear is under way, and while the engine is running.
-``STATUS.CLEARING`` is 1 from the write that sets ``CTRL.CLEAR`` until every
-map word is zero.
+``STATUS.BUSY`` is 1 while any accepted pixel has not yet been written into
+the queue, while a map clear is under way, and while the engine is
+running. It falls within two ``clk`` cycles of the last pixel's queue
+write. ``STATUS.CLEARING`` is 1 from the write that sets ``CTRL.CLEAR``
+until every map word is zero. The response to that write comes once the
+clear has started. A ``clk`` reset during a clear stops it and clears
+``CLEARING``, leaving some words unchanged, so software repeats the clear.
+
+``DROPS`` is cleared on the ``clk`` edge on which ``RUN`` is seen to rise.
 
 Configuration writes. A write to ``WEIGHT``, ``MIN_COUNT``, ``CLASS_EN``,
 ``GRAY_THR*``, ``CLASS_THR*``, or to ``CTRL`` with CLEAR = 1, ends with
@@ -208,7 +219,8 @@ unchanged. Addresses 0x8000 to 0xBFFF with a local tap of
 SLVERR.
 
 A map access is served only while ``RUN`` = 0 and ``BUSY`` = 0, as seen in
-the ``clk`` domain when the access reaches it. Otherwise it ends with
+the ``clk`` domain when the access reaches it, and ``CTRL.RUN`` = 0 in the
+register itself. Otherwise it ends with
 SLVERR and changes nothing. Because the pipelines are then idle, a host
 access never meets a pixel's read or write-back on the same map word.
 
@@ -261,16 +273,16 @@ port                  dir   width        meaning
 ``clk``               in    1            core clock
 ``rst_n``             in    1            synchronous reset, active low
 ``tap_valid``         in    1            pixel cycle valid for every tap of the group
-``tap_diff``          in    11*TPG       s = test - ref per tap, signed
-``tap_key``           in    7*TPG        bin key {class, level} per tap
+``tap_diff``          in    11*TPG       s = test - ref, local tap l at [11l+10:11l]
+``tap_key``           in    7*TPG        {class, level}, local tap l at [7l+6:7l]
 ``flag_tap``          out   TPG          flag per tap, 7 cycles after the input register
-``map_req_valid``     in    1            one-cycle host map request
+``map_req_valid``     in    1            one-cycle host map request (read or write)
 ``map_req_write``     in    1            1 for a write
 ``map_req_tap``       in    2            local tap
 ``map_req_bin``       in    7            bin
 ``map_req_half``      in    1            half of the word
 ``map_req_wdata``     in    32           write data
-``map_req_clear``     in    1            one-cycle request to zero every map word
+``map_req_clear``     in    1            one-cycle clear request, with map_req_valid low
 ``map_rsp_valid``     out   1            one-cycle response to a request
 ``map_rsp_err``       out   1            request not executed
 ``map_rsp_rdata``     out   32           read data

@@ -289,7 +289,7 @@ Each reset port has its own synchronizer in ``nme_rst_sync``:
 
 1. Two flops with an asynchronous clear from the port and D tied high. Their
    output is asserted at once and released synchronously. It drives only
-   flops with an asynchronous clear.
+   the two flops of the next step, and is never used as a reset itself.
 2. Two plain flops on ``clk`` after them. Their output is the domain's
    synchronous reset, asserted and released on ``clk`` edges. It drives
    every synchronous reset and every handshake gate.
