@@ -5,6 +5,7 @@ package nme_pkg;
   localparam int TAPS_PER_GROUP = 4;
   localparam int GROUPS = 4;
   localparam int TAPS = GROUPS * TAPS_PER_GROUP;
+  localparam int LOCAL_TAP_W = 2;
 
   // PIXELS AND KEYS
   localparam int PIX_W = 10;
@@ -25,11 +26,20 @@ package nme_pkg;
 
   // CONFIGURATION
   localparam int K_W = 3;
+  localparam int SHIFTS = 1 << K_W;
   localparam int THR_W = 8;
   localparam int THR_SQ_W = 16;
 
   // CANDIDATE RECORDS
   localparam int INDEX_W = 48;
   localparam int RECORD_W = 64;
+
+  // HOST ACCESS AND TEST
+  localparam int AXI_ADDR_W = 16;
+  localparam int AXI_DATA_W = 32;
+  localparam int GROUP_W = 2;
+  localparam int DROPS_W = 16;
+  localparam int GROUP_SCAN_CHAINS = 4;
+  localparam int SCAN_CHAINS = GROUPS * GROUP_SCAN_CHAINS + 4;
 
 endpackage
