@@ -300,7 +300,9 @@ port                  dir   width        meaning
 ===================== ===== ============ =================================================
 
 The top sends at most one map request to a group at a time and waits for
-its response. A request that finds a valid pixel in any pipeline stage of
-the group is answered with ``map_rsp_err`` = 1 and is not executed. A clear
+its response. A request that finds a valid pixel in any of the stages P0
+to P9 of any tap of the group is answered with ``map_rsp_err`` = 1 and is
+not executed. While ``test_mode`` is 1 the maps are neither read nor
+written, so scan shifting leaves their contents alone. A clear
 writes zero to every word of every map of the group, one bin per cycle,
 and is answered with ``map_rsp_valid`` when it ends.
