@@ -119,7 +119,9 @@ Latency. Counting the edge that accepts a pixel cycle as edge 0, its
 record is written into the queue on edge 15, so the pixel passes 16
 registers from the west port to the queue. If the queue and its output
 registers are empty at that time, the record is on ``cand_data`` with
-``cand_valid`` = 1 from edge 17 on.
+``cand_valid`` = 1 from edge 17 on. In general a record written on edge w
+is on ``cand_data`` from edge w + 2 or from the edge on which the record
+before it leaves, whichever is later.
 
 Queue capacity and drops. The queue holds 256 records, counting the
 records already in its output registers. On the edge on which a record
@@ -174,7 +176,8 @@ name                  address access contents
 ``MAP`` window        0x8000  rw     map words, see below
 ===================== ======= ====== ========================================================
 
-Unlisted bits read as 0 and ignore writes. Values after a ``cfg_rst_n`` reset
+Unlisted bits and read-only fields of writable registers (``CLASS_THR``
+[31:16]) read as defined and ignore writes. Values after a ``cfg_rst_n`` reset
 are 0 everywhere, except ``WEIGHT`` (k - 1 = 0) and ``MIN_COUNT`` (0).
 ``DROPS`` and ``STATUS`` are ``clk``-domain state and are cleared by a
 ``clk`` reset.
@@ -247,7 +250,9 @@ or may reset the domain.
   accepted, and every map access ends with SLVERR. Records in the queue are
   lost. A map access under way when the reset takes effect ends with
   SLVERR. A map write cut off so may or may not have changed its word.
-  The held configuration and the maps are kept.
+  The held configuration and the maps are kept, except that bins updated
+  by pixels in flight may or may not hold those updates: a pixel whose
+  write-back is due after the reset takes effect is lost.
 - While the ``cfg_clk`` domain is in reset, ``axi_awready``, ``axi_wready``,
   ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0, and transfers
   under way are dropped without a response. The engine stops accepting
@@ -255,6 +260,9 @@ or may reset the domain.
   with the held configuration and their records stay in the queue. A map
   access cut off by this reset completes no later access: the next access
   after the reset gets its own response.
+- A handshake that completes on the ``cfg_clk`` edge on which the reset
+  takes effect is lost. The AXI master must therefore be reset together
+  with ``cfg_rst_n``, and start no transfer while it is asserted.
 - After either reset, an access in the first ``cfg_clk`` cycle after the
   AXI outputs are released is served normally.
 - Both together (a chip reset) reset everything above and set the
