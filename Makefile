@@ -1,0 +1,139 @@
+export FLOW_HOME ?= /opt/orfs/flow
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+KIT_SETTINGS := flow/settings/kit.tcl
+include tools/tools.mk
+
+kit_value = $(shell printf 'source $(KIT_SETTINGS)\nputs [concat $(1)]\n' | tclsh)
+SLOW_LIBS := $(call kit_value,$$slow_libs $$macro_libs)
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+LEVELS := tap_group torus_nme
+
+# LEVELS
+tap_group_DESIGN := designs/tap_group.json
+tap_group_BLACKBOXES :=
+tap_group_VIEWS :=
+torus_nme_DESIGN := design.json
+torus_nme_BLACKBOXES := tap_group
+torus_nme_VIEWS := $(BUILD)/tap_group/views/tap_group.lef $(BUILD)/tap_group/views/tap_group_SS.lib
+
+.PHONY: all ci ci-flow ci-eqcheck ci-early ci-signoff check-floorplan-case check-log-case
+all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/summary.txt $(BUILD)/$(level)/layout.png)
+
+# SYNTHESIS
+define synthesis_rules
+$(1)_FILES := $$(call design_files,$$($(1)_DESIGN))
+
+$(BUILD)/$(1)/synth/$(1).v: $$($(1)_FILES) constraints/$(1)_func.sdc tools/synth.tcl $(KIT_SETTINGS) $$($(1)_VIEWS)
+	rm -rf $(BUILD)/$(1)/synth
+	mkdir -p $(BUILD)/$(1)/synth
+	$$(call synthesize,$(1),$(BUILD)/$(1)/synth,constraints/$(1)_func.sdc,$$($(1)_FILES),$$($(1)_BLACKBOXES),$$(filter %.lib,$$($(1)_VIEWS)))
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+# LAYOUT STAGES
+# Each stage reads the previous stage's database and writes its own, with a
+# DEF and a netlist beside it, so a change restarts the flow where it lands.
+stage_environment = FLOW_DIR=flow KIT_SETTINGS=$(KIT_SETTINGS) LEVEL=$(1) LEVEL_SETTINGS=flow/settings/$(1).tcl \
+	SDC=constraints/$(1)_func.sdc
+
+define stage_rule
+$(BUILD)/$(1)/$(3)_$(2).odb: $(4) flow/$(2).tcl flow/open.tcl flow/save.tcl flow/settings/$(1).tcl $(KIT_SETTINGS) constraints/$(1)_func.sdc $$($(1)_VIEWS)
+	$$(call stage_environment,$(1)) STAGE_IN=$(4) STAGE_OUT=$(BUILD)/$(1)/$(3)_$(2) \
+		$$(call layout,flow/$(2).tcl,$(BUILD)/$(1)/$(3)_$(2).log)
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(BUILD)/$(1)/$(3)_$(2).odb
+endef
+define level_stages
+$(call stage_rule,$(1),floorplan,1,$(BUILD)/$(1)/synth/$(1).v)
+$(call stage_rule,$(1),power_grid,2,$(BUILD)/$(1)/1_floorplan.odb)
+$(call stage_rule,$(1),scan_swap,3,$(BUILD)/$(1)/2_power_grid.odb)
+$(call stage_rule,$(1),global_place,4,$(BUILD)/$(1)/3_scan_swap.odb)
+$(call stage_rule,$(1),scan_stitch,5,$(BUILD)/$(1)/4_global_place.odb)
+$(call stage_rule,$(1),place,6,$(BUILD)/$(1)/5_scan_stitch.odb)
+
+# REPORTS AND PICTURE
+$(BUILD)/$(1)/reports/summary.txt: $(BUILD)/$(1)/6_place.odb flow/reports.tcl
+	$$(call stage_environment,$(1)) STAGE_IN=$$< REPORTS=$(BUILD)/$(1)/reports \
+		$$(call layout,flow/reports.tcl,$(BUILD)/$(1)/reports.log)
+
+$(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/6_place.odb flow/picture.tcl
+	$$(call stage_environment,$(1)) STAGE_IN=$(BUILD)/$(1)/6_place.def PICTURE=$$@ PICTURE_RESOLUTION=0.25 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+	test -s $$@
+
+.PHONY: reports-$(1) picture-$(1) check-$(1)
+reports-$(1): $(BUILD)/$(1)/reports/summary.txt
+picture-$(1): $(BUILD)/$(1)/layout.png
+
+# STAGE CHECK
+# Constraints that match nothing, unconstrained endpoints, open supplies,
+# illegal macros and the floorplan targets, on the stitched placement.
+check-$(1): $(BUILD)/$(1)/5_scan_stitch.odb
+	$$(call check_layout_log,$(BUILD)/$(1)/synth/synth.log $(foreach stage,1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch,$(BUILD)/$(1)/$(stage).log))
+	$$(call stage_environment,$(1)) STAGE_IN=$$< \
+		$$(call layout,flow/check_stage.tcl,$(BUILD)/$(1)/check_stage.log) || (tail -20 $(BUILD)/$(1)/check_stage.log; false)
+	python3 scripts/check_floorplan.py --def $(BUILD)/$(1)/5_scan_stitch.def --settings flow/settings/$(1).tcl \
+		--kit $(KIT_SETTINGS) --level $(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
+
+# PARTITION VIEWS
+# The top's abstract and timing views of the placed partition, one corner a session.
+$(BUILD)/tap_group/views/tap_group.lef $(BUILD)/tap_group/views/tap_group_SS.lib &: $(BUILD)/tap_group/6_place.odb flow/views.tcl
+	mkdir -p $(BUILD)/tap_group/views
+	for corner in SS TT FF; do \
+		$(call stage_environment,tap_group) STAGE_IN=$< VIEWS=$(BUILD)/tap_group/views CORNER=$$corner \
+			$(call layout,flow/views.tcl,$(BUILD)/tap_group/views/views_$$corner.log) || exit 1; \
+	done
+.PHONY: views-tap_group
+views-tap_group: $(BUILD)/tap_group/views/tap_group.lef
+
+# EQUIVALENCE
+# The stitched netlist of the partition against its RTL, in functional mode
+# with the scan outputs taken off both sides.
+EQUIVALENCE_DIR := $(BUILD)/tap_group/eqcheck
+$(EQUIVALENCE_DIR)/proved: $(BUILD)/tap_group/5_scan_stitch.odb $(BUILD)/tap_group/synth/tap_group.v
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/ref
+	$(call reference,tap_group,$(EQUIVALENCE_DIR),$(tap_group_FILES),scan_out)
+	$(call equivalence_job,tap_group,$(BUILD)/tap_group/5_scan_stitch.v,$(EQUIVALENCE_DIR),$(BUILD)/tap_group/synth/stages,scan_en=0,scan_out)
+	$(call equivalence,$(EQUIVALENCE_DIR)) || (tail -5 $(EQUIVALENCE_DIR)/run.txt; false)
+	tail -1 $(EQUIVALENCE_DIR)/run.txt
+	touch $@
+
+# CONTINUOUS INTEGRATION
+ci-flow: check-tap_group
+
+ci-eqcheck: $(EQUIVALENCE_DIR)/proved
+
+ci-early: $(BUILD)/tap_group/5_scan_stitch.odb $(BUILD)/torus_nme/synth/torus_nme.v
+	signoff run signoff/tap_group.toml --early $(BUILD)/tap_group/5_scan_stitch.def
+	signoff run signoff/torus_nme.toml --early $(BUILD)/torus_nme/synth/torus_nme.v
+
+ci-signoff:
+	signoff run signoff/tap_group.toml --only lock,design,bench
+	signoff run signoff/torus_nme.toml --only lock,design,bench
+
+# The floorplan check must reject a placement whose west RAM is not mirrored.
+check-floorplan-case:
+	mkdir -p $(BUILD)/tap_group
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad_orientation.def \
+		--settings flow/settings/tap_group.tcl --kit $(KIT_SETTINGS) --level tap_group > $(BUILD)/tap_group/floorplan_case.txt || true
+	cat $(BUILD)/tap_group/floorplan_case.txt
+	grep -q "FAIL RAM g_tap\[1\].u_map.u_macro in the west stack is N" $(BUILD)/tap_group/floorplan_case.txt
+	! grep -q "check_floorplan: PASS" $(BUILD)/tap_group/floorplan_case.txt
+
+# The log check must reject a constraint that matches nothing.
+check-log-case:
+	! $(call check_layout_log,tools/logs/unmatched_constraint.log)
+
+ci: ci-signoff ci-flow ci-eqcheck ci-early check-floorplan-case check-log-case

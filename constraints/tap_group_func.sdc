@@ -1,0 +1,69 @@
+set_units -time ps -capacitance fF
+
+# CLOCK
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Functional mode: scan shift is off and the clock gates follow their enables.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The map RAM has only a typical view, so it carries 10% either way at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# PORT DRIVE AND LOAD
+# The partition's timing views are written without the drivers, which would
+# otherwise be counted into every arc of the view.
+if {![info exists ::block_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# BOUNDARY BUDGETS
+# Every input is registered at the boundary and every output comes from a
+# register. The top's side crosses the channel from the spine, so it gets
+# 600 ps of the 1000 ps, and the partition keeps 400 ps for pin-to-flop wires.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set pixel_inputs [get_ports {tap_valid tap_diff[*] tap_key[*]}]
+set_input_delay {*}$outside -max 600 $pixel_inputs
+set_input_delay {*}$outside -min 0 $pixel_inputs
+
+set flag_outputs [get_ports {flag_tap[*]}]
+set_output_delay {*}$outside -max 600 $flag_outputs
+set_output_delay {*}$outside -min 0 $flag_outputs
+
+set map_inputs [get_ports {map_req_*}]
+set_input_delay {*}$outside -max 600 $map_inputs
+set_input_delay {*}$outside -min 0 $map_inputs
+
+set map_outputs [get_ports {map_rsp_* map_busy}]
+set_output_delay {*}$outside -max 600 $map_outputs
+set_output_delay {*}$outside -min 0 $map_outputs
+
+set config_inputs [get_ports {cfg_*}]
+set_input_delay {*}$outside -max 600 $config_inputs
+set_input_delay {*}$outside -min 0 $config_inputs
+
+set reset_input [get_ports rst_n]
+set_input_delay {*}$outside -max 600 $reset_input
+set_input_delay {*}$outside -min 0 $reset_input
+
+# The chains carry nothing in this mode, but their first and last flops are
+# ordinary clk registers, so the ports keep the same budget.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 600 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 600 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

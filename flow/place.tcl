@@ -1,0 +1,22 @@
+source $::env(FLOW_DIR)/open.tcl
+set_dont_use $dont_use_cells
+
+# DESIGN RULES
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# SETUP
+# Ideal clocks at the slow corner, with uncertainty and derates. Hold waits
+# for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+source $::env(FLOW_DIR)/save.tcl

@@ -1,0 +1,55 @@
+source $::env(FLOW_DIR)/open.tcl
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 under every row, M5 straps down and M6 straps across.
+# The top straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_top_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 {*}$strap_m5 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M6 {*}$strap_m6 -extend_to_core_ring
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# UPPER GRID
+# Above the partitions only M7 to M9 carry power. M8 and M9 are fed at the
+# bumps and reach the partitions' M6 straps through M7. The via arrays get a
+# wider cut pitch than the generator's default, which breaks the kit's via
+# spacing rules between M6 and M7 and between M8 and M9.
+if {$grid_top_layer eq "M9"} {
+    add_pdn_stripe -grid core -layer M7 {*}$strap_m7 -extend_to_core_ring
+    add_pdn_stripe -grid core -layer M8 {*}$strap_m8 -extend_to_core_ring
+    add_pdn_stripe -grid core -layer M9 {*}$strap_m9 -extend_to_core_ring
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via_pitch_m6_m7
+    add_pdn_connect -grid core -layers {M7 M8}
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $via_pitch_m8_m9
+
+    define_pdn_grid -name partition -macro -cells $partition_master -grid_over_boundary
+    add_pdn_stripe -grid partition -layer M7 {*}$strap_m7
+    add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $via_pitch_m6_m7
+    add_pdn_connect -grid partition -layers {M7 M8}
+}
+
+# RAM GRID
+# The RAM's supply pins run across it on M4, so denser M5 straps cross them
+# and reach up to the M6 straps.
+define_pdn_grid -name ram -macro -cells $ram_master -grid_over_boundary
+add_pdn_stripe -grid ram -layer M5 {*}$ram_strap_m5
+add_pdn_connect -grid ram -layers {M4 M5}
+add_pdn_connect -grid ram -layers {M5 M6}
+
+pdngen
+
+# CHECKS
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+
+source $::env(FLOW_DIR)/save.tcl

@@ -1,0 +1,62 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# LIBERTY
+proc kit_libs {corner vt} {
+    global lib_dir
+    set tag [string map {LVT L SLVT SL RVT R} $vt]
+    return [list \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+}
+set slow_libs [concat [kit_libs SS LVT] [kit_libs SS SLVT]]
+set typical_libs [concat [kit_libs TT LVT] [kit_libs TT SLVT]]
+set fast_libs [concat [kit_libs FF LVT] [kit_libs FF SLVT]]
+
+# The RAM has one typical view, read at every corner with a 10% derate in the SDC.
+set ram_master fakeregfile_128x64
+set macro_libs [list $lib_dir/$ram_master.lib]
+
+# LEF
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $lef_dir/$ram_master.lef]
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+
+# SYNTHESIS
+# DFFHQx4 and the falling-edge flops have no scan twin. Registers and
+# clock gates stay LVT, so every SLVT sequential cell is barred too.
+set dont_use_cells {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFLQ* DHLx* DLLx* SDF*
+    DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+}
+set max_slvt_share 0.32
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set manufacturing_grid 0.001
+
+# SCAN
+set scan_swaps {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+
+# PLACEMENT
+set hold_buffer BUFx2_ASAP7_75t_L
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -1,0 +1,37 @@
+# VIEWS
+set partition_lefs {}
+set partition_libs {}
+
+# FLOORPLAN
+# Standard cells, taps and RAMs over the core area.
+set core_utilization 0.54
+set core_aspect 1.2                     ;# height over width
+set core_margin 1.08
+set macro_halo 2.16
+set min_row_piece 14.0
+set ram_stacks {west east}
+set pin_edge bottom
+set pin_sides {* bottom}                 ;# port pattern and edge, first match wins
+set pin_layer M5
+set pin_spacing_tracks 2
+
+# POWER GRID
+set grid_top_layer M6
+set rail_width 0.018
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set ram_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3}
+
+# ROUTING LAYERS
+set min_routing_layer M2
+set max_routing_layer M6
+
+# SCAN
+set scan_chains 4
+set scan_chain_offset 0                 ;# first scan_in and scan_out bit of this level's own chains
+set scan_fanout 24
+
+# PLACEMENT
+set place_density 0.62
+set max_utilization 0.70
+set setup_margin 0

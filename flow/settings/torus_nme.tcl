@@ -1,0 +1,44 @@
+# VIEWS
+# The placed partition's abstract and slow view, built by the partition's flow.
+set partition_master tap_group
+set partition_lefs {build/tap_group/views/tap_group.lef}
+set partition_libs {build/tap_group/views/tap_group_SS.lib}
+
+# FLOORPLAN
+# Standard cells, taps, queue RAMs and the four partitions over the core area.
+set core_utilization 0.52
+set core_aspect 0.4                     ;# height over width, an outline of 2.5:1
+set core_margin 1.08
+set macro_halo 2.16
+set partition_channel 10.0
+set min_row_piece 14.0
+set pin_layer M5
+set pin_spacing_tracks 2
+set pin_sides {pix_* left cfg_phase left cand_* right * bottom}   ;# port pattern and edge, first match wins
+
+# POWER GRID
+set grid_top_layer M9
+set rail_width 0.018
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set strap_m7 {-width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0}
+set strap_m8 {-width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0}
+set strap_m9 {-width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0}
+set ram_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3}
+set via_pitch_m6_m7 {0.34 0.08}
+set via_pitch_m8_m9 0.114
+
+# ROUTING LAYERS
+set min_routing_layer M2
+set max_routing_layer M7
+
+# SCAN
+# scan_in[15:0] and scan_out[15:0] belong to the partitions' chains.
+set scan_chains 4
+set scan_chain_offset 16
+set scan_fanout 24
+
+# PLACEMENT
+set place_density 0.55
+set max_utilization 0.70
+set setup_margin 0

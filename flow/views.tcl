@@ -1,0 +1,27 @@
+source $::env(KIT_SETTINGS)
+source $::env(LEVEL_SETTINGS)
+set level $::env(LEVEL)
+set corner $::env(CORNER)
+set views $::env(VIEWS)
+
+# LIBRARIES OF ONE CORNER
+# One corner a session, or every view would take the slow clock-to-output.
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib [concat [dict get [dict create SS $slow_libs TT $typical_libs FF $fast_libs] $corner] $macro_libs] {
+    read_liberty $lib
+}
+read_db $::env(STAGE_IN)
+
+set ::block_views 1
+read_sdc $::env(SDC)
+source $rc_script
+estimate_parasitics -placement
+
+# VIEWS
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}
