@@ -21,7 +21,7 @@ torus_nme_DESIGN := design.json
 torus_nme_BLACKBOXES := tap_group
 torus_nme_VIEWS := $(BUILD)/tap_group/views/tap_group.lef $(BUILD)/tap_group/views/tap_group_SS.lib
 
-.PHONY: all ci ci-flow ci-eqcheck ci-early ci-signoff check-floorplan-case check-log-case
+.PHONY: all ci ci-model ci-flow ci-eqcheck ci-early ci-signoff check-floorplan-case check-log-case
 all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/summary.txt $(BUILD)/$(level)/layout.png)
 
 # SYNTHESIS
@@ -136,4 +136,12 @@ check-floorplan-case:
 check-log-case:
 	! $(call check_layout_log,tools/logs/unmatched_constraint.log)
 
-ci: ci-signoff ci-flow ci-eqcheck ci-early check-floorplan-case check-log-case
+# REFERENCE MODEL
+.PHONY: model ci-model
+model:
+	$(MAKE) -C model/murphi all
+
+ci-model:
+	python3 -m pytest -q tests/model
+
+ci: ci-model ci-signoff ci-flow ci-eqcheck ci-early check-floorplan-case check-log-case
