@@ -38,8 +38,11 @@ level         units                                          cells    macros
               ``nme_rst_sync``
 ============= ============================================== ======== ========
 
-Cell counts are the plan's estimates. The measured counts are in the run
-records.
+Cell counts are the plan's estimates. At the first synthesis the
+partition had 19,029 cells and the top 10,351 of its own, 86,467 in all
+with four taps a group, against 66,463 with three. Four is nearer 106,000,
+so ``TAPS_PER_GROUP`` is 4. The run records give the counts at each
+stage.
 
 Every RAM is a ``fakeregfile_128x64`` (128 words of 64 bits, one read and
 one write port, 8.36 x 33.6 um, pins on its west edge on M4) behind the
