@@ -1,0 +1,241 @@
+Project checks
+==============
+
+The sign-off command judges the testbench, equivalence, crossings, timing
+of each level, electrical limits, the layout and the power grid. Four
+things it does not measure are checked by our own scripts in
+``scripts/checks``: a scan shift through every chain, a four-state
+simulation of the reset, timing of the whole block with the partitions
+read flat, and the targets of the specification that no sign-off item
+covers (utilization, SLVT share, channels, clock insertion and skew, and
+clock-pin slew where the constraints limit it).
+
+Every check runs on the layout of one stage, chosen by ``CHECK_STAGE``.
+It defaults to ``6_place``. ``CHECK_STAGE=final`` reads the final
+databases (``build/LEVEL/final/LEVEL.def``, ``.v`` and ``.spef``), and
+that is what the sign-off target runs. Each check writes one result line
+to ``build/checks/results/NAME.txt`` and fails with a message when its
+target is missed or when it cannot run (a missing file, an unread line, a
+crash or a time-out). Layout sessions use 4 threads (``CHECK_THREADS``)
+and simulations run on 4 CPUs (``CHECK_CPUS``), each under a time limit.
+
+Running the checks
+------------------
+
+===================================== ==============================================================
+target                                does
+===================================== ==============================================================
+``make project-checks``               every check below in order, one line each, and a closing
+                                      line with the count passed and failed
+``make checks``                       ``project-checks`` on the final databases, for sign-off
+``make check-scan-tap_group``         scan chains of the partition
+``make check-scan-torus_nme``         scan chains of the top with the partitions' netlists
+``make check-reset-x``                four-state reset of the whole top
+``make check-flat-timing``            setup and hold of the flat block, both modes, slow and fast
+``make check-utilization``            utilization at both levels
+``make check-slvt``                   SLVT share at both levels and of the whole block
+``make check-channels``               channels between the partitions
+``make check-clock-tree``             clock insertion and skew across the levels
+``make check-clock-slew``             clock-pin slew, where the constraints set a limit
+``make checks-cases``                 each check on its bad input, which it must reject
+===================================== ==============================================================
+
+Scan shift
+----------
+
+``scan_chains.py`` first traces every chain in the stitched netlist, from
+``scan_out[i]`` back to ``scan_in[i]``. It passes through scan flops (from
+``SI`` to ``QN``), buffers, inverters and the partition's ports, and
+counts the inversions. At the top the partitions are read from their own
+netlists, so 16 of the 20 chains pass through them. The trace fails when a
+chain passes through any other cell, reaches a constant or another port,
+or loops, and also when:
+
+- the level does not have the specification's count of chains (4 in the
+  partition, 20 at the top, 16 of them through the partitions),
+- a scan flop is on no chain or on two, or a flop without a scan input
+  exists other than the asynchronously cleared synchronizer stages,
+- a chain's length inside a level differs from the count that the stitch
+  recorded in its log,
+- a chain ends on a flop whose data comes, through buffers and inverters
+  only, from an asynchronously cleared flop or from ``rst_n`` or
+  ``cfg_rst_n``. That is the first stage that samples a synchronizer, and
+  a chain that ended there would give the stage a second load.
+
+The testbench ``tb/scan/scan_shift_tb.sv`` then runs the netlist in shift
+mode (``test_mode`` = 1, ``scan_en`` = 1, resets inactive, ``clk`` at
+10 ns) from an all-unknown start. Each chain gets its own pattern, 0011
+followed by an LFSR sequence, for the longest chain's length plus 96
+cycles. Every bit that leaves ``scan_out`` must equal the bit shifted in
+one chain length earlier, inverted when the chain inverts, and nothing
+may be known at ``scan_out`` before the first bit arrives. The ASAP7 scan
+flop has only ``QN``, so a chain of odd length inverts.
+
+Cells are simulated with the platform's behavioural models, renamed at
+run time for the LVT and SLVT cells, and with our own models of the flops
+and clock gates in ``tb/scan/asap7_sequential.v``. Those change their
+outputs 20 ps after the clock edge, so that a flop behind more clock
+buffers cannot take the data that its neighbour has just loaded. The
+simulation has no other delays, so it checks connections, polarity and the
+shift-mode controls (clock gates forced open, the test mux passing
+``clk``), not shift timing, which the sign-off times in shift mode.
+
+Reset to known outputs
+----------------------
+
+``tb/scan/reset_x_tb.sv`` starts the whole top with every register and
+input unknown, asserts ``rst_n`` and ``cfg_rst_n`` together for exactly
+8 ``clk`` cycles, the specification's minimum, and watches 40 cycles
+more. Note that ``cfg_phase`` is an input in this design. The bench drives
+it as the interface note requires of the host, alternating every cycle,
+once with each starting value. The handshake outputs are ``cand_valid``,
+``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and
+``axi_rvalid``. The check fails when any of them:
+
+- is not 0 after the fifth ``clk`` edge of the reset and before the
+  release,
+- is unknown at any edge after the reset,
+- is not at its idle value at the end (the three ready outputs 1, the
+  valid outputs 0).
+
+From an unknown start the ``cfg_clk`` phase register is loaded on the
+third edge, so the fifth edge is the first on which ``cfg_clk`` certainly
+rises. The top runs as RTL, as the synthesized netlists and as the
+netlists of ``CHECK_STAGE``, six runs in all. Note that the RTL runs are
+the weakest of the three, because a clock edge from 0 to unknown counts
+as a rising edge there, while our netlist flop models make it unknown.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` links the top's netlist with the partition's netlist
+under each of the four placements, reads the top's parasitics and then the
+partition's for each placement by its instance path, and reads the top's
+constraints of the mode. It runs once for each mode (``func``, ``shift``)
+and corner (slow, typical, fast). Each session reports setup and hold WNS
+and TNS, the clock arrival at every register and RAM clock pin, and the
+slew at every pin that carries a clock.
+
+``flat_timing.py`` fails on negative setup or hold slack at the slow or
+fast corner in either mode, on fewer than four partition placements, on a
+clock pin or clock port without parasitics, and on a report that is
+missing, incomplete or holds a line it cannot read. The typical corner
+serves the slew check only. Constant and unused nets have no parasitics
+before routing, which the report counts but does not fail.
+
+Until the final databases exist, parasitics are estimated from each
+level's placement, and every report line says so. Before the clock tree
+the data paths are timed on ideal clocks, as in the flow.
+
+Targets
+-------
+
+``targets.py`` measures each remaining target of the specification.
+
+=================== ========================================================= ==========================
+check               figure                                                    limit
+=================== ========================================================= ==========================
+``utilization``     standard cells, taps and macros over the core (the rows'   start within 1 point of
+                    extent), each partition a macro at the top, at the         54% (partition) and 52%
+                    floorplan and at ``CHECK_STAGE``                           (top)
+``slvt``            SLVT cells over all cells but taps, fill and decap, at     at most 32%
+                    each level and over the whole block (four partitions)
+``channels``        gap between neighbouring partitions in their row           at most 12 um, no overlap
+``clock_tree``      late rising arrival at every register and RAM clock pin,   600 ps, 700 ps on
+                    derates included, in ``func`` at slow and fast, and its    ``cfg_clk``; skew at most
+                    spread for each clock                                      100 ps
+``clock_slew``      slew at every clock pin, every mode and corner             only where the constraints
+                                                                               set one
+=================== ========================================================= ==========================
+
+- The specification gives utilization only as a start. The floorplan stage
+  is held to it within one point, which allows for the taps being
+  estimated when the core is sized. The figure at ``CHECK_STAGE`` is
+  reported and not limited here.
+- Skew is the spread of late arrivals among the sinks of one clock across
+  both levels. The specification allows sinks of ``cfg_clk`` 100 ps more
+  insertion, so arrivals of ``clk`` and ``cfg_clk`` sinks are not compared
+  with each other. The path-based skew of each session is kept in
+  ``*.skew.txt`` and not judged.
+- The clock-pin slew is checked only when the constraints of either level
+  carry ``set_max_transition -clock_path``. At present they do not, so the
+  check reports not applicable and measures nothing. When a limit is set,
+  every clock pin of the flat block is held to its level's limit in every
+  mode at the slow, typical and fast corners.
+
+Bad inputs
+----------
+
+Each check is shown failing by ``make checks-cases`` on an input kept in
+``tests/cases/checks``. The case passes only if the check fails with the
+stated message.
+
+============================= ============================================ =================================================
+case target                   bad input                                    the check reports
+============================= ============================================ =================================================
+``check-scan-case``           ``scan_gated_chain.v``: a chain behind a     ``chain 1: 97 of 97 bits wrong``
+                              clock gate that shift mode leaves closed
+``check-scan-case``           ``scan_synchronizer_end.v``: a chain ends    ``chain 1 ends on u_stage1, the first stage
+                              on the stage after an asynchronous clear     after u_async``
+``check-reset-x-case``        ``reset_x_unreset_bvalid.sv``: a top whose   ``not 0: axi_bvalid`` in reset, ``unknown:
+                              ``axi_bvalid`` has no reset                  axi_bvalid`` after it
+``check-flat-timing-case``    ``flat_timing_uncertainty.sdc``: 900 ps of   ``func slow: setup WNS`` below zero
+                              setup uncertainty on the real layout
+``check-targets-case``        ``targets_top.def``: a 20 um channel,        utilization, SLVT and channel failures
+                              two thirds SLVT, a core at 49.4%
+``check-targets-case``        ``clock_run``: a sink at 650 ps and a        insertion, skew and slew failures
+                              clock pin at 85 ps against a 60 ps limit
+============================= ============================================ =================================================
+
+The flat timing case runs on the layout of ``CHECK_STAGE``. The others
+need only the kit and the files above.
+
+Results
+-------
+
+We ran ``make project-checks`` on the placed layouts of both levels
+(``CHECK_STAGE=6_place``) and on the first final databases
+(``CHECK_STAGE=final``), and ``make checks-cases``, which passed.
+
+=================== ============================================ ============================================
+check               placed                                       final
+=================== ============================================ ============================================
+``scan_tap_group``  pass, 4 chains of 921 to 924 flops           pass, the same chains
+``scan_torus_nme``  pass, 20 chains of 761 to 924 flops, 16      pass, the same chains
+                    through the partitions, 4 asynchronous
+                    flops off the chains
+``reset_x``         pass, 6 runs                                 pass, 6 runs
+``flat_timing``     fail, setup WNS 59.3 ps, hold WNS -5.2 ps    fail, setup WNS 34.6 ps, hold WNS -4.9 ps
+                    (TNS -796.4 ps) at the fast corner           (TNS -104.3 ps) at the fast corner
+``utilization``     pass, partition 53.7% at the floorplan and   pass, partition 62.3% and top 53.5% now
+                    58.3% placed, top 51.6% and 52.5%
+``slvt``            pass, 2.8% at most                           pass, 3.7% at most (3.5% of the block)
+``channels``        pass, 10.03 um at most                       pass, 10.03 um at most
+``clock_tree``      fail, 26.5 ns insertion, 21.6 ns skew        pass, 449.6 ps insertion, 56.7 ps skew
+``clock_slew``      not applicable                               not applicable
+=================== ============================================ ============================================
+
+- On the placed layout, parasitics are estimated and the data paths are
+  timed on ideal clocks. Hold repair follows the clock tree, and the clock
+  figures are those of unbuffered clock nets, so both misses are expected
+  of that stage and say nothing about the final layout.
+- On the final databases, the hold misses at the fast corner are the
+  paths from the pixel inputs into the ingress registers (``u_ingress``),
+  in both modes. Their input delays count from the mean clock arrival,
+  which flat timing takes over the registers of both levels.
+- The sign-off command has not been run on these databases as part of
+  this work.
+
+What the checks leave out
+-------------------------
+
+- Shift timing, capture mode and fault coverage. The scan check shifts
+  only, without delays.
+- A synchronizer whose first stage samples another clock or sits behind
+  logic. This design has none, and the chain-end rule recognizes only the
+  forms listed above.
+- Resets of one domain alone, resets in mid-traffic and longer random
+  starts. The main testbench covers those.
+- Skew between ``clk`` and ``cfg_clk`` sinks, and clock insertion in shift
+  mode, which is reported in the session files but not judged.
+- Hold and setup at the typical corner.

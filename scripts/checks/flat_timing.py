@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from results import write_result  # noqa: E402
+
+KEYS = {
+    "corner": str, "mode": str, "parasitics": str, "clocks": str, "partitions": int,
+    "unannotated_drivers": int, "setup_wns_ps": float, "setup_tns_ps": float, "hold_wns_ps": float,
+    "hold_tns_ps": float, "clock_sinks": int, "clock_pins": int,
+}
+
+
+def read_report(path):
+    """The key and value lines of one session, all of them and nothing else."""
+    if not os.path.exists(path):
+        raise ValueError("%s is missing" % path)
+    values = {}
+    ended = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if words == ["end"]:
+                ended = True
+                continue
+            if len(words) != 2 or words[0] not in KEYS:
+                raise ValueError("%s:%d: unread line %r" % (path, number, line.rstrip()))
+            values[words[0]] = KEYS[words[0]](words[1])
+    missing = sorted(set(KEYS) - set(values))
+    if missing or not ended:
+        raise ValueError("%s is incomplete: %s" % (path, ", ".join(missing) or "no end line"))
+    return values
+
+
+def read_names(path, column=0, skip_header=True):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    return {line.split("\t")[column].strip() for line in lines[1 if skip_header else 0:] if line.strip()}
+
+
+def unannotated_clock_drivers(prefix, clock_ports):
+    """Clock pins and clock ports that the parasitics left out."""
+    path = prefix + ".unannotated.txt"
+    if not os.path.exists(path):
+        raise ValueError("%s is missing" % path)
+    clock_pins = read_names(prefix + ".slews.tsv")
+    names = set()
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith(" "):
+                names.add(line.strip())
+    return sorted(name for name in names if name in clock_pins or name in clock_ports)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--run", action="append", required=True, help="report prefix of one mode and corner")
+    parser.add_argument("--partitions", type=int, required=True)
+    parser.add_argument("--clock-port", action="append", default=["clk"])
+    parser.add_argument("--result", required=True)
+    args = parser.parse_args()
+
+    faults = []
+    notes = []
+    rows = []
+    for prefix in args.run:
+        try:
+            report = read_report(prefix + ".txt")
+            missing = unannotated_clock_drivers(prefix, set(args.clock_port))
+        except (OSError, ValueError) as error:
+            faults.append(str(error))
+            continue
+        name = "%s %s" % (report["mode"], report["corner"])
+        rows.append((name, report))
+        if report["partitions"] != args.partitions:
+            faults.append("%s: %d partition instances read, expected %d" % (name, report["partitions"], args.partitions))
+        if report["clock_sinks"] == 0:
+            faults.append("%s: no clock sinks found" % name)
+        if missing:
+            faults.append("%s: %d clock drivers without parasitics, such as %s" % (name, len(missing), missing[0]))
+        if report["corner"] == "typical":
+            continue
+        for side in ("setup", "hold"):
+            if report[side + "_wns_ps"] < 0:
+                faults.append("%s: %s WNS %.1f ps, TNS %.1f ps" % (name, side, report[side + "_wns_ps"], report[side + "_tns_ps"]))
+
+    print("flat_timing: %-13s %10s %10s %10s %10s  %s" % ("run", "setup WNS", "setup TNS", "hold WNS", "hold TNS", "basis"))
+    for name, report in rows:
+        print("flat_timing: %-13s %10.1f %10.1f %10.1f %10.1f  %s parasitics, %s clocks, %d unannotated drivers%s"
+              % (name, report["setup_wns_ps"], report["setup_tns_ps"], report["hold_wns_ps"], report["hold_tns_ps"],
+                 report["parasitics"], report["clocks"], report["unannotated_drivers"],
+                 ", for slew only" if report["corner"] == "typical" else ""))
+    timed = [report for _, report in rows if report["corner"] != "typical"]
+    if timed:
+        setup = min(report["setup_wns_ps"] for report in timed)
+        hold = min(report["hold_wns_ps"] for report in timed)
+        setup_tns = min(report["setup_tns_ps"] for report in timed)
+        hold_tns = min(report["hold_tns_ps"] for report in timed)
+        basis = sorted({"%s parasitics, %s clocks" % (report["parasitics"], report["clocks"]) for report in timed})
+        figure = "setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps (%s)" % (
+            setup, setup_tns, hold, hold_tns, "; ".join(basis))
+        if any(report["parasitics"] != "extracted" for report in timed):
+            notes.append("parasitics are estimated from the placement, not extracted from routed wires")
+        if any(report["clocks"] != "propagated" for report in timed):
+            notes.append("data paths are timed on ideal clocks, because the layout has no clock tree yet")
+    else:
+        figure = "no run could be read"
+        faults.append("no run could be read")
+    for note in notes:
+        print("flat_timing: note: " + note)
+    for fault in faults:
+        print("flat_timing: FAIL " + fault)
+    write_result(args.result, not faults, figure, faults + ["note: " + note for note in notes])
+    print("flat_timing: %s %s" % ("PASS" if not faults else "FAIL", figure))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
