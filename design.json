@@ -35,7 +35,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/nme_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": ["fakeregfile_128x64", "tap_group"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/torus_nme_func.sdc"]},
   "goal": {"figure": "bench_gpixel_per_s", "claimed": 16.0},
