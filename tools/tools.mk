@@ -50,3 +50,11 @@ tool-logs: $(BUILD)/tap_group/reports/summary.txt $(BUILD)/torus_nme/reports/sum
 # SIMULATION
 # $(call simulate,FILE_LIST,TESTBENCH,SEED,LOG), for the testbench's targets.
 simulate = poppy sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
+# CLOCK TREE TO FINAL LAYOUT
+# $(call layout_within,SCRIPT,LOG,SECONDS): a stage that is stopped after SECONDS.
+layout_within = timeout $(3) laypnr -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
+
+# The tree builder spends skew on data paths unless it is bounded, which
+# moves port registers away from the mean arrival that the budgets count from.
+CLOCK_TREE_OPTIONS ?= -max_skew 20
