@@ -19,7 +19,15 @@ tap_group_BLACKBOXES :=
 tap_group_VIEWS :=
 torus_nme_DESIGN := design.json
 torus_nme_BLACKBOXES := tap_group
-torus_nme_VIEWS := $(BUILD)/tap_group/views/tap_group.lef $(BUILD)/tap_group/views/tap_group_SS.lib
+torus_nme_VIEWS := $(BUILD)/tap_group/views/tap_group.lef $(BUILD)/tap_group/views/tap_group_SS.lib $(BUILD)/tap_group/views/tap_group_FF.lib
+tap_group_GDS :=
+torus_nme_GDS := $(BUILD)/tap_group/final/tap_group.gds
+
+# Kit files for the GDS merge.
+KIT_TECH := $(call kit_value,$$klayout_tech)
+KIT_LEFS := $(call kit_value,$$tech_lef $$cell_lefs $$macro_lefs)
+KIT_GDS := $(call kit_value,$$cell_gds)
+KIT_EMPTY := $(call kit_value,$$empty_layouts)
 
 .PHONY: all ci ci-model ci-flow ci-eqcheck ci-early ci-signoff check-floorplan-case check-log-case
 all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/summary.txt $(BUILD)/$(level)/layout.png)
@@ -31,7 +39,7 @@ $(1)_FILES := $$(call design_files,$$($(1)_DESIGN))
 $(BUILD)/$(1)/synth/$(1).v: $$($(1)_FILES) constraints/$(1)_func.sdc tools/synth.tcl $(KIT_SETTINGS) $$($(1)_VIEWS)
 	rm -rf $(BUILD)/$(1)/synth
 	mkdir -p $(BUILD)/$(1)/synth
-	$$(call synthesize,$(1),$(BUILD)/$(1)/synth,constraints/$(1)_func.sdc,$$($(1)_FILES),$$($(1)_BLACKBOXES),$$(filter %.lib,$$($(1)_VIEWS)))
+	$$(call synthesize,$(1),$(BUILD)/$(1)/synth,constraints/$(1)_func.sdc,$$($(1)_FILES),$$($(1)_BLACKBOXES),$$(filter %_SS.lib,$$($(1)_VIEWS)))
 
 .PHONY: synth-$(1)
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
@@ -52,6 +60,17 @@ $(BUILD)/$(1)/$(3)_$(2).odb: $(4) flow/$(2).tcl flow/open.tcl flow/save.tcl flow
 .PHONY: $(2)-$(1)
 $(2)-$(1): $(BUILD)/$(1)/$(3)_$(2).odb
 endef
+# From the clock tree on, each stage reads both corners and may be stopped
+# after its time, in seconds.
+define routed_stage_rule
+$(BUILD)/$(1)/$(3)_$(2).odb: $(4) flow/$(2).tcl $(5) flow/open_corners.tcl flow/save.tcl flow/settings/$(1).tcl $(KIT_SETTINGS) constraints/$(1)_func.sdc $$($(1)_VIEWS)
+	$$(call stage_environment,$(1)) $(6) STAGE_IN=$(4) STAGE_OUT=$(BUILD)/$(1)/$(3)_$(2) \
+		$$(call layout_within,flow/$(2).tcl,$(BUILD)/$(1)/$(3)_$(2).log,$(7))
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(BUILD)/$(1)/$(3)_$(2).odb
+endef
+
 define level_stages
 $(call stage_rule,$(1),floorplan,1,$(BUILD)/$(1)/synth/$(1).v)
 $(call stage_rule,$(1),power_grid,2,$(BUILD)/$(1)/1_floorplan.odb)
@@ -59,6 +78,36 @@ $(call stage_rule,$(1),scan_swap,3,$(BUILD)/$(1)/2_power_grid.odb)
 $(call stage_rule,$(1),global_place,4,$(BUILD)/$(1)/3_scan_swap.odb)
 $(call stage_rule,$(1),scan_stitch,5,$(BUILD)/$(1)/4_global_place.odb)
 $(call stage_rule,$(1),place,6,$(BUILD)/$(1)/5_scan_stitch.odb)
+$(call routed_stage_rule,$(1),clock_tree,7,$(BUILD)/$(1)/6_place.odb,flow/clock_tree_$(1).tcl,CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)",600)
+$(call routed_stage_rule,$(1),global_route,8,$(BUILD)/$(1)/7_clock_tree.odb,,CLOCK_TREE_BUILT=1,900)
+$(call routed_stage_rule,$(1),detailed_route,9,$(BUILD)/$(1)/8_global_route.odb,,CLOCK_TREE_BUILT=1,3600)
+
+# FINAL LAYOUT
+# Extracted timing at both corners, the final database, DEF, netlist, SPEF
+# and SDC, and the GDS with every cell's layout merged in.
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/9_detailed_route.odb flow/final.tcl flow/open_corners.tcl flow/settings/$(1).tcl $(KIT_SETTINGS) $$($(1)_VIEWS)
+	$$(call stage_environment,$(1)) CLOCK_TREE_BUILT=1 STAGE_IN=$$< FINAL=$(BUILD)/$(1)/final/$(1) \
+		$$(call layout_within,flow/final.tcl,$(BUILD)/$(1)/10_final.log,900)
+	$$(call check_layout_log,$(foreach stage,7_clock_tree 8_global_route 9_detailed_route 10_final,$(BUILD)/$(1)/$(stage).log))
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/gds.py $$($(1)_GDS)
+	python3 flow/gds.py --def $$< --tech $(KIT_TECH) --top $(1) --out $$@ --allow-empty '$(KIT_EMPTY)' \
+		$$(addprefix --lef ,$(KIT_LEFS) $$(filter %.lef,$$($(1)_VIEWS))) $$(addprefix --gds ,$(KIT_GDS) $$($(1)_GDS)) \
+		> $(BUILD)/$(1)/11_gds.log 2>&1 || (cat $(BUILD)/$(1)/11_gds.log; false)
+	cat $(BUILD)/$(1)/11_gds.log
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final/$(1).def flow/picture.tcl
+	$$(call stage_environment,$(1)) STAGE_IN=$$< PICTURE=$$@ PICTURE_RESOLUTION=0.25 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1
+	test -s $$@
+
+.PHONY: final-$(1) gds-$(1) signoff-$(1)
+final-$(1): $(BUILD)/$(1)/final/$(1).def
+gds-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final.png
+
+# A whole sign-off run of the level, which empties its own folder first.
+signoff-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final.png
+	signoff run signoff/$(1).toml -j $(THREADS)
 
 # REPORTS AND PICTURE
 $(BUILD)/$(1)/reports/summary.txt: $(BUILD)/$(1)/6_place.odb flow/reports.tcl
@@ -87,11 +136,12 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
 # PARTITION VIEWS
-# The top's abstract and timing views of the placed partition, one corner a session.
-$(BUILD)/tap_group/views/tap_group.lef $(BUILD)/tap_group/views/tap_group_SS.lib &: $(BUILD)/tap_group/6_place.odb flow/views.tcl
+# The top's abstract and timing views of the routed partition, one corner a
+# session, from constraints without port drivers.
+$(BUILD)/tap_group/views/tap_group.lef $(BUILD)/tap_group/views/tap_group_SS.lib $(BUILD)/tap_group/views/tap_group_FF.lib &: $(BUILD)/tap_group/final/tap_group.def flow/views.tcl
 	mkdir -p $(BUILD)/tap_group/views
 	for corner in SS TT FF; do \
-		$(call stage_environment,tap_group) STAGE_IN=$< VIEWS=$(BUILD)/tap_group/views CORNER=$$corner \
+		$(call stage_environment,tap_group) STAGE_IN=$(BUILD)/tap_group/final/tap_group.odb VIEWS=$(BUILD)/tap_group/views CORNER=$$corner \
 			$(call layout,flow/views.tcl,$(BUILD)/tap_group/views/views_$$corner.log) || exit 1; \
 	done
 .PHONY: views-tap_group
@@ -135,6 +185,29 @@ check-floorplan-case:
 # The log check must reject a constraint that matches nothing.
 check-log-case:
 	! $(call check_layout_log,tools/logs/unmatched_constraint.log)
+
+# SIGN-OFF
+# Every level from a clean build to GDS, partition first, then the sign-off
+# of each level and the project's own checks. A failing level does not stop
+# the next one, and the target fails at the end if any step failed.
+-include scripts/checks/checks.mk
+SIGNOFF_LOG := $(BUILD)/signoff.log
+.PHONY: signoff power-sources
+signoff:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(SIGNOFF_LOG)
+	status=0; \
+	for level in $(LEVELS); do \
+		$(MAKE) signoff-$$level 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+	done; \
+	if [ -f scripts/checks/checks.mk ]; then $(MAKE) checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+	else echo "signoff: scripts/checks/checks.mk is missing, so the project's own checks did not run" | tee -a $(SIGNOFF_LOG); status=1; fi; \
+	grep -E "^SIGNOFF " $(SIGNOFF_LOG); \
+	exit $$status
+
+# The top's supply sources for the IR check, from its grid. The block in
+# signoff/torus_nme.toml between its markers is written by this target.
+power-sources: $(BUILD)/torus_nme/2_power_grid.odb flow/bumps.py
+	python3 flow/bumps.py --def $(BUILD)/torus_nme/2_power_grid.def --config signoff/torus_nme.toml
 
 # REFERENCE MODEL
 .PHONY: model ci-model

@@ -16,9 +16,13 @@ foreach lib [concat [dict get [dict create SS $slow_libs TT $typical_libs FF $fa
 read_db $::env(STAGE_IN)
 
 set ::block_views 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 source $rc_script
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $views/${level}_$corner.spef
+read_spef $views/${level}_$corner.spef
 
 # VIEWS
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib

@@ -60,3 +60,21 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 # PLACEMENT
 set hold_buffer BUFx2_ASAP7_75t_L
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+set ram_clock_terms {wclk rclk}
+set ram_clock_buffer BUFx12_ASAP7_75t_L
+
+# ROUTING
+set rcx_rules $platform_dir/rcx_patterns.rules
+# Each threshold voltage needs fill of its own implant beside its cells.
+set fill_cells [concat $fill_cells [string map {_L _SL} $fill_cells]]
+
+# GDS
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+# The RAM ships with no layout and stands as a black box in the GDS.
+set empty_layouts {fakeregfile_.*}

@@ -1,6 +1,7 @@
 # VIEWS
 set partition_lefs {}
 set partition_libs {}
+set partition_fast_libs {}
 
 # FLOORPLAN
 # Standard cells, taps and RAMs over the core area.
@@ -35,3 +36,11 @@ set scan_fanout 24
 set place_density 0.62
 set max_utilization 0.70
 set setup_margin 0
+
+# CLOCK TREE
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set hold_margin 5                       ;# ps over the constraints' own, kept for flat timing
+
+# ROUTING
+set routing_adjustment 0.25

@@ -3,6 +3,7 @@
 set partition_master tap_group
 set partition_lefs {build/tap_group/views/tap_group.lef}
 set partition_libs {build/tap_group/views/tap_group_SS.lib}
+set partition_fast_libs {build/tap_group/views/tap_group_FF.lib}
 
 # FLOORPLAN
 # Standard cells, taps, queue RAMs and the four partitions over the core area.
@@ -42,3 +43,14 @@ set scan_fanout 24
 set place_density 0.55
 set max_utilization 0.70
 set setup_margin 0
+
+# ROUTING
+set routing_adjustment 0.25
+
+# CLOCK TREE
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+# Flat timing counts the port budgets from the mean arrival over both
+# levels' registers, about 16 ps before the top's own at the fast corner, so
+# the top's input paths need more hold margin than the partition's.
+set hold_margin 20                      ;# ps over the constraints' own

@@ -1,0 +1,156 @@
+source $::env(FLOW_DIR)/open_corners.tcl
+set_dont_use $dont_use_cells
+
+proc location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# CLOCK PIN ON TRACK
+# The floorplan places the clock pin at a point, off its layer's tracks and
+# half outside the die, and the router then leaves the die to reach it. It
+# is placed again at the same point, snapped to a track inside the die.
+set clock_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}]
+set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2.0 / $dbu}]
+place_pin -pin_name clk -layer [[$clock_box getTechLayer] getName] -location [list $clock_x $clock_y] -force_to_die_boundary
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. Later repairs remove
+# buffers that they find idle, so each buffer on a port's net is kept.
+buffer_ports
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getName] eq "clk" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
+detailed_placement
+
+# RAM CLOCK PINS
+# The tree builder puts macros on a tree of their own, which clocks the RAMs
+# well before the flops around them and costs many hold buffers. Their clock
+# pins leave the clock net here and join the nearest leaf of the register
+# tree once it is built.
+set ram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $ram_master} continue
+    foreach name $ram_clock_terms {
+        set iterm [$inst findITerm $name]
+        lappend ram_clock_pins $iterm [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+}
+
+# CLOCK TREE
+# Clock wires are estimated on M5, whose resistance is well below the kit's
+# default clock wire.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+set clock_tree_options [expr {[info exists ::env(CLOCK_TREE_OPTIONS)] ? $::env(CLOCK_TREE_OPTIONS) : {}}]
+source $::env(FLOW_DIR)/clock_tree_$level.tcl
+
+# RAMS ON THE REGISTER TREE
+# A RAM's two clock pins load a leaf like forty flops, so each RAM gets a
+# buffer of its own beside its pins, fed from the net that feeds the nearest
+# leaf of the register tree. It is then clocked with the flops around it.
+# Only buffers are followed from the RAM's own clock net, so a RAM never
+# lands behind a clock gate that its old net did not pass.
+proc leaf_drivers {net} {
+    set leaves {}
+    set loads_flop 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![$master isBlock]} {
+            set loads_flop 1
+        } elseif {[string match BUF* [$master getName]]} {
+            set next [[[$iterm getInst] findITerm Y] getNet]
+            if {$next ne "NULL"} {
+                lappend leaves {*}[leaf_drivers $next]
+            }
+        }
+    }
+    if {$loads_flop} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend leaves $iterm
+            }
+        }
+    }
+    return $leaves
+}
+set ram_buffer_master [[ord::get_db] findMaster $ram_clock_buffer]
+set ram_pins {}
+set ram_roots {}
+foreach {iterm root} $ram_clock_pins {
+    dict lappend ram_pins [[$iterm getInst] getName] $iterm
+    dict set ram_roots [[$iterm getInst] getName] $root
+}
+set ram_index 0
+foreach {name pins} $ram_pins {
+    set ram [$block findInst $name]
+    set root [dict get $ram_roots $name]
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach driver [leaf_drivers [$block findNet $root]] {
+        lassign [location $driver] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "clock_tree: no register leaf under $root for [$ram getName]"
+    }
+    set feed [[[$best getInst] findITerm A] getNet]
+
+    set buffer [odb::dbInst_create $block $ram_buffer_master clkbuf_ram_$ram_index]
+    set net [odb::dbNet_create $block clknet_ram_$ram_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    set box [$ram getBBox]
+    set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+    set buffer_x [expr {$x + $side * int(($macro_halo + 0.5) * $dbu) - ($side < 0 ? [$ram_buffer_master getWidth] : 0)}]
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock_tree: %s on %s, fed from %s" [$ram getName] [$buffer getName] [$feed getName]]
+    incr ram_index
+}
+detailed_placement
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+# CONSTRAINTS ON THE BUILT TREE
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints read only once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+
+# SETUP AND HOLD
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+source $::env(FLOW_DIR)/save.tcl
