@@ -22,22 +22,69 @@
     "rtl/torus_nme.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "torus_nme_tb",
-    "files": ["tb/models/fakeregfile_128x64.v", "tb/torus_nme_tb.sv"],
+    "files": [
+      "tb/models/fakeregfile_128x64.v",
+      "tb/nme_tb_pkg.sv",
+      "tb/torus_nme_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=flat +seed=2",
+      "+test=repeat +seed=3",
+      "+test=quiet +seed=4",
+      "+test=burst +seed=5",
+      "+test=overflow +seed=6",
+      "+test=resets +seed=7",
+      "+test=resets +seed=8",
+      "+test=phase +host_phase=0",
+      "+test=phase +host_phase=1",
+      "+test=registers +seed=11",
+      "+test=cfg_hold +seed=12"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/nme_model.py",
-  "macros": ["fakeregfile_128x64", "tap_group"],
+  "macros": [
+    "fakeregfile_128x64",
+    "tap_group"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/torus_nme_func.sdc"]},
-  "goal": {"figure": "bench_gpixel_per_s", "claimed": 16.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/torus_nme_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gpixel_per_s",
+    "claimed": 16.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

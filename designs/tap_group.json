@@ -10,8 +10,18 @@
     "rtl/tap_group.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "torus_nme_tb",
     "files": [
@@ -28,19 +38,46 @@
       "rtl/nme_map_bridge.sv",
       "rtl/torus_nme.sv",
       "tb/models/fakeregfile_128x64.v",
+      "tb/nme_tb_pkg.sv",
       "tb/torus_nme_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_group0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=flat +seed=2",
+      "+test=repeat +seed=3",
+      "+test=quiet +seed=4",
+      "+test=burst +seed=5",
+      "+test=overflow +seed=6",
+      "+test=resets +seed=7",
+      "+test=resets +seed=8",
+      "+test=phase +host_phase=0",
+      "+test=phase +host_phase=1",
+      "+test=registers +seed=11",
+      "+test=cfg_hold +seed=12"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/nme_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/tap_group_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tap_group_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -41,7 +41,7 @@ Findings
      - Write-back history to P11 as forward sources, separate variance
        forward points up to P5, window of gaps 1 to 6 derived from the write
        edge in the specification.
-     - Bench run ``gaps`` (repeat periods 1 to 8 on every tap, map compared
+     - Bench run ``repeat`` (repeat periods 1 to 8 on every tap, map compared
        after the scan); pipeline model over every gap.
    * - R3
      - The collector broke the 16-cycle limit. Three taps flagging in one
@@ -51,7 +51,7 @@ Findings
      - One record per pixel cycle (index and tap mask), one write a cycle at
        a fixed latency into alternating RAMs, drop and count only at a full
        queue.
-     - Bench runs ``allflag`` (all taps every cycle, bursts, latency
+     - Bench runs ``burst`` (all taps every cycle, bursts, latency
        assertion at the ports) and ``overflow`` (``cand_ready`` low, exact drop
        rule).
    * - R4
@@ -112,7 +112,7 @@ Findings
        first pixel's unwritten state.
      - medium
      - Only updates that are written back are forward sources.
-     - Bench run ``detect`` (learning off on flat regions); pipeline model
+     - Bench run ``flat`` (a detection scan with learning off on the learned bins); pipeline model
        with the learn bit free.
    * - R10
      - The spine had no room for the bin level: a key formed before the
@@ -151,7 +151,7 @@ Findings
      - The datapath uses copies held in the ``clk`` domain, loaded only with
        the engine stopped and drained. Configuration writes end with SLVERR
        unless RUN = 0 and BUSY = 0.
-     - Bench run ``cfghold``.
+     - Bench run ``cfg_hold``.
    * - N4
      - The ``cfg_clk`` phase after a chip reset was random. The divider's
        clear followed the raw reset ports, so two engines released by one
