@@ -145,8 +145,9 @@ slave serves one transfer at a time.
 - When a complete write and a read are both waiting to be executed on the
   same edge, the write goes first. A read issued after the response of a
   write to the same address returns the written value.
-- A register write is executed on the edge on which address and data are
-  both held, and ``axi_bvalid`` rises on that edge. A register read is
+- A register write is executed on the first ``cfg_clk`` edge after both
+  its address and its data have been accepted, and ``axi_bvalid`` rises on
+  that edge. A register read is
   answered on the edge after it is accepted. Map accesses take several
   ``clk`` cycles more.
 - While a response waits for its ready, no other transfer is executed.
@@ -242,7 +243,8 @@ clears ``RUN``. Both are asserted asynchronously. Assertion takes effect
 within three ``clk`` edges and release within four ``clk`` edges of the
 port's change, one edge later when the change meets an edge. The AXI
 outputs are forced low at the first ``cfg_clk`` edge after the assertion
-has taken effect, so within four ``clk`` cycles. The minimum assertion
+has taken effect, so within four ``clk`` cycles, or five in a chip reset
+that moves the ``cfg_clk`` phase. The minimum assertion
 length of each is 8 ``clk`` cycles (8 ns). A shorter pulse may be ignored
 or may reset the domain.
 

@@ -84,7 +84,8 @@ s = +1, -1 moved the mean by one LSB down and never up, and (d*d - V) >>> 8
 stayed below one variance LSB, so every pixel was flagged. The unused bits
 now extend the fractions, three for the mean and five for the variance.
 With them, the same input gives a mean that alternates between 0 and
--1/256 and a variance that settles at 1809/2048 (0.883) in the base revision
+-1/256 (between 0 and +1/256 in the rounding revision, for one starting
+sign) and a variance that settles at 1809/2048 (0.883) in the base revision
 and 1937/2048 (0.946) in the rounding revision. Nothing is flagged with
 T = 4 once the variance has built up. A fresh bin with zero variance flags
 its first 19 pixels (16 in the rounding revision), so a minimum count of at
