@@ -204,6 +204,15 @@ signoff:
 	grep -E "^SIGNOFF " $(SIGNOFF_LOG); \
 	exit $$status
 
+# The GDS merge must reject a layout with cells that have no layout: here
+# the SLVT cells, whose library is left out.
+.PHONY: check-gds-case
+check-gds-case: $(BUILD)/tap_group/final/tap_group.def flow/gds.py
+	! python3 flow/gds.py --def $< --tech $(KIT_TECH) --top tap_group --out $(BUILD)/tap_group/gds_case.gds \
+		--allow-empty '$(KIT_EMPTY)' $(addprefix --lef ,$(KIT_LEFS)) --gds $(firstword $(KIT_GDS)) \
+		> $(BUILD)/tap_group/gds_case.txt 2>&1
+	grep "gds: no layout for" $(BUILD)/tap_group/gds_case.txt
+
 # The top's supply sources for the IR check, from its grid. The block in
 # signoff/torus_nme.toml between its markers is written by this target.
 power-sources: $(BUILD)/torus_nme/2_power_grid.odb flow/bumps.py

@@ -1,10 +1,3 @@
-"""Writes the top's supply sources for the sign-off's IR check from its DEF.
-
-Bumps stand on a square grid centred on the die, VDD and VSS alternating
-like a chessboard. Each bump feeds the M9 straps of its own net that lie
-under its pad, at several points along each strap.
-"""
-
 import argparse
 import re
 
@@ -32,9 +25,11 @@ def sources(die, straps, layer, pitch, pad, points):
     power = straps[("VDD", layer)]
     ground = straps[("VSS", layer)]
 
-    # The columns sit midway between a VDD strap and the VSS strap beside
-    # it, so that with the pitch a multiple of the strap pitch every pad
-    # covers a strap of each net.
+    # Bumps alternate between VDD and VSS like a chessboard, and each feeds
+    # its own net's M9 straps under its pad at several points. The columns
+    # sit midway between a VDD strap and the VSS strap beside it, so that
+    # with the pitch a multiple of the strap pitch every pad covers a strap
+    # of each net.
     pair = min(ground, key=lambda x: abs(x - power[0])) - power[0]
     columns = int((die_x2 - die_x1 - pad) // pitch) + 1
     rows = int((die_y2 - die_y1 - pad) // pitch) + 1

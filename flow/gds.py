@@ -1,5 +1,3 @@
-"""Streams a routed DEF to GDS with KLayout and merges the cells' layouts."""
-
 import argparse
 import re
 import sys

@@ -1,5 +1,5 @@
-First make signoff
-==================
+Make signoff
+============
 
 ``make signoff`` removed both levels' build folders, rebuilt the partition
 and the top from synthesis to GDS, ran a whole sign-off of each level and
@@ -28,8 +28,8 @@ What failed:
   edge 8 while the ``cfg_clk`` domain is in reset. In this run only the
   partition is a netlist, and those outputs come from the top's RTL. The
   testbench was being changed while these runs went on (its file changed
-  during this one), so the cause is not settled. It is now in
-  ``signoff/pending``.
+  during this one), so the cause is not settled. The same runs passed in
+  the second ``make signoff`` below.
 - ``torus_nme`` ``design`` and ``gatesim``: pending rows under which
   nothing failed any more (the design file now lists the partition among
   its macros, and the top's gate-level runs passed). Both rows are
@@ -85,3 +85,30 @@ clock slew                not applicable, no clock slew limit is set
 ========================= =========================================================
 
 Nothing in this run is signed off.
+
+Second run
+----------
+
+After the stale rows were removed and the top's figures recorded again,
+``make signoff`` ran once more (39 minutes). Both layouts came out with the
+same cell counts and the same sign-off figures as above. Between the two runs
+the testbench was changed again, and its gate-level runs and mutants now
+gave other results::
+
+    SIGNOFF FAIL tap_group (not signed off): 26 passed; failed: gatesim; open: mutants;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF FAIL torus_nme (not signed off): 26 passed; failed: mutants, levels;
+    open: crossings, ir; not applicable: frozen, antenna, rebuilt, faults
+
+- ``tap_group`` ``gatesim`` failed only on its pending row, under which
+  nothing failed this time. The row is removed.
+- ``torus_nme`` ``mutants`` failed only on its pending row: the testbench
+  now catches 96.7% of the drawn mutants at the top. The row is removed.
+- ``torus_nme`` ``levels`` follows from the partition's FAIL, and
+  ``record`` passed.
+- The project's checks passed as before (8 passed, 1 not applicable).
+
+The partition's sign-off was then run once more on its own with the
+rows as they now stand (see the table of runs). What stays open is the
+partition's ``mutants``, the reset crossing at the top and the top's IR
+drop.
