@@ -29,7 +29,7 @@ KIT_LEFS := $(call kit_value,$$tech_lef $$cell_lefs $$macro_lefs)
 KIT_GDS := $(call kit_value,$$cell_gds)
 KIT_EMPTY := $(call kit_value,$$empty_layouts)
 
-.PHONY: all ci ci-model ci-flow ci-eqcheck ci-early ci-signoff check-floorplan-case check-log-case
+.PHONY: all ci ci-model ci-flow ci-equivalence ci-early ci-function check-floorplan-case check-log-case
 all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/summary.txt $(BUILD)/$(level)/layout.png)
 
 # SYNTHESIS
@@ -150,7 +150,7 @@ views-tap_group: $(BUILD)/tap_group/views/tap_group.lef
 # EQUIVALENCE
 # The stitched netlist of the partition against its RTL, in functional mode
 # with the scan outputs taken off both sides.
-EQUIVALENCE_DIR := $(BUILD)/tap_group/eqcheck
+EQUIVALENCE_DIR := $(BUILD)/tap_group/equivalence
 $(EQUIVALENCE_DIR)/proved: $(BUILD)/tap_group/5_scan_stitch.odb $(BUILD)/tap_group/synth/tap_group.v
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/ref
@@ -163,15 +163,20 @@ $(EQUIVALENCE_DIR)/proved: $(BUILD)/tap_group/5_scan_stitch.odb $(BUILD)/tap_gro
 # CONTINUOUS INTEGRATION
 ci-flow: check-tap_group
 
-ci-eqcheck: $(EQUIVALENCE_DIR)/proved
+ci-equivalence: $(EQUIVALENCE_DIR)/proved
 
 ci-early: $(BUILD)/tap_group/5_scan_stitch.odb $(BUILD)/torus_nme/synth/torus_nme.v
 	signoff run signoff/tap_group.toml --early $(BUILD)/tap_group/5_scan_stitch.def
 	signoff run signoff/torus_nme.toml --early $(BUILD)/torus_nme/synth/torus_nme.v
 
-ci-signoff:
-	signoff run signoff/tap_group.toml --only lock,design,bench
-	signoff run signoff/torus_nme.toml --only lock,design,bench
+# Function checks of both levels side by side, each in its own out folder.
+ci-function:
+	mkdir -p $(BUILD)/ci
+	signoff run signoff/tap_group.toml -j $(THREADS) --only lock,design,bench,coverage,mutants > $(BUILD)/ci/function_tap_group.log 2>&1 & first=$$!; \
+	signoff run signoff/torus_nme.toml -j $(THREADS) --only lock,design,bench,coverage,mutants > $(BUILD)/ci/function_torus_nme.log 2>&1; second=$$?; \
+	wait $$first; first=$$?; \
+	grep -hE "^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +fail" $(BUILD)/ci/function_tap_group.log $(BUILD)/ci/function_torus_nme.log; \
+	test $$first -eq 0 -a $$second -eq 0
 
 # The floorplan check must reject a placement whose west RAM is not mirrored.
 check-floorplan-case:
@@ -226,4 +231,7 @@ model:
 ci-model:
 	python3 -m pytest -q tests/model
 
-ci: ci-model ci-signoff ci-flow ci-eqcheck ci-early check-floorplan-case check-log-case
+ci:
+	python3 scripts/ci.py --threads 4 --background ci-function \
+		ci-model ci-flow ci-equivalence ci-early check-floorplan-case check-log-case \
+		check-scan-case check-reset-x-case check-targets-case
