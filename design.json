@@ -5,6 +5,7 @@
     "rtl/nme_icg.sv",
     "rtl/nme_sync2.sv",
     "rtl/nme_clkmux.sv",
+    "rtl/nme_testmux.sv",
     "rtl/nme_ram_128x64.sv",
     "rtl/tap_pipe.sv",
     "rtl/group_map_port.sv",

@@ -27,6 +27,7 @@
     "files": [
       "rtl/nme_sync2.sv",
       "rtl/nme_clkmux.sv",
+      "rtl/nme_testmux.sv",
       "rtl/nme_rst_sync.sv",
       "rtl/nme_clkgen.sv",
       "rtl/nme_ingress.sv",

@@ -41,7 +41,20 @@ module nme_rst_sync (
   end
 
   // TEST BYPASS
-  assign core_rst_n = test_mode ? rst_n : core_stage2_n;
-  assign config_rst_n = test_mode ? cfg_rst_n : config_stage2_n;
+  // Fixed cells keep the raw port off the functional reset once test_mode
+  // is tied low, which a synthesized mux does not guarantee.
+  nme_testmux u_core_bypass (
+    .select (test_mode),
+    .in0    (core_stage2_n),
+    .in1    (rst_n),
+    .out    (core_rst_n)
+  );
+
+  nme_testmux u_config_bypass (
+    .select (test_mode),
+    .in0    (config_stage2_n),
+    .in1    (cfg_rst_n),
+    .out    (config_rst_n)
+  );
 
 endmodule
