@@ -1,0 +1,23 @@
+RTL restructuring
+=================
+
+The first RTL that passed the whole testbench is the first freeze: commit
+e8e5412, the partition's RTL on top of the top level's (8bf4a7a). Every
+change to the RTL after it is listed here against that freeze, with the
+evidence that it is cycle-exact and that no latency grew.
+
+The mean and variance loops were designed for speed before the freeze
+(both forward candidates computed and selected at the end, the shift
+select decoded once in ``group_cfg``, each loop summed as one
+multi-operand addition), so placed timing at the slow corner was within
+the plan's 5% of the period from the first placement (+59 ps in the
+partition, +128 ps at the top). No timing restructuring has been needed
+since.
+
+Changes after the first freeze
+------------------------------
+
+=========== ================================================ ========================================
+commit      change                                           evidence
+=========== ================================================ ========================================
+=========== ================================================ ========================================

@@ -2,18 +2,74 @@
 
 Torus-NME is the noise-map sensitivity engine of a wafer-inspection image
 processor. Each of its 16 sensor taps delivers a test pixel, a reference
-pixel and a care-area class every cycle. The engine keeps an exponentially
-weighted mean and variance of the difference for each of 128 bins per tap,
-flags pixels whose squared deviation exceeds the class threshold squared
-times the bin variance, and queues the flags as 64-bit candidate records.
-The host reads and writes the maps over AXI4-Lite.
+pixel and a care-area class every cycle. For each of 128 bins per tap the
+engine keeps an exponentially weighted mean and variance of the
+test-minus-reference difference, flags pixels whose squared deviation
+exceeds the class threshold squared times the bin variance, and queues the
+flags as 64-bit candidate records for the defect-merge block. The host
+reads and writes the maps over AXI4-Lite.
 
-The block is implemented in ASAP7 at 1.0 GHz with two levels: the top
-`torus_nme` and the hardened partition `tap_group`, placed four times.
+The block is implemented in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with two
+levels: the top `torus_nme` (400 x 160 um core) and the hardened partition
+`tap_group` (four tap pipelines and four 128x64 map RAMs), placed four
+times along the north edge.
+
+![torus_nme, routed](runs/layout_small.png)
 
 ## Status
 
-Work in progress. The figures below name the run and commit they come from.
+Neither level is signed off yet. The base revision is routed to GDS at
+both levels with clean routing, DRC and LVS and met timing at every
+corner and mode. The rounding ECO has not been started.
+
+Figures below come from the second `make signoff` (run record
+runs/make_signoff.rst), on the flow and RTL of commit 59a473a, except
+where a row names another run. Commit 8bf24f6 changed the reset
+synchronizer's test bypass afterwards, to clear the crossing check; the
+whole sign-off has not been run again on it.
+
+| target | limit | tap_group | torus_nme |
+|---|---|---|---|
+| setup slack, slow corner, both modes | >= 0 | +52.5 ps | +88.7 ps |
+| hold slack, fast corner, both modes | >= 0 | +7.6 ps | +8.8 ps |
+| flat timing across the levels (project check) | >= 0 | | setup +35.9 ps, hold +7.6 ps |
+| clock insertion, flat (project check) | <= 600 ps | | 444 ps |
+| clock skew across the levels (project check) | <= 100 ps | | 67 ps |
+| static IR drop | 0.5% / 2.5% | 0.44% | 8.4% (open) |
+| SLVT share (project check) | <= 32% | 5.4% at most | |
+| utilization at the start (project check) | 54% / 52% | 53.7% | 51.6% |
+| channels between partitions (project check) | <= 12 um | | 10.03 um |
+| throughput (bench) | >= 12 Gpixel/s | 16.0 Gpixel/s, 1.0 pixel per tap and cycle | |
+| west port to queue (bench assertion) | 16 cycles | 16 registers | |
+| map read to write-back | <= 8 cycles | 5 | |
+| router and DRC markers | 0 | 0 | 0 |
+| placed cells | about 106,000 in all | 22,710 (x4) | 24,416 (115,256 in all) |
+| sign-off verdict | SIGNOFF PASS | FAIL (a stale pending row) | FAIL (levels, IR, crossings) |
+
+## Closed and open
+
+Closed:
+
+- Specification, interface note, review table, reference model and the two
+  Murphi models.
+- RTL of every unit at full size, and a testbench written from the
+  specification that passes all twelve runs in both simulators, with
+  99.6% of lines and 97.8% of branches covered and 29 of 30 mutants
+  caught (20 of 20 in control logic) in the testbench's own sign-off run.
+- Constraints by level and mode, the flow from synthesis to GDS with scan,
+  clock trees, routing, partition views per corner and the GDS merge.
+- The project's own checks: scan shift through all 20 chains, the
+  four-state reset check, flat timing, utilization, SLVT share, channels,
+  clock insertion and skew (8 passed, clock-pin slew not applicable).
+
+Open (each stands in signoff/pending with its figure):
+
+- `torus_nme:ir`: the top's static drop is 8.4% (VDD) and 7.5% (VSS)
+  against its 2.5% share. The upper power grid over the partitions is
+  being redesigned.
+- `torus_nme:crossings:reset/rst_n`: fixed in RTL at 8bf24f6, to be
+  confirmed by the next whole run.
+- The RTL freeze, the rounding ECO and the release.
 
 ## Documents
 
@@ -21,12 +77,30 @@ Work in progress. The figures below name the run and commit they come from.
   resets, floorplan and clocking.
 - doc/interface.rst: ports, registers and behaviour at the boundary.
 - doc/design_review.rst: the review of the plan and what covers each finding.
-- tools/README.rst: the tools and which one runs each step.
+- doc/integration.rst: what the chip around the block must provide.
+- doc/verification.rst: the project's own checks.
+- doc/restructuring.rst: RTL changes after the first freeze.
+- flow/README.rst: the flow's stages and make targets.
+- tb/README.rst: the testbench's runs and what it does not check.
+- model/README.rst: the reference model and the Murphi models.
+- tools/README.rst: the tools, their versions and which one runs each step.
+- runs/: the run table and a record of each run that decided something.
 
 ## Tests
 
-The test command is `make ci` (also run by `.ci/run`).
+The test command is `make ci`, which `.ci/run` calls after installing
+pytest. It runs the reference model's tests, the sign-off command's lock,
+design, bench, coverage and mutant checks at both levels, the partition's
+flow through scan stitching with its stage checks, the equivalence proof of
+that netlist against the RTL, the sign-off command's early run on both
+levels, and the failing cases of the project's own checks. It ends with a
+line 'N passed, N failed'.
 
-The sign-off command `signoff` (installed on the machine, not part of this
-repository) is the project's sign-off. Only its SIGNOFF PASS signs a level
-off.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+sign-off command on each level, partition first, and then the project's
+own checks. `make model` runs the Murphi models (outside CI; the apt
+package rumur).
+
+The sign-off command `signoff` is installed on the machine and is not part
+of this repository. It is the project's sign-off, and only its SIGNOFF PASS
+signs a level off.
