@@ -226,6 +226,7 @@ power-sources: $(BUILD)/torus_nme/2_power_grid.odb flow/bumps.py
 # REFERENCE MODEL
 .PHONY: model ci-model
 model:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model/murphi all
 
 ci-model:
