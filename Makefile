@@ -236,3 +236,20 @@ ci:
 	python3 scripts/ci.py --threads 4 --background ci-function \
 		ci-model ci-flow ci-equivalence ci-early check-floorplan-case check-log-case \
 		check-scan-case check-reset-x-case check-targets-case
+
+# TESTBENCH IN THE SIMULATOR
+# The twelve runs of design.json, four-state, with the project's cell models.
+BENCH_DIR := $(BUILD)/bench
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+.PHONY: bench
+bench: $(CELL_MODELS)
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(call design_files,design.json) $(CELL_MODELS) tb/scan/asap7_sequential.v \
+		tb/models/fakeregfile_128x64.v tb/nme_tb_pkg.sv tb/torus_nme_tb.sv > $(BENCH_DIR)/files.f
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+		log=$(BENCH_DIR)/$$(echo $$run | tr -c 'a-z0-9_=\n' '_').log; \
+		$(call simulate_run,$(BENCH_DIR)/files.f,torus_nme_tb,$$(echo $$run | tr ',' ' ') +period_ns=1.0,$$log); \
+		if tail -1 $$log | grep -q "BENCH PASS"; then echo "PASS $$run"; else echo "FAIL $$run"; status=1; fi; \
+	done; \
+	exit $$status
