@@ -20,4 +20,17 @@ Changes after the first freeze
 =========== ================================================ ========================================
 commit      change                                           evidence
 =========== ================================================ ========================================
+8bf24f6     The reset synchronizers' test bypass is built     Not a timing change. The functional
+            from fixed cells (``nme_testmux``), because        path is unchanged with ``test_mode`` at
+            synthesis had merged it into a gate that the      0; the twelve bench runs pass unchanged
+            raw ``rst_n`` also fed in functional mode, which  (``make bench``), and no latency moved.
+            the sign-off's crossing check reported.
 =========== ================================================ ========================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8bf24f6. A later change to rtl/ needs a reason
+from a sign-off report, a review finding or a failing test, written in its
+commit message and in the table above. The rounding revision is not an
+RTL change of the base design: it is a patch applied to a copy.

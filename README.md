@@ -69,7 +69,10 @@ Open (each stands in signoff/pending with its figure):
   being redesigned.
 - `torus_nme:crossings:reset/rst_n`: fixed in RTL at 8bf24f6, to be
   confirmed by the next whole run.
-- The RTL freeze, the rounding ECO and the release.
+- The rounding ECO and the release.
+
+The RTL is frozen at commit 8bf24f6 (doc/restructuring.rst). CI runs
+coverage from the freeze on.
 
 ## Documents
 
