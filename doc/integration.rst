@@ -40,14 +40,14 @@ Resets
 Port timing
 -----------
 
-============================ ================================================
-ports                        budget outside the block
-============================ ================================================
-``pix_*``, ``cfg_phase``     input 450 ps after ``clk``
+============================= ===================================
+ports                         budget outside the block
+============================= ===================================
+``pix_*``, ``cfg_phase``      input 450 ps after ``clk``
 ``cand_valid``, ``cand_data`` output 400 ps before ``clk``
-``cand_ready``               input 400 ps after ``clk``
-``axi_*``                    900 ps each way against ``cfg_clk``
-============================ ================================================
+``cand_ready``                input 400 ps after ``clk``
+``axi_*``                     900 ps each way against ``cfg_clk``
+============================= ===================================
 
 Budgets count from the mean clock arrival at the block's port registers.
 Every input is driven by the equivalent of a BUFx4 cell and every output

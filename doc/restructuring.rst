@@ -17,15 +17,21 @@ since.
 Changes after the first freeze
 ------------------------------
 
-=========== ================================================ ========================================
-commit      change                                           evidence
-=========== ================================================ ========================================
-8bf24f6     The reset synchronizers' test bypass is built     Not a timing change. The functional
-            from fixed cells (``nme_testmux``), because        path is unchanged with ``test_mode`` at
-            synthesis had merged it into a gate that the      0; the twelve bench runs pass unchanged
-            raw ``rst_n`` also fed in functional mode, which  (``make bench``), and no latency moved.
-            the sign-off's crossing check reported.
-=========== ================================================ ========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - commit
+     - change
+     - evidence
+   * - 8bf24f6
+     - The reset synchronizers' test bypass is built from fixed cells
+       (``nme_testmux``), because synthesis had merged it into a gate that
+       the raw ``rst_n`` also fed in functional mode, which the sign-off's
+       crossing check reported.
+     - Not a timing change. The functional path is unchanged with
+       ``test_mode`` at 0. The twelve bench runs pass unchanged
+       (``make bench``), and no latency moved.
 
 RTL freeze
 ----------

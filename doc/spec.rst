@@ -27,16 +27,23 @@ is 4 (16 taps, 16 Gpixel/s) unless the first synthesis shows that 3
 brings the design nearer 106,000 cells. ``TAPS`` = 4 * ``TAPS_PER_GROUP``.
 Nothing else is scaled to reach a size.
 
-============= ============================================== ======== ========
-level         units                                          cells    macros
-============= ============================================== ======== ========
-``tap_group`` ``tap_pipe`` per tap, ``group_map_port``,       24,000   4 maps
-              ``group_cfg``
-``torus_nme`` ``nme_ingress``, ``nme_spine``, ``nme_binkey``  10,000   2 queue
-              per group, ``nme_collect``, ``nme_cand_queue``,
-              ``nme_axil``, ``nme_map_bridge``, ``nme_clkgen``,
-              ``nme_rst_sync``
-============= ============================================== ======== ========
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - units
+     - cells
+     - macros
+   * - ``tap_group``
+     - ``tap_pipe`` per tap, ``group_map_port``, ``group_cfg``
+     - 24,000
+     - 4 maps
+   * - ``torus_nme``
+     - ``nme_ingress``, ``nme_spine``, ``nme_binkey`` per group,
+       ``nme_collect``, ``nme_cand_queue``, ``nme_axil``,
+       ``nme_map_bridge``, ``nme_clkgen``, ``nme_rst_sync``
+     - 10,000
+     - 2 queue
 
 Cell counts are the plan's estimates. At the first synthesis the
 partition had 19,029 cells and the top 10,351 of its own, 86,467 in all

@@ -32,7 +32,7 @@ if {$grid_top_layer eq "M9"} {
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $via_pitch_m8_m9
 
     define_pdn_grid -name partition -macro -cells $partition_master -grid_over_boundary
-    add_pdn_stripe -grid partition -layer M7 {*}$strap_m7
+    add_pdn_stripe -grid partition -layer M7 {*}$partition_strap_m7
     add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $via_pitch_m6_m7
     add_pdn_connect -grid partition -layers {M7 M8}
 }
@@ -44,6 +44,11 @@ define_pdn_grid -name ram -macro -cells $ram_master -grid_over_boundary
 add_pdn_stripe -grid ram -layer M5 {*}$ram_strap_m5
 add_pdn_connect -grid ram -layers {M4 M5}
 add_pdn_connect -grid ram -layers {M5 M6}
+if {$grid_top_layer eq "M9"} {
+    add_pdn_stripe -grid ram -layer M7 {*}$ram_strap_m7
+    add_pdn_connect -grid ram -layers {M6 M7} -cut_pitch $via_pitch_m6_m7
+    add_pdn_connect -grid ram -layers {M7 M8}
+}
 
 pdngen
 
