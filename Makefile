@@ -107,7 +107,7 @@ gds-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final.png
 
 # A whole sign-off run of the level, which empties its own folder first.
 signoff-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final.png
-	signoff run signoff/$(1).toml -j $(THREADS)
+	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # REPORTS AND PICTURE
 $(BUILD)/$(1)/reports/summary.txt: $(BUILD)/$(1)/6_place.odb flow/reports.tcl
@@ -197,6 +197,8 @@ check-log-case:
 # the next one, and the target fails at the end if any step failed.
 -include scripts/checks/checks.mk
 SIGNOFF_LOG := $(BUILD)/signoff.log
+# --record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
 .PHONY: signoff power-sources
 signoff:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(SIGNOFF_LOG)

@@ -25,7 +25,7 @@ set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set strap_m7 {-width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0}
 set strap_m8 {-width 1.8 -spacing 1.0 -pitch 6.25 -offset 1.0}
 set strap_m9 {-width 1.8 -spacing 1.0 -pitch 6.25 -offset 1.0}
-set partition_strap_m7 {-width 0.544 -spacing 0.192 -pitch 5.4 -offset 1.0}
+set partition_strap_m7 {-width 0.544 -spacing 0.192 -pitch 5.4 -offset 2.0}
 set ram_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3}
 set ram_strap_m7 {-width 0.544 -spacing 0.192 -pitch 2.7 -offset 0.5}
 set via_pitch_m6_m7 {0.34 0.08}
