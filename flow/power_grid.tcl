@@ -39,7 +39,9 @@ if {$grid_top_layer eq "M9"} {
 
 # RAM GRID
 # The RAM's supply pins run across it on M4, so denser M5 straps cross them
-# and reach up to the M6 straps.
+# and reach up to the M6 straps. At the top the queue RAMs stand in the
+# corner farthest from the VDD bumps, so their own M7 straps also join the
+# M6 straps over them to M8.
 define_pdn_grid -name ram -macro -cells $ram_master -grid_over_boundary
 add_pdn_stripe -grid ram -layer M5 {*}$ram_strap_m5
 add_pdn_connect -grid ram -layers {M4 M5}
