@@ -33,3 +33,5 @@ make_signoff,torus_nme,final,75.9,0.0,9.1,,0,53.9,
 make_signoff,torus_nme,signoff,88.7,0.0,8.8,,0,53.9,SIGNOFF FAIL; top paths only; IR drop 8.4%
 make_signoff,both,flat_timing,35.9,0.0,7.6,,,,project check on both levels' netlists and parasitics
 make_signoff,tap_group,signoff,52.5,0.0,7.6,,0,62.3,rerun alone: 27 passed; failed only on the stale mutants row
+signoff_pass,tap_group,signoff,52.5,0.0,7.6,0,0,62.3,make signoff from a clean clone of d336b64: SIGNOFF PASS
+signoff_pass,torus_nme,signoff,6.8,0.0,16.3,,0,53.8,make signoff from a clean clone of d336b64: SIGNOFF PASS; IR 2.22%
