@@ -18,61 +18,58 @@ times along the north edge.
 
 ## Status
 
-Neither level is signed off yet. The base revision is routed to GDS at
-both levels with clean routing, DRC and LVS and met timing at every
-corner and mode. The rounding ECO has not been started.
-
-Figures below come from the second `make signoff` (run record
-runs/make_signoff.rst), on the flow and RTL of commit 59a473a, except
-where a row names another run. Commit 8bf24f6 changed the reset
-synchronizer's test bypass afterwards, to clear the crossing check; the
-whole sign-off has not been run again on it.
+The base revision is signed off at both levels: `make signoff` in a clean
+clone of commit d336b64 gave SIGNOFF PASS for `tap_group` and for
+`torus_nme`, and the project's own checks passed (run record "Sign-off of
+both levels"). The rounding ECO has not been started. Figures below come
+from that run.
 
 | target | limit | tap_group | torus_nme |
 |---|---|---|---|
-| setup slack, slow corner, both modes | >= 0 | +52.5 ps | +88.7 ps |
-| hold slack, fast corner, both modes | >= 0 | +7.6 ps | +8.8 ps |
-| flat timing across the levels (project check) | >= 0 | | setup +35.9 ps, hold +7.6 ps |
-| clock insertion, flat (project check) | <= 600 ps | | 444 ps |
-| clock skew across the levels (project check) | <= 100 ps | | 67 ps |
-| static IR drop | 0.5% / 2.5% | 0.44% | 8.4% (open) |
-| SLVT share (project check) | <= 32% | 5.4% at most | |
+| setup slack, slow corner, both modes | >= 0 | +52.5 ps | +6.8 ps |
+| hold slack, fast corner, both modes | >= 0 | +7.6 ps | +16.3 ps |
+| flat timing across the levels (project check) | >= 0 | | setup +12.4 ps, hold +3.4 ps |
+| clock insertion, flat (project check) | <= 600 ps | | 460 ps |
+| clock skew across the levels (project check) | <= 100 ps | | 70 ps |
+| static IR drop | 0.5% / 2.5% | 0.44% | 2.22% |
+| SLVT share (project check) | <= 32% | 5.9% at most | |
 | utilization at the start (project check) | 54% / 52% | 53.7% | 51.6% |
 | channels between partitions (project check) | <= 12 um | | 10.03 um |
 | throughput (bench) | >= 12 Gpixel/s | 16.0 Gpixel/s, 1.0 pixel per tap and cycle | |
 | west port to queue (bench assertion) | 16 cycles | 16 registers | |
 | map read to write-back | <= 8 cycles | 5 | |
 | router and DRC markers | 0 | 0 | 0 |
-| placed cells | about 106,000 in all | 22,710 (x4) | 24,416 (115,256 in all) |
-| sign-off verdict | SIGNOFF PASS | FAIL (a stale pending row) | FAIL (levels, IR, crossings) |
+| placed cells | about 106,000 in all | 22,710 (x4) | 24,153 (115,000 in all) |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface note, review table, reference model and the two
-  Murphi models.
-- RTL of every unit at full size, and a testbench written from the
-  specification that passes all twelve runs in both simulators, with
-  99.6% of lines and 97.8% of branches covered and 29 of 30 mutants
-  caught (20 of 20 in control logic) in the testbench's own sign-off run.
-- Constraints by level and mode, the flow from synthesis to GDS with scan,
-  clock trees, routing, partition views per corner and the GDS merge.
+- Specification, interface note, review table, integration notes,
+  reference model and the two Murphi models.
+- RTL of every unit at full size, frozen at commit 8bf24f6
+  (doc/restructuring.rst). CI runs coverage from the freeze on.
+- A testbench written from the specification: twelve runs that pass in
+  both simulators, 99.6% of lines and 97.8% of branches covered, and the
+  mutant bars met at both levels.
+- Constraints by level and mode, and the flow from synthesis to GDS with
+  scan, clock trees, routing, partition views per corner, the GDS merge and
+  a power grid fed at modelled bumps.
 - The project's own checks: scan shift through all 20 chains, the
   four-state reset check, flat timing, utilization, SLVT share, channels,
-  clock insertion and skew (8 passed, clock-pin slew not applicable).
+  clock insertion and skew.
 
-Open (each stands in signoff/pending with its figure):
+Open:
 
-- `torus_nme:ir`: the top's static drop is 8.4% (VDD) and 7.5% (VSS)
-  against its 2.5% share. The upper power grid over the partitions is
-  being redesigned.
-- `torus_nme:crossings:reset/rst_n`: fixed in RTL at 8bf24f6, to be
-  confirmed by the next whole run.
-- The rounding ECO and the release.
+- The rounding ECO (patch, ECO script on the routed partition, its own
+  sign-off configurations) and the release of both revisions.
+- Margins that pass but are thin: the top's setup slack (+6.8 ps, from
+  `cand_ready` into the queue's output stage) and flat hold (+3.4 ps).
+- The RAMs have a typical-only view, so every figure that rests on them is
+  an estimate.
 
-The RTL is frozen at commit 8bf24f6 (doc/restructuring.rst). CI runs
-coverage from the freeze on.
+signoff/pending is empty.
 
 ## Documents
 
