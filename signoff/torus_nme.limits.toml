@@ -54,8 +54,12 @@ load_ff = 5.0
 
 [[goal]]
 figure = "bench_gpixel_per_s"
-min = 12.0
+min = 16.0
 
 [[goal]]
 figure = "bench_pixels_per_tap_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 66100.0
