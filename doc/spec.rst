@@ -210,6 +210,94 @@ mean and at P4 for the variance, and registered.
 Pipeline bubbles (``tap_valid`` = 0) move through the stages like pixels,
 so gaps are counted in cycles, not in pixels.
 
+Rounding revision
+-----------------
+
+The rounding revision changes the two update steps of ``tap_pipe`` and
+nothing else: no register, port, stage, forward source or latency. It is
+taken as an ECO on the routed partition, so it must fit in the base
+revision's gates. The budget is 250 cells added or moved per partition,
+over its four pipelines.
+
+How the base sums are built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each loop computes its step as one multi-operand sum, with the shift
+moved onto the operands:
+
+- M' = M + (x >>> k) + ~(M >>> k) + c_M, with x = s * 256.
+- V' = V + (dd >> k) + ~(V >>> k) + c_V.
+
+The carries make up for the k bits that the shifts drop. Let r be the low
+k bits of M, and L = (dd mod 2^k) + (~V mod 2^k) + 1, a sum of k + 2 bits.
+In the base revision c_M = 1 when r = 0, and c_V = L >> k, which is 0 or
+1 because L < 2^(k+1). The low bits of x are zero, since k is at most 8.
+
+Synthesis shares one adder between the two forward candidates of each
+loop. The gap-1 select (``gap1_stage[3]`` for the mean, ``gap1_stage[5]``
+for the variance) chooses the operand bits M[7:0] and V[7:0] ahead of the
+adder, so each pipeline has one mean carry net and two variance carry nets
+(c_V bit 0 and bit 1), and the selected operand bits and the bits L[7:1]
+are nets of the base netlist.
+
+The rounding terms
+~~~~~~~~~~~~~~~~~~
+
+Rounding adds h = 2^(k-1) before the shift. Both changes stay inside the
+carry terms:
+
+- Mean. M' = M + floor((x - M + h) / 2^k) gives c_M = 1 exactly when
+  r <= h, that is when bit k-1 of M is clear or every bit below it is
+  clear. With ``select`` the one-hot k and ``mask`` the low k bits,
+  half = \|(M[7:0] & select), below = \|(M[6:0] & mask[7:1]) and
+  c_M = ~(half & below).
+- Variance. L + h carries into bit k once more exactly when bit k-1 of L
+  is set, so c_V grows by half_V = \|(L[7:0] & select), with
+  L[0] = dd[0] ^ V[0]. It is built as {c_V[1] | (c_V[0] & half_V),
+  c_V[0] ^ half_V}. c_V[1] is never set when the mask matches k, so this
+  equals c_V + half_V for every configuration that ``group_cfg`` can hold.
+
+The other operands and the adders stay as they are. The results keep
+within their formats for the reason given in "Update and detection": a
+rounded step of d or dd - V lies between 0 and that difference.
+
+Gate-level patch
+~~~~~~~~~~~~~~~~
+
+Per pipeline, against the base routed netlist:
+
+========== ====================================================== =======
+term       cells                                                  count
+========== ====================================================== =======
+half       AO222 x 2, AO22, OR3 over the selected M[7:0]           4
+below      AO222 x 2, AO211 over the selected M[6:0]               3
+c_M        NAND2, replacing the base carry at the bit-0 adder     1
+L[0]       XOR2 of dd[0] and the selected V[0]                    1
+half_V     AO222 x 2, AO22, OR3 over L[7:0]                       4
+c_V        XOR2 for bit 0, AO21 for bit 1, replacing both nets    2
+========== ====================================================== =======
+
+That is 15 cells a pipeline and 60 a partition, a quarter of the budget,
+before any buffer that timing repair adds. The base carry logic that
+nothing else reads (about ten cells a pipeline) is removed. No other cell
+is moved: the new cells take free sites near the adders that they feed.
+
+The mean's carry path becomes AO222, OR3 and NAND2 from the selected
+operand bits, one gate deeper than the base's carry (complex gate and
+OR2). It enters the bit-0 full adder's carry input, which sits at the
+start of the adder's carry network, so the loop's worst path may grow by
+one gate delay, about 15 ps at the slow corner. The partition's setup
+slack is over 30 ps, and the loop closes in one cycle as before. The
+variance carries enter the same way at the variance adder's bit 0 and
+bit 1.
+
+The patch is found in the base netlist by function, not by name: the
+patch script simulates the netlist from random register values and finds
+the nets whose values match the carry, operand and L bits of each
+pipeline, so it follows any later change of the base layout. It stops if
+a term matches no net, or several nets that are not copies of one
+another.
+
 Top pipeline and latency
 ------------------------
 
