@@ -191,22 +191,135 @@ check-floorplan-case:
 check-log-case:
 	! $(call check_layout_log,tools/logs/unmatched_constraint.log)
 
+# ROUNDING REVISION
+# The patch in eco/ applied to a copy of the sources, the gate-level patch
+# on the base partition's routed database, and the top's GDS merged anew
+# with the patched partition. The top's layout and clock tree are the base
+# revision's, unchanged.
+ECO := $(BUILD)/eco
+ECO_SOURCE := $(ECO)/src
+ECO_COPIED := rtl tb model tests designs design.json
+tap_group_ECO_FILES := $(addprefix $(ECO_SOURCE)/,$(tap_group_FILES))
+ECO_PARTITION := $(ECO)/tap_group
+ECO_TOP := $(ECO)/torus_nme
+
+# The copies' file lists are moved to the copy, so that its tests and
+# sign-off read the patched files.
+$(ECO_SOURCE)/patched: eco/rounding.patch $(shell find rtl tb model tests designs -type f) design.json
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < eco/rounding.patch
+	sed -i -E 's#"(rtl|tb)/#"$(ECO_SOURCE)/\1/#' $(ECO_SOURCE)/design.json $(ECO_SOURCE)/designs/*.json
+	touch $@
+
+$(ECO_PARTITION)/synth/tap_group.v: $(ECO_SOURCE)/patched constraints/tap_group_func.sdc tools/synth.tcl $(KIT_SETTINGS)
+	rm -rf $(ECO_PARTITION)/synth
+	mkdir -p $(ECO_PARTITION)/synth
+	$(call synthesize,tap_group,$(ECO_PARTITION)/synth,constraints/tap_group_func.sdc,$(tap_group_ECO_FILES),,)
+
+# The patch is found by simulating the base netlist, so it follows any
+# change of the base layout.
+$(ECO_PARTITION)/rounding_patch.tcl: $(BUILD)/tap_group/final/tap_group.def eco/rounding_netlist.py eco/logic.py scripts/checks/netlist.py
+	mkdir -p $(ECO_PARTITION)
+	python3 eco/rounding_netlist.py --netlist $(BUILD)/tap_group/final/tap_group.v --def $< \
+		--registers $(BUILD)/tap_group/synth/registers.tsv $(addprefix --lib ,$(SLOW_LIBS)) \
+		--tcl $@ --report $(ECO_PARTITION)/rounding_patch.txt
+
+$(ECO_PARTITION)/1_eco.odb: $(ECO_PARTITION)/rounding_patch.tcl flow/eco.tcl flow/open_corners.tcl flow/save.tcl flow/settings/tap_group.tcl $(KIT_SETTINGS)
+	$(call stage_environment,tap_group) CLOCK_TREE_BUILT=1 STAGE_IN=$(BUILD)/tap_group/final/tap_group.odb PATCH=$< \
+		STAGE_OUT=$(ECO_PARTITION)/1_eco $(call layout_within,flow/eco.tcl,$(ECO_PARTITION)/1_eco.log,1800)
+
+$(ECO_PARTITION)/final/tap_group.def: $(ECO_PARTITION)/1_eco.odb flow/final.tcl flow/open_corners.tcl flow/settings/tap_group.tcl $(KIT_SETTINGS)
+	mkdir -p $(ECO_PARTITION)/final
+	$(call stage_environment,tap_group) CLOCK_TREE_BUILT=1 STAGE_IN=$< FINAL=$(ECO_PARTITION)/final/tap_group \
+		$(call layout_within,flow/final.tcl,$(ECO_PARTITION)/2_final.log,900)
+	$(call check_layout_log,$(ECO_PARTITION)/1_eco.log $(ECO_PARTITION)/2_final.log)
+
+$(ECO_PARTITION)/final/tap_group.gds: $(ECO_PARTITION)/final/tap_group.def flow/gds.py
+	python3 flow/gds.py --def $< --tech $(KIT_TECH) --top tap_group --out $@ --allow-empty '$(KIT_EMPTY)' \
+		$(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
+		> $(ECO_PARTITION)/3_gds.log 2>&1 || (cat $(ECO_PARTITION)/3_gds.log; false)
+	cat $(ECO_PARTITION)/3_gds.log
+
+$(ECO_PARTITION)/final.png: $(ECO_PARTITION)/final/tap_group.def flow/picture.tcl
+	$(call stage_environment,tap_group) STAGE_IN=$< PICTURE=$@ PICTURE_RESOLUTION=0.25 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(ECO_PARTITION)/final_picture.log 2>&1
+	test -s $@
+
+$(ECO_PARTITION)/views/tap_group.lef $(ECO_PARTITION)/views/tap_group_SS.lib $(ECO_PARTITION)/views/tap_group_FF.lib &: $(ECO_PARTITION)/final/tap_group.def flow/views.tcl
+	mkdir -p $(ECO_PARTITION)/views
+	for corner in SS TT FF; do \
+		$(call stage_environment,tap_group) STAGE_IN=$(ECO_PARTITION)/final/tap_group.odb VIEWS=$(ECO_PARTITION)/views CORNER=$$corner \
+			$(call layout,flow/views.tcl,$(ECO_PARTITION)/views/views_$$corner.log) || exit 1; \
+	done
+
+# The top keeps the base revision's layout. Its final files are copied so
+# that the project's checks read one folder a revision, and its GDS takes
+# the patched partition's cells.
+ECO_TOP_COPIES := $(addprefix final/torus_nme.,odb def v spef sdc) 1_floorplan.def 5_scan_stitch.log
+ECO_PARTITION_COPIES := 1_floorplan.def 5_scan_stitch.log
+$(ECO_TOP)/final/torus_nme.gds: $(BUILD)/torus_nme/final/torus_nme.gds $(ECO_PARTITION)/final/tap_group.gds $(ECO_PARTITION)/views/tap_group.lef flow/gds.py
+	mkdir -p $(ECO_TOP)/final
+	$(foreach file,$(ECO_TOP_COPIES),cp $(BUILD)/torus_nme/$(file) $(ECO_TOP)/$(file);)
+	$(foreach file,$(ECO_PARTITION_COPIES),cp $(BUILD)/tap_group/$(file) $(ECO_PARTITION)/$(file);)
+	python3 flow/gds.py --def $(ECO_TOP)/final/torus_nme.def --tech $(KIT_TECH) --top torus_nme --out $@ --allow-empty '$(KIT_EMPTY)' \
+		$(addprefix --lef ,$(KIT_LEFS) $(ECO_PARTITION)/views/tap_group.lef) $(addprefix --gds ,$(KIT_GDS) $(ECO_PARTITION)/final/tap_group.gds) \
+		> $(ECO_TOP)/3_gds.log 2>&1 || (cat $(ECO_TOP)/3_gds.log; false)
+	cat $(ECO_TOP)/3_gds.log
+
+# The patched netlist against the patched RTL, in functional mode.
+ECO_EQUIVALENCE_DIR := $(ECO_PARTITION)/equivalence
+$(ECO_EQUIVALENCE_DIR)/proved: $(ECO_PARTITION)/final/tap_group.def $(ECO_PARTITION)/synth/tap_group.v
+	rm -rf $(ECO_EQUIVALENCE_DIR)
+	mkdir -p $(ECO_EQUIVALENCE_DIR)/ref
+	$(call reference,tap_group,$(ECO_EQUIVALENCE_DIR),$(tap_group_ECO_FILES),scan_out)
+	$(call equivalence_job,tap_group,$(ECO_PARTITION)/final/tap_group.v,$(ECO_EQUIVALENCE_DIR),$(ECO_PARTITION)/synth/stages,scan_en=0,scan_out)
+	$(call equivalence,$(ECO_EQUIVALENCE_DIR)) || (tail -5 $(ECO_EQUIVALENCE_DIR)/run.txt; false)
+	tail -1 $(ECO_EQUIVALENCE_DIR)/run.txt
+	touch $@
+
+.PHONY: eco-source eco-bench eco-tap_group gds-eco-tap_group gds-eco-torus_nme eco-equivalence signoff-eco-tap_group signoff-eco-torus_nme eco-checks
+eco-source: $(ECO_SOURCE)/patched
+eco-tap_group: $(ECO_PARTITION)/1_eco.odb
+gds-eco-tap_group: $(ECO_PARTITION)/final/tap_group.gds $(ECO_PARTITION)/final.png
+gds-eco-torus_nme: $(ECO_TOP)/final/torus_nme.gds
+eco-equivalence: $(ECO_EQUIVALENCE_DIR)/proved
+
+signoff-eco-tap_group: $(ECO_SOURCE)/patched $(ECO_PARTITION)/synth/tap_group.v $(ECO_PARTITION)/final/tap_group.gds $(ECO_PARTITION)/final.png
+	signoff run signoff/tap_group_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-eco-torus_nme: $(ECO_SOURCE)/patched $(ECO_TOP)/final/torus_nme.gds
+	signoff run signoff/torus_nme_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+# The twelve runs and more of the testbench on the patched copy.
+eco-bench: $(ECO_SOURCE)/patched
+	$(MAKE) bench BENCH_ROOT=$(ECO_SOURCE)/ BENCH_DIR=$(ECO)/bench
+
+# The project's checks on the rounding revision's files, with the patched RTL.
+eco-checks: $(ECO_PARTITION)/final/tap_group.def $(ECO_TOP)/final/torus_nme.gds
+	$(MAKE) project-checks CHECK_STAGE=final CHECK_BUILD=$(ECO) RESET_X_rtl="$(addprefix $(ECO_SOURCE)/,$(torus_nme_FILES))" \
+		RESET_X_synthesis="$(ECO_PARTITION)/synth/tap_group.v $(BUILD)/torus_nme/synth/torus_nme.v"
+
 # SIGN-OFF
-# Every level from a clean build to GDS, partition first, then the sign-off
-# of each level and the project's own checks. A failing level does not stop
-# the next one, and the target fails at the end if any step failed.
+# Every level of both revisions from a clean build to GDS, each partition
+# before its top, then the sign-off of each and the project's own checks on
+# both revisions. A failing level does not stop the next one, and the
+# target fails at the end if any step failed.
 -include scripts/checks/checks.mk
 SIGNOFF_LOG := $(BUILD)/signoff.log
 # --record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 .PHONY: signoff power-sources
 signoff:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(SIGNOFF_LOG)
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO) $(SIGNOFF_LOG)
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) eco-tap_group eco-torus_nme; do \
 		$(MAKE) signoff-$$level 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 	done; \
-	if [ -f scripts/checks/checks.mk ]; then $(MAKE) checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+	if [ -f scripts/checks/checks.mk ]; then \
+		$(MAKE) checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+		$(MAKE) eco-checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 	else echo "signoff: scripts/checks/checks.mk is missing, so the project's own checks did not run" | tee -a $(SIGNOFF_LOG); status=1; fi; \
 	grep -E "^SIGNOFF " $(SIGNOFF_LOG); \
 	exit $$status
@@ -220,10 +333,11 @@ check-gds-case: $(BUILD)/tap_group/final/tap_group.def flow/gds.py
 		> $(BUILD)/tap_group/gds_case.txt 2>&1
 	grep "gds: no layout for" $(BUILD)/tap_group/gds_case.txt
 
-# The top's supply sources for the IR check, from its grid. The block in
-# signoff/torus_nme.toml between its markers is written by this target.
+# The top's supply sources for the IR check, from its grid. The blocks in
+# both revisions' configurations between their markers are written by this
+# target.
 power-sources: $(BUILD)/torus_nme/2_power_grid.odb flow/bumps.py
-	python3 flow/bumps.py --def $(BUILD)/torus_nme/2_power_grid.def --config signoff/torus_nme.toml
+	python3 flow/bumps.py --def $(BUILD)/torus_nme/2_power_grid.def --config signoff/torus_nme.toml --config signoff/torus_nme_eco.toml
 
 # REFERENCE MODEL
 .PHONY: model ci-model
@@ -242,12 +356,13 @@ ci:
 # TESTBENCH IN THE SIMULATOR
 # The twelve runs of design.json, four-state, with the project's cell models.
 BENCH_DIR := $(BUILD)/bench
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_ROOT :=
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(BENCH_ROOT)design.json"))["bench"]["plusargs"]))')
 .PHONY: bench
 bench: $(CELL_MODELS)
 	mkdir -p $(BENCH_DIR)
-	printf '%s\n' $(call design_files,design.json) $(CELL_MODELS) tb/scan/asap7_sequential.v \
-		tb/models/fakeregfile_128x64.v tb/nme_tb_pkg.sv tb/torus_nme_tb.sv > $(BENCH_DIR)/files.f
+	printf '%s\n' $(call design_files,$(BENCH_ROOT)design.json) $(CELL_MODELS) tb/scan/asap7_sequential.v \
+		$(addprefix $(BENCH_ROOT),tb/models/fakeregfile_128x64.v tb/nme_tb_pkg.sv tb/torus_nme_tb.sv) > $(BENCH_DIR)/files.f
 	status=0; \
 	for run in $(BENCH_RUNS); do \
 		log=$(BENCH_DIR)/$$(echo $$run | tr -c 'a-z0-9_=\n' '_').log; \

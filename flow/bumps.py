@@ -56,7 +56,7 @@ def sources(die, straps, layer, pitch, pad, points):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True, help="sign-off configuration to update")
+    parser.add_argument("--config", action="append", required=True, help="sign-off configuration to update")
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch, um")
     parser.add_argument("--pad", type=float, default=16.0, help="pad width, um")
@@ -74,12 +74,13 @@ def main():
     lines.append(END)
     block = "\n".join(lines)
 
-    text = open(args.config).read()
-    if BEGIN in text:
-        text = text[:text.index(BEGIN)] + block + text[text.index(END) + len(END):]
-    else:
-        raise SystemExit(f"bumps: {args.config} has no line '{BEGIN}' to replace")
-    open(args.config, "w").write(text)
+    for config in args.config:
+        text = open(config).read()
+        if BEGIN in text:
+            text = text[:text.index(BEGIN)] + block + text[text.index(END) + len(END):]
+        else:
+            raise SystemExit(f"bumps: {config} has no line '{BEGIN}' to replace")
+        open(config, "w").write(text)
     print(f"bumps: {sum(len(points) for points in found.values())} source points, "
           f"{', '.join(f'{net} {len(points)}' for net, points in found.items())}")
 

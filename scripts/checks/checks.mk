@@ -2,17 +2,20 @@
 # The targets that the sign-off command does not measure, run on the layout
 # of CHECK_STAGE: a stage such as 6_place, or final for the final databases.
 CHECK_STAGE ?= 6_place
+# The folder of the layouts under check: the base revision's, or the
+# rounding revision's (build/eco).
+CHECK_BUILD ?= $(BUILD)
 CHECK_THREADS ?= 4
 CHECK_CPUS ?= 0-3
-CHECKS := $(BUILD)/checks
+CHECKS := $(CHECK_BUILD)/checks
 RESULTS := $(CHECKS)/results
 PARTITION_COPIES := 4
 CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-check_file = $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/$(1)/final/$(1).$(2),$(BUILD)/$(1)/$(CHECK_STAGE).$(2))
+check_file = $(if $(filter final,$(CHECK_STAGE)),$(CHECK_BUILD)/$(1)/final/$(1).$(2),$(CHECK_BUILD)/$(1)/$(CHECK_STAGE).$(2))
 CHECK_CLOCK_TREE := $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_%,$(CHECK_STAGE)),0,1)
 KIT_CELL_LEFS := $(call kit_value,$$cell_lefs $$macro_lefs)
-CHECK_LEFS := $(KIT_CELL_LEFS) $(filter %.lef,$(torus_nme_VIEWS))
+CHECK_LEFS := $(KIT_CELL_LEFS) $(CHECK_BUILD)/tap_group/views/tap_group.lef
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 RAM_MODEL := tb/models/fakeregfile_128x64.v
 
@@ -61,9 +64,9 @@ SCAN_INPUTS := $(CELL_MODELS) tb/scan/asap7_sequential.v tb/scan/scan_shift_tb.s
 # partitions. Reset ports are held inactive while shifting.
 SCAN_NETLISTS_tap_group := $(call check_file,tap_group,v)
 SCAN_NETLISTS_torus_nme := $(call check_file,torus_nme,v) $(call check_file,tap_group,v)
-SCAN_OPTIONS_tap_group := --chains 4 --stitch-log tap_group=$(BUILD)/tap_group/5_scan_stitch.log --hold rst_n=1
-SCAN_OPTIONS_torus_nme := --chains 20 --through tap_group=16 --stitch-log tap_group=$(BUILD)/tap_group/5_scan_stitch.log \
-	--stitch-log torus_nme=$(BUILD)/torus_nme/5_scan_stitch.log --async-port rst_n --async-port cfg_rst_n \
+SCAN_OPTIONS_tap_group := --chains 4 --stitch-log tap_group=$(CHECK_BUILD)/tap_group/5_scan_stitch.log --hold rst_n=1
+SCAN_OPTIONS_torus_nme := --chains 20 --through tap_group=16 --stitch-log tap_group=$(CHECK_BUILD)/tap_group/5_scan_stitch.log \
+	--stitch-log torus_nme=$(CHECK_BUILD)/torus_nme/5_scan_stitch.log --async-port rst_n --async-port cfg_rst_n \
 	--hold rst_n=1 --hold cfg_rst_n=1
 
 check-scan-tap_group: $(SCAN_NETLISTS_tap_group) $(SCAN_INPUTS)
@@ -107,12 +110,12 @@ check-reset-x: $(CELL_MODELS) tb/scan/asap7_sequential.v tb/scan/reset_x_tb.sv $
 # estimated from each level's placement, and every report says so.
 ifeq ($(CHECK_STAGE),final)
 CHECK_PARASITICS := extracted
-check_spef = $(BUILD)/$(1)/final/$(1).spef
+check_spef = $(CHECK_BUILD)/$(1)/final/$(1).spef
 else
 CHECK_PARASITICS := estimated
 check_spef = $(CHECKS)/parasitics/$(CHECK_STAGE)/$(1).spef
 
-$(CHECKS)/parasitics/$(CHECK_STAGE)/%.spef: $(BUILD)/%/$(CHECK_STAGE).odb scripts/checks/estimate_parasitics.tcl
+$(CHECKS)/parasitics/$(CHECK_STAGE)/%.spef: $(CHECK_BUILD)/%/$(CHECK_STAGE).odb scripts/checks/estimate_parasitics.tcl
 	mkdir -p $(dir $@)
 	$(call stage_environment,$*) STAGE_IN=$< SPEF=$@ \
 		timeout 600 $(call layout,scripts/checks/estimate_parasitics.tcl,$(basename $@).log) \
@@ -156,12 +159,12 @@ check-flat-timing: scripts/checks/flat_timing.py
 TARGET_LEFS = $(CHECK_LEFS)
 targets = python3 scripts/checks/targets.py $(1) $(addprefix --lef ,$(TARGET_LEFS)) --result $(RESULTS)/$(subst -,_,$(1)).txt
 
-check-utilization: $(BUILD)/tap_group/1_floorplan.def $(BUILD)/torus_nme/1_floorplan.def \
+check-utilization: $(CHECK_BUILD)/tap_group/1_floorplan.def $(CHECK_BUILD)/torus_nme/1_floorplan.def \
 		$(call check_file,tap_group,def) $(call check_file,torus_nme,def) scripts/checks/targets.py
 	mkdir -p $(RESULTS)
 	$(call targets,utilization) \
-		--level tap_group,$(BUILD)/tap_group/1_floorplan.def,$(call check_file,tap_group,def),54 \
-		--level torus_nme,$(BUILD)/torus_nme/1_floorplan.def,$(call check_file,torus_nme,def),52
+		--level tap_group,$(CHECK_BUILD)/tap_group/1_floorplan.def,$(call check_file,tap_group,def),54 \
+		--level torus_nme,$(CHECK_BUILD)/torus_nme/1_floorplan.def,$(call check_file,torus_nme,def),52
 
 check-slvt: $(call check_file,tap_group,def) $(call check_file,torus_nme,def) scripts/checks/targets.py
 	mkdir -p $(RESULTS)

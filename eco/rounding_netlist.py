@@ -1,0 +1,517 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+import logic
+
+TAPS = 4
+SHIFTS = 8
+MEAN_BITS = 19
+VARIANCE_BITS = 33
+SQUARE_KEPT_BITS = 37
+SQUARE_TO_VARIANCE = 4          # square_p5 bit of dd[0]
+LIBRARY = "_ASAP7_75t_L"
+INVERTERS = re.compile(r"^(INV|BUF|HB)")
+
+# Cells of one pipeline's patch: (name, master, {pin: term}, output term).
+# Terms name nets of the base netlist (operand bits, configuration bits and
+# the carries being replaced) or outputs of earlier cells of the patch.
+MEAN_CELLS = [
+    ("mean_half_low", "AO222x2", {"A1": "m0", "A2": "s0", "B1": "m1", "B2": "s1", "C1": "m2", "C2": "s2"}, "mean_half_low"),
+    ("mean_half_middle", "AO222x2", {"A1": "m3", "A2": "s3", "B1": "m4", "B2": "s4", "C1": "m5", "C2": "s5"}, "mean_half_middle"),
+    ("mean_half_high", "AO22x1", {"A1": "m6", "A2": "s6", "B1": "m7", "B2": "s7"}, "mean_half_high"),
+    ("mean_half", "OR3x1", {"A": "mean_half_low", "B": "mean_half_middle", "C": "mean_half_high"}, "mean_half"),
+    ("mean_below_low", "AO222x2", {"A1": "m0", "A2": "k1", "B1": "m1", "B2": "k2", "C1": "m2", "C2": "k3"}, "mean_below_low"),
+    ("mean_below_middle", "AO222x2", {"A1": "m3", "A2": "k4", "B1": "m4", "B2": "k5", "C1": "m5", "C2": "k6"}, "mean_below_middle"),
+    ("mean_below", "AO211x2", {"A1": "m6", "A2": "k7", "B": "mean_below_low", "C": "mean_below_middle"}, "mean_below"),
+]
+MEAN_CARRY = {"true": ("NAND2x1", {"A": "mean_half", "B": "mean_below"}),
+              "inverted": ("AND2x2", {"A": "mean_half", "B": "mean_below"})}
+
+# The variance carries sit on the variance loop behind the low sum, so their
+# half term is a flat AND-OR in the fast threshold voltage.
+VARIANCE_CELLS = [
+    ("variance_low0", "XOR2x1", {"A": "dd0", "B": "v0"}, "l0"),
+    ("variance_not_half0", "AOI22x1", {"A1": "l0", "A2": "s0", "B1": "l1", "B2": "s1"}, "variance_not_half0"),
+    ("variance_not_half1", "AOI22x1", {"A1": "l2", "A2": "s2", "B1": "l3", "B2": "s3"}, "variance_not_half1"),
+    ("variance_not_half2", "AOI22x1", {"A1": "l4", "A2": "s4", "B1": "l5", "B2": "s5"}, "variance_not_half2"),
+    ("variance_not_half3", "AOI22x1", {"A1": "l6", "A2": "s6", "B1": "l7", "B2": "s7"}, "variance_not_half3"),
+    ("variance_not_half", "AND4x1", {"A": "variance_not_half0", "B": "variance_not_half1", "C": "variance_not_half2",
+                                      "D": "variance_not_half3"}, "variance_not_half"),
+    ("variance_half", "INVx1", {"A": "variance_not_half"}, "variance_half"),
+]
+VARIANCE_CARRY0 = {"true": ("XNOR2x1", {"A": "c0", "B": "variance_not_half"}),
+                   "inverted": ("XOR2x1", {"A": "c0", "B": "variance_not_half"})}
+VARIANCE_CARRY1 = {"true": ("AO21x1", {"A1": "c0", "A2": "variance_half", "B": "c1"}),
+                   "inverted": ("AOI21x1", {"A1": "c0", "A2": "variance_half", "B": "c1"})}
+LIBRARY_FAST = "_ASAP7_75t_SL"
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+# RTL OF BOTH REVISIONS
+def shift_mean(value, select):
+    result = 0
+    for step in range(SHIFTS):
+        if (select >> step) & 1:
+            result |= (signed(value, MEAN_BITS) >> (step + 1)) & ((1 << MEAN_BITS) - 1)
+    return result
+
+
+def shift_variance(value, select):
+    result = 0
+    for step in range(SHIFTS):
+        if (select >> step) & 1:
+            result |= value >> (step + 1)
+    return result
+
+
+def mean_carry(mean, select, mask, rounding):
+    if rounding:
+        half = 1 if mean & select & 0xFF else 0
+        below = 1 if mean & (mask >> 1) & 0x7F else 0
+        return 1 - (half & below)
+    low = ((~mean & 0xFF) & mask) + 1
+    return 1 if low & ~mask & 0x1FF else 0
+
+
+def variance_low(variance, square, mask):
+    return ((square >> SQUARE_TO_VARIANCE) & 0xFF & mask) + ((~variance & 0xFF) & mask) + 1
+
+
+def variance_carry(variance, square, select, mask, rounding):
+    low = variance_low(variance, square, mask)
+    carry = 0
+    for step in range(SHIFTS):
+        if (select >> step) & 1:
+            carry |= (low >> (step + 1)) & 3
+    if rounding:
+        half = 1 if low & select & 0xFF else 0
+        carry = ((carry >> 1) | (carry & half)) << 1 | ((carry & 1) ^ half)
+    return carry
+
+
+def mean_next(mean, difference, select, mask, rounding):
+    aligned = shift_mean((signed(difference, 11) * 256) & ((1 << MEAN_BITS) - 1), select)
+    total = mean + (~shift_mean(mean, select) & ((1 << MEAN_BITS) - 1)) + aligned + mean_carry(mean, select, mask, rounding)
+    return total & ((1 << MEAN_BITS) - 1)
+
+
+def variance_next(variance, square, select, mask, rounding):
+    scaled = square >> SQUARE_TO_VARIANCE
+    total = (variance + shift_variance(scaled, select) + (~shift_variance(variance, select) & ((1 << VARIANCE_BITS) - 1))
+             + variance_carry(variance, square, select, mask, rounding))
+    return total & ((1 << VARIANCE_BITS) - 1)
+
+
+# SEARCH
+class Patch:
+    def __init__(self, args):
+        cells = logic.read_liberty(args.lib)
+        self.design = logic.Design([args.netlist], args.top, cells)
+        self.registers = logic.read_registers(args.registers)
+        self.width = args.patterns
+        self.patterns = logic.Patterns(self.design, self.registers, self.width, args.seed)
+        self.mask = self.patterns.mask
+        self.places = read_places(args.def_file) if args.def_file else {}
+        self.values = self.design.simulate(self.patterns.values, self.width)
+        self.by_value = {}
+        for net, value in self.values.items():
+            self.by_value.setdefault(value, []).append(net)
+        self.inverters = {}
+
+    def word(self, name, bits):
+        return logic.pattern_ints(self.patterns.word(name, bits), self.width)
+
+    def bit(self, name):
+        net, inverted = self.patterns.register_net(name)
+        value = self.values[net] ^ self.mask if inverted else self.values[net]
+        return logic.pattern_ints([value], self.width)
+
+    def nets(self, value):
+        return self.by_value.get(value, []), self.by_value.get(value ^ self.mask, [])
+
+    def operand(self, label, value, near):
+        """A net that carries the term in true polarity, nearest to the given
+        place. Where the base has only its complement, an inverter of the
+        patch makes it, once for every pipeline."""
+        found, inverted = self.nets(value)
+        found = [net for net in found if not net.startswith("1'b")]
+        if found:
+            return min(found, key=lambda net: (self.distance(net, near), net))
+        inverted = [net for net in inverted if not net.startswith("1'b")]
+        if not inverted:
+            raise logic.LogicError("%s: no net of the base netlist carries it" % label)
+        name = "rounding_" + re.sub(r"[^a-z0-9]+", "_", label).strip("_")
+        if name not in self.inverters:
+            source = min(inverted, key=lambda net: (self.distance(net, near), net))
+            self.inverters[name] = (name.replace("rounding_", "rounding_gate_", 1), "INVx1" + LIBRARY, {"A": source}, name)
+        return name
+
+    def distance(self, net, near):
+        driver = self.design.driver.get(net)
+        if not driver or near is None or driver[0] not in self.places:
+            return float("inf")
+        x, y = self.places[driver[0]]
+        return abs(x - near[0]) + abs(y - near[1])
+
+    def root(self, label, value):
+        """The net where a carry of the base netlist is made, and its polarity."""
+        found, inverted = self.nets(value)
+        matching = set(found) | set(inverted)
+        roots = []
+        for net in sorted(matching):
+            if net.startswith("1'b"):
+                raise logic.LogicError("%s: the carry is constant in the base netlist" % label)
+            instance, _ = self.design.driver[net]
+            master, pins = self.design.module.instances[instance]
+            inputs = [self.design.net(pins[pin][0]) for pin in self.design.cells[master]["inputs"] if pins.get(pin)]
+            if INVERTERS.match(master) and len(inputs) == 1 and inputs[0] in matching:
+                continue
+            roots.append((net, "true" if net in found else "inverted"))
+        if len(roots) != 1:
+            raise logic.LogicError("%s: expected one net that makes the carry, found %s" % (label, roots or "none"))
+        return roots[0]
+
+    def place_of(self, net):
+        driver = self.design.driver.get(net)
+        if driver and driver[0] in self.places:
+            return self.places[driver[0]]
+        for instance, _ in self.design.loads.get(net, []):
+            if instance in self.places:
+                return self.places[instance]
+        return None
+
+
+def read_places(path):
+    places = {}
+    inside = False
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if inside:
+                match = component.match(line)
+                if match:
+                    places[match.group(1).replace("\\", "")] = (int(match.group(3)), int(match.group(4)))
+    if not places:
+        raise logic.LogicError("no placed components in %s" % path)
+    return places
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="routed netlist of the base partition")
+    parser.add_argument("--def", dest="def_file", required=True, help="its DEF, for the places of the cells")
+    parser.add_argument("--registers", required=True, help="register record of the base synthesis")
+    parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--top", default="tap_group")
+    parser.add_argument("--patterns", type=int, default=4096)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--tcl", required=True, help="the patch as database edits")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    try:
+        patch = Patch(args)
+        edits, report = build(patch)
+    except logic.LogicError as error:
+        print("rounding_netlist: FAIL %s" % error)
+        with open(args.report, "w") as handle:
+            handle.write("FAIL %s\n" % error)
+        return 1
+    with open(args.tcl, "w") as handle:
+        handle.write("# generated by eco/rounding_netlist.py from %s\n" % args.netlist)
+        handle.write("\n".join(edits) + "\n")
+    with open(args.report, "w") as handle:
+        handle.write("\n".join(report) + "\n")
+    print("\n".join(report))
+    return 0
+
+
+def build(patch):
+    design = patch.design
+    width = patch.width
+    select = patch.word("u_cfg.shift_select", SHIFTS)
+    mask = []
+    for pattern in range(width):
+        mask.append(1)
+    for index in range(1, SHIFTS):
+        bits = patch.bit("u_cfg.low_mask_held[%d]" % index)
+        for pattern in range(width):
+            mask[pattern] |= bits[pattern] << index
+    select_bits = logic.bit_ints(select, SHIFTS)
+    mask_bits = logic.bit_ints(mask, SHIFTS)
+
+    cells = []          # (instance, master, {pin: net}, output net)
+    rewires = []        # (load instance, pin, old net, new net)
+    report = ["rounding patch of %s, %d random patterns" % (design.module.name, width)]
+    removed_roots = []
+    for tap in range(TAPS):
+        prefix = "g_tap[%d].u_pipe." % tap
+        gap1_mean = patch.bit(prefix + "gap1_stage[3]")
+        gap1_variance = patch.bit(prefix + "gap1_stage[5]")
+        loop_mean = patch.word(prefix + "mean_stage[4]", MEAN_BITS)
+        pre_mean = patch.word(prefix + "mean_pre_p3", MEAN_BITS)
+        loop_variance = patch.word(prefix + "variance_stage[6]", VARIANCE_BITS)
+        pre_variance = patch.word(prefix + "variance_pre_p5", VARIANCE_BITS)
+        square = patch.word(prefix + "square_p5", SQUARE_KEPT_BITS)
+        mean = [loop_mean[i] if gap1_mean[i] else pre_mean[i] for i in range(width)]
+        variance = [loop_variance[i] if gap1_variance[i] else pre_variance[i] for i in range(width)]
+
+        # base carries, where the patch connects
+        carry_mean = logic.bit_ints([mean_carry(mean[i], select[i], mask[i], False) for i in range(width)], 1)[0]
+        carry_variance = logic.bit_ints([variance_carry(variance[i], square[i], select[i], mask[i], False)
+                                         for i in range(width)], 2)
+        mean_root = patch.root("tap %d mean carry" % tap, carry_mean)
+        carry0_root = patch.root("tap %d variance carry bit 0" % tap, carry_variance[0])
+        carry1_root = patch.root("tap %d variance carry bit 1" % tap, carry_variance[1])
+        near_mean = patch.place_of(mean_root[0])
+        near_variance = patch.place_of(carry0_root[0])
+
+        # operands
+        terms = {}
+        mean_bits = logic.bit_ints(mean, SHIFTS)
+        low_bits = logic.bit_ints([variance_low(variance[i], square[i], mask[i]) for i in range(width)], SHIFTS)
+        for index in range(SHIFTS):
+            terms["m%d" % index] = patch.operand("tap %d mean bit %d" % (tap, index), mean_bits[index], near_mean)
+            terms["s%d" % index] = patch.operand("shift select bit %d" % index, select_bits[index], near_mean)
+            if index:
+                terms["k%d" % index] = patch.operand("low mask bit %d" % index, mask_bits[index], near_mean)
+        variance_terms = {}
+        for index in range(SHIFTS):
+            variance_terms["s%d" % index] = patch.operand("shift select bit %d" % index, select_bits[index], near_variance)
+        for index in range(1, SHIFTS):
+            variance_terms["l%d" % index] = patch.operand("tap %d variance low sum bit %d" % (tap, index),
+                                                          low_bits[index], near_variance)
+        variance_terms["v0"] = patch.operand("tap %d variance bit 0" % tap, logic.bit_ints(variance, 1)[0], near_variance)
+        variance_terms["dd0"] = patch.operand("tap %d square bit" % tap,
+                                              logic.bit_ints([(square[i] >> SQUARE_TO_VARIANCE) & 1 for i in range(width)], 1)[0],
+                                              near_variance)
+        variance_terms["c0"] = carry0_root[0] if carry0_root[1] == "true" else None
+        variance_terms["c1"] = carry1_root[0] if carry1_root[1] == "true" else None
+        if variance_terms["c0"] is None or variance_terms["c1"] is None:
+            variance_terms["c0"] = patch.operand("tap %d variance carry bit 0" % tap, carry_variance[0], near_variance)
+            variance_terms["c1"] = patch.operand("tap %d variance carry bit 1" % tap, carry_variance[1], near_variance)
+
+        name = "rounding_tap%d_" % tap
+        gate = "rounding_gate_tap%d_" % tap
+        for cell, master, pins, output in MEAN_CELLS:
+            terms[output] = name + output
+            cells.append((gate + cell, master + LIBRARY, {pin: terms[term] for pin, term in pins.items()}, name + output))
+        master, pins = MEAN_CARRY[mean_root[1]]
+        cells.append((gate + "mean_carry", master + LIBRARY, {pin: terms[term] for pin, term in pins.items()}, name + "mean_carry"))
+        for cell, master, pins, output in VARIANCE_CELLS:
+            variance_terms[output] = name + output
+            cells.append((gate + cell, master + LIBRARY_FAST, {pin: variance_terms[term] for pin, term in pins.items()},
+                          name + output))
+        for bit, table, root in ((0, VARIANCE_CARRY0, carry0_root), (1, VARIANCE_CARRY1, carry1_root)):
+            master, pins = table[root[1]]
+            cells.append((gate + "variance_carry%d" % bit, master + LIBRARY_FAST,
+                          {pin: variance_terms[term] for pin, term in pins.items()}, name + "variance_carry%d" % bit))
+
+        # The new carries take the base carries' loads, except loads that
+        # make the other carry or a term that the patch reads.
+        patch_inputs = set(terms.values()) | set(variance_terms.values())
+        keep = cone(design, patch_inputs | {mean_root[0], carry0_root[0], carry1_root[0]}, stop=set())
+        for root, new in ((mean_root[0], name + "mean_carry"), (carry0_root[0], name + "variance_carry0"),
+                          (carry1_root[0], name + "variance_carry1")):
+            moved = 0
+            for instance, pin in design.loads.get(root, []):
+                if instance in keep:
+                    continue
+                rewires.append((instance, pin, root, new))
+                moved += 1
+            if not moved:
+                raise logic.LogicError("tap %d: carry net %s has no load outside the carry logic" % (tap, root))
+            removed_roots.append(root)
+        report.append("tap %d: mean carry %s (%s), variance carries %s (%s) and %s (%s)"
+                      % (tap, mean_root[0], mean_root[1], carry0_root[0], carry0_root[1], carry1_root[0], carry1_root[1]))
+
+    cells = list(patch.inverters.values()) + cells
+
+    # Check the patched netlist against the rounding RTL before writing it.
+    removed = dead_cells(design, rewires, removed_roots, cells)
+    check(patch, cells, rewires, removed, select, mask)
+    report.append("cells added: %d" % len(cells))
+    report.append("cells removed: %d (base carry logic that nothing else reads)" % len(removed))
+    report.append("loads moved to the new carries: %d" % len(rewires))
+    report.append("check: every register input and output port of the patched netlist equals the rounding revision's "
+                  "on %d random patterns" % width)
+    return tcl(cells, rewires, removed), report
+
+
+def cone(design, nets, stop):
+    """Instances in the fan-in cones of the given nets, up to state and ports."""
+    instances = set()
+    pending = list(nets)
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen or net in stop:
+            continue
+        seen.add(net)
+        driver = design.driver.get(net)
+        if not driver or net in design.sources:
+            continue
+        instance = driver[0]
+        instances.add(instance)
+        master, pins = design.module.instances[instance]
+        for pin in design.cells[master]["inputs"]:
+            if pins.get(pin):
+                pending.append(design.net(pins[pin][0]))
+    return instances
+
+
+def dead_cells(design, rewires, roots, cells):
+    """Cells of the base that drive nothing once the carries are replaced."""
+    moved = {(instance, pin) for instance, pin, _, _ in rewires}
+    read = {}
+    for net, loads in design.loads.items():
+        read[net] = [load for load in loads if load not in moved]
+    for _, _, pins, _ in cells:
+        for net in pins.values():
+            read.setdefault(net, []).append(("patch", ""))
+    removed = set()
+    pending = list(roots)
+    while pending:
+        net = pending.pop()
+        if read.get(net) or net not in design.driver or net in design.sources:
+            continue
+        instance = design.driver[net][0]
+        if instance in removed:
+            continue
+        master, pins = design.module.instances[instance]
+        outputs = [design.net(pins[pin][0]) for pin in design.cells[master]["outputs"] if pins.get(pin)]
+        if any(read.get(output) for output in outputs):
+            continue
+        removed.add(instance)
+        for pin in design.cells[master]["inputs"]:
+            if pins.get(pin):
+                source = design.net(pins[pin][0])
+                read[source] = [load for load in read.get(source, []) if load[0] != instance]
+                pending.append(source)
+    return removed
+
+
+def check(patch, cells, rewires, removed, select, mask):
+    """Simulates the patched netlist and compares it with the rounding RTL."""
+    design = patch.design
+    width = patch.width
+    module = design.module
+    saved = {name: (master, dict(pins)) for name, (master, pins) in module.instances.items()}
+    try:
+        for instance, pin, old, new in rewires:
+            master, pins = module.instances[instance]
+            pins[pin] = [new]
+        for name in removed:
+            del module.instances[name]
+        for name, master, pins, output in cells:
+            cell = design.cells[master]
+            out_pin = list(cell["outputs"])[0]
+            module.instances[name] = (master, dict({pin: [net] for pin, net in pins.items()}, **{out_pin: [output]}))
+        patched = logic.Design.__new__(logic.Design)
+        patched.__dict__.update(design.__dict__)
+        patched.alias = design.alias
+        patched.driver = {}
+        patched.loads = {}
+        patched.logic = []
+        patched.sources = set()
+        patched.functions = {}
+        for name, (master, pins) in module.instances.items():
+            cell = design.cells[master]
+            for pin, bits in pins.items():
+                if len(bits) != 1:
+                    for position, bit in enumerate(bits):
+                        patched._attach(name, master, "%s[%d]" % (pin, len(bits) - 1 - position), bit, cell)
+                else:
+                    patched._attach(name, master, pin, bits[0], cell)
+            if cell["outputs"] and not cell["state"]:
+                patched.logic.append(name)
+        for port, direction in module.directions.items():
+            if direction == "input":
+                for bit in module.bits(port):
+                    patched.sources.add(bit)
+        patched._order()
+        values = patched.simulate(patch.patterns.values, width)
+    finally:
+        module.instances.clear()
+        module.instances.update(saved)
+
+    expected = {}
+    for tap in range(TAPS):
+        prefix = "g_tap[%d].u_pipe." % tap
+        gap1_mean = patch.bit(prefix + "gap1_stage[3]")
+        gap1_variance = patch.bit(prefix + "gap1_stage[5]")
+        loop_mean = patch.word(prefix + "mean_stage[4]", MEAN_BITS)
+        pre_mean = patch.word(prefix + "mean_pre_p3", MEAN_BITS)
+        difference = patch.word(prefix + "diff_stage[3]", 11)
+        loop_variance = patch.word(prefix + "variance_stage[6]", VARIANCE_BITS)
+        pre_variance = patch.word(prefix + "variance_pre_p5", VARIANCE_BITS)
+        square = patch.word(prefix + "square_p5", SQUARE_KEPT_BITS)
+        means = [mean_next(loop_mean[i] if gap1_mean[i] else pre_mean[i], difference[i], select[i], mask[i], True)
+                 for i in range(width)]
+        variances = [variance_next(loop_variance[i] if gap1_variance[i] else pre_variance[i], square[i], select[i],
+                                   mask[i], True) for i in range(width)]
+        for index, value in enumerate(logic.bit_ints(means, MEAN_BITS)):
+            expected[prefix + "mean_stage[4][%d]" % index] = value
+        for index, value in enumerate(logic.bit_ints(variances, VARIANCE_BITS)):
+            expected[prefix + "variance_stage[6][%d]" % index] = value
+
+    faults = []
+    compared = 0
+    for name, (instance, pin, inverted) in patch.registers.items():
+        master, pins = module.instances[instance]
+        data = pins.get("D")
+        if not data:
+            continue
+        net = design.net(data[0])
+        compared += 1
+        if name in expected:
+            if values[net] != expected[name]:
+                faults.append("register %s differs from the rounding revision" % name)
+        elif values.get(net) != patch.values.get(net):
+            faults.append("register %s changed, though the rounding revision leaves it" % name)
+    for port, direction in module.directions.items():
+        if direction == "output":
+            for bit in module.bits(port):
+                net = design.net(bit)
+                if net in patch.values and values.get(net) != patch.values[net]:
+                    faults.append("output %s changed" % bit)
+    missing = [name for name in expected if name not in patch.registers]
+    if missing:
+        faults.append("registers %s are not in the record" % " ".join(missing[:4]))
+    if compared < 1000:
+        faults.append("only %d register inputs were compared" % compared)
+    if faults:
+        raise logic.LogicError("the patched netlist is wrong: " + "; ".join(faults[:6]))
+
+
+def tcl(cells, rewires, removed):
+    lines = ["set block [ord::get_db_block]"]
+    lines.append("")
+    lines.append("# BASE CARRY LOGIC")
+    for name in sorted(removed):
+        lines.append("remove_cell {%s}" % name)
+    lines.append("")
+    lines.append("# NEW CELLS")
+    for name, master, pins, output in cells:
+        lines.append("add_cell {%s} %s {%s}" % (name, master, " ".join("%s {%s}" % item for item in sorted(pins.items()))))
+        lines.append("connect_output {%s} {%s}" % (name, output))
+    lines.append("")
+    lines.append("# CARRY LOADS")
+    for instance, pin, old, new in rewires:
+        lines.append("move_load {%s} %s {%s} {%s}" % (instance, pin, old, new))
+    return lines
+
+
+if __name__ == "__main__":
+    sys.exit(main())

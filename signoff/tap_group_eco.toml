@@ -1,0 +1,61 @@
+include = "signoff/tap_group.limits.toml"
+design = "build/eco/src/designs/tap_group.json"
+
+[files]
+synth = "build/eco/tap_group/synth/tap_group.v"
+def = "build/eco/tap_group/final/tap_group.def"
+gds = "build/eco/tap_group/final/tap_group.gds"
+
+# ROUNDING ECO
+# The patch starts from the base revision's routed partition. Its ports,
+# pins, outline and clock tree stay, so the four placements keep one master.
+[frozen]
+start = "build/tap_group/final/tap_group.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+
+# At most 250 cells added or moved: the patch locks every base cell while
+# it places its own, so none may move.
+[[goal]]
+figure = "cells_added"
+max = 250
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tap_group_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tap_group_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/eco/src/tb/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the first global placement"
+
+# PORT BUDGETS
+# The partition's ports face the top's registers across the channel, so
+# each side of a boundary path gets a share of the period.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
