@@ -279,7 +279,23 @@ $(ECO_EQUIVALENCE_DIR)/proved: $(ECO_PARTITION)/final/tap_group.def $(ECO_PARTIT
 	tail -1 $(ECO_EQUIVALENCE_DIR)/run.txt
 	touch $@
 
-.PHONY: eco-source eco-bench eco-tap_group gds-eco-tap_group gds-eco-torus_nme eco-equivalence signoff-eco-tap_group signoff-eco-torus_nme eco-checks
+# The patch on the stitched placement that continuous integration builds,
+# and the case in which a wrong cell must fail its simulation check.
+ECO_PATCH_ON_PLACEMENT = python3 eco/rounding_netlist.py --netlist $(BUILD)/tap_group/5_scan_stitch.v \
+	--def $(BUILD)/tap_group/5_scan_stitch.def --registers $(BUILD)/tap_group/synth/registers.tsv \
+	$(addprefix --lib ,$(SLOW_LIBS)) --tcl $(ECO)/ci/rounding_patch.tcl --report $(ECO)/ci/rounding_patch.txt
+
+ci-eco-patch: $(BUILD)/tap_group/5_scan_stitch.odb eco/rounding_netlist.py eco/logic.py
+	mkdir -p $(ECO)/ci
+	$(ECO_PATCH_ON_PLACEMENT)
+
+check-eco-patch-case: $(BUILD)/tap_group/5_scan_stitch.odb eco/rounding_netlist.py eco/logic.py
+	mkdir -p $(ECO)/ci
+	! $(ECO_PATCH_ON_PLACEMENT) --replace rounding_gate_tap2_variance_carry0=XOR2x1_ASAP7_75t_SL > $(ECO)/ci/case.txt
+	cat $(ECO)/ci/case.txt
+	grep -q "FAIL the patched netlist is wrong: register g_tap\[2\].u_pipe.variance_stage\[6\]" $(ECO)/ci/case.txt
+
+.PHONY: ci-eco-patch check-eco-patch-case eco-source eco-bench eco-tap_group gds-eco-tap_group gds-eco-torus_nme eco-equivalence signoff-eco-tap_group signoff-eco-torus_nme eco-checks
 eco-source: $(ECO_SOURCE)/patched
 eco-tap_group: $(ECO_PARTITION)/1_eco.odb
 gds-eco-tap_group: $(ECO_PARTITION)/final/tap_group.gds $(ECO_PARTITION)/final.png
@@ -350,7 +366,7 @@ ci-model:
 
 ci:
 	python3 scripts/ci.py --threads 4 --background ci-function \
-		ci-model ci-flow ci-equivalence ci-early check-floorplan-case check-log-case \
+		ci-model ci-flow ci-equivalence ci-early ci-eco-patch check-floorplan-case check-log-case check-eco-patch-case \
 		check-scan-case check-reset-x-case check-targets-case
 
 # TESTBENCH IN THE SIMULATOR

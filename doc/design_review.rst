@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers with no part in it,
 who worked concrete cases through it and reported only faults they could
 show. A second reading of the plan against the requirements found four
-more cases (N1 to N4). Every row below was fixed in the plan or in the
-specification before the RTL was written. The last column names the bench
+more cases (N1 to N4). Every row of the first table was fixed in the plan
+or in the specification before the RTL was written. The last column names the bench
 run, model or sign-off item that covers the case. Bench runs are named by
 their ``+test`` argument.
 
@@ -162,3 +162,81 @@ Findings
        the phase register during a chip reset. The divider has no
        asynchronous clear.
      - Bench run ``phase``.
+
+Rounding revision
+-----------------
+
+The rounding ECO changes the architecture of the partition's update
+steps, so its plan (the specification's section "Rounding revision") was
+reviewed the same way, by a reviewer with no part in it who had only the
+requirements and the plan. The formulas themselves held: the carry forms
+matched the rule M' = M + ((d + 2^(k-1)) >>> k) exhaustively over every k,
+s and 19-bit M, and the variance form on 160 million random cases, and a
+cycle model of the forward paths matched the rule with rounding. The
+findings were about the patch and its budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With a legal configuration the base variance carry bit 1 is never
+       set (L < 2^(k+1)), so a search by function over legal inputs finds
+       no net for it, and a patch that assumes the legal range would not
+       be equal to the RTL for every register value.
+     - medium
+     - The patch script simulates the base netlist from free register
+       values, where the bit-1 carry is a live net, and the patched RTL
+       writes the rounded carry in the same form as the gates, so the two
+       are equal for every configuration register value.
+     - ``make eco-equivalence`` (patched netlist against patched RTL,
+       exit 0); the script's own simulation check of every register input.
+   * - E2
+     - The mean loop's growth was put at 15 ps, but from library tables the
+       new OR3 and NAND2 against the base OR2 cost about 30 ps, and the
+       selected mean bits gain seven pin loads.
+     - medium
+     - Measured on the routed patch instead of estimated. The mean carry
+       paths keep 59 ps or more at the slow corner in the layout's own
+       timing.
+     - Sign-off ``slack`` of ``tap_group_eco``.
+   * - E3
+     - The plan gave no timing argument for the variance loop, where the
+       new XOR2 follows the half term's AND-OR behind the low sum.
+     - medium
+     - The first routed patch missed setup there by 23 ps. half_V is now a
+       flat AOI22 and AND4 in SLVT, with bit 0 taken through an XNOR2 from
+       the complement.
+     - Sign-off ``slack`` of ``tap_group_eco``.
+   * - E4
+     - The budget did not say how fill taken out for new cells, repair
+       buffers or moved neighbours count against 250 cells.
+     - medium
+     - Every base cell is locked while the new cells are placed, so none
+       moves. The sign-off's frozen figures count cells added, removed,
+       resized and moved, and not fill. Goals hold cells added at 250 and
+       cells moved at 0.
+     - Sign-off ``frozen`` and ``goals`` of ``tap_group_eco``.
+   * - E5
+     - The plan counted about ten removed cells a pipeline, but the new
+       variance cells still read the base carries and low-sum bits.
+     - low
+     - The figure is now the measured one, 35 cells in the partition.
+     - Report of the patch script (``rounding_patch.txt``).
+   * - E6
+     - "select, the one-hot k" read as select[k] gives a wrong mean carry
+       in 769 of 2,048 cases (k = 2, M = 3, s = 0 gives 3 instead of 2).
+     - low
+     - The specification defines select[i] = 1 exactly when i = k - 1.
+     - Bench runs in the rounding revision (``make eco-bench``).
+   * - E7
+     - L was called a sum of k + 2 bits. Its largest value is 2^(k+1) - 1.
+     - low
+     - Corrected to k + 1 bits.
+     - Text only.
+

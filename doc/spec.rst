@@ -228,10 +228,14 @@ moved onto the operands:
 - M' = M + (x >>> k) + ~(M >>> k) + c_M, with x = s * 256.
 - V' = V + (dd >> k) + ~(V >>> k) + c_V.
 
-The carries make up for the k bits that the shifts drop. Let r be the low
-k bits of M, and L = (dd mod 2^k) + (~V mod 2^k) + 1, a sum of k + 2 bits.
-In the base revision c_M = 1 when r = 0, and c_V = L >> k, which is 0 or
-1 because L < 2^(k+1). The low bits of x are zero, since k is at most 8.
+The carries make up for the k bits that the shifts drop. ``select`` is the
+one-hot k (select[i] = 1 exactly when i = k - 1) and ``mask`` holds the low
+k bits, both held in ``group_cfg``. Let r be the low k bits of M, and
+L = (dd mod 2^k) + (~V mod 2^k) + 1, at most 2^(k+1) - 1, so k + 1 bits.
+In the base revision c_M = 1 when r = 0, and c_V is bits k and k + 1 of L,
+chosen by ``select``. Bit k + 1 is never set while the mask matches k, but
+the gates compute it for any register value. The low bits of x are zero,
+since k is at most 8.
 
 Synthesis shares one adder between the two forward candidates of each
 loop. The gap-1 select (``gap1_stage[3]`` for the mean, ``gap1_stage[5]``
@@ -248,14 +252,15 @@ carry terms:
 
 - Mean. M' = M + floor((x - M + h) / 2^k) gives c_M = 1 exactly when
   r <= h, that is when bit k-1 of M is clear or every bit below it is
-  clear. With ``select`` the one-hot k and ``mask`` the low k bits,
-  half = \|(M[7:0] & select), below = \|(M[6:0] & mask[7:1]) and
-  c_M = ~(half & below).
+  clear. So half = \|(M[7:0] & select), below = \|(M[6:0] & mask[7:1])
+  and c_M = ~(half & below).
 - Variance. L + h carries into bit k once more exactly when bit k-1 of L
   is set, so c_V grows by half_V = \|(L[7:0] & select), with
   L[0] = dd[0] ^ V[0]. It is built as {c_V[1] | (c_V[0] & half_V),
-  c_V[0] ^ half_V}. c_V[1] is never set when the mask matches k, so this
-  equals c_V + half_V for every configuration that ``group_cfg`` can hold.
+  c_V[0] ^ half_V}, which equals c_V + half_V whenever c_V[1] is clear,
+  so for every configuration that ``group_cfg`` can hold. The patched RTL
+  writes the carry in this same form, so the gates equal it for any
+  register value, not only for legal configurations.
 
 The other operands and the adders stay as they are. The results keep
 within their formats for the reason given in "Update and detection": a
@@ -273,23 +278,27 @@ half       AO222 x 2, AO22, OR3 over the selected M[7:0]           4
 below      AO222 x 2, AO211 over the selected M[6:0]               3
 c_M        NAND2, replacing the base carry at the bit-0 adder     1
 L[0]       XOR2 of dd[0] and the selected V[0]                    1
-half_V     AO222 x 2, AO22, OR3 over L[7:0]                       4
-c_V        XOR2 for bit 0, AO21 for bit 1, replacing both nets    2
+half_V     AOI22 x 4 and AND4 over L[7:0] (its complement), INV   6
+c_V        XNOR2 for bit 0, AO21 for bit 1, replacing both nets   2
 ========== ====================================================== =======
 
-That is 15 cells a pipeline and 60 a partition, a quarter of the budget,
-before any buffer that timing repair adds. The base carry logic that
-nothing else reads (about ten cells a pipeline) is removed. No other cell
-is moved: the new cells take free sites near the adders that they feed.
+That is 17 cells a pipeline and 68 a partition, plus one inverter for a
+mask bit that the base netlist holds only inverted: 69 cells, under a
+third of the budget. The base carry logic that nothing else reads (35
+cells in the partition) is removed. No base cell is moved: the new cells
+take free sites near the adders that they feed.
 
 The mean's carry path becomes AO222, OR3 and NAND2 from the selected
-operand bits, one gate deeper than the base's carry (complex gate and
-OR2). It enters the bit-0 full adder's carry input, which sits at the
-start of the adder's carry network, so the loop's worst path may grow by
-one gate delay, about 15 ps at the slow corner. The partition's setup
-slack is over 30 ps, and the loop closes in one cycle as before. The
-variance carries enter the same way at the variance adder's bit 0 and
-bit 1.
+operand bits, one gate deeper than the base's carry. It enters the bit-0
+full adder's carry input, so the mean loop may grow by one gate delay,
+about 30 ps at the slow corner from the library's tables. The routed
+patch keeps 59 ps or more on these paths.
+The variance carries come later, behind the low sum L, and feed the
+variance adder's bit 0 and bit 1 in the same cycle. A first build of
+half_V as AO222, OR3 and XOR2 in LVT added about 80 ps to the variance
+loop and missed setup by 23 ps, so half_V is a flat AND-OR in SLVT (AOI22
+and AND4), and bit 0 takes the complement directly through an XNOR2. Both
+loops close in one cycle as before.
 
 The patch is found in the base netlist by function, not by name: the
 patch script simulates the netlist from random register values and finds

@@ -218,11 +218,13 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tcl", required=True, help="the patch as database edits")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--replace", action="append", default=[], metavar="CELL=MASTER",
+                        help="build a patch cell from another library cell, for the failing case of the check")
     args = parser.parse_args()
 
     try:
         patch = Patch(args)
-        edits, report = build(patch)
+        edits, report = build(patch, dict(item.split("=", 1) for item in args.replace))
     except logic.LogicError as error:
         print("rounding_netlist: FAIL %s" % error)
         with open(args.report, "w") as handle:
@@ -237,7 +239,7 @@ def main():
     return 0
 
 
-def build(patch):
+def build(patch, replace):
     design = patch.design
     width = patch.width
     select = patch.word("u_cfg.shift_select", SHIFTS)
@@ -337,6 +339,11 @@ def build(patch):
                       % (tap, mean_root[0], mean_root[1], carry0_root[0], carry0_root[1], carry1_root[0], carry1_root[1]))
 
     cells = list(patch.inverters.values()) + cells
+    for index, (name, master, pins, output) in enumerate(cells):
+        if name in replace:
+            cells[index] = (name, replace.pop(name), pins, output)
+    if replace:
+        raise logic.LogicError("no patch cell %s to replace" % " ".join(replace))
 
     # Check the patched netlist against the rounding RTL before writing it.
     removed = dead_cells(design, rewires, removed_roots, cells)
