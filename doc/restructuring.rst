@@ -32,6 +32,16 @@ Changes after the first freeze
      - Not a timing change. The functional path is unchanged with
        ``test_mode`` at 0. The twelve bench runs pass unchanged
        (``make bench``), and no latency moved.
+   * - 64dcfa8
+     - Rounding revision, as ``eco/rounding.patch`` on a copy of the
+       sources: in ``tap_pipe`` the mean step's carry becomes
+       ``~(half & below)`` and the variance step's carry gains the half
+       term. Reason: the functional ECO of the requirements, round to
+       nearest in place of truncation. No register, port or stage changes.
+     - The bench runs pass on the patched copy (``make eco-bench``). The
+       patched partition's netlist is proved equal to the patched RTL
+       (``make eco-equivalence``, exit 0). Latencies are those of the base
+       revision, since the patch only changes carry terms inside P3 and P5.
 
 RTL freeze
 ----------
@@ -39,4 +49,5 @@ RTL freeze
 The RTL is frozen at commit 8bf24f6. A later change to rtl/ needs a reason
 from a sign-off report, a review finding or a failing test, written in its
 commit message and in the table above. The rounding revision is not an
-RTL change of the base design: it is a patch applied to a copy.
+RTL change of the base design: it is a patch applied to a copy, so
+``make`` still rebuilds the base database from rtl/ as frozen.
