@@ -22,6 +22,10 @@ torus_nme_BLACKBOXES := tap_group
 torus_nme_VIEWS := $(BUILD)/tap_group/views/tap_group.lef $(BUILD)/tap_group/views/tap_group_SS.lib $(BUILD)/tap_group/views/tap_group_FF.lib
 tap_group_GDS :=
 torus_nme_GDS := $(BUILD)/tap_group/final/tap_group.gds
+tap_group_PICTURE_RESOLUTION := 0.15
+torus_nme_PICTURE_RESOLUTION := 0.25
+tap_group_POWER_LAYERS := M5 M6
+torus_nme_POWER_LAYERS := M7 M8 M9
 
 # Kit files for the GDS merge.
 KIT_TECH := $(call kit_value,$$klayout_tech)
@@ -45,6 +49,12 @@ $(BUILD)/$(1)/synth/$(1).v: $$($(1)_FILES) constraints/$(1)_func.sdc tools/synth
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+# $(call picture,LEVEL,DEF,PNG,MICRONS_PER_PIXEL,KIND,LAYERS): units, clock or power
+# picture of a layout, drawn by the open tool's GUI without a display.
+picture = $(call stage_environment,$(1)) STAGE_IN=$(2) PICTURE=$(3) PICTURE_RESOLUTION=$(4) PICTURE_KIND=$(5) \
+	PICTURE_LAYERS="$(6)" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl \
+	> $(basename $(3)).log 2>&1 || { tail -5 $(basename $(3)).log; false; }; test -s $(3)
 
 # LAYOUT STAGES
 # Each stage reads the previous stage's database and writes its own, with a
@@ -97,9 +107,7 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/gds.py $$($(1)_G
 	cat $(BUILD)/$(1)/11_gds.log
 
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final/$(1).def flow/picture.tcl
-	$$(call stage_environment,$(1)) STAGE_IN=$$< PICTURE=$$@ PICTURE_RESOLUTION=0.25 \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1
-	test -s $$@
+	$$(call picture,$(1),$$<,$$@,$$($(1)_PICTURE_RESOLUTION),units)
 
 .PHONY: final-$(1) gds-$(1) signoff-$(1)
 final-$(1): $(BUILD)/$(1)/final/$(1).def
@@ -115,13 +123,19 @@ $(BUILD)/$(1)/reports/summary.txt: $(BUILD)/$(1)/6_place.odb flow/reports.tcl
 		$$(call layout,flow/reports.tcl,$(BUILD)/$(1)/reports.log)
 
 $(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/6_place.odb flow/picture.tcl
-	$$(call stage_environment,$(1)) STAGE_IN=$(BUILD)/$(1)/6_place.def PICTURE=$$@ PICTURE_RESOLUTION=0.25 \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
-	test -s $$@
+	$$(call picture,$(1),$(BUILD)/$(1)/6_place.def,$$@,$$($(1)_PICTURE_RESOLUTION),units)
 
-.PHONY: reports-$(1) picture-$(1) check-$(1)
+$(BUILD)/$(1)/clock.png: $(BUILD)/$(1)/final/$(1).def flow/picture.tcl
+	$$(call picture,$(1),$$<,$$@,$$($(1)_PICTURE_RESOLUTION),clock)
+
+$(BUILD)/$(1)/power.png: $(BUILD)/$(1)/final/$(1).def flow/picture.tcl
+	$$(call picture,$(1),$$<,$$@,$$($(1)_PICTURE_RESOLUTION),power,$$($(1)_POWER_LAYERS))
+
+.PHONY: reports-$(1) picture-$(1) picture-clock-$(1) picture-power-$(1) check-$(1)
 reports-$(1): $(BUILD)/$(1)/reports/summary.txt
 picture-$(1): $(BUILD)/$(1)/layout.png
+picture-clock-$(1): $(BUILD)/$(1)/clock.png
+picture-power-$(1): $(BUILD)/$(1)/power.png
 
 # STAGE CHECK
 # Constraints that match nothing, unconstrained endpoints, open supplies,
@@ -134,6 +148,22 @@ check-$(1): $(BUILD)/$(1)/5_scan_stitch.odb
 		--kit $(KIT_SETTINGS) --level $(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
+
+# PICTURES FOR THE RUN RECORDS
+# The final layouts' unit, clock tree and power grid pictures, copied into
+# runs/ under names that say what they show, and the README's picture of
+# the top at 0.5 um a pixel.
+$(BUILD)/torus_nme/layout_small.png: $(BUILD)/torus_nme/final/torus_nme.def flow/picture.tcl
+	$(call picture,torus_nme,$<,$@,0.5,units)
+
+.PHONY: pictures
+pictures: $(BUILD)/torus_nme/layout_small.png $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,final.png clock.png power.png))
+	cp $(BUILD)/torus_nme/layout_small.png runs/layout_small.png
+	for level in $(LEVELS); do \
+		cp $(BUILD)/$$level/final.png runs/units_$$level.png; \
+		cp $(BUILD)/$$level/clock.png runs/clock_tree_$$level.png; \
+		cp $(BUILD)/$$level/power.png runs/power_grid_$$level.png; \
+	done
 
 # PARTITION VIEWS
 # The top's abstract and timing views of the routed partition, one corner a
