@@ -165,6 +165,29 @@ pictures: $(BUILD)/torus_nme/layout_small.png $(foreach level,$(LEVELS),$(addpre
 		cp $(BUILD)/$$level/power.png runs/power_grid_$$level.png; \
 	done
 
+# CELL BREAKDOWN
+# The placed cells of both final layouts by origin, from the final DEF and
+# the synthesized netlist of each level, the partition counted four times.
+CELL_BREAKDOWN_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).def $(BUILD)/$(level)/synth/$(level).v)
+$(BUILD)/cell_breakdown.txt: $(CELL_BREAKDOWN_INPUTS) scripts/cell_breakdown.py
+	python3 scripts/cell_breakdown.py --ram $(call kit_value,$$ram_master) --out $@ \
+		--level tap_group $(BUILD)/tap_group/final/tap_group.def $(BUILD)/tap_group/synth/tap_group.v 4 \
+		--level torus_nme $(BUILD)/torus_nme/final/torus_nme.def $(BUILD)/torus_nme/synth/torus_nme.v 1
+
+.PHONY: cell-breakdown check-cell-breakdown-case
+cell-breakdown: $(BUILD)/cell_breakdown.txt
+
+# The breakdown must reject a DEF whose component list is cut short, and
+# count the same DEF in full.
+check-cell-breakdown-case:
+	mkdir -p $(BUILD)
+	! python3 scripts/cell_breakdown.py --level tap_group tests/cases/cell_breakdown_truncated.def \
+		tests/cases/cell_breakdown.v 1 > $(BUILD)/cell_breakdown_case.txt 2>&1
+	cat $(BUILD)/cell_breakdown_case.txt
+	grep -q "cell_breakdown: FAIL .* the COMPONENTS section has no end" $(BUILD)/cell_breakdown_case.txt
+	python3 scripts/cell_breakdown.py --level tap_group tests/cases/cell_breakdown.def tests/cases/cell_breakdown.v 1 \
+		| grep -E "^placed cells +4 +4$$"
+
 # PARTITION VIEWS
 # The top's abstract and timing views of the routed partition, one corner a
 # session, from constraints without port drivers.
@@ -267,7 +290,7 @@ ci-model:
 ci:
 	python3 scripts/ci.py --threads 4 --background ci-function \
 		ci-model ci-flow ci-equivalence ci-early check-floorplan-case check-log-case \
-		check-scan-case check-reset-x-case check-targets-case
+		check-scan-case check-reset-x-case check-targets-case check-cell-breakdown-case
 
 # TESTBENCH IN THE SIMULATOR
 # The twelve runs of design.json, four-state, with the project's cell models.

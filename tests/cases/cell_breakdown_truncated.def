@@ -1,0 +1,9 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN tap_group ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10000 10000 ) ;
+COMPONENTS 6 ;
+    - _101_ INVx1_ASAP7_75t_L + PLACED ( 1080 1080 ) N ;
+    - g_tap\[0\].u_pipe.valid_p1$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 2160 1080 ) N ;
