@@ -1,37 +1,37 @@
-run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_markers,utilization_pct,note
-partition_route,tap_group,place,59.3,0.0,,,,58.3,ideal clocks
-partition_route,tap_group,clock_tree,3.6,0.0,0.7,,,64.3,RAMs on the nearest register leaf; hold repair stopped at its limit of 4167 buffers
-partition_route,tap_group,global_route,12.2,0.0,9.3,0,,,
-partition_route,tap_group,detailed_route,,,,,2,,clock pin off track and half outside the die
-partition_route,tap_group,clock_tree,18.6,0.0,6.2,,,62.1,a buffer beside each RAM; 2353 hold buffers; clock pin on track; port buffers
-partition_route,tap_group,global_route,24.1,0.0,8.7,0,,62.4,
-partition_route,tap_group,detailed_route,,,,,0,,
-partition_route,tap_group,final,34.6,0.0,8.5,,0,62.3,extracted; slow and fast corners together
-top_route,torus_nme,place,63.3,0.0,,,,52.5,placed on the routed partition's views
-top_route,torus_nme,clock_tree,4.5,0.0,6.4,,,52.6,partition views with an obstruction 42 nm below the die
-top_route,torus_nme,global_route,65.5,0.0,9.1,0,,,
-top_route,torus_nme,detailed_route,,,,,6116,,wires to the partition pins ran into the partition's obstruction
-top_route,torus_nme,clock_tree,20.2,0.0,6.3,,,52.8,partition views from the layout with the clock pin inside the die
-top_route,torus_nme,global_route,37.4,0.0,9.0,0,,53.5,251 gcell edges over the adjusted capacity with free tracks left
-top_route,torus_nme,detailed_route,,,,,0,,
-top_route,torus_nme,final,26.4,0.0,7.9,,0,,extracted; flat timing missed hold by 4.9 ps at the pixel inputs
-top_route,torus_nme,clock_tree,20.2,0.0,15.8,,,52.9,hold margin 20 ps at the top; 3378 hold buffers
-top_route,torus_nme,global_route,34.0,0.0,20.0,0,,53.8,18 gcell edges over the adjusted capacity with free tracks left
-top_route,torus_nme,detailed_route,,,,,0,,
-top_route,torus_nme,final,32.6,0.0,17.3,,0,53.8,extracted; flat timing hold +3.2 ps
-partition_route,tap_group,signoff,45.8,0.0,8.3,,0,62.3,SIGNOFF OPEN; mutants pending
-top_route,torus_nme,signoff,42.2,0.0,17.2,,0,53.8,SIGNOFF FAIL; top paths only; IR drop 8.4%
-make_signoff,tap_group,clock_tree,18.6,0.0,6.2,,,62.0,port buffers kept from here on
-make_signoff,tap_group,global_route,23.5,0.0,8.7,0,,62.4,
-make_signoff,tap_group,detailed_route,,,,,0,,
-make_signoff,tap_group,final,35.9,0.0,8.0,,0,62.3,
-make_signoff,tap_group,signoff,52.5,0.0,7.6,,0,62.3,SIGNOFF FAIL; gatesim from random starts
-make_signoff,torus_nme,clock_tree,5.7,0.0,15.5,,,53.0,
-make_signoff,torus_nme,global_route,60.4,0.0,20.0,0,,53.9,
-make_signoff,torus_nme,detailed_route,,,,,0,,
-make_signoff,torus_nme,final,75.9,0.0,9.1,,0,53.9,
-make_signoff,torus_nme,signoff,88.7,0.0,8.8,,0,53.9,SIGNOFF FAIL; top paths only; IR drop 8.4%
-make_signoff,both,flat_timing,35.9,0.0,7.6,,,,project check on both levels' netlists and parasitics
-make_signoff,tap_group,signoff,52.5,0.0,7.6,,0,62.3,rerun alone: 27 passed; failed only on the stale mutants row
-signoff_pass,tap_group,signoff,52.5,0.0,7.6,0,0,62.3,make signoff from a clean clone of d336b64: SIGNOFF PASS
-signoff_pass,torus_nme,signoff,6.8,0.0,16.3,,0,53.8,make signoff from a clean clone of d336b64: SIGNOFF PASS; IR 2.22%
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_markers,utilization_pct,cell_area_um2,drc_count,note
+partition_route,tap_group,place,59.3,0.0,,,,58.3,3128.0,,ideal clocks
+partition_route,tap_group,clock_tree,3.6,0.0,0.7,,,64.3,,,RAMs on the nearest register leaf; hold repair stopped at its limit of 4167 buffers
+partition_route,tap_group,global_route,12.2,0.0,9.3,0,,,3404.8,,
+partition_route,tap_group,detailed_route,,,,,2,,,,clock pin off track and half outside the die
+partition_route,tap_group,clock_tree,18.6,0.0,6.2,,,62.1,3402.7,,a buffer beside each RAM; 2353 hold buffers; clock pin on track; port buffers
+partition_route,tap_group,global_route,24.1,0.0,8.7,0,,62.4,3428.4,,
+partition_route,tap_group,detailed_route,,,,,0,,,,
+partition_route,tap_group,final,34.6,0.0,8.5,,0,62.3,,,extracted; slow and fast corners together
+top_route,torus_nme,place,63.3,0.0,,,,52.5,,,placed on the routed partition's views
+top_route,torus_nme,clock_tree,4.5,0.0,6.4,,,52.6,,,partition views with an obstruction 42 nm below the die
+top_route,torus_nme,global_route,65.5,0.0,9.1,0,,,2913.4,,
+top_route,torus_nme,detailed_route,,,,,6116,,,,wires to the partition pins ran into the partition's obstruction
+top_route,torus_nme,clock_tree,20.2,0.0,6.3,,,52.8,,,partition views from the layout with the clock pin inside the die
+top_route,torus_nme,global_route,37.4,0.0,9.0,0,,53.5,,,251 gcell edges over the adjusted capacity with free tracks left
+top_route,torus_nme,detailed_route,,,,,0,,,,
+top_route,torus_nme,final,26.4,0.0,7.9,,0,,,,extracted; flat timing missed hold by 4.9 ps at the pixel inputs
+top_route,torus_nme,clock_tree,20.2,0.0,15.8,,,52.9,2425.0,,hold margin 20 ps at the top; 3378 hold buffers
+top_route,torus_nme,global_route,34.0,0.0,20.0,0,,53.8,,,18 gcell edges over the adjusted capacity with free tracks left
+top_route,torus_nme,detailed_route,,,,,0,,,,
+top_route,torus_nme,final,32.6,0.0,17.3,,0,53.8,,,extracted; flat timing hold +3.2 ps
+partition_route,tap_group,signoff,45.8,0.0,8.3,,0,62.3,3428.4,0,SIGNOFF OPEN; mutants pending; DRC deck on 36 of 90 windows with 11919 markers in rules that stock blocks also break
+top_route,torus_nme,signoff,42.2,0.0,17.2,,0,53.8,2980.6,0,SIGNOFF FAIL; top paths only; IR drop 8.4%; DRC deck on 140 of 697 windows with 68273 markers in rules that stock blocks also break
+make_signoff,tap_group,clock_tree,18.6,0.0,6.2,,,62.0,,,port buffers kept from here on
+make_signoff,tap_group,global_route,23.5,0.0,8.7,0,,62.4,,,
+make_signoff,tap_group,detailed_route,,,,,0,,,,
+make_signoff,tap_group,final,35.9,0.0,8.0,,0,62.3,3426.1,,
+make_signoff,tap_group,signoff,52.5,0.0,7.6,,0,62.3,3426.1,0,SIGNOFF FAIL; gatesim from random starts; DRC deck on 36 of 90 windows with 11808 markers in rules that stock blocks also break
+make_signoff,torus_nme,clock_tree,5.7,0.0,15.5,,,53.0,,,
+make_signoff,torus_nme,global_route,60.4,0.0,20.0,0,,53.9,,,
+make_signoff,torus_nme,detailed_route,,,,,0,,,,
+make_signoff,torus_nme,final,75.9,0.0,9.1,,0,53.9,3037.2,,
+make_signoff,torus_nme,signoff,88.7,0.0,8.8,,0,53.9,3037.2,0,SIGNOFF FAIL; top paths only; IR drop 8.4%; DRC deck on 140 of 697 windows with 68185 markers in rules that stock blocks also break
+make_signoff,both,flat_timing,35.9,0.0,7.6,,,,,,project check on both levels' netlists and parasitics
+make_signoff,tap_group,signoff,52.5,0.0,7.6,,0,62.3,3426.1,0,rerun alone: 27 passed; failed only on the stale mutants row; DRC deck on 36 of 90 windows with 11808 markers in rules that stock blocks also break
+signoff_pass,tap_group,signoff,52.5,0.0,7.6,0,0,62.3,3426.1,0,make signoff from a clean clone of d336b64: SIGNOFF PASS; DRC deck on 36 of 90 windows with 11808 markers in rules that stock blocks also break
+signoff_pass,torus_nme,signoff,6.8,0.0,16.3,,0,53.8,3003.9,0,make signoff from a clean clone of d336b64: SIGNOFF PASS; IR 2.22%; DRC deck on 140 of 697 windows with 146431 markers in rules that stock blocks also break
