@@ -35,3 +35,5 @@ make_signoff,both,flat_timing,35.9,0.0,7.6,,,,,,project check on both levels' ne
 make_signoff,tap_group,signoff,52.5,0.0,7.6,,0,62.3,3426.1,0,rerun alone: 27 passed; failed only on the stale mutants row; DRC deck on 36 of 90 windows with 11808 markers in rules that stock blocks also break
 signoff_pass,tap_group,signoff,52.5,0.0,7.6,0,0,62.3,3426.1,0,make signoff from a clean clone of d336b64: SIGNOFF PASS; DRC deck on 36 of 90 windows with 11808 markers in rules that stock blocks also break
 signoff_pass,torus_nme,signoff,6.8,0.0,16.3,,0,53.8,3003.9,0,make signoff from a clean clone of d336b64: SIGNOFF PASS; IR 2.22%; DRC deck on 140 of 697 windows with 146431 markers in rules that stock blocks also break
+placed_cells,tap_group,final,35.9,0.0,8.0,,0,62.3,3426.1,,rebuilt at 405e6d2 with 4 threads; final DEF the same as signoff_pass's
+placed_cells,torus_nme,final,-8.3,-13.5,16.4,,0,53.8,3003.9,,rebuilt at 405e6d2 with 4 threads; final DEF the same as signoff_pass's; the flow's extraction reads -8.3 ps where the sign-off read +6.8 ps
