@@ -6,12 +6,16 @@ set views $::env(VIEWS)
 
 # LIBRARIES OF ONE CORNER
 # One corner a session, or every view would take the slow clock-to-output.
+# The top reads the partition's views of the same corner.
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
+foreach lef [concat $cell_lefs $macro_lefs $partition_lefs] {
     read_lef $lef
 }
 foreach lib [concat [dict get [dict create SS $slow_libs TT $typical_libs FF $fast_libs] $corner] $macro_libs] {
     read_liberty $lib
+}
+if {[info exists partition_master]} {
+    read_liberty $partition_views/${partition_master}_$corner.lib
 }
 read_db $::env(STAGE_IN)
 

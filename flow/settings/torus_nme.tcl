@@ -1,9 +1,14 @@
 # VIEWS
-# The placed partition's abstract and slow view, built by the partition's flow.
+# The placed partition's abstract and timing views, built by the partition's
+# flow. The hand-off of another revision passes its own in PARTITION_VIEWS.
 set partition_master tap_group
-set partition_lefs {build/tap_group/views/tap_group.lef}
-set partition_libs {build/tap_group/views/tap_group_SS.lib}
-set partition_fast_libs {build/tap_group/views/tap_group_FF.lib}
+set partition_views build/tap_group/views
+if {[info exists ::env(PARTITION_VIEWS)]} {
+    set partition_views $::env(PARTITION_VIEWS)
+}
+set partition_lefs [list $partition_views/tap_group.lef]
+set partition_libs [list $partition_views/tap_group_SS.lib]
+set partition_fast_libs [list $partition_views/tap_group_FF.lib]
 
 # FLOORPLAN
 # Standard cells, taps, queue RAMs and the four partitions over the core area.
