@@ -49,8 +49,9 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 # LAYOUT STAGES
 # Each stage reads the previous stage's database and writes its own, with a
 # DEF and a netlist beside it, so a change restarts the flow where it lands.
+# $(call stage_environment,LEVEL,MODE), in functional mode unless MODE is given.
 stage_environment = FLOW_DIR=flow KIT_SETTINGS=$(KIT_SETTINGS) LEVEL=$(1) LEVEL_SETTINGS=flow/settings/$(1).tcl \
-	SDC=constraints/$(1)_func.sdc
+	SDC=constraints/$(1)_$(or $(2),func).sdc
 
 define stage_rule
 $(BUILD)/$(1)/$(3)_$(2).odb: $(4) flow/$(2).tcl flow/open.tcl flow/save.tcl flow/settings/$(1).tcl $(KIT_SETTINGS) constraints/$(1)_func.sdc $$($(1)_VIEWS)
@@ -138,7 +139,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 # PARTITION VIEWS
 # The top's abstract and timing views of the routed partition, one corner a
 # session, from constraints without port drivers.
-$(BUILD)/tap_group/views/tap_group.lef $(BUILD)/tap_group/views/tap_group_SS.lib $(BUILD)/tap_group/views/tap_group_FF.lib &: $(BUILD)/tap_group/final/tap_group.def flow/views.tcl
+$(addprefix $(BUILD)/tap_group/views/tap_group,.lef _SS.lib _TT.lib _FF.lib) &: $(BUILD)/tap_group/final/tap_group.def flow/views.tcl
 	mkdir -p $(BUILD)/tap_group/views
 	for corner in SS TT FF; do \
 		$(call stage_environment,tap_group) STAGE_IN=$(BUILD)/tap_group/final/tap_group.odb VIEWS=$(BUILD)/tap_group/views CORNER=$$corner \
@@ -146,6 +147,92 @@ $(BUILD)/tap_group/views/tap_group.lef $(BUILD)/tap_group/views/tap_group_SS.lib
 	done
 .PHONY: views-tap_group
 views-tap_group: $(BUILD)/tap_group/views/tap_group.lef
+
+# HAND-OFF VIEWS
+# Both levels of a revision for chip integration, in build/handoff/REVISION:
+# GDS, abstract, Liberty at three corners, netlist, SPEF and the SDC of each
+# mode. The base revision comes from this build, the rounding revision from
+# ECO_BUILD. The chip build reads build/handoff/chip, which make handoff
+# points at REVISION.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+ECO_BUILD ?= $(BUILD)/eco
+REVISION ?= base
+
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(2)/$(2),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
+
+# The top is timed with the partition's views of its own revision.
+partition_views = $(foreach partition,$($(2)_BLACKBOXES),$(1)/$(partition)/views/$(partition).lef \
+	$(HANDOFF_CORNERS:%=$(1)/$(partition)/views/$(partition)_%.lib))
+partition_environment = $(foreach partition,$($(2)_BLACKBOXES),PARTITION_VIEWS=$(1)/$(partition)/views)
+partition_handoff = $(foreach partition,$($(2)_BLACKBOXES),HANDOFF_PARTITION=$(HANDOFF)/$(1)/$(partition))
+
+# $(call handoff_level,REVISION,BUILD_FOLDER,LEVEL,VIEWS_FOLDER)
+define handoff_level
+$(HANDOFF)/$(1)/$(3)/$(3).gds: $(2)/$(3)/final/$(3).gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# The final stage writes the netlist and the SPEF beside its DEF.
+$(addprefix $(HANDOFF)/$(1)/$(3)/$(3),.v .spef): $(HANDOFF)/$(1)/$(3)/%: $(2)/$(3)/final/$(3).def
+	mkdir -p $$(@D)
+	cp $(2)/$(3)/final/$$* $$@
+
+$(addprefix $(HANDOFF)/$(1)/$(3)/$(3),.lef $(HANDOFF_CORNERS:%=_%.lib)): $(HANDOFF)/$(1)/$(3)/%: $(4)/%
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(3)/$(3)_%.sdc: $(2)/$(3)/final/$(3).def constraints/$(3)_%.sdc flow/mode_sdc.tcl flow/open_corners.tcl \
+		flow/settings/$(3).tcl $(KIT_SETTINGS) $(call partition_views,$(2),$(3))
+	mkdir -p $$(@D) $(HANDOFF)/$(1)/work
+	$$(call stage_environment,$(3),$$*) $(call partition_environment,$(2),$(3)) CLOCK_TREE_BUILT=1 \
+		STAGE_IN=$(2)/$(3)/final/$(3).odb MODE_SDC=$$@ $$(call layout,flow/mode_sdc.tcl,$(HANDOFF)/$(1)/work/$(3)_$$*_sdc.log)
+	$$(call check_layout_log,$(HANDOFF)/$(1)/work/$(3)_$$*_sdc.log)
+
+# Every view read back once: LEF, netlist, SPEF and the mode's SDC in one
+# session a mode, the Liberty of every corner, and the GDS.
+$(HANDOFF)/$(1)/work/$(3)_readback.txt: $(call handoff_files,$(1),$(3)) $(foreach partition,$($(3)_BLACKBOXES),$(call handoff_files,$(1),$(partition))) \
+		flow/handoff_check.tcl flow/gds_check.py
+	for mode in $(HANDOFF_MODES); do \
+		$(call stage_environment,$(3)) HANDOFF_LEVEL=$(HANDOFF)/$(1)/$(3) $(call partition_handoff,$(1),$(3)) MODE=$$$$mode \
+			$(call layout,flow/handoff_check.tcl,$(HANDOFF)/$(1)/work/$(3)_readback_$$$$mode.log) || exit 1; \
+	done
+	python3 flow/gds_check.py --gds $(HANDOFF)/$(1)/$(3)/$(3).gds --top $(3) > $(HANDOFF)/$(1)/work/$(3)_readback_gds.log 2>&1 \
+		|| (cat $(HANDOFF)/$(1)/work/$(3)_readback_gds.log; false)
+	$(call check_layout_log,$(HANDOFF_MODES:%=$(HANDOFF)/$(1)/work/$(3)_readback_%.log))
+	grep -h "^readback" $(HANDOFF_MODES:%=$(HANDOFF)/$(1)/work/$(3)_readback_%.log) $(HANDOFF)/$(1)/work/$(3)_readback_gds.log \
+		| awk '!seen[$$$$0]++' > $$@
+endef
+
+# $(call handoff_rules,REVISION,BUILD_FOLDER)
+define handoff_rules
+$(call handoff_level,$(1),$(2),tap_group,$(2)/tap_group/views)
+$(call handoff_level,$(1),$(2),torus_nme,$(HANDOFF)/$(1)/work)
+
+# The top's abstract and timing views, made as the partition's are.
+$(addprefix $(HANDOFF)/$(1)/work/torus_nme,.lef $(HANDOFF_CORNERS:%=_%.lib)) &: $(2)/torus_nme/final/torus_nme.def flow/views.tcl \
+		flow/settings/torus_nme.tcl $(KIT_SETTINGS) constraints/torus_nme_func.sdc $(call partition_views,$(2),torus_nme)
+	mkdir -p $(HANDOFF)/$(1)/work
+	for corner in $(HANDOFF_CORNERS); do \
+		$(call stage_environment,torus_nme) $(call partition_environment,$(2),torus_nme) STAGE_IN=$(2)/torus_nme/final/torus_nme.odb \
+			VIEWS=$(HANDOFF)/$(1)/work CORNER=$$$$corner $(call layout,flow/views.tcl,$(HANDOFF)/$(1)/work/torus_nme_views_$$$$corner.log) \
+			|| exit 1; \
+	done
+	$(call check_layout_log,$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/work/torus_nme_views_%.log))
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(foreach level,$(LEVELS),$(HANDOFF)/$(1)/work/$(level)_readback.txt)
+	cat $$^
+	cd $(HANDOFF)/$(1) && ls -l $(LEVELS)
+endef
+$(eval $(call handoff_rules,base,$(BUILD)))
+$(eval $(call handoff_rules,eco,$(ECO_BUILD)))
+
+.PHONY: handoff
+handoff: handoff-base handoff-eco
+	test -d $(HANDOFF)/$(REVISION)
+	ln -sfn $(REVISION) $(HANDOFF)/chip
 
 # EQUIVALENCE
 # The stitched netlist of the partition against its RTL, in functional mode
