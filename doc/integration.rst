@@ -69,3 +69,96 @@ Power and layers
 The block uses M1 to M7 for signals. M8 and M9 carry its power grid, which
 the chip's bumps feed on a 50 um pitch. Its static drop share is 2.5% at
 the top level and 0.5% inside each partition.
+
+Hand-off views
+--------------
+
+Both levels of both revisions are handed over as views that make builds
+from the final databases. ``make handoff-base`` and ``make handoff-eco``
+build one revision each into ``build/handoff/REVISION/LEVEL/``, and
+``make handoff`` builds both. None of these files is kept in the
+repository.
+
+Below, ``final/`` is ``build/LEVEL/final`` for the base revision and
+``ECO_BUILD/LEVEL/final`` for the rounding revision.
+
+============================================ ================================================== ======================
+view                                         made from                                          corners and modes
+============================================ ================================================== ======================
+``LEVEL.gds``                                copy of ``final/LEVEL.gds`` from ``flow/gds.py``,
+                                             with the partitions merged into the top and the
+                                             RAMs as empty boxes
+``LEVEL.lef``                                ``write_abstract_lef`` in ``flow/views.tcl`` on
+                                             ``final/LEVEL.odb``
+``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``   ``write_timing_model`` in ``flow/views.tcl`` on    SS, TT and FF, one a
+                                             ``final/LEVEL.odb``                                session, functional
+``LEVEL.v``                                  copy of ``final/LEVEL.v`` from ``flow/final.tcl``,
+                                             without taps and fill
+``LEVEL.spef``                               copy of ``final/LEVEL.spef`` from                  one for every corner
+                                             ``flow/final.tcl``
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``      ``write_sdc`` in ``flow/mode_sdc.tcl`` on          functional, scan shift
+                                             ``final/LEVEL.odb`` with the mode's constraints
+============================================ ================================================== ======================
+
+- The partition's LEF and Liberty are copies of its own views, from
+  ``build/tap_group/views`` (which the top's build reads) in the base
+  revision and from ``ECO_BUILD/tap_group/views`` in the rounding
+  revision. The top's are written by the same script, which then reads
+  the partition's views of the same revision and corner.
+- The Liberty is written from the functional constraints without the
+  inputs' driving cells, which would otherwise be counted into every arc.
+  Each corner has a session of its own, because with several corners
+  loaded the fast view takes the slow clock-to-output.
+- The kit's extraction rules hold a single corner, so one SPEF serves SS,
+  TT and FF. The Liberty sessions extract again, and their results differ
+  from the final stage's SPEF in about 50 values on a few nets, by at most
+  1.4% on one wire segment. Only the final stage's SPEF is handed over.
+- Each SDC is written with the slow and fast corners loaded, as the final
+  stage writes its own, so every port budget names the register nearest
+  the mean clock arrival (``-reference_pin``) and no sign-off helper is
+  needed to read it. The constraints keep the driving cells and the 5 fF
+  loads. The functional SDC of the base revision is identical to the
+  final stage's.
+- The Liberty relates the AXI ports to ``clk``, because ``cfg_clk`` is
+  generated inside the block and the view carries no generated clock. A chip
+  timer that reads it checks them at every ``clk`` edge, which is stricter
+  for setup than the block's own constraints.
+- The hand-off target reads every view back once, and fails when one
+  does not read or when the LEF, netlist and Liberty disagree on the pin
+  count. The result
+  lines are in ``build/handoff/REVISION/work/LEVEL_readback.txt``.
+
+The RAM ``fakeregfile_128x64`` has a typical Liberty only, which is read at
+every corner with a 10% derate in the constraints. Every RAM arc in the SS
+and FF Liberty of either level is therefore an estimate:
+
+====================================== ========================================== ===========================================
+arcs                                   views                                      path
+====================================== ========================================== ===========================================
+setup and hold of ``cand_ready``       ``torus_nme_SS.lib``, ``torus_nme_FF.lib`` into the queue RAMs
+none                                   ``tap_group_SS.lib``, ``tap_group_FF.lib`` every port of the partition meets a
+                                                                                  register before or after a map RAM
+====================================== ========================================== ===========================================
+
+The list comes from the read-back of the base revision, which traces each
+port's fan-out and fan-in to its first registers. The partitions' scan
+ports at the top are timed through the partition's own view and reach no
+RAM.
+
+Revisions
+---------
+
+Both revisions ship. The base revision truncates in the mean and variance
+updates, and the rounding revision rounds to nearest. A chip build takes
+the base revision by default, because the rounding revision moves
+detection thresholds that have been qualified on the inspection tools
+already installed.
+
+- ``make handoff`` points ``build/handoff/chip`` at ``build/handoff/base``.
+  ``make handoff REVISION=eco`` points it at the rounding revision.
+- The rounding revision's final databases and partition views are read
+  from ``ECO_BUILD`` (``build/eco`` unless given). Its top is the base
+  top's layout with the rounding partition's GDS merged in, and its top
+  Liberty is written with the rounding partition's views.
+- So far the rounding revision's hand-off has been built only with the
+  base revision's databases standing in for its own (``ECO_BUILD=build``).

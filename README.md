@@ -59,6 +59,10 @@ Closed:
 - The project's own checks: scan shift through all 20 chains, the
   four-state reset check, flat timing, utilization, SLVT share, channels,
   clock insertion and skew.
+- Hand-off views of both levels (`make handoff`, doc/integration.rst):
+  GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both
+  modes, each read back once. The rounding revision's have been built only
+  from the base databases standing in for its own.
 
 Open:
 
