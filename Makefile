@@ -234,6 +234,17 @@ handoff: handoff-base handoff-eco
 	test -d $(HANDOFF)/$(REVISION)
 	ln -sfn $(REVISION) $(HANDOFF)/chip
 
+# The read-back must reject a partition LEF that has lost a pin.
+.PHONY: check-handoff-case
+check-handoff-case: $(HANDOFF)/base/work/tap_group_readback.txt
+	rm -rf $(HANDOFF)/case
+	mkdir -p $(HANDOFF)/case
+	cp $(HANDOFF)/base/tap_group/tap_group* $(HANDOFF)/case
+	sed -i '/^  PIN cfg_detect_en\[0\]$$/,/^  END cfg_detect_en\[0\]$$/d' $(HANDOFF)/case/tap_group.lef
+	! $(call stage_environment,tap_group) HANDOFF_LEVEL=$(HANDOFF)/case MODE=func \
+		$(call layout,flow/handoff_check.tcl,$(HANDOFF)/case/readback.log)
+	grep "tap_group.v has [0-9]* ports and tap_group.lef [0-9]* signal pins" $(HANDOFF)/case/readback.log
+
 # EQUIVALENCE
 # The stitched netlist of the partition against its RTL, in functional mode
 # with the scan outputs taken off both sides.
