@@ -81,7 +81,8 @@ signoff/pending is empty.
   resets, floorplan and clocking.
 - doc/interface.rst: ports, registers and behaviour at the boundary.
 - doc/design_review.rst: the review of the plan and what covers each finding.
-- doc/integration.rst: what the chip around the block must provide.
+- doc/integration.rst: what the chip around the block must provide, and
+  the hand-off views of both revisions.
 - doc/verification.rst: the project's own checks.
 - doc/restructuring.rst: RTL changes after the first freeze.
 - flow/README.rst: the flow's stages and make targets.
