@@ -59,6 +59,10 @@ Closed:
 - The project's own checks: scan shift through all 20 chains, the
   four-state reset check, flat timing, utilization, SLVT share, channels,
   clock insertion and skew.
+- Hand-off views of both levels (`make handoff`, doc/integration.rst):
+  GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both
+  modes, each read back once. The rounding revision's have been built only
+  from the base databases standing in for its own.
 
 Open:
 
@@ -77,7 +81,8 @@ signoff/pending is empty.
   resets, floorplan and clocking.
 - doc/interface.rst: ports, registers and behaviour at the boundary.
 - doc/design_review.rst: the review of the plan and what covers each finding.
-- doc/integration.rst: what the chip around the block must provide.
+- doc/integration.rst: what the chip around the block must provide, and
+  the hand-off views of both revisions.
 - doc/verification.rst: the project's own checks.
 - doc/restructuring.rst: RTL changes after the first freeze.
 - flow/README.rst: the flow's stages and make targets.
