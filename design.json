@@ -64,7 +64,8 @@
       "+test=phase +host_phase=0",
       "+test=phase +host_phase=1",
       "+test=registers +seed=11",
-      "+test=cfg_hold +seed=12"
+      "+test=cfg_hold +seed=12",
+      "+test=drift +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

@@ -391,6 +391,22 @@ def scenario_quiet(rounding):
     return engine, feed
 
 
+# A climbing mean stalls short of s * 256 in the base revision, because every
+# d from 1 to 2^k - 1 truncates to a step of 0. The falling bin is the contrast.
+DRIFT_PIXELS = 2000
+DRIFT_GRAY = [512] + [1023] * (GRAY_THRESHOLDS - 1)  # ref 100 is level 0, ref 600 level 1
+DRIFT_RISING_REF = 100
+DRIFT_FALLING_REF = 600
+
+
+def scenario_drift(rounding):
+    config = Config(k=8, min_count=0, learn_en=0x01, detect_en=0, gray_thr=DRIFT_GRAY, class_thr=[0x40] + [0] * 7)
+    engine = Engine(config, rounding)
+    engine.axi_write(CTRL, 1)
+    feed = [(1, 1, DRIFT_RISING_REF)] * DRIFT_PIXELS + [(1, -1, DRIFT_FALLING_REF)] * DRIFT_PIXELS
+    return engine, feed
+
+
 def scenario_overflow(rounding):
     config = Config(k=1, min_count=0, learn_en=0, detect_en=0x01, gray_thr=HIGH_GRAY, class_thr=[0] * 8)
     engine = Engine(config, rounding)
@@ -413,6 +429,7 @@ def scenario_random(rounding, seed=1):
 SCENARIOS = {
     "stale_variance": scenario_stale_variance,
     "quiet": scenario_quiet,
+    "drift": scenario_drift,
     "overflow": scenario_overflow,
     "random": scenario_random,
 }
@@ -422,8 +439,8 @@ def run_scenario(name, rounding=False, cand_ready=1, drain=40):
     """Run a named scenario. Return (records as (edge, index, mask), engine)."""
     engine, feed = SCENARIOS[name](rounding)
     records = []
-    ref = 100
-    for valid, s in feed:
+    for valid, s, *place in feed:
+        ref = place[0] if place else 100
         test, refs, cls = pixel_cycle(engine.taps, s, ref, 0)
         out_valid, data = engine.step(int(valid), test, refs, cls, cand_ready)
         if out_valid and cand_ready:
@@ -449,9 +466,11 @@ def main(argv=None):
     for edge, index, mask in records:
         print(f"{edge:>6} {index:>8} {mask:#06x}")
     print("records", len(records), "drops", engine.drops)
-    key = bin_key(0, 100, engine.held.gray_thr)
-    state = engine.maps[0][key]
-    print(f"tap 0 bin {key}: mean {state.mean / 256:.5f} var {state.var / 2048:.5f} count {state.count}")
+    first = bin_key(0, 100, engine.held.gray_thr)
+    for key in range(BINS):
+        state = engine.maps[0][key]
+        if key == first or state.count:
+            print(f"tap 0 bin {key}: mean {state.mean / 256:.5f} var {state.var / 2048:.5f} count {state.count}")
     return 0
 
 

@@ -41,6 +41,7 @@ module torus_nme_tb;
   localparam int M_BURST = 4;
   localparam int M_ALT = 5;
   localparam int M_EXTREME = 6;
+  localparam int M_STEADY = 7;
 
   // RESET KINDS
   localparam int R_CLK = 1;
@@ -144,6 +145,7 @@ module torus_nme_tb;
   int g_level0 [TAPS];
   int g_phase [TAPS];
   int g_sigma;
+  int g_difference;                     // s of every tap in M_STEADY
   int g_defect_inv;
   int g_class_lo;
   int g_class_hi;
@@ -361,6 +363,7 @@ module torus_nme_tb;
       g_phase[t] = 0;
     end
     g_sigma = 8;
+    g_difference = 0;
     g_defect_inv = 300;
     g_class_lo = 0;
     g_class_hi = 7;
@@ -566,6 +569,11 @@ module torus_nme_tb;
         cls = g_class[t];
         ref_value = g_ref[t];
         s = (((g_pos + longint'(g_phase[t])) % 2) == 0) ? 1 : -1;
+      end
+      M_STEADY: begin
+        cls = g_class[t];
+        ref_value = g_ref[t];
+        s = g_difference;
       end
       M_BURST: begin
         cls = g_class[t];
@@ -1846,6 +1854,54 @@ module torus_nme_tb;
     end
   endtask
 
+  // Settled means in 1/256, from the reference model's scenario_drift. A model
+  // test reads these lines and fails when they differ from the model.
+  localparam int DRIFT_PIXELS = 2000;
+  localparam longint DRIFT_RISING_BASE = 1;
+  localparam longint DRIFT_RISING_ROUNDED = 129;
+  localparam longint DRIFT_FALLING_BASE = -256;
+  localparam longint DRIFT_FALLING_ROUNDED = -128;
+
+  // A rising mean stops almost one LSB of s short in the base revision, because every d from 1 to
+  // 255 truncates to a step of 0 at k = 8. A falling one reaches s. Rounding stops both within half
+  // an LSB.
+  task automatic test_drift();
+    longint rising;
+    longint falling;
+    longint rising_expected;
+    longint falling_expected;
+    startup();
+    clear_maps();
+    set_gray_standard();
+    configure(8, 0, 8'h01, 8'h00, same_thr(8'h40));
+    gen_mode = M_STEADY;
+    start_scan();
+
+    // rising bin, then falling bin
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int t = 0; t < TAPS; t++) begin
+        g_class[t] = 0;
+        g_ref[t] = 64 * ((t + 8 * pass) % 16) + 30;
+      end
+      g_difference = (pass == 0) ? 1 : -1;
+      run_pixels(DRIFT_PIXELS);
+    end
+    stop_scan(1'b1);
+    check_maps();
+
+    // settled means against the revision's figures
+    rising_expected = ROUND_NEAREST ? DRIFT_RISING_ROUNDED : DRIFT_RISING_BASE;
+    falling_expected = ROUND_NEAREST ? DRIFT_FALLING_ROUNDED : DRIFT_FALLING_BASE;
+    for (int t = 0; t < TAPS; t++) begin
+      rising = word_mean(map_word[word_id(t, t % 16)]);
+      falling = word_mean(map_word[word_id(t, (t + 8) % 16)]);
+      $display("drift tap %0d: s = +1 settled at mean %0d/256, s = -1 at %0d/256", t, rising, falling);
+      if (rising != rising_expected || falling != falling_expected)
+        fail($sformatf("tap %0d drift means %0d/256 and %0d/256, expected %0d/256 and %0d/256 (%s revision)", t,
+                       rising, falling, rising_expected, falling_expected, ROUND_NEAREST ? "rounding" : "base"));
+    end
+  endtask
+
   task automatic test_burst();
     startup();
     clear_maps();
@@ -2534,6 +2590,7 @@ module torus_nme_tb;
       "flat": test_flat();
       "repeat": test_repeat();
       "quiet": test_quiet();
+      "drift": test_drift();
       "burst": test_burst();
       "overflow": test_overflow();
       "resets": test_resets();
