@@ -398,7 +398,7 @@ $(ECO_PARTITION)/final.png: $(ECO_PARTITION)/final/tap_group.def flow/picture.tc
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(ECO_PARTITION)/final_picture.log 2>&1
 	test -s $@
 
-$(ECO_PARTITION)/views/tap_group.lef $(ECO_PARTITION)/views/tap_group_SS.lib $(ECO_PARTITION)/views/tap_group_FF.lib &: $(ECO_PARTITION)/final/tap_group.def flow/views.tcl
+$(ECO_PARTITION)/views/tap_group.lef $(ECO_PARTITION)/views/tap_group_SS.lib $(ECO_PARTITION)/views/tap_group_TT.lib $(ECO_PARTITION)/views/tap_group_FF.lib &: $(ECO_PARTITION)/final/tap_group.def flow/views.tcl
 	mkdir -p $(ECO_PARTITION)/views
 	for corner in SS TT FF; do \
 		$(call stage_environment,tap_group) STAGE_IN=$(ECO_PARTITION)/final/tap_group.odb VIEWS=$(ECO_PARTITION)/views CORNER=$$corner \
@@ -459,7 +459,7 @@ signoff-eco-tap_group: $(ECO_SOURCE)/patched $(ECO_PARTITION)/synth/tap_group.v 
 signoff-eco-torus_nme: $(ECO_SOURCE)/patched $(ECO_TOP)/final/torus_nme.gds
 	signoff run signoff/torus_nme_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
-# The twelve runs and more of the testbench on the patched copy.
+# The testbench runs on the patched copy.
 eco-bench: $(ECO_SOURCE)/patched
 	$(MAKE) bench BENCH_ROOT=$(ECO_SOURCE)/ BENCH_DIR=$(ECO)/bench
 
@@ -521,7 +521,7 @@ ci:
 		check-scan-case check-reset-x-case check-targets-case check-cell-breakdown-case
 
 # TESTBENCH IN THE SIMULATOR
-# The twelve runs of design.json, four-state, with the project's cell models.
+# The runs of design.json, four-state, with the project's cell models.
 BENCH_DIR := $(BUILD)/bench
 BENCH_ROOT :=
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(BENCH_ROOT)design.json"))["bench"]["plusargs"]))')
