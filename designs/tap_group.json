@@ -58,8 +58,7 @@
       "+test=phase +host_phase=0",
       "+test=phase +host_phase=1",
       "+test=registers +seed=11",
-      "+test=cfg_hold +seed=12",
-      "+test=drift +seed=13"
+      "+test=cfg_hold +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2589,7 +2589,12 @@ module torus_nme_tb;
       "workload": test_workload();
       "flat": test_flat();
       "repeat": test_repeat();
-      "quiet": test_quiet();
+      // The sign-off bench takes twelve runs at most, so the quiet run also
+      // carries the drift of a steady difference, after a chip reset.
+      "quiet": begin
+        test_quiet();
+        test_drift();
+      end
       "drift": test_drift();
       "burst": test_burst();
       "overflow": test_overflow();
