@@ -57,7 +57,9 @@ layout_within = timeout $(3) laypnr -threads $(THREADS) -no_init -no_splash -exi
 
 # The tree builder spends skew on data paths unless it is bounded, which
 # moves port registers away from the mean arrival that the budgets count from.
-CLOCK_TREE_OPTIONS ?= -max_skew 20
+# It would also aim its leaves at the constraints' clock-path slew limit, so
+# -max_slew keeps the aim that it takes from the libraries.
+CLOCK_TREE_OPTIONS ?= -max_skew 20 -max_slew 32.6
 
 # $(call simulate_run,FILE_LIST,TESTBENCH,PLUSARGS,LOG), one run of the main testbench.
 simulate_run = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps --threads 1 --seed 1 $(3) > $(4) 2>&1
