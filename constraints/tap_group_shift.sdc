@@ -4,6 +4,9 @@ set_units -time ps -capacitance fF
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+# Clock edges are held to a quarter of the cells' characterized slew range,
+# so the tree's stage delays and their 5% derate stay where they were budgeted.
+set_max_transition -clock_path 80 [all_clocks]
 
 # MODE
 # Scan shift: every flop loads its scan input and every clock gate is forced open.

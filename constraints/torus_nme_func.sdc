@@ -8,6 +8,9 @@ create_generated_clock -name cfg_clk -source [get_ports clk] -edges {1 2 5} \
     [get_pins u_clkgen.u_phase_gate.u_cell/GCLK]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# Clock edges are held to a quarter of the cells' characterized slew range,
+# so the tree's stage delays and their 5% derate stay where they were budgeted.
+set_max_transition -clock_path 80 [all_clocks]
 
 # MODE
 # Functional mode: the test mux passes cfg_clk and scan shift is off.

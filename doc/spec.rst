@@ -402,3 +402,25 @@ Clock tree:
   ``cfg_clk``), and skew is within 100 ps across the levels, measured flat.
 - LVT for registers and the clock tree, SLVT only where a path needs it, at
   most 32% of cells.
+- Every pin of the clock tree (tree buffers, clock gates, the test clock
+  mux, and the clock pins of flops and RAMs) sees a transition of at most
+  80 ps, at every corner and in both modes.
+
+The slew limit is derived from the slow-corner tables. The cells are
+characterized for input slews from 5 to 320 ps, which is also the
+library's limit for data nets, and the RAM's clock pins up to 227 ps.
+Within that range a slow clock edge still costs time. A tree buffer
+(BUFx12) gains 0.2 to 0.3 ps of delay for each ps of input slew, a flop's
+clock-to-output delay about 0.15 ps, and the enable setup of the clock
+gates (ICGx8DC) rises from 86 ps at a 40 ps clock edge to 95 ps at 80 ps
+and 110 ps at 160 ps. Above 40 ps the flop's minimum pulse width equals
+the slew. A path from the clock pin to a flop passes about ten stages of
+40 ps, so 40 ps more slew at every stage adds about 80 ps of insertion and
+widens the 5% derate window by about 8 ps, against the 600 ps insertion
+and 100 ps skew budgets. We therefore hold the clock to a quarter of the
+data limit. There a stage's delay is at most about 8 ps above its value at
+a 40 ps edge, and the tables are read well inside their range. On these
+trees the slow-corner slew is about 1.35 times the typical one, so the
+limit also agrees with sign-off's 60 ps on clock pins at the typical
+corner. The trees reach 66.3 ps at the slow corner, at the queue RAMs'
+clock buffer (run record "Clock slew on the final layouts").
