@@ -8,7 +8,7 @@ things it does not measure are checked by our own scripts in
 simulation of the reset, timing of the whole block with the partitions
 read flat, and the targets of the specification that no sign-off item
 covers (utilization, SLVT share, channels, clock insertion and skew, and
-clock-pin slew where the constraints limit it).
+the slew at every pin of the clock trees).
 
 Every check runs on the layout of one stage, chosen by ``CHECK_STAGE``.
 It defaults to ``6_place``. ``CHECK_STAGE=final`` reads the final
@@ -36,7 +36,7 @@ target                                does
 ``make check-slvt``                   SLVT share at both levels and of the whole block
 ``make check-channels``               channels between the partitions
 ``make check-clock-tree``             clock insertion and skew across the levels
-``make check-clock-slew``             clock-pin slew, where the constraints set a limit
+``make check-clock-slew``             slew at every pin of the clock trees, both modes, three corners
 ``make checks-cases``                 each check on its bad input, which it must reject
 ===================================== ==============================================================
 
@@ -114,7 +114,9 @@ partition's for each placement by its instance path, and reads the top's
 constraints of the mode. It runs once for each mode (``func``, ``shift``)
 and corner (slow, typical, fast). Each session reports setup and hold WNS
 and TNS, the clock arrival at every register and RAM clock pin, and the
-slew at every pin that carries a clock.
+slew at every leaf pin that a clock reaches (tree buffers' inputs and
+outputs, clock gates, the test clock mux, flop and RAM clock pins), inside
+each partition placement too.
 
 ``flat_timing.py`` fails on negative setup or hold slack at the slow or
 fast corner in either mode, on fewer than four partition placements, on a
@@ -144,8 +146,9 @@ check               figure                                                    li
 ``clock_tree``      late rising arrival at every register and RAM clock pin,   600 ps, 700 ps on
                     derates included, in ``func`` at slow and fast, and its    ``cfg_clk``; skew at most
                     spread for each clock                                      100 ps
-``clock_slew``      slew at every clock pin, every mode and corner             only where the constraints
-                                                                               set one
+``clock_slew``      larger of rise and fall slew at every pin of the clock     the constraints'
+                    trees, both modes, slow, typical and fast                  ``set_max_transition
+                                                                               -clock_path`` of each level
 =================== ========================================================= ==========================
 
 - The specification gives utilization only as a start. The floorplan stage
@@ -157,11 +160,14 @@ check               figure                                                    li
   insertion, so arrivals of ``clk`` and ``cfg_clk`` sinks are not compared
   with each other. The path-based skew of each session is kept in
   ``*.skew.txt`` and not judged.
-- The clock-pin slew is checked only when the constraints of either level
-  carry ``set_max_transition -clock_path``. At present they do not, so the
-  check reports not applicable and measures nothing. When a limit is set,
-  every clock pin of the flat block is held to its level's limit in every
-  mode at the slow, typical and fast corners.
+- The clock slew is held to the ``set_max_transition -clock_path`` of each
+  level's constraints, the partition's for pins inside its four
+  placements and the top's for the rest. The result gives the worst slew
+  and the pin count of each mode and corner. The check fails when a pin is
+  over, when one constraint file of either level or mode lacks the limit,
+  when a level has no pin under it, when a pin has no measured slew, or
+  when the slew file holds fewer pins than its session counted. It
+  reports not applicable only when no constraint file sets the limit.
 
 Bad inputs
 ----------
@@ -185,6 +191,9 @@ case target                   bad input                                    the c
                               two thirds SLVT, a core at 49.4%
 ``check-targets-case``        ``clock_run``: a sink at 650 ps and a        insertion, skew and slew failures
                               clock pin at 85 ps against a 60 ps limit
+``check-targets-case``        ``clock_slew_run``: a partition's RAM clock  ``1 clock pins over the slew limit, the worst
+                              buffer input at 80.4 ps, against the         u_group1/clkbuf_ram_0/A at 80.4 ps (limit 80)``
+                              project's own constraints
 ============================= ============================================ =================================================
 
 The flat timing case runs on the layout of ``CHECK_STAGE``. The others
@@ -212,12 +221,13 @@ check               placed                                       final
 ``slvt``            pass, 2.8% at most                           pass, 3.7% at most (3.5% of the block)
 ``channels``        pass, 10.03 um at most                       pass, 10.03 um at most
 ``clock_tree``      fail, 26.5 ns insertion, 21.6 ns skew        pass, 449.6 ps insertion, 56.7 ps skew
-``clock_slew``      not applicable                               not applicable
+``clock_slew``      fail, no clock tree yet: unbuffered nets     pass, 66.3 ps at most (slow corner), 20,362
+                    up to 53 ns, 6,544 pins without a slew       pins in each of the six runs
 =================== ============================================ ============================================
 
 - On the placed layout, parasitics are estimated and the data paths are
   timed on ideal clocks. Hold repair follows the clock tree, and the clock
-  figures are those of unbuffered clock nets, so both misses are expected
+  figures are those of unbuffered clock nets, so these misses are expected
   of that stage and say nothing about the final layout.
 - On the final databases, the hold misses at the fast corner are the
   paths from the pixel inputs into the ingress registers (``u_ingress``),
@@ -225,6 +235,9 @@ check               placed                                       final
   which flat timing takes over the registers of both levels.
 - The sign-off command has not been run on these databases as part of
   this work.
+- The ``clock_slew`` row comes from later layouts than the rest of the
+  table, the first built with the clock-path limit in the constraints
+  (run record "Clock slew on the final layouts").
 
 What the checks leave out
 -------------------------

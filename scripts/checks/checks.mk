@@ -256,7 +256,10 @@ check-targets-case: scripts/checks/targets.py
 	$(call case_expect,'clock_tree: FAIL func slow clk: 1 of 3 sinks over 600 ps','$(CASES)/targets/run.log')
 	$(call case_expect,'clock_tree: FAIL func slow clk: skew','$(CASES)/targets/run.log')
 	$(call case_expect,'clock_slew: FAIL func slow: 1 clock pins over the slew limit','$(CASES)/targets/run.log')
+	$(call case_expect,'clock_slew: FAIL func slow: 1 clock pins over the slew limit$(comma) the worst u_group1/clkbuf_ram_0/A at 80.4 ps (limit 80)','$(CASES)/targets/run.log')
 
+# The second clock-slew run reads the project's own constraints, with one
+# partition pin just over their limit.
 .PHONY: targets-case-run
 targets-case-run: RESULTS := $(CASES)/targets
 targets-case-run: TARGET_LEFS := $(KIT_CELL_LEFS) tests/cases/checks/tap_group_abstract.lef
@@ -268,6 +271,9 @@ targets-case-run:
 		--skew 100 || true
 	$(call targets,clock-slew) --constraints top=tests/cases/checks/clock_slew_limit.sdc \
 		--run tests/cases/checks/clock_run/func_slow || true
+	python3 scripts/checks/targets.py clock-slew $(addprefix --constraints ,$(SLEW_CONSTRAINTS)) \
+		--run tests/cases/checks/clock_slew_run/func_slow $(foreach copy,0 1 2 3,--partition-instance u_group$(copy)) \
+		--result $(RESULTS)/clock_slew_project.txt || true
 
 checks-cases: check-scan-case check-reset-x-case check-flat-timing-case check-targets-case
 

@@ -64,10 +64,11 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out.hold.txt
 
 # CLOCK ARRIVALS AND SLEW
+# The slew is read at every leaf pin that a clock reaches (tree buffers,
+# clock gates, the test mux and the sinks) and at every Liberty clock pin.
 # Sinks are the clock pins of every register and RAM, with their clock and
-# their late and early rising arrival, derates included. The slew is read at
-# every leaf pin that carries a clock: buffers, gates, the test mux and the
-# sinks. RAM write clocks have no timing check, so they are found by cell.
+# their late and early rising arrival, derates included. RAM write clocks
+# have no timing check, so they are found by cell.
 set_propagated_clock [all_clocks]
 set sinks [open $out.sinks.tsv w]
 puts $sinks "pin\tclock\tlate_ps\tearly_ps"
@@ -76,17 +77,19 @@ puts $slews "pin\tslew_ps"
 set sink_count 0
 set pin_count 0
 foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin is_hierarchical] || ![get_property $pin is_clock]} continue
+    if {[get_property $pin is_hierarchical]} continue
+    set clocks [lmap clock [get_property $pin clocks] { get_property $clock name }]
+    if {$clocks eq {} && ![get_property $pin is_clock]} continue
     set name [get_full_name $pin]
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     puts $slews "$name\t$slew"
     incr pin_count
 
+    if {![get_property $pin is_clock]} continue
     set cell [get_property [get_property $pin instance] liberty_cell]
     if {[get_property $cell is_clock_gate]} continue
     set macro [expr {[get_property $cell is_memory] || [get_property $cell is_macro]}]
     if {![get_property $pin is_register_clock] && !($macro && [get_property $pin direction] eq "input")} continue
-    set clocks [lmap clock [get_property $pin clocks] { get_property $clock name }]
     puts $sinks "$name\t[join $clocks ,]\t[get_property $pin arrival_max_rise]\t[get_property $pin arrival_min_rise]"
     incr sink_count
 }

@@ -310,25 +310,39 @@ def check_clock_slew(args, cells, sites):
     for item in args.constraints:
         scope, _, path = item.partition("=")
         constraints.setdefault(scope, []).append(path)
-    limits = {}
-    for scope, paths in constraints.items():
-        found = slew_limits(paths)
-        if found:
-            limits[scope] = min(value for values in found.values() for value in values)
-    if not limits:
+    found = slew_limits(path for paths in constraints.values() for path in paths)
+    if not found:
         return None, ["the constraints (%s) set no set_max_transition -clock_path, so no clock-pin slew limit is checked"
                       % ", ".join(path for paths in constraints.values() for path in paths)], "not applicable"
     faults = []
     lines = []
-    worst = 0.0
+    # One level or mode without the limit would leave its tree unchecked.
+    for scope, paths in sorted(constraints.items()):
+        for path in paths:
+            if path not in found:
+                faults.append("%s sets no set_max_transition -clock_path, unlike %s" % (path, ", ".join(sorted(found))))
+    limits = {}
+    for scope, paths in constraints.items():
+        values = [value for path in paths for value in found.get(path, [])]
+        if values:
+            limits[scope] = min(values)
+    figures = []
+    notes = set()
     for prefix in args.run:
         report = read_report(prefix + ".txt")
         name = "%s %s" % (report["mode"], report["corner"])
+        if report["clocks"] != "propagated":
+            notes.add("the layout has no clock tree yet, so slews are those of the unbuffered clock nets")
+        if report["parasitics"] != "extracted":
+            notes.add("clock wires are estimated from the placement")
         path = prefix + ".slews.tsv"
         if not os.path.exists(path):
             raise CheckError("%s is missing" % path)
         over = []
-        count = 0
+        unmeasured = []
+        counts = dict((scope, 0) for scope in limits)
+        worst = (0.0, "")
+        rows = 0
         with open(path) as handle:
             if handle.readline().rstrip("\n").split("\t") != ["pin", "slew_ps"]:
                 raise CheckError("%s has an unread header" % path)
@@ -338,23 +352,42 @@ def check_clock_slew(args, cells, sites):
                     pin, slew = fields[0], float(fields[1])
                 except (IndexError, ValueError):
                     raise CheckError("%s:%d: unread line" % (path, number))
+                if len(fields) != 2:
+                    raise CheckError("%s:%d: unread line" % (path, number))
+                rows += 1
+                if not 0.0 < slew < 1e6:
+                    unmeasured.append(pin)
+                    continue
                 scope = "partition" if "/" in pin and pin.split("/")[0] in args.partition_instance else "top"
                 limit = limits.get(scope)
                 if limit is None:
                     continue
-                count += 1
-                worst = max(worst, slew)
+                counts[scope] += 1
+                worst = max(worst, (slew, pin))
                 if slew > limit:
                     over.append((slew, pin, limit))
-        if count == 0:
-            faults.append("%s: no clock pin under a limit" % name)
+        if rows != report["clock_pins"]:
+            faults.append("%s: %d pins in %s, the session counted %d" % (name, rows, path, report["clock_pins"]))
+        if unmeasured:
+            faults.append("%s: %d clock-tree pins without a measured slew, such as %s" % (name, len(unmeasured), unmeasured[0]))
+        for scope, count in sorted(counts.items()):
+            if count == 0:
+                faults.append("%s: no %s clock-tree pin under the limit" % (name, scope))
+        count = sum(counts.values())
         over.sort(reverse=True)
-        lines.append("%s: %d clock pins, %d over their limit" % (name, count, len(over)))
+        lines.append("%s: %d clock-tree pins (%s), worst %.1f ps at %s, %d over their limit"
+                     % (name, count, ", ".join("%s %d" % item for item in sorted(counts.items())),
+                        worst[0], worst[1] or "none", len(over)))
+        figures.append("%s %.1f ps (%d pins)" % (name, worst[0], count))
         if over:
             faults.append("%s: %d clock pins over the slew limit, the worst %s at %.1f ps (limit %.0f)"
                           % (name, len(over), over[0][1], over[0][0], over[0][2]))
-    figure = "%.1f ps at most (limits %s)" % (worst, ", ".join("%s %.0f ps" % item for item in sorted(limits.items())))
-    return faults, lines, figure
+    figure = "%s; limit %s" % (", ".join(figures),
+                               ", ".join("%s %.0f ps" % item for item in sorted(limits.items())))
+    if notes:
+        figure += " (%s)" % ", ".join("no clock tree" if "no clock tree" in note else "estimated wires"
+                                      for note in sorted(notes))
+    return faults, lines + ["note: " + note for note in sorted(notes)], figure
 
 
 CHECKS = {
