@@ -35,3 +35,8 @@ make_signoff,both,flat_timing,35.9,0.0,7.6,,,,project check on both levels' netl
 make_signoff,tap_group,signoff,52.5,0.0,7.6,,0,62.3,rerun alone: 27 passed; failed only on the stale mutants row
 signoff_pass,tap_group,signoff,52.5,0.0,7.6,0,0,62.3,make signoff from a clean clone of d336b64: SIGNOFF PASS
 signoff_pass,torus_nme,signoff,6.8,0.0,16.3,,0,53.8,make signoff from a clean clone of d336b64: SIGNOFF PASS; IR 2.22%
+clock_slew,both,flat_timing,12.4,0.0,3.4,,,,layouts without a clock-path limit; 20056 clock-tree pins a run; slew 66.8 ps at most (slow)
+clock_slew,both,flat_timing,5.8,0.0,-2.5,,,,80 ps clock-path limit with the tree's leaves aimed at it; slew 66.4 ps at most
+clock_slew,both,flat_timing,31.4,0.0,0.5,,,,80 ps clock-path limit with the former leaf aim; 20362 pins a run; slew 66.3 ps at most
+clock_slew,tap_group,signoff,39.5,0.0,6.9,,0,,items sdc constrained exceptions slack clocks electrical only; all pass
+clock_slew,torus_nme,signoff,39.0,0.0,12.6,,0,,items sdc constrained exceptions slack clocks electrical only; all pass
