@@ -321,13 +321,17 @@ ci-early: $(BUILD)/tap_group/5_scan_stitch.odb $(BUILD)/torus_nme/synth/torus_nm
 	signoff run signoff/torus_nme.toml --early $(BUILD)/torus_nme/synth/torus_nme.v
 
 # Function checks of both levels side by side, each in its own out folder.
-ci-function:
+# The rounding revision's bench and coverage run on its patched copy.
+ci-function: $(BUILD)/eco/src/patched
 	mkdir -p $(BUILD)/ci
 	signoff run signoff/tap_group.toml -j $(THREADS) --only lock,design,bench,coverage,mutants > $(BUILD)/ci/function_tap_group.log 2>&1 & first=$$!; \
+	signoff run signoff/torus_nme_eco.toml -j $(THREADS) --only lock,design,bench,coverage > $(BUILD)/ci/function_torus_nme_eco.log 2>&1 & third=$$!; \
 	signoff run signoff/torus_nme.toml -j $(THREADS) --only lock,design,bench,coverage,mutants > $(BUILD)/ci/function_torus_nme.log 2>&1; second=$$?; \
 	wait $$first; first=$$?; \
-	grep -hE "^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +fail" $(BUILD)/ci/function_tap_group.log $(BUILD)/ci/function_torus_nme.log; \
-	test $$first -eq 0 -a $$second -eq 0
+	wait $$third; third=$$?; \
+	grep -hE "^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +fail" $(BUILD)/ci/function_tap_group.log $(BUILD)/ci/function_torus_nme.log \
+		$(BUILD)/ci/function_torus_nme_eco.log; \
+	test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0
 
 # The floorplan check must reject a placement whose west RAM is not mirrored.
 check-floorplan-case:
