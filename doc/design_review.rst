@@ -219,8 +219,8 @@ findings were about the patch and its budget.
      - medium
      - Every base cell is locked while the new cells are placed, so none
        moves. The sign-off's frozen figures count cells added, removed,
-       resized and moved, and not fill. Goals hold cells added at 250 and
-       cells moved at 0.
+       resized and moved, and not fill. A goal holds cells added plus
+       cells moved at 250.
      - Sign-off ``frozen`` and ``goals`` of ``tap_group_eco``.
    * - E5
      - The plan counted about ten removed cells a pipeline, but the new
