@@ -35,3 +35,17 @@ make_signoff,both,flat_timing,35.9,0.0,7.6,,,,project check on both levels' netl
 make_signoff,tap_group,signoff,52.5,0.0,7.6,,0,62.3,rerun alone: 27 passed; failed only on the stale mutants row
 signoff_pass,tap_group,signoff,52.5,0.0,7.6,0,0,62.3,make signoff from a clean clone of d336b64: SIGNOFF PASS
 signoff_pass,torus_nme,signoff,6.8,0.0,16.3,,0,53.8,make signoff from a clean clone of d336b64: SIGNOFF PASS; IR 2.22%
+top_placement,torus_nme,place,123.7,0.0,,,,52.5,unguided as at 4abcee7; 12422 placed cells; HPWL 205754 um
+top_placement,torus_nme,clock_tree,0.2,0.0,12.0,,,52.9,unguided; 3335 hold buffers
+top_placement,torus_nme,global_route,3.6,0.0,-9.8,0,,53.8,unguided; 4710 repair buffers on 3868 nets; 3084 hold buffers
+top_placement,torus_nme,detailed_route,,,,,0,,unguided; 235715 um of wire
+top_placement,torus_nme,final,-8.3,-13.5,16.4,,0,53.8,unguided; 24153 cells; 6342 hold buffers
+top_placement,torus_nme,signoff,6.8,0.0,16.3,,,53.8,unguided; --only slack and electrical
+top_placement,both,flat_timing,12.4,0.0,3.4,,,,unguided; insertion 459.8 ps; skew 69.9 ps
+top_placement,torus_nme,place,111.2,0.0,,,,52.7,regions at ed777b8; 13285 placed cells; HPWL 282227 um
+top_placement,torus_nme,clock_tree,39.3,0.0,15.7,,,53.1,regions; 3501 hold buffers
+top_placement,torus_nme,global_route,33.0,0.0,20.0,0,,54.1,regions; 5707 repair buffers on 4972 nets; 3011 hold buffers
+top_placement,torus_nme,detailed_route,,,,,0,,regions; 309331 um of wire
+top_placement,torus_nme,final,38.4,0.0,17.0,,0,54.1,regions; 26141 cells; 6564 hold buffers
+top_placement,torus_nme,signoff,53.5,0.0,17.4,,,54.1,regions; --only slack and electrical
+top_placement,both,flat_timing,35.9,0.0,6.4,,,,regions; insertion 469.0 ps; skew 77.3 ps
