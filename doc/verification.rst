@@ -38,7 +38,24 @@ target                                does
 ``make check-clock-tree``             clock insertion and skew across the levels
 ``make check-clock-slew``             slew at every pin of the clock trees, both modes, three corners
 ``make checks-cases``                 each check on its bad input, which it must reject
+``make eco-checks``                   every check on the rounding revision's final files, with its
+                                      patched RTL in the reset check
 ===================================== ==============================================================
+
+The rounding revision
+---------------------
+
+``CHECK_BUILD`` names the folder of the layouts under check. ``make
+eco-checks`` sets it to ``build/eco``, where the rounding partition's final
+files stand beside copies of the base top's, since the ECO leaves the top
+as it is. Its results go to ``build/eco/checks/results``. The patch itself
+has a check of its own: ``eco/rounding_netlist.py`` simulates the patched
+netlist from 4,096 random register states and stops unless every register
+input and output port equals the rounding revision's RTL, and every
+register that the rounding leaves alone is unchanged.
+``make check-eco-patch-case`` builds one patch cell from the wrong library
+cell (an XOR2 for an XNOR2) and must see that check fail on tap 2's
+variance registers.
 
 Scan shift
 ----------
