@@ -176,8 +176,16 @@ $(BUILD)/cell_breakdown.txt: $(CELL_BREAKDOWN_INPUTS) scripts/cell_breakdown.py
 		--level tap_group $(BUILD)/tap_group/final/tap_group.def $(BUILD)/tap_group/synth/tap_group.v 4 \
 		--level torus_nme $(BUILD)/torus_nme/final/torus_nme.def $(BUILD)/torus_nme/synth/torus_nme.v 1
 
-.PHONY: cell-breakdown check-cell-breakdown-case
+# The rounding revision's partition is counted against the base synthesis,
+# from which the patch starts.
+$(BUILD)/eco/cell_breakdown.txt: $(CELL_BREAKDOWN_INPUTS) $(BUILD)/eco/tap_group/final/tap_group.def scripts/cell_breakdown.py
+	python3 scripts/cell_breakdown.py --ram $(call kit_value,$$ram_master) --out $@ \
+		--level tap_group $(BUILD)/eco/tap_group/final/tap_group.def $(BUILD)/tap_group/synth/tap_group.v 4 \
+		--level torus_nme $(BUILD)/torus_nme/final/torus_nme.def $(BUILD)/torus_nme/synth/torus_nme.v 1
+
+.PHONY: cell-breakdown eco-cell-breakdown check-cell-breakdown-case
 cell-breakdown: $(BUILD)/cell_breakdown.txt
+eco-cell-breakdown: $(BUILD)/eco/cell_breakdown.txt
 
 # The breakdown must reject a DEF whose component list is cut short, and
 # count the same DEF in full.

@@ -21,7 +21,8 @@ ADDED = [
     ("clock_tree", re.compile(r"^(clkbuf_|clkload|delaybuf)"), ANY),
     ("tap", re.compile(r"^TAP_"), ANY),
     ("end_cap", re.compile(r"^PHY_EDGE_ROW_"), ANY),
-    ("fill", re.compile(r"^FILLER_"), ANY),
+    ("fill", re.compile(r"^(FILLER_|ROUNDING_FILL_)"), ANY),
+    ("rounding", re.compile(r"^rounding_gate_"), ANY),
 ]
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)")
 
@@ -35,6 +36,7 @@ ROWS = [
     ("setup repair buffers and gates", "setup"),
     ("hold buffers", "hold"),
     ("clock tree buffers", "clock_tree"),
+    ("rounding ECO cells", "rounding"),
 ]
 EXCLUDED = [
     ("taps", "tap"),
