@@ -411,6 +411,11 @@ $(ECO_PARTITION)/final.png: $(ECO_PARTITION)/final/tap_group.def flow/picture.tc
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(ECO_PARTITION)/final_picture.log 2>&1
 	test -s $@
 
+$(ECO_PARTITION)/patch.png: $(ECO_PARTITION)/final/tap_group.def flow/picture.tcl
+	$(call stage_environment,tap_group) STAGE_IN=$< PICTURE=$@ PICTURE_RESOLUTION=0.15 PICTURE_KIND=eco \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(ECO_PARTITION)/patch_picture.log 2>&1
+	test -s $@
+
 $(ECO_PARTITION)/views/tap_group.lef $(ECO_PARTITION)/views/tap_group_SS.lib $(ECO_PARTITION)/views/tap_group_TT.lib $(ECO_PARTITION)/views/tap_group_FF.lib &: $(ECO_PARTITION)/final/tap_group.def flow/views.tcl
 	mkdir -p $(ECO_PARTITION)/views
 	for corner in SS TT FF; do \
@@ -462,7 +467,7 @@ check-eco-patch-case: $(BUILD)/tap_group/5_scan_stitch.odb eco/rounding_netlist.
 .PHONY: ci-eco-patch check-eco-patch-case eco-source eco-bench eco-tap_group gds-eco-tap_group gds-eco-torus_nme eco-equivalence signoff-eco-tap_group signoff-eco-torus_nme eco-checks
 eco-source: $(ECO_SOURCE)/patched
 eco-tap_group: $(ECO_PARTITION)/1_eco.odb
-gds-eco-tap_group: $(ECO_PARTITION)/final/tap_group.gds $(ECO_PARTITION)/final.png
+gds-eco-tap_group: $(ECO_PARTITION)/final/tap_group.gds $(ECO_PARTITION)/final.png $(ECO_PARTITION)/patch.png
 gds-eco-torus_nme: $(ECO_TOP)/final/torus_nme.gds
 eco-equivalence: $(ECO_EQUIVALENCE_DIR)/proved
 

@@ -166,4 +166,30 @@ if {$kind eq "power"} {
     }
 }
 
+# ROUNDING PATCH
+# The patch's cells in red over the registers of the four pipelines in
+# their colours, so that each sits beside the adders of its own pipeline.
+# The other units' registers, which red would stand for, stay hidden.
+if {$kind eq "eco"} {
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    set level_units [dict get $units $::env(LEVEL)]
+    foreach inst [$block getInsts] {
+        set group [unit_group [string map {\\ {}} [$inst getName]] $level_units]
+        if {$group >= 0 && $group < 4 && [[$inst getMaster] isSequential]} {
+            gui::highlight_inst [$inst getName] $group
+        }
+    }
+    set patch_cells 0
+    foreach inst [$block getInsts] {
+        if {[string match rounding_gate_* [$inst getName]]} {
+            gui::highlight_inst [$inst getName] 4
+            incr patch_cells
+        }
+    }
+    puts "picture: $patch_cells cells of the rounding patch"
+    if {$patch_cells == 0} {
+        error "picture: no cell of the rounding patch in $::env(STAGE_IN)"
+    }
+}
+
 save_image -area $area -resolution $resolution $::env(PICTURE)

@@ -78,6 +78,14 @@ any great part. It leaves ``variance_stage[6][7]`` through five hold
 buffers (120 ps) that the base layout put on the register's output, a
 setup-critical loop path.
 
+.. image:: rounding_patch_tap_group.png
+   :width: 400
+
+The picture (``make gds-eco-tap_group``, build of commit c019ed0) shows
+the patch's 70 cells in red over the registers of the four pipelines
+(green, yellow, cyan, magenta). Each pipeline's cells sit among its own
+registers.
+
 Sign-off of the rounding partition
 ----------------------------------
 
