@@ -57,7 +57,10 @@ source $::env(FLOW_DIR)/clock_tree_$level.tcl
 # RAMS ON THE REGISTER TREE
 # A RAM's two clock pins load a leaf like forty flops, so each RAM gets a
 # buffer of its own beside its pins, fed from the net that feeds the nearest
-# leaf of the register tree. It is then clocked with the flops around it.
+# leaf of the register tree. The RAM's inputs need 50 ps of hold and its
+# buffer is slower than a leaf's, so where the level's settings ask for it
+# the feed is taken that many buffers further up, and the RAM is clocked
+# before the flops around it.
 # Only buffers are followed from the RAM's own clock net, so a RAM never
 # lands behind a clock gate that its old net did not pass.
 proc leaf_drivers {net} {
@@ -110,6 +113,15 @@ foreach {name pins} $ram_pins {
         error "clock_tree: no register leaf under $root for [$ram getName]"
     }
     set feed [[[$best getInst] findITerm A] getNet]
+    for {set level_up 0} {$level_up < $ram_clock_levels_up} {incr level_up} {
+        foreach driver [$feed getITerms] {
+            set parent [$driver getInst]
+            if {[$driver isOutputSignal] && [string match BUF* [[$parent getMaster] getName]]} {
+                set feed [[$parent findITerm A] getNet]
+                break
+            }
+        }
+    }
 
     set buffer [odb::dbInst_create $block $ram_buffer_master clkbuf_ram_$ram_index]
     set net [odb::dbNet_create $block clknet_ram_$ram_index]

@@ -40,6 +40,7 @@ set setup_margin 0
 # CLOCK TREE
 set clock_cluster_size 24
 set clock_cluster_diameter 20
+set ram_clock_levels_up 1               ;# buffers above the nearest leaf that feed a RAM
 set hold_margin 5                       ;# ps over the constraints' own, kept for flat timing
 
 # ROUTING

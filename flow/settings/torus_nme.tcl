@@ -54,6 +54,7 @@ set routing_adjustment 0.25
 # CLOCK TREE
 set clock_cluster_size 24
 set clock_cluster_diameter 20
+set ram_clock_levels_up 0               ;# buffers above the nearest leaf that feed a RAM
 # Flat timing counts the port budgets from the mean arrival over both
 # levels' registers, about 16 ps before the top's own at the fast corner, so
 # the top's input paths need more hold margin than the partition's.
