@@ -19,7 +19,7 @@ tap_group_BLACKBOXES :=
 tap_group_VIEWS :=
 torus_nme_DESIGN := design.json
 torus_nme_BLACKBOXES := tap_group
-torus_nme_VIEWS := $(BUILD)/tap_group/views/tap_group.lef $(BUILD)/tap_group/views/tap_group_SS.lib $(BUILD)/tap_group/views/tap_group_FF.lib
+torus_nme_VIEWS := $(BUILD)/tap_group/views/tap_group.lef $(BUILD)/tap_group/views/tap_group_SS.lib $(BUILD)/tap_group/views/tap_group_FF.lib $(BUILD)/tap_group/views/tap_group_SS.latency
 tap_group_GDS :=
 torus_nme_GDS := $(BUILD)/tap_group/final/tap_group.gds
 
@@ -138,7 +138,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 # PARTITION VIEWS
 # The top's abstract and timing views of the routed partition, one corner a
 # session, from constraints without port drivers.
-$(BUILD)/tap_group/views/tap_group.lef $(BUILD)/tap_group/views/tap_group_SS.lib $(BUILD)/tap_group/views/tap_group_FF.lib &: $(BUILD)/tap_group/final/tap_group.def flow/views.tcl
+$(BUILD)/tap_group/views/tap_group.lef $(BUILD)/tap_group/views/tap_group_SS.lib $(BUILD)/tap_group/views/tap_group_FF.lib $(BUILD)/tap_group/views/tap_group_SS.latency &: $(BUILD)/tap_group/final/tap_group.def flow/views.tcl
 	mkdir -p $(BUILD)/tap_group/views
 	for corner in SS TT FF; do \
 		$(call stage_environment,tap_group) STAGE_IN=$(BUILD)/tap_group/final/tap_group.odb VIEWS=$(BUILD)/tap_group/views CORNER=$$corner \

@@ -398,6 +398,13 @@ Clock tree:
   south edge. The budgets are 350 ps to a partition pin and 250 ps inside
   the partition. The top's own registers and RAMs are balanced to the same
   total.
+- Each partition clock pin is delayed until the partition's registers,
+  at their mean latency behind the pin, arrive with the top's own. Flat
+  timing then counts the port budgets from the same mean clock arrival as
+  the top's constraints.
+- A RAM's inputs need 50 ps of hold, so each partition RAM is clocked from
+  one buffer above its nearest register leaf, ahead of the flops that
+  launch into it.
 - Every sink is within 600 ps (700 ps through the clock gate of
   ``cfg_clk``), and skew is within 100 ps across the levels, measured flat.
 - LVT for registers and the clock tree, SLVT only where a path needs it, at

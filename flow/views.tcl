@@ -29,3 +29,20 @@ write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
+
+# REGISTER LATENCY
+# The top balances its own registers against the partition's, so it needs
+# their mean late arrival behind the clock pin, which the timing view does
+# not give.
+set arrivals {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set cell [get_property [get_property $pin instance] liberty_cell]
+    if {[get_property $cell is_clock_gate] || [get_property $cell is_macro] || [get_property $cell is_memory]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+if {![llength $arrivals]} {
+    error "views: no register clock pins"
+}
+set latency [open $views/${level}_$corner.latency w]
+puts $latency [format "%.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+close $latency

@@ -4,6 +4,7 @@ set partition_master tap_group
 set partition_lefs {build/tap_group/views/tap_group.lef}
 set partition_libs {build/tap_group/views/tap_group_SS.lib}
 set partition_fast_libs {build/tap_group/views/tap_group_FF.lib}
+set partition_latency_file build/tap_group/views/tap_group_SS.latency
 
 # FLOORPLAN
 # Standard cells, taps, queue RAMs and the four partitions over the core area.
@@ -55,7 +56,11 @@ set routing_adjustment 0.25
 set clock_cluster_size 24
 set clock_cluster_diameter 20
 set ram_clock_levels_up 0               ;# buffers above the nearest leaf that feed a RAM
-# Flat timing counts the port budgets from the mean arrival over both
-# levels' registers, about 16 ps before the top's own at the fast corner, so
-# the top's input paths need more hold margin than the partition's.
-set hold_margin 20                      ;# ps over the constraints' own
+set partition_clock_step 20             ;# ps, one clock buffer at the slow corner
+set partition_clock_buffers 2           ;# at most, on each partition pin
+set hold_margin 5                       ;# ps over the constraints' own, kept for flat timing
+# Hold repair leaves 50 ps of setup slack on every path. The flow reads the
+# fast corner's hold on the paths from cand_ready into the queue's counters
+# about 20 ps worse than sign-off does, and without this it padded those
+# setup-critical paths with hold buffers that sign-off did not need.
+set hold_setup_margin 50                ;# ps
