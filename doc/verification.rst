@@ -37,6 +37,7 @@ target                                does
 ``make check-channels``               channels between the partitions
 ``make check-clock-tree``             clock insertion and skew across the levels
 ``make check-clock-slew``             clock-pin slew, where the constraints set a limit
+``make hold-causes``                  hold buffers and worst hold endpoints by cause, a report
 ``make checks-cases``                 each check on its bad input, which it must reject
 ===================================== ==============================================================
 
@@ -126,6 +127,35 @@ before routing, which the report counts but does not fail.
 Until the final databases exist, parasitics are estimated from each
 level's placement, and every report line says so. Before the clock tree
 the data paths are timed on ideal clocks, as in the flow.
+
+Hold repair by cause
+--------------------
+
+``make CHECK_STAGE=final hold-causes`` is a report, not a check. It never
+fails on a figure, only when a session cannot run. ``hold_causes.tcl``
+reads each level's final DEF and parasitics in OpenROAD, one session for
+each mode and for the slow and fast corners. It follows every hold buffer
+(the repair names them ``holdN``) through further buffers and at most one
+gate to the register, macro or port pins that it delays. It also takes
+the 200 worst hold endpoints. For each endpoint it reports the worst hold
+path, its start, its slack and the delay of the hold buffers on it.
+``hold_causes.py`` classes each endpoint by that path:
+
+- ``scan_shift``: the endpoint is a scan flop's ``SI`` pin.
+- ``port_input``: the path starts at an input port.
+- ``port_output``: the path ends at an output port.
+- ``ram_pin``: the path starts or ends on a RAM.
+- ``partition_pin``: at the top, the path starts or ends on a partition.
+- ``register_pair``: a path from one register to another.
+- ``other``: a buffer whose chain reaches no endpoint, or an endpoint
+  with no hold path in either mode.
+
+An endpoint counts as needed when its slack less the delay of the hold
+buffers on its path is negative in some mode or corner, and as margin only
+otherwise. Flops behind a clock gate that ``scan_en`` holds open have no
+clock in OpenROAD's shift-mode session, so their ``SI`` pins are classed
+from the functional mode, which times the same pin and clock tree. The
+summary goes to ``build/checks/hold_causes/summary.tsv``.
 
 Targets
 -------

@@ -150,6 +150,38 @@ check-flat-timing: scripts/checks/flat_timing.py
 	python3 scripts/checks/flat_timing.py $(addprefix --run ,$(TIMING_RUNS)) --partitions $(PARTITION_COPIES) \
 		--result $(RESULTS)/flat_timing.txt
 
+# HOLD REPAIR BY CAUSE
+# A report, not a check: every hold buffer of the final layouts is traced to
+# the endpoints that it delays, and each endpoint's worst hold path is
+# classed by where it starts, one session a level, mode and corner. It runs
+# in OpenROAD, whose timer hands the script its path objects.
+HOLD_CAUSES := $(CHECKS)/hold_causes
+HOLD_CORNERS := slow fast
+hold_views_tap_group = VIEW_LEFS= VIEW_LIBS=
+hold_views_torus_nme = VIEW_LEFS=$(BUILD)/tap_group/views/tap_group.lef \
+	VIEW_LIBS=$(BUILD)/tap_group/views/tap_group_$(if $(filter fast,$(1)),FF,SS).lib
+HOLD_CAUSES_RUNS := $(foreach level,$(LEVELS),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(HOLD_CORNERS),\
+	$(HOLD_CAUSES)/$(level)_$(mode)_$(corner).tsv)))
+
+define hold_causes_run
+$(HOLD_CAUSES)/$(1)_$(2)_$(3).tsv: $(BUILD)/$(1)/final/$(1).def constraints/$(1)_$(2).sdc scripts/checks/hold_causes.tcl
+	mkdir -p $(HOLD_CAUSES)
+	KIT_SETTINGS=$(KIT_SETTINGS) LEVEL=$(1) MODE=$(2) CORNER=$(3) DEF=$(BUILD)/$(1)/final/$(1).def \
+		SPEF=$(BUILD)/$(1)/final/$(1).spef SDC=constraints/$(1)_$(2).sdc \
+		$$(call hold_views_$(1),$(3)) REPORT=$$@ timeout 900 openroad -no_splash -no_init -threads 1 \
+		-exit scripts/checks/hold_causes.tcl > $(HOLD_CAUSES)/$(1)_$(2)_$(3).log 2>&1 \
+		|| { tail -5 $(HOLD_CAUSES)/$(1)_$(2)_$(3).log; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(HOLD_CORNERS),\
+	$(eval $(call hold_causes_run,$(level),$(mode),$(corner))))))
+
+.PHONY: hold-causes
+hold-causes: scripts/checks/hold_causes.py
+	$(CHECK_MAKE) -j $(CHECK_THREADS) $(HOLD_CAUSES_RUNS)
+	python3 scripts/checks/hold_causes.py --folder $(HOLD_CAUSES) $(addprefix --level ,$(LEVELS)) \
+		> $(HOLD_CAUSES)/summary.tsv
+	cat $(HOLD_CAUSES)/summary.tsv
+
 # TARGETS
 # Utilization, SLVT share and channels from the DEFs; clock insertion, skew
 # and clock-pin slew from the flat timing sessions.
