@@ -35,3 +35,18 @@ make_signoff,both,flat_timing,35.9,0.0,7.6,,,,project check on both levels' netl
 make_signoff,tap_group,signoff,52.5,0.0,7.6,,0,62.3,rerun alone: 27 passed; failed only on the stale mutants row
 signoff_pass,tap_group,signoff,52.5,0.0,7.6,0,0,62.3,make signoff from a clean clone of d336b64: SIGNOFF PASS
 signoff_pass,torus_nme,signoff,6.8,0.0,16.3,,0,53.8,make signoff from a clean clone of d336b64: SIGNOFF PASS; IR 2.22%
+hold_repair,tap_group,signoff,52.5,0.0,7.6,,0,62.3,baseline rebuild of 405e6d2; 2634 hold buffers
+hold_repair,torus_nme,signoff,6.8,0.0,16.3,,0,53.8,baseline; cand_ready into held_q[7] with 3 hold buffers; 6342 hold buffers
+hold_repair,both,flat_timing,12.4,0.0,3.4,,,,baseline
+hold_repair,tap_group,signoff,58.3,0.0,7.3,,0,61.6,RAM clock buffers fed one level above the nearest leaf; 1890 hold buffers
+hold_repair,torus_nme,signoff,62.9,0.0,8.1,,0,53.6,partition pins balanced to the top's registers; hold margin 5 ps; queue RAMs one level up
+hold_repair,both,flat_timing,37.5,0.0,7.5,,,,queue RAMs one level up: clock skew 117.7 ps over the limit
+hold_repair,torus_nme,signoff,14.9,0.0,7.9,,0,53.5,queue RAMs back on the leaf's level
+hold_repair,both,flat_timing,-1.3,-1.3,7.5,,,,cand_ready into held_q[8] with 3 hold buffers
+hold_repair,torus_nme,signoff,73.8,0.0,7.9,,0,53.5,hold repair keeps 50 ps of setup; 3787 hold buffers; commit 70def8f
+hold_repair,both,flat_timing,48.9,0.0,7.5,,,,insertion 466.1 ps; skew 92.3 ps
+hold_repair,torus_nme,signoff,76.7,0.0,3.5,,0,53.3,no hold repair after global routing: 1926 fewer cells; not kept
+hold_repair,both,flat_timing,48.9,0.0,4.2,,,,no hold repair after global routing at the top; not kept
+hold_repair,tap_group,final,34.1,0.0,6.9,,0,61.9,scan chains grouped by clock net; not kept
+hold_repair,torus_nme,detailed_route,,,,,527,,hold repair after global routing on placement estimates; not kept
+hold_repair,tap_group,final,32.5,0.0,8.0,,0,61.9,estimates on the extraction rules; not kept
