@@ -19,7 +19,7 @@ tap_group_BLACKBOXES :=
 tap_group_VIEWS :=
 torus_nme_DESIGN := design.json
 torus_nme_BLACKBOXES := tap_group
-torus_nme_VIEWS := $(BUILD)/tap_group/views/tap_group.lef $(BUILD)/tap_group/views/tap_group_SS.lib $(BUILD)/tap_group/views/tap_group_FF.lib
+torus_nme_VIEWS := $(BUILD)/tap_group/views/tap_group.lef $(BUILD)/tap_group/views/tap_group_SS.lib $(BUILD)/tap_group/views/tap_group_FF.lib $(BUILD)/tap_group/views/tap_group_SS.latency
 tap_group_GDS :=
 torus_nme_GDS := $(BUILD)/tap_group/final/tap_group.gds
 tap_group_PICTURE_RESOLUTION := 0.15
@@ -201,7 +201,7 @@ check-cell-breakdown-case:
 # PARTITION VIEWS
 # The top's abstract and timing views of the routed partition, one corner a
 # session, from constraints without port drivers.
-$(addprefix $(BUILD)/tap_group/views/tap_group,.lef _SS.lib _TT.lib _FF.lib) &: $(BUILD)/tap_group/final/tap_group.def flow/views.tcl
+$(addprefix $(BUILD)/tap_group/views/tap_group,.lef _SS.lib _TT.lib _FF.lib _SS.latency) &: $(BUILD)/tap_group/final/tap_group.def flow/views.tcl
 	mkdir -p $(BUILD)/tap_group/views
 	for corner in SS TT FF; do \
 		$(call stage_environment,tap_group) STAGE_IN=$(BUILD)/tap_group/final/tap_group.odb VIEWS=$(BUILD)/tap_group/views CORNER=$$corner \

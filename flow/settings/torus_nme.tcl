@@ -9,6 +9,7 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
 set partition_lefs [list $partition_views/tap_group.lef]
 set partition_libs [list $partition_views/tap_group_SS.lib]
 set partition_fast_libs [list $partition_views/tap_group_FF.lib]
+set partition_latency_file $partition_views/tap_group_SS.latency
 
 # FLOORPLAN
 # Standard cells, taps, queue RAMs and the four partitions over the core area.
@@ -59,7 +60,14 @@ set routing_adjustment 0.25
 # CLOCK TREE
 set clock_cluster_size 24
 set clock_cluster_diameter 20
-# Flat timing counts the port budgets from the mean arrival over both
-# levels' registers, about 16 ps before the top's own at the fast corner, so
-# the top's input paths need more hold margin than the partition's.
-set hold_margin 20                      ;# ps over the constraints' own
+# The queue RAMs stay on their leaf's level. One level up clocked the odd
+# one 118 ps before the latest sink, over the skew limit.
+set ram_clock_levels_up 0               ;# buffers above the nearest leaf that feed a RAM
+set partition_clock_step 20             ;# ps, one clock buffer at the slow corner
+set partition_clock_buffers 2           ;# at most, on each partition pin
+set hold_margin 5                       ;# ps over the constraints' own, kept for flat timing
+# Hold repair leaves 50 ps of setup slack on every path. The flow reads the
+# fast corner's hold on the paths from cand_ready into the queue's counters
+# about 20 ps worse than sign-off does, and without this it padded those
+# setup-critical paths with hold buffers that sign-off did not need.
+set hold_setup_margin 50                ;# ps
