@@ -176,7 +176,15 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
     -output_drc $::env(STAGE_OUT)_drc.rpt -droute_end_iter 64 -verbose 1
 
 # TIMING AFTER THE PATCH
-estimate_parasitics -global_routing
+# The rounding carries lengthen both update loops by a gate or two. Cells
+# on the paths that then fall short of the margin are swapped to the faster
+# threshold voltage, which changes no footprint, pin or wire.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $::env(STAGE_OUT).spef
+read_spef $::env(STAGE_OUT).spef
+report_worst_slack -max -digits 1
+set patch_setup_margin 25                 ;# ps, with room for the sign-off's own extraction
+repair_timing -setup -sequence vt_swap -skip_cell_moves -setup_margin $patch_setup_margin
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -through [get_nets rounding_tap*_mean_carry] -format end -digits 1
