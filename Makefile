@@ -464,7 +464,13 @@ check-eco-patch-case: $(BUILD)/tap_group/5_scan_stitch.odb eco/rounding_netlist.
 	cat $(ECO)/ci/case.txt
 	grep -q "FAIL the patched netlist is wrong: register g_tap\[2\].u_pipe.variance_stage\[6\]" $(ECO)/ci/case.txt
 
-.PHONY: ci-eco-patch check-eco-patch-case eco-source eco-bench eco-tap_group gds-eco-tap_group gds-eco-torus_nme eco-equivalence signoff-eco-tap_group signoff-eco-torus_nme eco-checks
+# The GDS comparison must reject a partition that the patch changed.
+check-gds-frozen-case: $(ECO_PARTITION)/final/tap_group.gds
+	! python3 scripts/checks/gds_frozen.py --base $(BUILD)/tap_group/final/tap_group.gds \
+		--revision $(ECO_PARTITION)/final/tap_group.gds --top tap_group --result $(ECO)/checks/gds_frozen_case.txt
+	grep -q "FAIL tap_group: cell tap_group differs" $(ECO)/checks/gds_frozen_case.txt
+
+.PHONY: ci-eco-patch check-eco-patch-case check-gds-frozen-case eco-source eco-bench eco-tap_group gds-eco-tap_group gds-eco-torus_nme eco-equivalence signoff-eco-tap_group signoff-eco-torus_nme eco-checks
 eco-source: $(ECO_SOURCE)/patched
 eco-tap_group: $(ECO_PARTITION)/1_eco.odb
 gds-eco-tap_group: $(ECO_PARTITION)/final/tap_group.gds $(ECO_PARTITION)/final.png $(ECO_PARTITION)/patch.png
@@ -481,8 +487,14 @@ signoff-eco-torus_nme: $(ECO_SOURCE)/patched $(ECO_TOP)/final/torus_nme.gds
 eco-bench: $(ECO_SOURCE)/patched
 	$(MAKE) bench BENCH_ROOT=$(ECO_SOURCE)/ BENCH_DIR=$(ECO)/bench
 
-# The project's checks on the rounding revision's files, with the patched RTL.
+# The project's checks on the rounding revision's files, with the patched
+# RTL, and its top's GDS against the base's outside the partition. The
+# sign-off's frozen check reads the top's netlist only, since the top's
+# layout is the base's own DEF.
 eco-checks: $(ECO_PARTITION)/final/tap_group.def $(ECO_TOP)/final/torus_nme.gds
+	mkdir -p $(ECO)/checks/results
+	python3 scripts/checks/gds_frozen.py --base $(BUILD)/torus_nme/final/torus_nme.gds --revision $(ECO_TOP)/final/torus_nme.gds \
+		--top torus_nme --changed tap_group --result $(ECO)/checks/results/top_frozen.txt
 	$(MAKE) project-checks CHECK_STAGE=final CHECK_BUILD=$(ECO) RESET_X_rtl="$(addprefix $(ECO_SOURCE)/,$(torus_nme_FILES))" \
 		RESET_X_synthesis="$(ECO_PARTITION)/synth/tap_group.v $(BUILD)/torus_nme/synth/torus_nme.v"
 

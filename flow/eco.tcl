@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/open_corners.tcl
+set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
 # EDITS OF THE PATCH
