@@ -466,6 +466,7 @@ check-eco-patch-case: $(BUILD)/tap_group/5_scan_stitch.odb eco/rounding_netlist.
 
 # The GDS comparison must reject a partition that the patch changed.
 check-gds-frozen-case: $(ECO_PARTITION)/final/tap_group.gds
+	mkdir -p $(ECO)/checks
 	! python3 scripts/checks/gds_frozen.py --base $(BUILD)/tap_group/final/tap_group.gds \
 		--revision $(ECO_PARTITION)/final/tap_group.gds --top tap_group --result $(ECO)/checks/gds_frozen_case.txt
 	grep -q "FAIL tap_group: cell tap_group differs" $(ECO)/checks/gds_frozen_case.txt
