@@ -211,7 +211,8 @@ findings were about the patch and its budget.
      - medium
      - The first routed patch missed setup there by 23 ps. half_V is now a
        flat AOI22 and AND4 in SLVT, with bit 0 taken through an XNOR2 from
-       the complement.
+       the complement, and the ECO stage swaps the loops' late cells to
+       SLVT after the route until 25 ps of setup slack is kept.
      - Sign-off ``slack`` of ``tap_group_eco``.
    * - E4
      - The budget did not say how fill taken out for new cells, repair

@@ -297,8 +297,12 @@ The variance carries come later, behind the low sum L, and feed the
 variance adder's bit 0 and bit 1 in the same cycle. A first build of
 half_V as AO222, OR3 and XOR2 in LVT added about 80 ps to the variance
 loop and missed setup by 23 ps, so half_V is a flat AND-OR in SLVT (AOI22
-and AND4), and bit 0 takes the complement directly through an XNOR2. Both
-loops close in one cycle as before.
+and AND4), and bit 0 takes the complement directly through an XNOR2. After
+the route, the ECO stage swaps cells on the loops' late paths to SLVT
+until 25 ps of setup slack is kept in the layout's own extraction. A swap
+keeps the cell's footprint, pins and wires, so it moves nothing and is
+counted as a resized cell, not against the budget. Both loops close in one
+cycle as before.
 
 The patch is found in the base netlist by function, not by name: the
 patch script simulates the netlist from random register values and finds
