@@ -34,9 +34,9 @@ variance registers of tap 2 are reported).
 Placement and timing
 --------------------
 
-Three builds decided the form of the patch and how it is placed. Timing is
-the final stage's extracted slow-corner figure, with the sign-off's where
-it was run.
+Three builds on the base of commit 405e6d2 decided the form of the patch
+and how it is placed. Timing is the final stage's extracted slow-corner
+figure, with the sign-off's where it was run.
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +77,40 @@ The worst path of build 3 no longer runs through a patch cell's delay in
 any great part. It leaves ``variance_stage[6][7]`` through five hold
 buffers (120 ps) that the base layout put on the register's output, a
 setup-critical loop path.
+
+The base layout then changed three times (the clock-path slew limit, the
+top's placement regions, and hold repair by cause), and the script found
+the patch again each time. Two more builds decided the ECO stage's last
+step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - base
+     - after the patch
+     - after the threshold swap
+     - sign-off setup
+   * - 4
+     - commit c019ed0, hold repair free to spend setup slack
+     - -21.8 ps
+     - no swap
+     - -12.1 ps, 9 endpoints (``variance_stage[6][3]`` to ``[31]``)
+   * - 5
+     - commit 6cdb970 and later, hold repair keeps setup slack
+     - +1.8 ps
+     - +27.6 ps, 21 cells to SLVT
+     - +35.2 ps
+
+In build 4 the path still began with five hold buffers on
+``variance_stage[6][3]``, and the new XNOR2 on bit 0 of the variance carry
+took the last 27 ps. Hold repair in the base now keeps setup slack, which
+took the buffers off the loop. The ECO stage then swaps the cells of the
+late paths to SLVT after the route until 25 ps of setup slack is left in
+the layout's own extraction. A swap keeps footprint, pins and wires, so
+no cell moves and no net is routed again; the sign-off counts the swapped
+cells as resized. A first try of the swap also took a scan flop to SLVT,
+which the flow bars, so the stage now reads the flow's barred cells.
 
 .. image:: rounding_patch_tap_group.png
    :width: 400
