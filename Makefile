@@ -511,6 +511,7 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff power-sources
 signoff:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO) $(SIGNOFF_LOG)
+	mkdir -p $(BUILD)
 	status=0; \
 	for level in $(LEVELS) eco-tap_group eco-torus_nme; do \
 		$(MAKE) signoff-$$level 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
