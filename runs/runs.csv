@@ -71,3 +71,15 @@ hold_repair,both,flat_timing,48.9,0.0,4.2,,,,,,no hold repair after global routi
 hold_repair,tap_group,final,34.1,0.0,6.9,,0,61.9,,,scan chains grouped by clock net; not kept
 hold_repair,torus_nme,detailed_route,,,,,527,,,,hold repair after global routing on placement estimates; not kept
 hold_repair,tap_group,final,32.5,0.0,8.0,,0,61.9,,,estimates on the extraction rules; not kept
+rounding_eco,tap_group_eco,eco,-23.1,-205.7,8.0,,0,62.4,3431.5,,"base of 405e6d2; build 1: half of the variance carry as AO222, OR3 and XOR2 in LVT"
+rounding_eco,tap_group_eco,eco,-103.0,-2324.0,7.7,,0,62.4,3432.2,,"build 2: AOI22 and AND4 in SLVT; fill freed in the cell's row only, new cells moved up to 76 um"
+rounding_eco,tap_group_eco,eco,5.9,0.0,7.9,,0,62.4,3432.2,,build 3: fill freed in the neighbouring rows too; largest move 7.0 um
+rounding_eco,tap_group_eco,signoff,17.9,,7.5,,0,,,,"build 3: whole run, record only failed (no row yet); 69 added, 35 removed, 0 moved"
+rounding_eco,tap_group_eco,eco,-21.8,-215.4,6.5,,0,62.7,,,"base of c019ed0; 70 cells added, 36 removed; no threshold swap"
+rounding_eco,tap_group_eco,signoff,-12.1,,6.8,,0,,,,base of c019ed0; slack and record only failed; 9 endpoints on the variance loop
+rounding_eco,tap_group_eco,eco,27.6,0.0,8.1,,0,62.7,3452.6,,base of 6cdb970; 21 cells swapped to SLVT after the route
+release_signoff,tap_group,signoff,54.2,0.0,7.9,,0,62.1,3414.0,0,make signoff in a clean clone of ed16dc8: SIGNOFF PASS; IR 0.37%; DRC deck with 11988 markers in rules that stock blocks also break
+release_signoff,torus_nme,signoff,60.0,0.0,8.7,,0,53.8,3006.6,0,SIGNOFF PASS; IR 2.23%; DRC deck with 141952 markers in rules that stock blocks also break
+release_signoff,tap_group_eco,signoff,35.2,0.0,7.8,,0,62.2,3420.0,0,"SIGNOFF PASS; 70 cells added, 0 moved, 36 removed, 21 resized"
+release_signoff,torus_nme_eco,signoff,60.0,0.0,8.7,,0,53.8,3006.6,0,SIGNOFF PASS; top frozen against the base netlist; GDS the same outside the partition
+release_signoff,both,flat_timing,36.7,0.0,8.1,,,,,,"base revision; rounding revision setup +27.6 ps, hold +8.1 ps; insertion 490.2 ps; skew 50.3 ps"
