@@ -160,5 +160,6 @@ already installed.
   from ``ECO_BUILD`` (``build/eco`` unless given). Its top is the base
   top's layout with the rounding partition's GDS merged in, and its top
   Liberty is written with the rounding partition's views.
-- So far the rounding revision's hand-off has been built only with the
-  base revision's databases standing in for its own (``ECO_BUILD=build``).
+- ``make handoff-eco`` was run on the rounding revision's own final files
+  (build of commit c019ed0) and read every view back. The release
+  sign-off's build was not handed off again.
