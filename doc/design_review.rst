@@ -227,7 +227,8 @@ findings were about the patch and its budget.
      - The plan counted about ten removed cells a pipeline, but the new
        variance cells still read the base carries and low-sum bits.
      - low
-     - The figure is now the measured one, 35 cells in the partition.
+     - The figure is now the measured one, 35 to 36 cells in the
+       partition, depending on the base build.
      - Report of the patch script (``rounding_patch.txt``).
    * - E6
      - "select, the one-hot k" read as select[k] gives a wrong mean carry

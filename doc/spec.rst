@@ -282,10 +282,11 @@ half_V     AOI22 x 4 and AND4 over L[7:0] (its complement), INV   6
 c_V        XNOR2 for bit 0, AO21 for bit 1, replacing both nets   2
 ========== ====================================================== =======
 
-That is 17 cells a pipeline and 68 a partition, plus one inverter for a
-mask bit that the base netlist holds only inverted: 69 cells, under a
-third of the budget. The base carry logic that nothing else reads (35
-cells in the partition) is removed. No base cell is moved: the new cells
+That is 17 cells a pipeline and 68 a partition, plus an inverter for each
+term that the base netlist holds only inverted (two in the release build,
+a mask bit and one pipeline's variance carry bit 1): 70 cells, under a
+third of the budget. The base carry logic that nothing else reads (36
+cells in the release build) is removed. No base cell is moved: the new cells
 take free sites near the adders that they feed.
 
 The mean's carry path becomes AO222, OR3 and NAND2 from the selected
