@@ -160,6 +160,6 @@ already installed.
   from ``ECO_BUILD`` (``build/eco`` unless given). Its top is the base
   top's layout with the rounding partition's GDS merged in, and its top
   Liberty is written with the rounding partition's views.
-- ``make handoff-eco`` was run on the rounding revision's own final files
-  (build of commit c019ed0) and read every view back. The release
-  sign-off's build was not handed off again.
+- ``make handoff`` was run on the build of the release sign-off (commit
+  ed16dc8, run record "Release sign-off") and read every view of both
+  revisions back.
