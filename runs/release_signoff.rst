@@ -152,7 +152,21 @@ until that repair sees extracted clocks.
 Release runs
 ------------
 
-@@RELEASE@@
+The four configurations were then run with the release bars, ``signoff
+run signoff/NAME.toml -j 8 --release``, one after the other, from a
+checkout of commit 90666ad in the project's usual place, on the build of
+the run above and against the figures that it recorded (runs/signoff.csv
+as committed in 45476cc)::
+
+    SIGNOFF PASS tap_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS torus_nme: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tap_group_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS torus_nme_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+In each, ``lock`` passed and ``record`` passed (17 or 18 figures within
+2% of runs/signoff.csv). Nothing is open: signoff/pending is empty.
+``make handoff`` then built and read back the views of both revisions
+from the same build.
 
 Not checked
 -----------

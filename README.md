@@ -12,80 +12,124 @@ reads and writes the maps over AXI4-Lite.
 The block is implemented in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with two
 levels: the top `torus_nme` (400 x 160 um core) and the hardened partition
 `tap_group` (four tap pipelines and four 128x64 map RAMs), placed four
-times along the north edge.
+times along the north edge. It ships in two revisions: the base revision,
+which truncates in the mean and variance updates, and the rounding
+revision, which rounds to nearest and is taken as a gate-level ECO on the
+base revision's routed partition.
 
-![torus_nme, routed](runs/layout_small.png)
+![torus_nme, routed, each unit in its own colour](runs/layout_small.png)
 
 ## Status
 
-The base revision is signed off at both levels: `make signoff` in a clean
-clone of commit d336b64 gave SIGNOFF PASS for `tap_group` and for
-`torus_nme`, and the project's own checks passed (run record "Sign-off of
-both levels"). The rounding ECO has not been started. Figures below come
-from that run.
+Release 1.0 (doc/release.rst). Both revisions are signed off at both
+levels. The figures below come from `make signoff SIGNOFF_ARGS=--record`
+in a clean clone of commit ed16dc8 (run record "Release sign-off"),
+unless a row names another run.
 
-| target | limit | tap_group | torus_nme |
+| target | limit | base tap_group | base torus_nme | rounding tap_group | rounding torus_nme |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| setup slack, slow corner, both modes | >= 0 | +54.2 ps | +60.0 ps | +35.2 ps | +60.0 ps |
+| hold slack, every corner, both modes | >= 0 | +7.9 ps | +8.7 ps | +7.8 ps | +8.7 ps |
+| flat timing across the levels (project check) | >= 0 | | setup +36.7 ps, hold +8.1 ps | | setup +27.6 ps, hold +8.1 ps |
+| clock insertion, flat (project check) | <= 600 ps (700 through the divider) | | 490.2 ps | | 490.2 ps |
+| clock skew across the levels (project check) | <= 100 ps | | 50.3 ps | | 50.3 ps |
+| clock-path slew, every tree pin, 3 corners (project check) | <= 80 ps | | 67.0 ps at 20,414 pins | | 67.0 ps |
+| static IR drop | 0.5% / 2.5% share of 3% | 0.37% | 2.23% | 0.37% | 2.23% |
+| SLVT share (project check) | <= 32% | 10.5% at most | | 10.5% at most | |
+| utilization at the start (project check) | 54% / 52% | 53.7% | 51.6% | 53.7% | 51.6% |
+| die area | <= 7,800 / 66,100 um2 | 7,729 um2 | 65,486 um2 | 7,729 um2 | 65,486 um2 |
+| channels between partitions (project check) | <= 12 um | | 10.03 um | | 10.03 um |
+| throughput (bench) | >= 16.0 Gpixel/s | 16.0, 1.0 pixel per tap and cycle | 16.0 | 16.0 | 16.0 |
+| west port to queue, map read to write-back | 16 and <= 8 cycles | 16 registers, 5 cycles | | same | |
+| DRC (sign-off deck) and LVS | no error class beyond a stock block's | 0, clean | 0, clean | 0, clean | 0, clean |
+| ECO cells added or moved | <= 250 per partition | | | 70 added, 0 moved (36 removed, 21 resized) | 0 |
+| placed cells | about 106,000 in all | 22,432 (x4) | 23,658 | 22,466 (x4) | 23,658 |
+
+The placed count of about 113,400 against the plan's 106,000 breaks down
+as follows (`make cell-breakdown` on the same build, run record "Placed
+cells by origin"). Synthesis gave 86,433 cells, and the flow added the rest:
+
+| cells | tap_group (x4) | torus_nme | all |
 |---|---|---|---|
-| setup slack, slow corner, both modes | >= 0 | +52.5 ps | +6.8 ps |
-| hold slack, fast corner, both modes | >= 0 | +7.6 ps | +16.3 ps |
-| flat timing across the levels (project check) | >= 0 | | setup +12.4 ps, hold +3.4 ps |
-| clock insertion, flat (project check) | <= 600 ps | | 460 ps |
-| clock skew across the levels (project check) | <= 100 ps | | 70 ps |
-| static IR drop | 0.5% / 2.5% | 0.44% | 2.22% |
-| SLVT share (project check) | <= 32% | 5.9% at most | |
-| utilization at the start (project check) | 54% / 52% | 53.7% | 51.6% |
-| channels between partitions (project check) | <= 12 um | | 10.03 um |
-| throughput (bench) | >= 12 Gpixel/s | 16.0 Gpixel/s, 1.0 pixel per tap and cycle | |
-| west port to queue (bench assertion) | 16 cycles | 16 registers | |
-| map read to write-back | <= 8 cycles | 5 | |
-| router and DRC markers | 0 | 0 | 0 |
-| placed cells | about 106,000 in all | 22,710 (x4) | 24,153 (115,000 in all) |
-| sign-off verdict | SIGNOFF PASS | PASS | PASS |
+| synthesized registers and clock gates | 3,699 | 3,063 | 17,859 |
+| synthesized gates | 15,186 | 7,257 | 68,001 |
+| port and tie cells | 326 | 690 | 1,994 |
+| scan-enable buffers | 161 | 104 | 748 |
+| design-rule repair buffers | 0 | 5,802 | 5,802 |
+| setup repair buffers and gates | 530 | 2,509 | 4,629 |
+| hold buffers | 2,278 | 3,998 | 13,110 |
+| clock tree buffers | 252 | 235 | 1,243 |
+| placed cells | 22,432 | 23,658 | 113,386 |
+
+Taps (3,296), end caps (4,612), fill and decap are not placed cells. The
+rounding partition adds 70 cells of its own and removes 32 synthesized
+gates and 4 repair cells.
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface note, review table, integration notes,
-  reference model and the two Murphi models.
-- RTL of every unit at full size, frozen at commit 8bf24f6
-  (doc/restructuring.rst). CI runs coverage from the freeze on.
+- Specification (with the rounding revision), interface note, review
+  tables of the plan and of the ECO plan, integration notes, reference
+  model and the two Murphi models.
+- RTL of every unit at full size, frozen at commit 8bf24f6. The rounding
+  revision is `eco/rounding.patch`, applied to a copy
+  (doc/restructuring.rst).
 - A testbench written from the specification: twelve runs that pass in
-  both simulators, 99.6% of lines and 97.8% of branches covered, and the
-  mutant bars met at both levels.
-- Constraints by level and mode, and the flow from synthesis to GDS with
-  scan, clock trees, routing, partition views per corner, the GDS merge and
-  a power grid fed at modelled bumps.
-- The project's own checks: scan shift through all 20 chains, the
-  four-state reset check, flat timing, utilization, SLVT share, channels,
-  clock insertion and skew.
-- Hand-off views of both levels (`make handoff`, doc/integration.rst):
-  GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both
-  modes, each read back once. The rounding revision's have been built only
-  from the base databases standing in for its own.
+  both simulators and both revisions. The quiet run ends with the drift
+  test, which shows the bias that the rounding removes (a climbing bin
+  mean stalls at 1/256 of its target of 1 in the base revision and at
+  129/256 with rounding, within half an LSB).
+- Constraints by level and mode, with a clock-path slew limit of 80 ps.
+  The flow from synthesis to GDS with scan, clock trees, top placement
+  guided along the data flow, hold repair that keeps setup slack, routing,
+  partition views per corner, the GDS merge and a power grid fed at
+  modelled bumps.
+- The rounding ECO as a scripted stage on the routed partition: the patch
+  found in the base netlist by simulation, placed among locked cells,
+  routed incrementally, its late paths swapped to SLVT, and proved equal
+  to the patched RTL.
+- The project's own checks on both revisions: scan shift through all 20
+  chains, the four-state reset check, flat timing, utilization, SLVT share,
+  channels, clock insertion and skew, clock-path slew at every tree pin,
+  and the rounding top's GDS against the base's outside the partition.
+- Hand-off views of both levels and revisions (`make handoff`,
+  doc/integration.rst).
 
 Open:
 
-- The rounding ECO (patch, ECO script on the routed partition, its own
-  sign-off configurations) and the release of both revisions.
-- Margins that pass but are thin: the top's setup slack (+6.8 ps, from
-  `cand_ready` into the queue's output stage) and flat hold (+3.4 ps).
-- The RAMs have a typical-only view, so every figure that rests on them is
-  an estimate.
+- Every figure that rests on the RAMs' typical-only view is an estimate:
+  timing through the map and queue RAMs at SS and FF, RAM power and the IR
+  drop that follows from it.
+- The block has about 113,400 placed cells against the plan's 106,000. The
+  top carries 5,802 design-rule repair buffers on the longer spine and
+  threshold nets that the placement along the data flow gives (run record
+  "Top placement along the data flow"), and most of its 1,012
+  register-pair hold buffers are margin that the repair after global
+  routing adds (run records "Hold repair by cause" and "Release
+  sign-off").
+- Hold slack is the thinnest margin: +7.8 ps in the partition and +8.1 ps
+  flat.
+- The sign-off's frozen check of the rounding top reads its netlist only,
+  because the command refuses a start that is the final layout itself. The
+  project's GDS comparison stands in for the top's layout.
 
 signoff/pending is empty.
 
 ## Documents
 
-- doc/spec.rst: the specification, with formats, arithmetic, pipelines,
-  resets, floorplan and clocking.
+- doc/spec.rst: the specification, with formats, arithmetic, the rounding
+  revision, pipelines, resets, floorplan and clocking.
 - doc/interface.rst: ports, registers and behaviour at the boundary.
-- doc/design_review.rst: the review of the plan and what covers each finding.
-- doc/integration.rst: what the chip around the block must provide, and
-  the hand-off views of both revisions.
+- doc/design_review.rst: the reviews of the plan and of the ECO plan, and
+  what covers each finding.
+- doc/integration.rst: what the chip around the block must provide, the
+  hand-off views and the choice of revision.
 - doc/verification.rst: the project's own checks.
 - doc/restructuring.rst: RTL changes after the first freeze.
-- flow/README.rst: the flow's stages and make targets.
+- doc/release.rst: release 1.0.
+- flow/README.rst: the flow's stages, the ECO stage and the make targets.
 - tb/README.rst: the testbench's runs and what it does not check.
 - model/README.rst: the reference model and the Murphi models.
 - tools/README.rst: the tools, their versions and which one runs each step.
@@ -95,15 +139,17 @@ signoff/pending is empty.
 
 The test command is `make ci`, which `.ci/run` calls after installing
 pytest. It runs the reference model's tests, the sign-off command's lock,
-design, bench, coverage and mutant checks at both levels, the partition's
+design, bench, coverage and mutant checks at both levels and the lock,
+design, bench and coverage checks of the rounding top, the partition's
 flow through scan stitching with its stage checks, the equivalence proof of
 that netlist against the RTL, the sign-off command's early run on both
-levels, and the failing cases of the project's own checks. It ends with a
-line 'N passed, N failed'.
+levels, the rounding patch found on that placement, and the failing cases
+of the project's own checks. It ends with a line 'N passed, N failed'.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-sign-off command on each level, partition first, and then the project's
-own checks. `make model` runs the Murphi models (outside CI; the apt
+`make signoff` rebuilds every level of both revisions from a clean
+checkout to GDS, runs the sign-off command on the four configurations,
+each partition before its top, and then the project's checks on both
+revisions. `make model` runs the Murphi models (outside CI; the apt
 package rumur).
 
 The sign-off command `signoff` is installed on the machine and is not part
