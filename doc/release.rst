@@ -2,8 +2,9 @@ Release 1.0
 ===========
 
 Release 1.0 of Torus-NME is the design as signed off at commit ed16dc8,
-with the release bars applied to that build. Later commits change only
-documents, run records and the log folder of ``make signoff``. The
+with the release bars applied to that build, and again by ``make signoff``
+at commit 33fa1f8. The commits between change only documents, run records
+and the log folder of ``make signoff``. The
 repository holds one design in two revisions, both built by ``make``:
 
 - the base revision, which truncates in the mean and variance updates, and
@@ -56,7 +57,9 @@ What is open
   for the top's layout.
 - In the recorded run, ``make signoff`` itself ended with an error, because
   a clean clone had no build folder for its log when the first level
-  started. Every run in it passed. Commit 45476cc makes the folder first.
+  started. Every run in it passed. Commit 45476cc makes the folder first,
+  and a second clean run at commit 33fa1f8 ended with exit 0 and the same
+  figures.
 
 signoff/pending is empty.
 

@@ -26,6 +26,14 @@ Commit 45476cc makes the folder first. The lock check was not applicable
 because the clone stood outside the project's usual place. The release
 runs below were made from a checkout where it applies.
 
+After the fix, ``make signoff SIGNOFF_ARGS=--record`` ran again in a clean
+clone of commit 33fa1f8, in the project's usual place and with an empty
+build folder. It ended with exit 0 after 49 minutes. The four verdicts
+were SIGNOFF PASS again, now with the lock check passing (28, 29, 29 and
+30 items passed), both revisions' checks gave 9 passed and 0 failed, and
+the recorded figures came out unchanged, so runs/signoff.csv did not
+change.
+
 Excerpts
 --------
 

@@ -23,8 +23,9 @@ base revision's routed partition.
 
 Release 1.0 (doc/release.rst). Both revisions are signed off at both
 levels. The figures below come from `make signoff SIGNOFF_ARGS=--record`
-in a clean clone of commit ed16dc8 (run record "Release sign-off"),
-unless a row names another run.
+in a clean clone of commit ed16dc8, with the release bars then passed on
+all four configurations (run record "Release sign-off"). A second clean
+`make signoff` at commit 33fa1f8 ended with exit 0 and the same figures.
 
 | target | limit | base tap_group | base torus_nme | rounding tap_group | rounding torus_nme |
 |---|---|---|---|---|---|
