@@ -48,8 +48,9 @@ all four configurations (run record "Release sign-off"). A second clean
 | placed cells | about 106,000 in all | 22,432 (x4) | 23,658 | 22,466 (x4) | 23,658 |
 
 The placed count of about 113,400 against the plan's 106,000 breaks down
-as follows (`make cell-breakdown` on the same build, run record "Placed
-cells by origin"). Synthesis gave 86,433 cells, and the flow added the rest:
+as follows (`make cell-breakdown` on the same build; the classes are
+described in the run record "Placed cells by origin"). Synthesis gave
+86,433 cells, and the flow added the rest:
 
 | cells | tap_group (x4) | torus_nme | all |
 |---|---|---|---|
