@@ -25,6 +25,10 @@ torus_nme_GDS := $(BUILD)/tap_group/final/tap_group.gds
 tap_group_PICTURE_RESOLUTION := 0.15
 torus_nme_PICTURE_RESOLUTION := 0.25
 tap_group_POWER_LAYERS := M5 M6
+# Targeted spares go where the rounding patch joins each loop, as the patch
+# script finds it on the global placement.
+tap_group_SPARE_ANCHORS := $(BUILD)/tap_group/4_global_place.anchors
+torus_nme_SPARE_ANCHORS :=
 torus_nme_POWER_LAYERS := M7 M8 M9
 
 # Kit files for the GDS merge.
@@ -65,7 +69,7 @@ stage_environment = FLOW_DIR=flow KIT_SETTINGS=$(KIT_SETTINGS) LEVEL=$(1) LEVEL_
 
 define stage_rule
 $(BUILD)/$(1)/$(3)_$(2).odb: $(4) flow/$(2).tcl flow/open.tcl flow/save.tcl flow/settings/$(1).tcl $(KIT_SETTINGS) constraints/$(1)_func.sdc $$($(1)_VIEWS)
-	$$(call stage_environment,$(1)) STAGE_IN=$(4) STAGE_OUT=$(BUILD)/$(1)/$(3)_$(2) \
+	$$(call stage_environment,$(1)) SPARE_ANCHORS=$$($(1)_SPARE_ANCHORS) STAGE_IN=$(4) STAGE_OUT=$(BUILD)/$(1)/$(3)_$(2) \
 		$$(call layout,flow/$(2).tcl,$(BUILD)/$(1)/$(3)_$(2).log)
 
 .PHONY: $(2)-$(1)
@@ -88,11 +92,13 @@ $(call stage_rule,$(1),power_grid,2,$(BUILD)/$(1)/1_floorplan.odb)
 $(call stage_rule,$(1),scan_swap,3,$(BUILD)/$(1)/2_power_grid.odb)
 $(call stage_rule,$(1),global_place,4,$(BUILD)/$(1)/3_scan_swap.odb)
 $(BUILD)/$(1)/4_global_place.odb: $(wildcard flow/global_place_$(1).tcl)
-$(call stage_rule,$(1),scan_stitch,5,$(BUILD)/$(1)/4_global_place.odb)
-$(call stage_rule,$(1),place,6,$(BUILD)/$(1)/5_scan_stitch.odb)
-$(call routed_stage_rule,$(1),clock_tree,7,$(BUILD)/$(1)/6_place.odb,flow/clock_tree_$(1).tcl,CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)",600)
-$(call routed_stage_rule,$(1),global_route,8,$(BUILD)/$(1)/7_clock_tree.odb,,CLOCK_TREE_BUILT=1,900)
-$(call routed_stage_rule,$(1),detailed_route,9,$(BUILD)/$(1)/8_global_route.odb,,CLOCK_TREE_BUILT=1,3600)
+$(call stage_rule,$(1),spares,5,$(BUILD)/$(1)/4_global_place.odb)
+$(BUILD)/$(1)/5_spares.odb: $$($(1)_SPARE_ANCHORS)
+$(call stage_rule,$(1),scan_stitch,6,$(BUILD)/$(1)/5_spares.odb)
+$(call stage_rule,$(1),place,7,$(BUILD)/$(1)/6_scan_stitch.odb)
+$(call routed_stage_rule,$(1),clock_tree,8,$(BUILD)/$(1)/7_place.odb,flow/clock_tree_$(1).tcl,CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)",600)
+$(call routed_stage_rule,$(1),global_route,9,$(BUILD)/$(1)/8_clock_tree.odb,,CLOCK_TREE_BUILT=1,900)
+$(call routed_stage_rule,$(1),detailed_route,10,$(BUILD)/$(1)/9_global_route.odb,,CLOCK_TREE_BUILT=1,3600)
 
 # EXTRACTION AND POST-ROUTE REPAIR
 # Each routed stage's DEF is extracted as sign-off extracts it. The
@@ -101,27 +107,27 @@ $(call routed_stage_rule,$(1),detailed_route,9,$(BUILD)/$(1)/8_global_route.odb,
 $(BUILD)/$(1)/%.spef: $(BUILD)/$(1)/%.odb flow/extract.tcl $(KIT_SETTINGS) $$($(1)_VIEWS)
 	$$(call stage_environment,$(1)) $$(call extract,$(BUILD)/$(1)/$$*.def,$$@,$(BUILD)/$(1)/$$*_extract.log)
 
-$(call routed_stage_rule,$(1),post_route,10,$(BUILD)/$(1)/9_detailed_route.odb,$(BUILD)/$(1)/9_detailed_route.spef,CLOCK_TREE_BUILT=1 STAGE_SPEF=$(BUILD)/$(1)/9_detailed_route.spef,1800)
+$(call routed_stage_rule,$(1),post_route,11,$(BUILD)/$(1)/10_detailed_route.odb,$(BUILD)/$(1)/10_detailed_route.spef,CLOCK_TREE_BUILT=1 STAGE_SPEF=$(BUILD)/$(1)/10_detailed_route.spef,1800)
 
-$(BUILD)/$(1)/11_shift_hold.odb: $(BUILD)/$(1)/10_post_route.odb $(BUILD)/$(1)/10_post_route.spef flow/post_route.tcl flow/open_corners.tcl flow/save.tcl \
+$(BUILD)/$(1)/12_shift_hold.odb: $(BUILD)/$(1)/11_post_route.odb $(BUILD)/$(1)/11_post_route.spef flow/post_route.tcl flow/open_corners.tcl flow/save.tcl \
 		flow/settings/$(1).tcl $(KIT_SETTINGS) constraints/$(1)_shift.sdc $$($(1)_VIEWS)
-	$$(call stage_environment,$(1),shift) CLOCK_TREE_BUILT=1 REPAIR_MODE=shift STAGE_IN=$(BUILD)/$(1)/10_post_route.odb \
-		STAGE_SPEF=$(BUILD)/$(1)/10_post_route.spef STAGE_OUT=$(BUILD)/$(1)/11_shift_hold \
-		$$(call layout_within,flow/post_route.tcl,$(BUILD)/$(1)/11_shift_hold.log,1800)
+	$$(call stage_environment,$(1),shift) CLOCK_TREE_BUILT=1 REPAIR_MODE=shift STAGE_IN=$(BUILD)/$(1)/11_post_route.odb \
+		STAGE_SPEF=$(BUILD)/$(1)/11_post_route.spef STAGE_OUT=$(BUILD)/$(1)/12_shift_hold \
+		$$(call layout_within,flow/post_route.tcl,$(BUILD)/$(1)/12_shift_hold.log,1800)
 
 # FINAL LAYOUT
 # Timing on the extraction at both corners, the final database, DEF,
 # netlist, SPEF and SDC, and the GDS with every cell's layout merged in.
-$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/11_shift_hold.odb $(BUILD)/$(1)/11_shift_hold.spef flow/final.tcl flow/open_corners.tcl flow/settings/$(1).tcl $(KIT_SETTINGS) $$($(1)_VIEWS)
-	$$(call stage_environment,$(1)) CLOCK_TREE_BUILT=1 STAGE_IN=$$< STAGE_SPEF=$(BUILD)/$(1)/11_shift_hold.spef FINAL=$(BUILD)/$(1)/final/$(1) \
-		$$(call layout_within,flow/final.tcl,$(BUILD)/$(1)/12_final.log,900)
-	$$(call check_layout_log,$(foreach stage,7_clock_tree 8_global_route 9_detailed_route 10_post_route 11_shift_hold 12_final,$(BUILD)/$(1)/$(stage).log))
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/12_shift_hold.odb $(BUILD)/$(1)/12_shift_hold.spef flow/final.tcl flow/open_corners.tcl flow/settings/$(1).tcl $(KIT_SETTINGS) $$($(1)_VIEWS)
+	$$(call stage_environment,$(1)) CLOCK_TREE_BUILT=1 STAGE_IN=$$< STAGE_SPEF=$(BUILD)/$(1)/12_shift_hold.spef FINAL=$(BUILD)/$(1)/final/$(1) \
+		$$(call layout_within,flow/final.tcl,$(BUILD)/$(1)/13_final.log,900)
+	$$(call check_layout_log,$(foreach stage,8_clock_tree 9_global_route 10_detailed_route 11_post_route 12_shift_hold 13_final,$(BUILD)/$(1)/$(stage).log))
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/gds.py $$($(1)_GDS)
 	python3 flow/gds.py --def $$< --tech $(KIT_TECH) --top $(1) --out $$@ --allow-empty '$(KIT_EMPTY)' \
 		$$(addprefix --lef ,$(KIT_LEFS) $$(filter %.lef,$$($(1)_VIEWS))) $$(addprefix --gds ,$(KIT_GDS) $$($(1)_GDS)) \
-		> $(BUILD)/$(1)/13_gds.log 2>&1 || (cat $(BUILD)/$(1)/13_gds.log; false)
-	cat $(BUILD)/$(1)/13_gds.log
+		> $(BUILD)/$(1)/14_gds.log 2>&1 || (cat $(BUILD)/$(1)/14_gds.log; false)
+	cat $(BUILD)/$(1)/14_gds.log
 
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final/$(1).def flow/picture.tcl
 	$$(call picture,$(1),$$<,$$@,$$($(1)_PICTURE_RESOLUTION),units)
@@ -135,12 +141,12 @@ signoff-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final.png
 	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # REPORTS AND PICTURE
-$(BUILD)/$(1)/reports/summary.txt: $(BUILD)/$(1)/6_place.odb flow/reports.tcl
+$(BUILD)/$(1)/reports/summary.txt: $(BUILD)/$(1)/7_place.odb flow/reports.tcl
 	$$(call stage_environment,$(1)) STAGE_IN=$$< REPORTS=$(BUILD)/$(1)/reports \
 		$$(call layout,flow/reports.tcl,$(BUILD)/$(1)/reports.log)
 
-$(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/6_place.odb flow/picture.tcl
-	$$(call picture,$(1),$(BUILD)/$(1)/6_place.def,$$@,$$($(1)_PICTURE_RESOLUTION),units)
+$(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/7_place.odb flow/picture.tcl
+	$$(call picture,$(1),$(BUILD)/$(1)/7_place.def,$$@,$$($(1)_PICTURE_RESOLUTION),units)
 
 $(BUILD)/$(1)/clock.png: $(BUILD)/$(1)/final/$(1).def flow/picture.tcl
 	$$(call picture,$(1),$$<,$$@,$$($(1)_PICTURE_RESOLUTION),clock)
@@ -157,11 +163,11 @@ picture-power-$(1): $(BUILD)/$(1)/power.png
 # STAGE CHECK
 # Constraints that match nothing, unconstrained endpoints, open supplies,
 # illegal macros and the floorplan targets, on the stitched placement.
-check-$(1): $(BUILD)/$(1)/5_scan_stitch.odb
-	$$(call check_layout_log,$(BUILD)/$(1)/synth/synth.log $(foreach stage,1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch,$(BUILD)/$(1)/$(stage).log))
+check-$(1): $(BUILD)/$(1)/6_scan_stitch.odb
+	$$(call check_layout_log,$(BUILD)/$(1)/synth/synth.log $(foreach stage,1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_spares 6_scan_stitch,$(BUILD)/$(1)/$(stage).log))
 	$$(call stage_environment,$(1)) STAGE_IN=$$< \
 		$$(call layout,flow/check_stage.tcl,$(BUILD)/$(1)/check_stage.log) || (tail -20 $(BUILD)/$(1)/check_stage.log; false)
-	python3 scripts/check_floorplan.py --def $(BUILD)/$(1)/5_scan_stitch.def --settings flow/settings/$(1).tcl \
+	python3 scripts/check_floorplan.py --def $(BUILD)/$(1)/6_scan_stitch.def --settings flow/settings/$(1).tcl \
 		--kit $(KIT_SETTINGS) --level $(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
@@ -380,11 +386,11 @@ check-handoff-case: $(HANDOFF)/base/work/tap_group_readback.txt
 # The stitched netlist of the partition against its RTL, in functional mode
 # with the scan outputs taken off both sides.
 EQUIVALENCE_DIR := $(BUILD)/tap_group/equivalence
-$(EQUIVALENCE_DIR)/proved: $(BUILD)/tap_group/5_scan_stitch.odb $(BUILD)/tap_group/synth/tap_group.v
+$(EQUIVALENCE_DIR)/proved: $(BUILD)/tap_group/6_scan_stitch.odb $(BUILD)/tap_group/synth/tap_group.v
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/ref
 	$(call reference,tap_group,$(EQUIVALENCE_DIR),$(tap_group_FILES),scan_out)
-	$(call equivalence_job,tap_group,$(BUILD)/tap_group/5_scan_stitch.v,$(EQUIVALENCE_DIR),$(BUILD)/tap_group/synth/stages,scan_en=0,scan_out)
+	$(call equivalence_job,tap_group,$(BUILD)/tap_group/6_scan_stitch.v,$(EQUIVALENCE_DIR),$(BUILD)/tap_group/synth/stages,scan_en=0,scan_out)
 	$(call equivalence,$(EQUIVALENCE_DIR)) || (tail -5 $(EQUIVALENCE_DIR)/run.txt; false)
 	tail -1 $(EQUIVALENCE_DIR)/run.txt
 	touch $@
@@ -394,8 +400,8 @@ ci-flow: check-tap_group
 
 ci-equivalence: $(EQUIVALENCE_DIR)/proved
 
-ci-early: $(BUILD)/tap_group/5_scan_stitch.odb $(BUILD)/torus_nme/synth/torus_nme.v
-	signoff run signoff/tap_group.toml --early $(BUILD)/tap_group/5_scan_stitch.def
+ci-early: $(BUILD)/tap_group/6_scan_stitch.odb $(BUILD)/torus_nme/synth/torus_nme.v
+	signoff run signoff/tap_group.toml --early $(BUILD)/tap_group/6_scan_stitch.def
 	signoff run signoff/torus_nme.toml --early $(BUILD)/torus_nme/synth/torus_nme.v
 
 # Function checks of both levels side by side, each in its own out folder.
@@ -452,16 +458,40 @@ $(ECO_PARTITION)/synth/tap_group.v: $(ECO_SOURCE)/patched constraints/tap_group_
 	$(call synthesize,tap_group,$(ECO_PARTITION)/synth,constraints/tap_group_func.sdc,$(tap_group_ECO_FILES),,)
 
 # The patch is found by simulating the base netlist, so it follows any
-# change of the base layout.
+# change of the base layout. On the global placement it gives the anchors of
+# the targeted spares.
+$(BUILD)/tap_group/4_global_place.anchors: $(BUILD)/tap_group/4_global_place.odb eco/rounding_netlist.py eco/logic.py scripts/checks/netlist.py
+	python3 eco/rounding_netlist.py --netlist $(BUILD)/tap_group/4_global_place.v --def $(BUILD)/tap_group/4_global_place.def \
+		--registers $(BUILD)/tap_group/synth/registers.tsv $(addprefix --lib ,$(SLOW_LIBS)) \
+		--tcl $(BUILD)/tap_group/4_global_place_patch.tcl --report $(BUILD)/tap_group/4_global_place_patch.txt --anchors $@
+
+
 $(ECO_PARTITION)/rounding_patch.tcl: $(BUILD)/tap_group/final/tap_group.def eco/rounding_netlist.py eco/logic.py scripts/checks/netlist.py
 	mkdir -p $(ECO_PARTITION)
 	python3 eco/rounding_netlist.py --netlist $(BUILD)/tap_group/final/tap_group.v --def $< \
 		--registers $(BUILD)/tap_group/synth/registers.tsv $(addprefix --lib ,$(SLOW_LIBS)) \
 		--tcl $@ --report $(ECO_PARTITION)/rounding_patch.txt
 
+# METAL-ONLY CHANGE
+# Each cell of the patch takes a spare of the base layout; the reach is the
+# farthest that a spare may stand from the nearest pin of a net it joins.
+# ECO_KIND=all takes the patch as new cells instead, as in release 1.1.
+ECO_KIND ?= metal
+ECO_REACH ?= 35
+ECO_ROUTE ?= incremental
+$(ECO_PARTITION)/spare_patch.tcl: $(ECO_PARTITION)/rounding_patch.tcl $(BUILD)/tap_group/final/tap_group.def eco/spare_map.py
+	python3 eco/spare_map.py --patch $< --def $(BUILD)/tap_group/final/tap_group.def $(addprefix --lef ,$(KIT_LEFS)) \
+		--reach $(ECO_REACH) --tcl $@ --report $(ECO_PARTITION)/spare_patch.txt
+
+ifeq ($(ECO_KIND),metal)
+$(ECO_PARTITION)/1_eco.odb: $(ECO_PARTITION)/spare_patch.tcl flow/eco_spares.tcl flow/open.tcl flow/save.tcl flow/settings/tap_group.tcl $(KIT_SETTINGS)
+	$(call stage_environment,tap_group) CLOCK_TREE_BUILT=1 STAGE_IN=$(BUILD)/tap_group/final/tap_group.odb PATCH=$< ECO_ROUTE=$(ECO_ROUTE) \
+		STAGE_OUT=$(ECO_PARTITION)/1_eco $(call layout_within,flow/eco_spares.tcl,$(ECO_PARTITION)/1_eco.log,1800)
+else
 $(ECO_PARTITION)/1_eco.odb: $(ECO_PARTITION)/rounding_patch.tcl flow/eco.tcl flow/open_corners.tcl flow/save.tcl flow/settings/tap_group.tcl $(KIT_SETTINGS)
 	$(call stage_environment,tap_group) CLOCK_TREE_BUILT=1 STAGE_IN=$(BUILD)/tap_group/final/tap_group.odb PATCH=$< \
 		STAGE_OUT=$(ECO_PARTITION)/1_eco $(call layout_within,flow/eco.tcl,$(ECO_PARTITION)/1_eco.log,1800)
+endif
 
 $(ECO_PARTITION)/1_eco.spef: $(ECO_PARTITION)/1_eco.odb flow/extract.tcl $(KIT_SETTINGS)
 	$(call stage_environment,tap_group) $(call extract,$(ECO_PARTITION)/1_eco.def,$@,$(ECO_PARTITION)/1_eco_extract.log)
@@ -498,8 +528,8 @@ $(ECO_PARTITION)/views/tap_group.lef $(ECO_PARTITION)/views/tap_group_SS.lib $(E
 # The top keeps the base revision's layout. Its final files are copied so
 # that the project's checks read one folder a revision, and its GDS takes
 # the patched partition's cells.
-ECO_TOP_COPIES := $(addprefix final/torus_nme.,odb def v spef sdc) 1_floorplan.def 5_scan_stitch.log
-ECO_PARTITION_COPIES := 1_floorplan.def 5_scan_stitch.log
+ECO_TOP_COPIES := $(addprefix final/torus_nme.,odb def v spef sdc) 1_floorplan.def 6_scan_stitch.log
+ECO_PARTITION_COPIES := 1_floorplan.def 6_scan_stitch.log
 $(ECO_TOP)/final/torus_nme.gds: $(BUILD)/torus_nme/final/torus_nme.gds $(ECO_PARTITION)/final/tap_group.gds $(ECO_PARTITION)/views/tap_group.lef flow/gds.py
 	mkdir -p $(ECO_TOP)/final
 	$(foreach file,$(ECO_TOP_COPIES),cp $(BUILD)/torus_nme/$(file) $(ECO_TOP)/$(file);)
@@ -522,15 +552,15 @@ $(ECO_EQUIVALENCE_DIR)/proved: $(ECO_PARTITION)/final/tap_group.def $(ECO_PARTIT
 
 # The patch on the stitched placement that continuous integration builds,
 # and the case in which a wrong cell must fail its simulation check.
-ECO_PATCH_ON_PLACEMENT = python3 eco/rounding_netlist.py --netlist $(BUILD)/tap_group/5_scan_stitch.v \
-	--def $(BUILD)/tap_group/5_scan_stitch.def --registers $(BUILD)/tap_group/synth/registers.tsv \
+ECO_PATCH_ON_PLACEMENT = python3 eco/rounding_netlist.py --netlist $(BUILD)/tap_group/6_scan_stitch.v \
+	--def $(BUILD)/tap_group/6_scan_stitch.def --registers $(BUILD)/tap_group/synth/registers.tsv \
 	$(addprefix --lib ,$(SLOW_LIBS)) --tcl $(ECO)/ci/rounding_patch.tcl --report $(ECO)/ci/rounding_patch.txt
 
-ci-eco-patch: $(BUILD)/tap_group/5_scan_stitch.odb eco/rounding_netlist.py eco/logic.py
+ci-eco-patch: $(BUILD)/tap_group/6_scan_stitch.odb eco/rounding_netlist.py eco/logic.py
 	mkdir -p $(ECO)/ci
 	$(ECO_PATCH_ON_PLACEMENT)
 
-check-eco-patch-case: $(BUILD)/tap_group/5_scan_stitch.odb eco/rounding_netlist.py eco/logic.py
+check-eco-patch-case: $(BUILD)/tap_group/6_scan_stitch.odb eco/rounding_netlist.py eco/logic.py
 	mkdir -p $(ECO)/ci
 	! $(ECO_PATCH_ON_PLACEMENT) --replace rounding_gate_tap2_variance_carry0=XOR2x1_ASAP7_75t_SL > $(ECO)/ci/case.txt
 	cat $(ECO)/ci/case.txt

@@ -11,7 +11,7 @@ covers (utilization, SLVT share, channels, clock insertion and skew, and
 the slew at every pin of the clock trees).
 
 Every check runs on the layout of one stage, chosen by ``CHECK_STAGE``.
-It defaults to ``6_place``. ``CHECK_STAGE=final`` reads the final
+It defaults to ``7_place``. ``CHECK_STAGE=final`` reads the final
 databases (``build/LEVEL/final/LEVEL.def``, ``.v`` and ``.spef``), and
 that is what the sign-off target runs. Each check writes one result line
 to ``build/checks/results/NAME.txt`` and fails with a message when its
@@ -271,7 +271,7 @@ Results
 -------
 
 We ran ``make project-checks`` on the placed layouts of both levels
-(``CHECK_STAGE=6_place``) and on the first final databases
+(``CHECK_STAGE=7_place``) and on the first final databases
 (``CHECK_STAGE=final``), and ``make checks-cases``, which passed.
 
 =================== ============================================ ============================================

@@ -117,7 +117,7 @@ class Patch:
         self.width = args.patterns
         self.patterns = logic.Patterns(self.design, self.registers, self.width, args.seed)
         self.mask = self.patterns.mask
-        self.places = read_places(args.def_file) if args.def_file else {}
+        self.places, self.units = read_places(args.def_file) if args.def_file else ({}, 1000.0)
         self.values = self.design.simulate(self.patterns.values, self.width)
         self.by_value = {}
         for net, value in self.values.items():
@@ -153,11 +153,14 @@ class Patch:
         return name
 
     def distance(self, net, near):
+        """From the place to the nearest cell on the net, where a new
+        branch of its wire can start."""
         driver = self.design.driver.get(net)
-        if not driver or near is None or driver[0] not in self.places:
-            return float("inf")
-        x, y = self.places[driver[0]]
-        return abs(x - near[0]) + abs(y - near[1])
+        cells = [driver[0]] if driver else []
+        cells += [instance for instance, _ in self.design.loads.get(net, [])]
+        spans = [abs(self.places[cell][0] - near[0]) + abs(self.places[cell][1] - near[1])
+                 for cell in cells if near is not None and cell in self.places]
+        return min(spans) if spans else float("inf")
 
     def root(self, label, value):
         """The net where a carry of the base netlist is made, and its polarity."""
@@ -173,9 +176,31 @@ class Patch:
             if INVERTERS.match(master) and len(inputs) == 1 and inputs[0] in matching:
                 continue
             roots.append((net, "true" if net in found else "inverted"))
+
+        # A term that only feeds the gate of another root is inside the
+        # carry, not where it is made (an OR with a term that the random
+        # states never set, for one).
+        named = {net for net, _ in roots}
+        roots = [(net, polarity) for net, polarity in roots
+                 if not (self.design.loads.get(net)
+                         and all(self.drives_any(instance, named - {net}) for instance, _ in self.design.loads[net]))]
         if len(roots) != 1:
             raise logic.LogicError("%s: expected one net that makes the carry, found %s" % (label, roots or "none"))
         return roots[0]
+
+    def drives_any(self, instance, nets):
+        master, pins = self.design.module.instances[instance]
+        return any(self.design.net(pins[pin][0]) in nets for pin in self.design.cells[master]["outputs"] if pins.get(pin))
+
+    def nearest_place(self, net, near):
+        driver = self.design.driver.get(net)
+        cells = [driver[0]] if driver else []
+        cells += [instance for instance, _ in self.design.loads.get(net, [])]
+        cells = [cell for cell in cells if cell in self.places]
+        if not cells or near is None:
+            return None
+        cell = min(cells, key=lambda cell: abs(self.places[cell][0] - near[0]) + abs(self.places[cell][1] - near[1]))
+        return self.places[cell]
 
     def place_of(self, net):
         driver = self.design.driver.get(net)
@@ -189,10 +214,13 @@ class Patch:
 
 def read_places(path):
     places = {}
+    units = 1000.0
     inside = False
     component = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     with open(path) as handle:
         for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
             if line.startswith("COMPONENTS"):
                 inside = True
                 continue
@@ -204,7 +232,7 @@ def read_places(path):
                     places[match.group(1).replace("\\", "")] = (int(match.group(3)), int(match.group(4)))
     if not places:
         raise logic.LogicError("no placed components in %s" % path)
-    return places
+    return places, units
 
 
 def main():
@@ -218,13 +246,14 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tcl", required=True, help="the patch as database edits")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--anchors", help="where the patch joins each loop, for the targeted spares")
     parser.add_argument("--replace", action="append", default=[], metavar="CELL=MASTER",
                         help="build a patch cell from another library cell, for the failing case of the check")
     args = parser.parse_args()
 
     try:
         patch = Patch(args)
-        edits, report = build(patch, dict(item.split("=", 1) for item in args.replace))
+        edits, report, anchors = build(patch, dict(item.split("=", 1) for item in args.replace))
     except logic.LogicError as error:
         print("rounding_netlist: FAIL %s" % error)
         with open(args.report, "w") as handle:
@@ -235,6 +264,12 @@ def main():
         handle.write("\n".join(edits) + "\n")
     with open(args.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
+    if args.anchors:
+        with open(args.anchors, "w") as handle:
+            handle.write("# generated by eco/rounding_netlist.py from %s: where the patch joins each loop, in um\n"
+                         % args.netlist)
+            for kind, tap, x, y in anchors:
+                handle.write("%s %d %.3f %.3f\n" % (kind, tap, x, y))
     print("\n".join(report))
     return 0
 
@@ -257,6 +292,7 @@ def build(patch, replace):
     rewires = []        # (load instance, pin, old net, new net)
     report = ["rounding patch of %s, %d random patterns" % (design.module.name, width)]
     removed_roots = []
+    anchors = []
     for tap in range(TAPS):
         prefix = "g_tap[%d].u_pipe." % tap
         gap1_mean = patch.bit(prefix + "gap1_stage[3]")
@@ -285,12 +321,12 @@ def build(patch, replace):
         low_bits = logic.bit_ints([variance_low(variance[i], square[i], mask[i]) for i in range(width)], SHIFTS)
         for index in range(SHIFTS):
             terms["m%d" % index] = patch.operand("tap %d mean bit %d" % (tap, index), mean_bits[index], near_mean)
-            terms["s%d" % index] = patch.operand("shift select bit %d" % index, select_bits[index], near_mean)
+            terms["s%d" % index] = patch.operand("tap %d shift select bit %d" % (tap, index), select_bits[index], near_mean)
             if index:
-                terms["k%d" % index] = patch.operand("low mask bit %d" % index, mask_bits[index], near_mean)
+                terms["k%d" % index] = patch.operand("tap %d low mask bit %d" % (tap, index), mask_bits[index], near_mean)
         variance_terms = {}
         for index in range(SHIFTS):
-            variance_terms["s%d" % index] = patch.operand("shift select bit %d" % index, select_bits[index], near_variance)
+            variance_terms["s%d" % index] = patch.operand("tap %d shift select bit %d" % (tap, index), select_bits[index], near_variance)
         for index in range(1, SHIFTS):
             variance_terms["l%d" % index] = patch.operand("tap %d variance low sum bit %d" % (tap, index),
                                                           low_bits[index], near_variance)
@@ -335,6 +371,21 @@ def build(patch, replace):
             if not moved:
                 raise logic.LogicError("tap %d: carry net %s has no load outside the carry logic" % (tap, root))
             removed_roots.append(root)
+        # Where the patch joins each loop: the adder cells that take the new
+        # carries and the nearest cell of every operand net.
+        for kind, roots, near, operand_terms in (("mean", (mean_root[0],), near_mean, terms),
+                                                  ("variance", (carry0_root[0], carry1_root[0]), near_variance,
+                                                   variance_terms)):
+            points = [patch.places[instance] for instance, _, root, _ in rewires
+                      if root in roots and instance in patch.places]
+            for net in set(operand_terms.values()):
+                place = patch.nearest_place(net, near)
+                if place is not None:
+                    points.append(place)
+            if not points:
+                raise logic.LogicError("tap %d: the %s patch joins no placed cell" % (tap, kind))
+            anchors.append((kind, tap, sum(x for x, _ in points) / len(points) / patch.units,
+                            sum(y for _, y in points) / len(points) / patch.units))
         report.append("tap %d: mean carry %s (%s), variance carries %s (%s) and %s (%s)"
                       % (tap, mean_root[0], mean_root[1], carry0_root[0], carry0_root[1], carry1_root[0], carry1_root[1]))
 
@@ -353,7 +404,7 @@ def build(patch, replace):
     report.append("loads moved to the new carries: %d" % len(rewires))
     report.append("check: every register input and output port of the patched netlist equals the rounding revision's "
                   "on %d random patterns" % width)
-    return tcl(cells, rewires, removed), report
+    return tcl(cells, rewires, removed), report, anchors
 
 
 def cone(design, nets, stop):

@@ -96,7 +96,9 @@ set register_arrivals {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set cell [get_property [get_property $pin instance] liberty_cell]
     if {[get_property $cell is_clock_gate] || [get_property $cell is_macro] || [get_property $cell is_memory]} continue
-    lappend register_arrivals [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match -nocase *inf* $arrival]} continue   ;# spare flops, clock pin tied
+    lappend register_arrivals $arrival
 }
 set ram_target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals] - $ram_clock_lead}]
 puts [format "clock_tree: registers at %.1f ps, RAM clock pins aimed at %.1f ps" [expr {$ram_target + $ram_clock_lead}] $ram_target]

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/open.tcl
 set scan_masters [dict values [dict create {*}$scan_swaps]]
 set flops {}
 foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} continue
     if {[[$inst getMaster] getName] in $scan_masters} {
         lappend flops $inst
     }

@@ -46,7 +46,9 @@ set arrivals {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set cell [get_property [get_property $pin instance] liberty_cell]
     if {[get_property $cell is_clock_gate] || [get_property $cell is_macro] || [get_property $cell is_memory]} continue
-    lappend arrivals [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match -nocase *inf* $arrival]} continue   ;# spare flops, clock pin tied
+    lappend arrivals $arrival
 }
 if {![llength $arrivals]} {
     error "views: no register clock pins"

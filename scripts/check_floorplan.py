@@ -244,7 +244,9 @@ def main():
         for inst, pin in connections:
             if pin == "QN":
                 output_of[inst] = net
-    scan_flops = {name for name, value in design["components"].items() if SCAN_FLOP.match(value[0])}
+    spare_prefix = settings.get("spare_prefix") or None
+    scan_flops = {name for name, value in design["components"].items()
+                  if SCAN_FLOP.match(value[0]) and not (spare_prefix and name.startswith(spare_prefix))}
     seen = set()
     offset = int(settings["scan_chain_offset"])
     lengths = []

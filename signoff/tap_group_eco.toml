@@ -7,18 +7,22 @@ def = "build/eco/tap_group/final/tap_group.def"
 gds = "build/eco/tap_group/final/tap_group.gds"
 
 # ROUNDING ECO
-# The patch starts from the base revision's routed partition. Its ports,
+# A metal-only change of the base revision's routed partition: the patch
+# takes spare cells of the base, so every cell and the fill stay as they
+# are, and only the changed nets are routed again, on M2 to M4. Its ports,
 # pins, outline and clock tree stay, so the four placements keep one master.
 [frozen]
 start = "build/tap_group/final/tap_group.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M5", "M6", "V4", "V5"]
+reason = "the rounding revision changes V1 to V3 and M2 to M4 only; M1 is not held, because every new pin connection adds a first via whose enclosure lies on M1"
 
-# The ECO's own budget: at most 250 cells added or moved. Removed and
-# resized cells are reported beside it.
+# No cell is added or moved. The spares that the patch takes are counted by
+# the ECO stage against the budget of 250.
 [[goal]]
 figure = "cells_added_or_moved"
 value = "cells_added + cells_moved"
-max = 250
+max = 0
 
 [[mode]]
 name = "func"

@@ -57,6 +57,29 @@ set scan_swaps {
 }
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 
+# SPARE CELLS
+# Mixes as in the specification's spare-cell plan: the targeted sets carry
+# each loop's rounding cells with margin, in SLVT, and the clusters the
+# gates of late control changes, a register bit and a hold fix.
+set spare_prefix spare_
+set spare_mean_mix {
+    AO222x2_ASAP7_75t_SL 5  AO22x1_ASAP7_75t_SL 2  OR3x1_ASAP7_75t_SL 2  AO211x2_ASAP7_75t_SL 2
+    NAND2x1_ASAP7_75t_SL 2  AND2x2_ASAP7_75t_SL 1  INVx1_ASAP7_75t_SL 2
+}
+set spare_variance_mix {
+    XOR2x1_ASAP7_75t_SL 2  AOI22x1_ASAP7_75t_SL 5  AND4x1_ASAP7_75t_SL 2  INVx1_ASAP7_75t_SL 2
+    XNOR2x1_ASAP7_75t_SL 2  AO21x1_ASAP7_75t_SL 2  AOI21x1_ASAP7_75t_SL 1
+}
+set spare_cluster_mix {
+    INVx1_ASAP7_75t_L 2  BUFx2_ASAP7_75t_L 2  NAND2x1_ASAP7_75t_L 1  NOR2x1_ASAP7_75t_L 1
+    AND2x2_ASAP7_75t_L 1  OR2x2_ASAP7_75t_L 1  XOR2x1_ASAP7_75t_L 1  XNOR2x1_ASAP7_75t_L 1
+    AOI21x1_ASAP7_75t_L 1  OAI21x1_ASAP7_75t_L 1  AOI22x1_ASAP7_75t_L 1  OAI22x1_ASAP7_75t_L 1
+    AO22x1_ASAP7_75t_L 1  SDFHx1_ASAP7_75t_L 1
+}
+set spare_tie_fanout 8                   ;# input pins a spare tie cell holds
+set spare_sample 1.0                    ;# um, grid on which free rows are counted
+set spare_min_free 0.3                  ;# share of a bin in rows that gets a cluster
+
 # PLACEMENT
 set hold_buffer BUFx2_ASAP7_75t_L
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -37,6 +37,10 @@ set place_density 0.62
 set max_utilization 0.70
 set setup_margin 0
 
+# SPARE CELLS
+set spare_pitch 15.0                    ;# um between generic clusters
+set spare_sets [list mean $spare_mean_mix variance $spare_variance_mix]   ;# by loop, at the patch's anchors
+
 # CLOCK TREE
 set clock_cluster_size 24
 set clock_cluster_diameter 20

@@ -55,6 +55,10 @@ set place_density 0.55
 set max_utilization 0.70
 set setup_margin 0
 
+# SPARE CELLS
+set spare_pitch 20.0                    ;# um between generic clusters
+set spare_sets {}
+
 # ROUTING
 set routing_adjustment 0.25
 

@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # The targets that the sign-off command does not measure, run on the layout
-# of CHECK_STAGE: a stage such as 6_place, or final for the final databases.
-CHECK_STAGE ?= 6_place
+# of CHECK_STAGE: a stage such as 7_place, or final for the final databases.
+CHECK_STAGE ?= 7_place
 # The folder of the layouts under check: the base revision's, or the
 # rounding revision's (build/eco).
 CHECK_BUILD ?= $(BUILD)
@@ -44,7 +44,7 @@ $(CELL_MODELS): scripts/checks/cell_models.py
 define scan_shift
 	rm -rf $(CHECKS)/scan/$(1) $(5)
 	mkdir -p $(CHECKS)/scan/$(1) $(dir $(5))
-	python3 scripts/checks/scan_chains.py trace --top $(2) $(addprefix --netlist ,$(3)) $(addprefix --lef ,$(KIT_CELL_LEFS)) \
+	python3 scripts/checks/scan_chains.py trace --top $(2) $(addprefix --netlist ,$(3)) $(addprefix --lef ,$(KIT_CELL_LEFS)) --spare-prefix spare_ \
 		$(4) --hold test_mode=1 --hold scan_en=1 --out $(CHECKS)/scan/$(1) > $(CHECKS)/scan/$(1)/trace.log 2>&1 \
 		|| { cat $(CHECKS)/scan/$(1)/trace.log; $(call check_failed,$(5),chains of $(2) could not be traced or break a rule); }
 	cat $(CHECKS)/scan/$(1)/trace.log
@@ -64,9 +64,9 @@ SCAN_INPUTS := $(CELL_MODELS) tb/scan/asap7_sequential.v tb/scan/scan_shift_tb.s
 # partitions. Reset ports are held inactive while shifting.
 SCAN_NETLISTS_tap_group := $(call check_file,tap_group,v)
 SCAN_NETLISTS_torus_nme := $(call check_file,torus_nme,v) $(call check_file,tap_group,v)
-SCAN_OPTIONS_tap_group := --chains 4 --stitch-log tap_group=$(CHECK_BUILD)/tap_group/5_scan_stitch.log --hold rst_n=1
-SCAN_OPTIONS_torus_nme := --chains 20 --through tap_group=16 --stitch-log tap_group=$(CHECK_BUILD)/tap_group/5_scan_stitch.log \
-	--stitch-log torus_nme=$(CHECK_BUILD)/torus_nme/5_scan_stitch.log --async-port rst_n --async-port cfg_rst_n \
+SCAN_OPTIONS_tap_group := --chains 4 --stitch-log tap_group=$(CHECK_BUILD)/tap_group/6_scan_stitch.log --hold rst_n=1
+SCAN_OPTIONS_torus_nme := --chains 20 --through tap_group=16 --stitch-log tap_group=$(CHECK_BUILD)/tap_group/6_scan_stitch.log \
+	--stitch-log torus_nme=$(CHECK_BUILD)/torus_nme/6_scan_stitch.log --async-port rst_n --async-port cfg_rst_n \
 	--hold rst_n=1 --hold cfg_rst_n=1
 
 check-scan-tap_group: $(SCAN_NETLISTS_tap_group) $(SCAN_INPUTS)

@@ -207,10 +207,16 @@ def trace(args):
                 faults.append("flop %s is on chains %d and %d" % (name, owner[name], index))
             owner[name] = index
     scan_flops = 0
+    spare_flops = 0
     off_chain = []
     for name, master in every_cell(design, args.top, ""):
         kind = cell_kind(design, master)
-        if kind == "scan_flop":
+        leaf = name.rsplit("/", 1)[-1]
+        if kind == "scan_flop" and args.spare_prefix and leaf.startswith(args.spare_prefix):
+            spare_flops += 1
+            if name in owner:
+                faults.append("spare flop %s is on chain %d" % (name, owner[name]))
+        elif kind == "scan_flop":
             scan_flops += 1
             if name not in owner and len(chains) == len(outputs):
                 faults.append("scan flop %s is on no chain" % name)
@@ -280,8 +286,8 @@ def trace(args):
     with open(os.path.join(args.out, "scan_dut.svh"), "w") as handle:
         handle.write(instantiation(top, args))
 
-    print("scan_chains: %s, %d chains, %d scan flops, %d flops off the chains (asynchronous clear: %s)"
-          % (args.top, len(chains), scan_flops, len(off_chain), ", ".join(off_chain) or "none"))
+    print("scan_chains: %s, %d chains, %d scan flops, %d flops off the chains (asynchronous clear: %s), %d spare flops"
+          % (args.top, len(chains), scan_flops, len(off_chain), ", ".join(off_chain) or "none", spare_flops))
     for index in sorted(chains):
         flops, invert = chains[index]
         print("scan_chains: chain %d has %d flops, %s, ends on %s"
@@ -375,6 +381,7 @@ def main():
     tracer.add_argument("--async-port", action="append", default=[])
     tracer.add_argument("--clock", default="clk")
     tracer.add_argument("--hold", action="append", default=[])
+    tracer.add_argument("--spare-prefix", default="")
     tracer.add_argument("--out", required=True)
     judger = commands.add_parser("judge")
     judger.add_argument("--chains", required=True)
