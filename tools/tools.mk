@@ -83,3 +83,8 @@ simulate_run = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps --threads 1 --se
 # just before it runs.
 export REPAIR_DESIGN_SETTINGS := tools/repair_design.tcl
 $(foreach level,tap_group torus_nme,$(BUILD)/$(level)/6_place.odb $(BUILD)/$(level)/8_global_route.odb): $(REPAIR_DESIGN_SETTINGS)
+
+# WIRING CHECK
+# Opens, dead ends and unrouted pins by the layout tool's own commands, for
+# the ECO route's sessions.
+export WIRING_CHECK := tools/wiring_check.tcl
