@@ -577,6 +577,7 @@ eco-checks: $(ECO_PARTITION)/final/tap_group.def $(ECO_TOP)/final/torus_nme.gds
 # both revisions. A failing level does not stop the next one, and the
 # target fails at the end if any step failed.
 -include scripts/checks/checks.mk
+-include scripts/eco_route.mk
 SIGNOFF_LOG := $(BUILD)/signoff.log
 # --record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
