@@ -37,6 +37,9 @@ KIT_LEFS := $(call kit_value,$$tech_lef $$cell_lefs $$macro_lefs)
 KIT_GDS := $(call kit_value,$$cell_gds)
 KIT_EMPTY := $(call kit_value,$$empty_layouts)
 
+# Route of a metal-only change with every other wire held.
+include scripts/eco_route.mk
+
 .PHONY: all ci ci-model ci-flow ci-equivalence ci-early ci-function check-floorplan-case check-log-case
 all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/summary.txt $(BUILD)/$(level)/layout.png)
 
@@ -478,35 +481,53 @@ $(ECO_PARTITION)/rounding_patch.tcl: $(BUILD)/tap_group/final/tap_group.def eco/
 # ECO_KIND=all takes the patch as new cells instead, as in release 1.1.
 ECO_KIND ?= metal
 ECO_REACH ?= 35
-ECO_ROUTE ?= incremental
+ECO_BUDGET := 250
+ECO_ROUTE ?= held
 $(ECO_PARTITION)/spare_patch.tcl: $(ECO_PARTITION)/rounding_patch.tcl $(BUILD)/tap_group/final/tap_group.def eco/spare_map.py
 	python3 eco/spare_map.py --patch $< --def $(BUILD)/tap_group/final/tap_group.def $(addprefix --lef ,$(KIT_LEFS)) \
-		--reach $(ECO_REACH) --tcl $@ --report $(ECO_PARTITION)/spare_patch.txt
+		--reach $(ECO_REACH) --budget $(ECO_BUDGET) --tcl $@ --report $(ECO_PARTITION)/spare_patch.txt
 
 ifeq ($(ECO_KIND),metal)
+# The edits leave the changed nets unrouted. They are routed on
+# ECO_ROUTE_LAYERS with every other wire held, and the spliced layout is
+# read back as the stage's database.
 $(ECO_PARTITION)/1_eco.odb: $(ECO_PARTITION)/spare_patch.tcl flow/eco_spares.tcl flow/open.tcl flow/save.tcl flow/settings/tap_group.tcl $(KIT_SETTINGS)
 	$(call stage_environment,tap_group) CLOCK_TREE_BUILT=1 STAGE_IN=$(BUILD)/tap_group/final/tap_group.odb PATCH=$< ECO_ROUTE=$(ECO_ROUTE) \
 		STAGE_OUT=$(ECO_PARTITION)/1_eco $(call layout_within,flow/eco_spares.tcl,$(ECO_PARTITION)/1_eco.log,1800)
+
+$(ECO_PARTITION)/route/tap_group.def: $(ECO_PARTITION)/1_eco.odb $(ECO_ROUTE_SCRIPTS)
+	$(call eco_route,$(ECO_PARTITION)/1_eco.def,$(ECO_PARTITION)/1_eco_nets.txt,$(ECO_PARTITION)/route,tap_group,$(ECO_ROUTE_LAYERS))
+
+$(ECO_PARTITION)/2_route.odb: $(ECO_PARTITION)/route/tap_group.def flow/save_layout.tcl flow/save.tcl
+	$(call stage_environment,tap_group) STAGE_IN=$< STAGE_OUT=$(ECO_PARTITION)/2_route \
+		$(call layout,flow/save_layout.tcl,$(ECO_PARTITION)/2_route.log)
+	cp $(ECO_PARTITION)/route/4_check_drc.rpt $(ECO_PARTITION)/2_route_drc.rpt
+
+ECO_ROUTED := 2_route
+ECO_LOGS := 1_eco 2_route 3_final
 else
 $(ECO_PARTITION)/1_eco.odb: $(ECO_PARTITION)/rounding_patch.tcl flow/eco.tcl flow/open_corners.tcl flow/save.tcl flow/settings/tap_group.tcl $(KIT_SETTINGS)
 	$(call stage_environment,tap_group) CLOCK_TREE_BUILT=1 STAGE_IN=$(BUILD)/tap_group/final/tap_group.odb PATCH=$< \
 		STAGE_OUT=$(ECO_PARTITION)/1_eco $(call layout_within,flow/eco.tcl,$(ECO_PARTITION)/1_eco.log,1800)
+
+ECO_ROUTED := 1_eco
+ECO_LOGS := 1_eco 3_final
 endif
 
-$(ECO_PARTITION)/1_eco.spef: $(ECO_PARTITION)/1_eco.odb flow/extract.tcl $(KIT_SETTINGS)
-	$(call stage_environment,tap_group) $(call extract,$(ECO_PARTITION)/1_eco.def,$@,$(ECO_PARTITION)/1_eco_extract.log)
+$(ECO_PARTITION)/$(ECO_ROUTED).spef: $(ECO_PARTITION)/$(ECO_ROUTED).odb flow/extract.tcl $(KIT_SETTINGS)
+	$(call stage_environment,tap_group) $(call extract,$(ECO_PARTITION)/$(ECO_ROUTED).def,$@,$(ECO_PARTITION)/$(ECO_ROUTED)_extract.log)
 
-$(ECO_PARTITION)/final/tap_group.def: $(ECO_PARTITION)/1_eco.odb $(ECO_PARTITION)/1_eco.spef flow/final.tcl flow/open_corners.tcl flow/settings/tap_group.tcl $(KIT_SETTINGS)
+$(ECO_PARTITION)/final/tap_group.def: $(ECO_PARTITION)/$(ECO_ROUTED).odb $(ECO_PARTITION)/$(ECO_ROUTED).spef flow/final.tcl flow/open_corners.tcl flow/settings/tap_group.tcl $(KIT_SETTINGS)
 	mkdir -p $(ECO_PARTITION)/final
-	$(call stage_environment,tap_group) CLOCK_TREE_BUILT=1 STAGE_IN=$< STAGE_SPEF=$(ECO_PARTITION)/1_eco.spef FINAL=$(ECO_PARTITION)/final/tap_group \
-		$(call layout_within,flow/final.tcl,$(ECO_PARTITION)/2_final.log,900)
-	$(call check_layout_log,$(ECO_PARTITION)/1_eco.log $(ECO_PARTITION)/2_final.log)
+	$(call stage_environment,tap_group) CLOCK_TREE_BUILT=1 STAGE_IN=$< STAGE_SPEF=$(ECO_PARTITION)/$(ECO_ROUTED).spef FINAL=$(ECO_PARTITION)/final/tap_group \
+		$(call layout_within,flow/final.tcl,$(ECO_PARTITION)/3_final.log,900)
+	$(call check_layout_log,$(addprefix $(ECO_PARTITION)/,$(addsuffix .log,$(ECO_LOGS))))
 
 $(ECO_PARTITION)/final/tap_group.gds: $(ECO_PARTITION)/final/tap_group.def flow/gds.py
 	python3 flow/gds.py --def $< --tech $(KIT_TECH) --top tap_group --out $@ --allow-empty '$(KIT_EMPTY)' \
 		$(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
-		> $(ECO_PARTITION)/3_gds.log 2>&1 || (cat $(ECO_PARTITION)/3_gds.log; false)
-	cat $(ECO_PARTITION)/3_gds.log
+		> $(ECO_PARTITION)/4_gds.log 2>&1 || (cat $(ECO_PARTITION)/4_gds.log; false)
+	cat $(ECO_PARTITION)/4_gds.log
 
 $(ECO_PARTITION)/final.png: $(ECO_PARTITION)/final/tap_group.def flow/picture.tcl
 	$(call stage_environment,tap_group) STAGE_IN=$< PICTURE=$@ PICTURE_RESOLUTION=0.25 \
@@ -566,6 +587,22 @@ check-eco-patch-case: $(BUILD)/tap_group/6_scan_stitch.odb eco/rounding_netlist.
 	cat $(ECO)/ci/case.txt
 	grep -q "FAIL the patched netlist is wrong: register g_tap\[2\].u_pipe.variance_stage\[6\]" $(ECO)/ci/case.txt
 
+# The patch on the stitched placement must find spares within reach, and
+# the mapping must stop when a cell finds none (a reach of 1 um) or when
+# the change takes more spares than its budget.
+SPARE_MAP_ON_PLACEMENT = python3 eco/spare_map.py --patch $(ECO)/ci/rounding_patch.tcl --def $(BUILD)/tap_group/6_scan_stitch.def \
+	$(addprefix --lef ,$(KIT_LEFS)) --tcl $(ECO)/ci/spare_patch.tcl
+
+ci-spare-map: ci-eco-patch eco/spare_map.py
+	$(SPARE_MAP_ON_PLACEMENT) --reach $(ECO_REACH) --budget $(ECO_BUDGET) --report $(ECO)/ci/spare_patch.txt
+
+check-spare-map-case: ci-eco-patch eco/spare_map.py
+	! $(SPARE_MAP_ON_PLACEMENT) --reach 1 --budget $(ECO_BUDGET) --report $(ECO)/ci/spare_case_reach.txt
+	grep -q "FAIL the best free spare .* beyond the reach of 1.0 um" $(ECO)/ci/spare_case_reach.txt
+	! $(SPARE_MAP_ON_PLACEMENT) --reach $(ECO_REACH) --budget 10 --report $(ECO)/ci/spare_case_budget.txt
+	grep -q "FAIL the change takes .* spares, over the budget of 10" $(ECO)/ci/spare_case_budget.txt
+	cat $(ECO)/ci/spare_case_reach.txt $(ECO)/ci/spare_case_budget.txt
+
 # The GDS comparison must reject a partition that the patch changed.
 check-gds-frozen-case: $(ECO_PARTITION)/final/tap_group.gds
 	mkdir -p $(ECO)/checks
@@ -573,7 +610,7 @@ check-gds-frozen-case: $(ECO_PARTITION)/final/tap_group.gds
 		--revision $(ECO_PARTITION)/final/tap_group.gds --top tap_group --result $(ECO)/checks/gds_frozen_case.txt
 	grep -q "FAIL tap_group: cell tap_group differs" $(ECO)/checks/gds_frozen_case.txt
 
-.PHONY: ci-eco-patch check-eco-patch-case check-gds-frozen-case eco-source eco-bench eco-tap_group gds-eco-tap_group gds-eco-torus_nme eco-equivalence signoff-eco-tap_group signoff-eco-torus_nme eco-checks
+.PHONY: ci-eco-patch ci-spare-map check-spare-map-case check-eco-patch-case check-gds-frozen-case eco-source eco-bench eco-tap_group gds-eco-tap_group gds-eco-torus_nme eco-equivalence signoff-eco-tap_group signoff-eco-torus_nme eco-checks
 eco-source: $(ECO_SOURCE)/patched
 eco-tap_group: $(ECO_PARTITION)/1_eco.odb
 gds-eco-tap_group: $(ECO_PARTITION)/final/tap_group.gds $(ECO_PARTITION)/final.png $(ECO_PARTITION)/patch.png
@@ -607,7 +644,6 @@ eco-checks: $(ECO_PARTITION)/final/tap_group.def $(ECO_TOP)/final/torus_nme.gds
 # both revisions. A failing level does not stop the next one, and the
 # target fails at the end if any step failed.
 -include scripts/checks/checks.mk
--include scripts/eco_route.mk
 SIGNOFF_LOG := $(BUILD)/signoff.log
 # --record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
@@ -652,7 +688,7 @@ ci-model:
 
 ci:
 	python3 scripts/ci.py --threads 4 --background ci-function \
-		ci-model ci-flow ci-equivalence ci-early ci-eco-patch check-floorplan-case check-log-case check-eco-patch-case \
+		ci-model ci-flow ci-equivalence ci-early ci-eco-patch ci-spare-map check-spare-map-case check-floorplan-case check-log-case check-eco-patch-case \
 		check-scan-case check-reset-x-case check-targets-case check-cell-breakdown-case check-correlation-case check-drc-by-rule-case
 
 # TESTBENCH IN THE SIMULATOR

@@ -215,9 +215,9 @@ Rounding revision
 
 The rounding revision changes the two update steps of ``tap_pipe`` and
 nothing else: no register, port, stage, forward source or latency. It is
-taken as an ECO on the routed partition, so it must fit in the base
-revision's gates. The budget is 250 cells added or moved per partition,
-over its four pipelines.
+taken as a metal-only ECO on the routed partition, so it must fit in the
+base revision's spare cells. The budget is 250 spares per partition, over
+its four pipelines, with no cell added or moved.
 
 How the base sums are built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,27 +283,38 @@ c_V        XNOR2 for bit 0, AO21 for bit 1, replacing both nets   2
 ========== ====================================================== =======
 
 That is 17 cells a pipeline and 68 a partition, plus an inverter for each
-term that the base netlist holds only inverted (two in the release build,
-a mask bit and one pipeline's variance carry bit 1): 70 cells, under a
-third of the budget. The base carry logic that nothing else reads (36
-cells in the release build) is removed. No base cell is moved: the new cells
-take free sites near the adders that they feed.
+operand that the base netlist holds only inverted near a pipeline, given
+to that pipeline alone (five on the 1.2 base: a mask bit for every
+pipeline and one pipeline's variance carry bit 1), so 73 cells. Each
+operand is taken from the copy of its net whose nearest cell is closest to
+the loop, so a new branch of its wire stays short. Where the base holds a
+carry inverted, the carry cell takes the other polarity (AND2 for NAND2,
+XOR2 for XNOR2, AOI21 for AO21).
+
+From release 1.2 the patch is a metal-only change on the spare cells of
+the base ("Spare cells"). Each cell of the patch takes a spare of its
+function, no cell is added, removed, moved or resized, and no threshold
+voltage is swapped, since a swap changes the implant layers. The base
+carry logic that the patch replaces (36 cells on the 1.2 base) stays
+placed, its inputs on their nets and its outputs read by nothing outside
+it, so its wires need not change.
 
 The mean's carry path becomes AO222, OR3 and NAND2 from the selected
 operand bits, one gate deeper than the base's carry. It enters the bit-0
-full adder's carry input, so the mean loop may grow by one gate delay,
-about 30 ps at the slow corner from the library's tables. The routed
-patch keeps 59 ps or more on these paths.
-The variance carries come later, behind the low sum L, and feed the
-variance adder's bit 0 and bit 1 in the same cycle. A first build of
-half_V as AO222, OR3 and XOR2 in LVT added about 80 ps to the variance
-loop and missed setup by 23 ps, so half_V is a flat AND-OR in SLVT (AOI22
-and AND4), and bit 0 takes the complement directly through an XNOR2. After
-the route, the ECO stage swaps cells on the loops' late paths to SLVT
-until 25 ps of setup slack is kept in the layout's own extraction. A swap
-keeps the cell's footprint, pins and wires, so it moves nothing and is
-counted as a resized cell, not against the budget. Both loops close in one
-cycle as before.
+full adder's carry input. From the slow-corner tables in SLVT the new
+carry takes about 86 ps to the adder's carry input, against about 40 to
+70 ps for the base's two-level carry, so the mean loop may grow by 15 to
+45 ps. The variance carries come later, behind the low sum L, and feed
+the variance adder's bit 0 and bit 1 in the same cycle. half_V is a flat
+AND-OR in SLVT (AOI22 and AND4), and bit 0 takes the complement directly
+through an XNOR2, because a first build of half_V as AO222, OR3 and XOR2
+in LVT added about 80 ps to the variance loop in release 1.1. The path
+from the low-sum bits to carry bit 1 is about 92 ps in the tables. The
+spares of both loops are SLVT for this reason. Both loops must close in
+one cycle with the spares alone, at the sign-off's bars: setup and hold
+slack of at least 0 in both modes at every corner, and flat hold of at
+least 0 across the levels. The run record of the metal-only change gives
+the slack of both loops.
 
 The patch is found in the base netlist by function, not by name: the
 patch script simulates the netlist from random register values and finds
@@ -622,3 +633,164 @@ arrival, which stands for the chip around the block. The flat timing
 check proves the budgets on every build, since it fails on negative hold
 slack anywhere in the flat block, and it reports the earliest arrival of
 each class.
+
+Spare cells
+-----------
+
+The base revision tapes out first, and the rounding revision follows it
+when the customer's algorithm group has decided. Both levels therefore
+carry spare cells, so that the rounding change, and a late fix of the
+kinds that a block like this takes, costs metal masks only. A spare is an
+ordinary library cell whose inputs are tied low through tie cells and
+whose output is open. A change connects it with metal alone.
+
+Two kinds are placed:
+
+- Targeted sets, in the partition only. Each update loop of each pipeline
+  gets a set beside the cells that the rounding patch joins, with the
+  patch's cells for that loop and a margin.
+- Generic clusters, at both levels, spread evenly over the standard-cell
+  rows, for changes that are not known yet.
+
+Targeted sets
+~~~~~~~~~~~~~
+
+The set's mix follows the gate-level patch ("Gate-level patch" above), by
+function. A pipeline's mean patch takes four AO222, one AO22, one OR3, one
+AO211 and one NAND2 (an AND2 where the base holds the carry inverted). Its
+variance patch takes one XOR2, four AOI22, one AND4, one INV, one XNOR2
+and one AO21 (an XOR2 and an AOI21 where the base holds a carry
+inverted). An inverter is added for each operand that the base holds only
+inverted near the loop, and that inverter must sit in the same pipeline,
+so each set carries two.
+
+============ ================================================================ =======
+set          cells (all SLVT)                                                 count
+============ ================================================================ =======
+mean         AO222x2 x 5, AO22x1 x 2, OR3x1 x 2, AO211x2 x 2, NAND2x1 x 2,    16
+             AND2x2, INVx1 x 2
+variance     XOR2x1 x 2, AOI22x1 x 5, AND4x1 x 2, XNOR2x1 x 2, AO21x1 x 2,     16
+             AOI21x1, INVx1 x 2
+============ ================================================================ =======
+
+The margin is one more cell of every function that the patch uses, the
+carry cells of the other polarity, and two inverters a set for operands
+that the base holds only inverted near the loop. The variance set's
+inverters also carry the patch's own INV, so a pipeline whose variance
+carry bit 1 is held inverted uses both. An inverter that the sets do not
+hold can be made with metal alone from a set cell whose other inputs stay
+tied low (a NAND2 with both inputs on the signal, an XNOR2 with one input
+left on its tie net). The mapping script does not make that substitution
+itself. It takes the nearest free INV of the level, and stops if none is
+within its reach. The cells are
+SLVT because a spare can no longer be swapped to a faster threshold once
+it is used, and the 1.1 patch closed its loops only after 21 of its cells
+were swapped to SLVT. The drives are the patch's own (x1, and x2 for the
+AO222 and AO211, the smallest of those functions that the flow allows).
+
+A set stands where the patch joins its loop: at the mean of the adder
+cells that take the new carries and the nearest cell of each operand net.
+The patch script finds these on the global placement, by the same
+simulation that finds the patch on the routed base, so the sets follow
+any change of the layout. A set's 16 cells and its tie cells take about
+2 um by 1.5 um, five rows, round that point. At the slow corner an x1
+gate of the library slows by about 4 ps for each fF, and a wire of M2 to
+M4 carries about 0.17 fF a micron, so each micron between the patch and
+its loop costs about 0.7 ps. A set within a few microns costs a few
+picoseconds, where a generic cluster 15 um away would cost about 10 ps on
+each net of the loop.
+
+Generic clusters
+~~~~~~~~~~~~~~~~
+
+A cluster covers the late changes that a block like this takes, each
+with a few gates:
+
+============================ ========================================
+change                       cells in a cluster
+============================ ========================================
+a gate in a control path     NAND2, NOR2, AND2, OR2, AOI21, OAI21,
+                             AOI22, OAI22
+an inverted condition        INV x 2, XOR2, XNOR2
+a register bit               SDFHx1 (scan flop), AO22 as its select
+a hold fix                   BUFx2 x 2
+============================ ========================================
+
+That is 16 cells of LVT with their tie cells, about 2.2 um2. The two
+buffers give about 24 ps at the fast corner in series (12.9 and 11.1 ps
+in the library's tables at light load), which mends one net's hold miss
+of that size. A miss across a whole port class needs more than the
+clusters beside it hold, and is a case for an all-layer change. Every cell is x1 (x2 for the
+AND2, OR2 and BUF, the smallest that the flow allows), so it can drive a
+few loads across a cluster's reach.
+
+The core is cut into bins of about the level's pitch: 15 um in the
+partition and 20 um at the top. A bin whose rows cover at least 30% of
+its area gets one cluster, on the free row point nearest the middle of its
+rows. The partition gets a grid of 5 x 6 bins, all with rows, so 30 clusters.
+The top gets a grid of 20 x 8 bins and 70 clusters, along the south strip
+and in the columns west and east of the partitions. The channels between
+the partitions have no rows (10 um less the two halos leaves 5.7 um, under
+the 14 um that a row piece needs for its taps), so a change on a channel
+net takes a cluster of the strip below it, at most about 20 um away.
+Every point of the rows is then within about one pitch, by Manhattan
+distance, of a cluster. A gate put into a path adds two new nets, to the
+cluster and back, so at 15 um it costs the gate's own delay and about
+10 ps on each net: 45 to 50 ps at the slow corner for an x1 gate in LVT,
+and about 55 ps at the top's 20 um. A change in a path with less slack
+than that is made in the targeted sets or as an all-layer change.
+
+A spare flop serves a register bit with metal alone: its clock pin leaves
+the tie net for the nearest leaf net of its clock. It then adds a sink to
+a tree that the change holds frozen, so the clock slew, insertion and
+skew checks must be run again and the sign-off's frozen clock tree must
+list it, and it stays off the scan chains unless a chain is stitched
+again in metal. It has a QN output only and no reset, so a bit with a
+reset or an enable also takes an INV or NAND2 and the AO22 of its
+cluster.
+
+The spares of both levels, on the 1.2 base build:
+
+============ =========== =========== ============ ========== ==========
+level        sets        clusters    spare cells  tie cells  area
+============ =========== =========== ============ ========== ==========
+tap_group    8 x 16      30 x 16     608          214        84.5 um2
+torus_nme    none        70 x 16     1,120        350        152.1 um2
+============ =========== =========== ============ ========== ==========
+
+Spares and their tie cells are placed cells and count in the block's
+size, in a row of their own in the table of placed cells. Their power is
+leakage alone, since every input is held low.
+
+Insertion
+~~~~~~~~~
+
+The spares are inserted by a stage of their own, after global placement
+and ahead of the scan stitch and the clock tree. The cells of a set or
+cluster start on its point, and the legalizer spreads them round it,
+together with the placed logic. From then on they are fixed, and every
+spare and tie net is marked dont_touch, so repair, resizing and the scan
+stitch leave them alone. A tie cell holds at most 8 input pins of its
+group, so that a change reroutes only a short tie net. The spare flops have their clock,
+data, scan input and scan enable tied low, so they are on no chain and on
+no clock tree. Spare names start with ``spare_``, followed by the set or
+cluster, the function and an index (``spare_mean2_AO222x2_3``,
+``spare_c3_1_NAND2x1_0``).
+
+Metal-only rounding change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rounding revision is taken on the routed base partition with the
+spares alone. Each cell of the gate-level patch takes the free spare of
+its function (a stronger drive may stand in) that is nearest the pins it
+joins, working back from the adders' carry inputs. The spare's inputs
+leave their tie net for the patch's nets, the carries' loads move to the
+spares' outputs, and the base carry logic that the patch replaces stays
+placed, with its inputs where they were and its outputs read by nothing
+outside it. No cell is added, removed, moved or resized, and no layer
+below the first metal changes. Only the nets that gained or lost a pin are
+routed again, with every other wire held, on M2 to M4. M1, M5, M6 and
+every via from V4 up must then be unchanged, so the revision needs new
+masks for V1 to V3 and M2 to M4 at most.
+
+The change must close with spares alone, at the base revision's margins.

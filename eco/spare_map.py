@@ -229,6 +229,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the routed base layout with its spares")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--reach", type=float, required=True, help="um from a cell's pins to its spare, at most")
+    parser.add_argument("--budget", type=int, required=True, help="spares that the change may take, at most")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -238,6 +239,8 @@ def main():
         cells, moves, removed = read_patch(args.patch)
         places, masters, nets = read_def(args.def_file, sizes)
         chosen, rows = map_patch(cells, moves, places, masters, nets, args.reach)
+        if len(chosen) > args.budget:
+            raise MapError("the change takes %d spares, over the budget of %d" % (len(chosen), args.budget))
     except (MapError, OSError, KeyError) as error:
         message = "spare_map: FAIL %s" % error
         print(message)

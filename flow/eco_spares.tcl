@@ -20,15 +20,23 @@ proc net_named {name} {
     return $net
 }
 
+# A net that only gains pins keeps its wiring and gets a branch to each new
+# pin. A net that loses a pin, and every new net, is routed again.
+set lost_nets {}
+set new_pins [dict create]
 proc attach {iterm net} {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         $old setDoNotTouch 0
         note_net $old
+        if {[lsearch -exact $::lost_nets [$old getName]] < 0} {
+            lappend ::lost_nets [$old getName]
+        }
         $iterm disconnect
     }
     $iterm connect $net
     note_net $net
+    dict lappend ::new_pins [$net getName] "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
 }
 
 proc use_spare {spare cell pins output} {
@@ -102,18 +110,30 @@ foreach name $retired {
 puts "eco_spares: [llength $used_spares] spares taken, [llength $retired] replaced cells left in place, [llength $touched_nets] nets to route"
 
 # NETS TO ROUTE
-# Every net that gained or lost a pin loses its wiring. All other wiring,
-# every cell and the fill stay as they are.
+# A net that lost a pin, or has no wiring yet, is routed again in full. A
+# routed net that only gained pins keeps its wiring, and its new pins are
+# listed for branches. All other wiring, every cell and the fill stay as
+# they are.
+set held_branches [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) eq "held"}]
 set list_file [open $::env(STAGE_OUT)_nets.txt w]
+set branch_file [open $::env(STAGE_OUT)_branches.txt w]
+set branched 0
 foreach name [lsort $touched_nets] {
     set net [$block findNet $name]
     set wire [$net getWire]
+    if {$held_branches && $wire ne "NULL" && [lsearch -exact $lost_nets $name] < 0} {
+        puts $branch_file "$name [join [dict get $new_pins $name] { }]"
+        incr branched
+        continue
+    }
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
     puts $list_file $name
 }
 close $list_file
+close $branch_file
+puts "eco_spares: [expr {[llength $touched_nets] - $branched}] nets to route in full, $branched routed nets to branch"
 
 if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental"} {
     global_route -end_incremental

@@ -22,15 +22,17 @@ gui::set_display_controls "Instances/Physical/Fill cell" visible false
 # UNITS
 # One highlight group a unit, found by the prefixes of the RTL's instance
 # names. The groups draw in the GUI's fixed colours: green, yellow, cyan,
-# magenta, red, dark green, dark magenta and blue.
+# magenta, red, dark green, dark magenta and blue. Blue is kept for the
+# spare cells.
 set units {
     tap_group {
         g_tap[0]. g_tap[1]. g_tap[2]. g_tap[3]. u_map_port. u_cfg.
     }
     torus_nme {
-        u_ingress. u_spine. u_binkey u_collect. u_cand_queue. u_axil. u_map_bridge. {u_clkgen. u_rst_sync.}
+        u_ingress. u_spine. u_binkey u_collect. u_cand_queue. {u_axil. u_map_bridge.} {u_clkgen. u_rst_sync.}
     }
 }
+set spare_group 7
 
 proc unit_group {name units} {
     set group 0
@@ -118,6 +120,14 @@ if {$kind eq "units"} {
             error "picture: no cell of unit $unit"
         }
     }
+    set spares 0
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            gui::highlight_inst [$inst getName] $spare_group
+            incr spares
+        }
+    }
+    puts [format "picture: %-28s %6d cells" spares $spares]
 }
 
 # CLOCK TREE
@@ -168,7 +178,8 @@ if {$kind eq "power"} {
 
 # ROUNDING PATCH
 # The patch's cells in red over the registers of the four pipelines in
-# their colours, so that each sits beside the adders of its own pipeline.
+# their colours, so that each sits beside the adders of its own pipeline,
+# and the spares left free in blue.
 # The other units' registers, which red would stand for, stay hidden.
 if {$kind eq "eco"} {
     gui::set_display_controls "Instances/StdCells/*" visible false
@@ -179,10 +190,23 @@ if {$kind eq "eco"} {
             gui::highlight_inst [$inst getName] $group
         }
     }
+    # A spare that the patch took drives a net; the others stay open.
     set patch_cells 0
     foreach inst [$block getInsts] {
-        if {[string match rounding_gate_* [$inst getName]]} {
-            gui::highlight_inst [$inst getName] 4
+        set name [$inst getName]
+        set used [string match rounding_gate_* $name]
+        if {[string match spare_* $name] && ![string match *_tie_* $name]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set used 1
+                }
+            }
+            if {!$used} {
+                gui::highlight_inst $name $spare_group
+            }
+        }
+        if {$used} {
+            gui::highlight_inst $name 4
             incr patch_cells
         }
     }

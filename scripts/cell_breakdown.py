@@ -12,6 +12,7 @@ from netlist import NetlistError, read_verilog  # noqa: E402
 # netlist is synthesized logic whatever its prefix.
 ANY = re.compile("")
 ADDED = [
+    ("spare", re.compile(r"^spare_"), ANY),
     ("port", re.compile(r"^(input|output)\d+$"), ANY),
     ("tie", re.compile(r"_\d+$"), re.compile(r"^TIE(HI|LO)")),
     ("scan_enable", re.compile(r"^scan_en_buffer_\d+_\d+$"), ANY),
@@ -36,6 +37,7 @@ ROWS = [
     ("setup repair buffers and gates", "setup"),
     ("hold buffers", "hold"),
     ("clock tree buffers", "clock_tree"),
+    ("spare cells and their ties", "spare"),
     ("rounding ECO cells", "rounding"),
 ]
 EXCLUDED = [
