@@ -631,8 +631,19 @@ eco-bench: $(ECO_SOURCE)/patched
 # RTL, and its top's GDS against the base's outside the partition. The
 # sign-off's frozen check reads the top's netlist only, since the top's
 # layout is the base's own DEF.
+# The masks that the rounding revision changes against the base, by a
+# comparison of both revisions' GDS layer by layer at each level. Any mask
+# outside ECO_FREE_MASKS fails it.
+ECO_FREE_MASKS ?= $(ECO_ROUTE_FREE_MASKS)
+.PHONY: eco-masks
+eco-masks: $(ECO_PARTITION)/final/tap_group.gds $(ECO_TOP)/final/torus_nme.gds scripts/gds_layers.py
+	mkdir -p $(ECO)/checks/results
+	$(call gds_layers,$(BUILD)/tap_group/final/tap_group.gds,$(ECO_PARTITION)/final/tap_group.gds,tap_group,$(ECO_FREE_MASKS),$(ECO)/checks/results/masks_tap_group.txt)
+	$(call gds_layers,$(BUILD)/torus_nme/final/torus_nme.gds,$(ECO_TOP)/final/torus_nme.gds,torus_nme,$(ECO_FREE_MASKS),$(ECO)/checks/results/masks_torus_nme.txt)
+
 eco-checks: $(ECO_PARTITION)/final/tap_group.def $(ECO_TOP)/final/torus_nme.gds
 	mkdir -p $(ECO)/checks/results
+	$(MAKE) eco-masks
 	python3 scripts/checks/gds_frozen.py --base $(BUILD)/torus_nme/final/torus_nme.gds --revision $(ECO_TOP)/final/torus_nme.gds \
 		--top torus_nme --changed tap_group --result $(ECO)/checks/results/top_frozen.txt
 	$(MAKE) project-checks CHECK_STAGE=final CHECK_BUILD=$(ECO) RESET_X_rtl="$(addprefix $(ECO_SOURCE)/,$(torus_nme_FILES))" \

@@ -242,3 +242,143 @@ findings were about the patch and its budget.
      - Corrected to k + 1 bits.
      - Text only.
 
+
+Spare cells
+-----------
+
+The spare-cell plan of release 1.2 (the specification's section "Spare
+cells", with "Gate-level patch") was reviewed by a reviewer who had not
+written it and had only the requirements, the plan and the specification,
+with the kit's library views for cell facts. Four cases were worked
+through it: the rounding change on the spares of one pipeline, a change
+in a control path of the partition, a change at the top, and the timing
+of the mean step through a spare. The review made no runs. Its twenty
+findings are below: nine faults (S-F), six questions (S-Q) and five cases
+that held (S-C). The last column names the run or check that covers each
+one, or says that none does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 25 26
+
+   * - #
+     - finding
+     - change
+     - covered by
+   * - S-F1
+     - "Gate-level patch" still described the 1.1 ECO: new cells on free
+       sites, removed cells and swaps to SLVT, all barred in a metal-only
+       change (a swap changes the implant layers). Its slack figures came
+       from that flow.
+     - Section rewritten for spares alone, with the bars that the change
+       must meet. The 1.1 figures are gone from it.
+     - Sign-off ``frozen`` and ``slack`` of ``tap_group_eco``; run record
+       "Metal-only rounding change".
+   * - S-F2
+     - The variance set held two inverters, fewer than its own margin rule
+       asked for, and a pipeline whose carry bit 1 is held inverted uses
+       both.
+     - The rule is stated as built: two inverters a set, the variance
+       set's also serving the patch's own INV. Beyond them the mapping
+       takes the nearest free INV of the level within its reach.
+     - Mapping report of the 1.2 base (every cell mapped within reach);
+       ``make check-spare-map-case``.
+   * - S-F3
+     - The sets cover inverted outputs, not inverted operands, and the
+       polarity of an operand net depends on synthesis.
+     - The patch script gives each pipeline its own inverter for an operand
+       held only inverted near it, and reports them (five on the 1.2 base).
+     - ``make ci-eco-patch`` and ``ci-spare-map`` on every stitched
+       placement in continuous integration.
+   * - S-F4
+     - No rule for an inverter that the plan did not foresee.
+     - The specification names the metal-only substitutes (a NAND2 with both
+       inputs on the signal, an XNOR2 with one input left tied).
+     - Not covered: the mapping script does not make the substitution, and
+       stops instead when no INV is within reach.
+   * - S-F5
+     - A loop cell taken from a generic cluster would cost 20 to 50 ps, and
+       "the base revision's margins" had no number.
+     - The bars are stated (setup and hold slack at least 0 in both modes at
+       every corner, flat hold at least 0). Every patch cell of the 1.2
+       base maps onto its own pipeline's sets or a cluster beside them.
+     - Sign-off ``slack`` of ``tap_group_eco``; the project's flat timing
+       check on the rounding revision.
+   * - S-F6
+     - A gate put into a control path makes two new nets, so at 15 um it
+       costs 45 to 50 ps, not 10.
+     - Corrected in the specification, with the top's figure.
+     - Text only. No control-path change was tried.
+   * - S-F7
+     - The two hold-fix buffers give about 24 ps at the fast corner, not
+       35, and a cluster mends one net.
+     - Corrected from the fast-corner tables; a class-wide hold miss is
+       named a case for an all-layer change.
+     - Text only. No trial hold change was run.
+   * - S-F8
+     - A spare flop used for a register bit adds a sink to a frozen tree
+       and stays off the chains; QN only and no reset.
+     - The specification states what such a change must rerun and list.
+     - Not covered: no change uses a spare flop.
+   * - S-F9
+     - The count and mix of the clusters were asserted, and the totals not
+       given.
+     - Totals of the 1.2 base tabulated by level. The mix stays the
+       judgement of the change kinds in its table.
+     - ``make cell-breakdown`` (row for spares); the spares stage's log.
+   * - S-Q1
+     - Whether the variance loop closes without the swaps that 1.1 needed.
+     - None to the plan. The change is timed with spares alone.
+     - Sign-off ``slack`` of ``tap_group_eco`` with cells resized 0
+       (``frozen``).
+   * - S-Q2
+     - What the sets cost the base loops' timing.
+     - None.
+     - Run record "Spare cells in the base revision" (base slack with the
+       sets, against release 1.1 without them).
+   * - S-Q3
+     - Whether the top's channels get clusters.
+     - The channels between the partitions have no rows, so none; stated,
+       with the cluster count (70).
+     - Spares stage log of the top; the top's picture.
+   * - S-Q4
+     - The power goals and the spares' leakage.
+     - The specification's power limits are the sign-off's goals.
+     - Sign-off ``power`` and ``goals`` of both levels.
+   * - S-Q5
+     - How the unconstrained, equivalence and scan checks treat unused
+       spares.
+     - The project's scan checks count spare flops apart by their prefix.
+     - Sign-off ``structure``, ``equiv``, ``rtl`` and ``constrained`` on
+       the base with spares; ``make checks``.
+   * - S-Q6
+     - The mask claim needs a route rule: rerouting a config net whose
+       wiring reaches M5 or M6 changes those masks.
+     - Nets that only gain pins keep their wiring and get branches on M2 to
+       M4; other changed nets are routed again on M2 to M4 only.
+     - GDS comparison layer by layer (``make gds-layers``) and sign-off
+       ``frozen`` layers of ``tap_group_eco``.
+   * - S-C1
+     - Every cell of one pipeline's patch finds a spare of its function in
+       its sets in true polarity.
+     - None.
+     - Mapping report of the 1.2 base.
+   * - S-C2
+     - The mean carry through a set takes about 86 ps, 15 to 45 ps more
+       than the base's carry.
+     - None.
+     - Sign-off ``slack`` of ``tap_group_eco``.
+   * - S-C3
+     - The spares fit the area goals.
+     - None.
+     - Sign-off ``goals`` of both levels.
+   * - S-C4
+     - The wire and load figures of the specification hold.
+     - None.
+     - The library's tables (no run).
+   * - S-C5
+     - A control change in the partition (a term in an enable, an inverted
+       condition in the map port) finds its gates in every cluster, within
+       about 15 um of any row point.
+     - None.
+     - Spares stage log of the partition (30 clusters, all bins with rows).
