@@ -3,11 +3,15 @@
 # has the connectivity edits and no wiring on the changed nets. They are
 # routed in a scratch session in which every other net is special wiring,
 # so the router moves nothing else, and their new wiring is spliced into
-# the patched DEF. The stage fails on a router marker or open, on a changed
-# net outside ECO_ROUTE_LAYERS, on a held net whose wiring comes back
-# different, and on any marker or open in the spliced layout.
+# the patched DEF. A branch net keeps its wiring and gains pins: each new
+# pin is routed on a scratch net to a port drawn over the net's own wire,
+# and that wiring is added to the net. The stage fails on a router marker
+# other than one between a branch net and its own scratch nets, on an
+# open, on new wiring outside ECO_ROUTE_LAYERS, on a held net whose wiring
+# comes back different, and on any marker or open in the spliced layout.
 ECO_ROUTE_DEF ?=
 ECO_ROUTE_NETS ?=
+ECO_ROUTE_BRANCHES ?=
 ECO_ROUTE_LEVEL ?= tap_group
 ECO_ROUTE_DIR ?= $(BUILD)/eco_route/run
 ECO_ROUTE_LAYERS ?= M2 M4
@@ -20,32 +24,37 @@ KIT_LAYER_MAP ?= $(or $(PDK_ROOT),/opt/pdk)/asap7/cdslib/asap7_TechLib_10/asap7_
 GDS_PYTHON := $(or $(PYTHON_EXE),python3)
 ECO_ROUTE_SCRIPTS := scripts/eco_splice.py flow/eco_route.tcl flow/eco_route_check.tcl $(WIRING_CHECK) $(KIT_SETTINGS)
 
-# $(call eco_route,PATCHED_DEF,CHANGED_NETS,FOLDER,LEVEL,LAYERS), one shell
-# command that writes FOLDER/LEVEL.def only once every check has passed.
+# $(call eco_route,PATCHED_DEF,CHANGED_NETS,FOLDER,LEVEL,LAYERS,BRANCHES),
+# one shell command that writes FOLDER/LEVEL.def only once every check has
+# passed. BRANCHES, which may be left out, lists routed nets that keep their
+# wiring and gain pins, each line a net and its new pins as cell and pin.
+eco_branches = $(if $(strip $(1)),--branches $(strip $(1)))
 eco_route = rm -f $(3)/$(4).def && mkdir -p $(3) && \
-	python3 scripts/eco_splice.py hold --def $(1) --changed $(2) --lef $(TECH_LEF) --out $(3)/1_held.def && \
+	python3 scripts/eco_splice.py hold --def $(1) --changed $(2) $(call eco_branches,$(6)) --lef $(TECH_LEF) \
+		$(addprefix --cell-lef ,$(filter-out $(TECH_LEF),$(KIT_LEFS))) --layers "$(5)" --out $(3)/1_held.def && \
 	{ $(call stage_environment,$(4)) STAGE_IN=$(3)/1_held.def STAGE_OUT=$(3)/2_route ROUTE_LAYERS="$(5)" \
 		$(call layout_within,flow/eco_route.tcl,$(3)/2_route.log,1800) || { tail -3 $(3)/2_route.log; false; }; } && \
 	python3 scripts/eco_splice.py splice --def $(1) --routed $(3)/2_route.def --drc $(3)/2_route_drc.rpt \
-		--changed $(2) --lef $(TECH_LEF) --layers "$(5)" --out $(3)/3_splice.def && \
+		--changed $(2) $(call eco_branches,$(6)) --lef $(TECH_LEF) --layers "$(5)" --out $(3)/3_splice.def && \
 	{ $(call stage_environment,$(4)) STAGE_IN=$(3)/3_splice.def STAGE_OUT=$(3)/4_check \
 		$(call layout_within,flow/eco_route_check.tcl,$(3)/4_check.log,600) || { tail -3 $(3)/4_check.log; false; }; } && \
-	python3 scripts/eco_splice.py check --drc $(3)/4_check_drc.rpt --changed $(2) && \
+	python3 scripts/eco_splice.py check --drc $(3)/4_check_drc.rpt --changed $(2) $(call eco_branches,$(6)) && \
 	cp $(3)/3_splice.def $(3)/$(4).def
 
 # $(call stream_gds,DEF,TOP,GDS), as the partition's gds rule streams it.
 stream_gds = python3 flow/gds.py --def $(1) --tech $(KIT_TECH) --top $(2) --out $(3) --allow-empty '$(KIT_EMPTY)' \
 	$(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) > $(basename $(3)).log 2>&1 || (cat $(basename $(3)).log; false)
 
-.PHONY: eco-route eco-route-trial gds-layers check-eco-splice-case check-gds-layers-case check-eco-route-case
+.PHONY: eco-route eco-route-trial gds-layers check-eco-splice-case check-gds-layers-case check-eco-route-case \
+	check-eco-branch-case
 ifneq ($(ECO_ROUTE_DEF),)
-$(ECO_ROUTE_DIR)/$(ECO_ROUTE_LEVEL).def: $(ECO_ROUTE_DEF) $(ECO_ROUTE_NETS) $(ECO_ROUTE_SCRIPTS)
-	$(call eco_route,$(ECO_ROUTE_DEF),$(ECO_ROUTE_NETS),$(ECO_ROUTE_DIR),$(ECO_ROUTE_LEVEL),$(ECO_ROUTE_LAYERS))
+$(ECO_ROUTE_DIR)/$(ECO_ROUTE_LEVEL).def: $(ECO_ROUTE_DEF) $(ECO_ROUTE_NETS) $(ECO_ROUTE_BRANCHES) $(ECO_ROUTE_SCRIPTS)
+	$(call eco_route,$(ECO_ROUTE_DEF),$(ECO_ROUTE_NETS),$(ECO_ROUTE_DIR),$(ECO_ROUTE_LEVEL),$(ECO_ROUTE_LAYERS),$(ECO_ROUTE_BRANCHES))
 
 eco-route: $(ECO_ROUTE_DIR)/$(ECO_ROUTE_LEVEL).def
 else
 eco-route:
-	@echo "eco-route: give ECO_ROUTE_DEF (patched DEF) and ECO_ROUTE_NETS (changed nets, one a line)"; false
+	@echo "eco-route: give ECO_ROUTE_DEF (patched DEF), ECO_ROUTE_NETS (changed nets, one a line) and, if any, ECO_ROUTE_BRANCHES"; false
 endif
 
 # GDS LAYERS
@@ -137,3 +146,49 @@ check-eco-route-case: $(ECO_TRIAL_BASE) $(ECO_ROUTE_SCRIPTS) scripts/eco_swap.py
 		> $(ECO_CASE_DIR)/port.txt 2>&1
 	grep -E "has (via VIA45 on M5|wire on M5)" $(ECO_CASE_DIR)/port.txt
 	test ! -e $(ECO_CASE_DIR)/port/tap_group.def
+
+# Branches of the rounding change, from the held route of the ECO stage: a
+# branch net's held wiring one nanometre wider on each side after the
+# route; a marker between a branch net and its own scratch net, which is
+# excused, and one with another branch's scratch net, which is not; and
+# the spliced layout with the new wiring of one branch net taken out, an
+# open of that net in the check session. The unaltered route with no
+# marker must splice, so that each failure is the alteration's.
+ECO_BRANCH_SOURCE ?= $(BUILD)/eco/tap_group
+ECO_BRANCH_ROUTE ?= $(ECO_BRANCH_SOURCE)/route
+ECO_BRANCH_CASE := $(ECO_CASE_DIR)/branch
+eco_branch_splice = python3 scripts/eco_splice.py splice --def $(ECO_BRANCH_SOURCE)/1_eco.def --routed $(1) --drc $(2) \
+	--changed $(ECO_BRANCH_SOURCE)/1_eco_nets.txt --branches $(ECO_BRANCH_SOURCE)/1_eco_branches.txt --lef $(TECH_LEF) \
+	--layers "$(ECO_ROUTE_LAYERS)" --out $(3)
+
+check-eco-branch-case: $(ECO_BRANCH_SOURCE)/1_eco.def $(ECO_BRANCH_SOURCE)/1_eco_nets.txt $(ECO_BRANCH_SOURCE)/1_eco_branches.txt \
+		$(ECO_BRANCH_ROUTE)/2_route.def $(ECO_ROUTE_SCRIPTS)
+	rm -rf $(ECO_BRANCH_CASE) && mkdir -p $(ECO_BRANCH_CASE)
+	: > $(ECO_BRANCH_CASE)/none.rpt
+	$(call eco_branch_splice,$(ECO_BRANCH_ROUTE)/2_route.def,$(ECO_BRANCH_CASE)/none.rpt,$(ECO_BRANCH_CASE)/spliced.def) \
+		> $(ECO_BRANCH_CASE)/spliced.txt
+	net=$$(awk 'NR == 1 { print $$1 }' $(ECO_BRANCH_SOURCE)/1_eco_branches.txt); \
+	other=$$(awk 'NR == 2 { print $$1 }' $(ECO_BRANCH_SOURCE)/1_eco_branches.txt); \
+	awk -v net=$$net '$$1 == "-" && $$2 == net { inside = 1 } \
+		inside && !done && /^ *\+ ROUTED M[0-9]+ [0-9]+ \(/ { $$4 += 2; print "      " $$0; done = 1; next } { print }' \
+		$(ECO_BRANCH_ROUTE)/2_route.def > $(ECO_BRANCH_CASE)/widened.def; \
+	! $(call eco_branch_splice,$(ECO_BRANCH_CASE)/widened.def,$(ECO_BRANCH_CASE)/none.rpt,$(ECO_BRANCH_CASE)/widened_out.def) \
+		> $(ECO_BRANCH_CASE)/widened.txt 2>&1 && \
+	grep "1 held nets differ after the route, such as $$net" $(ECO_BRANCH_CASE)/widened.txt && \
+	printf 'violation type: Short\n\tsrcs: net:%s net:%s__branch1\n\tbbox = (1.0000, 1.0000) - (1.0180, 1.0400) on Layer M3\n' \
+		$$net $$net > $(ECO_BRANCH_CASE)/own.rpt && \
+	$(call eco_branch_splice,$(ECO_BRANCH_ROUTE)/2_route.def,$(ECO_BRANCH_CASE)/own.rpt,$(ECO_BRANCH_CASE)/own_out.def) \
+		> $(ECO_BRANCH_CASE)/own.txt && \
+	grep "excused, within one branch net: violation type: Short srcs: net:$$net net:$${net}__branch1" $(ECO_BRANCH_CASE)/own.txt && \
+	printf 'violation type: Short\n\tsrcs: net:%s net:%s__branch1\n\tbbox = (1.0000, 1.0000) - (1.0180, 1.0400) on Layer M3\n' \
+		$$net $$other > $(ECO_BRANCH_CASE)/other.rpt && \
+	! $(call eco_branch_splice,$(ECO_BRANCH_ROUTE)/2_route.def,$(ECO_BRANCH_CASE)/other.rpt,$(ECO_BRANCH_CASE)/other_out.def) \
+		> $(ECO_BRANCH_CASE)/other.txt 2>&1 && \
+	grep "router DRC: violation type: Short srcs: net:$$net net:$${other}__branch1" $(ECO_BRANCH_CASE)/other.txt && \
+	awk -v net=$$net '$$1 == "-" && $$2 == net { inside = 1 } \
+		inside && /^ *\+ ROUTED/ { blocks++ } inside && blocks > 1 && !/^ *;/ { next } \
+		inside && /;[ ]*$$/ { inside = 0 } { print }' $(ECO_BRANCH_CASE)/spliced.def > $(ECO_BRANCH_CASE)/cut.def && \
+	! ($(call stage_environment,tap_group) STAGE_IN=$(ECO_BRANCH_CASE)/cut.def STAGE_OUT=$(ECO_BRANCH_CASE)/cut \
+		$(call layout_within,flow/eco_route_check.tcl,$(ECO_BRANCH_CASE)/cut.log,600)) && \
+	grep "Net $$net is open" $(ECO_BRANCH_CASE)/cut.log && \
+	grep "opens or unrouted pins in the spliced layout" $(ECO_BRANCH_CASE)/cut.log

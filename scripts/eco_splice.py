@@ -14,7 +14,9 @@ class Technology:
         self.kind = {}
         self.width = {}                 # default wire width, um
         self.extension = {}             # WIREEXTENSION, um
+        self.direction = {}             # preferred direction of routing layers
         self.via_layers = {}
+        self.via_rectangles = {}        # via: [(layer, x1, y1, x2, y2)], um
         try:
             text = open(path).read()
         except OSError as error:
@@ -35,6 +37,7 @@ class Technology:
                     block, name = words[0], words[1]
                     if block == "VIA":
                         self.via_layers[name] = []
+                        self.via_rectangles[name] = []
                 elif words[0] in ("PROPERTYDEFINITIONS", "UNITS"):
                     block, name = words[0], words[0]
                 continue
@@ -50,8 +53,13 @@ class Technology:
                     self.width[name] = float(words[1])
                 elif words[0] == "WIREEXTENSION":
                     self.extension[name] = float(words[1])
+                elif words[0] == "DIRECTION":
+                    self.direction[name] = words[1]
             elif block == "VIA" and words[0] == "LAYER":
                 self.via_layers[name].append(words[1])
+            elif block == "VIA" and words[0] == "RECT" and self.via_layers[name]:
+                self.via_rectangles[name].append((self.via_layers[name][-1],) + tuple(float(value)
+                                                                                    for value in words[1:5]))
 
     def routing(self, layer):
         return self.kind.get(layer) == "ROUTING"
@@ -433,6 +441,313 @@ def net_rule(properties):
     return rules[0] if rules else None
 
 
+# BRANCHES
+# A branch net's wiring is held like any other net's. Each new pin goes on
+# a scratch net to a port drawn over a stretch of the net's nearest wire on
+# the route's layers, so the router brings it onto the net's own metal. The
+# port stays TERMINAL_MARGIN inside its wire, clear of the vias at the
+# wire's ends, and its ends lie where no other net's metal is within
+# TERMINAL_CLEARANCE, because the router reads end-of-line and corner rules
+# there as if the wire ended. New pins at one port share its scratch net,
+# which has the port's name.
+BRANCH_SUFFIX = "__branch"
+TERMINAL_MARGIN = 0.054                 # um
+TERMINAL_LENGTH = 0.090                 # um, shortest port
+TERMINAL_STEP = 0.009                   # um, between the port ends tried
+# Reach of each layer's end-of-line and corner rules, with the overhang of
+# a via pad beyond the port's end, in um.
+TERMINAL_CLEARANCE = {"M2": 0.045, "M3": 0.048, "M4": 0.070}
+
+
+def read_branches(path):
+    """Net: [(instance, pin), ...] of the new pins. A file without lines
+    lists no branch."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise SpliceError("cannot read %s: %s" % (path, error))
+    branches = {}
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) < 3 or len(words) % 2 == 0:
+            raise SpliceError("%s line %d: give a net and then pairs of cell and pin" % (path, number))
+        if words[0] in branches:
+            raise SpliceError("%s lists net %s twice" % (path, words[0]))
+        pins = [tuple(words[index:index + 2]) for index in range(1, len(words), 2)]
+        if len(set(pins)) != len(pins):
+            raise SpliceError("%s line %d: a pin is listed twice" % (path, number))
+        branches[words[0]] = pins
+    return branches
+
+
+def scratch_owner(name):
+    """The branch net of a scratch net's name, or None."""
+    owner, marker, number = name.rpartition(BRANCH_SUFFIX)
+    return owner if marker and owner and number.isdigit() else None
+
+
+def port_statement(name, rectangles):
+    x = min(rectangle[1] for rectangle in rectangles)
+    y = min(rectangle[2] for rectangle in rectangles)
+    lines = ["    - %s + NET %s + DIRECTION INPUT + USE SIGNAL" % (name, name), "      + PORT"]
+    lines.extend("        + LAYER %s ( %d %d ) ( %d %d )" % (layer, x1 - x, y1 - y, x2 - x, y2 - y)
+                 for layer, x1, y1, x2, y2 in rectangles)
+    lines.append("        + FIXED ( %d %d ) N ;" % (x, y))
+    return "\n".join(lines)
+
+
+def port_rectangles(words, where):
+    """The rectangles of a port statement placed N, as (layer, x1, y1, x2, y2)."""
+    try:
+        if "POLYGON" in words or "VIA" in words or words.count("PORT") > 1:
+            raise ValueError
+        for marker in ("FIXED", "PLACED"):
+            if marker in words:
+                place = words.index(marker)
+                x, y, orient = int(words[place + 2]), int(words[place + 3]), words[place + 5]
+                break
+        else:
+            raise ValueError
+        if orient != "N":
+            raise ValueError
+        rectangles = []
+        for index, word in enumerate(words):
+            if word == "LAYER":
+                x1, y1, x2, y2 = (int(words[index + offset]) for offset in (3, 4, 7, 8))
+                rectangles.append((words[index + 1], x + min(x1, x2), y + min(y1, y2), x + max(x1, x2), y + max(y1, y2)))
+        if not rectangles:
+            raise ValueError
+    except (ValueError, IndexError):
+        raise SpliceError("%s: port %s is not read: rectangles placed N only" % (where, words[1]))
+    return sorted(rectangles)
+
+
+class CellPins:
+    """Cell sizes and the centres of their pins' bounding boxes, in microns,
+    from the cell LEFs."""
+
+    def __init__(self, paths):
+        self.size = {}
+        self.centre = {}
+        for path in paths:
+            try:
+                lines = open(path).read().splitlines()
+            except OSError as error:
+                raise SpliceError("cannot read %s: %s" % (path, error))
+            macro = None
+            pin = None
+            box = None
+            for line in lines:
+                words = line.split("#", 1)[0].replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words[0] == "SIZE":
+                    self.size[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                    box = None
+                elif pin and words[0] == "RECT":
+                    values = [float(value) for value in words[-4:]]
+                    box = values if box is None else [min(box[0], values[0]), min(box[1], values[1]),
+                                                      max(box[2], values[2]), max(box[3], values[3])]
+                elif pin and words == ["END", pin]:
+                    if box is not None:
+                        self.centre[(macro, pin)] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+                    pin = None
+                elif macro and words == ["END", macro]:
+                    macro = None
+
+    def place(self, master, pin, origin, orient, units):
+        """A pin's centre in database units for a cell placed at origin."""
+        if (master, pin) not in self.centre or master not in self.size:
+            raise SpliceError("no pin %s of cell %s in the cell LEFs" % (pin, master))
+        x, y = self.centre[(master, pin)]
+        width, height = self.size[master]
+        flipped = {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y)}
+        if orient not in flipped:
+            raise SpliceError("cell orientation %s is not read by this script" % orient)
+        x, y = flipped[orient]
+        return origin[0] + round(x * units), origin[1] + round(y * units)
+
+
+def components(definition):
+    """Instance: (master, (x, y), orient) of every placed cell."""
+    found = {}
+    for name, start, last in definition.statements["COMPONENTS"]:
+        words = definition.words(start, last)
+        for marker in ("PLACED", "FIXED"):
+            if marker in words:
+                index = words.index(marker)
+                found[name] = (words[2], (int(words[index + 2]), int(words[index + 3])), words[index + 5])
+    return found
+
+
+def length(rectangle):
+    return max(rectangle[3] - rectangle[1], rectangle[4] - rectangle[2])
+
+
+ORIENTED = {"N": lambda x, y: (x, y), "W": lambda x, y: (-y, x), "S": lambda x, y: (-x, -y),
+            "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FW": lambda x, y: (-y, -x),
+            "FS": lambda x, y: (x, -y), "FE": lambda x, y: (y, x)}
+
+
+def via_metal(name, technology, definition):
+    """Metal rectangles of a via about its origin, in database units."""
+    if name in technology.via_rectangles:
+        return [(layer,) + tuple(round(value * definition.units) for value in box)
+                for layer, *box in technology.via_rectangles[name] if technology.routing(layer)]
+    for via, start, last in definition.statements.get("VIAS", []):
+        if via == name:
+            words = definition.words(start, last)
+            if "VIARULE" in words:
+                raise SpliceError("via %s is generated by a rule, which this script does not draw" % name)
+            return [(words[index + 1],) + tuple(int(words[index + offset]) for offset in (3, 4, 7, 8))
+                    for index, word in enumerate(words)
+                    if word == "RECT" and technology.routing(words[index + 1])]
+    raise SpliceError("no via %s in the technology LEF or the DEF" % name)
+
+
+def net_metal(name, wiring, properties, definition, technology, layers):
+    """Rectangles of a regular net's metal on the given layers, its via
+    pads included."""
+    rules = definition.nondefault_rules()
+    found = []
+    for path in parse_wiring(name, wiring, definition.path):
+        if path.layer in layers:
+            found.extend(path_rectangles(path, technology, definition.units, rules, net_rule(properties),
+                                         definition.path, name))
+        for via, layer, x, y, orient in path.vias:
+            for via_layer, x1, y1, x2, y2 in via_metal(via, technology, definition):
+                if via_layer in layers:
+                    (ax, ay), (bx, by) = ORIENTED[orient](x1, y1), ORIENTED[orient](x2, y2)
+                    found.append((via_layer, x + min(ax, bx), y + min(ay, by), x + max(ax, bx), y + max(ay, by)))
+    return sorted(set(found))
+
+
+class HeldMetal:
+    """Every net's metal on the route's layers, binned on a grid."""
+
+    BIN = 1000                          # database units
+
+    def __init__(self, definition, technology, layers, skipped):
+        self.bins = {}
+        for name, start, last in definition.statements["NETS"]:
+            if name in skipped:
+                continue
+            net, connections, properties, wiring = parse_net(definition.words(start, last), definition.path)
+            for rectangle in net_metal(name, wiring, properties, definition, technology, layers):
+                self.add(name, rectangle)
+        for name, start, last in definition.statements["SPECIALNETS"]:
+            for shape in special_shapes(definition.words(start, last), definition.path)[2]:
+                if shape[0] == "rect" and shape[1] in layers:
+                    self.add(name, shape[1:])
+                elif shape[0] == "via":
+                    kind, via, x, y, orient = shape
+                    try:
+                        pads = via_metal(via, technology, definition)
+                    except SpliceError:
+                        continue        # rule vias of the grid, whose straps are drawn as wires
+                    for layer, x1, y1, x2, y2 in pads:
+                        if layer in layers:
+                            (ax, ay), (bx, by) = ORIENTED[orient](x1, y1), ORIENTED[orient](x2, y2)
+                            self.add(name, (layer, x + min(ax, bx), y + min(ay, by), x + max(ax, bx), y + max(ay, by)))
+
+    def add(self, name, rectangle):
+        layer, x1, y1, x2, y2 = rectangle
+        for column in range(x1 // self.BIN, x2 // self.BIN + 1):
+            for row in range(y1 // self.BIN, y2 // self.BIN + 1):
+                self.bins.setdefault((layer, column, row), []).append((name, rectangle))
+
+    def clear(self, box, owner):
+        """True where no metal but the owner's touches the box."""
+        layer, x1, y1, x2, y2 = box
+        for column in range(x1 // self.BIN, x2 // self.BIN + 1):
+            for row in range(y1 // self.BIN, y2 // self.BIN + 1):
+                for name, other in self.bins.get((layer, column, row), []):
+                    if name != owner and other[1] < x2 and x1 < other[3] and other[2] < y2 and y1 < other[4]:
+                        return False
+        return True
+
+
+def stretch(name, wire, held, units, clear=True):
+    """The longest port along a wire, TERMINAL_MARGIN inside its ends and,
+    unless clear is false, with its own ends clear of other nets' metal; or
+    None where it would be shorter than TERMINAL_LENGTH."""
+    layer, x1, y1, x2, y2 = wire
+    margin = round(TERMINAL_MARGIN * units)
+    step = round(TERMINAL_STEP * units)
+    clearance = round(TERMINAL_CLEARANCE.get(layer, max(TERMINAL_CLEARANCE.values())) * units)
+    along = x2 - x1 > y2 - y1
+    low, high = (x1 + margin, x2 - margin) if along else (y1 + margin, y2 - margin)
+    edges = []
+    for edge in list(range(low, high, step)) + [high]:
+        if along:
+            end = (layer, edge - clearance, y1 - clearance, edge + clearance, y2 + clearance)
+        else:
+            end = (layer, x1 - clearance, edge - clearance, x2 + clearance, edge + clearance)
+        if not clear or held.clear(end, name):
+            edges.append(edge)
+    if not edges or edges[-1] - edges[0] < round(TERMINAL_LENGTH * units):
+        return None
+    if along:
+        return (layer, edges[0], y1, edges[-1], y2)
+    return (layer, x1, edges[0], x2, edges[-1])
+
+
+def branch_plan(definition, branches, cells, changed, technology, metals):
+    """Scratch nets of every branch, as net: [(scratch net, port, new
+    pins)], and the branch nets with no port clear of other nets, whose
+    ports keep the margin only, or on short wires are the longest wire."""
+    nets = {name: (start, last) for name, start, last in definition.statements["NETS"]}
+    places = components(definition)
+    held = HeldMetal(definition, technology, metals, changed)
+    plan = {}
+    crowded = []
+    for name, new_pins in branches.items():
+        if name in changed:
+            raise SpliceError("net %s is listed both as changed and as a branch" % name)
+        if name not in nets:
+            raise SpliceError("%s has no regular net %s" % (definition.path, name))
+        net, connections, properties, wiring = parse_net(definition.words(*nets[name]), definition.path)
+        absent = [pin for pin in new_pins if pin not in connections]
+        if absent:
+            raise SpliceError("branch net %s has no pin %s" % (name, " ".join(absent[0])))
+        wires = []
+        for path in parse_wiring(name, wiring, definition.path):
+            if path.layer in metals:
+                path.patches = []
+                wires.extend(path_rectangles(path, technology, definition.units, definition.nondefault_rules(),
+                                             net_rule(properties), definition.path, name))
+        if not wires:
+            raise SpliceError("branch net %s has no wire on %s" % (name, " ".join(metals)))
+        ports = [port for port in (stretch(name, wire, held, definition.units) for wire in wires) if port]
+        if not ports:
+            crowded.append(name)
+            ports = [port for port in (stretch(name, wire, held, definition.units, False) for wire in wires) if port]
+            ports = ports or [max(wires, key=lambda wire: (length(wire), wire))]
+
+        terminals = {}
+        for new_pin in new_pins:
+            if new_pin[0] not in places:
+                raise SpliceError("branch net %s: cell %s is not placed" % (name, new_pin[0]))
+            master, origin, orient = places[new_pin[0]]
+            x, y = cells.place(master, new_pin[1], origin, orient, definition.units)
+            port = min(ports, key=lambda item: (max(item[1] - x, 0, x - item[3]) + max(item[2] - y, 0, y - item[4]),
+                                                item))
+            terminals.setdefault(port, []).append(new_pin)
+        plan[name] = [("%s%s%d" % (name, BRANCH_SUFFIX, number), port, pins)
+                      for number, (port, pins) in enumerate(terminals.items(), 1)]
+    taken = {scratch for scratches in plan.values() for scratch, port, pins in scratches}
+    taken &= set(nets) | {name for name, start, last in definition.statements["PINS"]}
+    if taken:
+        raise SpliceError("%s already has a net or port named %s" % (definition.path, sorted(taken)[0]))
+    return plan, crowded
+
+
 # HOLD
 # The scratch DEF: every net but the changed ones moves to SPECIALNETS with
 # its wiring as rectangles and vias of exactly the same metal.
@@ -446,9 +761,14 @@ def hold(args):
     if missing:
         raise SpliceError("%s has no regular net %s" % (args.definition, ", ".join(missing[:5])))
     changed = set(changed)
+    branches = read_branches(args.branches) if args.branches else {}
+    metals = allowed_layers(technology, args.layers)[0]
+    plan, crowded = branch_plan(patched, branches, CellPins(args.cell_lef or []), changed, technology, metals) \
+        if branches else ({}, [])
 
     held = []
     kept = []
+    ports = []
     count = 0
     for name, start, last in patched.statements["NETS"]:
         net, connections, properties, wiring = parse_net(patched.words(start, last), args.definition)
@@ -463,15 +783,27 @@ def hold(args):
             shapes.extend(path_rectangles(path, technology, patched.units, rules, net_rule(properties),
                                           args.definition, name))
             vias.extend(path.vias)
+        if name in plan:
+            copied = " ".join("+ %s" % " ".join(item) for item in properties if item[0] in ("USE", "NONDEFAULTRULE"))
+            for scratch, port, pins in plan[name]:
+                ports.append(port_statement(scratch, [port]))
+                kept.append("    - %s ( PIN %s )%s %s ;" % (scratch, scratch, "".join(" ( %s )" % " ".join(pin)
+                                                                                   for pin in pins), copied))
+            connections = [pin for pin in connections if pin not in branches[name]]
         count += len(shapes) + len(vias)
         held.append(special_statement(name, connections, properties, shapes, vias))
 
     lines = patched.lines
+    pins_first, pins_end = patched.sections["PINS"]
     special_first, special_end = patched.sections["SPECIALNETS"]
     nets_first, nets_end = patched.sections["NETS"]
-    if special_first > nets_first:
-        raise SpliceError("%s: SPECIALNETS comes after NETS" % args.definition)
-    output = lines[:special_first]
+    if not pins_end < special_first < nets_first:
+        raise SpliceError("%s: sections not in the order PINS, SPECIALNETS, NETS" % args.definition)
+    output = lines[:pins_first]
+    output.append("PINS %d ;" % (len(patched.statements["PINS"]) + len(ports)))
+    output.extend(lines[pins_first + 1:pins_end])
+    output.extend(ports)
+    output.extend(lines[pins_end:special_first])
     output.append("SPECIALNETS %d ;" % (len(patched.statements["SPECIALNETS"]) + len(held)))
     output.extend(lines[special_first + 1:special_end])
     output.extend(held)
@@ -481,8 +813,14 @@ def hold(args):
     output.extend(lines[nets_end:])
     with open(args.out, "w") as handle:
         handle.write("\n".join(output))
-    print("eco_splice: %d nets held as special wiring (%d rectangles and vias), %d changed nets to route"
-          % (len(held), count, len(kept)))
+    scratch_nets = sum(len(scratches) for scratches in plan.values())
+    if crowded:
+        print("eco_splice: %d branch nets have no port with clear ends, such as %s"
+              % (len(crowded), " ".join(crowded[:5])))
+    print("eco_splice: %d nets held as special wiring (%d rectangles and vias), %d changed nets to route%s"
+          % (len(held), count, len(kept) - scratch_nets,
+             ", %d branch nets with %d new pins on %d scratch nets" % (
+                 len(plan), sum(len(pins) for pins in branches.values()), scratch_nets) if plan else ""))
 
 
 # SPLICE
@@ -543,24 +881,101 @@ def outside(definition, names):
     return [line for index, line in enumerate(definition.lines) if index not in skip]
 
 
+def branch_wiring(name, wiring, old_metal, technology, definition, where):
+    """A scratch net's wiring as one ROUTED block of single wires, vias and
+    patches, and the count of wires and patches left out because they lie
+    within the branch net's old metal: the router draws the port over again
+    as wire, which would overlap the held wire."""
+    units = definition.units
+    rules = definition.nondefault_rules()
+
+    def within(rectangle):
+        layer, x1, y1, x2, y2 = rectangle
+        return any(shape[0] == layer and shape[1] <= x1 and shape[2] <= y1 and x2 <= shape[3] and y2 <= shape[4]
+                   for shape in old_metal)
+
+    def text(point):
+        return "( %d %d%s )" % (point[0], point[1], "" if point[2] is None else " %d" % point[2])
+
+    items = []
+    dropped = 0
+    for path in parse_wiring(name, wiring, where):
+        if path.taper or path.rule or None in path.points:
+            raise SpliceError("%s: scratch net %s: tapers, rules and virtual points are not read" % (where, name))
+        for first, second in zip(path.points, path.points[1:]):
+            piece = Path(path.layer, False, None)
+            piece.points = [first, second]
+            if within(path_rectangles(piece, technology, units, rules, None, where, name)[0]):
+                dropped += 1
+            else:
+                items.append([path.layer] + text(first).split() + text(second).split())
+        for x, y, dx1, dy1, dx2, dy2 in path.patches:
+            if within((path.layer, x + dx1, y + dy1, x + dx2, y + dy2)):
+                dropped += 1
+            else:
+                items.append([path.layer, "(", str(x), str(y), ")", "RECT", "(", str(dx1), str(dy1), str(dx2),
+                              str(dy2), ")"])
+        for via, layer, x, y, orient in path.vias:
+            items.append([layer, "(", str(x), str(y), ")", via] + ([] if orient == "N" else [orient]))
+    block = []
+    for item in items:
+        block.extend((["NEW"] if block else ["ROUTED"]) + item)
+    return block, dropped
+
+
+def wiring_text(blocks):
+    """Regular wiring blocks as DEF lines, one path a line."""
+    lines = []
+    for block in blocks:
+        paths = [[]]
+        for word in block:
+            if word == "NEW":
+                paths.append([])
+            paths[-1].append(word)
+        lines.append("      + " + " ".join(paths[0]))
+        lines.extend("      " + " ".join(path) for path in paths[1:])
+    return lines
+
+
+def own_branch(marker, owners):
+    """True for a marker whose sources are all nets of one branch net: the
+    net's held wiring and its scratch nets, or two of its scratch nets."""
+    sources = {word for line in marker if line.startswith("srcs:") for word in line.split()[1:]}
+    if not sources or any(not word.startswith("net:") for word in sources):
+        return False
+    nets = {word[4:] for word in sources}
+    return len(nets) > 1 and all(net in owners for net in nets) and len({owners[net] for net in nets}) == 1
+
+
 def splice(args):
     technology = Technology(args.lef)
     patched = Definition(args.definition)
     routed = Definition(args.routed)
     changed = read_changed(args.changed)
     changed_set = set(changed)
+    branches = read_branches(args.branches) if args.branches else {}
+    both = sorted(changed_set & set(branches))
+    if both:
+        raise SpliceError("net %s is listed both as changed and as a branch" % both[0])
     units = patched.units
     if routed.units != units:
         raise SpliceError("the routed DEF has %d units a micron, the patched one %d" % (routed.units, units))
     rules = patched.nondefault_rules()
+    metals, via_allowed = allowed_layers(technology, args.layers)
     faults = []
 
     # CELLS AND PORTS
     # The scratch session marks the ports of held nets + SPECIAL, and
-    # nothing else of them may differ.
+    # nothing else of them may differ. The scratch nets' ports are judged
+    # with the held wiring below.
+    terminals = {}
+    for name, start, last in routed.statements["PINS"]:
+        if scratch_owner(name) in branches:
+            terminals[name] = port_rectangles(routed.words(start, last), args.routed)
     for section in ("COMPONENTS", "PINS"):
         before = {name: patched.text(start, last) for name, start, last in patched.statements[section]}
-        after = {name: routed.text(start, last) for name, start, last in routed.statements[section]}
+        after = {name: routed.text(start, last) for name, start, last in routed.statements[section]
+                 if name not in terminals}
         if section == "PINS":
             after = {name: text.replace(" + SPECIAL", "", 1) if " + SPECIAL" not in before.get(name, "") else text
                      for name, text in after.items()}
@@ -569,9 +984,55 @@ def splice(args):
             faults.append("the scratch session changed %d %s statements, such as %s"
                           % (len(moved), section, " ".join(moved[:3])))
 
+    # SCRATCH NETS OF THE BRANCHES
+    # Each joins its port to new pins of its branch net, and together they
+    # reach every new pin once.
+    routed_nets = {name: (start, last) for name, start, last in routed.statements["NETS"]}
+    patched_nets = {name: (start, last) for name, start, last in patched.statements["NETS"]}
+    scratches = {name: [] for name in branches}
+    extra = []
+    for name in sorted(routed_nets):
+        if name in changed_set:
+            continue
+        if scratch_owner(name) in branches:
+            scratches[scratch_owner(name)].append(name)
+        else:
+            extra.append(name)
+    if extra:
+        faults.append("the routed DEF has regular nets that are not changed, such as %s" % " ".join(extra[:3]))
+    owners = {}
+    branch_properties = {}
+    for name, new_pins in branches.items():
+        owners[name] = name
+        if name not in patched_nets:
+            faults.append("branch net %s is missing from the patched DEF" % name)
+            continue
+        base = parse_net(patched.words(*patched_nets[name]), args.definition)
+        branch_properties[name] = sorted(item for item in base[2] if item[0] in ("USE", "NONDEFAULTRULE"))
+        absent = [pin for pin in new_pins if pin not in base[1]]
+        if absent:
+            faults.append("branch net %s has no pin %s in the patched DEF" % (name, " ".join(absent[0])))
+        reached = []
+        for scratch in scratches[name]:
+            owners[scratch] = name
+            connections = parse_net(routed.words(*routed_nets[scratch]), args.routed)[1]
+            new = [pin for pin in connections if pin in new_pins]
+            if scratch not in terminals or ("PIN", scratch) not in connections or not new or \
+                    len(new) + 1 != len(connections):
+                faults.append("scratch net %s does not join its port to new pins of %s" % (scratch, name))
+            reached.extend(new)
+        if sorted(reached) != sorted(new_pins):
+            faults.append("branch net %s: its scratch nets reach %d pins, and it has %d new pins"
+                          % (name, len(reached), len(new_pins)))
+    stray = sorted(name for name in terminals if name not in owners)
+    if stray:
+        faults.append("port %s of the routed DEF has no scratch net" % stray[0])
+
     # HELD NETS
     # Every held net must come back from the route with exactly the shapes
-    # that it went in with, special nets of the patched DEF included.
+    # that it went in with, special nets of the patched DEF and the old
+    # wiring of the branch nets included, and each port of a scratch net
+    # within a wire of its branch net.
     routed_special = {}
     for name, start, last in routed.statements["SPECIALNETS"]:
         routed_special[name] = special_shapes(routed.words(start, last), args.routed)[1:]
@@ -581,6 +1042,8 @@ def splice(args):
     for name, start, last in patched.statements["NETS"]:
         if name not in changed_set:
             net, connections, properties, wiring = parse_net(patched.words(start, last), args.definition)
+            if name in branches:
+                connections = [pin for pin in connections if pin not in branches[name]]
             expected[name] = (connections, regular_shapes(name, wiring, technology, units, rules,
                                                           net_rule(properties), args.definition))
     differing = sorted(name for name in set(expected) | set(routed_special)
@@ -589,41 +1052,77 @@ def splice(args):
                        routed_special[name][1] != expected[name][1])
     if differing:
         faults.append("%d held nets differ after the route, such as %s" % (len(differing), " ".join(differing[:5])))
+    metal = {}
+    for name in branches:
+        if name in patched_nets:
+            net, connections, properties, wiring = parse_net(patched.words(*patched_nets[name]), args.definition)
+            metal[name] = set(net_metal(name, wiring, properties, patched, technology, metals))
+    for scratch, rectangles in sorted(terminals.items()):
+        owner = scratch_owner(scratch)
+        if not all(any(shape[0] == layer and shape[1] <= x1 and shape[2] <= y1 and x2 <= shape[3] and y2 <= shape[4]
+                       for shape in metal.get(owner, set())) for layer, x1, y1, x2, y2 in rectangles):
+            faults.append("port %s is not drawn over metal of %s" % (scratch, owner))
 
-    # CHANGED NETS
-    metals, via_allowed = allowed_layers(technology, args.layers)
-    routed_nets = {name: (start, last) for name, start, last in routed.statements["NETS"]}
-    patched_nets = {name: (start, last) for name, start, last in patched.statements["NETS"]}
+    # ROUTED NETS
     replacement = {}
+    new_wiring = {name: [] for name in branches}
+    drawn_again = 0
     vias = {}
-    for name in changed:
-        if name not in routed_nets or name not in patched_nets:
+    for name in changed + [scratch for names in scratches.values() for scratch in names]:
+        if name not in routed_nets or (name in changed_set and name not in patched_nets):
             faults.append("changed net %s is missing from the routed or the patched DEF" % name)
             continue
+        kind = "changed net" if name in changed_set else "scratch net"
         net, connections, properties, wiring = parse_net(routed.words(*routed_nets[name]), args.routed)
-        base = parse_net(patched.words(*patched_nets[name]), args.definition)
-        if sorted(connections) != sorted(base[1]) or sorted(properties) != sorted(base[2]):
-            faults.append("changed net %s has other pins or properties after the route" % name)
+        if name in changed_set:
+            base = parse_net(patched.words(*patched_nets[name]), args.definition)
+            if sorted(connections) != sorted(base[1]) or sorted(properties) != sorted(base[2]):
+                faults.append("changed net %s has other pins or properties after the route" % name)
+        elif sorted(properties) != branch_properties.get(owners[name]):
+            faults.append("scratch net %s has other properties than %s" % (name, owners[name]))
         if not wiring and len(connections) > 1:
-            faults.append("changed net %s has no wiring" % name)
+            faults.append("%s %s has no wiring" % (kind, name))
         for path in parse_wiring(name, wiring, args.routed):
             if path.layer not in metals and (len(path.points) > 1 or path.patches):
-                faults.append("changed net %s has wire on %s" % (name, path.layer))
+                faults.append("%s %s has wire on %s" % (kind, name, path.layer))
             for via, layer, x, y, orient in path.vias:
                 beyond = [item for item in via_layers(via, technology, routed) if item not in via_allowed]
                 if beyond:
-                    faults.append("changed net %s has via %s on %s" % (name, via, " ".join(beyond)))
+                    faults.append("%s %s has via %s on %s" % (kind, name, via, " ".join(beyond)))
                 vias[via] = vias.get(via, 0) + 1
-        replacement[patched_nets[name][0]] = (patched_nets[name][1], routed.text(*routed_nets[name]))
-    extra = sorted(set(routed_nets) - changed_set)
-    if extra:
-        faults.append("the routed DEF has regular nets that are not changed, such as %s" % " ".join(extra[:3]))
+        if name in changed_set:
+            replacement[patched_nets[name][0]] = (patched_nets[name][1], routed.text(*routed_nets[name]))
+        else:
+            block, count = branch_wiring(name, wiring, metal.get(owners[name], set()), technology, routed, args.routed)
+            if block:
+                new_wiring[owners[name]].append(block)
+            drawn_again += count
+
+    # A branch net keeps its statement, old wiring included, line for line,
+    # and each scratch net's wiring follows as a ROUTED block of its own.
+    for name in branches:
+        if name not in patched_nets:
+            continue
+        first, last = patched_nets[name]
+        lines = patched.lines[first:last + 1]
+        ending = lines[-1].rstrip()
+        lines[-1] = ending[:-1].rstrip()
+        if not lines[-1].strip():
+            lines.pop()
+        replacement[first] = (last, "\n".join(lines + wiring_text(new_wiring[name]) + ["      ;"]))
 
     # ROUTER DRC REPORT
+    # A marker between a branch net's held wiring and its own scratch nets
+    # is excused: these are one net in the spliced layout, which the check
+    # session then judges with every marker failing.
     markers = drc_markers(args.drc)
+    excused = [marker for marker in markers if own_branch(marker, owners)]
+    markers = [marker for marker in markers if marker not in excused]
     faults.extend("router DRC: %s" % " ".join(marker) for marker in markers[:5])
     if len(markers) > 5:
         faults.append("router DRC: %d markers in all" % len(markers))
+    for marker in excused[:5]:
+        print("eco_splice: excused, within one branch net: %s" % " ".join(marker))
     if faults:
         raise SpliceError("; ".join(faults))
 
@@ -641,24 +1140,41 @@ def splice(args):
     with open(args.out, "w") as handle:
         handle.write("\n".join(output))
 
-    # Read back: every line but the changed nets' is the patched DEF's own.
-    if outside(Definition(args.out), changed_set) != outside(patched, changed_set):
-        raise SpliceError("%s differs from the patched DEF outside the changed nets" % args.out)
-    print("eco_splice: %d changed nets routed on %s to %s with %s; %d held nets the same after the route; "
-          "router DRC markers 0" % (len(changed), metals[0], metals[-1],
-                                    ", ".join("%d %s" % (vias[via], via) for via in sorted(vias)), len(expected)))
+    # Read back: every line but the routed nets' is the patched DEF's own,
+    # and each branch net has its pins, properties and old wiring as before.
+    spliced = Definition(args.out)
+    touched = changed_set | set(branches)
+    if outside(spliced, touched) != outside(patched, touched):
+        raise SpliceError("%s differs from the patched DEF outside the routed nets" % args.out)
+    spliced_nets = {name: (start, last) for name, start, last in spliced.statements["NETS"]}
+    for name in branches:
+        before = parse_net(patched.words(*patched_nets[name]), args.definition)
+        after = parse_net(spliced.words(*spliced_nets[name]), args.out)
+        if after[1:3] != before[1:3] or after[3] != before[3] + new_wiring[name]:
+            raise SpliceError("branch net %s in %s is not its old statement with the new wiring added" % (name, args.out))
+    routed_text = "%d changed nets" % len(changed)
+    if branches:
+        routed_text += " and %d branch nets (%d new pins, %d scratch nets)" % (
+            len(branches), sum(len(pins) for pins in branches.values()), sum(len(names) for names in scratches.values()))
+    print("eco_splice: %s routed on %s to %s with %s; %d held nets the same after the route; router DRC markers 0%s"
+          % (routed_text, metals[0], metals[-1], ", ".join("%d %s" % (vias[via], via) for via in sorted(vias)),
+             len(expected), "" if not branches else
+             " (%d excused within one branch net); %d wires and patches of scratch nets left out as drawn over "
+             "old metal" % (len(excused), drawn_again)))
 
 
 # CHECK OF THE SPLICED DEF
 # The router's check of the whole spliced layout, all wiring regular again.
 def check(args):
     changed = set(read_changed(args.changed))
+    if args.branches:
+        changed |= set(read_branches(args.branches))
     markers = drc_markers(args.drc)
     touching = [marker for marker in markers
                 if changed & {word[4:] for line in marker for word in line.split() if word.startswith("net:")}]
     for marker in markers[:10]:
-        print("eco_splice: %s %s" % ("changed net" if marker in touching else "held nets", " ".join(marker)))
-    print("eco_splice: spliced DEF has %d DRC markers, %d of them on changed nets" % (len(markers), len(touching)))
+        print("eco_splice: %s %s" % ("routed net" if marker in touching else "held nets", " ".join(marker)))
+    print("eco_splice: spliced DEF has %d DRC markers, %d of them on changed or branch nets" % (len(markers), len(touching)))
     if markers:
         raise SpliceError("the spliced DEF is not clean")
 
@@ -669,19 +1185,24 @@ def main():
     command = commands.add_parser("hold", help="write the scratch DEF, every unchanged net as special wiring")
     command.add_argument("--def", dest="definition", required=True, help="patched DEF")
     command.add_argument("--changed", required=True, help="file of changed nets, one a line")
+    command.add_argument("--branches", help="file of branch nets, each with its new pins")
     command.add_argument("--lef", required=True, help="technology LEF")
+    command.add_argument("--cell-lef", action="append", help="cell and macro LEFs, for the pins of branch nets")
+    command.add_argument("--layers", default="M2 M4", help="lowest and highest routing layer of the changed nets")
     command.add_argument("--out", required=True)
     command = commands.add_parser("splice", help="put the routed changed nets into the patched DEF")
     command.add_argument("--def", dest="definition", required=True, help="patched DEF")
     command.add_argument("--routed", required=True, help="DEF of the scratch session after the route")
     command.add_argument("--drc", required=True, help="the router's DRC report")
     command.add_argument("--changed", required=True)
+    command.add_argument("--branches", help="file of branch nets, each with its new pins")
     command.add_argument("--lef", required=True, help="technology LEF")
     command.add_argument("--layers", default="M2 M4", help="lowest and highest routing layer of the changed nets")
     command.add_argument("--out", required=True)
     command = commands.add_parser("check", help="judge the DRC report of the spliced DEF")
     command.add_argument("--drc", required=True)
     command.add_argument("--changed", required=True)
+    command.add_argument("--branches")
     args = parser.parse_args()
     try:
         {"hold": hold, "splice": splice, "check": check}[args.command](args)
