@@ -95,6 +95,10 @@ Interface
    * - ``ECO_ROUTE_DIR``
      - ``build/eco_route/run``
      - output folder, with ``LEVEL.def``, the scratch DEFs, logs and reports
+   * - ``ECO_ROUTE_BRANCHES``
+     -
+     - branch nets, each line a net and its new pins as cell and pin
+       (sixth argument of ``eco_route``, may be left out)
    * - ``ECO_ROUTE_LAYERS``
      - ``M2 M4``
      - lowest and highest routing layer of the changed nets
@@ -107,8 +111,9 @@ GDS_LAYERS_SECOND=B`` compares two GDS files (``GDS_LAYERS_TOP``,
 ``GDS_LAYERS_FREE``). ``make eco-route-trial`` makes the synthetic change
 below from ``ECO_TRIAL_BASE`` (the partition's final DEF unless given),
 routes it, streams both layouts and compares them with the free masks
-above. ``check-eco-splice-case``, ``check-gds-layers-case`` and
-``check-eco-route-case`` pass only when their bad inputs are rejected.
+above. ``check-eco-splice-case``, ``check-gds-layers-case``,
+``check-eco-route-case`` and ``check-eco-branch-case`` pass only when their
+bad inputs are rejected.
 
 Synthetic change
 ----------------
@@ -192,6 +197,74 @@ from the released layout. The GDS streaming took about 14 s a layout and
 the comparison 66 to 73 s, 91 s for ``make eco-route-trial`` once the
 route was there.
 
+Branch nets
+-----------
+
+A routed net that only gains pins keeps its wiring exactly. The ECO stage
+lists such nets apart with their new pins (``--branches``). In the scratch
+DEF a branch net's wiring is held like any other, and each new pin goes on
+a scratch net to a port drawn over a stretch of the net's nearest wire on
+M2 to M4. The port stays 54 nm inside the wire, away from the vias at its
+ends, and its own ends lie where no other net's metal comes within 45, 48
+or 70 nm (M2, M3, M4), because the router reads end-of-line and corner
+rules at a port's ends as if the wire ended there. The splice checks the held wiring,
+the ports and that every new pin is reached once, keeps the branch net's
+statement line for line and adds each scratch net's wiring as a ROUTED
+block of its own, less the wire that the router draws over the port again.
+Only a marker between a branch net and its own scratch nets is excused.
+The check session reads every net whole and fails on any marker or open.
+
+Other terminals, tried on the rounding change with a working copy that was
+not kept, did worse. The nearest old pin stopped the route, because the
+held via on the pin shut the router out of 47 of 178 pins (DRT-0073).
+Branch nets left regular routed clean, but the router changed the old
+wiring of 96 of the 123. A port over the whole wire left 53 markers, and
+one 54 nm inside the wire with no clearance left 4, with 16 markers
+against other nets at the ports' ends.
+
+The stage of commit c209bfb on the rounding change of release 1.2
+(``1_eco.def`` and its two lists, copied into the build folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rounding change
+   * - nets routed in full, branch nets, new pins, scratch nets
+     - 140, 123, 188, 164 (8 nets with no clear port)
+   * - time: hold, route, splice to its failure
+     - 10.6 s, 5.8 s, 7.4 s
+   * - router markers, first pass and last of 11 rounds
+     - 27, 5
+   * - route report: markers, excused, not excused
+     - 178, 173 (164 of them a port on its own wire), 5
+   * - stage result
+     - FAIL at the splice, no routed DEF
+   * - spliced with an empty report, for measurement only
+     - check session: 5 markers at three places, no wiring fault
+   * - masks changed against the base GDS, XOR area
+     - M2 2.6475, V1 0.1837, V2 0.2511, M3 6.7016, V3 0.1871, M4 7.0973 um2
+   * - masks unchanged
+     - M1, V4, M5, V5, M6 and every mask below M1
+
+The five markers that fail the stage:
+
+- ``_11576_`` and ``net564``, two new M4 line ends 32 nm apart, three
+  end-of-line markers, also in the check session.
+- ``_07292_`` against VSS, corner spacing on M3, also in the check session.
+  It is one of the eight nets without a clear port.
+- ``net622`` against ``net692``, corner spacing on M4. The router dropped
+  its via on the held wire just outside the port. The spliced layout has
+  no such marker.
+
+The check session also finds a V3 cut spacing within ``net616``, a new via
+beside an old one. The route report had it between the net and its scratch
+net, where it is excused. ``make check-eco-branch-case`` passed on this
+route. It rejects ``_05082_``'s held wiring widened by 1 nm a side,
+excuses a marker between ``_05082_`` and its scratch net, refuses one with
+another branch's scratch net, and finds ``_05082_`` open once its new
+wiring is taken out.
+
 What failed
 -----------
 
@@ -224,6 +297,8 @@ Not checked
   swapped loads make the netlist wrong on purpose, so only the wiring and
   the masks were judged.
 - The top level. The stage reads a partition's settings only.
+- Timing and sign-off of the rounding change with its branch nets, which
+  does not yet route clean.
 - The final check fails on any marker or wiring fault in the partition,
   not only on the changed nets. Release 1.1's partition has none of
   either, so a base with faults of its own would stop the stage.
