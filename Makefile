@@ -496,7 +496,7 @@ $(ECO_PARTITION)/1_eco.odb: $(ECO_PARTITION)/spare_patch.tcl flow/eco_spares.tcl
 		STAGE_OUT=$(ECO_PARTITION)/1_eco $(call layout_within,flow/eco_spares.tcl,$(ECO_PARTITION)/1_eco.log,1800)
 
 $(ECO_PARTITION)/route/tap_group.def: $(ECO_PARTITION)/1_eco.odb $(ECO_ROUTE_SCRIPTS)
-	$(call eco_route,$(ECO_PARTITION)/1_eco.def,$(ECO_PARTITION)/1_eco_nets.txt,$(ECO_PARTITION)/route,tap_group,$(ECO_ROUTE_LAYERS))
+	$(call eco_route,$(ECO_PARTITION)/1_eco.def,$(ECO_PARTITION)/1_eco_nets.txt,$(ECO_PARTITION)/route,tap_group,$(ECO_ROUTE_LAYERS),$(ECO_PARTITION)/1_eco_branches.txt)
 
 $(ECO_PARTITION)/2_route.odb: $(ECO_PARTITION)/route/tap_group.def flow/save_layout.tcl flow/save.tcl
 	$(call stage_environment,tap_group) STAGE_IN=$< STAGE_OUT=$(ECO_PARTITION)/2_route \

@@ -789,8 +789,10 @@ spares' outputs, and the base carry logic that the patch replaces stays
 placed, with its inputs where they were and its outputs read by nothing
 outside it. No cell is added, removed, moved or resized, and no layer
 below the first metal changes. Only the nets that gained or lost a pin are
-routed again, with every other wire held, on M2 to M4. M1, M5, M6 and
-every via from V4 up must then be unchanged, so the revision needs new
+routed, with every other wire held, on M2 to M4. A net that only gained
+pins and whose wiring reaches M5 or above keeps that wiring, and each new
+pin gets a branch to it. Every other changed net is routed again in full.
+M1, M5, M6, V4 and V5 must then be unchanged, so the revision needs new
 masks for V1 to V3 and M2 to M4 at most.
 
 The change must close with spares alone, at the base revision's margins.

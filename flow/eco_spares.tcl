@@ -115,13 +115,38 @@ puts "eco_spares: [llength $used_spares] spares taken, [llength $retired] replac
 # listed for branches. All other wiring, every cell and the fill stay as
 # they are.
 set held_branches [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) eq "held"}]
+
+# Branches are kept for nets whose wiring reaches above the route's layers
+# (M5 and up), so that those masks stay. A net wired on M4 and below is
+# routed again in full, which changes no mask that a branch would keep.
+set upper_nets {}
+if {$held_branches} {
+    set base_def [open [file rootname $::env(STAGE_IN)].def]
+    set in_nets 0
+    set name ""
+    while {[gets $base_def line] >= 0} {
+        if {[string match "NETS *" $line]} {
+            set in_nets 1
+            continue
+        }
+        if {!$in_nets} continue
+        if {[string match "END NETS*" $line]} break
+        if {[regexp {^\s*- (\S+)} $line -> name]} {
+            set name [string map {\\ {}} $name]
+        }
+        if {$name ne "" && [regexp {\m(M[5-9]|VIA[4-8][5-9]\w*)\M} $line]} {
+            dict set upper_nets $name 1
+        }
+    }
+    close $base_def
+}
 set list_file [open $::env(STAGE_OUT)_nets.txt w]
 set branch_file [open $::env(STAGE_OUT)_branches.txt w]
 set branched 0
 foreach name [lsort $touched_nets] {
     set net [$block findNet $name]
     set wire [$net getWire]
-    if {$held_branches && $wire ne "NULL" && [lsearch -exact $lost_nets $name] < 0} {
+    if {$held_branches && $wire ne "NULL" && [lsearch -exact $lost_nets $name] < 0 && [dict exists $upper_nets $name]} {
         puts $branch_file "$name [join [dict get $new_pins $name] { }]"
         incr branched
         continue
