@@ -625,19 +625,29 @@ ci:
 		check-scan-case check-reset-x-case check-targets-case check-cell-breakdown-case check-correlation-case check-drc-by-rule-case
 
 # TESTBENCH IN THE SIMULATOR
-# The runs of design.json, four-state, with the project's cell models.
+# The runs of design.json, four-state, with the project's cell models, then
+# the partition's own bench with the runs of its sign-off configuration.
 BENCH_DIR := $(BUILD)/bench
 BENCH_ROOT :=
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(BENCH_ROOT)design.json"))["bench"]["plusargs"]))')
+PARTITION_BENCH_DIR = $(BENCH_DIR)/tap_group
+PARTITION_BENCH_RUNS = $(shell python3 -c 'import tomllib; print(" ".join(r.replace(" ", ",") for b in tomllib.load(open("signoff/tap_group.toml", "rb"))["extra_bench"] for r in b["plusargs"]))')
+
+# $(call bench_runs,FILE_LIST,TESTBENCH,RUNS,LOG_DIR)
+bench_runs = for run in $(3); do \
+		log=$(4)/$$(echo $$run | tr -c 'a-z0-9_=\n' '_').log; \
+		$(call simulate_run,$(1),$(2),$$(echo $$run | tr ',' ' ') +period_ns=1.0,$$log); \
+		if tail -1 $$log | grep -q "BENCH PASS"; then echo "PASS $(2) $$run"; else echo "FAIL $(2) $$run"; status=1; fi; \
+	done
+
 .PHONY: bench
 bench: $(CELL_MODELS)
-	mkdir -p $(BENCH_DIR)
+	mkdir -p $(BENCH_DIR) $(PARTITION_BENCH_DIR)
 	printf '%s\n' $(call design_files,$(BENCH_ROOT)design.json) $(CELL_MODELS) tb/scan/asap7_sequential.v \
 		$(addprefix $(BENCH_ROOT),tb/models/fakeregfile_128x64.v tb/nme_tb_pkg.sv tb/torus_nme_tb.sv) > $(BENCH_DIR)/files.f
+	printf '%s\n' $(call design_files,$(BENCH_ROOT)designs/tap_group.json) $(CELL_MODELS) tb/scan/asap7_sequential.v \
+		$(addprefix $(BENCH_ROOT),tb/models/fakeregfile_128x64.v tb/tap_group_tb.sv) > $(PARTITION_BENCH_DIR)/files.f
 	status=0; \
-	for run in $(BENCH_RUNS); do \
-		log=$(BENCH_DIR)/$$(echo $$run | tr -c 'a-z0-9_=\n' '_').log; \
-		$(call simulate_run,$(BENCH_DIR)/files.f,torus_nme_tb,$$(echo $$run | tr ',' ' ') +period_ns=1.0,$$log); \
-		if tail -1 $$log | grep -q "BENCH PASS"; then echo "PASS $$run"; else echo "FAIL $$run"; status=1; fi; \
-	done; \
+	$(call bench_runs,$(BENCH_DIR)/files.f,torus_nme_tb,$(BENCH_RUNS),$(BENCH_DIR)); \
+	$(call bench_runs,$(PARTITION_BENCH_DIR)/files.f,tap_group_tb,$(PARTITION_BENCH_RUNS),$(PARTITION_BENCH_DIR)); \
 	exit $$status
