@@ -18,6 +18,15 @@ sdc = ["constraints/tap_group_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# PARTITION BENCH
+# The top's bench reaches the map port only through the bridge, which never
+# sends a request while pixels are in flight and ignores map_busy. This bench
+# drives the partition's own ports.
+[[extra_bench]]
+top = "tap_group_tb"
+files = ["tb/models/fakeregfile_128x64.v", "tb/tap_group_tb.sv"]
+plusargs = ["+test=access +seed=1", "+test=refuse +seed=2", "+test=resets +seed=3", "+test=mixed +seed=4"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
