@@ -310,6 +310,37 @@ check               placed                                       final
   release build are in its run record ("Release sign-off" and "Release
   1.1 sign-off").
 
+Partition testbench
+-------------------
+
+The top's testbench reaches each partition's map port only through the
+bridge, which sends no request while pixels are in flight and does not
+read ``map_busy``. Five mutants of the map port's response and busy logic
+therefore survived it in releases 1.0 and 1.1. The partition testbench
+``tb/tap_group_tb.sv`` drives the ports of ``tap_group`` directly:
+
+- reads, writes and clears that meet one map word, back to back and with
+  gaps of a few cycles, including the first cycles after a clear ends,
+- requests of every kind while pixels are in the pipelines, which must be
+  refused and change nothing, and no response without a request,
+- ``rst_n`` in each cycle of a read, a write and a clear, with the first
+  request on the first edge after the reset,
+- ``map_busy`` and ``map_rsp_valid`` judged on every cycle.
+
+Its four runs stand under ``[[extra_bench]]`` in both sign-off
+configurations of the partition, and ``make bench`` runs them in the
+simulator after the top's runs. With it, ``signoff run
+signoff/tap_group.toml --only design,bench,coverage,mutants -j 4`` caught
+30 of 30 mutants and 20 of 20 in control logic, where the top's bench
+alone caught 29 of 30 and 16 of 20. An extra bench does not count at a
+release, so the release figures of the partition stay at the latter,
+which pass the bars. The top's figures are unchanged at 29 of 30 and 20
+of 20. Its survivor holds a map RAM's read enable at 1 and cannot be
+shown at any port in functional mode. The testbench notes ("Testbench",
+sections "Partition testbench" and "Surviving mutants") give the checks,
+the readings of the interface note, the runs on each mutant and the proof
+behind that survivor.
+
 What the checks leave out
 -------------------------
 
