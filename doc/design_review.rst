@@ -287,7 +287,7 @@ one, or says that none does.
      - The sets cover inverted outputs, not inverted operands, and the
        polarity of an operand net depends on synthesis.
      - The patch script gives each pipeline its own inverter for an operand
-       held only inverted near it, and reports them (five on the 1.2 base).
+       held only inverted near it, and reports them (four on the 1.2 base).
      - ``make ci-eco-patch`` and ``ci-spare-map`` on every stitched
        placement in continuous integration.
    * - S-F4

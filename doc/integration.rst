@@ -149,7 +149,10 @@ Revisions
 ---------
 
 Both revisions ship. The base revision truncates in the mean and variance
-updates, and the rounding revision rounds to nearest. A chip build takes
+updates, and the rounding revision rounds to nearest. The base revision
+tapes out first. The rounding revision is a metal-only change of it, made
+on spare cells that the base carries at both levels, so it reuses every
+base mask below the first via. A chip build takes
 the base revision by default, because the rounding revision moves
 detection thresholds that have been qualified on the inspection tools
 already installed.
@@ -163,3 +166,22 @@ already installed.
 - ``make handoff`` was run on the build of the release sign-off (commit
   ed16dc8, run record "Release sign-off") and read every view of both
   revisions back.
+
+Masks of the rounding revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-masks`` compares the two revisions' GDS layer by layer, each
+level flattened, and fails if a mask outside V1 to V3 and M2 to M4
+changed. The top's own layout is the base's, so its changes are those of
+the four partition placements.
+
+========= ====================================== ==========================================
+level     masks changed                          masks kept
+========= ====================================== ==========================================
+tap_group V1, M2, V2, M3, V3, M4                 every base layer, M1, V4, M5, V5, M6
+torus_nme V1, M2, V2, M3, V3, M4                 every base layer, M1, V4 to V8, M5 to M9
+========= ====================================== ==========================================
+
+The figures come from the release sign-off's build (run record "Release
+1.2 sign-off"). A chip build of the rounding revision therefore needs six
+new masks against the base: the first three vias and the metals M2 to M4.

@@ -284,8 +284,8 @@ c_V        XNOR2 for bit 0, AO21 for bit 1, replacing both nets   2
 
 That is 17 cells a pipeline and 68 a partition, plus an inverter for each
 operand that the base netlist holds only inverted near a pipeline, given
-to that pipeline alone (five on the 1.2 base: a mask bit for every
-pipeline and one pipeline's variance carry bit 1), so 73 cells. Each
+to that pipeline alone (four on the 1.2 base: a mask bit for every
+pipeline), so 72 cells. Each
 operand is taken from the copy of its net whose nearest cell is closest to
 the loop, so a new branch of its wire stays short. Where the base holds a
 carry inverted, the carry cell takes the other polarity (AND2 for NAND2,
