@@ -76,6 +76,9 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 # their late and early rising arrival, derates included. RAM write clocks
 # have no timing check, so they are found by cell.
 set_propagated_clock [all_clocks]
+proc finite {values} {
+    expr {[llength [lsearch -all -not -regexp $values {^-?[0-9.eE+-]+$}]] == 0 && [llength $values] > 0}
+}
 set sinks [open $out.sinks.tsv w]
 puts $sinks "pin\tclock\tlate_ps\tearly_ps"
 set slews [open $out.slews.tsv w]
@@ -97,6 +100,10 @@ foreach pin [get_pins -hierarchical *] {
     if {[get_property $cell is_clock_gate]} continue
     set macro [expr {[get_property $cell is_memory] || [get_property $cell is_macro]}]
     if {![get_property $pin is_register_clock] && !($macro && [get_property $pin direction] eq "input")} continue
+
+    # A spare flop's clock pin is tied low, so no clock reaches it. It is no
+    # sink of the tree and no candidate for a partition's reference.
+    if {![finite [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]]} continue
     puts $sinks "$name\t[join $clocks ,]\t[get_property $pin arrival_max_rise]\t[get_property $pin arrival_min_rise]"
     incr sink_count
 
@@ -136,9 +143,6 @@ proc path_fields {delay pin} {
         }
     }
     return $fields
-}
-proc finite {values} {
-    expr {[llength [lsearch -all -not -regexp $values {^-?[0-9.eE+-]+$}]] == 0 && [llength $values] > 0}
 }
 set ports [open $out.ports.tsv w]
 puts $ports [join {instance port direction reference early_ps late_ps window_ps hold_slack_ps setup_slack_ps \
