@@ -5,6 +5,94 @@ Each release is one commit of this repository, and every earlier release
 builds from its own commit with ``make``. A release's limits are those of
 its own copy of ``signoff/*.limits.toml``.
 
+Release 1.2
+-----------
+
+Release 1.2 puts spare cells into the base revision at both levels and
+takes the rounding revision again as a metal-only change on them. It was
+signed off at commit b1be8e7 by ``make signoff SIGNOFF_ARGS=--record`` in
+a clean clone, with the release bars then applied to each configuration
+of that build (run record "Release 1.2 sign-off"). The RTL and the
+rounding patch's function are those of release 1.0. The limits are
+release 1.1's.
+
+What changed
+~~~~~~~~~~~~
+
+- Spare cells (specification, "Spare cells"; run record "Spare cells in
+  the base revision"): a targeted set of 16 SLVT cells beside each update
+  loop of each pipeline, where the rounding patch joins it, and generic
+  clusters of 16 cells on a 15 um grid in the partition and a 20 um grid
+  at the top. A stage of its own inserts them after global placement,
+  tied low, fixed and dont_touch, off the scan chains and the clock trees.
+  The plan was reviewed by a reviewer who had not written it, and the
+  findings are in the design review with what covers each.
+- The rounding revision is a metal-only change (run record "Metal-only
+  rounding change"): each cell of the patch takes a spare of its
+  function, no cell is added, removed, moved or resized, and the changed
+  nets are routed on M2 to M4 with every other wire held. Nets that only
+  gained pins and reach M5 or M6 keep their wiring and get branches.
+- A testbench of the partition at its own ports catches the five map-port
+  mutants that the top's bench let survive (tb/README.rst).
+- The stages after global placement are numbered one higher.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+================= ===================== ============== ==============================
+configuration     level                 recorded run   release bars
+================= ===================== ============== ==============================
+``tap_group``     partition, base       SIGNOFF PASS   SIGNOFF PASS, 29 passed
+``torus_nme``     top, base             SIGNOFF PASS   SIGNOFF PASS, 30 passed
+``tap_group_eco`` partition, rounding   SIGNOFF PASS   SIGNOFF PASS, 30 passed
+``torus_nme_eco`` top, rounding         SIGNOFF PASS   SIGNOFF PASS, 31 passed
+================= ===================== ============== ==============================
+
+============================ ============ ============ ============ ============
+figure                       tap_group    torus_nme    tap_group    torus_nme
+                             1.1          1.1          1.2          1.2
+============================ ============ ============ ============ ============
+cell area                    3,236.6      2,304.7      3,338.6      2,464.2
+power, mW                    36.76        174.45       36.82        174.84
+placed cells                 20,455       15,533       21,478       16,731
+spare cells and ties         0            0            822          1,470
+setup slack, ps              +40.5        +79.1        +89.9        +80.1
+hold slack, ps               +5.0         +5.5         +5.2         +4.2
+============================ ============ ============ ============ ============
+
+Cell area in um2. The rounding revision took 72 of the partition's 608
+spares and added, moved, removed and resized no cell; it routed 263 nets
+again and changed the masks V1 to V3 and M2 to M4 at both levels, with
++39.1 ps of setup and +5.5 ps of hold slack in the partition. The
+project's own checks passed on both revisions (9 passed, 0 failed each,
+run again at commit ccb4bab on the same build after the flat timing check
+had stopped on the spare flops' unclocked pins), with the rounding top's
+GDS equal to the base's outside the partition and only the free masks
+changed.
+
+What is open
+~~~~~~~~~~~~
+
+- Figures that rest on the RAM's typical-only view are estimates.
+- Hold sits at the flow's 5 ps margin in the partition, and at +4.2 ps at
+  the top.
+- The partition's cell area is 11.4 um2 under its goal, and its placement
+  repair's outcome moves the area by about 22 um2 between builds whose
+  spares differ in place.
+- The top's mutants item keeps the map RAM read-enable survivor, proved
+  invisible at the ports in functional mode. At the release bars the
+  partition's extra bench does not count, and its five map-port mutants
+  show as survivors there.
+- No change on generic clusters or spare flops was tried, and the mapping
+  script does not build an inverter from another cell.
+- The flow's timer reads port budgets on a reference register more
+  pessimistically than sign-off.
+- The sign-off's frozen check of the rounding top reads its netlist only.
+  The project's comparison of the merged GDS against the base's stands in
+  for the top's layout.
+
+signoff/pending is empty.
+
 Release 1.1
 -----------
 

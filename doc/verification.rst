@@ -227,7 +227,8 @@ check               figure                                                    li
   both levels. The specification allows sinks of ``cfg_clk`` 100 ps more
   insertion, so arrivals of ``clk`` and ``cfg_clk`` sinks are not compared
   with each other. The path-based skew of each session is kept in
-  ``*.skew.txt`` and not judged.
+  ``*.skew.txt`` and not judged. A clock pin that no clock reaches (a
+  spare flop's, tied low) is no sink and is left out.
 - The clock slew is held to the ``set_max_transition -clock_path`` of each
   level's constraints, the partition's for pins inside its four
   placements and the top's for the rest. The result gives the worst slew

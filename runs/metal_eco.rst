@@ -87,6 +87,13 @@ M1 is unchanged as a mask: the new first vias land on the cells' M1 pins,
 whose shapes already cover their enclosures. The sign-off's frozen check
 counts those vias on M1, so its held layers are M5, M6, V4 and V5.
 
+.. image:: spare_patch_tap_group.png
+   :width: 400
+
+The picture (``make gds-eco-tap_group`` on the release build) shows the
+72 spares that the change took in red, beside the registers of the four
+pipelines in their colours, and the spares left free in blue.
+
 The paths that limit it
 -----------------------
 

@@ -5,8 +5,9 @@ The pictures in this record show the final layouts of both levels, with
 each unit in a colour of its own, the clock trees and the power grids.
 ``make pictures`` draws them from the final DEFs in the open tool's GUI
 without a display (``flow/picture.tcl``) and copies them into ``runs/``.
-They were drawn anew for release 1.1 from its release build, the clean
-``make signoff`` of commit ef9d082 (run record "Release 1.1 sign-off").
+They were drawn anew for release 1.2 from its release build, the clean
+``make signoff`` of commit b1be8e7 (run record "Release 1.2 sign-off"),
+with the spare cells in a colour of their own.
 Fill is hidden in every picture.
 
 ============================== ========= ============== =====================================
@@ -37,23 +38,26 @@ where the resolution draws them, and are not drawn at 0.5 um a pixel.
 ==================== ==================================== ============ =======
 unit                 instance prefix                      colour       cells
 ==================== ==================================== ============ =======
-tap pipeline 0       ``g_tap[0].``                        green        4,842
-tap pipeline 1       ``g_tap[1].``                        yellow       4,744
-tap pipeline 2       ``g_tap[2].``                        cyan         4,763
-tap pipeline 3       ``g_tap[3].``                        magenta      4,756
-map port             ``u_map_port.``                      red          428
-configuration        ``u_cfg.``                           dark green   515
-ingress              ``u_ingress.``                       green        2,476
-spine                ``u_spine.``                         yellow       1,812
-bin keys             ``u_binkey0`` to ``u_binkey3``       cyan         5,209
-collector            ``u_collect.``                       magenta      525
-candidate queue      ``u_cand_queue.``                    red          1,387
-AXI4-Lite slave      ``u_axil.``                          dark green   2,375
-map bridge           ``u_map_bridge.``                    dark magenta 459
-clock and reset      ``u_clkgen.``, ``u_rst_sync.``       blue         44
+tap pipeline 0       ``g_tap[0].``                        green        4,894
+tap pipeline 1       ``g_tap[1].``                        yellow       4,803
+tap pipeline 2       ``g_tap[2].``                        cyan         4,783
+tap pipeline 3       ``g_tap[3].``                        magenta      4,810
+map port             ``u_map_port.``                      red          403
+configuration        ``u_cfg.``                           dark green   494
+spare cells          ``spare_``                           blue         822
+ingress              ``u_ingress.``                       green        1,944
+spine                ``u_spine.``                         yellow       2,063
+bin keys             ``u_binkey0`` to ``u_binkey3``       cyan         5,256
+collector            ``u_collect.``                       magenta      500
+candidate queue      ``u_cand_queue.``                    red          1,424
+host side            ``u_axil.``, ``u_map_bridge.``       dark green   2,882
+clock and reset      ``u_clkgen.``, ``u_rst_sync.``       dark magenta 40
+spare cells          ``spare_``                           blue         1,470
 ==================== ==================================== ============ =======
 
-The first six rows are the partition's and the others the top's. The RAMs
+The first seven rows are the partition's and the others the top's. Blue
+is kept for the spares, so the top's AXI4-Lite slave and map bridge share
+one colour. The RAMs
 take the colour of their unit, lighter in the partition and orange at the
 top. The partitions stand at the top as light blue blocks, named, with the
 rows of their M6 supply pins.
@@ -67,13 +71,15 @@ The top follows the west-to-east data flow, because global placement is
 guided by regions (run record "Top placement along the data flow"). The
 ingress is at the west edge (register median at x = 13 um), the spine's
 stages run along the strip (median 116 um), and each bin-key unit lies
-under its own partition (medians at 98, 129, 222 and 302 um, against
+under its own partition (medians at 99, 128, 219 and 302 um, against
 partitions from 26 to 106, 116 to 197, 206 to 287 and 297 to 377 um). The
-collector and the queue are at the east end (376 and 385 um), and the
+collector and the queue are at the east end (381 and 384 um), and the
 AXI4-Lite slave, the clock generator and the map bridge sit near the
-south edge in the middle (157, 136 and 161 um, at y = 18 to 21 um). The
+south edge in the middle (155, 135 and 161 um, at y = 18 to 22 um). The
 medians come from the registers' locations in the final DEF, not from
-the pictures.
+the pictures. The spare clusters stand on their grid in the partition and
+along the top's strip and side columns, with none between the partitions,
+where there are no rows.
 
 .. image:: units_tap_group.png
 

@@ -148,3 +148,17 @@ release_11_signoff,tap_group_eco,signoff,33.2,0.0,5.0,,0,59.8,3242.7,0,"SIGNOFF 
 release_11_signoff,torus_nme_eco,signoff,79.1,0.0,5.5,,0,52.7,2304.7,0,"SIGNOFF PASS; power 174.47 mW; GDS equal to the base's outside the partition"
 release_11_signoff,both,flat_timing,40.4,0.0,5.4,,,,,,"base revision; rounding revision setup +33.1 ps, hold +5.4 ps; insertion 465.7 ps; skew 79.2 ps; clock slew 66.7 ps"
 release_11_signoff,all,signoff,,,,,,,,,make signoff in a clean clone of ef9d082: exit 0 in 62 minutes; four SIGNOFF PASS with lock passing; checks 9 of 9 on both revisions
+spare_cells,tap_group,final,24.4,0.0,6.1,,0,63.2,3490.6,,"build 1: one tie cell a group; spare flops entered the RAM clock aim (-inf), 2204 hold buffers"
+spare_cells,tap_group,final,89.4,0.0,5.4,,0,61.1,3333.6,,"build 2: spare flops left out of the RAM clock aim; 76.8 um2 of spares"
+spare_cells,tap_group,final,54.8,0.0,5.8,,0,60.8,3316.1,,"build 3: tie cells of at most 8 pins; sets on register means; 84.5 um2 of spares"
+spare_cells,tap_group,final,89.8,0.0,5.2,,0,61.1,3338.6,,"build 4: sets on the patch's anchors; 822 spare cells with ties; placement repair took back its steps"
+spare_cells,torus_nme,final,80.3,0.0,5.5,,0,53.0,2464.2,,"70 clusters, 1470 spare cells with ties, 152.1 um2"
+metal_eco,tap_group_eco,final,55.7,0.0,5.4,,0,61.1,3338.6,,"attempt 0: router's incremental route; 302 nets rerouted; M5 M6 V4 V5 changed"
+metal_eco,tap_group_eco,final,43.4,0.0,5.1,,0,61.1,3338.6,,"attempt 1: held route of 263 nets in full on M2-M4; masks V1-V5 M2-M6 changed"
+metal_eco,tap_group_eco,final,39.1,0.0,5.2,,0,61.1,3338.6,,"attempt 2: 210 nets in full and 53 branched on M2-M4; masks V1-V3 M2-M4 changed"
+release_12_signoff,tap_group,signoff,89.9,0.0,5.2,,0,61.1,3338.6,0,"SIGNOFF PASS; --release SIGNOFF PASS 29 passed; power 36.82 mW; IR 0.37%; 12839 markers in stock rules"
+release_12_signoff,torus_nme,signoff,80.1,0.0,4.2,,0,53.0,2464.2,0,"SIGNOFF PASS; --release SIGNOFF PASS 30 passed; power 174.84 mW with the partitions; IR 2.29%; 62672 markers in stock rules"
+release_12_signoff,tap_group_eco,signoff,39.1,0.0,5.5,,0,61.1,3338.6,0,"SIGNOFF PASS; --release SIGNOFF PASS 30 passed; 72 spares taken, 0 cells added, moved, removed or resized; 263 nets rerouted; masks V1-V3 M2-M4"
+release_12_signoff,torus_nme_eco,signoff,80.1,0.0,4.1,,0,53.0,2464.2,0,"SIGNOFF PASS; --release SIGNOFF PASS 31 passed; power 174.86 mW; masks V1-V3 M2-M4; GDS equal to the base's outside the partition"
+release_12_signoff,both,flat_timing,65.3,0.0,5.5,,,,,,"base revision; rounding revision setup +39.1 ps, hold +5.5 ps; insertion 446.6 ps; skew 71.2 ps; clock slew 66.5 ps (checks at ccb4bab)"
+release_12_signoff,all,signoff,,,,,,,,,"make signoff in a clean clone of b1be8e7: exit 2 in 79 minutes; four SIGNOFF PASS; checks 6 of 9 on both revisions (flat timing stopped on spare flops); 9 of 9 on both at ccb4bab"

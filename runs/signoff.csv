@@ -2,63 +2,63 @@ name,figure,value
 tap_group,bench_cycles,28453
 tap_group,bench_gpixel_per_s,16
 tap_group,bench_pixels_per_tap_cycle,1
-tap_group,cell_area_um2,3236.59
+tap_group,cell_area_um2,3338.59
 tap_group,core_area_um2,7351.99
 tap_group,die_area_um2,7728.62
 tap_group,excepted_endpoints,0
 tap_group,exceptions,4
-tap_group,hold_slack_ns,0.004992
+tap_group,hold_slack_ns,0.005235
 tap_group,period_ns,1
-tap_group,power_mw,36.755
-tap_group,setup_slack_ns,0.040469
+tap_group,power_mw,36.8207
+tap_group,setup_slack_ns,0.089874
 tap_group,synth_cells,19025
 tap_group,timed_endpoints,16014
-tap_group,wire_length_um,109149
+tap_group,wire_length_um,110330
 tap_group_eco,bench_cycles,28453
 tap_group_eco,bench_gpixel_per_s,16
 tap_group_eco,bench_pixels_per_tap_cycle,1
-tap_group_eco,cell_area_um2,3242.66
-tap_group_eco,cells_added_or_moved,70
+tap_group_eco,cell_area_um2,3338.59
+tap_group_eco,cells_added_or_moved,0
 tap_group_eco,core_area_um2,7351.99
 tap_group_eco,die_area_um2,7728.62
 tap_group_eco,excepted_endpoints,0
 tap_group_eco,exceptions,4
-tap_group_eco,hold_slack_ns,0.005007
+tap_group_eco,hold_slack_ns,0.005519
 tap_group_eco,period_ns,1
-tap_group_eco,power_mw,36.7605
-tap_group_eco,setup_slack_ns,0.033183
+tap_group_eco,power_mw,36.8246
+tap_group_eco,setup_slack_ns,0.039112
 tap_group_eco,synth_cells,19088
 tap_group_eco,timed_endpoints,16014
-tap_group_eco,wire_length_um,110161
+tap_group_eco,wire_length_um,110941
 torus_nme,bench_cycles,28453
 torus_nme,bench_gpixel_per_s,16
 torus_nme,bench_pixels_per_tap_cycle,1
-torus_nme,cell_area_um2,2304.72
+torus_nme,cell_area_um2,2464.15
 torus_nme,core_area_um2,64269.7
 torus_nme,die_area_um2,65486.4
 torus_nme,excepted_endpoints,1278
 torus_nme,exceptions,8
-torus_nme,hold_slack_ns,0.005496
+torus_nme,hold_slack_ns,0.004165
 torus_nme,max_delays_ns,11
 torus_nme,period_ns,1
-torus_nme,power_mw,174.447
-torus_nme,setup_slack_ns,0.079068
-torus_nme,synth_cells,10339
+torus_nme,power_mw,174.845
+torus_nme,setup_slack_ns,0.080094
+torus_nme,synth_cells,10354
 torus_nme,timed_endpoints,15074
-torus_nme,wire_length_um,300706
+torus_nme,wire_length_um,306025
 torus_nme_eco,bench_cycles,28453
 torus_nme_eco,bench_gpixel_per_s,16
 torus_nme_eco,bench_pixels_per_tap_cycle,1
-torus_nme_eco,cell_area_um2,2304.72
+torus_nme_eco,cell_area_um2,2464.15
 torus_nme_eco,core_area_um2,64269.7
 torus_nme_eco,die_area_um2,65486.4
 torus_nme_eco,excepted_endpoints,1278
 torus_nme_eco,exceptions,8
-torus_nme_eco,hold_slack_ns,0.005496
+torus_nme_eco,hold_slack_ns,0.004113
 torus_nme_eco,max_delays_ns,11
 torus_nme_eco,period_ns,1
-torus_nme_eco,power_mw,174.469
-torus_nme_eco,setup_slack_ns,0.079068
-torus_nme_eco,synth_cells,10339
+torus_nme_eco,power_mw,174.86
+torus_nme_eco,setup_slack_ns,0.080094
+torus_nme_eco,synth_cells,10354
 torus_nme_eco,timed_endpoints,15074
-torus_nme_eco,wire_length_um,300706
+torus_nme_eco,wire_length_um,306025

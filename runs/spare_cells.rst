@@ -26,7 +26,7 @@ one for every 8 input pins of a group. The top's clusters lie along the
 south strip and in the columns west and east of the partitions. The 10 um
 channels between the partitions have no rows, so they get none.
 
-.. image:: final_tap_group.png
+.. image:: units_tap_group.png
    :width: 400
 
 The picture of the partition (``make pictures``) shows the partition's units in their

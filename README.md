@@ -14,84 +14,86 @@ levels: the top `torus_nme` (400 x 160 um core) and the hardened partition
 `tap_group` (four tap pipelines and four 128x64 map RAMs), placed four
 times along the north edge. It ships in two revisions: the base revision,
 which truncates in the mean and variance updates, and the rounding
-revision, which rounds to nearest and is taken as a gate-level ECO on the
-base revision's routed partition.
+revision, which rounds to nearest and is taken as a metal-only ECO on the
+spare cells of the base revision's routed partition.
 
-![torus_nme, routed, each unit in its own colour](runs/layout_small.png)
+![torus_nme, routed, each unit in its own colour and the spare cells in blue](runs/layout_small.png)
 
 ## Status
 
-Release 1.1 (doc/release.rst), the area recovery of release 1.0. Both
+Release 1.2 (doc/release.rst): spare cells in the base revision at both
+levels, and the rounding revision as a metal-only change on them. Both
 revisions are signed off at both levels. The figures below come from
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit ef9d082,
-with the release bars then passed on all four configurations (run record
-"Release 1.1 sign-off").
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit b1be8e7,
+with the project's checks run again at commit ccb4bab on the same build
+and the release bars then passed on all four configurations (run record
+"Release 1.2 sign-off").
 
 | target | limit | base tap_group | base torus_nme | rounding tap_group | rounding torus_nme |
 |---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| setup slack, slow corner, both modes | >= 0 | +40.5 ps | +79.1 ps | +33.2 ps | +79.1 ps |
-| hold slack, every corner, both modes | >= 0 | +5.0 ps | +5.5 ps | +5.0 ps | +5.5 ps |
-| flat timing across the levels (project check) | >= 0 | | setup +40.4 ps, hold +5.4 ps | | setup +33.1 ps, hold +5.4 ps |
-| clock insertion, flat (project check) | <= 600 ps (700 through the divider) | | 465.7 ps | | 465.8 ps |
-| clock skew across the levels (project check) | <= 100 ps | | 79.2 ps | | 78.5 ps |
-| clock-path slew, every tree pin, 3 corners (project check) | <= 80 ps | | 66.7 ps at 20,094 pins | | 66.7 ps |
-| static IR drop | 0.5% / 2.5% share of 3% | 0.37% | 2.28% | 0.37% | 2.28% |
-| cell area | <= 3,350 / 2,800 um2 | 3,236.6 um2 | 2,304.7 um2 | 3,242.7 um2 | 2,304.7 um2 |
-| power, sign-off workload | <= 36.95 / 176.5 mW | 36.76 mW | 174.45 mW | 36.76 mW | 174.47 mW |
-| SLVT share (project check) | <= 32% | 3.4% | 4.1% | 3.7% | 4.1% |
+| setup slack, slow corner, both modes | >= 0 | +89.9 ps | +80.1 ps | +39.1 ps | +80.1 ps |
+| hold slack, every corner, both modes | >= 0 | +5.2 ps | +4.2 ps | +5.5 ps | +4.1 ps |
+| flat timing across the levels (project check) | >= 0 | | setup +65.3 ps, hold +5.5 ps | | setup +39.1 ps, hold +5.5 ps |
+| clock insertion, flat (project check) | <= 600 ps (700 through the divider) | | 446.6 ps | | 446.7 ps |
+| clock skew across the levels (project check) | <= 100 ps | | 71.2 ps | | 71.3 ps |
+| clock-path slew, every tree pin, 3 corners (project check) | <= 80 ps | | 66.5 ps at 20,324 pins | | 66.5 ps |
+| static IR drop | 0.5% / 2.5% share of 3% | 0.37% | 2.29% | 0.37% | 2.29% |
+| cell area | <= 3,350 / 2,800 um2 | 3,338.6 um2 | 2,464.2 um2 | 3,338.6 um2 | 2,464.2 um2 |
+| power, sign-off workload | <= 36.95 / 176.5 mW | 36.82 mW | 174.84 mW | 36.82 mW | 174.86 mW |
+| SLVT share (project check) | <= 32% | 8.8% | 3.9% | 8.8% | 3.9% |
 | utilization at the start (project check) | 54% / 52% | 53.7% | 51.6% | 53.7% | 51.6% |
 | die area | <= 7,800 / 66,100 um2 | 7,729 um2 | 65,486 um2 | 7,729 um2 | 65,486 um2 |
 | channels between partitions (project check) | <= 12 um | | 10.03 um | | 10.03 um |
 | throughput (bench) | >= 16.0 Gpixel/s | 16.0, 1.0 pixel per tap and cycle | 16.0 | 16.0 | 16.0 |
 | west port to queue, map read to write-back | 16 and <= 8 cycles | 16 registers, 5 cycles | | same | |
 | DRC (sign-off deck) and LVS | no error class beyond a stock block's | 0, clean | 0, clean | 0, clean | 0, clean |
-| ECO cells added or moved | <= 250 per partition | | | 70 added, 0 moved (36 removed, 19 resized) | 0 |
-| placed cells | about 106,000 in all | 20,455 (x4) | 15,533 | 20,489 (x4) | 15,533 |
+| ECO cells added or moved | 0 (metal-only), <= 250 spares per partition | | | 0 added, 0 moved, 0 removed, 0 resized; 72 spares | 0 |
+| masks changed against the base (project check) | V1 to V3, M2 to M4 at most | | | V1, M2, V2, M3, V3, M4 | V1, M2, V2, M3, V3, M4 |
+| placed cells | about 106,000 in all | 21,478 (x4) | 16,731 | 21,478 (x4) | 16,731 |
 
-Release 1.0 against release 1.1, base revision. The 1.0 figures come from
-its release sign-off of commit 33fa1f8 and `make cell-breakdown` on that
-build, the 1.1 figures from the release sign-off of commit ef9d082 and the
-same target on its build:
+Release 1.1 against release 1.2. The 1.1 figures come from its release
+sign-off of commit ef9d082 and `make cell-breakdown` on that build, the
+1.2 figures from the release sign-off above and the same target on its
+build:
 
-| figure | tap_group 1.0 | tap_group 1.1 | torus_nme 1.0 | torus_nme 1.1 |
+| figure | tap_group 1.1 | tap_group 1.2 | torus_nme 1.1 | torus_nme 1.2 |
 |---|---|---|---|---|
-| cell area | 3,414.0 um2 | 3,236.6 um2 | 3,006.6 um2 | 2,304.7 um2 |
-| power (top: both levels) | 36.94 mW | 36.76 mW | 176.48 mW | 174.45 mW |
-| placed cells | 22,432 | 20,455 | 23,658 | 15,533 |
-| hold buffers | 2,278 | 347 | 3,998 | 1,996 |
-| design-rule repair buffers | 0 | 3 | 5,802 | 38 |
-| setup repair buffers and gates | 530 | 495 | 2,509 | 2,170 |
-| setup / hold slack, sign-off | +54.2 / +7.9 ps | +40.5 / +5.0 ps | +60.0 / +8.7 ps | +79.1 / +5.5 ps |
-| DRC markers in stock rules, sampled | 11,988 | 11,793 | 141,952 | 61,098 |
+| cell area | 3,236.6 um2 | 3,338.6 um2 | 2,304.7 um2 | 2,464.2 um2 |
+| power (top: both levels) | 36.76 mW | 36.82 mW | 174.45 mW | 174.84 mW |
+| placed cells | 20,455 | 21,478 | 15,533 | 16,731 |
+| of them spare cells and their ties | 0 | 822 (608 spares, 84.5 um2) | 0 | 1,470 (1,120 spares, 152.1 um2) |
+| setup / hold slack, base | +40.5 / +5.0 ps | +89.9 / +5.2 ps | +79.1 / +5.5 ps | +80.1 / +4.2 ps |
+| rounding revision: cells added, moved | 70, 0 | 0, 0 | 0, 0 | 0, 0 |
+| rounding revision: spares used | none | 72 of 608 | none | none |
+| rounding revision: nets routed again | all-layer change | 263 (53 of them by branches) | none | none |
+| rounding revision: masks changed | every layer | V1 to V3, M2 to M4 | every layer | V1 to V3, M2 to M4 |
+| rounding revision: setup / hold slack | +33.2 / +5.0 ps | +39.1 / +5.5 ps | +79.1 / +5.5 ps | +80.1 / +4.1 ps |
 
-The area came back at four causes, each in a run record. The flow's timer
-now reads the layout as sign-off does ("Timing correlation with
-sign-off"), hold is repaired once after routing on the sign-off's
-extraction ("Post-route timing stage"), the partition's inputs carry
-minimum delays derived from flat timing ("Partition port budgets"), and
-the top's design-rule repair no longer buffers for crosstalk that no limit
-asks for ("Design-rule repair at the top"). The scan chains are stitched
-by clock net ("Scan shift hold"), and the top's M7 to M8 via arrays are
-thinned ("DRC markers by rule"). Hold now sits at the 5 ps margin that
-the flow keeps for flat timing, because the repair no longer pads past
-it.
+The spare cells cost 84.5 um2 in the partition and 152.1 um2 at the top,
+and leave 11.4 um2 of the partition's area goal (run record "Spare cells
+in the base revision"). The rounding revision takes 72 of the
+partition's 608 spares, routes its changed nets on M2 to M4 with every
+other wire held, and changes the first three vias and M2 to M4 at both
+levels, against every mask in release 1.1 (run record "Metal-only
+rounding change").
 
 The placed cells break down as follows (`make cell-breakdown` on the
 release build, the classes described in the run record "Placed cells by
-origin"). Synthesis gave 86,439 cells:
+origin"). Synthesis gave 86,454 cells:
 
 | cells | tap_group (x4) | torus_nme | all |
 |---|---|---|---|
 | synthesized registers and clock gates | 3,699 | 3,063 | 17,859 |
-| synthesized gates | 15,209 | 7,248 | 68,084 |
-| port and tie cells | 326 | 673 | 1,977 |
-| scan-enable buffers | 161 | 122 | 766 |
-| design-rule repair buffers | 3 | 38 | 50 |
-| setup repair buffers and gates | 495 | 2,170 | 4,150 |
-| hold buffers | 347 | 1,996 | 3,384 |
-| clock tree buffers | 215 | 223 | 1,083 |
-| placed cells | 20,455 | 15,533 | 97,353 |
+| synthesized gates | 15,281 | 7,283 | 68,407 |
+| port and tie cells | 326 | 679 | 1,983 |
+| scan-enable buffers | 161 | 77 | 721 |
+| design-rule repair buffers | 3 | 63 | 75 |
+| setup repair buffers and gates | 642 | 2,449 | 5,017 |
+| hold buffers | 324 | 1,424 | 2,720 |
+| clock tree buffers | 220 | 223 | 1,103 |
+| spare cells and their ties | 822 | 1,470 | 4,758 |
+| placed cells | 21,478 | 16,731 | 102,643 |
 
 Taps (3,296), end caps (4,612), fill and decap are not placed cells.
 
@@ -120,10 +122,20 @@ Closed:
 - The flow's final timing against the sign-off's, endpoint by endpoint
   (`make correlation-LEVEL`): within 1.6 ps at every register endpoint
   among the 20 worst of each mode, corner and check on the release build.
-- The rounding ECO as a scripted stage on the routed partition: the patch
-  found in the base netlist by simulation, placed among locked cells,
-  routed incrementally, its late paths swapped to SLVT, and proved equal
-  to the patched RTL.
+- Spare cells in the base revision at both levels: targeted sets beside
+  each pipeline's update loops and generic clusters on a grid, inserted by
+  a stage of their own after global placement (specification, "Spare
+  cells", reviewed with every finding and what covers it in the design
+  review).
+- The rounding revision as a metal-only ECO on the routed partition: the
+  patch found in the base netlist by simulation, mapped onto spares of
+  its function, the connections changed with no cell added, removed,
+  moved or resized, the changed nets routed on M2 to M4 with every other
+  wire held, and proved equal to the patched RTL. The stage stops when a
+  cell finds no spare within reach or the change exceeds 250 spares, and
+  the masks that change are compared at both levels (`make eco-masks`).
+- A testbench of the partition at its own ports, which catches the five
+  map-port mutants that the top's bench let survive.
 - The project's own checks on both revisions: scan shift through all 20
   chains, the four-state reset check, flat timing, utilization, SLVT share,
   channels, clock insertion and skew, clock-path slew at every tree pin,
@@ -148,11 +160,21 @@ Open:
 - The sign-off's frozen check of the rounding top reads its netlist only,
   because the command refuses a start that is the final layout itself. The
   project's GDS comparison stands in for the top's layout.
-- The sign-off's mutants item passes with the survivors of release 1.0:
-  five in the partition's map port busy and clear logic, and one at the
-  top (a map RAM's read enable held at 1, which no output shows). The
-  testbench is locked for this release (run record "Release 1.1
-  sign-off").
+- The top's mutants item keeps one survivor, a map RAM's read enable held
+  at 1. A proof shows that no port sees it in functional mode, and it
+  shows only in test mode, where the specification gives no pipeline
+  output (tb/README.rst). The partition's five map-port mutants are caught
+  by the partition testbench, which the sign-off runs as an extra bench;
+  the release bars leave extra benches out, so the partition's release
+  run still lists them as survivors.
+- The partition's cell area is 11.4 um2 under its goal. Between builds
+  whose spares differ only in place, the placement stage's repair kept or
+  took back its area recovery, which moved the area by about 22 um2 (run
+  record "Spare cells in the base revision").
+- The spares were exercised by the rounding change alone. No change of a
+  control path, hold fix or register bit on generic clusters was tried,
+  and the mapping script does not make an inverter from another cell when
+  no INV is within reach (design review, S-F4, S-F6 to S-F8).
 
 signoff/pending is empty.
 
@@ -161,13 +183,13 @@ signoff/pending is empty.
 - doc/spec.rst: the specification, with formats, arithmetic, the rounding
   revision, pipelines, resets, floorplan and clocking.
 - doc/interface.rst: ports, registers and behaviour at the boundary.
-- doc/design_review.rst: the reviews of the plan and of the ECO plan, and
-  what covers each finding.
+- doc/design_review.rst: the reviews of the plan, of the ECO plan and of
+  the spare-cell plan, and what covers each finding.
 - doc/integration.rst: what the chip around the block must provide, the
   hand-off views and the choice of revision.
 - doc/verification.rst: the project's own checks.
 - doc/restructuring.rst: RTL changes after the first freeze.
-- doc/release.rst: release 1.0.
+- doc/release.rst: releases 1.2, 1.1 and 1.0.
 - flow/README.rst: the flow's stages, the ECO stage and the make targets.
 - tb/README.rst: the testbench's runs and what it does not check.
 - model/README.rst: the reference model and the Murphi models.
@@ -182,13 +204,14 @@ design, bench, coverage and mutant checks at both levels and the lock,
 design, bench and coverage checks of the rounding top, the partition's
 flow through scan stitching with its stage checks, the equivalence proof of
 that netlist against the RTL, the sign-off command's early run on both
-levels, the rounding patch found on that placement, and the failing cases
-of the project's own checks. It ends with a line 'N passed, N failed'.
+levels, the rounding patch found on that placement and mapped onto its
+spares, and the failing cases of the project's own checks and of the
+spare mapping. It ends with a line 'N passed, N failed'.
 
 `make signoff` rebuilds every level of both revisions from a clean
 checkout to GDS, runs the sign-off command on the four configurations,
 each partition before its top, and then the project's checks on both
-revisions. `make correlation-LEVEL` then sets the flow's final timing
+revisions, with the two revisions' masks compared at both levels. `make correlation-LEVEL` then sets the flow's final timing
 against that run's report, endpoint by endpoint. `make model` runs the Murphi models (outside CI; the apt
 package rumur).
 
