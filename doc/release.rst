@@ -9,10 +9,12 @@ Release 1.2
 -----------
 
 Release 1.2 puts spare cells into the base revision at both levels and
-takes the rounding revision again as a metal-only change on them. It was
-signed off at commit b1be8e7 by ``make signoff SIGNOFF_ARGS=--record`` in
-a clean clone, with the release bars then applied to each configuration
-of that build (run record "Release 1.2 sign-off"). The RTL and the
+takes the rounding revision again as a metal-only change on them. The
+release is commit ccb4bab. Its layouts were built and signed off by
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit b1be8e7,
+the release bars were then applied to each configuration of that build,
+and the project's checks ran again on it at commit ccb4bab, which changes
+only the flat timing check (run record "Release 1.2 sign-off"). The RTL and the
 rounding patch's function are those of release 1.0. The limits are
 release 1.1's.
 
