@@ -5,6 +5,14 @@ SHELL := /bin/bash
 
 BUILD := build
 KIT_SETTINGS := flow/settings/kit.tcl
+
+# SPEED GRADE
+# One layout of each level signs off at both grades (constraints/grades.tcl).
+# The layout is built and repaired at the fast grade, whose clock is the
+# tighter; GRADE=standard times the same layout at 1.0 GHz.
+GRADES := standard fast
+export GRADE ?= fast
+GRADE_SOURCE := constraints/grades.tcl
 include tools/tools.mk
 
 kit_value = $(shell printf 'source $(KIT_SETTINGS)\nputs [concat $(1)]\n' | tclsh)
@@ -47,7 +55,7 @@ all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/summary.txt $(BUILD)/$(
 define synthesis_rules
 $(1)_FILES := $$(call design_files,$$($(1)_DESIGN))
 
-$(BUILD)/$(1)/synth/$(1).v: $$($(1)_FILES) constraints/$(1)_func.sdc tools/synth.tcl $(KIT_SETTINGS) $$($(1)_VIEWS)
+$(BUILD)/$(1)/synth/$(1).v: $$($(1)_FILES) constraints/$(1)_func.sdc $(GRADE_SOURCE) tools/synth.tcl $(KIT_SETTINGS) $$($(1)_VIEWS)
 	rm -rf $(BUILD)/$(1)/synth
 	mkdir -p $(BUILD)/$(1)/synth
 	$$(call synthesize,$(1),$(BUILD)/$(1)/synth,constraints/$(1)_func.sdc,$$($(1)_FILES),$$($(1)_BLACKBOXES),$$(filter %_SS.lib,$$($(1)_VIEWS)))
@@ -63,6 +71,35 @@ picture = $(call stage_environment,$(1)) STAGE_IN=$(2) PICTURE=$(3) PICTURE_RESO
 	PICTURE_LAYERS="$(6)" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl \
 	> $(basename $(3)).log 2>&1 || { tail -5 $(basename $(3)).log; false; }; test -s $(3)
 
+# GRADE DESCRIPTIONS
+# The fast grade's configurations read the design descriptions with the
+# bench at that grade's period, from constraints/grades.tcl.
+FAST_PERIOD_NS := $(shell printf 'source $(GRADE_SOURCE)\nputs [expr {[dict get $$grade_table fast clk_period] / 1000.0}]\n' | tclsh)
+GRADE_DESIGNS := $(BUILD)/grades/fast/design.json $(BUILD)/grades/fast/designs/tap_group.json
+ECO_GRADE_DESIGNS := $(BUILD)/grades/fast/eco/design.json $(BUILD)/grades/fast/eco/designs/tap_group.json
+$(BUILD)/grades/fast/%.json: %.json scripts/grade_design.py $(GRADE_SOURCE)
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py --design $< --period-ns $(FAST_PERIOD_NS) --out $@
+$(BUILD)/grades/fast/eco/%.json: $(BUILD)/eco/src/patched scripts/grade_design.py $(GRADE_SOURCE)
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py --design $(BUILD)/eco/src/$*.json --period-ns $(FAST_PERIOD_NS) --out $@
+
+# $(call signoff_grades,CONFIGURATION): the sign-off runs of both grades,
+# side by side, each with its log; one after the other where they record
+# figures, since both write runs/signoff.csv.
+SIGNOFF_GRADE_THREADS ?= $(THREADS)
+signoff_grades = mkdir -p $(BUILD)/signoff_logs; \
+	if echo "$(SIGNOFF_ARGS)" | grep -q -- --record; then \
+		signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff_logs/$(1).log; standard=$${PIPESTATUS[0]}; \
+		signoff run signoff/$(1)_fast.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff_logs/$(1)_fast.log; fast=$${PIPESTATUS[0]}; \
+	else \
+		signoff run signoff/$(1).toml -j $(SIGNOFF_GRADE_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_logs/$(1).log 2>&1 & standard=$$!; \
+		signoff run signoff/$(1)_fast.toml -j $(SIGNOFF_GRADE_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_logs/$(1)_fast.log 2>&1; fast=$$?; \
+		wait $$standard; standard=$$?; \
+		cat $(BUILD)/signoff_logs/$(1).log $(BUILD)/signoff_logs/$(1)_fast.log; \
+	fi; \
+	test $$standard -eq 0 -a $$fast -eq 0
+
 # LAYOUT STAGES
 # Each stage reads the previous stage's database and writes its own, with a
 # DEF and a netlist beside it, so a change restarts the flow where it lands.
@@ -71,7 +108,7 @@ stage_environment = FLOW_DIR=flow KIT_SETTINGS=$(KIT_SETTINGS) LEVEL=$(1) LEVEL_
 	SDC=constraints/$(1)_$(or $(2),func).sdc
 
 define stage_rule
-$(BUILD)/$(1)/$(3)_$(2).odb: $(4) flow/$(2).tcl flow/open.tcl flow/save.tcl flow/settings/$(1).tcl $(KIT_SETTINGS) constraints/$(1)_func.sdc $$($(1)_VIEWS)
+$(BUILD)/$(1)/$(3)_$(2).odb: $(4) flow/$(2).tcl flow/open.tcl flow/save.tcl flow/settings/$(1).tcl $(KIT_SETTINGS) constraints/$(1)_func.sdc $(GRADE_SOURCE) $$($(1)_VIEWS)
 	$$(call stage_environment,$(1)) SPARE_ANCHORS=$$($(1)_SPARE_ANCHORS) STAGE_IN=$(4) STAGE_OUT=$(BUILD)/$(1)/$(3)_$(2) \
 		$$(call layout,flow/$(2).tcl,$(BUILD)/$(1)/$(3)_$(2).log)
 
@@ -81,7 +118,7 @@ endef
 # From the clock tree on, each stage reads both corners and may be stopped
 # after its time, in seconds.
 define routed_stage_rule
-$(BUILD)/$(1)/$(3)_$(2).odb: $(4) flow/$(2).tcl $(5) flow/open_corners.tcl flow/save.tcl flow/settings/$(1).tcl $(KIT_SETTINGS) constraints/$(1)_func.sdc $$($(1)_VIEWS)
+$(BUILD)/$(1)/$(3)_$(2).odb: $(4) flow/$(2).tcl $(5) flow/open_corners.tcl flow/save.tcl flow/settings/$(1).tcl $(KIT_SETTINGS) constraints/$(1)_func.sdc $(GRADE_SOURCE) $$($(1)_VIEWS)
 	$$(call stage_environment,$(1)) $(6) STAGE_IN=$(4) STAGE_OUT=$(BUILD)/$(1)/$(3)_$(2) \
 		$$(call layout_within,flow/$(2).tcl,$(BUILD)/$(1)/$(3)_$(2).log,$(7))
 
@@ -113,7 +150,7 @@ $(BUILD)/$(1)/%.spef: $(BUILD)/$(1)/%.odb flow/extract.tcl $(KIT_SETTINGS) $$($(
 $(call routed_stage_rule,$(1),post_route,11,$(BUILD)/$(1)/10_detailed_route.odb,$(BUILD)/$(1)/10_detailed_route.spef,CLOCK_TREE_BUILT=1 STAGE_SPEF=$(BUILD)/$(1)/10_detailed_route.spef,1800)
 
 $(BUILD)/$(1)/12_shift_hold.odb: $(BUILD)/$(1)/11_post_route.odb $(BUILD)/$(1)/11_post_route.spef flow/post_route.tcl flow/open_corners.tcl flow/save.tcl \
-		flow/settings/$(1).tcl $(KIT_SETTINGS) constraints/$(1)_shift.sdc $$($(1)_VIEWS)
+		flow/settings/$(1).tcl $(KIT_SETTINGS) constraints/$(1)_shift.sdc $(GRADE_SOURCE) $$($(1)_VIEWS)
 	$$(call stage_environment,$(1),shift) CLOCK_TREE_BUILT=1 REPAIR_MODE=shift STAGE_IN=$(BUILD)/$(1)/11_post_route.odb \
 		STAGE_SPEF=$(BUILD)/$(1)/11_post_route.spef STAGE_OUT=$(BUILD)/$(1)/12_shift_hold \
 		$$(call layout_within,flow/post_route.tcl,$(BUILD)/$(1)/12_shift_hold.log,1800)
@@ -135,13 +172,20 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/gds.py $$($(1)_G
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final/$(1).def flow/picture.tcl
 	$$(call picture,$(1),$$<,$$@,$$($(1)_PICTURE_RESOLUTION),units)
 
-.PHONY: final-$(1) gds-$(1) signoff-$(1)
+.PHONY: final-$(1) gds-$(1) signoff-$(1) signoff-$(1)-fast signoff-grades-$(1)
 final-$(1): $(BUILD)/$(1)/final/$(1).def
 gds-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final.png
 
-# A whole sign-off run of the level, which empties its own folder first.
+# A whole sign-off run of the level at one grade, which empties its own
+# folder first, and both grades' runs, side by side unless they record.
 signoff-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final.png
 	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-$(1)-fast: $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final.png $(GRADE_DESIGNS)
+	signoff run signoff/$(1)_fast.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-grades-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final.png $(GRADE_DESIGNS)
+	$$(call signoff_grades,$(1))
 
 # REPORTS AND PICTURE
 $(BUILD)/$(1)/reports/summary.txt: $(BUILD)/$(1)/7_place.odb flow/reports.tcl
@@ -352,7 +396,7 @@ $(call handoff_level,$(1),$(2),torus_nme,$(HANDOFF)/$(1)/work)
 
 # The top's abstract and timing views, made as the partition's are.
 $(addprefix $(HANDOFF)/$(1)/work/torus_nme,.lef $(HANDOFF_CORNERS:%=_%.lib)) &: $(2)/torus_nme/final/torus_nme.def flow/views.tcl \
-		flow/settings/torus_nme.tcl $(KIT_SETTINGS) constraints/torus_nme_func.sdc $(call partition_views,$(2),torus_nme)
+		flow/settings/torus_nme.tcl $(KIT_SETTINGS) constraints/torus_nme_func.sdc $(GRADE_SOURCE) $(call partition_views,$(2),torus_nme)
 	mkdir -p $(HANDOFF)/$(1)/work
 	for corner in $(HANDOFF_CORNERS); do \
 		$(call stage_environment,torus_nme) $(call partition_environment,$(2),torus_nme) STAGE_IN=$(2)/torus_nme/final/torus_nme.odb \
@@ -455,7 +499,7 @@ $(ECO_SOURCE)/patched: eco/rounding.patch $(shell find rtl tb model tests design
 	sed -i -E 's#"(rtl|tb)/#"$(ECO_SOURCE)/\1/#' $(ECO_SOURCE)/design.json $(ECO_SOURCE)/designs/*.json
 	touch $@
 
-$(ECO_PARTITION)/synth/tap_group.v: $(ECO_SOURCE)/patched constraints/tap_group_func.sdc tools/synth.tcl $(KIT_SETTINGS)
+$(ECO_PARTITION)/synth/tap_group.v: $(ECO_SOURCE)/patched constraints/tap_group_func.sdc $(GRADE_SOURCE) tools/synth.tcl $(KIT_SETTINGS)
 	rm -rf $(ECO_PARTITION)/synth
 	mkdir -p $(ECO_PARTITION)/synth
 	$(call synthesize,tap_group,$(ECO_PARTITION)/synth,constraints/tap_group_func.sdc,$(tap_group_ECO_FILES),,)

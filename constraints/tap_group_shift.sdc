@@ -1,4 +1,7 @@
 set_units -time ps -capacitance fF
+# The hold minima of the partition's ports, shared with the functional mode.
+# Shift runs at 100 MHz at both speed grades.
+source constraints/grades.tcl
 
 # CLOCK
 create_clock -name clk -period 10000 [get_ports clk]
@@ -48,14 +51,14 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # are the functional ones.
 set functional_inputs [get_ports {rst_n tap_* map_req_* cfg_*}]
 set_input_delay {*}$outside -max 6000 $functional_inputs
-set_input_delay {*}$outside -min 1 [get_ports {tap_*}]
-set_input_delay {*}$outside -min 28 [get_ports {map_req_*}]
-set_input_delay {*}$outside -min 31 [get_ports {cfg_*}]
+set_input_delay {*}$outside -min $partition_min_tap [get_ports {tap_*}]
+set_input_delay {*}$outside -min $partition_min_map_req [get_ports {map_req_*}]
+set_input_delay {*}$outside -min $partition_min_cfg [get_ports {cfg_*}]
 # The top bypasses its reset synchronizer in test mode, and the tester holds
 # rst_n still while the chains shift, so the functional minimum holds here too.
-set_input_delay {*}$outside -min 48 [get_ports rst_n]
+set_input_delay {*}$outside -min $partition_min_rst [get_ports rst_n]
 
 set functional_outputs [get_ports {flag_tap[*] map_rsp_* map_busy}]
 set_output_delay {*}$outside -max 6000 $functional_outputs
-set_output_delay {*}$outside -min -16 [get_ports {flag_tap[*]}]
+set_output_delay {*}$outside -min $partition_min_flag [get_ports {flag_tap[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {map_rsp_* map_busy}]

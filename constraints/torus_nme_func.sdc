@@ -1,7 +1,9 @@
 set_units -time ps -capacitance fF
+# The speed grade's period and budgets.
+source constraints/grades.tcl
 
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period [grade_value clk_period] [get_ports clk]
 # The phase gate passes every second rising edge of clk and stays open for
 # half a clk period, so cfg_clk rises on clk edges 1 and 5 and falls on edge 2.
 create_generated_clock -name cfg_clk -source [get_ports clk] -edges {1 2 5} \
@@ -42,38 +44,38 @@ set config_outside [at_mean_arrival cfg_clk]
 
 # PIXEL INGRESS (clk)
 set pixel_inputs [get_ports {pix_* cfg_phase}]
-set_input_delay {*}$core_outside -max 450 $pixel_inputs
+set_input_delay {*}$core_outside -max [grade_value pixel_input] $pixel_inputs
 set_input_delay {*}$core_outside -min 0 $pixel_inputs
 
 # CANDIDATES (clk)
 set candidate_outputs [get_ports {cand_valid cand_data[*]}]
-set_output_delay {*}$core_outside -max 400 $candidate_outputs
+set_output_delay {*}$core_outside -max [grade_value candidate] $candidate_outputs
 set_output_delay {*}$core_outside -min 0 $candidate_outputs
-set_input_delay {*}$core_outside -max 400 [get_ports cand_ready]
+set_input_delay {*}$core_outside -max [grade_value candidate] [get_ports cand_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports cand_ready]
 
 # HOST ACCESS (cfg_clk)
 set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
-set_input_delay {*}$config_outside -max 900 $axi_inputs
+set_input_delay {*}$config_outside -max [grade_value host] $axi_inputs
 set_input_delay {*}$config_outside -min 0 $axi_inputs
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
-set_output_delay {*}$config_outside -max 900 $axi_outputs
+set_output_delay {*}$config_outside -max [grade_value host] $axi_outputs
 set_output_delay {*}$config_outside -min 0 $axi_outputs
 
 # SCAN CHAINS (clk)
 # The chains carry nothing in this mode, but their end flops are ordinary
 # clk registers, so the ports get the candidate port's budget.
 set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -max 400 $scan_inputs
+set_input_delay {*}$core_outside -max [grade_value candidate] $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -max 400 $scan_outputs
+set_output_delay {*}$core_outside -max [grade_value candidate] $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
 
 # RESETS
 # rst_n and cfg_rst_n are asynchronous. Here they reach only the clears of
 # the synchronizers' first two flops, whose release two more clk flops retime,
 # so the wire to those pins is bounded to one period and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay [grade_value clk_period] -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # Asynchronous ports: removal at the synchronizers is covered by the two retiming flops.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -30,8 +30,8 @@ max = 7800.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 3350.0
+max = 3500.0
 
 [[goal]]
 figure = "power_mw"
-max = 36.95
+max = 37.6

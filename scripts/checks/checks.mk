@@ -127,7 +127,9 @@ endif
 # netlist and parasitics, one session a mode and corner.
 TIMING_MODES := func shift
 TIMING_CORNERS := slow typical fast
-TIMING := $(CHECKS)/timing/$(CHECK_STAGE)
+# Timing, clock tree and clock slew depend on the speed grade (GRADE), and
+# each grade's sessions and results stand apart.
+TIMING := $(CHECKS)/timing/$(GRADE)/$(CHECK_STAGE)
 TIMING_RUNS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING)/$(mode)_$(corner)))
 timing_environment = KIT_SETTINGS=$(KIT_SETTINGS) TOP=torus_nme PARTITION=tap_group \
 	TOP_NETLIST=$(call check_file,torus_nme,v) PARTITION_NETLIST=$(call check_file,tap_group,v) \
@@ -136,7 +138,7 @@ timing_environment = KIT_SETTINGS=$(KIT_SETTINGS) TOP=torus_nme PARTITION=tap_gr
 
 define timing_run
 $(TIMING)/$(1)_$(2).txt: $(call check_file,torus_nme,v) $(call check_file,tap_group,v) $(call check_spef,torus_nme) \
-		$(call check_spef,tap_group) constraints/torus_nme_$(1).sdc scripts/checks/flat_timing.tcl $(KIT_SETTINGS)
+		$(call check_spef,tap_group) constraints/torus_nme_$(1).sdc $(GRADE_SOURCE) scripts/checks/flat_timing.tcl $(KIT_SETTINGS)
 	mkdir -p $(TIMING)
 	rm -f $$@
 	$(timing_environment) MODE=$(1) CORNER=$(2) SDC=constraints/torus_nme_$(1).sdc REPORT=$(TIMING)/$(1)_$(2) \
@@ -146,12 +148,12 @@ endef
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_run,$(mode),$(corner)))))
 
 check-flat-timing: scripts/checks/flat_timing.py
-	rm -f $(RESULTS)/flat_timing.txt
+	rm -f $(RESULTS)/flat_timing_$(GRADE).txt
 	mkdir -p $(RESULTS)
 	$(CHECK_MAKE) $(addsuffix .txt,$(TIMING_RUNS)) \
-		|| $(call check_failed,$(RESULTS)/flat_timing.txt,a flat timing session did not finish (logs in $(TIMING)))
+		|| $(call check_failed,$(RESULTS)/flat_timing_$(GRADE).txt,a flat timing session did not finish (logs in $(TIMING)))
 	python3 scripts/checks/flat_timing.py $(addprefix --run ,$(TIMING_RUNS)) --partitions $(PARTITION_COPIES) \
-		--result $(RESULTS)/flat_timing.txt
+		--result $(RESULTS)/flat_timing_$(GRADE).txt
 
 # HOLD REPAIR BY CAUSE
 # A report, not a check: every hold buffer of the final layouts is traced to
@@ -189,7 +191,8 @@ hold-causes: scripts/checks/hold_causes.py
 # Utilization, SLVT share and channels from the DEFs; clock insertion, skew
 # and clock-pin slew from the flat timing sessions.
 TARGET_LEFS = $(CHECK_LEFS)
-targets = python3 scripts/checks/targets.py $(1) $(addprefix --lef ,$(TARGET_LEFS)) --result $(RESULTS)/$(subst -,_,$(1)).txt
+# $(call targets,CHECK,RESULT_SUFFIX)
+targets = python3 scripts/checks/targets.py $(1) $(addprefix --lef ,$(TARGET_LEFS)) --result $(RESULTS)/$(subst -,_,$(1))$(2).txt
 
 check-utilization: $(CHECK_BUILD)/tap_group/1_floorplan.def $(CHECK_BUILD)/torus_nme/1_floorplan.def \
 		$(call check_file,tap_group,def) $(call check_file,torus_nme,def) scripts/checks/targets.py
@@ -211,33 +214,38 @@ check-channels: $(call check_file,torus_nme,def) scripts/checks/targets.py
 FUNCTIONAL_RUNS := $(TIMING)/func_slow $(TIMING)/func_fast
 
 check-clock-tree: scripts/checks/targets.py
-	rm -f $(RESULTS)/clock_tree.txt
+	rm -f $(RESULTS)/clock_tree_$(GRADE).txt
 	mkdir -p $(RESULTS)
 	$(CHECK_MAKE) $(addsuffix .txt,$(FUNCTIONAL_RUNS)) \
-		|| $(call check_failed,$(RESULTS)/clock_tree.txt,a flat timing session did not finish (logs in $(TIMING)))
-	$(call targets,clock-tree) $(addprefix --run ,$(FUNCTIONAL_RUNS)) --insertion cfg_clk=700 --insertion '*=600' --skew 100
+		|| $(call check_failed,$(RESULTS)/clock_tree_$(GRADE).txt,a flat timing session did not finish (logs in $(TIMING)))
+	$(call targets,clock-tree,_$(GRADE)) $(addprefix --run ,$(FUNCTIONAL_RUNS)) --insertion cfg_clk=700 --insertion '*=600' --skew 100
 
 SLEW_CONSTRAINTS := $(foreach mode,$(TIMING_MODES),top=constraints/torus_nme_$(mode).sdc partition=constraints/tap_group_$(mode).sdc)
 
 check-clock-slew: scripts/checks/targets.py
-	rm -f $(RESULTS)/clock_slew.txt
+	rm -f $(RESULTS)/clock_slew_$(GRADE).txt
 	mkdir -p $(RESULTS)
 	$(CHECK_MAKE) $(addsuffix .txt,$(TIMING_RUNS)) \
-		|| $(call check_failed,$(RESULTS)/clock_slew.txt,a flat timing session did not finish (logs in $(TIMING)))
-	$(call targets,clock-slew) $(addprefix --constraints ,$(SLEW_CONSTRAINTS)) $(addprefix --run ,$(TIMING_RUNS)) \
+		|| $(call check_failed,$(RESULTS)/clock_slew_$(GRADE).txt,a flat timing session did not finish (logs in $(TIMING)))
+	$(call targets,clock-slew,_$(GRADE)) $(addprefix --constraints ,$(SLEW_CONSTRAINTS)) $(addprefix --run ,$(TIMING_RUNS)) \
 		$(foreach copy,0 1 2 3,--partition-instance u_group$(copy))
 
 # ALL CHECKS
-# Each check runs even when one before it fails. The summary gives one line
-# a check and fails if any check failed or left no result.
-PROJECT_CHECKS := scan_tap_group scan_torus_nme reset_x flat_timing utilization slvt channels clock_tree clock_slew
-PROJECT_CHECK_TARGETS := check-scan-tap_group check-scan-torus_nme check-reset-x check-flat-timing check-utilization \
-	check-slvt check-channels check-clock-tree check-clock-slew
+# Each check runs even when one before it fails; the timing checks run once
+# for each speed grade. The summary gives one line a check and fails if any
+# check failed or left no result.
+GRADE_CHECKS := flat_timing clock_tree clock_slew
+PROJECT_CHECKS := scan_tap_group scan_torus_nme reset_x utilization slvt channels \
+	$(foreach grade,$(GRADES),$(addsuffix _$(grade),$(GRADE_CHECKS)))
+PROJECT_CHECK_TARGETS := check-scan-tap_group check-scan-torus_nme check-reset-x check-utilization check-slvt check-channels
+GRADE_CHECK_TARGETS := check-flat-timing check-clock-tree check-clock-slew
 
 project-checks:
 	rm -f $(addprefix $(RESULTS)/,$(addsuffix .txt,$(PROJECT_CHECKS)))
 	mkdir -p $(RESULTS)
 	$(foreach target,$(PROJECT_CHECK_TARGETS),$(CHECK_MAKE) $(target) > $(CHECKS)/$(target).log 2>&1 || true;)
+	$(foreach grade,$(GRADES),$(foreach target,$(GRADE_CHECK_TARGETS),\
+		$(CHECK_MAKE) $(target) GRADE=$(grade) > $(CHECKS)/$(target)-$(grade).log 2>&1 || true;))
 	python3 scripts/checks/summary.py --stage $(CHECK_STAGE) --results $(RESULTS) $(PROJECT_CHECKS)
 
 # FAILING CASES

@@ -1,0 +1,37 @@
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeregfile_128x64 = 3.3 }
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 7800.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3500.0
+
+[[goal]]
+figure = "power_mw"
+max = 41.4
