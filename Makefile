@@ -726,11 +726,11 @@ check-gds-case: $(BUILD)/tap_group/final/tap_group.def flow/gds.py
 		> $(BUILD)/tap_group/gds_case.txt 2>&1
 	grep "gds: no layout for" $(BUILD)/tap_group/gds_case.txt
 
-# The top's supply sources for the IR check, from its grid. The blocks in
-# both revisions' configurations between their markers are written by this
-# target.
+# The top's supply sources for the IR check, from its grid. The block
+# between the markers of the supply part, which every configuration of the
+# top includes, is written by this target.
 power-sources: $(BUILD)/torus_nme/2_power_grid.odb flow/bumps.py
-	python3 flow/bumps.py --def $(BUILD)/torus_nme/2_power_grid.def --config signoff/torus_nme.toml --config signoff/torus_nme_eco.toml
+	python3 flow/bumps.py --def $(BUILD)/torus_nme/2_power_grid.def --config signoff/parts/torus_nme_supply.toml
 
 # REFERENCE MODEL
 .PHONY: model ci-model
