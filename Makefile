@@ -227,23 +227,26 @@ $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 TIMING_MODES_REPORTED := func shift
 TIMING_CORNERS_REPORTED := slow fast
 CORRELATION_SIGNOFF ?=
+# Each grade's reports and sign-off run stand apart (GRADE=standard or fast).
+TIMING_REPORTS = $(BUILD)/$(1)/final/timing/$(GRADE)
+grade_config = $(1)$(if $(filter fast,$(GRADE)),_fast)
 
 define timing_report_rule
-$(BUILD)/$(1)/final/timing/$(2)_$(3)_setup.rpt: $(BUILD)/$(1)/final/$(1).def flow/timing_report.tcl constraints/$(1)_$(2).sdc
-	mkdir -p $(BUILD)/$(1)/final/timing
-	$(call stage_environment,$(1),$(2)) STAGE_IN=$(BUILD)/$(1)/final/$(1).odb CORNER=$(3) REPORT=$(BUILD)/$(1)/final/timing/$(2)_$(3) \
-		$(call layout,flow/timing_report.tcl,$(BUILD)/$(1)/final/timing/$(2)_$(3).log)
+$(call TIMING_REPORTS,$(1))/$(2)_$(3)_setup.rpt: $(BUILD)/$(1)/final/$(1).def flow/timing_report.tcl constraints/$(1)_$(2).sdc $(GRADE_SOURCE)
+	mkdir -p $(call TIMING_REPORTS,$(1))
+	$(call stage_environment,$(1),$(2)) STAGE_IN=$(BUILD)/$(1)/final/$(1).odb CORNER=$(3) REPORT=$(call TIMING_REPORTS,$(1))/$(2)_$(3) \
+		$(call layout,flow/timing_report.tcl,$(call TIMING_REPORTS,$(1))/$(2)_$(3).log)
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(TIMING_MODES_REPORTED),$(foreach corner,$(TIMING_CORNERS_REPORTED),\
 	$(eval $(call timing_report_rule,$(level),$(mode),$(corner))))))
 
 define correlation_rule
 .PHONY: timing-$(1) correlation-$(1)
-timing-$(1): $(foreach mode,$(TIMING_MODES_REPORTED),$(foreach corner,$(TIMING_CORNERS_REPORTED),$(BUILD)/$(1)/final/timing/$(mode)_$(corner)_setup.rpt))
+timing-$(1): $(foreach mode,$(TIMING_MODES_REPORTED),$(foreach corner,$(TIMING_CORNERS_REPORTED),$(call TIMING_REPORTS,$(1))/$(mode)_$(corner)_setup.rpt))
 
 correlation-$(1): timing-$(1) scripts/correlation.py
-	python3 scripts/correlation.py --flow $(BUILD)/$(1)/final/timing --signoff $(or $(CORRELATION_SIGNOFF),$(BUILD)/signoff/$(1)) --level $(1) \
-		--out $(BUILD)/$(1)/final/correlation.txt
+	python3 scripts/correlation.py --flow $(call TIMING_REPORTS,$(1)) --signoff $(or $(CORRELATION_SIGNOFF),$(BUILD)/signoff/$(call grade_config,$(1))) \
+		--level $(1) --out $(BUILD)/$(1)/final/correlation_$(GRADE).txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call correlation_rule,$(level))))
 
@@ -340,7 +343,11 @@ views-tap_group: $(BUILD)/tap_group/views/tap_group.lef
 # points at REVISION.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES := func shift
+# One SDC for each mode and speed grade. Shift runs at 100 MHz at both
+# grades, so it has one.
+HANDOFF_MODES := func_standard func_fast shift
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_grade = $(or $(word 2,$(subst _, ,$(1))),fast)
 ECO_BUILD ?= $(BUILD)/eco
 REVISION ?= base
 
@@ -351,6 +358,18 @@ partition_views = $(foreach partition,$($(2)_BLACKBOXES),$(1)/$(partition)/views
 	$(HANDOFF_CORNERS:%=$(1)/$(partition)/views/$(partition)_%.lib))
 partition_environment = $(foreach partition,$($(2)_BLACKBOXES),PARTITION_VIEWS=$(1)/$(partition)/views)
 partition_handoff = $(foreach partition,$($(2)_BLACKBOXES),HANDOFF_PARTITION=$(HANDOFF)/$(1)/$(partition))
+
+# $(call handoff_sdc,REVISION,BUILD_FOLDER,LEVEL,MODE_GRADE): the SDC of a
+# mode at a speed grade, with the grade named in its first lines.
+define handoff_sdc
+$(HANDOFF)/$(1)/$(3)/$(3)_$(4).sdc: $(2)/$(3)/final/$(3).def constraints/$(3)_$(call handoff_mode,$(4)).sdc $(GRADE_SOURCE) \
+		flow/mode_sdc.tcl flow/open_corners.tcl flow/settings/$(3).tcl $(KIT_SETTINGS) $(call partition_views,$(2),$(3))
+	mkdir -p $$(@D) $(HANDOFF)/$(1)/work
+	$$(call stage_environment,$(3),$(call handoff_mode,$(4))) GRADE=$(call handoff_grade,$(4)) $(call partition_environment,$(2),$(3)) \
+		CLOCK_TREE_BUILT=1 STAGE_IN=$(2)/$(3)/final/$(3).odb MODE_SDC=$$@ MODE_NAME=$(call handoff_mode,$(4)) \
+		$$(call layout,flow/mode_sdc.tcl,$(HANDOFF)/$(1)/work/$(3)_$(4)_sdc.log)
+	$$(call check_layout_log,$(HANDOFF)/$(1)/work/$(3)_$(4)_sdc.log)
+endef
 
 # $(call handoff_level,REVISION,BUILD_FOLDER,LEVEL,VIEWS_FOLDER)
 define handoff_level
@@ -367,12 +386,9 @@ $(addprefix $(HANDOFF)/$(1)/$(3)/$(3),.lef $(HANDOFF_CORNERS:%=_%.lib)): $(HANDO
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(3)/$(3)_%.sdc: $(2)/$(3)/final/$(3).def constraints/$(3)_%.sdc flow/mode_sdc.tcl flow/open_corners.tcl \
-		flow/settings/$(3).tcl $(KIT_SETTINGS) $(call partition_views,$(2),$(3))
-	mkdir -p $$(@D) $(HANDOFF)/$(1)/work
-	$$(call stage_environment,$(3),$$*) $(call partition_environment,$(2),$(3)) CLOCK_TREE_BUILT=1 \
-		STAGE_IN=$(2)/$(3)/final/$(3).odb MODE_SDC=$$@ $$(call layout,flow/mode_sdc.tcl,$(HANDOFF)/$(1)/work/$(3)_$$*_sdc.log)
-	$$(call check_layout_log,$(HANDOFF)/$(1)/work/$(3)_$$*_sdc.log)
+$(call handoff_sdc,$(1),$(2),$(3),func_standard)
+$(call handoff_sdc,$(1),$(2),$(3),func_fast)
+$(call handoff_sdc,$(1),$(2),$(3),shift)
 
 # Every view read back once: LEF, netlist, SPEF and the mode's SDC in one
 # session a mode, the Liberty of every corner, and the GDS.
@@ -654,7 +670,8 @@ check-gds-frozen-case: $(ECO_PARTITION)/final/tap_group.gds
 		--revision $(ECO_PARTITION)/final/tap_group.gds --top tap_group --result $(ECO)/checks/gds_frozen_case.txt
 	grep -q "FAIL tap_group: cell tap_group differs" $(ECO)/checks/gds_frozen_case.txt
 
-.PHONY: ci-eco-patch ci-spare-map check-spare-map-case check-eco-patch-case check-gds-frozen-case eco-source eco-bench eco-tap_group gds-eco-tap_group gds-eco-torus_nme eco-equivalence signoff-eco-tap_group signoff-eco-torus_nme eco-checks
+.PHONY: ci-eco-patch ci-spare-map check-spare-map-case check-eco-patch-case check-gds-frozen-case eco-source eco-bench eco-tap_group gds-eco-tap_group gds-eco-torus_nme eco-equivalence signoff-eco-tap_group signoff-eco-torus_nme eco-checks \
+	signoff-eco-tap_group-fast signoff-eco-torus_nme-fast signoff-grades-eco-tap_group signoff-grades-eco-torus_nme
 eco-source: $(ECO_SOURCE)/patched
 eco-tap_group: $(ECO_PARTITION)/1_eco.odb
 gds-eco-tap_group: $(ECO_PARTITION)/final/tap_group.gds $(ECO_PARTITION)/final.png $(ECO_PARTITION)/patch.png
@@ -666,6 +683,18 @@ signoff-eco-tap_group: $(ECO_SOURCE)/patched $(ECO_PARTITION)/synth/tap_group.v 
 
 signoff-eco-torus_nme: $(ECO_SOURCE)/patched $(ECO_TOP)/final/torus_nme.gds
 	signoff run signoff/torus_nme_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-eco-tap_group-fast: $(ECO_SOURCE)/patched $(ECO_PARTITION)/synth/tap_group.v $(ECO_PARTITION)/final/tap_group.gds $(ECO_PARTITION)/final.png $(ECO_GRADE_DESIGNS)
+	signoff run signoff/tap_group_eco_fast.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-eco-torus_nme-fast: $(ECO_SOURCE)/patched $(ECO_TOP)/final/torus_nme.gds $(ECO_GRADE_DESIGNS)
+	signoff run signoff/torus_nme_eco_fast.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-grades-eco-tap_group: $(ECO_SOURCE)/patched $(ECO_PARTITION)/synth/tap_group.v $(ECO_PARTITION)/final/tap_group.gds $(ECO_PARTITION)/final.png $(ECO_GRADE_DESIGNS)
+	$(call signoff_grades,tap_group_eco)
+
+signoff-grades-eco-torus_nme: $(ECO_SOURCE)/patched $(ECO_TOP)/final/torus_nme.gds $(ECO_GRADE_DESIGNS)
+	$(call signoff_grades,torus_nme_eco)
 
 # The testbench runs on the patched copy.
 eco-bench: $(ECO_SOURCE)/patched
@@ -695,9 +724,10 @@ eco-checks: $(ECO_PARTITION)/final/tap_group.def $(ECO_TOP)/final/torus_nme.gds
 
 # SIGN-OFF
 # Every level of both revisions from a clean build to GDS, each partition
-# before its top, then the sign-off of each and the project's own checks on
-# both revisions. A failing level does not stop the next one, and the
-# target fails at the end if any step failed.
+# before its top, then the sign-off of each at both speed grades and the
+# project's own checks on both revisions at both grades. A failing level
+# does not stop the next one, and the target fails at the end if any step
+# failed.
 -include scripts/checks/checks.mk
 SIGNOFF_LOG := $(BUILD)/signoff.log
 # --record renews runs/signoff.csv after a change that moves the main figures.
@@ -708,7 +738,7 @@ signoff:
 	mkdir -p $(BUILD)
 	status=0; \
 	for level in $(LEVELS) eco-tap_group eco-torus_nme; do \
-		$(MAKE) signoff-$$level 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+		$(MAKE) signoff-grades-$$level 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 	done; \
 	if [ -f scripts/checks/checks.mk ]; then \
 		$(MAKE) checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
@@ -753,7 +783,7 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_ROOT :=
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(BENCH_ROOT)design.json"))["bench"]["plusargs"]))')
 PARTITION_BENCH_DIR = $(BENCH_DIR)/tap_group
-PARTITION_BENCH_RUNS = $(shell python3 -c 'import tomllib; print(" ".join(r.replace(" ", ",") for b in tomllib.load(open("signoff/tap_group.toml", "rb"))["extra_bench"] for r in b["plusargs"]))')
+PARTITION_BENCH_RUNS = $(shell python3 -c 'import tomllib; print(" ".join(r.replace(" ", ",") for b in tomllib.load(open("signoff/parts/tap_group.toml", "rb"))["extra_bench"] for r in b["plusargs"]))')
 
 # $(call bench_runs,FILE_LIST,TESTBENCH,RUNS,LOG_DIR)
 bench_runs = for run in $(3); do \

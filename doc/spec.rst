@@ -796,3 +796,57 @@ M1, M5, M6, V4 and V5 must then be unchanged, so the revision needs new
 masks for V1 to V3 and M2 to M4 at most.
 
 The change must close with spares alone, at the base revision's margins.
+
+Speed grades
+------------
+
+The same die is sold in two grades, sorted at test: the standard grade at
+1.0 GHz and the fast grade at 1.1 GHz. A part is one GDS, so each level
+and revision has one layout, and that layout must meet every limit at both
+grades. The grade is set by the clock alone. Voltage, temperature, OCV,
+uncertainty, corners and every other limit are the same at both.
+
+======================================= ================ ================
+quantity                                standard         fast
+======================================= ================ ================
+``clk`` (SS, 0.63 V, 100 C; hold also   1.000 ns         0.909 ns
+at FF)
+``cfg_clk``, ``clk`` divided by two     2.000 ns         1.818 ns
+scan shift                              10 ns            10 ns
+uncertainty, setup and hold             30 ps, 8 ps      30 ps, 8 ps
+pixel ingress (``pix_*``,               450 ps           409 ps
+``cfg_phase``)
+``cand_valid``, ``cand_data``,          400 ps           364 ps
+``cand_ready``, each way
+AXI4-Lite, of the ``cfg_clk`` period    900 ps           818 ps
+partition ports, the top's side         600 ps           545 ps
+RAM power at full load, each macro      3.0 mW           3.3 mW
+throughput (bench, one pixel per tap    16.0 Gpixel/s    17.6 Gpixel/s
+per cycle)
+power, partition and top, at most       37.6, 178.5 mW   41.4, 196.4 mW
+======================================= ================ ================
+
+The boundary budgets keep their share of the period: 45% for pixel
+ingress, 40% for the candidate handshake, 45% of the ``cfg_clk`` period
+for AXI4-Lite and 60% for the top's side of a path across the
+partition's edge. The partition's own port budgets are derived again at
+0.909 ns from flat timing, as they were at 1.0 ns (section "Partition port
+budgets"). Their minima are hold figures and do not move with the period.
+
+Static IR drop stays within 3% per rail, shared as before (0.5% in the
+partition, 2.5% at the top), now with the fast grade's current. Release
+1.2 read 2.29% at the top at 1.0 GHz, which leaves almost no room for the
+10% more current at 1.1 GHz, so the top's grid is redesigned for it.
+
+Unchanged at both grades: the clock insertion delay (600 ps, 700 ps
+through the divider) and the skew of 100 ps across the levels, the SLVT
+share of at most 32%, the layers, outline, die area, starting
+utilization and channels, the latencies (16 cycles from the west port to
+the queue, at most 8 from a map read to its write-back), and the bench's
+per-cycle comparison. The area budgets of this release are 3,500 um2 in
+the partition and 2,800 um2 at the top.
+
+One flow serves both grades. Every layout is built and repaired against
+the fast grade's constraints and signed off under both. The constraints of
+both grades come from one source, with the period and the budgets as
+variables of the grade.

@@ -67,7 +67,7 @@ proc ram_pins {pins} {
     return $found
 }
 
-if {$mode eq "func"} {
+if {[string match func* $mode]} {
     set ram_ports {}
     foreach port [all_inputs -no_clocks] {
         if {[ram_pins [get_fanout -from $port -endpoints_only -flat]]} {
