@@ -162,3 +162,8 @@ release_12_signoff,tap_group_eco,signoff,39.1,0.0,5.5,,0,61.1,3338.6,0,"SIGNOFF 
 release_12_signoff,torus_nme_eco,signoff,80.1,0.0,4.1,,0,53.0,2464.2,0,"SIGNOFF PASS; --release SIGNOFF PASS 31 passed; power 174.86 mW; masks V1-V3 M2-M4; GDS equal to the base's outside the partition"
 release_12_signoff,both,flat_timing,65.3,0.0,5.5,,,,,,"base revision; rounding revision setup +39.1 ps, hold +5.5 ps; insertion 446.6 ps; skew 71.2 ps; clock slew 66.5 ps (checks at ccb4bab)"
 release_12_signoff,all,signoff,,,,,,,,,"make signoff in a clean clone of b1be8e7: exit 2 in 79 minutes; four SIGNOFF PASS; checks 6 of 9 on both revisions (flat timing stopped on spare flops); 9 of 9 on both at ccb4bab"
+speed_trial,tap_group,signoff,-1.1,-1.1,5.2,,,,,,"1.2 layout at 0.909 ns, --only timing: 1 of 7968 endpoints fail (P4 square); variance loop +4.0 ps, mean loop +17.5 ps"
+speed_trial,tap_group_eco,signoff,-51.9,-1026.0,5.5,,,,,,"1.2 layout at 0.909 ns, --only timing: 46 of 7968 endpoints fail, 44 through the variance carries on spares and 2 in the P4 square"
+speed_trial,torus_nme,signoff,2.1,0.0,4.2,,,,,,"1.2 layout at 0.909 ns, --only timing: own paths pass (collect +2.1 ps); min_period -1.2 ps on the 4 partition clock pins from the view's 910.2 ps"
+speed_trial,torus_nme_eco,signoff,2.1,0.0,4.1,,,,,,"1.2 layout at 0.909 ns, --only timing: own paths pass; min_period -52.3 ps on the 4 partition clock pins from the view's 961.3 ps"
+speed_trial,both,flat_timing,-1.2,-4.9,5.5,,,,,,"func at 0.909 ns, base revision; rounding revision setup -51.9 ps TNS -4118.6 ps, hold +5.5 ps; boundary +134.1 ps"
