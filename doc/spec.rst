@@ -850,3 +850,65 @@ One flow serves both grades. Every layout is built and repaired against
 the fast grade's constraints and signed off under both. The constraints of
 both grades come from one source, with the period and the budgets as
 variables of the grade.
+
+Closure plan at 0.909 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.2 layouts were timed at 0.909 ns before anything changed
+(run record "Speed grades: trial of the 1.2 layouts at 0.909 ns"). The
+failing and nearly failing classes, and the fix of each at its cause:
+
+================================ ============ =====================================================
+class (1.2 layout at 0.909 ns)   worst        fix
+================================ ============ =====================================================
+partition P4 square              -1.1 ps      Logic depth (25 stages, 838 ps of cells, LVT full
+(``distance_p4`` to                           adders). Synthesis and every repair aim at 0.909 ns,
+``square_p5``)                                so the adder tree is mapped for the shorter period.
+variance loop (gap-1 select      +4.0 ps      Logic depth (32 stages) and the select flop's load.
+into ``variance_stage[6]``)                   As above; repair sizes the select's driver.
+mean loop                        +17.5 ps     As above.
+partition's other registers,     +37.8 ps,    None. The port budgets keep their 40% share.
+ports                            +119.7 ps
+top collect (pixel-index         +2.1 ps      Logic depth (27 stages) in the increment. Synthesis
+increment)                                    and repair at 0.909 ns.
+top candidate queue              +25.1 ps     None. A port path, 364 ps budget.
+(``cand_ready``)
+top ingress, AXI                 +27.0 ps,    None.
+                                 +330.6 ps
+top ``min_period`` at the        -1.2 ps      The partition's timing view carries the partition's
+partition clock pins                          own worst register path as a minimum period. It
+                                              follows the partition: the views are written again
+                                              from the partition built at 0.909 ns.
+flat, across the levels          -1.2 ps      The partition's classes. The boundary paths have
+                                              +134.1 ps and need nothing.
+rounding revision, carries       -51.9 ps     Logic depth plus a spare on the variance carry
+through spares                                (44 endpoints), and 23 ps of wire on a mask bit.
+                                              See below.
+hold, every corner               +5.5 ps      None. Hold does not move with the period, and the
+                                              flow keeps its 5 ps margin.
+================================ ============ =====================================================
+
+The base's fixes come from building every layout at the fast grade. We do
+not restructure the RTL, place the loops by hand or add useful skew, unless
+a class still fails on the layout built at 0.909 ns. The standard grade
+then has about 90 ps more on every path.
+
+The rounding revision's variance carry passes the base's carry logic and
+then one or two spares (XNOR2 for bit 0, AO21 for bit 1) into the loop's
+adder. At 1.0 GHz it lost about 50 ps against the base loop. If the base
+loop keeps at least that much at 0.909 ns, the revision closes as in 1.2.
+Otherwise we try, in this order, until one closes: stronger or SLVT
+spares in the targeted sets beside the carries, a mapping that puts the
+carry's last gate on the spare nearest the adder, and a base structure in
+which the rounding term enters the adder as its own short input while the
+base's function, proof and bench stay the truncating ones. Each attempt is
+recorded with its paths. After three well-founded attempts that fail, the
+rounding revision ships at the standard grade only.
+
+The top's grid is rebuilt for the fast grade's current (run record
+"Static IR drop at 1.1 GHz"). The partition's port minima are taken again
+from the flat check at the fast corner on the layouts built at 0.909 ns.
+
+The placement stage's repair kept or took back its area recovery between
+near-identical 1.2 builds (about 22 um2). Its outcome must follow from the
+inputs (run record "Placement repair: outcome from its inputs").
