@@ -96,8 +96,9 @@ view                                         made from                          
                                              without taps and fill
 ``LEVEL.spef``                               copy of ``final/LEVEL.spef`` from                  one for every corner
                                              ``flow/final.tcl``
-``LEVEL_func.sdc``, ``LEVEL_shift.sdc``      ``write_sdc`` in ``flow/mode_sdc.tcl`` on          functional, scan shift
-                                             ``final/LEVEL.odb`` with the mode's constraints
+``LEVEL_func_standard.sdc``,                 ``write_sdc`` in ``flow/mode_sdc.tcl`` on          functional at 1.0 GHz
+``LEVEL_func_fast.sdc``, ``LEVEL_shift.sdc`` ``final/LEVEL.odb`` with the mode's constraints    and at 1.1 GHz, scan
+                                             at the grade's period and budgets                  shift (both grades)
 ============================================ ================================================== ======================
 
 - The partition's LEF and Liberty are copies of its own views, from
@@ -113,12 +114,17 @@ view                                         made from                          
   TT and FF. It is OpenROAD's extraction of the final DEF with the
   platform's via resistances, as the sign-off extracts it, and the
   Liberty sessions read the same file.
+- Each part is sold at one of two speed grades, and the layout and its
+  Liberty, netlist and SPEF serve both. The functional SDC comes once for
+  each grade (``_standard`` at 1.0 GHz, ``_fast`` at 1.1 GHz), and its
+  first line names the grade and the ``clk`` period. Scan shift runs at
+  100 MHz at both grades and has one SDC.
 - Each SDC is written with the slow and fast corners loaded, as the final
   stage writes its own, so every port budget names the register nearest
   the mean clock arrival (``-reference_pin``) and no sign-off helper is
   needed to read it. The constraints keep the driving cells and the 5 fF
-  loads. The functional SDC of the base revision is identical to the
-  final stage's.
+  loads. The fast grade's functional SDC of the base revision is
+  identical to the final stage's.
 - The Liberty relates the AXI ports to ``clk``, because ``cfg_clk`` is
   generated inside the block and the view carries no generated clock. A chip
   timer that reads it checks them at every ``clk`` edge, which is stricter
