@@ -47,7 +47,7 @@ proc grade_value {key} {
 # closure"). Hold does not move with the period, so they serve both grades
 # and both modes.
 set partition_min_tap 1
-set partition_min_map_req 28
+set partition_min_map_req 27
 set partition_min_cfg 31
 set partition_min_rst 48
 set partition_min_flag -16

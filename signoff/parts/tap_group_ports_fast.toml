@@ -28,7 +28,7 @@ input_ns = [0.001, 0.545]
 [[timing.port]]
 name = ["map_req_*"]
 modes = ["func"]
-input_ns = [0.028, 0.545]
+input_ns = [0.027, 0.545]
 
 [[timing.port]]
 name = ["cfg_*"]
@@ -66,7 +66,7 @@ input_ns = [0.001, 6.0]
 [[timing.port]]
 name = ["map_req_*"]
 modes = ["shift"]
-input_ns = [0.028, 6.0]
+input_ns = [0.027, 6.0]
 
 [[timing.port]]
 name = ["cfg_*"]

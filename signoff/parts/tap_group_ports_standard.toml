@@ -27,7 +27,7 @@ input_ns = [0.001, 0.6]
 [[timing.port]]
 name = ["map_req_*"]
 modes = ["func"]
-input_ns = [0.028, 0.6]
+input_ns = [0.027, 0.6]
 
 [[timing.port]]
 name = ["cfg_*"]
@@ -65,7 +65,7 @@ input_ns = [0.001, 6.0]
 [[timing.port]]
 name = ["map_req_*"]
 modes = ["shift"]
-input_ns = [0.028, 6.0]
+input_ns = [0.027, 6.0]
 
 [[timing.port]]
 name = ["cfg_*"]
