@@ -562,8 +562,12 @@ every port budget from the clock arrival at its reference register, the
 one nearest the mean of its registers' early and late arrivals.
 
 For setup the top's side crosses the channel from the spine, so it gets
-600 ps of the 1000 ps period (6,000 of 10,000 ps in shift mode), and the
-partition keeps the rest for the wires from its pins to its registers.
+60% of the period (600 of 1000 ps at the standard grade, 545 of 909 ps at
+the fast one, 6,000 of 10,000 ps in shift mode), and the partition keeps
+the rest for the wires from its pins to its registers. The share is fixed,
+so the partition's constraints do not follow a top layout. Flat timing
+shows on every build that the top's side fits it (run record "Speed
+grades: closure").
 
 For hold, an input's minimum delay is the earliest time after the
 reference's early clock at which the top can change the pin. This is not
@@ -834,7 +838,9 @@ ingress, 40% for the candidate handshake, 45% of the ``cfg_clk`` period
 for AXI4-Lite and 60% for the top's side of a path across the
 partition's edge. The partition's own port budgets are derived again at
 0.909 ns from flat timing, as they were at 1.0 ns (section "Partition port
-budgets"). Their minima are hold figures and do not move with the period.
+budgets"). The setup budgets are the fixed share above, and only the
+minima are measured again. They are hold figures and do not move with the
+period.
 
 Static IR drop stays within 3% per rail, shared as before (0.5% in the
 partition, 2.5% at the top), now with the fast grade's current. Release
