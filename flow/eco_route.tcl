@@ -1,6 +1,5 @@
 source $::env(KIT_SETTINGS)
 source $::env(LEVEL_SETTINGS)
-source $::env(WIRING_CHECK)
 
 # LIBRARIES
 read_lef $tech_lef
@@ -35,11 +34,3 @@ global_route -guide_file $::env(STAGE_OUT).guide
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $::env(STAGE_OUT)_drc.rpt -droute_end_iter 64 -verbose 1
 write_def $::env(STAGE_OUT).def
-
-# OPENS
-# Only the changed and scratch nets have regular wiring here, so every
-# fault is theirs.
-set faults [wiring_faults]
-if {$faults > 0} {
-    error "eco_route: $faults opens or unrouted pins on the changed and scratch nets"
-}

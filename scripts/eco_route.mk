@@ -5,10 +5,11 @@
 # so the router moves nothing else, and their new wiring is spliced into
 # the patched DEF. A branch net keeps its wiring and gains pins: each new
 # pin is routed on a scratch net to a port drawn over the net's own wire,
-# and that wiring is added to the net. The stage fails on a router marker
-# other than one between a branch net and its own scratch nets, on an
-# open, on new wiring outside ECO_ROUTE_LAYERS, on a held net whose wiring
-# comes back different, and on any marker or open in the spliced layout.
+# and that wiring, less what lies on the net's old metal, is added to the
+# net. The stage fails on a router marker other than one within a branch
+# net and its own scratch nets, on an open, on new wiring outside
+# ECO_ROUTE_LAYERS, on a held net whose wiring comes back different, and
+# on any marker or open in the spliced layout.
 ECO_ROUTE_DEF ?=
 ECO_ROUTE_NETS ?=
 ECO_ROUTE_BRANCHES ?=
@@ -22,7 +23,8 @@ ECO_ROUTE_FREE_MASKS ?= V1 M2 V2 M3 V3 M4
 TECH_LEF := $(firstword $(KIT_LEFS))
 KIT_LAYER_MAP ?= $(or $(PDK_ROOT),/opt/pdk)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 GDS_PYTHON := $(or $(PYTHON_EXE),python3)
-ECO_ROUTE_SCRIPTS := scripts/eco_splice.py flow/eco_route.tcl flow/eco_route_check.tcl $(WIRING_CHECK) $(KIT_SETTINGS)
+ECO_ROUTE_SCRIPTS := scripts/eco_splice.py flow/eco_route.tcl flow/eco_route_wiring.tcl flow/eco_route_check.tcl $(WIRING_CHECK) \
+	$(KIT_SETTINGS)
 
 # $(call eco_route,PATCHED_DEF,CHANGED_NETS,FOLDER,LEVEL,LAYERS,BRANCHES),
 # one shell command that writes FOLDER/LEVEL.def only once every check has
@@ -34,7 +36,11 @@ eco_route = rm -f $(3)/$(4).def && mkdir -p $(3) && \
 		$(addprefix --cell-lef ,$(filter-out $(TECH_LEF),$(KIT_LEFS))) --layers "$(5)" --out $(3)/1_held.def && \
 	{ $(call stage_environment,$(4)) STAGE_IN=$(3)/1_held.def STAGE_OUT=$(3)/2_route ROUTE_LAYERS="$(5)" \
 		$(call layout_within,flow/eco_route.tcl,$(3)/2_route.log,1800) || { tail -3 $(3)/2_route.log; false; }; } && \
-	python3 scripts/eco_splice.py splice --def $(1) --routed $(3)/2_route.def --drc $(3)/2_route_drc.rpt \
+	python3 scripts/eco_splice.py trim --def $(1) --routed $(3)/2_route.def $(call eco_branches,$(6)) --lef $(TECH_LEF) \
+		--layers "$(5)" --out $(3)/2_trim.def && \
+	{ $(call stage_environment,$(4)) STAGE_IN=$(3)/2_trim.def \
+		$(call layout_within,flow/eco_route_wiring.tcl,$(3)/2_trim.log,600) || { tail -3 $(3)/2_trim.log; false; }; } && \
+	python3 scripts/eco_splice.py splice --def $(1) --routed $(3)/2_trim.def --drc $(3)/2_route_drc.rpt \
 		--changed $(2) $(call eco_branches,$(6)) --lef $(TECH_LEF) --layers "$(5)" --out $(3)/3_splice.def && \
 	{ $(call stage_environment,$(4)) STAGE_IN=$(3)/3_splice.def STAGE_OUT=$(3)/4_check \
 		$(call layout_within,flow/eco_route_check.tcl,$(3)/4_check.log,600) || { tail -3 $(3)/4_check.log; false; }; } && \
@@ -106,8 +112,8 @@ eco-route-trial: $(ECO_TRIAL_DIR)/layers.txt
 # Each passes only when its bad input is rejected with the expected message.
 ECO_CASE_DIR := $(ECO_TRIAL_DIR)/case
 
-# A held net one nanometre wider on each side after the route, and a marker
-# in the router's report.
+# A held net one nanometre wider on each side after the route, a marker in
+# the router's report, and a changed net with a via and a wire on M5.
 check-eco-splice-case: $(ECO_TRIAL_DIR)/route/tap_group.def
 	mkdir -p $(ECO_CASE_DIR)
 	awk '!done && /^      \+ ROUTED M[0-9]+ [0-9]+ \(/ { $$4 += 2; print "      " $$0; done = 1; next } { print }' \
@@ -122,6 +128,15 @@ check-eco-splice-case: $(ECO_TRIAL_DIR)/route/tap_group.def
 		--drc $(ECO_CASE_DIR)/marker.rpt --changed $(ECO_TRIAL_DIR)/changed.txt --lef $(TECH_LEF) \
 		--out $(ECO_CASE_DIR)/marker_out.def > $(ECO_CASE_DIR)/marker.txt 2>&1
 	grep "router DRC: violation type: Short" $(ECO_CASE_DIR)/marker.txt
+	awk -v net=$$(head -1 $(ECO_TRIAL_DIR)/changed.txt) '/^NETS / { nets = 1 } nets && $$1 == "-" && $$2 == net { inside = 1 } \
+		inside && /;[ ]*$$/ { sub(/;[ ]*$$/, ""); print; print "      NEW M4 ( 1000 1000 ) VIA45"; \
+		print "      NEW M5 ( 1000 1000 ) ( 1000 2000 ) ;"; inside = 0; next } { print }' \
+		$(ECO_TRIAL_DIR)/route/2_route.def > $(ECO_CASE_DIR)/upper.def
+	! python3 scripts/eco_splice.py splice --def $(ECO_TRIAL_DIR)/patched.def --routed $(ECO_CASE_DIR)/upper.def \
+		--drc $(ECO_TRIAL_DIR)/route/2_route_drc.rpt --changed $(ECO_TRIAL_DIR)/changed.txt --lef $(TECH_LEF) \
+		--out $(ECO_CASE_DIR)/upper_out.def > $(ECO_CASE_DIR)/upper.txt 2>&1
+	grep "changed net $$(head -1 $(ECO_TRIAL_DIR)/changed.txt) has via VIA45 on" $(ECO_CASE_DIR)/upper.txt
+	grep "changed net $$(head -1 $(ECO_TRIAL_DIR)/changed.txt) has wire on M5" $(ECO_CASE_DIR)/upper.txt
 
 # M4 held although the route uses it, a layer map that is missing, and a
 # GDS cut short.
@@ -138,22 +153,28 @@ check-gds-layers-case: $(ECO_TRIAL_DIR)/base.gds $(ECO_TRIAL_DIR)/eco.gds
 	grep "cannot read $(ECO_CASE_DIR)/cut.gds" $(ECO_CASE_DIR)/cut.txt
 
 # A change that needs a held layer: one pair takes a net from an input port,
-# whose pin is on M5, so the route must leave M2 to M4.
+# whose pin is on M5, so the route must leave M2 to M4. The router either
+# reaches the pin through V4 and M5, which the splice refuses, or finds the
+# load's pin walled in by the held wiring and leaves the net open, which
+# the route's wiring check refuses. Either way no routed DEF is written.
 check-eco-route-case: $(ECO_TRIAL_BASE) $(ECO_ROUTE_SCRIPTS) scripts/eco_swap.py
 	mkdir -p $(ECO_CASE_DIR)/port
 	$(eco_swap) --port-pair --out $(ECO_CASE_DIR)/port/patched.def --changed $(ECO_CASE_DIR)/port/changed.txt
 	! ($(call eco_route,$(ECO_CASE_DIR)/port/patched.def,$(ECO_CASE_DIR)/port/changed.txt,$(ECO_CASE_DIR)/port,tap_group,$(ECO_ROUTE_LAYERS))) \
 		> $(ECO_CASE_DIR)/port.txt 2>&1
-	grep -E "has (via VIA45 on M5|wire on M5)" $(ECO_CASE_DIR)/port.txt
+	grep -E "has (via VIA45 on M5|wire on M5)|opens or unrouted pins on the changed and scratch nets" $(ECO_CASE_DIR)/port.txt
 	test ! -e $(ECO_CASE_DIR)/port/tap_group.def
 
 # Branches of the rounding change, from the held route of the ECO stage: a
 # branch net's held wiring one nanometre wider on each side after the
 # route; a marker between a branch net and its own scratch net, which is
-# excused, and one with another branch's scratch net, which is not; and
-# the spliced layout with the new wiring of one branch net taken out, an
-# open of that net in the check session. The unaltered route with no
-# marker must splice, so that each failure is the alteration's.
+# excused, and one with another branch's scratch net, which is not; a
+# marker of one scratch net alone, excused on its port and not elsewhere;
+# the trimmed route with the wiring of one scratch net taken out, an open
+# in the route's wiring check; and the spliced layout with the new wiring
+# of one branch net taken out, an open of that net in the check session.
+# The unaltered route with no marker must splice, so that each failure is
+# the alteration's.
 ECO_BRANCH_SOURCE ?= $(BUILD)/eco/tap_group
 ECO_BRANCH_ROUTE ?= $(ECO_BRANCH_SOURCE)/route
 ECO_BRANCH_CASE := $(ECO_CASE_DIR)/branch
@@ -162,7 +183,7 @@ eco_branch_splice = python3 scripts/eco_splice.py splice --def $(ECO_BRANCH_SOUR
 	--layers "$(ECO_ROUTE_LAYERS)" --out $(3)
 
 check-eco-branch-case: $(ECO_BRANCH_SOURCE)/1_eco.def $(ECO_BRANCH_SOURCE)/1_eco_nets.txt $(ECO_BRANCH_SOURCE)/1_eco_branches.txt \
-		$(ECO_BRANCH_ROUTE)/2_route.def $(ECO_ROUTE_SCRIPTS)
+		$(ECO_BRANCH_ROUTE)/1_held.def $(ECO_BRANCH_ROUTE)/2_route.def $(ECO_BRANCH_ROUTE)/2_trim.def $(ECO_ROUTE_SCRIPTS)
 	rm -rf $(ECO_BRANCH_CASE) && mkdir -p $(ECO_BRANCH_CASE)
 	: > $(ECO_BRANCH_CASE)/none.rpt
 	$(call eco_branch_splice,$(ECO_BRANCH_ROUTE)/2_route.def,$(ECO_BRANCH_CASE)/none.rpt,$(ECO_BRANCH_CASE)/spliced.def) \
@@ -185,6 +206,27 @@ check-eco-branch-case: $(ECO_BRANCH_SOURCE)/1_eco.def $(ECO_BRANCH_SOURCE)/1_eco
 	! $(call eco_branch_splice,$(ECO_BRANCH_ROUTE)/2_route.def,$(ECO_BRANCH_CASE)/other.rpt,$(ECO_BRANCH_CASE)/other_out.def) \
 		> $(ECO_BRANCH_CASE)/other.txt 2>&1 && \
 	grep "router DRC: violation type: Short srcs: net:$$net net:$${other}__branch1" $(ECO_BRANCH_CASE)/other.txt && \
+	spot=$$(awk -v port=$${net}__branch1 '$$1 == "-" && $$2 == port && $$4 == "NET" { inside = 1; next } \
+		inside && $$2 == "LAYER" { layer = $$3; dx = ($$5 + $$9) / 2; dy = ($$6 + $$10) / 2 } \
+		inside && $$2 == "FIXED" { printf "%.4f %.4f %s\n", ($$4 + dx) / 1000, ($$5 + dy) / 1000, layer; exit }' \
+		$(ECO_BRANCH_ROUTE)/1_held.def) && \
+	set -- $$spot && \
+	printf 'violation type: Tie\n\tsrcs: net:%s__branch1\n\tbbox = ( %s, %s ) - ( %s, %s ) on Layer %s\n' \
+		$$net $$1 $$2 $$1 $$2 $$3 > $(ECO_BRANCH_CASE)/lone.rpt && \
+	$(call eco_branch_splice,$(ECO_BRANCH_ROUTE)/2_route.def,$(ECO_BRANCH_CASE)/lone.rpt,$(ECO_BRANCH_CASE)/lone_out.def) \
+		> $(ECO_BRANCH_CASE)/lone.txt && \
+	grep "excused, within one branch net: violation type: Tie srcs: net:$${net}__branch1" $(ECO_BRANCH_CASE)/lone.txt && \
+	printf 'violation type: Tie\n\tsrcs: net:%s__branch1\n\tbbox = ( 1.0000, 1.0000 ) - ( 1.0000, 1.0000 ) on Layer %s\n' \
+		$$net $$3 > $(ECO_BRANCH_CASE)/astray.rpt && \
+	! $(call eco_branch_splice,$(ECO_BRANCH_ROUTE)/2_route.def,$(ECO_BRANCH_CASE)/astray.rpt,$(ECO_BRANCH_CASE)/astray_out.def) \
+		> $(ECO_BRANCH_CASE)/astray.txt 2>&1 && \
+	grep "router DRC: violation type: Tie srcs: net:$${net}__branch1" $(ECO_BRANCH_CASE)/astray.txt && \
+	awk -v scratch=$${net}__branch1 '$$1 == "-" && $$2 == scratch && $$3 == "(" { inside = 1 } \
+		inside && /^ *(\+ ROUTED|NEW) / { if (/;[ ]*$$/) { print "      ;"; inside = 0 } next } \
+		inside && /;[ ]*$$/ { inside = 0 } { print }' $(ECO_BRANCH_ROUTE)/2_trim.def > $(ECO_BRANCH_CASE)/unrouted.def && \
+	! ($(call stage_environment,tap_group) STAGE_IN=$(ECO_BRANCH_CASE)/unrouted.def \
+		$(call layout_within,flow/eco_route_wiring.tcl,$(ECO_BRANCH_CASE)/unrouted.log,600)) && \
+	grep "opens or unrouted pins on the changed and scratch nets" $(ECO_BRANCH_CASE)/unrouted.log && \
 	awk -v net=$$net '$$1 == "-" && $$2 == net { inside = 1 } \
 		inside && /^ *\+ ROUTED/ { blocks++ } inside && blocks > 1 && !/^ *;/ { next } \
 		inside && /;[ ]*$$/ { inside = 0 } { print }' $(ECO_BRANCH_CASE)/spliced.def > $(ECO_BRANCH_CASE)/cut.def && \

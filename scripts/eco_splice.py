@@ -881,6 +881,22 @@ def outside(definition, names):
     return [line for index, line in enumerate(definition.lines) if index not in skip]
 
 
+def write_replaced(definition, replacement, path):
+    """Writes the file with statements replaced: first line: (last line, text)."""
+    output = []
+    index = 0
+    while index < len(definition.lines):
+        if index in replacement:
+            last, text = replacement[index]
+            output.append(text)
+            index = last + 1
+        else:
+            output.append(definition.lines[index])
+            index += 1
+    with open(path, "w") as handle:
+        handle.write("\n".join(output))
+
+
 def branch_wiring(name, wiring, old_metal, technology, definition, where):
     """A scratch net's wiring as one ROUTED block of single wires, vias and
     patches, and the count of wires and patches left out because they lie
@@ -937,14 +953,36 @@ def wiring_text(blocks):
     return lines
 
 
-def own_branch(marker, owners):
+def own_branch(marker, owners, metal, units):
     """True for a marker whose sources are all nets of one branch net: the
-    net's held wiring and its scratch nets, or two of its scratch nets."""
+    net's held wiring and its scratch nets, or two of its scratch nets. A
+    marker of one scratch net alone counts only where its box lies on the
+    branch net's old metal, whose wire the splice leaves out."""
     sources = {word for line in marker if line.startswith("srcs:") for word in line.split()[1:]}
     if not sources or any(not word.startswith("net:") for word in sources):
         return False
     nets = {word[4:] for word in sources}
-    return len(nets) > 1 and all(net in owners for net in nets) and len({owners[net] for net in nets}) == 1
+    if not all(net in owners for net in nets) or len({owners[net] for net in nets}) != 1:
+        return False
+    if len(nets) > 1:
+        return True
+    owner = owners[nets.pop()]
+    box = marker_box(marker, units)
+    return box is not None and any(shape[0] == box[0] and shape[1] <= box[1] and shape[2] <= box[2] and
+                                   box[3] <= shape[3] and box[4] <= shape[4] for shape in metal.get(owner, ()))
+
+
+def marker_box(marker, units):
+    """A marker's box as (layer, x1, y1, x2, y2) in database units, or None."""
+    for line in marker:
+        words = [word for word in line.replace("(", " ").replace(")", " ").replace(",", " ").split() if word != "-"]
+        if words[:2] == ["bbox", "="] and len(words) == 9 and words[6:8] == ["on", "Layer"]:
+            try:
+                x1, y1, x2, y2 = (round(float(value) * units) for value in words[2:6])
+            except ValueError:
+                return None
+            return (words[8], min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+    return None
 
 
 def splice(args):
@@ -1114,9 +1152,11 @@ def splice(args):
     # ROUTER DRC REPORT
     # A marker between a branch net's held wiring and its own scratch nets
     # is excused: these are one net in the spliced layout, which the check
-    # session then judges with every marker failing.
+    # session then judges with every marker failing. So is a marker of a
+    # scratch net alone on its branch net's old metal, where the router drew
+    # the port over again and the splice keeps none of that wire.
     markers = drc_markers(args.drc)
-    excused = [marker for marker in markers if own_branch(marker, owners)]
+    excused = [marker for marker in markers if own_branch(marker, owners, metal, units)]
     markers = [marker for marker in markers if marker not in excused]
     faults.extend("router DRC: %s" % " ".join(marker) for marker in markers[:5])
     if len(markers) > 5:
@@ -1127,18 +1167,7 @@ def splice(args):
         raise SpliceError("; ".join(faults))
 
     # SPLICED DEF
-    output = []
-    index = 0
-    while index < len(patched.lines):
-        if index in replacement:
-            last, text = replacement[index]
-            output.append(text)
-            index = last + 1
-        else:
-            output.append(patched.lines[index])
-            index += 1
-    with open(args.out, "w") as handle:
-        handle.write("\n".join(output))
+    write_replaced(patched, replacement, args.out)
 
     # Read back: every line but the routed nets' is the patched DEF's own,
     # and each branch net has its pins, properties and old wiring as before.
@@ -1161,6 +1190,48 @@ def splice(args):
              len(expected), "" if not branches else
              " (%d excused within one branch net); %d wires and patches of scratch nets left out as drawn over "
              "old metal" % (len(excused), drawn_again)))
+
+
+# TRIM
+# The router draws each port over again as wire from where it lands, and a
+# later round that lands elsewhere can leave a stretch of that wire joined
+# to the net by the port alone. The splice keeps no wire or patch of a
+# scratch net that lies on its branch net's old metal, so the trimmed DEF
+# leaves them out too, and the route's wiring check judges what is spliced.
+def trim(args):
+    technology = Technology(args.lef)
+    patched = Definition(args.definition)
+    routed = Definition(args.routed)
+    branches = read_branches(args.branches) if args.branches else {}
+    metals = allowed_layers(technology, args.layers)[0]
+    patched_nets = {name: (start, last) for name, start, last in patched.statements["NETS"]}
+    metal = {}
+    for name in branches:
+        if name not in patched_nets:
+            raise SpliceError("branch net %s is missing from the patched DEF" % name)
+        net, connections, properties, wiring = parse_net(patched.words(*patched_nets[name]), args.definition)
+        metal[name] = set(net_metal(name, wiring, properties, patched, technology, metals))
+
+    replacement = {}
+    dropped = 0
+    for name, start, last in routed.statements["NETS"]:
+        owner = scratch_owner(name)
+        if owner not in branches:
+            continue
+        net, connections, properties, wiring = parse_net(routed.words(start, last), args.routed)
+        block, count = branch_wiring(name, wiring, metal[owner], technology, routed, args.routed)
+        if not count:
+            continue
+        head = "    - %s%s%s" % (name, "".join(" ( %s )" % " ".join(item) for item in connections),
+                                 "".join(" + %s" % " ".join(item) for item in properties))
+        replacement[start] = (last, "\n".join([head] + wiring_text([block] if block else []) + ["      ;"]))
+        dropped += count
+
+    write_replaced(routed, replacement, args.out)
+    names = {name for name, start, last in routed.statements["NETS"] if start in replacement}
+    if outside(Definition(args.out), names) != outside(routed, names):
+        raise SpliceError("%s differs from the routed DEF outside the trimmed scratch nets" % args.out)
+    print("eco_splice: %d wires and patches on old metal left out of %d scratch nets" % (dropped, len(replacement)))
 
 
 # CHECK OF THE SPLICED DEF
@@ -1199,13 +1270,20 @@ def main():
     command.add_argument("--lef", required=True, help="technology LEF")
     command.add_argument("--layers", default="M2 M4", help="lowest and highest routing layer of the changed nets")
     command.add_argument("--out", required=True)
+    command = commands.add_parser("trim", help="leave out scratch wiring on the old metal of branch nets")
+    command.add_argument("--def", dest="definition", required=True, help="patched DEF")
+    command.add_argument("--routed", required=True, help="DEF of the scratch session after the route")
+    command.add_argument("--branches", help="file of branch nets, each with its new pins")
+    command.add_argument("--lef", required=True, help="technology LEF")
+    command.add_argument("--layers", default="M2 M4", help="lowest and highest routing layer of the changed nets")
+    command.add_argument("--out", required=True)
     command = commands.add_parser("check", help="judge the DRC report of the spliced DEF")
     command.add_argument("--drc", required=True)
     command.add_argument("--changed", required=True)
     command.add_argument("--branches")
     args = parser.parse_args()
     try:
-        {"hold": hold, "splice": splice, "check": check}[args.command](args)
+        {"hold": hold, "splice": splice, "trim": trim, "check": check}[args.command](args)
     except SpliceError as error:
         print("eco_splice: %s" % error, file=sys.stderr)
         return 1
