@@ -4,12 +4,21 @@ import re
 import sys
 
 SPARE_PREFIX = "spare_"
+FAST_THRESHOLD = "SL"
 CELL_NAME = re.compile(r"^([A-Z][A-Z0-9]*?)x(\d*p?\d+)_(ASAP7_75t_(?:L|SL|R))$")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
 
 class MapError(Exception):
     pass
+
+
+def threshold_of(master):
+    """Threshold voltage of a library cell: its library suffix (L, SL or R)."""
+    match = CELL_NAME.match(master)
+    if not match:
+        raise MapError("no function in the cell name %s" % master)
+    return match.group(3).rsplit("_", 1)[1]
 
 
 def function_of(master):
@@ -189,6 +198,9 @@ def map_patch(cells, moves, places, masters, nets, reach):
             if reader in chosen:
                 groups.append([places[chosen[reader]]])
 
+        # A cell that the patch gives in the fast threshold voltage sits on a
+        # loop, so it takes a spare of that voltage wherever one is within
+        # reach, even where a slower one lies nearer.
         candidates = []
         for name, (kind, size) in spares.items():
             if kind != function or size < drive or name in taken:
@@ -197,6 +209,11 @@ def map_patch(cells, moves, places, masters, nets, reach):
             candidates.append((sum(spans), max(spans), name))
         if not candidates:
             raise MapError("no free spare %s (x%g or stronger) is left for %s" % (function, drive, cell["name"]))
+        flavour = threshold_of(cell["master"])
+        alike = [candidate for candidate in candidates
+                 if threshold_of(masters[candidate[2]]) == flavour and candidate[1] <= reach]
+        if flavour == FAST_THRESHOLD and alike:
+            candidates = alike
         _, span, spare = min(candidates)
         if span > reach:
             raise MapError("the best free spare %s for %s (%s) is %.1f um from the nearest pin of a net it joins, beyond the reach of %.1f um"
