@@ -36,8 +36,8 @@ eco_route = rm -f $(3)/$(4).def && mkdir -p $(3) && \
 		$(addprefix --cell-lef ,$(filter-out $(TECH_LEF),$(KIT_LEFS))) --layers "$(5)" --out $(3)/1_held.def && \
 	{ $(call stage_environment,$(4)) STAGE_IN=$(3)/1_held.def STAGE_OUT=$(3)/2_route ROUTE_LAYERS="$(5)" \
 		$(call layout_within,flow/eco_route.tcl,$(3)/2_route.log,1800) || { tail -3 $(3)/2_route.log; false; }; } && \
-	python3 scripts/eco_splice.py trim --def $(1) --routed $(3)/2_route.def $(call eco_branches,$(6)) --lef $(TECH_LEF) \
-		--layers "$(5)" --out $(3)/2_trim.def && \
+	python3 scripts/eco_splice.py trim --routed $(3)/2_route.def $(call eco_branches,$(6)) --lef $(TECH_LEF) \
+		--out $(3)/2_trim.def && \
 	{ $(call stage_environment,$(4)) STAGE_IN=$(3)/2_trim.def \
 		$(call layout_within,flow/eco_route_wiring.tcl,$(3)/2_trim.log,600) || { tail -3 $(3)/2_trim.log; false; }; } && \
 	python3 scripts/eco_splice.py splice --def $(1) --routed $(3)/2_trim.def --drc $(3)/2_route_drc.rpt \

@@ -1195,31 +1195,29 @@ def splice(args):
 # TRIM
 # The router draws each port over again as wire from where it lands, and a
 # later round that lands elsewhere can leave a stretch of that wire joined
-# to the net by the port alone. The splice keeps no wire or patch of a
-# scratch net that lies on its branch net's old metal, so the trimmed DEF
-# leaves them out too, and the route's wiring check judges what is spliced.
+# to the net by the port alone. The trimmed DEF leaves out every wire and
+# patch of a scratch net that lies within its own port, so the route's
+# wiring check reads the scratch nets as the splice joins them. Wire on the
+# branch net's old metal beyond the port stays: in the scratch layout it is
+# what joins a landing there to the port.
 def trim(args):
-    technology = Technology(args.lef)
-    patched = Definition(args.definition)
     routed = Definition(args.routed)
     branches = read_branches(args.branches) if args.branches else {}
-    metals = allowed_layers(technology, args.layers)[0]
-    patched_nets = {name: (start, last) for name, start, last in patched.statements["NETS"]}
-    metal = {}
-    for name in branches:
-        if name not in patched_nets:
-            raise SpliceError("branch net %s is missing from the patched DEF" % name)
-        net, connections, properties, wiring = parse_net(patched.words(*patched_nets[name]), args.definition)
-        metal[name] = set(net_metal(name, wiring, properties, patched, technology, metals))
+    technology = Technology(args.lef)
+    ports = {}
+    for name, start, last in routed.statements["PINS"]:
+        if scratch_owner(name) in branches:
+            ports[name] = set(port_rectangles(routed.words(start, last), args.routed))
 
     replacement = {}
     dropped = 0
     for name, start, last in routed.statements["NETS"]:
-        owner = scratch_owner(name)
-        if owner not in branches:
+        if scratch_owner(name) not in branches:
             continue
+        if name not in ports:
+            raise SpliceError("scratch net %s has no port in %s" % (name, args.routed))
         net, connections, properties, wiring = parse_net(routed.words(start, last), args.routed)
-        block, count = branch_wiring(name, wiring, metal[owner], technology, routed, args.routed)
+        block, count = branch_wiring(name, wiring, ports[name], technology, routed, args.routed)
         if not count:
             continue
         head = "    - %s%s%s" % (name, "".join(" ( %s )" % " ".join(item) for item in connections),
@@ -1231,7 +1229,7 @@ def trim(args):
     names = {name for name, start, last in routed.statements["NETS"] if start in replacement}
     if outside(Definition(args.out), names) != outside(routed, names):
         raise SpliceError("%s differs from the routed DEF outside the trimmed scratch nets" % args.out)
-    print("eco_splice: %d wires and patches on old metal left out of %d scratch nets" % (dropped, len(replacement)))
+    print("eco_splice: %d wires and patches within their ports left out of %d scratch nets" % (dropped, len(replacement)))
 
 
 # CHECK OF THE SPLICED DEF
@@ -1270,12 +1268,10 @@ def main():
     command.add_argument("--lef", required=True, help="technology LEF")
     command.add_argument("--layers", default="M2 M4", help="lowest and highest routing layer of the changed nets")
     command.add_argument("--out", required=True)
-    command = commands.add_parser("trim", help="leave out scratch wiring on the old metal of branch nets")
-    command.add_argument("--def", dest="definition", required=True, help="patched DEF")
+    command = commands.add_parser("trim", help="leave out the wiring that scratch nets draw within their ports")
     command.add_argument("--routed", required=True, help="DEF of the scratch session after the route")
     command.add_argument("--branches", help="file of branch nets, each with its new pins")
     command.add_argument("--lef", required=True, help="technology LEF")
-    command.add_argument("--layers", default="M2 M4", help="lowest and highest routing layer of the changed nets")
     command.add_argument("--out", required=True)
     command = commands.add_parser("check", help="judge the DRC report of the spliced DEF")
     command.add_argument("--drc", required=True)
