@@ -457,6 +457,11 @@ TERMINAL_STEP = 0.009                   # um, between the port ends tried
 # Reach of each layer's end-of-line and corner rules, with the overhang of
 # a via pad beyond the port's end, in um.
 TERMINAL_CLEARANCE = {"M2": 0.045, "M3": 0.048, "M4": 0.070}
+# A new via on the port must keep the cut spacing (0.034 um on V1 to V3) to
+# the net's own vias on the wire, which the router reads as another net's
+# in the scratch session. Centres 0.052 um apart meet it for 0.018 um cuts,
+# and the router may set its via up to 0.012 um beyond the port's end.
+TERMINAL_CUT_CLEARANCE = 0.066         # um, from an own via's centre to the port
 
 
 def read_branches(path):
@@ -673,29 +678,53 @@ class HeldMetal:
         return True
 
 
-def stretch(name, wire, held, units, clear=True):
-    """The longest port along a wire, TERMINAL_MARGIN inside its ends and,
-    unless clear is false, with its own ends clear of other nets' metal; or
-    None where it would be shorter than TERMINAL_LENGTH."""
+def stretch(name, wire, held, units, clear=True, cuts=()):
+    """The longest port along a wire, TERMINAL_MARGIN inside its ends and
+    TERMINAL_CUT_CLEARANCE from the centres of the net's own vias on it,
+    and, unless clear is false, with its own ends clear of other nets'
+    metal; or None where it would be shorter than TERMINAL_LENGTH."""
     layer, x1, y1, x2, y2 = wire
     margin = round(TERMINAL_MARGIN * units)
     step = round(TERMINAL_STEP * units)
     clearance = round(TERMINAL_CLEARANCE.get(layer, max(TERMINAL_CLEARANCE.values())) * units)
+    keep = round(TERMINAL_CUT_CLEARANCE * units)
     along = x2 - x1 > y2 - y1
     low, high = (x1 + margin, x2 - margin) if along else (y1 + margin, y2 - margin)
-    edges = []
-    for edge in list(range(low, high, step)) + [high]:
-        if along:
-            end = (layer, edge - clearance, y1 - clearance, edge + clearance, y2 + clearance)
-        else:
-            end = (layer, x1 - clearance, edge - clearance, x2 + clearance, edge + clearance)
-        if not clear or held.clear(end, name):
-            edges.append(edge)
-    if not edges or edges[-1] - edges[0] < round(TERMINAL_LENGTH * units):
+    pieces = [[low, high]]
+    for centre in sorted(x if along else y for x, y in cuts):
+        last = pieces[-1]
+        if centre - keep < last[1] and centre + keep > last[0]:
+            pieces[-1:] = [[last[0], centre - keep], [centre + keep, last[1]]]
+    best = None
+    for piece_low, piece_high in pieces:
+        if piece_high <= piece_low:
+            continue
+        edges = []
+        for edge in list(range(piece_low, piece_high, step)) + [piece_high]:
+            if along:
+                end = (layer, edge - clearance, y1 - clearance, edge + clearance, y2 + clearance)
+            else:
+                end = (layer, x1 - clearance, edge - clearance, x2 + clearance, edge + clearance)
+            if not clear or held.clear(end, name):
+                edges.append(edge)
+        if edges and (best is None or edges[-1] - edges[0] > best[1] - best[0]):
+            best = (edges[0], edges[-1])
+    if best is None or best[1] - best[0] < round(TERMINAL_LENGTH * units):
         return None
     if along:
-        return (layer, edges[0], y1, edges[-1], y2)
-    return (layer, x1, edges[0], x2, edges[-1])
+        return (layer, best[0], y1, best[1], y2)
+    return (layer, x1, best[0], x2, best[1])
+
+
+def own_cuts(path_vias, wire, technology, definition):
+    """Centres of the net's vias whose metal on the wire's layer lies on the
+    wire."""
+    layer, x1, y1, x2, y2 = wire
+    found = []
+    for via, via_layer, x, y, orient in path_vias:
+        if layer in via_layers(via, technology, definition) and x1 <= x <= x2 and y1 <= y <= y2:
+            found.append((x, y))
+    return found
 
 
 def branch_plan(definition, branches, cells, changed, technology, metals):
@@ -717,17 +746,22 @@ def branch_plan(definition, branches, cells, changed, technology, metals):
         if absent:
             raise SpliceError("branch net %s has no pin %s" % (name, " ".join(absent[0])))
         wires = []
+        vias = []
         for path in parse_wiring(name, wiring, definition.path):
+            vias.extend(path.vias)
             if path.layer in metals:
                 path.patches = []
                 wires.extend(path_rectangles(path, technology, definition.units, definition.nondefault_rules(),
                                              net_rule(properties), definition.path, name))
         if not wires:
             raise SpliceError("branch net %s has no wire on %s" % (name, " ".join(metals)))
-        ports = [port for port in (stretch(name, wire, held, definition.units) for wire in wires) if port]
+        cuts = {wire: own_cuts(vias, wire, technology, definition) for wire in wires}
+        ports = [port for port in (stretch(name, wire, held, definition.units, cuts=cuts[wire]) for wire in wires)
+                 if port]
         if not ports:
             crowded.append(name)
-            ports = [port for port in (stretch(name, wire, held, definition.units, False) for wire in wires) if port]
+            ports = [port for port in (stretch(name, wire, held, definition.units, False, cuts[wire]) for wire in wires)
+                     if port]
             ports = ports or [max(wires, key=lambda wire: (length(wire), wire))]
 
         terminals = {}
