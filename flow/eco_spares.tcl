@@ -75,7 +75,7 @@ proc move_load {instance pin old new} {
         error "eco_spares: no cell $instance"
     }
     set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $old} {
+    if {[$iterm getNet] eq "NULL" || [$iterm getNet] ne [$::block findNet $old]} {
         error "eco_spares: pin $instance/$pin is not on net $old"
     }
     attach $iterm [net_named $new]
@@ -146,7 +146,8 @@ set branched 0
 foreach name [lsort $touched_nets] {
     set net [$block findNet $name]
     set wire [$net getWire]
-    if {$held_branches && $wire ne "NULL" && [lsearch -exact $lost_nets $name] < 0 && [dict exists $upper_nets $name]} {
+    set plain [string map {\\ {}} $name]
+    if {$held_branches && $wire ne "NULL" && [lsearch -exact $lost_nets $name] < 0 && [dict exists $upper_nets $plain]} {
         puts $branch_file "$name [join [dict get $new_pins $name] { }]"
         incr branched
         continue
