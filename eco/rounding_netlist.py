@@ -12,6 +12,10 @@ VARIANCE_BITS = 33
 SQUARE_KEPT_BITS = 37
 SQUARE_TO_VARIANCE = 4          # square_p5 bit of dd[0]
 LIBRARY = "_ASAP7_75t_L"
+# A true-polarity operand may lie this much farther from the loop than its
+# complement, in um, before an inverter beside the loop serves it instead:
+# at about 0.7 ps a micron of branch wire, that is the delay of the inverter.
+OPERAND_DETOUR = 15.0
 INVERTERS = re.compile(r"^(INV|BUF|HB)")
 
 # Cells of one pipeline's patch: (name, master, {pin: term}, output term).
@@ -137,13 +141,16 @@ class Patch:
 
     def operand(self, label, value, near):
         """A net that carries the term in true polarity, nearest to the given
-        place. Where the base has only its complement, an inverter of the
-        patch makes it, once for every pipeline."""
+        place. Where the base has only its complement near the place, an
+        inverter of the patch makes it, once for every pipeline."""
         found, inverted = self.nets(value)
         found = [net for net in found if not net.startswith("1'b")]
-        if found:
-            return min(found, key=lambda net: (self.distance(net, near), net))
         inverted = [net for net in inverted if not net.startswith("1'b")]
+        if found:
+            nearest = min(found, key=lambda net: (self.distance(net, near), net))
+            if not inverted or self.distance(nearest, near) <= \
+                    min(self.distance(net, near) for net in inverted) + OPERAND_DETOUR * self.units:
+                return nearest
         if not inverted:
             raise logic.LogicError("%s: no net of the base netlist carries it" % label)
         name = "rounding_" + re.sub(r"[^a-z0-9]+", "_", label).strip("_")
