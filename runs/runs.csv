@@ -162,3 +162,14 @@ release_12_signoff,tap_group_eco,signoff,39.1,0.0,5.5,,0,61.1,3338.6,0,"SIGNOFF 
 release_12_signoff,torus_nme_eco,signoff,80.1,0.0,4.1,,0,53.0,2464.2,0,"SIGNOFF PASS; --release SIGNOFF PASS 31 passed; power 174.86 mW; masks V1-V3 M2-M4; GDS equal to the base's outside the partition"
 release_12_signoff,both,flat_timing,65.3,0.0,5.5,,,,,,"base revision; rounding revision setup +39.1 ps, hold +5.5 ps; insertion 446.6 ps; skew 71.2 ps; clock slew 66.5 ps (checks at ccb4bab)"
 release_12_signoff,all,signoff,,,,,,,,,"make signoff in a clean clone of b1be8e7: exit 2 in 79 minutes; four SIGNOFF PASS; checks 6 of 9 on both revisions (flat timing stopped on spare flops); 9 of 9 on both at ccb4bab"
+rounding_fast,tap_group_eco_fast,signoff,-8.7,-30.3,4.6,,0,,3341.3,,"build 0: base 9d70453, held route mended; 79 spares; 212 nets in full, 63 branched; 11 variance-loop endpoints miss"
+rounding_fast,tap_group_eco_fast,signoff,-5.2,-12.4,4.7,,0,,3341.3,,"build 1: SLVT patch cells on SLVT spares; 79 spares; 211 nets in full, 63 branched"
+rounding_fast,tap_group_eco,signoff,85.8,,4.7,,0,,3341.3,,"build 1 at 1.0 GHz"
+rounding_fast,tap_group,final,40.4,0.0,5.1,,617,,3351.4,,"build 2 base: low sums kept apart; die 7803.4 um2 over the goal; markers at the east RAM pins"
+rounding_fast,tap_group_eco,final,9.2,,5.3,,,,,,"build 2: spliced without the router's report, own extraction, measurement only; 70 spares"
+rounding_fast,tap_group,final,45.4,0.0,5.6,,0,,3346.6,,"build 3 base: gap-1 copy for the low sum, carries kept as nets"
+rounding_fast,tap_group_eco,final,-37.5,-165.4,5.6,,0,,3346.6,,"build 3: 85 spares; 218 nets in full, 68 branched; low sum in ripple full adders"
+rounding_fast,tap_group,signoff,43.7,,6.0,,0,,3347.3,,"build 4 base: 9d70453 RTL, pipeline 3 variance set moved by the operand rule"
+rounding_fast,tap_group,signoff,134.7,,6.0,,0,,3347.3,,"build 4 base at 1.0 GHz"
+rounding_fast,tap_group_eco_fast,signoff,4.4,0.0,6.0,,0,,3347.3,,"build 4: 81 spares; 217 nets in full, 61 branched; masks V1-V3 M2-M4; 40.42 mW"
+rounding_fast,tap_group_eco,signoff,95.4,,6.0,,0,,3347.3,,"build 4 at 1.0 GHz"

@@ -1,0 +1,245 @@
+Rounding revision at 1.1 GHz
+============================
+
+Release 1.3 builds every layout at the fast grade (0.909 ns) and signs it
+off at both grades. The rounding revision stays a metal-only change on the
+base partition's spares (specification, "Metal-only rounding change"), so
+it must now close its two update loops at 0.909 ns with spares alone. The
+first 1.3 base (commit 9d70453) met 0.909 ns with +35.2 ps of setup and
++5.3 ps of hold, and its rounding change did not route.
+
+Timing below is the sign-off's ``slack`` check (``signoff run
+signoff/tap_group_eco_fast.toml --only timing``, and ``tap_group_eco.toml``
+for 1.0 GHz) where it says so, and otherwise the flow's final report, which
+reads the same extraction. The carry slacks come from a timing session of
+our own on the final DEF and its extraction (func, slow corner, 0.909 ns),
+worst path through each carry net; it was not kept.
+
+The held route on the 1.3 base
+------------------------------
+
+The route stopped at its own wiring check::
+
+    eco_splice: 24120 nets held as special wiring (378672 rectangles and vias), 212 changed nets to route, 63 branch nets with 101 new pins on 97 scratch nets
+    Tie _11090___branch2 M4 (53.403, 55.152)
+    Error: eco_route.tcl, 45 eco_route: 1 opens or unrouted pins on the changed and scratch nets
+
+The branch itself was connected. The router draws every port over again as
+wire, from where it lands to both ends of the port. On the port of
+``_11090___branch2`` its rounds were clearing a cut-spacing marker against
+``net108`` and moved the landing, and a stretch of the first drawing
+(53.415 to 53.667 um on M4) stayed behind, joined to the net by the port
+alone. The router's report and ``check_wiring`` both call that a tie. The
+splice keeps none of this wire, so the check was judging metal that never
+reaches the layout. Taking the stretch out of the routed DEF cleared the
+fault, and a patch over the whole port did not.
+
+Three changes to the ECO route scripts came out of this and of the later
+bases:
+
+- The route's wiring check now reads a trimmed copy of the scratch layout
+  (``eco_splice.py trim``) with every wire and patch that lies within a
+  scratch net's own port left out. The first version trimmed all wire on
+  the branch net's old metal, which on the base of build 2 cut the link
+  from two landings beyond the port and showed the nets as open.
+- The splice excuses a router marker of one scratch net alone where its
+  box lies on the branch net's old metal, as it excused markers between a
+  branch net and its own scratch nets. The check of the spliced layout
+  still fails on every marker.
+- A port keeps 0.066 um from the centre of every via of its own net on the
+  wire. On the base of build 3 a port beside a VIA34 in the middle of
+  ``net764``'s wire let the router set a new VIA34 36 nm from it, a V3
+  cut-spacing marker within the net in the spliced layout.
+
+``make check-eco-route-case check-eco-branch-case check-eco-splice-case
+check-gds-layers-case`` passes on the final base. Its new failing cases:
+a lone tie marker excused on the port and refused 1 um away from it, the
+trimmed route with one scratch net's wiring taken out, and a changed net
+given a VIA45 and an M5 wire. On the 1.3 base the router no longer reaches
+the M5 port pin of the port case: the held wiring walls the load in
+(``DRT-9911``), and the route's wiring check refuses the open, so that case
+accepts either refusal.
+
+What limits the loops
+---------------------
+
+With the route mended, the change on the 9d70453 base (build 0) reads::
+
+    fail setup/func/SS: -0.0087 ns (at least 0), g_tap[3].u_pipe.gap1_stage[5]$_DFF_P_/QN to g_tap[3].u_pipe.variance_stage[6][25]$_DFF_P_/D; 11 of 7968 endpoints miss, by 0.03032 ns in all
+
+Every failing path runs from the gap-1 select through the operand mux and
+the low sum L to the base's carry bit 0, then through the spare XNOR2 of
+the patch into the variance adder. The mean carries gain slack, as in
+release 1.2. The variance carries lose 39 to 52 ps, on paths that had only
+38 to 50 ps in the base:
+
+- the XNOR2 itself, 26 ps in SLVT and 34 ps in LVT at its load;
+- the base carry's driver with the XNOR2 and the AO21 of bit 1 as loads
+  (OR3 of pipeline 1: 31.9 ps at 1.7 fF before, 37.5 ps at 3.0 fF after);
+- the half term's AOI22 on the low-sum bits, which slows the bit on the
+  path by a few picoseconds where a full adder's sum output drives it.
+
+Pipeline 3's variance carry cells had gone to generic cluster ``c4_3``,
+whose LVT cells lay 0.1 to 1 um nearer than its SLVT set.
+
+Builds
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - idea
+     - base (flow): setup / hold, cell area, die
+     - spares
+     - nets in full, branch nets
+     - 0.909 ns setup / hold
+     - 1.0 ns setup / hold
+   * - 0
+     - 9d70453 as built, held route mended
+     - +35.2 / +5.3 ps, 3,341.3 um2, 7,765.9 um2
+     - 79
+     - 212, 63
+     - -8.7 / +4.6 ps (sign-off)
+     - not run
+   * - 1
+     - SLVT patch cells take SLVT spares within reach
+     - as build 0
+     - 79
+     - 211, 63
+     - -5.2 / +4.7 ps (sign-off)
+     - +85.8 / +4.7 ps (sign-off)
+   * - 2
+     - RTL: both candidates' low sums built apart and chosen before the
+       carries
+     - +40.4 / +5.1 ps, 3,351.4 um2, 7,803.4 um2, 617 router markers
+     - 70
+     - 192, 77
+     - +9.2 / +5.3 ps (flow, forced splice)
+     - not run
+   * - 3
+     - RTL: the low sum's operand mux on a copy of the gap-1 register,
+       the carries kept as nets
+     - +45.4 / +5.6 ps, 3,346.6 um2, 7,771.2 um2
+     - 85
+     - 218, 68
+     - -37.5 / +5.6 ps (flow)
+     - not run
+   * - 4
+     - 9d70453 RTL, the scripts' fixes of builds 1 and 3 kept
+     - +43.7 / +6.0 ps, 3,347.3 um2, 7,765.9 um2
+     - 81
+     - 217, 61
+     - +4.4 / +6.0 ps (sign-off)
+     - +95.4 / +6.0 ps (sign-off)
+
+Build 1 (``eco/spare_map.py``): a patch cell that the patch gives in SLVT
+takes an SLVT spare wherever one lies within reach. Pipeline 3's worst
+carry path went from -8.7 to -3.9 ps, and pipeline 1, whose cells were
+already in its set, stayed at -5.2 ps. The spares cannot give more: a
+stronger XNOR2 is no faster at this load in the library's tables, and
+both its inputs have the same arcs.
+
+Build 2 kept the two low sums of the variance loop apart with ``keep``
+and muxed them by the gap-1 select ahead of the carries, so the carry path
+no longer waits for the operand mux. The base's variance carries rose to
+47 to 67 ps, and the change, spliced from its route with the router's
+report left out and timed for measurement only, came to +9.2 ps. It fails
+as a base: the second low sum adds 19 um2 to the synthesized netlist, the
+core grows by three sites and a row, and the die of 7,803.4 um2 is over
+the specification's 7,800 um2. In that core the east RAMs stood where an
+M5 track crosses each 24 nm pin stub 2 nm inside its outer end. The router
+then took 311 of their pins from M5, and each VIA45 came within 23 nm of
+the RAM's own supply shapes, 617 markers that five rounds did not clear.
+The 1.2 and 9d70453 bases had the track clear of the stub or at its inner
+end. A core width that puts the stubs between tracks would need one more
+site, and a die of 7,808.6 um2.
+
+Build 3 added one register per pipeline (``gap1_low_p5``, kept) to select
+the low sum's operand, and kept the carries as nets of their own. It added
+6 um2 to the synthesized netlist, kept the die under the goal and routed
+clean, and its variance carries had 56 to 91 ps. The change came to
+-37.5 ps. Synthesis had built the low sum, which now had slack, as a
+ripple of full adders, and pipeline 1's worst path runs through a FAx1 sum
+output that also drives the half term's AOI22 (92.6 ps at 2.6 fF). Its patch also
+showed that the patch script took a true-polarity mask bit 43 um from
+pipeline 0 rather than invert a copy beside the loop, beyond the spares'
+reach of 35 um.
+
+Build 4 keeps the base RTL of 9d70453 and the scripts' fixes: the SLVT
+rule of build 1, the route changes above, and the patch script's rule that
+an operand held true more than 15 um farther from the loop than its
+complement is made by an inverter beside the loop. On the global
+placement that rule took pipeline 3's square bit from an inverter beside
+the loop, so its variance set's anchor moved by about 0.7 um and the base
+was placed and repaired again. That base ends at +43.7 ps, and
+its variance carries have 44 to 70 ps against 38 to 50 ps in 9d70453. The
+change loses 39 to 52 ps on them, as before, and closes::
+
+    eco_splice: 217 changed nets and 61 branch nets (96 new pins, 92 scratch nets) routed on M2 to M4 with 1023 VIA12, 1239 VIA23, 481 VIA34; ...; router DRC markers 0 (92 excused within one branch net)
+    eco_splice: spliced DEF has 0 DRC markers, 0 of them on changed or branch nets
+    figures: period_ns=0.909 setup_slack_ns=0.004383 hold_slack_ns=0.006016
+    figures: period_ns=1 setup_slack_ns=0.095383 hold_slack_ns=0.006016
+
+The worst path runs from ``g_tap[3].u_pipe.gap1_stage[5]`` through
+``spare_variance3_XNOR2x1_1`` to ``variance_stage[6][32]``.
+
+Carries of build 4
+------------------
+
+Worst setup slack through each carry at 0.909 ns, base and change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pipeline
+     - mean carry
+     - variance bit 0
+     - variance bit 1
+   * - 0
+     - 97.1 / 111.5 ps
+     - 69.7 / 25.8 ps
+     - 79.4 / 43.3 ps
+   * - 1
+     - 77.2 / 95.8 ps
+     - 65.1 / 16.4 ps
+     - 79.8 / 42.8 ps
+   * - 2
+     - 79.4 / 123.2 ps
+     - 43.7 / 5.1 ps
+     - 71.3 / 29.4 ps
+   * - 3
+     - 58.2 / 86.8 ps
+     - 56.2 / 4.4 ps
+     - 73.4 / 34.3 ps
+
+The margin of build 4 is the base's, not the change's: the carries lose
+what they lost in builds 0 and 1, and the base's variance carries happen to
+start 6 to 25 ps higher. The builds of the spare stage's run record ("Spare
+cells in the base revision") moved by as much between bases whose spares
+differ only in place. Any later change of the base layout can take the
++4.4 ps away, so the change must be timed again at 0.909 ns on every new
+base.
+
+Build 4 otherwise
+-----------------
+
+``signoff run signoff/tap_group_eco_fast.toml --only
+frozen,placement,routing,antenna,drc,lvs,equiv,rtl,power,goals`` passed
+every group it ran (antenna N/A, as the kit has no antenna rules): cell
+area 3,347.3 um2, die 7,765.9 um2, power 40.42 mW against 41.4 mW, no cell
+added or moved. ``make gds-layers`` against the base GDS::
+
+    masks changed: M2 M3 M4 V1 V2 V3
+    masks unchanged: Active BOUNDARY GCut Gate LIG LISD LVT M1 M5 M6 Nselect Pselect SDT SLVT V0 V4 V5 fin well
+    PASS: only free masks changed (free: V1 M2 V2 M3 V3 M4)
+
+The base of build 4, ``--only timing``: +43.7 ps setup and +6.0 ps hold at
+0.909 ns (``tap_group_fast.toml``), +134.7 ps and +6.0 ps at 1.0 GHz
+(``tap_group.toml``).
+
+Not run: the whole sign-off of either grade, the top of either revision
+(neither ``torus_nme`` nor its rounding revision was built on this base),
+the masks of builds 0 to 3, and the slow-grade timing of builds 0, 2
+and 3. Build 2's figure is a measurement of a layout that failed its own
+route check on the base's markers.
