@@ -167,3 +167,14 @@ speed_trial,tap_group_eco,signoff,-51.9,-1026.0,5.5,,,,,,"1.2 layout at 0.909 ns
 speed_trial,torus_nme,signoff,2.1,0.0,4.2,,,,,,"1.2 layout at 0.909 ns, --only timing: own paths pass (collect +2.1 ps); min_period -1.2 ps on the 4 partition clock pins from the view's 910.2 ps"
 speed_trial,torus_nme_eco,signoff,2.1,0.0,4.1,,,,,,"1.2 layout at 0.909 ns, --only timing: own paths pass; min_period -52.3 ps on the 4 partition clock pins from the view's 961.3 ps"
 speed_trial,both,flat_timing,-1.2,-4.9,5.5,,,,,,"func at 0.909 ns, base revision; rounding revision setup -51.9 ps TNS -4118.6 ps, hold +5.5 ps; boundary +134.1 ps"
+rounding_fast,tap_group_eco_fast,signoff,-8.7,-30.3,4.6,,0,,3341.3,,"build 0: base 9d70453, held route mended; 79 spares; 212 nets in full, 63 branched; 11 variance-loop endpoints miss"
+rounding_fast,tap_group_eco_fast,signoff,-5.2,-12.4,4.7,,0,,3341.3,,"build 1: SLVT patch cells on SLVT spares; 79 spares; 211 nets in full, 63 branched"
+rounding_fast,tap_group_eco,signoff,85.8,,4.7,,0,,3341.3,,"build 1 at 1.0 GHz"
+rounding_fast,tap_group,final,40.4,0.0,5.1,,617,,3351.4,,"build 2 base: low sums kept apart; die 7803.4 um2 over the goal; markers at the east RAM pins"
+rounding_fast,tap_group_eco,final,9.2,,5.3,,,,,,"build 2: spliced without the router's report, own extraction, measurement only; 70 spares"
+rounding_fast,tap_group,final,45.4,0.0,5.6,,0,,3346.6,,"build 3 base: gap-1 copy for the low sum, carries kept as nets"
+rounding_fast,tap_group_eco,final,-37.5,-165.4,5.6,,0,,3346.6,,"build 3: 85 spares; 218 nets in full, 68 branched; low sum in ripple full adders"
+rounding_fast,tap_group,signoff,43.7,,6.0,,0,,3347.3,,"build 4 base: 9d70453 RTL, pipeline 3 variance set moved by the operand rule"
+rounding_fast,tap_group,signoff,134.7,,6.0,,0,,3347.3,,"build 4 base at 1.0 GHz"
+rounding_fast,tap_group_eco_fast,signoff,4.4,0.0,6.0,,0,,3347.3,,"build 4: 81 spares; 217 nets in full, 61 branched; masks V1-V3 M2-M4; 40.42 mW"
+rounding_fast,tap_group_eco,signoff,95.4,,6.0,,0,,3347.3,,"build 4 at 1.0 GHz"

@@ -457,6 +457,11 @@ TERMINAL_STEP = 0.009                   # um, between the port ends tried
 # Reach of each layer's end-of-line and corner rules, with the overhang of
 # a via pad beyond the port's end, in um.
 TERMINAL_CLEARANCE = {"M2": 0.045, "M3": 0.048, "M4": 0.070}
+# A new via on the port must keep the cut spacing (0.034 um on V1 to V3) to
+# the net's own vias on the wire, which the router reads as another net's
+# in the scratch session. Centres 0.052 um apart meet it for 0.018 um cuts,
+# and the router may set its via up to 0.012 um beyond the port's end.
+TERMINAL_CUT_CLEARANCE = 0.066         # um, from an own via's centre to the port
 
 
 def read_branches(path):
@@ -673,29 +678,53 @@ class HeldMetal:
         return True
 
 
-def stretch(name, wire, held, units, clear=True):
-    """The longest port along a wire, TERMINAL_MARGIN inside its ends and,
-    unless clear is false, with its own ends clear of other nets' metal; or
-    None where it would be shorter than TERMINAL_LENGTH."""
+def stretch(name, wire, held, units, clear=True, cuts=()):
+    """The longest port along a wire, TERMINAL_MARGIN inside its ends and
+    TERMINAL_CUT_CLEARANCE from the centres of the net's own vias on it,
+    and, unless clear is false, with its own ends clear of other nets'
+    metal; or None where it would be shorter than TERMINAL_LENGTH."""
     layer, x1, y1, x2, y2 = wire
     margin = round(TERMINAL_MARGIN * units)
     step = round(TERMINAL_STEP * units)
     clearance = round(TERMINAL_CLEARANCE.get(layer, max(TERMINAL_CLEARANCE.values())) * units)
+    keep = round(TERMINAL_CUT_CLEARANCE * units)
     along = x2 - x1 > y2 - y1
     low, high = (x1 + margin, x2 - margin) if along else (y1 + margin, y2 - margin)
-    edges = []
-    for edge in list(range(low, high, step)) + [high]:
-        if along:
-            end = (layer, edge - clearance, y1 - clearance, edge + clearance, y2 + clearance)
-        else:
-            end = (layer, x1 - clearance, edge - clearance, x2 + clearance, edge + clearance)
-        if not clear or held.clear(end, name):
-            edges.append(edge)
-    if not edges or edges[-1] - edges[0] < round(TERMINAL_LENGTH * units):
+    pieces = [[low, high]]
+    for centre in sorted(x if along else y for x, y in cuts):
+        last = pieces[-1]
+        if centre - keep < last[1] and centre + keep > last[0]:
+            pieces[-1:] = [[last[0], centre - keep], [centre + keep, last[1]]]
+    best = None
+    for piece_low, piece_high in pieces:
+        if piece_high <= piece_low:
+            continue
+        edges = []
+        for edge in list(range(piece_low, piece_high, step)) + [piece_high]:
+            if along:
+                end = (layer, edge - clearance, y1 - clearance, edge + clearance, y2 + clearance)
+            else:
+                end = (layer, x1 - clearance, edge - clearance, x2 + clearance, edge + clearance)
+            if not clear or held.clear(end, name):
+                edges.append(edge)
+        if edges and (best is None or edges[-1] - edges[0] > best[1] - best[0]):
+            best = (edges[0], edges[-1])
+    if best is None or best[1] - best[0] < round(TERMINAL_LENGTH * units):
         return None
     if along:
-        return (layer, edges[0], y1, edges[-1], y2)
-    return (layer, x1, edges[0], x2, edges[-1])
+        return (layer, best[0], y1, best[1], y2)
+    return (layer, x1, best[0], x2, best[1])
+
+
+def own_cuts(path_vias, wire, technology, definition):
+    """Centres of the net's vias whose metal on the wire's layer lies on the
+    wire."""
+    layer, x1, y1, x2, y2 = wire
+    found = []
+    for via, via_layer, x, y, orient in path_vias:
+        if layer in via_layers(via, technology, definition) and x1 <= x <= x2 and y1 <= y <= y2:
+            found.append((x, y))
+    return found
 
 
 def branch_plan(definition, branches, cells, changed, technology, metals):
@@ -717,17 +746,22 @@ def branch_plan(definition, branches, cells, changed, technology, metals):
         if absent:
             raise SpliceError("branch net %s has no pin %s" % (name, " ".join(absent[0])))
         wires = []
+        vias = []
         for path in parse_wiring(name, wiring, definition.path):
+            vias.extend(path.vias)
             if path.layer in metals:
                 path.patches = []
                 wires.extend(path_rectangles(path, technology, definition.units, definition.nondefault_rules(),
                                              net_rule(properties), definition.path, name))
         if not wires:
             raise SpliceError("branch net %s has no wire on %s" % (name, " ".join(metals)))
-        ports = [port for port in (stretch(name, wire, held, definition.units) for wire in wires) if port]
+        cuts = {wire: own_cuts(vias, wire, technology, definition) for wire in wires}
+        ports = [port for port in (stretch(name, wire, held, definition.units, cuts=cuts[wire]) for wire in wires)
+                 if port]
         if not ports:
             crowded.append(name)
-            ports = [port for port in (stretch(name, wire, held, definition.units, False) for wire in wires) if port]
+            ports = [port for port in (stretch(name, wire, held, definition.units, False, cuts[wire]) for wire in wires)
+                     if port]
             ports = ports or [max(wires, key=lambda wire: (length(wire), wire))]
 
         terminals = {}
@@ -881,6 +915,22 @@ def outside(definition, names):
     return [line for index, line in enumerate(definition.lines) if index not in skip]
 
 
+def write_replaced(definition, replacement, path):
+    """Writes the file with statements replaced: first line: (last line, text)."""
+    output = []
+    index = 0
+    while index < len(definition.lines):
+        if index in replacement:
+            last, text = replacement[index]
+            output.append(text)
+            index = last + 1
+        else:
+            output.append(definition.lines[index])
+            index += 1
+    with open(path, "w") as handle:
+        handle.write("\n".join(output))
+
+
 def branch_wiring(name, wiring, old_metal, technology, definition, where):
     """A scratch net's wiring as one ROUTED block of single wires, vias and
     patches, and the count of wires and patches left out because they lie
@@ -937,14 +987,36 @@ def wiring_text(blocks):
     return lines
 
 
-def own_branch(marker, owners):
+def own_branch(marker, owners, metal, units):
     """True for a marker whose sources are all nets of one branch net: the
-    net's held wiring and its scratch nets, or two of its scratch nets."""
+    net's held wiring and its scratch nets, or two of its scratch nets. A
+    marker of one scratch net alone counts only where its box lies on the
+    branch net's old metal, whose wire the splice leaves out."""
     sources = {word for line in marker if line.startswith("srcs:") for word in line.split()[1:]}
     if not sources or any(not word.startswith("net:") for word in sources):
         return False
     nets = {word[4:] for word in sources}
-    return len(nets) > 1 and all(net in owners for net in nets) and len({owners[net] for net in nets}) == 1
+    if not all(net in owners for net in nets) or len({owners[net] for net in nets}) != 1:
+        return False
+    if len(nets) > 1:
+        return True
+    owner = owners[nets.pop()]
+    box = marker_box(marker, units)
+    return box is not None and any(shape[0] == box[0] and shape[1] <= box[1] and shape[2] <= box[2] and
+                                   box[3] <= shape[3] and box[4] <= shape[4] for shape in metal.get(owner, ()))
+
+
+def marker_box(marker, units):
+    """A marker's box as (layer, x1, y1, x2, y2) in database units, or None."""
+    for line in marker:
+        words = [word for word in line.replace("(", " ").replace(")", " ").replace(",", " ").split() if word != "-"]
+        if words[:2] == ["bbox", "="] and len(words) == 9 and words[6:8] == ["on", "Layer"]:
+            try:
+                x1, y1, x2, y2 = (round(float(value) * units) for value in words[2:6])
+            except ValueError:
+                return None
+            return (words[8], min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+    return None
 
 
 def splice(args):
@@ -1114,9 +1186,11 @@ def splice(args):
     # ROUTER DRC REPORT
     # A marker between a branch net's held wiring and its own scratch nets
     # is excused: these are one net in the spliced layout, which the check
-    # session then judges with every marker failing.
+    # session then judges with every marker failing. So is a marker of a
+    # scratch net alone on its branch net's old metal, where the router drew
+    # the port over again and the splice keeps none of that wire.
     markers = drc_markers(args.drc)
-    excused = [marker for marker in markers if own_branch(marker, owners)]
+    excused = [marker for marker in markers if own_branch(marker, owners, metal, units)]
     markers = [marker for marker in markers if marker not in excused]
     faults.extend("router DRC: %s" % " ".join(marker) for marker in markers[:5])
     if len(markers) > 5:
@@ -1127,18 +1201,7 @@ def splice(args):
         raise SpliceError("; ".join(faults))
 
     # SPLICED DEF
-    output = []
-    index = 0
-    while index < len(patched.lines):
-        if index in replacement:
-            last, text = replacement[index]
-            output.append(text)
-            index = last + 1
-        else:
-            output.append(patched.lines[index])
-            index += 1
-    with open(args.out, "w") as handle:
-        handle.write("\n".join(output))
+    write_replaced(patched, replacement, args.out)
 
     # Read back: every line but the routed nets' is the patched DEF's own,
     # and each branch net has its pins, properties and old wiring as before.
@@ -1161,6 +1224,46 @@ def splice(args):
              len(expected), "" if not branches else
              " (%d excused within one branch net); %d wires and patches of scratch nets left out as drawn over "
              "old metal" % (len(excused), drawn_again)))
+
+
+# TRIM
+# The router draws each port over again as wire from where it lands, and a
+# later round that lands elsewhere can leave a stretch of that wire joined
+# to the net by the port alone. The trimmed DEF leaves out every wire and
+# patch of a scratch net that lies within its own port, so the route's
+# wiring check reads the scratch nets as the splice joins them. Wire on the
+# branch net's old metal beyond the port stays: in the scratch layout it is
+# what joins a landing there to the port.
+def trim(args):
+    routed = Definition(args.routed)
+    branches = read_branches(args.branches) if args.branches else {}
+    technology = Technology(args.lef)
+    ports = {}
+    for name, start, last in routed.statements["PINS"]:
+        if scratch_owner(name) in branches:
+            ports[name] = set(port_rectangles(routed.words(start, last), args.routed))
+
+    replacement = {}
+    dropped = 0
+    for name, start, last in routed.statements["NETS"]:
+        if scratch_owner(name) not in branches:
+            continue
+        if name not in ports:
+            raise SpliceError("scratch net %s has no port in %s" % (name, args.routed))
+        net, connections, properties, wiring = parse_net(routed.words(start, last), args.routed)
+        block, count = branch_wiring(name, wiring, ports[name], technology, routed, args.routed)
+        if not count:
+            continue
+        head = "    - %s%s%s" % (name, "".join(" ( %s )" % " ".join(item) for item in connections),
+                                 "".join(" + %s" % " ".join(item) for item in properties))
+        replacement[start] = (last, "\n".join([head] + wiring_text([block] if block else []) + ["      ;"]))
+        dropped += count
+
+    write_replaced(routed, replacement, args.out)
+    names = {name for name, start, last in routed.statements["NETS"] if start in replacement}
+    if outside(Definition(args.out), names) != outside(routed, names):
+        raise SpliceError("%s differs from the routed DEF outside the trimmed scratch nets" % args.out)
+    print("eco_splice: %d wires and patches within their ports left out of %d scratch nets" % (dropped, len(replacement)))
 
 
 # CHECK OF THE SPLICED DEF
@@ -1199,13 +1302,18 @@ def main():
     command.add_argument("--lef", required=True, help="technology LEF")
     command.add_argument("--layers", default="M2 M4", help="lowest and highest routing layer of the changed nets")
     command.add_argument("--out", required=True)
+    command = commands.add_parser("trim", help="leave out the wiring that scratch nets draw within their ports")
+    command.add_argument("--routed", required=True, help="DEF of the scratch session after the route")
+    command.add_argument("--branches", help="file of branch nets, each with its new pins")
+    command.add_argument("--lef", required=True, help="technology LEF")
+    command.add_argument("--out", required=True)
     command = commands.add_parser("check", help="judge the DRC report of the spliced DEF")
     command.add_argument("--drc", required=True)
     command.add_argument("--changed", required=True)
     command.add_argument("--branches")
     args = parser.parse_args()
     try:
-        {"hold": hold, "splice": splice, "check": check}[args.command](args)
+        {"hold": hold, "splice": splice, "trim": trim, "check": check}[args.command](args)
     except SpliceError as error:
         print("eco_splice: %s" % error, file=sys.stderr)
         return 1
