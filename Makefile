@@ -108,7 +108,7 @@ stage_environment = FLOW_DIR=flow KIT_SETTINGS=$(KIT_SETTINGS) LEVEL=$(1) LEVEL_
 	SDC=constraints/$(1)_$(or $(2),func).sdc
 
 define stage_rule
-$(BUILD)/$(1)/$(3)_$(2).odb: $(4) flow/$(2).tcl flow/open.tcl flow/save.tcl flow/settings/$(1).tcl $(KIT_SETTINGS) constraints/$(1)_func.sdc $(GRADE_SOURCE) $$($(1)_VIEWS)
+$(BUILD)/$(1)/$(3)_$(2).odb: $(4) flow/$(2).tcl flow/open.tcl flow/loop_margin.tcl flow/save.tcl flow/settings/$(1).tcl $(KIT_SETTINGS) constraints/$(1)_func.sdc $(GRADE_SOURCE) $$($(1)_VIEWS)
 	$$(call stage_environment,$(1)) SPARE_ANCHORS=$$($(1)_SPARE_ANCHORS) STAGE_IN=$(4) STAGE_OUT=$(BUILD)/$(1)/$(3)_$(2) \
 		$$(call layout,flow/$(2).tcl,$(BUILD)/$(1)/$(3)_$(2).log)
 
@@ -118,7 +118,7 @@ endef
 # From the clock tree on, each stage reads both corners and may be stopped
 # after its time, in seconds.
 define routed_stage_rule
-$(BUILD)/$(1)/$(3)_$(2).odb: $(4) flow/$(2).tcl $(5) flow/open_corners.tcl flow/save.tcl flow/settings/$(1).tcl $(KIT_SETTINGS) constraints/$(1)_func.sdc $(GRADE_SOURCE) $$($(1)_VIEWS)
+$(BUILD)/$(1)/$(3)_$(2).odb: $(4) flow/$(2).tcl $(5) flow/open_corners.tcl flow/loop_margin.tcl flow/save.tcl flow/settings/$(1).tcl $(KIT_SETTINGS) constraints/$(1)_func.sdc $(GRADE_SOURCE) $$($(1)_VIEWS)
 	$$(call stage_environment,$(1)) $(6) STAGE_IN=$(4) STAGE_OUT=$(BUILD)/$(1)/$(3)_$(2) \
 		$$(call layout_within,flow/$(2).tcl,$(BUILD)/$(1)/$(3)_$(2).log,$(7))
 
@@ -128,6 +128,7 @@ endef
 
 define level_stages
 $(call stage_rule,$(1),floorplan,1,$(BUILD)/$(1)/synth/$(1).v)
+$(BUILD)/$(1)/1_floorplan.odb: $(wildcard flow/floorplan_$(1).tcl)
 $(call stage_rule,$(1),power_grid,2,$(BUILD)/$(1)/1_floorplan.odb)
 $(call stage_rule,$(1),scan_swap,3,$(BUILD)/$(1)/2_power_grid.odb)
 $(call stage_rule,$(1),global_place,4,$(BUILD)/$(1)/3_scan_swap.odb)

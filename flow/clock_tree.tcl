@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/open_corners.tcl
+source $::env(FLOW_DIR)/loop_margin.tcl
 set_dont_use $dont_use_cells
 
 proc location {iterm} {
@@ -208,7 +209,7 @@ report_clock_skew
 # buffers added on the estimates here were partly margin that sign-off did
 # not need.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_with_loop_margin $setup_margin
 detailed_placement
 check_placement
 

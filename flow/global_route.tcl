@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/open_corners.tcl
+source $::env(FLOW_DIR)/loop_margin.tcl
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
@@ -16,7 +17,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 source $::env(REPAIR_DESIGN_SETTINGS)
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_with_loop_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_OUT)_congestion.rpt
 check_placement

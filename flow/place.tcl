@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/loop_margin.tcl
 set_dont_use $dont_use_cells
 
 # DESIGN RULES
@@ -11,7 +12,7 @@ detailed_placement
 # Ideal clocks at the slow corner, with uncertainty and derates. Hold waits
 # for the clock tree.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_with_loop_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/open_corners.tcl
+source $::env(FLOW_DIR)/loop_margin.tcl
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
@@ -26,7 +27,7 @@ global_route -start_incremental
 remove_fillers
 if {$repair_mode eq "func"} {
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
+    repair_setup_with_loop_margin $setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}$hold_repair_options
 

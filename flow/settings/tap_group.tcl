@@ -36,6 +36,11 @@ set scan_fanout 24
 set place_density 0.62
 set max_utilization 0.70
 set setup_margin 0
+# The rounding revision's spares cost the variance carries 39 to 56 ps and
+# the mean carry up to 45 ps at 0.909 ns (run record "Rounding revision at
+# 1.1 GHz"), so setup repair keeps 60 ps more on the update loops.
+set loop_registers {u_pipe\.(variance_stage\[6\]|mean_stage\[4\])\[}
+set loop_setup_uncertainty 90           ;# ps at their clock pins, against 30
 
 # SPARE CELLS
 set spare_pitch 15.0                    ;# um between generic clusters
