@@ -9,9 +9,9 @@ detailed_placement
 
 # SETUP
 # Ideal clocks at the slow corner, with uncertainty and derates. Hold waits
-# for the clock tree.
+# for the clock tree. The level's scope and margin are in its settings.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $place_setup_margin {*}[dict get $setup_repair_scopes $place_repair_scope]
 detailed_placement
 optimize_mirroring
 check_placement

@@ -36,6 +36,13 @@ set scan_fanout 24
 set place_density 0.62
 set max_utilization 0.70
 set setup_margin 0
+# The setup repair after placement changes only the paths under its aim.
+# Sizing the whole partition for slack and area, with no end under the aim,
+# gave results that moved with the spares' places (run record "Placement
+# repair: outcome from its inputs"). Paths repaired only to the aim lose
+# more in the clock tree, which the margin covers.
+set place_repair_scope failing
+set place_setup_margin 40               ;# ps
 
 # SPARE CELLS
 set spare_pitch 15.0                    ;# um between generic clusters
