@@ -162,3 +162,11 @@ release_12_signoff,tap_group_eco,signoff,39.1,0.0,5.5,,0,61.1,3338.6,0,"SIGNOFF 
 release_12_signoff,torus_nme_eco,signoff,80.1,0.0,4.1,,0,53.0,2464.2,0,"SIGNOFF PASS; --release SIGNOFF PASS 31 passed; power 174.86 mW; masks V1-V3 M2-M4; GDS equal to the base's outside the partition"
 release_12_signoff,both,flat_timing,65.3,0.0,5.5,,,,,,"base revision; rounding revision setup +39.1 ps, hold +5.5 ps; insertion 446.6 ps; skew 71.2 ps; clock slew 66.5 ps (checks at ccb4bab)"
 release_12_signoff,all,signoff,,,,,,,,,"make signoff in a clean clone of b1be8e7: exit 2 in 79 minutes; four SIGNOFF PASS; checks 6 of 9 on both revisions (flat timing stopped on spare flops); 9 of 9 on both at ccb4bab"
+repair_outcome,tap_group,place,44.0,0.0,,,,59.5,3236.7,,"before (9d70453), base input; eleven near-identical inputs: cell area 3234.7 to 3247.0, setup 41.6 to 53.0"
+repair_outcome,tap_group,final,35.2,0.0,5.3,,0,60.9,3341.3,,"before, base input; eleven inputs: cell area 3339.6 to 3350.0, setup 33.3 to 51.4, hold 5.0 to 5.5; power 40.408 mW"
+repair_outcome,tap_group,place,47.0,0.0,,,,59.6,3244.4,,"trial, failing paths only at a 30 ps margin, base input; eleven inputs: setup 47.0 to 47.8"
+repair_outcome,tap_group,final,37.1,0.0,5.3,,0,61.0,3350.1,,"trial at 30 ps, base input; eleven inputs: setup 31.1 to 45.5 (mean 38.4), cell area 3338.6 to 3359.6"
+repair_outcome,tap_group,place,56.7,0.0,,,,59.6,3244.4,,"after (5945a45), failing paths only at a 40 ps margin, base input; eleven inputs: cell area 3244.2 to 3244.4, setup 55.7 to 57.8"
+repair_outcome,tap_group,final,42.3,0.0,5.2,,0,61.0,3349.3,,"after, base input; eleven inputs: cell area 3348.0 to 3352.1, setup 37.8 to 50.0, hold 5.0 to 6.6; power 40.420 mW"
+repair_outcome,torus_nme,final,44.3,0.0,5.5,,524,53.0,2474.4,,"before, on the partition views of 9d70453; 1490 post-route hold buffers"
+repair_outcome,torus_nme,final,46.8,0.0,5.2,,537,53.0,2487.1,,"after, on the new partition views, synthesized again; 2021 post-route hold buffers; placement unchanged on the same input"
