@@ -170,6 +170,10 @@ Open and unchecked
   2,487.1 um2, post-route hold buffers 1,490 to 2,021, in the flow's own
   report. The top was synthesized again on the new views, so this is not a
   near-identical pair, and the rise in hold buffers was not traced.
+- The rounding revision's route with held wiring (``make
+  gds-eco-tap_group``) stops on both bases at 1.1 GHz. On the old base it
+  leaves one open pin, on the new one five router markers at two places.
+  The patch takes 79 of the 608 spares on both. This was not pursued here.
 - Only the power and placement groups of the sign-off ran, at the fast
   grade and on the base input. Timing, the standard grade, the rounding
   revision and every other group were not run on the new layout.
