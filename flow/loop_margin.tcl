@@ -4,7 +4,7 @@
 # the spares take. Setup repair therefore sees a larger uncertainty at the
 # clock pins of the registers that loop_registers matches (a regular
 # expression). Timing reports, views and sign-off see the constraints alone.
-proc repair_setup_with_loop_margin {margin} {
+proc repair_setup_with_loop_margin {margin args} {
     global loop_registers loop_setup_uncertainty
     set pins {}
     if {[info exists loop_registers]} {
@@ -19,7 +19,7 @@ proc repair_setup_with_loop_margin {margin} {
         set_clock_uncertainty -setup $loop_setup_uncertainty $pins
         puts "loop_margin: setup uncertainty $loop_setup_uncertainty ps at [llength $pins] loop register clock pins"
     }
-    repair_timing -setup -setup_margin $margin
+    repair_timing -setup -setup_margin $margin {*}$args
     if {$pins ne {}} {
         unset_clock_uncertainty -setup $pins
     }

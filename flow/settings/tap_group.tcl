@@ -42,6 +42,14 @@ set setup_margin 0
 set loop_registers {u_pipe\.(variance_stage\[6\]|mean_stage\[4\])\[}
 set loop_setup_uncertainty 90           ;# ps at their clock pins, against 30
 
+# The setup repair after placement changes only the paths under its aim.
+# Sizing the whole partition for slack and area, with no end under the aim,
+# gave results that moved with the spares' places (run record "Placement
+# repair: outcome from its inputs"). Paths repaired only to the aim lose
+# more in the clock tree, which the margin covers.
+set place_repair_scope failing
+set place_setup_margin 40               ;# ps
+
 # SPARE CELLS
 set spare_pitch 15.0                    ;# um between generic clusters
 set spare_sets [list mean $spare_mean_mix variance $spare_variance_mix]   ;# by loop, at the patch's anchors
