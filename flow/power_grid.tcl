@@ -44,13 +44,15 @@ if {$grid_top_layer eq "M9"} {
 # RAM GRID
 # The RAM's supply pins run across it on M4, so denser M5 straps cross them
 # and reach up to the M6 straps. At the top the queue RAMs stand in the
-# corner farthest from the VDD bumps, so their own M7 straps also join the
-# M6 straps over them to M8.
+# corner farthest from the VDD bumps, so they get M6 straps of their own at
+# the M5 pitch, which replace the core's M6 over them, and M7 straps that
+# join these to M8.
 define_pdn_grid -name ram -macro -cells $ram_master -grid_over_boundary
 add_pdn_stripe -grid ram -layer M5 {*}$ram_strap_m5
 add_pdn_connect -grid ram -layers {M4 M5}
 add_pdn_connect -grid ram -layers {M5 M6}
 if {$grid_top_layer eq "M9"} {
+    add_pdn_stripe -grid ram -layer M6 {*}$ram_strap_m6
     add_pdn_stripe -grid ram -layer M7 {*}$ram_strap_m7
     add_pdn_connect -grid ram -layers {M6 M7} -cut_pitch $via_pitch_m6_m7
     add_pdn_connect -grid ram -layers {M7 M8} -cut_pitch $via_pitch_m7_m8

@@ -27,14 +27,19 @@ set pin_sides {pix_* left cfg_phase left cand_* right * bottom}   ;# port patter
 set grid_top_layer M9
 set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
-set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set strap_m7 {-width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0}
+# M6 at its widest and M7 at the M6 pitch in the south strip add to M8 and
+# M9 on the way from the bumps to the queue RAMs in the south-east corner.
+set strap_m6 {-width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set strap_m7 {-width 0.544 -spacing 0.192 -pitch 5.4 -offset 2.0}
 # M8 and M9 are as wide as the kit allows, at a pitch that divides the bump
 # pitch of 50 um, so every pad covers three M9 straps of its net.
 set strap_m8 {-width 2.0 -spacing 1.0 -pitch 6.25 -offset 1.0}
 set strap_m9 {-width 2.0 -spacing 1.0 -pitch 6.25 -offset 1.0}
 set partition_strap_m7 {-width 0.544 -spacing 0.192 -pitch 5.4 -offset 2.0}
-set ram_strap_m5 {-width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3}
+# Over the queue RAMs the straps tighten and widen, because the IR check
+# draws each RAM's current at the middle of its M4 pins.
+set ram_strap_m5 {-width 0.312 -spacing 0.072 -pitch 1.08 -offset 0.4}
+set ram_strap_m6 {-width 0.416 -spacing 0.096 -pitch 1.08 -offset 0.489}
 set ram_strap_m7 {-width 0.544 -spacing 0.192 -pitch 2.7 -offset 0.5}
 set via_pitch_m6_m7 {0.34 0.08}
 set via_pitch_m7_m8 0.234
