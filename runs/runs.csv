@@ -162,3 +162,11 @@ release_12_signoff,tap_group_eco,signoff,39.1,0.0,5.5,,0,61.1,3338.6,0,"SIGNOFF 
 release_12_signoff,torus_nme_eco,signoff,80.1,0.0,4.1,,0,53.0,2464.2,0,"SIGNOFF PASS; --release SIGNOFF PASS 31 passed; power 174.86 mW; masks V1-V3 M2-M4; GDS equal to the base's outside the partition"
 release_12_signoff,both,flat_timing,65.3,0.0,5.5,,,,,,"base revision; rounding revision setup +39.1 ps, hold +5.5 ps; insertion 446.6 ps; skew 71.2 ps; clock slew 66.5 ps (checks at ccb4bab)"
 release_12_signoff,all,signoff,,,,,,,,,"make signoff in a clean clone of b1be8e7: exit 2 in 79 minutes; four SIGNOFF PASS; checks 6 of 9 on both revisions (flat timing stopped on spare flops); 9 of 9 on both at ccb4bab"
+top_ir_fast,torus_nme,global_route,19.1,0.0,,0,,,,,"base at 9d70453, fast grade; 7 gcell edges over the adjusted capacity with free tracks left"
+top_ir_fast,torus_nme,detailed_route,,,,,530,,,,"base; every marker on the queue RAMs' west-edge pins, RAMs at x = 394.372 um"
+top_ir_fast,torus_nme,final,44.3,0.0,5.5,,524,53.0,2474.4,,"base; IR at 1.1 GHz 2.58% VDD (18.1 mV at the even queue RAM), 1.94% VSS; at 1.0 GHz 2.35% and 1.76%; partitions at their own runs' 40.41 and 36.78 mW"
+top_ir_fast,torus_nme,global_route,35.7,0.0,,0,,,,,"RAM M5 0.312 um and own M6 0.416 um at 1.08 um, strip M6 0.544 um, strip M7 at 5.4 um; 35 gcell edges over the adjusted capacity with free tracks left"
+top_ir_fast,torus_nme,detailed_route,,,,,523,,,,"new grid; every marker on the queue RAMs' west-edge pins"
+top_ir_fast,torus_nme,final,43.5,0.0,5.5,,534,53.0,2475.3,,"new grid; IR at 1.1 GHz 2.16% VDD (15.1 mV at the even queue RAM), 1.92% VSS (13.4 mV); at 1.0 GHz 1.97% and 1.74%; power 191.95 and 174.72 mW"
+top_ir_fast,torus_nme_fast,signoff,,,,,,,,1,"--only grid,routing,drc on the new grid: grid passed; routing (127 shorts on M4) and drc (one V5.S.1-2-3) failed only at the RAM pins; 100970 markers in rules that stock blocks break, 62672 in release 1.2"
+top_ir_fast,torus_nme,detailed_route,,,,,0,,,,"scratch build, new grid with the RAMs at x = 394.366 um (floorplan not changed in the project); 26 gcell edges over the adjusted capacity with free tracks left"
