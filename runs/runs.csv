@@ -186,3 +186,11 @@ repair_outcome,tap_group,place,56.7,0.0,,,,59.6,3244.4,,"after (5945a45), failin
 repair_outcome,tap_group,final,42.3,0.0,5.2,,0,61.0,3349.3,,"after, base input; eleven inputs: cell area 3348.0 to 3352.1, setup 37.8 to 50.0, hold 5.0 to 6.6; power 40.420 mW"
 repair_outcome,torus_nme,final,44.3,0.0,5.5,,524,53.0,2474.4,,"before, on the partition views of 9d70453; 1490 post-route hold buffers"
 repair_outcome,torus_nme,final,46.8,0.0,5.2,,537,53.0,2487.1,,"after, on the new partition views, synthesized again; 2021 post-route hold buffers; placement unchanged on the same input"
+top_ir_fast,torus_nme,global_route,19.1,0.0,,0,,,,,"base at 9d70453, fast grade; 7 gcell edges over the adjusted capacity with free tracks left"
+top_ir_fast,torus_nme,detailed_route,,,,,530,,,,"base; every marker on the queue RAMs' west-edge pins, RAMs at x = 394.372 um"
+top_ir_fast,torus_nme,final,44.3,0.0,5.5,,524,53.0,2474.4,,"base; IR at 1.1 GHz 2.58% VDD (18.1 mV at the even queue RAM), 1.94% VSS; at 1.0 GHz 2.35% and 1.76%; partitions at their own runs' 40.41 and 36.78 mW"
+top_ir_fast,torus_nme,global_route,35.7,0.0,,0,,,,,"RAM M5 0.312 um and own M6 0.416 um at 1.08 um, strip M6 0.544 um, strip M7 at 5.4 um; 35 gcell edges over the adjusted capacity with free tracks left"
+top_ir_fast,torus_nme,detailed_route,,,,,523,,,,"new grid; every marker on the queue RAMs' west-edge pins"
+top_ir_fast,torus_nme,final,43.5,0.0,5.5,,534,53.0,2475.3,,"new grid; IR at 1.1 GHz 2.16% VDD (15.1 mV at the even queue RAM), 1.92% VSS (13.4 mV); at 1.0 GHz 1.97% and 1.74%; power 191.95 and 174.72 mW"
+top_ir_fast,torus_nme_fast,signoff,,,,,,,,1,"--only grid,routing,drc on the new grid: grid passed; routing (127 shorts on M4) and drc (one V5.S.1-2-3) failed only at the RAM pins; 100970 markers in rules that stock blocks break, 62672 in release 1.2"
+top_ir_fast,torus_nme,detailed_route,,,,,0,,,,"scratch build, new grid with the RAMs at x = 394.366 um (floorplan not changed in the project); 26 gcell edges over the adjusted capacity with free tracks left"
