@@ -48,6 +48,51 @@ set die_lx [expr {[$die xMin] / double($dbu)}]
 set die_ly [expr {[$die yMin] / double($dbu)}]
 set die_ux [expr {[$die xMax] / double($dbu)}]
 set die_uy [expr {[$die yMax] / double($dbu)}]
+
+# RAM PIN ACCESS
+# A RAM's pins are short M4 stubs at its edge, reached from M5 only where an
+# M5 track runs over them. A RAM flush with a core edge lands wherever the
+# core's size puts that edge, and some places left no track on the stubs
+# (router markers at every pin). [ram_x_on_track X SIDE MASTER] moves a RAM
+# away from the edge by less than a track pitch, so that a track centre
+# lies ram_pin_track_inset um inside its pins from the RAM's outer edge.
+# SIDE is west for a RAM flush with the west edge (mirrored, pins east) and
+# east for one flush with the east edge (pins west).
+proc ram_x_on_track {x side master} {
+    global block dbu ram_pin_track_inset
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+    set tracks [lsort -integer [$grid getGridX]]
+    set width [$master getWidth]
+    set origin [expr {round($x * $dbu)}]
+    set inset [expr {round($ram_pin_track_inset * $dbu)}]
+    if {$side eq "east"} {
+        # Pins at the RAM's west edge: the nearest track at or west of the
+        # pin's aim gives the largest x that stays within the core.
+        set aim [expr {$origin + $inset}]
+        set best {}
+        foreach track $tracks {
+            if {$track <= $aim} {
+                set best $track
+            }
+        }
+        set moved [expr {$best - $inset}]
+    } else {
+        # Pins at the RAM's east edge: the nearest track at or east of the aim.
+        set aim [expr {$origin + $width - $inset}]
+        set best {}
+        foreach track [lreverse $tracks] {
+            if {$track >= $aim} {
+                set best $track
+            }
+        }
+        set moved [expr {$best + $inset - $width}]
+    }
+    if {$best eq {}} {
+        error "floorplan: no M5 track near the pins of a RAM at x $x"
+    }
+    return [expr {$moved / double($dbu)}]
+}
+
 source $::env(FLOW_DIR)/floorplan_$level.tcl
 
 source $::env(FLOW_DIR)/save.tcl

@@ -16,9 +16,11 @@ foreach side $ram_stacks names $stacks {
         set y [expr {$y - $ram_height}]
         set y [expr {$core_ly + floor(($y - $core_ly) / $row_height) * $row_height}]
         if {$side eq "west"} {
-            place_macro -macro_name $name -location [list $core_lx $y] -orientation MY
+            set x [ram_x_on_track $core_lx west $master]
+            place_macro -macro_name $name -location [list $x $y] -orientation MY
         } else {
-            place_macro -macro_name $name -location [list [expr {$core_ux - $ram_width}] $y] -orientation R0
+            set x [ram_x_on_track [expr {$core_ux - $ram_width}] east $master]
+            place_macro -macro_name $name -location [list $x $y] -orientation R0
         }
         set y [expr {$y - 2 * $macro_halo}]
     }

@@ -32,7 +32,8 @@ foreach name [lsort -dictionary $rams] {
     set master [[$block findInst $name] getMaster]
     set ram_width [expr {[$master getWidth] / double($dbu)}]
     set ram_height [expr {[$master getHeight] / double($dbu)}]
-    place_macro -macro_name $name -location [list [expr {$core_ux - $ram_width}] $y] -orientation R0
+    set x [ram_x_on_track [expr {$core_ux - $ram_width}] east $master]
+    place_macro -macro_name $name -location [list $x $y] -orientation R0
     set y [expr {$core_ly + ceil(($y + $ram_height + 2 * $macro_halo - $core_ly) / $row_height) * $row_height}]
 }
 set ram_top [expr {$y - 2 * $macro_halo}]

@@ -6,6 +6,8 @@ import re
 import subprocess
 import sys
 
+M5_PITCH_UM = 0.048
+
 # Targets of the specification, per level.
 TARGETS = {
     "tap_group": {"utilization": 0.54, "top_layer": "M6", "supply_layer": "M6", "chains": 4},
@@ -160,7 +162,10 @@ def main():
     # MACROS AND KEEP-OUTS
     # RAMs in the west half are mirrored (FN) and flush with the core's west
     # edge, those in the east half unmirrored (N) and flush with its east edge.
+    # Flush means less than one M5 track pitch inside the edge, the most that
+    # the floorplan moves a RAM to put a track over its pins.
     halo = float(settings["macro_halo"]) * dbu
+    flush = round(M5_PITCH_UM * dbu)
     die = design["die"]
     middle = (die[0] + die[2]) / 2
     ram_count = 0
@@ -173,9 +178,9 @@ def main():
             continue
         ram_count += 1
         west = (lx + ux) / 2 < middle
-        if west and (orient != "FN" or lx != core_lx):
+        if west and (orient != "FN" or not 0 <= lx - core_lx < flush):
             faults.append("RAM %s in the west stack is %s at x %.3f; it must be FN and flush at %.3f" % (name, orient, lx / dbu, core_lx / dbu))
-        if not west and (orient != "N" or ux != core_ux):
+        if not west and (orient != "N" or not 0 <= core_ux - ux < flush):
             faults.append("RAM %s in the east stack is %s ending at x %.3f; it must be N and flush at %.3f" % (name, orient, ux / dbu, core_ux / dbu))
     if args.level == "tap_group" and ram_count == 0:
         faults.append("no RAM of master %s" % settings["ram_master"])

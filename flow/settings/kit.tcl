@@ -20,6 +20,7 @@ set fast_libs [concat [kit_libs FF LVT] [kit_libs FF SLVT]]
 
 # The RAM has one typical view, read at every corner with a 10% derate in the SDC.
 set ram_master fakeregfile_128x64
+set ram_pin_track_inset 0.020           ;# um from the RAM's edge to an M5 track centre over its pins
 set macro_libs [list $lib_dir/$ram_master.lib]
 
 # LEF
