@@ -790,7 +790,9 @@ Metal-only rounding change
 The rounding revision is taken on the routed base partition with the
 spares alone. Each cell of the gate-level patch takes the free spare of
 its function (a stronger drive may stand in) that is nearest the pins it
-joins, working back from the adders' carry inputs. The spare's inputs
+joins, working back from the adders' carry inputs. A patch cell given in
+SLVT takes an SLVT spare wherever one is within reach, even where an LVT
+cluster cell lies nearer. The spare's inputs
 leave their tie net for the patch's nets, the carries' loads move to the
 spares' outputs, and the base carry logic that the patch replaces stays
 placed, with its inputs where they were and its outputs read by nothing
@@ -898,26 +900,44 @@ hold, every corner               +5.5 ps      None. Hold does not move with the 
 ================================ ============ =====================================================
 
 The base's fixes come from building every layout at the fast grade. We do
-not restructure the RTL, place the loops by hand or add useful skew, unless
-a class still fails on the layout built at 0.909 ns. The standard grade
-then has about 90 ps more on every path.
+not restructure the RTL, place the loops by hand or add useful skew unless
+a class still fails on the layout built at 0.909 ns. Useful skew on
+``square_p5`` in particular is barred, because it would take time from the
+paths from q into the variance carry, which the rounding revision
+lengthens. At the standard grade a register-to-register path has 91 ps
+more, but a port path only its share (36 ps on the partition's side of a
+boundary path, 55 ps on the top's side, 182 ps on a ``cfg_clk`` path) and
+hold nothing, so both grades are signed off on their own.
 
-The rounding revision's variance carry passes the base's carry logic and
-then one or two spares (XNOR2 for bit 0, AO21 for bit 1) into the loop's
-adder. At 1.0 GHz it lost about 50 ps against the base loop. If the base
-loop keeps at least that much at 0.909 ns, the revision closes as in 1.2.
-Otherwise we try, in this order, until one closes: stronger or SLVT
-spares in the targeted sets beside the carries, a mapping that puts the
-carry's last gate on the spare nearest the adder, and a base structure in
-which the rounding term enters the adder as its own short input while the
-base's function, proof and bench stay the truncating ones. Each attempt is
-recorded with its paths. After three well-founded attempts that fail, the
-rounding revision ships at the standard grade only.
+The rounding revision's carries pass the base's carry logic and then
+spares (XNOR2 and AO21 on the variance carry, AO222, OR3 and NAND2 on the
+mean carry) into the loops' adders. They cost the variance carry 39 to
+56 ps and the mean carry up to 45 ps at 0.909 ns, measured as the base
+loop's slack less the revision's on the same database. A base repaired
+only to 0 ps leaves the loops no room for that, and once the base is
+frozen only metal-only attempts remain. The base therefore keeps a loop
+margin of its own, set before it is frozen: setup repair sees 60 ps more
+uncertainty at the clock pins of the loop registers (``mean_stage[4]`` and
+``variance_stage[6]`` of every pipeline), and the rounding revision is
+mapped and timed on every candidate base. Timing reports, views and
+sign-off see the constraints alone. The metal-only attempts that remain
+after the base is frozen are the spares' own: SLVT spares for SLVT patch
+cells wherever one is within reach, an operand taken from an inverter
+beside the loop when its true-polarity net runs far from the sets, and the
+mapping's reach. The targeted sets hold SLVT cells already, so a stronger
+spare would be a base change. After three well-founded attempts that
+fail, the rounding revision ships at the standard grade only, and its
+fast configurations stay open with their best figure and cause.
 
-The top's grid is rebuilt for the fast grade's current (run record
-"Static IR drop at 1.1 GHz"). The partition's port minima are taken again
-from the flat check at the fast corner on the layouts built at 0.909 ns.
+The top's grid is rebuilt for the fast grade's current, with its worst
+point at most 2.2% at 1.1 GHz, so that about 15% more current than the
+workload draws still fits the 2.5% share (run record "Static IR drop at
+1.1 GHz"). The partition's port minima are taken again from the flat
+check at the fast corner on the layouts built at 0.909 ns, as the smallest
+arrival of each class over the measured builds less the 22 ps margin.
 
 The placement stage's repair kept or took back its area recovery between
 near-identical 1.2 builds (about 22 um2). Its outcome must follow from the
-inputs (run record "Placement repair: outcome from its inputs").
+inputs, so that a rebuild from a clean checkout gives the layout that the
+rounding revision is mapped on (run record "Placement repair: outcome from
+its inputs").
