@@ -382,3 +382,180 @@ one, or says that none does.
        about 15 um of any row point.
      - None.
      - Spares stage log of the partition (30 clusters, all bins with rows).
+
+
+Speed grades
+------------
+
+The closure plan for the 1.1 GHz grade (the specification's sections
+"Speed grades" and "Closure plan at 0.909 ns", as first written after the
+trial of the 1.2 layouts) was reviewed by a reviewer who had not written
+it and had only the requirements, the specification and a statement of
+the job. Four cases were worked through it: the mean step at 0.909 ns with
+a flat region that hits one bin every cycle, the rounding carry through a
+spare at 0.909 ns, a boundary path between a partition and the top's
+collect logic, and the top's IR drop at 1.1 GHz. The review made no runs.
+Its 25 findings are below: thirteen faults (G-F), nine questions (G-Q)
+and three cases that held (G-C). The specification was corrected where the
+change column says so. The last column names the run or check that covers
+each finding, or says that none does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 25 26
+
+   * - #
+     - finding
+     - change
+     - covered by
+   * - G-F1
+     - The base was to be repaired to 0.909 ns and changed only where a
+       class failed, so the update loops would end near 0 ps, while the
+       rounding revision needs some 50 ps on them. The fallback to the
+       standard grade became the expected outcome.
+     - A loop margin in the base, set before it is frozen: setup repair
+       sees 60 ps more uncertainty at the loop registers' clock pins
+       (``flow/loop_margin.tcl``).
+     - Run records "Rounding revision at 1.1 GHz" and "Speed grades:
+       closure"; sign-off ``slack`` of ``tap_group_eco_fast``.
+   * - G-F2
+     - The mean carry's patch (15 to 45 ps) was left out of the plan.
+     - The loop margin covers both loops; the plan names both carries.
+     - Sign-off ``slack`` of ``tap_group_eco_fast``, mean loop class in
+       the run record "Speed grades: closure".
+   * - G-F3
+     - The threshold of about 50 ps was under the 55.9 ps measured at
+       0.909 ns on the 1.2 layout.
+     - The cost is measured as the base loop's slack less the revision's
+       on the same database; the margin is 60 ps.
+     - Run record "Rounding revision at 1.1 GHz".
+   * - G-F4
+     - Stronger or SLVT spares were no metal-only attempt, since the
+       targeted sets hold SLVT cells already and a stronger cell would
+       have to be placed.
+     - The attempt is replaced by the SLVT rule for SLVT patch cells; a
+       stronger spare is named a base change.
+     - Run record "Rounding revision at 1.1 GHz", build 1.
+   * - G-F5
+     - Putting the carry's last gate on the nearest spare repeats the
+       mapping's existing rule and gains about 2 ps.
+     - Dropped from the attempts.
+     - None needed.
+   * - G-F6
+     - The attempts that change the base were scheduled after the base was
+       built and frozen.
+     - The revision is mapped and timed on every candidate base before it
+       is frozen, and the base-level changes come first.
+     - ``make signoff`` builds and signs off the revision on the base of
+       the same build; run record "Rounding revision at 1.1 GHz".
+   * - G-F7
+     - Useful skew on the P4 square would take time from the q-to-V'
+       paths that the rounding carry lengthens.
+     - Useful skew on ``square_p5`` is barred in the plan. None was used.
+     - Flat ``clock_tree`` check (no skew beyond the tree's own).
+   * - G-F8
+     - "About 90 ps more on every path" at the standard grade is wrong for
+       port paths and for hold.
+     - Corrected, with the shares of each path kind.
+     - Sign-off of every configuration at both grades.
+   * - G-F9
+     - No sign-off set-up for two grades and two revisions, and no rule
+       for a revision that falls back.
+     - Eight configurations from shared parts, the fast grade's with
+       ``_fast``; a fallback stays open in signoff/pending.
+     - ``make signoff`` (eight runs).
+   * - G-F10
+     - At the top, 2.29% times 1.1 is 2.52%, over the share, and the plan
+       gave the new grid no target.
+     - Target of 2.2% at 1.1 GHz in the plan.
+     - Sign-off ``ir`` of ``torus_nme_fast``; run record "Static IR drop
+       at 1.1 GHz".
+   * - G-F11
+     - The fixed die and the starting utilization could not both hold if
+       the netlist grows at 0.909 ns, and the area budgets did not say
+       what they count.
+     - None to the plan. The core is sized from the synthesized netlist,
+       and the die area goal is checked.
+     - Sign-off ``goals`` (die and cell area, RAMs not in cell area);
+       project check ``utilization``.
+   * - G-F12
+     - The repair's outcome must be reproducible, since the revision must
+       land on the base that was taped out, and no mechanism or test was
+       given.
+     - Reproducibility added to the plan. The placement repair now
+       changes only the paths under its aim.
+     - Run record "Placement repair: outcome from its inputs" (the same
+       input gives the same placement at 1 to 4 threads).
+   * - G-F13
+     - Routing a changed net again in full could change M5, V4 and V5,
+       and no layer comparison of base and revision was planned.
+     - None to the plan: nets that reach M5 keep their wiring and get
+       branches, and the comparison exists.
+     - ``make eco-masks``; sign-off ``frozen`` of ``tap_group_eco`` and
+       ``tap_group_eco_fast``.
+   * - G-Q1
+     - A rounding term as its own adder input is a base change, and its
+       additive form differs from the patch's for c_V = 3.
+     - Not taken. The two RTL restructurings tried were of other kinds
+       and were reverted.
+     - Run record "Rounding revision at 1.1 GHz", builds 2 and 3.
+   * - G-Q2
+     - An inverter made from a set's NAND2 or XNOR2 could recover up to
+       about 20 ps of the mask bit's wire.
+     - Not done: the patch script takes an operand from an inverter beside
+       the loop when the true net runs far, which removed the long wire.
+     - Not covered for the substitution itself.
+   * - G-Q3
+     - Duplicating the gap-1 select register would give the variance loop
+       more than sizing its driver.
+     - Tried as an RTL restructuring and reverted (synthesis then built
+       the low sum as ripple adders).
+     - Run record "Rounding revision at 1.1 GHz", build 3.
+   * - G-Q4
+     - The RAM paths at 0.909 ns rest on a typical-only view.
+     - None. They remain estimates.
+     - Listed as open in the README.
+   * - G-Q5
+     - The partition's setup budgets were described both as a fixed share
+       and as measured from flat timing.
+     - The specification states that setup is the fixed share and only
+       the hold minima are measured.
+     - ``constraints/grades.tcl``; flat ``flat_timing`` check at both
+       grades.
+   * - G-Q6
+     - Measuring the hold minima again has no stop rule, and the pixel
+       class has little room.
+     - The smallest arrival over the measured builds less 22 ps. Only the
+       map class moved (28 to 27 ps).
+     - Flat ``flat_timing`` check, ports by class, on the release build.
+   * - G-Q7
+     - The partition's own drop at 1.1 GHz and the sum of both levels were
+       not given.
+     - None to the plan.
+     - Sign-off ``ir`` of ``tap_group_fast`` and ``torus_nme_fast``; the
+       sum is not computed at the partitions' own pins.
+   * - G-Q8
+     - Power at both grades on the layout built for 1.1 GHz, with its
+       leakage, was not estimated.
+     - None to the plan.
+     - Sign-off ``power`` and ``goals`` of all eight configurations.
+   * - G-Q9
+     - The SLVT share after the fast build was not estimated.
+     - None to the plan.
+     - Project check ``slvt``.
+   * - G-C1
+     - The boundary budgets and the hold-minimum arithmetic hold (545 and
+       364 ps, 409, 364 and 818 ps, the 22 ps margin).
+     - None.
+     - Sign-off ``sdc`` of every configuration; flat ``flat_timing``.
+   * - G-C2
+     - The rounding algebra holds and the patch fits the budget.
+     - None.
+     - Sign-off ``rtl`` and ``equiv`` of ``tap_group_eco_fast``;
+       ``make eco-equivalence``.
+   * - G-C3
+     - Throughput, hold and the clock limits do not depend on the grade,
+       but must be measured again on the new layouts.
+     - None.
+     - Sign-off ``bench`` at 0.909 ns (17.6 Gpixel/s); flat
+       ``clock_tree`` and ``clock_slew`` checks at both grades.

@@ -2,18 +2,18 @@ name,figure,value
 tap_group,bench_cycles,28453
 tap_group,bench_gpixel_per_s,16
 tap_group,bench_pixels_per_tap_cycle,1
-tap_group,cell_area_um2,3338.59
-tap_group,core_area_um2,7351.99
-tap_group,die_area_um2,7728.62
+tap_group,cell_area_um2,3369.53
+tap_group,core_area_um2,7388.39
+tap_group,die_area_um2,7765.95
 tap_group,excepted_endpoints,0
 tap_group,exceptions,4
-tap_group,hold_slack_ns,0.005235
+tap_group,hold_slack_ns,0.005126
 tap_group,period_ns,1
-tap_group,power_mw,36.8207
-tap_group,setup_slack_ns,0.089874
-tap_group,synth_cells,19025
+tap_group,power_mw,36.8258
+tap_group,setup_slack_ns,0.118337
+tap_group,synth_cells,19123
 tap_group,timed_endpoints,16014
-tap_group,wire_length_um,110330
+tap_group,wire_length_um,109761
 tap_group_eco,bench_cycles,28453
 tap_group_eco,bench_gpixel_per_s,16
 tap_group_eco,bench_pixels_per_tap_cycle,1
@@ -62,3 +62,18 @@ torus_nme_eco,setup_slack_ns,0.080094
 torus_nme_eco,synth_cells,10354
 torus_nme_eco,timed_endpoints,15074
 torus_nme_eco,wire_length_um,306025
+tap_group_fast,bench_cycles,28453
+tap_group_fast,bench_gpixel_per_s,17.602
+tap_group_fast,bench_pixels_per_tap_cycle,1
+tap_group_fast,cell_area_um2,3369.53
+tap_group_fast,core_area_um2,7388.39
+tap_group_fast,die_area_um2,7765.95
+tap_group_fast,excepted_endpoints,0
+tap_group_fast,exceptions,4
+tap_group_fast,hold_slack_ns,0.005126
+tap_group_fast,period_ns,0.909
+tap_group_fast,power_mw,40.4551
+tap_group_fast,setup_slack_ns,0.027337
+tap_group_fast,synth_cells,19123
+tap_group_fast,timed_endpoints,16014
+tap_group_fast,wire_length_um,109761
