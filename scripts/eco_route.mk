@@ -6,8 +6,10 @@
 # the patched DEF. A branch net keeps its wiring and gains pins: each new
 # pin is routed on a scratch net to a port drawn over the net's own wire,
 # and that wiring, less what lies on the net's old metal, is added to the
-# net. The stage fails on a router marker other than one within a branch
-# net and its own scratch nets, on an open, on new wiring outside
+# net. Where the held wiring leaves the router a marker, held nets wired on
+# ECO_ROUTE_LAYERS alone are released there and routed again with the
+# changed nets. The stage fails on a router marker other than one within a
+# branch net and its own scratch nets, on an open, on new wiring outside
 # ECO_ROUTE_LAYERS, on a held net whose wiring comes back different, and
 # on any marker or open in the spliced layout.
 ECO_ROUTE_DEF ?=
@@ -30,28 +32,45 @@ ECO_ROUTE_SCRIPTS := scripts/eco_splice.py flow/eco_route.tcl flow/eco_route_wir
 # one shell command that writes FOLDER/LEVEL.def only once every check has
 # passed. BRANCHES, which may be left out, lists routed nets that keep their
 # wiring and gain pins, each line a net and its new pins as cell and pin.
+# Where a route leaves router markers, the release step names held nets to
+# route again with the changed ones (FOLDER/1_released.txt), and the next
+# route starts from the patched DEF less their wiring (1_release.def and
+# 1_release_nets.txt). It fails where no held net on the route's layers can
+# clear a marker, and after ECO_ROUTE_ROUTES routes.
+ECO_ROUTE_ROUTES ?= 4
 eco_branches = $(if $(strip $(1)),--branches $(strip $(1)))
-eco_route = rm -f $(3)/$(4).def && mkdir -p $(3) && \
-	python3 scripts/eco_splice.py hold --def $(1) --changed $(2) $(call eco_branches,$(6)) --lef $(TECH_LEF) \
-		$(addprefix --cell-lef ,$(filter-out $(TECH_LEF),$(KIT_LEFS))) --layers "$(5)" --out $(3)/1_held.def && \
-	{ $(call stage_environment,$(4)) STAGE_IN=$(3)/1_held.def STAGE_OUT=$(3)/2_route ROUTE_LAYERS="$(5)" \
-		$(call layout_within,flow/eco_route.tcl,$(3)/2_route.log,1800) || { tail -3 $(3)/2_route.log; false; }; } && \
+eco_route = rm -f $(3)/$(4).def $(3)/2_route_*_drc.rpt && mkdir -p $(3) && : > $(3)/1_released.txt && routes=0 && \
+	while :; do \
+		count=$$(wc -l < $(3)/1_released.txt); \
+		python3 scripts/eco_splice.py release --def $(1) --changed $(2) $(call eco_branches,$(6)) --released $(3)/1_released.txt \
+			--routes $$routes --max-routes $(ECO_ROUTE_ROUTES) $$(test $$routes -eq 0 || echo --drc $(3)/2_route_drc.rpt) \
+			--lef $(TECH_LEF) --layers "$(5)" --out $(3)/1_release.def --out-changed $(3)/1_release_nets.txt || exit 1; \
+		test $$routes -gt 0 -a $$(wc -l < $(3)/1_released.txt) -eq $$count && break; \
+		python3 scripts/eco_splice.py hold --def $(3)/1_release.def --changed $(3)/1_release_nets.txt $(call eco_branches,$(6)) \
+			--lef $(TECH_LEF) $(addprefix --cell-lef ,$(filter-out $(TECH_LEF),$(KIT_LEFS))) --layers "$(5)" \
+			--out $(3)/1_held.def || exit 1; \
+		$(call stage_environment,$(4)) STAGE_IN=$(3)/1_held.def STAGE_OUT=$(3)/2_route ROUTE_LAYERS="$(5)" \
+			$(call layout_within,flow/eco_route.tcl,$(3)/2_route.log,1800) || { tail -3 $(3)/2_route.log; exit 1; }; \
+		routes=$$((routes + 1)); \
+		cp $(3)/2_route_drc.rpt $(3)/2_route_$${routes}_drc.rpt; \
+	done && \
 	python3 scripts/eco_splice.py trim --routed $(3)/2_route.def $(call eco_branches,$(6)) --lef $(TECH_LEF) \
 		--out $(3)/2_trim.def && \
 	{ $(call stage_environment,$(4)) STAGE_IN=$(3)/2_trim.def \
 		$(call layout_within,flow/eco_route_wiring.tcl,$(3)/2_trim.log,600) || { tail -3 $(3)/2_trim.log; false; }; } && \
-	python3 scripts/eco_splice.py splice --def $(1) --routed $(3)/2_trim.def --drc $(3)/2_route_drc.rpt \
-		--changed $(2) $(call eco_branches,$(6)) --lef $(TECH_LEF) --layers "$(5)" --out $(3)/3_splice.def && \
+	python3 scripts/eco_splice.py splice --def $(3)/1_release.def --routed $(3)/2_trim.def --drc $(3)/2_route_drc.rpt \
+		--changed $(3)/1_release_nets.txt --released $(3)/1_released.txt $(call eco_branches,$(6)) --lef $(TECH_LEF) \
+		--layers "$(5)" --out $(3)/3_splice.def && \
 	{ $(call stage_environment,$(4)) STAGE_IN=$(3)/3_splice.def STAGE_OUT=$(3)/4_check \
 		$(call layout_within,flow/eco_route_check.tcl,$(3)/4_check.log,600) || { tail -3 $(3)/4_check.log; false; }; } && \
-	python3 scripts/eco_splice.py check --drc $(3)/4_check_drc.rpt --changed $(2) $(call eco_branches,$(6)) && \
+	python3 scripts/eco_splice.py check --drc $(3)/4_check_drc.rpt --changed $(3)/1_release_nets.txt $(call eco_branches,$(6)) && \
 	cp $(3)/3_splice.def $(3)/$(4).def
 
 # $(call stream_gds,DEF,TOP,GDS), as the partition's gds rule streams it.
 stream_gds = python3 flow/gds.py --def $(1) --tech $(KIT_TECH) --top $(2) --out $(3) --allow-empty '$(KIT_EMPTY)' \
 	$(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) > $(basename $(3)).log 2>&1 || (cat $(basename $(3)).log; false)
 
-.PHONY: eco-route eco-route-trial gds-layers check-eco-splice-case check-gds-layers-case check-eco-route-case \
+.PHONY: eco-route eco-route-trial gds-layers check-eco-splice-case check-gds-layers-case check-eco-route-case check-eco-release-case \
 	check-eco-branch-case
 ifneq ($(ECO_ROUTE_DEF),)
 $(ECO_ROUTE_DIR)/$(ECO_ROUTE_LEVEL).def: $(ECO_ROUTE_DEF) $(ECO_ROUTE_NETS) $(ECO_ROUTE_BRANCHES) $(ECO_ROUTE_SCRIPTS)
@@ -118,22 +137,22 @@ check-eco-splice-case: $(ECO_TRIAL_DIR)/route/tap_group.def
 	mkdir -p $(ECO_CASE_DIR)
 	awk '!done && /^      \+ ROUTED M[0-9]+ [0-9]+ \(/ { $$4 += 2; print "      " $$0; done = 1; next } { print }' \
 		$(ECO_TRIAL_DIR)/route/2_route.def > $(ECO_CASE_DIR)/widened.def
-	! python3 scripts/eco_splice.py splice --def $(ECO_TRIAL_DIR)/patched.def --routed $(ECO_CASE_DIR)/widened.def \
-		--drc $(ECO_TRIAL_DIR)/route/2_route_drc.rpt --changed $(ECO_TRIAL_DIR)/changed.txt --lef $(TECH_LEF) \
+	! python3 scripts/eco_splice.py splice --def $(ECO_TRIAL_DIR)/route/1_release.def --routed $(ECO_CASE_DIR)/widened.def \
+		--drc $(ECO_TRIAL_DIR)/route/2_route_drc.rpt --changed $(ECO_TRIAL_DIR)/route/1_release_nets.txt --lef $(TECH_LEF) \
 		--out $(ECO_CASE_DIR)/widened_out.def > $(ECO_CASE_DIR)/widened.txt 2>&1
 	grep "1 held nets differ after the route" $(ECO_CASE_DIR)/widened.txt
 	printf 'violation type: Short\n\tsrcs: net:%s net:%s\n\tbbox = (1.0000, 1.0000) - (1.0180, 1.0400) on Layer M3\n' \
 		$$(head -2 $(ECO_TRIAL_DIR)/changed.txt) > $(ECO_CASE_DIR)/marker.rpt
-	! python3 scripts/eco_splice.py splice --def $(ECO_TRIAL_DIR)/patched.def --routed $(ECO_TRIAL_DIR)/route/2_route.def \
-		--drc $(ECO_CASE_DIR)/marker.rpt --changed $(ECO_TRIAL_DIR)/changed.txt --lef $(TECH_LEF) \
+	! python3 scripts/eco_splice.py splice --def $(ECO_TRIAL_DIR)/route/1_release.def --routed $(ECO_TRIAL_DIR)/route/2_route.def \
+		--drc $(ECO_CASE_DIR)/marker.rpt --changed $(ECO_TRIAL_DIR)/route/1_release_nets.txt --lef $(TECH_LEF) \
 		--out $(ECO_CASE_DIR)/marker_out.def > $(ECO_CASE_DIR)/marker.txt 2>&1
 	grep "router DRC: violation type: Short" $(ECO_CASE_DIR)/marker.txt
 	awk -v net=$$(head -1 $(ECO_TRIAL_DIR)/changed.txt) '/^NETS / { nets = 1 } nets && $$1 == "-" && $$2 == net { inside = 1 } \
 		inside && /;[ ]*$$/ { sub(/;[ ]*$$/, ""); print; print "      NEW M4 ( 1000 1000 ) VIA45"; \
 		print "      NEW M5 ( 1000 1000 ) ( 1000 2000 ) ;"; inside = 0; next } { print }' \
 		$(ECO_TRIAL_DIR)/route/2_route.def > $(ECO_CASE_DIR)/upper.def
-	! python3 scripts/eco_splice.py splice --def $(ECO_TRIAL_DIR)/patched.def --routed $(ECO_CASE_DIR)/upper.def \
-		--drc $(ECO_TRIAL_DIR)/route/2_route_drc.rpt --changed $(ECO_TRIAL_DIR)/changed.txt --lef $(TECH_LEF) \
+	! python3 scripts/eco_splice.py splice --def $(ECO_TRIAL_DIR)/route/1_release.def --routed $(ECO_CASE_DIR)/upper.def \
+		--drc $(ECO_TRIAL_DIR)/route/2_route_drc.rpt --changed $(ECO_TRIAL_DIR)/route/1_release_nets.txt --lef $(TECH_LEF) \
 		--out $(ECO_CASE_DIR)/upper_out.def > $(ECO_CASE_DIR)/upper.txt 2>&1
 	grep "changed net $$(head -1 $(ECO_TRIAL_DIR)/changed.txt) has via VIA45 on" $(ECO_CASE_DIR)/upper.txt
 	grep "changed net $$(head -1 $(ECO_TRIAL_DIR)/changed.txt) has wire on M5" $(ECO_CASE_DIR)/upper.txt
@@ -155,14 +174,17 @@ check-gds-layers-case: $(ECO_TRIAL_DIR)/base.gds $(ECO_TRIAL_DIR)/eco.gds
 # A change that needs a held layer: one pair takes a net from an input port,
 # whose pin is on M5, so the route must leave M2 to M4. The router either
 # reaches the pin through V4 and M5, which the splice refuses, or finds the
-# load's pin walled in by the held wiring and leaves the net open, which
-# the route's wiring check refuses. Either way no routed DEF is written.
+# load's pin walled in by the held wiring and leaves the net open. An open
+# that the router reports as a marker fails the release step, where no held
+# net can be released or the routes run out, and one that it does not
+# report fails the route's wiring check. Either way no routed DEF is written.
 check-eco-route-case: $(ECO_TRIAL_BASE) $(ECO_ROUTE_SCRIPTS) scripts/eco_swap.py
 	mkdir -p $(ECO_CASE_DIR)/port
 	$(eco_swap) --port-pair --out $(ECO_CASE_DIR)/port/patched.def --changed $(ECO_CASE_DIR)/port/changed.txt
 	! ($(call eco_route,$(ECO_CASE_DIR)/port/patched.def,$(ECO_CASE_DIR)/port/changed.txt,$(ECO_CASE_DIR)/port,tap_group,$(ECO_ROUTE_LAYERS))) \
 		> $(ECO_CASE_DIR)/port.txt 2>&1
-	grep -E "has (via VIA45 on M5|wire on M5)|opens or unrouted pins on the changed and scratch nets" $(ECO_CASE_DIR)/port.txt
+	grep -E "has (via VIA45 on M5|wire on M5)|opens or unrouted pins on the changed and scratch nets|router markers (that no release can clear|remain after)" \
+		$(ECO_CASE_DIR)/port.txt
 	test ! -e $(ECO_CASE_DIR)/port/tap_group.def
 
 # Branches of the rounding change, from the held route of the ECO stage: a
@@ -178,11 +200,11 @@ check-eco-route-case: $(ECO_TRIAL_BASE) $(ECO_ROUTE_SCRIPTS) scripts/eco_swap.py
 ECO_BRANCH_SOURCE ?= $(BUILD)/eco/tap_group
 ECO_BRANCH_ROUTE ?= $(ECO_BRANCH_SOURCE)/route
 ECO_BRANCH_CASE := $(ECO_CASE_DIR)/branch
-eco_branch_splice = python3 scripts/eco_splice.py splice --def $(ECO_BRANCH_SOURCE)/1_eco.def --routed $(1) --drc $(2) \
-	--changed $(ECO_BRANCH_SOURCE)/1_eco_nets.txt --branches $(ECO_BRANCH_SOURCE)/1_eco_branches.txt --lef $(TECH_LEF) \
+eco_branch_splice = python3 scripts/eco_splice.py splice --def $(ECO_BRANCH_ROUTE)/1_release.def --routed $(1) --drc $(2) \
+	--changed $(ECO_BRANCH_ROUTE)/1_release_nets.txt --branches $(ECO_BRANCH_SOURCE)/1_eco_branches.txt --lef $(TECH_LEF) \
 	--layers "$(ECO_ROUTE_LAYERS)" --out $(3)
 
-check-eco-branch-case: $(ECO_BRANCH_SOURCE)/1_eco.def $(ECO_BRANCH_SOURCE)/1_eco_nets.txt $(ECO_BRANCH_SOURCE)/1_eco_branches.txt \
+check-eco-branch-case: $(ECO_BRANCH_SOURCE)/1_eco_branches.txt $(ECO_BRANCH_ROUTE)/1_release.def $(ECO_BRANCH_ROUTE)/1_release_nets.txt \
 		$(ECO_BRANCH_ROUTE)/1_held.def $(ECO_BRANCH_ROUTE)/2_route.def $(ECO_BRANCH_ROUTE)/2_trim.def $(ECO_ROUTE_SCRIPTS)
 	rm -rf $(ECO_BRANCH_CASE) && mkdir -p $(ECO_BRANCH_CASE)
 	: > $(ECO_BRANCH_CASE)/none.rpt
@@ -234,3 +256,57 @@ check-eco-branch-case: $(ECO_BRANCH_SOURCE)/1_eco.def $(ECO_BRANCH_SOURCE)/1_eco
 		$(call layout_within,flow/eco_route_check.tcl,$(ECO_BRANCH_CASE)/cut.log,600)) && \
 	grep "Net $$net is open" $(ECO_BRANCH_CASE)/cut.log && \
 	grep "opens or unrouted pins in the spliced layout" $(ECO_BRANCH_CASE)/cut.log
+
+# Releases after the rounding change's route, each from a router report
+# written here: a marker between a changed net and a held net wired on M2
+# to M4, which releases that net; the same marker against a held net with
+# wire on M5, and against the VSS supply; a marker between two changed nets
+# with no held net within reach; and a marker left by the last route allowed.
+# Each of the last four must be refused, and the first taken, so that each
+# refusal is the alteration's.
+ECO_RELEASE_CASE := $(ECO_CASE_DIR)/release
+eco_release = python3 scripts/eco_splice.py release --def $(ECO_BRANCH_SOURCE)/1_eco.def \
+	--changed $(ECO_BRANCH_SOURCE)/1_eco_nets.txt --branches $(ECO_BRANCH_SOURCE)/1_eco_branches.txt \
+	--released $(ECO_RELEASE_CASE)/$(1)_released.txt --drc $(ECO_RELEASE_CASE)/$(1).rpt --routes $(2) --max-routes 4 \
+	--lef $(TECH_LEF) --layers "$(ECO_ROUTE_LAYERS)" --out $(ECO_RELEASE_CASE)/$(1).def \
+	--out-changed $(ECO_RELEASE_CASE)/$(1)_nets.txt > $(ECO_RELEASE_CASE)/$(1).txt 2>&1
+# $(call eco_release_net,KIND): the first held net of the patched DEF with
+# its wiring on M2 to M4 (free) or with wire on M5 (upper).
+eco_release_net = cat $(ECO_BRANCH_SOURCE)/1_eco_nets.txt $(ECO_BRANCH_SOURCE)/1_eco_branches.txt | \
+	awk -v kind=$(1) 'FILENAME == "-" { skip[$$1] = 1; next } /^NETS / { nets = 1; next } /^END NETS/ { nets = 0 } \
+		nets && $$1 == "-" { name = $$2; text = "" } nets { text = text " " $$0 } \
+		nets && /;[ ]*$$/ && !(name in skip) && name !~ /\\/ && text ~ /ROUTED/ && text !~ /USE CLOCK|NONDEFAULTRULE/ && \
+		(kind == "upper" ? text ~ /M5 \(/ : text !~ /M[5-9] |VIA[4-9]|M1 \( [^)]*\) (\(|RECT)/) { print name; exit }' \
+		- $(ECO_BRANCH_SOURCE)/1_eco.def
+
+check-eco-release-case: $(ECO_BRANCH_SOURCE)/1_eco.def $(ECO_BRANCH_SOURCE)/1_eco_nets.txt $(ECO_BRANCH_SOURCE)/1_eco_branches.txt \
+		scripts/eco_splice.py
+	rm -rf $(ECO_RELEASE_CASE) && mkdir -p $(ECO_RELEASE_CASE)
+	changed=$$(awk 'NR == 1 { print $$1 }' $(ECO_BRANCH_SOURCE)/1_eco_nets.txt); \
+	other=$$(awk 'NR == 2 { print $$1 }' $(ECO_BRANCH_SOURCE)/1_eco_nets.txt); \
+	free=$$($(call eco_release_net,free)); \
+	upper=$$($(call eco_release_net,upper)); \
+	test -n "$$free" -a -n "$$upper" && \
+	for case in free upper VSS far last; do \
+		first=$$changed; second=$$free; spot=1.0000; \
+		case $$case in upper) second=$$upper;; VSS) second=VSS;; far) second=$$other; spot=-5.0000;; esac; \
+		printf 'violation type: Short\n\tsrcs: net:%s net:%s\n\tbbox = (%s, %s) - (%s, %s) on Layer M3\n' \
+			$$first $$second $$spot $$spot $$spot $$spot > $(ECO_RELEASE_CASE)/$$case.rpt; \
+		: > $(ECO_RELEASE_CASE)/$${case}_released.txt; \
+	done && \
+	$(call eco_release,free,1) && \
+	grep "released $$free after route 1: Short on M3 at (1.000, 1.000) between $$changed and $$free, named by the marker" \
+		$(ECO_RELEASE_CASE)/free.txt && \
+	grep -qx "$$free" $(ECO_RELEASE_CASE)/free_nets.txt && \
+	awk -v net=$$free '$$1 == "-" && $$2 == net { print; exit }' $(ECO_RELEASE_CASE)/free.def | grep -q "USE SIGNAL ;$$" && \
+	! $(call eco_release,upper,1) && \
+	grep "router markers that no release can clear: Short on M3 at (1.000, 1.000) between $$changed and $$upper: held net $$upper has wire on [M0-9 ]*M5" \
+		$(ECO_RELEASE_CASE)/upper.txt && \
+	! $(call eco_release,VSS,1) && \
+	grep "held net VSS is a special net" $(ECO_RELEASE_CASE)/VSS.txt && \
+	! $(call eco_release,far,1) && \
+	grep "between $$changed and $$other: no held net within 0.100 um can be released" $(ECO_RELEASE_CASE)/far.txt && \
+	! $(call eco_release,last,4) && \
+	grep "1 router markers remain after 4 routes, such as Short on M3 at (1.000, 1.000) between $$changed and $$free" \
+		$(ECO_RELEASE_CASE)/last.txt && \
+	for case in upper VSS far last; do test ! -s $(ECO_RELEASE_CASE)/$${case}_released.txt || exit 1; done

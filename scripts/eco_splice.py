@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import sys
 
 
@@ -677,6 +678,19 @@ class HeldMetal:
                         return False
         return True
 
+    def near(self, box, reach):
+        """Net: distance of its nearest metal on the box's layer, for every
+        net within reach of the box."""
+        layer, x1, y1, x2, y2 = box
+        found = {}
+        for column in range((x1 - reach) // self.BIN, (x2 + reach) // self.BIN + 1):
+            for row in range((y1 - reach) // self.BIN, (y2 + reach) // self.BIN + 1):
+                for name, other in self.bins.get((layer, column, row), []):
+                    gap = math.hypot(max(other[1] - x2, x1 - other[3], 0), max(other[2] - y2, y1 - other[4], 0))
+                    if gap <= reach and gap < found.get(name, reach + 1):
+                        found[name] = gap
+        return found
+
 
 def stretch(name, wire, held, units, clear=True, cuts=()):
     """The longest port along a wire, TERMINAL_MARGIN inside its ends and
@@ -1216,6 +1230,15 @@ def splice(args):
         if after[1:3] != before[1:3] or after[3] != before[3] + new_wiring[name]:
             raise SpliceError("branch net %s in %s is not its old statement with the new wiring added" % (name, args.out))
     routed_text = "%d changed nets" % len(changed)
+    if args.released:
+        try:
+            released = [line.split()[0] for line in open(args.released) if line.strip()]
+        except OSError as error:
+            raise SpliceError("cannot read %s: %s" % (args.released, error))
+        if not set(released) <= changed_set:
+            raise SpliceError("%s lists a net that is not routed as changed" % args.released)
+        routed_text += " (%d of them held nets released%s)" % (len(released), "" if not released else
+                                                                ": " + " ".join(released[:10]))
     if branches:
         routed_text += " and %d branch nets (%d new pins, %d scratch nets)" % (
             len(branches), sum(len(pins) for pins in branches.values()), sum(len(names) for names in scratches.values()))
@@ -1224,6 +1247,176 @@ def splice(args):
              len(expected), "" if not branches else
              " (%d excused within one branch net); %d wires and patches of scratch nets left out as drawn over "
              "old metal" % (len(excused), drawn_again)))
+
+
+# RELEASE
+# Where the held wiring leaves the router no way out, a held net is routed
+# again as a changed net. A marker that names a held net releases that net.
+# A marker between routed nets alone releases the nearest held net whose
+# metal on the marker's layer lies within RELEASE_REACH, since the tracks
+# over the pins there are what the routed nets lack. Only a net wired on the
+# route's layers can go, so that no held mask changes, and the stage fails
+# where a marker finds none. Each route adds nets to the released list, and
+# the next route starts from the patched DEF less their wiring.
+RELEASE_REACH = 0.1                     # um, three M2 tracks
+
+
+def release_barrier(name, definition, nets, technology, metals, via_allowed, branches):
+    """Why a net must stay held, or None where it can be routed again."""
+    if name not in nets:
+        if name in {special for special, start, last in definition.statements["SPECIALNETS"]}:
+            return "is a special net"
+        return "is no net of the patched DEF"
+    if name in branches:
+        return "is a branch net"
+    net, connections, properties, wiring = parse_net(definition.words(*nets[name]), definition.path)
+    if ("USE", "CLOCK") in properties or net_rule(properties):
+        return "is a clock net"
+    if not wiring:
+        return "is not routed"
+    wires = set()
+    vias = set()
+    for path in parse_wiring(name, wiring, definition.path):
+        if path.layer not in metals and (len(path.points) > 1 or path.patches):
+            wires.add(path.layer)
+        vias.update(via for via, layer, x, y, orient in path.vias
+                    if not set(via_layers(via, technology, definition)) <= via_allowed)
+    if wires or vias:
+        return "has " + " and ".join(text for text in ("wire on " + " ".join(sorted(wires)) if wires else "",
+                                                        "via " + " ".join(sorted(vias)) if vias else "") if text)
+    return None
+
+
+def near_layers(layer, technology, metals):
+    """The route's metals on which held wiring can crowd a marker: its own
+    layer, the metals next to a cut, and the lowest metal for a marker on
+    the pins below it."""
+    if layer not in technology.order:
+        return []
+    if layer in metals:
+        return [layer]
+    level = technology.level(layer)
+    if level < technology.level(metals[0]):
+        return [metals[0]]
+    return [metal for metal in metals if abs(technology.level(metal) - level) == 1]
+
+
+def marker_text(marker):
+    box = marker_box(marker, 1000)
+    kind = marker[0].split(":", 1)[1].strip()
+    sources = [word[4:] if word.startswith("net:") else word for line in marker if line.startswith("srcs:")
+               for word in line.split()[1:]]
+    where = "" if box is None else " on %s at (%.3f, %.3f)" % (box[0], box[1] / 1000, box[2] / 1000)
+    return "%s%s %s %s" % (kind, where, "of" if len(sources) == 1 else "between", " and ".join(sources))
+
+
+def release(args):
+    technology = Technology(args.lef)
+    patched = Definition(args.definition)
+    changed = read_changed(args.changed)
+    branches = read_branches(args.branches) if args.branches else {}
+    metals, via_allowed = allowed_layers(technology, args.layers)
+    units = patched.units
+    nets = {name: (start, last) for name, start, last in patched.statements["NETS"]}
+    try:
+        lines = [line for line in open(args.released).read().splitlines() if line.strip()]
+    except OSError as error:
+        raise SpliceError("cannot read %s: %s" % (args.released, error))
+    released = [line.split()[0] for line in lines]
+    wrong = [name for name in released if name not in nets or name in changed or name in branches]
+    if wrong or len(set(released)) != len(released):
+        raise SpliceError("%s lists a net twice, or one that is changed, a branch or no regular net, such as %s"
+                          % (args.released, (wrong or released)[0]))
+
+    # MARKERS OF THE LAST ROUTE
+    if args.drc:
+        routed = set(changed) | set(released)
+        markers = drc_markers(args.drc)
+        owners = {name: name for name in branches}
+        for marker in markers:
+            for line in marker:
+                if line.startswith("srcs:"):
+                    owners.update((word[4:], scratch_owner(word[4:])) for word in line.split()[1:]
+                                  if word.startswith("net:") and scratch_owner(word[4:]) in branches)
+        metal = {}
+        for name in branches:
+            if name in nets:
+                net, connections, properties, wiring = parse_net(patched.words(*nets[name]), args.definition)
+                metal[name] = set(net_metal(name, wiring, properties, patched, technology, metals))
+        remaining = [marker for marker in markers if not own_branch(marker, owners, metal, units)]
+        print("eco_splice: route %d left %d router markers, %d of them within one branch net"
+              % (args.routes, len(markers), len(markers) - len(remaining)))
+        if remaining and args.routes >= args.max_routes:
+            raise SpliceError("%d router markers remain after %d routes, such as %s"
+                              % (len(remaining), args.routes, marker_text(remaining[0])))
+        held = HeldMetal(patched, technology, metals, routed) if remaining else None
+        reach = round(RELEASE_REACH * units)
+        refused = []
+        chosen = {}
+        for marker in remaining:
+            sources = [word for line in marker if line.startswith("srcs:") for word in line.split()[1:]]
+            named = [word[4:] for word in sources if word.startswith("net:") and word[4:] not in routed and
+                     scratch_owner(word[4:]) not in branches]
+            box = marker_box(marker, units)
+            if not sources or any(not word.startswith("net:") for word in sources) or box is None:
+                refused.append("%s: a source or box that is not read" % " ".join(marker))
+                continue
+            if named:
+                barriers = {name: release_barrier(name, patched, nets, technology, metals, via_allowed, branches)
+                            for name in named}
+                free = [name for name in named if barriers[name] is None]
+                if not free:
+                    refused.append("%s: held net %s" % (marker_text(marker), ", ".join(
+                        "%s %s" % (name, barriers[name]) for name in named)))
+                for name in free:
+                    chosen.setdefault(name, "%s, named by the marker" % marker_text(marker))
+                continue
+            layers = near_layers(box[0], technology, metals)
+            distances = {}
+            for layer in layers:
+                for name, gap in held.near((layer,) + box[1:], reach).items():
+                    distances[name] = min(gap, distances.get(name, gap))
+            order = sorted(distances, key=lambda name: (distances[name], name))
+            barriers = {}
+            for name in order:
+                barriers[name] = release_barrier(name, patched, nets, technology, metals, via_allowed, branches)
+                if barriers[name] is None:
+                    chosen.setdefault(name, "%s, %.3f um from the marker" % (marker_text(marker), distances[name] / units))
+                    break
+            else:
+                refused.append("%s: no held net within %.3f um can be released%s" % (
+                    marker_text(marker), RELEASE_REACH, "" if not order else " (%s)" % ", ".join(
+                        "%s %s" % (name, barriers[name]) for name in order[:4])))
+        if refused:
+            raise SpliceError("route %d: %d router markers that no release can clear: %s"
+                              % (args.routes, len(refused), "; ".join(refused[:5])))
+        for name in sorted(chosen):
+            lines.append("%s after route %d: %s" % (name, args.routes, chosen[name]))
+            released.append(name)
+            print("eco_splice: released %s after route %d: %s" % (name, args.routes, chosen[name]))
+
+    # PATCHED DEF LESS THE RELEASED WIRING
+    replacement = {}
+    for name in released:
+        start, last = nets[name]
+        net, connections, properties, wiring = parse_net(patched.words(start, last), args.definition)
+        replacement[start] = (last, "    - %s%s%s ;" % (name, "".join(" ( %s )" % " ".join(item) for item in connections),
+                                                        "".join(" + %s" % " ".join(item) for item in properties)))
+    write_replaced(patched, replacement, args.out)
+    written = Definition(args.out)
+    if outside(written, set(released)) != outside(patched, set(released)):
+        raise SpliceError("%s differs from the patched DEF outside the released nets" % args.out)
+    written_nets = {name: (start, last) for name, start, last in written.statements["NETS"]}
+    for name in released:
+        before = parse_net(patched.words(*nets[name]), args.definition)
+        after = parse_net(written.words(*written_nets[name]), args.out)
+        if after[1:3] != before[1:3] or after[3]:
+            raise SpliceError("released net %s in %s is not its old statement less its wiring" % (name, args.out))
+    with open(args.out_changed, "w") as handle:
+        handle.write("".join("%s\n" % name for name in changed + released))
+    with open(args.released, "w") as handle:
+        handle.write("".join("%s\n" % line for line in lines))
+    print("eco_splice: %d changed nets and %d released held nets to route" % (len(changed), len(released)))
 
 
 # TRIM
@@ -1298,10 +1491,23 @@ def main():
     command.add_argument("--routed", required=True, help="DEF of the scratch session after the route")
     command.add_argument("--drc", required=True, help="the router's DRC report")
     command.add_argument("--changed", required=True)
+    command.add_argument("--released", help="held nets released to be routed again, one a line")
     command.add_argument("--branches", help="file of branch nets, each with its new pins")
     command.add_argument("--lef", required=True, help="technology LEF")
     command.add_argument("--layers", default="M2 M4", help="lowest and highest routing layer of the changed nets")
     command.add_argument("--out", required=True)
+    command = commands.add_parser("release", help="route held nets again where the last route left markers")
+    command.add_argument("--def", dest="definition", required=True, help="patched DEF")
+    command.add_argument("--changed", required=True)
+    command.add_argument("--branches", help="file of branch nets, each with its new pins")
+    command.add_argument("--released", required=True, help="released nets, one a line, read and written")
+    command.add_argument("--drc", help="the router's DRC report of the last route")
+    command.add_argument("--routes", type=int, default=0, help="routes made so far")
+    command.add_argument("--max-routes", type=int, required=True, help="routes allowed in all")
+    command.add_argument("--lef", required=True, help="technology LEF")
+    command.add_argument("--layers", default="M2 M4", help="lowest and highest routing layer of the changed nets")
+    command.add_argument("--out", required=True, help="patched DEF less the released nets' wiring")
+    command.add_argument("--out-changed", required=True, help="changed and released nets, one a line")
     command = commands.add_parser("trim", help="leave out the wiring that scratch nets draw within their ports")
     command.add_argument("--routed", required=True, help="DEF of the scratch session after the route")
     command.add_argument("--branches", help="file of branch nets, each with its new pins")
@@ -1313,7 +1519,7 @@ def main():
     command.add_argument("--branches")
     args = parser.parse_args()
     try:
-        {"hold": hold, "splice": splice, "trim": trim, "check": check}[args.command](args)
+        {"hold": hold, "release": release, "splice": splice, "trim": trim, "check": check}[args.command](args)
     except SpliceError as error:
         print("eco_splice: %s" % error, file=sys.stderr)
         return 1
