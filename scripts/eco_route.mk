@@ -39,7 +39,7 @@ ECO_ROUTE_SCRIPTS := scripts/eco_splice.py flow/eco_route.tcl flow/eco_route_wir
 # clear a marker, and after ECO_ROUTE_ROUTES routes.
 ECO_ROUTE_ROUTES ?= 4
 eco_branches = $(if $(strip $(1)),--branches $(strip $(1)))
-eco_route = rm -f $(3)/$(4).def $(3)/2_route_*_drc.rpt && mkdir -p $(3) && : > $(3)/1_released.txt && routes=0 && \
+eco_route = rm -f $(3)/$(4).def $(3)/2_route_*.log $(3)/2_route_*_drc.rpt && mkdir -p $(3) && : > $(3)/1_released.txt && routes=0 && \
 	while :; do \
 		count=$$(wc -l < $(3)/1_released.txt); \
 		python3 scripts/eco_splice.py release --def $(1) --changed $(2) $(call eco_branches,$(6)) --released $(3)/1_released.txt \
@@ -52,6 +52,7 @@ eco_route = rm -f $(3)/$(4).def $(3)/2_route_*_drc.rpt && mkdir -p $(3) && : > $
 		$(call stage_environment,$(4)) STAGE_IN=$(3)/1_held.def STAGE_OUT=$(3)/2_route ROUTE_LAYERS="$(5)" \
 			$(call layout_within,flow/eco_route.tcl,$(3)/2_route.log,1800) || { tail -3 $(3)/2_route.log; exit 1; }; \
 		routes=$$((routes + 1)); \
+		cp $(3)/2_route.log $(3)/2_route_$${routes}.log; \
 		cp $(3)/2_route_drc.rpt $(3)/2_route_$${routes}_drc.rpt; \
 	done && \
 	python3 scripts/eco_splice.py trim --routed $(3)/2_route.def $(call eco_branches,$(6)) --lef $(TECH_LEF) \
