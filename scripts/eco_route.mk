@@ -260,11 +260,11 @@ check-eco-branch-case: $(ECO_BRANCH_SOURCE)/1_eco_branches.txt $(ECO_BRANCH_ROUT
 
 # Releases after the rounding change's route, each from a router report
 # written here: a marker between a changed net and a held net wired on M2
-# to M4, which releases that net; the same marker against a held net with
-# wire on M5, and against the VSS supply; a marker between two changed nets
-# with no held net within reach; and a marker left by the last route allowed.
-# Each of the last four must be refused, and the first taken, so that each
-# refusal is the alteration's.
+# to M4 releases that net, and one against a held net with wire on M5,
+# drawn on the wire of a net of the first kind, releases that neighbour.
+# Away from every held net the same marker against the net with wire on M5,
+# against the VSS supply, or between two changed nets must be refused, and
+# so must a marker left by the last route allowed.
 ECO_RELEASE_CASE := $(ECO_CASE_DIR)/release
 eco_release = python3 scripts/eco_splice.py release --def $(ECO_BRANCH_SOURCE)/1_eco.def \
 	--changed $(ECO_BRANCH_SOURCE)/1_eco_nets.txt --branches $(ECO_BRANCH_SOURCE)/1_eco_branches.txt \
@@ -279,6 +279,9 @@ eco_release_net = cat $(ECO_BRANCH_SOURCE)/1_eco_nets.txt $(ECO_BRANCH_SOURCE)/1
 		nets && /;[ ]*$$/ && !(name in skip) && name !~ /\\/ && text ~ /ROUTED/ && text !~ /USE CLOCK|NONDEFAULTRULE/ && \
 		(kind == "upper" ? text ~ /M5 \(/ : text !~ /M[5-9] |VIA[4-9]|M1 \( [^)]*\) (\(|RECT)/) { print name; exit }' \
 		- $(ECO_BRANCH_SOURCE)/1_eco.def
+# $(call eco_release_marker,FIRST,SECOND,X,Y,LAYER)
+eco_release_marker = printf 'violation type: Short\n\tsrcs: net:%s net:%s\n\tbbox = (%s, %s) - (%s, %s) on Layer %s\n' \
+	$(1) $(2) $(3) $(4) $(3) $(4) $(5)
 
 check-eco-release-case: $(ECO_BRANCH_SOURCE)/1_eco.def $(ECO_BRANCH_SOURCE)/1_eco_nets.txt $(ECO_BRANCH_SOURCE)/1_eco_branches.txt \
 		scripts/eco_splice.py
@@ -287,24 +290,30 @@ check-eco-release-case: $(ECO_BRANCH_SOURCE)/1_eco.def $(ECO_BRANCH_SOURCE)/1_ec
 	other=$$(awk 'NR == 2 { print $$1 }' $(ECO_BRANCH_SOURCE)/1_eco_nets.txt); \
 	free=$$($(call eco_release_net,free)); \
 	upper=$$($(call eco_release_net,upper)); \
-	test -n "$$free" -a -n "$$upper" && \
-	for case in free upper VSS far last; do \
-		first=$$changed; second=$$free; spot=1.0000; \
-		case $$case in upper) second=$$upper;; VSS) second=VSS;; far) second=$$other; spot=-5.0000;; esac; \
-		printf 'violation type: Short\n\tsrcs: net:%s net:%s\n\tbbox = (%s, %s) - (%s, %s) on Layer M3\n' \
-			$$first $$second $$spot $$spot $$spot $$spot > $(ECO_RELEASE_CASE)/$$case.rpt; \
-		: > $(ECO_RELEASE_CASE)/$${case}_released.txt; \
-	done && \
-	$(call eco_release,free,1) && \
+	spot=$$(awk -v net=$$free '$$1 == "-" && $$2 == net { inside = 1 } \
+		inside && match($$0, /ROUTED M[0-9] \( [0-9]+ [0-9]+/) { split(substr($$0, RSTART, RLENGTH), word, " "); \
+		printf "%.4f %.4f %s\n", word[4] / 1000, word[5] / 1000, word[2]; exit }' $(ECO_BRANCH_SOURCE)/1_eco.def); \
+	test -n "$$free" -a -n "$$upper" -a -n "$$spot" && set -- $$spot && \
+	$(call eco_release_marker,$$changed,$$free,1.0000,1.0000,M3) > $(ECO_RELEASE_CASE)/named.rpt && \
+	$(call eco_release_marker,$$changed,$$upper,$$1,$$2,$$3) > $(ECO_RELEASE_CASE)/neighbour.rpt && \
+	$(call eco_release_marker,$$changed,$$upper,-5.0000,-5.0000,M3) > $(ECO_RELEASE_CASE)/upper.rpt && \
+	$(call eco_release_marker,$$changed,VSS,-5.0000,-5.0000,M3) > $(ECO_RELEASE_CASE)/VSS.rpt && \
+	$(call eco_release_marker,$$changed,$$other,-5.0000,-5.0000,M3) > $(ECO_RELEASE_CASE)/far.rpt && \
+	cp $(ECO_RELEASE_CASE)/named.rpt $(ECO_RELEASE_CASE)/last.rpt && \
+	for case in named neighbour upper VSS far last; do : > $(ECO_RELEASE_CASE)/$${case}_released.txt; done && \
+	$(call eco_release,named,1) && \
 	grep "released $$free after route 1: Short on M3 at (1.000, 1.000) between $$changed and $$free, named by the marker" \
-		$(ECO_RELEASE_CASE)/free.txt && \
-	grep -qx "$$free" $(ECO_RELEASE_CASE)/free_nets.txt && \
-	awk -v net=$$free '$$1 == "-" && $$2 == net { print; exit }' $(ECO_RELEASE_CASE)/free.def | grep -q "USE SIGNAL ;$$" && \
+		$(ECO_RELEASE_CASE)/named.txt && \
+	grep -qx "$$free" $(ECO_RELEASE_CASE)/named_nets.txt && \
+	awk -v net=$$free '$$1 == "-" && $$2 == net { print; exit }' $(ECO_RELEASE_CASE)/named.def | grep -q "USE SIGNAL ;$$" && \
+	$(call eco_release,neighbour,1) && \
+	grep "released [^ ]* after route 1: Short on $$3 at .* between $$changed and $$upper, 0.000 um from the marker" \
+		$(ECO_RELEASE_CASE)/neighbour.txt && \
 	! $(call eco_release,upper,1) && \
-	grep "router markers that no release can clear: Short on M3 at (1.000, 1.000) between $$changed and $$upper: held net $$upper has wire on [M0-9 ]*M5" \
+	grep "router markers that no release can clear: Short on M3 at (-5.000, -5.000) between $$changed and $$upper: held net $$upper has wire on [M0-9 ]*M5.*, no held net within 0.100 um can be released" \
 		$(ECO_RELEASE_CASE)/upper.txt && \
 	! $(call eco_release,VSS,1) && \
-	grep "held net VSS is a special net" $(ECO_RELEASE_CASE)/VSS.txt && \
+	grep "held net VSS is a special net, no held net within 0.100 um can be released" $(ECO_RELEASE_CASE)/VSS.txt && \
 	! $(call eco_release,far,1) && \
 	grep "between $$changed and $$other: no held net within 0.100 um can be released" $(ECO_RELEASE_CASE)/far.txt && \
 	! $(call eco_release,last,4) && \

@@ -1252,12 +1252,13 @@ def splice(args):
 # RELEASE
 # Where the held wiring leaves the router no way out, a held net is routed
 # again as a changed net. A marker that names a held net releases that net.
-# A marker between routed nets alone releases the nearest held net whose
-# metal on the marker's layer lies within RELEASE_REACH, since the tracks
-# over the pins there are what the routed nets lack. Only a net wired on the
-# route's layers can go, so that no held mask changes, and the stage fails
-# where a marker finds none. Each route adds nets to the released list, and
-# the next route starts from the patched DEF less their wiring.
+# A marker between routed nets alone, or one whose held net must stay,
+# releases the nearest held net whose metal on the marker's layer lies
+# within RELEASE_REACH, since the tracks over the pins or under the port
+# there are what the routed nets lack. Only a net wired on the route's
+# layers can go, so that no held mask changes, and the stage fails where a
+# marker finds none. Each route adds nets to the released list, and the
+# next route starts from the patched DEF less their wiring.
 RELEASE_REACH = 0.1                     # um, three M2 tracks
 
 
@@ -1361,32 +1362,31 @@ def release(args):
             if not sources or any(not word.startswith("net:") for word in sources) or box is None:
                 refused.append("%s: a source or box that is not read" % " ".join(marker))
                 continue
-            if named:
-                barriers = {name: release_barrier(name, patched, nets, technology, metals, via_allowed, branches)
-                            for name in named}
-                free = [name for name in named if barriers[name] is None]
-                if not free:
-                    refused.append("%s: held net %s" % (marker_text(marker), ", ".join(
-                        "%s %s" % (name, barriers[name]) for name in named)))
-                for name in free:
-                    chosen.setdefault(name, "%s, named by the marker" % marker_text(marker))
+            barriers = {name: release_barrier(name, patched, nets, technology, metals, via_allowed, branches)
+                        for name in named}
+            free = [name for name in named if barriers[name] is None]
+            for name in free:
+                chosen.setdefault(name, "%s, named by the marker" % marker_text(marker))
+            if free:
                 continue
-            layers = near_layers(box[0], technology, metals)
             distances = {}
-            for layer in layers:
+            for layer in near_layers(box[0], technology, metals):
                 for name, gap in held.near((layer,) + box[1:], reach).items():
                     distances[name] = min(gap, distances.get(name, gap))
             order = sorted(distances, key=lambda name: (distances[name], name))
-            barriers = {}
             for name in order:
-                barriers[name] = release_barrier(name, patched, nets, technology, metals, via_allowed, branches)
+                if name not in barriers:
+                    barriers[name] = release_barrier(name, patched, nets, technology, metals, via_allowed, branches)
                 if barriers[name] is None:
-                    chosen.setdefault(name, "%s, %.3f um from the marker" % (marker_text(marker), distances[name] / units))
+                    chosen.setdefault(name, "%s, %.3f um from the marker%s" % (
+                        marker_text(marker), distances[name] / units,
+                        "".join(", where held net %s %s" % (held_name, barriers[held_name]) for held_name in named)))
                     break
             else:
-                refused.append("%s: no held net within %.3f um can be released%s" % (
-                    marker_text(marker), RELEASE_REACH, "" if not order else " (%s)" % ", ".join(
-                        "%s %s" % (name, barriers[name]) for name in order[:4])))
+                refused.append("%s: %sno held net within %.3f um can be released%s" % (
+                    marker_text(marker), "".join("held net %s %s, " % (name, barriers[name]) for name in named),
+                    RELEASE_REACH, "" if not order else " (%s)" % ", ".join(
+                        "%s %s" % (name, barriers[name]) for name in order[:4] if name not in named)))
         if refused:
             raise SpliceError("route %d: %d router markers that no release can clear: %s"
                               % (args.routes, len(refused), "; ".join(refused[:5])))
