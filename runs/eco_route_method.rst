@@ -25,6 +25,12 @@ writes the routed DEF last, and only once every check has passed.
      - script
      - work
      - time, 40 nets
+   * - release
+     - ``eco_splice.py release``
+     - before each route: the patched DEF less the wiring of the held nets
+       released so far, and the list of changed nets with them; after a
+       route with markers, the held nets to release (below)
+     - 1.4 s
    * - hold
      - ``eco_splice.py hold``
      - every net but the changed ones moves to SPECIALNETS, its wiring
@@ -33,10 +39,14 @@ writes the routed DEF last, and only once every check has passed.
    * - route
      - ``flow/eco_route.tcl``
      - scratch session from that DEF: global and detailed route of the
-       changed nets on ``ECO_ROUTE_LAYERS``, the router's DRC report, and
-       the wiring check, which reads regular wiring only and so sees the
-       changed nets alone
+       changed nets on ``ECO_ROUTE_LAYERS`` and the router's DRC report
      - 2.7 s
+   * - trim
+     - ``eco_splice.py trim``, ``flow/eco_route_wiring.tcl``
+     - the routed DEF less the wire that scratch nets draw within their
+       ports, and the wiring check of that DEF, which reads regular wiring
+       only and so sees the changed and scratch nets alone
+     - 1.4 s and a session
    * - splice
      - ``eco_splice.py splice``
      - fails on a router marker, a changed net with wire or vias outside
@@ -49,6 +59,11 @@ writes the routed DEF last, and only once every check has passed.
      - the spliced DEF read again with all wiring regular: the router's
        DRC check and the wiring check of the whole partition
      - 0.7 s
+
+Release, hold and route repeat until a route leaves no marker that the
+release step acts on, for at most ``ECO_ROUTE_ROUTES`` routes. The times
+of the release and trim steps come from the 20-pair trial below, run again
+on the 1.3 base at commit 73069e6. The others are those of commit 48a6356.
 
 The layout tool ran every step. OpenROAD was not needed, and KLayout
 streams and compares the GDS as in the flow.
@@ -105,15 +120,24 @@ Interface
    * - ``ECO_ROUTE_FREE_MASKS``
      - ``V1 M2 V2 M3 V3 M4``
      - masks that the GDS comparison lets change
+   * - ``ECO_ROUTE_ROUTES``
+     - 4
+     - routes allowed, the first included, before a marker left for the
+       release step fails the stage
 
-``make eco-route`` runs the stage. ``make gds-layers GDS_LAYERS_FIRST=A
+The output folder also holds ``1_released.txt`` (each released net, the
+route after which it was released and the marker that released it),
+``1_release.def`` and ``1_release_nets.txt`` (the last route's inputs,
+which the splice reads), and each route's log and report
+(``2_route_N.log``, ``2_route_N_drc.rpt``). ``make eco-route`` runs the
+stage. ``make gds-layers GDS_LAYERS_FIRST=A
 GDS_LAYERS_SECOND=B`` compares two GDS files (``GDS_LAYERS_TOP``,
 ``GDS_LAYERS_FREE``). ``make eco-route-trial`` makes the synthetic change
 below from ``ECO_TRIAL_BASE`` (the partition's final DEF unless given),
 routes it, streams both layouts and compares them with the free masks
 above. ``check-eco-splice-case``, ``check-gds-layers-case``,
-``check-eco-route-case`` and ``check-eco-branch-case`` pass only when their
-bad inputs are rejected.
+``check-eco-route-case``, ``check-eco-branch-case`` and
+``check-eco-release-case`` pass only when their bad inputs are rejected.
 
 Synthetic change
 ----------------
@@ -264,6 +288,41 @@ route. It rejects ``_05082_``'s held wiring widened by 1 nm a side,
 excuses a marker between ``_05082_`` and its scratch net, refuses one with
 another branch's scratch net, and finds ``_05082_`` open once its new
 wiring is taken out.
+
+Released held nets
+------------------
+
+Held wiring can leave the router no legal way to a pin or off a port. On
+the 1.3 bases this happened at a spare's neighbouring input pins, whose
+tracks were all crossed by held nets but one, and at a port laid over held
+wires on every track below it (run record "Rounding revision at 1.1 GHz",
+section "Held route on changing bases"). Such a marker often names only
+routed nets, so a fix aimed at the nets it names does not reach the cause.
+
+After each route with markers, the release step looks at every marker that
+is not excused within one branch net:
+
+- a held net that the marker names is released;
+- where the marker names only routed nets, or its held nets must stay, the
+  nearest held net with metal on the marker's layer within 0.1 um (three
+  M2 tracks) is released. A marker on M1 or V1 looks on M2, and one on a
+  cut layer on the metals next to it;
+- a net can be released only when it is a regular net wired on the
+  route's layers, with vias no higher than V3, and is neither a branch net
+  nor a clock net. A supply, a net with wire on M1 or on M5 and above, or
+  a via above V3 stays held, so no mask outside the free ones changes;
+- a marker that finds no net to release fails the stage at once, and so
+  does any marker left after ``ECO_ROUTE_ROUTES`` routes.
+
+A released net is then a changed net in every later step: its wiring is
+removed from the patched DEF, it is routed in full on M2 to M4, and the
+splice checks its layers and pins as for the others. Taking out its old
+VIA12 would change M1 only where the via's enclosure leaves the cell pin,
+which the GDS comparison shows. ``make check-eco-release-case`` shows the step taking a held
+net that a marker names and a neighbour of a net with wire on M5, and
+refusing a marker against that net, against VSS and between two changed
+nets where no held net lies within reach, and a marker left by the last
+route allowed.
 
 What failed
 -----------
