@@ -243,3 +243,169 @@ Not run: the whole sign-off of either grade, the top of either revision
 the masks of builds 0 to 3, and the slow-grade timing of builds 0, 2
 and 3. Build 2's figure is a measurement of a layout that failed its own
 route check on the base's markers.
+
+Held route on changing bases
+----------------------------
+
+The base partition now changes with every flow change, and the held route
+had stopped on one base after another, each time at a new place. On
+commit acceaf4 (loop margin and the placement repair's scope) the base
+builds at +27.3 / +5.1 ps, and ``make gds-eco-tap_group`` stopped at the
+splice::
+
+    eco_splice: router DRC: violation type: Lef58EolKeepOut srcs: net:net113__branch2 net:_11710_ bbox = (55.9310, 32.4720) - (55.9570, 32.4720) on Layer M2; ...
+    make: *** [Makefile:560: build/eco/tap_group/route/tap_group.def] Error 1
+
+Both nets in the marker are routed by the stage: ``_11710_`` is a changed
+net routed in full, and ``net113__branch2`` is a scratch net of a branch.
+They land on the A1 and A2 inputs of ``spare_mean2_AO222x2_4``, 54 nm
+apart. In the base a tie net held every input of the spare with one M2
+wire on the track at y = 32.481 um. The three other M2 tracks over the
+pins carry nets of the base's route (``net1680``, a branch net, and
+``_04975_`` and ``net1646``), which the stage holds. Both VIA12 landings
+therefore took the one free track, and their M2 line ends faced each
+other 26 nm apart, inside the end-of-line rule. With that wiring held no
+route exists, and the router's summary calls the place "more nets than
+tracks" (``tools/logs/eco_route_release.log``). The marker names neither
+of the held nets that cause it.
+
+The same kind of knot came up on each base below that had markers: a
+spare's neighbouring inputs, tied on one track in the base and joined to
+different nets by the change, with the other tracks over them held. Where
+such a knot lies depends on the base's route, so a fix aimed at one place
+does not carry to the next base.
+
+Change
+~~~~~~
+
+After each route the release step (``eco_splice.py release``) takes every
+marker that is not excused within one branch net and releases a held net
+for it: the held net that it names, or, where it names only routed nets
+or its held net must stay, the nearest held net within 0.1 um on its
+layer. Only a regular net wired on M2 to M4, with vias up to V3, and no
+clock or branch net can be released. A released net is routed again in
+full with the changed nets on the next route, from the patched DEF less
+its wiring. The stage allows four routes, lists each released net with
+its marker in ``route/1_released.txt`` and in the log, and stops at once
+on a marker that no net can clear (run record "ECO route with held
+wiring", section "Released held nets").
+
+On acceaf4 the first route left the three markers above and the step
+released ``_04975_`` (72 nm from the marker). The second route left only
+the 91 markers within one branch net, and the spliced layout has none::
+
+    eco_splice: released _04975_ after route 1: Lef58EolKeepOut on M2 at (55.931, 32.472) between net113__branch2 and _11710_, 0.072 um from the marker
+    eco_splice: route 2 left 91 router markers, 91 of them within one branch net
+    eco_splice: 222 changed nets (1 of them held nets released: _04975_) and 64 branch nets (94 new pins, 90 scratch nets) routed on M2 to M4 with 919 VIA12, 1130 VIA23, 559 VIA34; ...
+    eco_splice: spliced DEF has 0 DRC markers, 0 of them on changed or branch nets
+
+Near-identical bases
+~~~~~~~~~~~~~~~~~~~~
+
+The other bases are the acceaf4 flow in scratch copies whose spares stage
+moves the generic clusters' bins, as in the run record "Placement repair:
+outcome from its inputs". Each holds the same 822 spares. None of the
+copies is kept. Every route ran at 4 threads. Markers are those of the
+first route that are not excused within one branch net, which alone
+stopped the stage before the change. The first route is the stage as it
+was, so that column is the figure before the change. Timing is at
+0.909 ns: the sign-off's ``timing`` group for acceaf4 (``signoff run
+signoff/tap_group_eco_fast.toml --only timing``, SIGNOFF PARTIAL with its
+8 checks passed) and ``3_final.log`` for the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - base
+     - spares
+     - nets in full (released), branched
+     - markers, first route
+     - routes, released nets
+     - masks changed
+     - base setup / hold
+     - rounding setup / hold
+   * - acceaf4 as built
+     - 82
+     - 222 (1), 64
+     - 3 at one place
+     - 2: ``_04975_``
+     - V1 to V3, M2 to M4 at both levels
+     - +27.3 / +5.1 ps
+     - +27.3 / +5.1 ps (sign-off)
+   * - grid one site east
+     - 81
+     - 229 (3), 54
+     - 12 at three places
+     - 2: ``_06774_``, ``_12975_``, ``net1312``
+     - V1 to V3, M2 to M4 (partition)
+     - +31.1 / +5.6 ps
+     - +31.1 / +5.7 ps
+   * - grid three sites east
+     - 82
+     - 231 (0), 53
+     - 0
+     - 1: none
+     - V1 to V3, M2 to M4 (partition)
+     - +34.1 / +5.6 ps
+     - +34.1 / +5.2 ps
+   * - grid one row south
+     - 81
+     - 221 (1), 57
+     - 11 at one place
+     - 2: ``_11101_``
+     - V1 to V3, M2 to M4 (partition)
+     - +29.4 / +5.4 ps
+     - +29.4 / +5.3 ps
+   * - grid one site west
+     - not mapped
+     - the patch script stops
+     - not routed
+     -
+     -
+     - +32.9 / +5.2 ps
+     -
+   * - grid two sites east
+     - not mapped
+     - the patch script stops
+     - not routed
+     -
+     -
+     - +31.6 / +5.1 ps
+     -
+
+Every route that ran ended with no marker in the spliced layout, and
+every partition comparison left M1, V4, M5, V5, M6 and the masks below M1
+unchanged. The places that released nets:
+
+- acceaf4: the A1 and A2 inputs of ``spare_mean2_AO222x2_4`` above.
+- grid one site east: the B and C inputs of ``spare_mean1_AO222x2_1`` on
+  one M2 track (released ``_12975_``, 36 nm away); a scratch net's port on
+  a 105 nm stretch of ``net850``'s M4 wire, whose M3 tracks below held
+  nets all took, the branch net ``net664`` the one under the landing
+  (released ``_06774_``, 18 nm away); and ``net703__branch2``
+  against the held ``net1312`` on M3 (released ``net1312``).
+- grid one row south: the B and C inputs of ``spare_mean3_AO222x2_3``,
+  four nets on one M2 track (released ``_11101_``, 18 nm away).
+
+On acceaf4 the worst setup path of the rounding partition is not the
+patch's: it runs from ``g_tap[2].u_pipe.distance_p4[2]`` into the square
+(``square_p5[35]``, +27.3 ps), as in the base. The variance loop's
+endpoints have +34.2 ps at least (pipeline 0, from ``gap1_stage[5]``) and
+the mean loop's +84.1 ps, from the sign-off's per-endpoint table
+(``timing/func/SS/sta.tsv``).
+
+Open and unchecked:
+
+- On the grid one site west and two sites east the patch script stops
+  before any routing (``rounding_netlist: FAIL the patched netlist is
+  wrong: register g_tap[1].u_pipe.variance_stage[6][0] differs from the
+  rounding revision``, and for its other low bits). On the second base the
+  script's seeds 2 and 3 stopped alike. This was not pursued here.
+- The release acts on the router's markers only. An open that the router
+  leaves without a marker still fails the route's wiring check, and was
+  not met on these bases.
+- A released net is routed again and may grow longer. Its timing is what
+  the final report and sign-off show, and no released net was traced.
+- Not run: the whole sign-off of any base, the standard grade's timing of
+  the rounding revision, the tops of the near-identical bases (so their
+  top masks were not compared), and the sign-off timing of those bases.

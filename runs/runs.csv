@@ -186,3 +186,14 @@ repair_outcome,tap_group,place,56.7,0.0,,,,59.6,3244.4,,"after (5945a45), failin
 repair_outcome,tap_group,final,42.3,0.0,5.2,,0,61.0,3349.3,,"after, base input; eleven inputs: cell area 3348.0 to 3352.1, setup 37.8 to 50.0, hold 5.0 to 6.6; power 40.420 mW"
 repair_outcome,torus_nme,final,44.3,0.0,5.5,,524,53.0,2474.4,,"before, on the partition views of 9d70453; 1490 post-route hold buffers"
 repair_outcome,torus_nme,final,46.8,0.0,5.2,,537,53.0,2487.1,,"after, on the new partition views, synthesized again; 2021 post-route hold buffers; placement unchanged on the same input"
+rounding_fast,tap_group,final,27.3,0.0,5.1,,0,61.2,3369.5,,"base acceaf4: loop margin, placement repair on failing paths"
+rounding_fast,tap_group_eco,eco,,,,,3,,,,"acceaf4, held route before the release step: 3 markers at the A1 and A2 inputs of spare_mean2_AO222x2_4; no routed DEF"
+rounding_fast,tap_group_eco_fast,signoff,27.3,,5.1,,0,61.2,3369.5,,"acceaf4 with the release step: 82 spares; 222 nets in full (_04975_ released), 64 branched; masks V1-V3 M2-M4 at both levels"
+rounding_fast,tap_group,final,31.1,0.0,5.6,,0,61.0,3351.9,,"acceaf4 with the spare grid one site east (scratch copy)"
+rounding_fast,tap_group_eco,final,31.1,0.0,5.7,,0,61.0,3351.9,,"grid one site east: 81 spares; 12 markers at three places after the first route; 229 nets in full (3 released), 54 branched; partition masks V1-V3 M2-M4"
+rounding_fast,tap_group,final,34.1,0.0,5.6,,0,61.0,3350.1,,"acceaf4 with the spare grid three sites east (scratch copy)"
+rounding_fast,tap_group_eco,final,34.1,0.0,5.2,,0,61.0,3350.1,,"grid three sites east: 82 spares; first route clean; 231 nets in full (none released), 53 branched; partition masks V1-V3 M2-M4"
+rounding_fast,tap_group,final,29.4,0.0,5.4,,0,60.9,3345.8,,"acceaf4 with the spare grid one row south (scratch copy)"
+rounding_fast,tap_group_eco,final,29.4,0.0,5.3,,0,60.9,3345.8,,"grid one row south: 81 spares; 11 markers at one place after the first route; 221 nets in full (_11101_ released), 57 branched; partition masks V1-V3 M2-M4"
+rounding_fast,tap_group,final,32.9,0.0,5.2,,0,61.0,3350.5,,"acceaf4 with the spare grid one site west (scratch copy); the rounding patch script stops on pipeline 1's variance registers"
+rounding_fast,tap_group,final,31.6,0.0,5.1,,0,61.1,3356.8,,"acceaf4 with the spare grid two sites east (scratch copy); the rounding patch script stops on pipeline 1's variance registers"
