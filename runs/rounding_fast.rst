@@ -392,7 +392,9 @@ patch's: it runs from ``g_tap[2].u_pipe.distance_p4[2]`` into the square
 (``square_p5[35]``, +27.3 ps), as in the base. The variance loop's
 endpoints have +34.2 ps at least (pipeline 0, from ``gap1_stage[5]``) and
 the mean loop's +84.1 ps, from the sign-off's per-endpoint table
-(``timing/func/SS/sta.tsv``).
+(``timing/func/SS/sta.tsv``). ``--only frozen,routing`` of the same
+configuration passed both groups (10 and 6 items): no held layer, port,
+pin or clock tree item of the frozen table changed.
 
 Open and unchecked:
 
