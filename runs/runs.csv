@@ -194,3 +194,14 @@ top_ir_fast,torus_nme,detailed_route,,,,,523,,,,"new grid; every marker on the q
 top_ir_fast,torus_nme,final,43.5,0.0,5.5,,534,53.0,2475.3,,"new grid; IR at 1.1 GHz 2.16% VDD (15.1 mV at the even queue RAM), 1.92% VSS (13.4 mV); at 1.0 GHz 1.97% and 1.74%; power 191.95 and 174.72 mW"
 top_ir_fast,torus_nme_fast,signoff,,,,,,,,1,"--only grid,routing,drc on the new grid: grid passed; routing (127 shorts on M4) and drc (one V5.S.1-2-3) failed only at the RAM pins; 100970 markers in rules that stock blocks break, 62672 in release 1.2"
 top_ir_fast,torus_nme,detailed_route,,,,,0,,,,"scratch build, new grid with the RAMs at x = 394.366 um (floorplan not changed in the project); 26 gcell edges over the adjusted capacity with free tracks left"
+rounding_fast,tap_group,final,27.3,0.0,5.1,,0,61.2,3369.5,,"base acceaf4: loop margin, placement repair on failing paths"
+rounding_fast,tap_group_eco,eco,,,,,3,,,,"acceaf4, held route before the release step: 3 markers at the A1 and A2 inputs of spare_mean2_AO222x2_4; no routed DEF"
+rounding_fast,tap_group_eco_fast,signoff,27.3,,5.1,,0,61.2,3369.5,,"acceaf4 with the release step: 82 spares; 222 nets in full (_04975_ released), 64 branched; masks V1-V3 M2-M4 at both levels"
+rounding_fast,tap_group,final,31.1,0.0,5.6,,0,61.0,3351.9,,"acceaf4 with the spare grid one site east (scratch copy)"
+rounding_fast,tap_group_eco,final,31.1,0.0,5.7,,0,61.0,3351.9,,"grid one site east: 81 spares; 12 markers at three places after the first route; 229 nets in full (3 released), 54 branched; partition masks V1-V3 M2-M4"
+rounding_fast,tap_group,final,34.1,0.0,5.6,,0,61.0,3350.1,,"acceaf4 with the spare grid three sites east (scratch copy)"
+rounding_fast,tap_group_eco,final,34.1,0.0,5.2,,0,61.0,3350.1,,"grid three sites east: 82 spares; first route clean; 231 nets in full (none released), 53 branched; partition masks V1-V3 M2-M4"
+rounding_fast,tap_group,final,29.4,0.0,5.4,,0,60.9,3345.8,,"acceaf4 with the spare grid one row south (scratch copy)"
+rounding_fast,tap_group_eco,final,29.4,0.0,5.3,,0,60.9,3345.8,,"grid one row south: 81 spares; 11 markers at one place after the first route; 221 nets in full (_11101_ released), 57 branched; partition masks V1-V3 M2-M4"
+rounding_fast,tap_group,final,32.9,0.0,5.2,,0,61.0,3350.5,,"acceaf4 with the spare grid one site west (scratch copy); the rounding patch script stops on pipeline 1's variance registers"
+rounding_fast,tap_group,final,31.6,0.0,5.1,,0,61.1,3356.8,,"acceaf4 with the spare grid two sites east (scratch copy); the rounding patch script stops on pipeline 1's variance registers"
