@@ -43,6 +43,14 @@ Changes after the first freeze
        (``make eco-equivalence``, exit 0). Latencies are those of the base
        revision, since the patch only changes carry terms inside P3 and P5.
 
+Release 1.3 changes no RTL. The fast grade closes by building every
+layout at 0.909 ns, with a loop margin in the partition's setup repair.
+Two restructurings of ``tap_pipe`` for the rounding revision's carries were
+built and dropped: the two forward candidates' low sums built apart (the
+die grew past its goal) and a copy of the gap-1 register for the low sum
+(synthesis built the low sum as ripple adders, and the patch's loads cost
+up to about 100 ps). Run record "Rounding revision at 1.1 GHz".
+
 RTL freeze
 ----------
 

@@ -19,6 +19,12 @@ target is missed or when it cannot run (a missing file, an unread line, a
 crash or a time-out). Layout sessions use 4 threads (``CHECK_THREADS``)
 and simulations run on 4 CPUs (``CHECK_CPUS``), each under a time limit.
 
+Flat timing, clock insertion and skew, and clock slew read the
+constraints of a speed grade, so ``project-checks`` runs them once for
+each grade and names their results ``NAME_standard`` and ``NAME_fast``.
+Their sessions go to ``build/checks/timing/GRADE/STAGE``. The other
+checks do not depend on the clock and run once.
+
 Running the checks
 ------------------
 
