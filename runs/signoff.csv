@@ -30,22 +30,37 @@ tap_group_eco,setup_slack_ns,0.039112
 tap_group_eco,synth_cells,19088
 tap_group_eco,timed_endpoints,16014
 tap_group_eco,wire_length_um,110941
+tap_group_fast,bench_cycles,28453
+tap_group_fast,bench_gpixel_per_s,17.602
+tap_group_fast,bench_pixels_per_tap_cycle,1
+tap_group_fast,cell_area_um2,3369.53
+tap_group_fast,core_area_um2,7388.39
+tap_group_fast,die_area_um2,7765.95
+tap_group_fast,excepted_endpoints,0
+tap_group_fast,exceptions,4
+tap_group_fast,hold_slack_ns,0.005126
+tap_group_fast,period_ns,0.909
+tap_group_fast,power_mw,40.4551
+tap_group_fast,setup_slack_ns,0.027337
+tap_group_fast,synth_cells,19123
+tap_group_fast,timed_endpoints,16014
+tap_group_fast,wire_length_um,109761
 torus_nme,bench_cycles,28453
 torus_nme,bench_gpixel_per_s,16
 torus_nme,bench_pixels_per_tap_cycle,1
-torus_nme,cell_area_um2,2464.15
-torus_nme,core_area_um2,64269.7
-torus_nme,die_area_um2,65486.4
+torus_nme,cell_area_um2,2516.62
+torus_nme,core_area_um2,64633.8
+torus_nme,die_area_um2,65853.7
 torus_nme,excepted_endpoints,1278
 torus_nme,exceptions,8
-torus_nme,hold_slack_ns,0.004165
+torus_nme,hold_slack_ns,0.005121
 torus_nme,max_delays_ns,11
 torus_nme,period_ns,1
-torus_nme,power_mw,174.845
-torus_nme,setup_slack_ns,0.080094
-torus_nme,synth_cells,10354
+torus_nme,power_mw,174.964
+torus_nme,setup_slack_ns,0.168734
+torus_nme,synth_cells,10377
 torus_nme,timed_endpoints,15074
-torus_nme,wire_length_um,306025
+torus_nme,wire_length_um,309346
 torus_nme_eco,bench_cycles,28453
 torus_nme_eco,bench_gpixel_per_s,16
 torus_nme_eco,bench_pixels_per_tap_cycle,1
@@ -62,18 +77,19 @@ torus_nme_eco,setup_slack_ns,0.080094
 torus_nme_eco,synth_cells,10354
 torus_nme_eco,timed_endpoints,15074
 torus_nme_eco,wire_length_um,306025
-tap_group_fast,bench_cycles,28453
-tap_group_fast,bench_gpixel_per_s,17.602
-tap_group_fast,bench_pixels_per_tap_cycle,1
-tap_group_fast,cell_area_um2,3369.53
-tap_group_fast,core_area_um2,7388.39
-tap_group_fast,die_area_um2,7765.95
-tap_group_fast,excepted_endpoints,0
-tap_group_fast,exceptions,4
-tap_group_fast,hold_slack_ns,0.005126
-tap_group_fast,period_ns,0.909
-tap_group_fast,power_mw,40.4551
-tap_group_fast,setup_slack_ns,0.027337
-tap_group_fast,synth_cells,19123
-tap_group_fast,timed_endpoints,16014
-tap_group_fast,wire_length_um,109761
+torus_nme_fast,bench_cycles,28453
+torus_nme_fast,bench_gpixel_per_s,17.602
+torus_nme_fast,bench_pixels_per_tap_cycle,1
+torus_nme_fast,cell_area_um2,2516.62
+torus_nme_fast,core_area_um2,64633.8
+torus_nme_fast,die_area_um2,65853.7
+torus_nme_fast,excepted_endpoints,1278
+torus_nme_fast,exceptions,8
+torus_nme_fast,hold_slack_ns,0.005121
+torus_nme_fast,max_delays_ns,10.909
+torus_nme_fast,period_ns,0.909
+torus_nme_fast,power_mw,192.221
+torus_nme_fast,setup_slack_ns,0.078347
+torus_nme_fast,synth_cells,10377
+torus_nme_fast,timed_endpoints,15074
+torus_nme_fast,wire_length_um,309346
