@@ -14,22 +14,6 @@ tap_group,setup_slack_ns,0.118337
 tap_group,synth_cells,19123
 tap_group,timed_endpoints,16014
 tap_group,wire_length_um,109761
-tap_group_eco,bench_cycles,28453
-tap_group_eco,bench_gpixel_per_s,16
-tap_group_eco,bench_pixels_per_tap_cycle,1
-tap_group_eco,cell_area_um2,3338.59
-tap_group_eco,cells_added_or_moved,0
-tap_group_eco,core_area_um2,7351.99
-tap_group_eco,die_area_um2,7728.62
-tap_group_eco,excepted_endpoints,0
-tap_group_eco,exceptions,4
-tap_group_eco,hold_slack_ns,0.005519
-tap_group_eco,period_ns,1
-tap_group_eco,power_mw,36.8246
-tap_group_eco,setup_slack_ns,0.039112
-tap_group_eco,synth_cells,19088
-tap_group_eco,timed_endpoints,16014
-tap_group_eco,wire_length_um,110941
 tap_group_fast,bench_cycles,28453
 tap_group_fast,bench_gpixel_per_s,17.602
 tap_group_fast,bench_pixels_per_tap_cycle,1
@@ -93,3 +77,35 @@ torus_nme_fast,setup_slack_ns,0.078347
 torus_nme_fast,synth_cells,10377
 torus_nme_fast,timed_endpoints,15074
 torus_nme_fast,wire_length_um,309346
+tap_group_eco,bench_cycles,28453
+tap_group_eco,bench_gpixel_per_s,16
+tap_group_eco,bench_pixels_per_tap_cycle,1
+tap_group_eco,cell_area_um2,3369.53
+tap_group_eco,cells_added_or_moved,0
+tap_group_eco,core_area_um2,7388.39
+tap_group_eco,die_area_um2,7765.95
+tap_group_eco,excepted_endpoints,0
+tap_group_eco,exceptions,4
+tap_group_eco,hold_slack_ns,0.005126
+tap_group_eco,period_ns,1
+tap_group_eco,power_mw,36.83
+tap_group_eco,setup_slack_ns,0.118337
+tap_group_eco,synth_cells,19195
+tap_group_eco,timed_endpoints,16014
+tap_group_eco,wire_length_um,110422
+tap_group_eco_fast,bench_cycles,28453
+tap_group_eco_fast,bench_gpixel_per_s,17.602
+tap_group_eco_fast,bench_pixels_per_tap_cycle,1
+tap_group_eco_fast,cell_area_um2,3369.53
+tap_group_eco_fast,cells_added_or_moved,0
+tap_group_eco_fast,core_area_um2,7388.39
+tap_group_eco_fast,die_area_um2,7765.95
+tap_group_eco_fast,excepted_endpoints,0
+tap_group_eco_fast,exceptions,4
+tap_group_eco_fast,hold_slack_ns,0.005126
+tap_group_eco_fast,period_ns,0.909
+tap_group_eco_fast,power_mw,40.4597
+tap_group_eco_fast,setup_slack_ns,0.027337
+tap_group_eco_fast,synth_cells,19195
+tap_group_eco_fast,timed_endpoints,16014
+tap_group_eco_fast,wire_length_um,110422
