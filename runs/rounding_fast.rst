@@ -244,6 +244,49 @@ the masks of builds 0 to 3, and the slow-grade timing of builds 0, 2
 and 3. Build 2's figure is a measurement of a layout that failed its own
 route check on the base's markers.
 
+Loop margin in the base
+-----------------------
+
+Builds 1 to 3 were three different attempts that failed, and build 4
+closed only because its base happened to lay out with more room on the
+loops. The design review then found the cause in the plan: a base
+repaired only to its constraints keeps its loops near the slack that
+repair leaves alone, while the change needs 39 to 56 ps on the variance
+carry, and once the base is frozen only metal-only attempts remain
+(design review, G-F1 and G-F6). The fix belongs in the base, before it is
+frozen.
+
+Build 5 (commit c61f883) keeps the RTL and the scripts of build 4 and
+gives the loops a margin of their own: every setup repair of the
+partition sees 90 ps of uncertainty at the clock pins of the 208 loop
+registers (``mean_stage[4]`` and ``variance_stage[6]`` of every pipeline)
+instead of the constraints' 30 ps (``flow/loop_margin.tcl``,
+``loop_registers`` and ``loop_setup_uncertainty`` in the partition's
+settings). Reports, views and sign-off read the constraints alone.
+
+============================= ============== ============== ==============
+sign-off timing, 0.909 ns     build 4        build 5        release layout
+============================= ============== ============== ==============
+base, worst                   +43.7 ps       +49.6 ps       +27.3 ps
+base variance loop            about +44 ps   +100.7 ps      +83.6 ps
+base mean loop                not read       +100.5 ps      +94.4 ps
+rounding, worst               +4.4 ps        +49.6 ps       +27.3 ps
+rounding variance loop        +4.4 ps        +65.7 ps       +34.2 ps
+rounding mean loop            not read       +94.1 ps       +84.1 ps
+base cell area                3,347.3 um2    3,363.3 um2    3,369.5 um2
+============================= ============== ============== ==============
+
+On build 5 the change cost the variance loop 35 ps and the mean loop
+6 ps, and the worst path of the rounding partition is no longer the
+patch's. The release layout adds the placement repair's narrower scope
+(run record "Placement repair: outcome from its inputs"), which leaves
+paths that meet their aim alone and so gives the square less than build 5
+did, and the release step of the held route below. There the change costs
+the variance loop 49.4 ps and the mean loop 10.3 ps, and both loops keep
+more than the base's worst path. With 82 spares, one released net and
+masks V1 to V3 and M2 to M4, the rounding revision closes at both grades
+(run record "Release 1.3 sign-off").
+
 Held route on changing bases
 ----------------------------
 
