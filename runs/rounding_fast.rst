@@ -268,7 +268,7 @@ settings). Reports, views and sign-off read the constraints alone.
 sign-off timing, 0.909 ns     build 4        build 5        release layout
 ============================= ============== ============== ==============
 base, worst                   +43.7 ps       +49.6 ps       +27.3 ps
-base variance loop            about +44 ps   +100.7 ps      +83.6 ps
+base variance loop            +44 ps or more +100.7 ps      +83.6 ps
 base mean loop                not read       +100.5 ps      +94.4 ps
 rounding, worst               +4.4 ps        +49.6 ps       +27.3 ps
 rounding variance loop        +4.4 ps        +65.7 ps       +34.2 ps
