@@ -141,7 +141,25 @@ Closed:
   channels, clock insertion and skew, clock-path slew at every tree pin,
   and the rounding top's GDS against the base's outside the partition.
 - Hand-off views of both levels and revisions (`make handoff`,
-  doc/integration.rst).
+  doc/integration.rst), with the functional SDC once for each speed grade.
+- Two speed grades of one layout: every level and revision is built at
+  1.1 GHz and signed off at 1.0 and 1.1 GHz (eight configurations). The
+  constraints of both grades come from one source (`constraints/grades.tcl`),
+  and the project's timing checks run at both grades. The 1.2 layouts
+  were timed at 0.909 ns first (run record "Speed grades: trial of the 1.2
+  layouts at 0.909 ns"), the closure plan was reviewed with every finding
+  and what covers it in the design review, and each closure step is in the
+  run record "Speed grades: closure".
+- A loop margin in the partition's setup repair, so that the rounding
+  revision's spares fit on the update loops at 1.1 GHz (run record
+  "Rounding revision at 1.1 GHz"), and a held ECO route that releases a
+  held neighbour on M2 to M4 where the router cannot close around it.
+- The top's power grid for the 1.1 GHz current (run record "Static IR
+  drop at 1.1 GHz"), and RAMs placed so that an M5 track lies on their
+  pins whatever the core's size.
+- The placement stage's repair changes only the paths under its aim, so
+  its outcome follows from its inputs (run record "Placement repair:
+  outcome from its inputs").
 
 Open:
 
@@ -167,10 +185,18 @@ Open:
   by the partition testbench, which the sign-off runs as an extra bench;
   the release bars leave extra benches out, so the partition's release
   run still lists them as survivors.
-- The partition's cell area is 11.4 um2 under its goal. Between builds
-  whose spares differ only in place, the placement stage's repair kept or
-  took back its area recovery, which moved the area by about 22 um2 (run
-  record "Spare cells in the base revision").
+- The final setup slack still moves by up to about 12 ps between
+  near-identical inputs, from the clock tree stage's repair, which sizes
+  the whole design as the placement repair did before this release (run
+  record "Placement repair: outcome from its inputs").
+- The rounding patch script stops on some near-identical bases (two of
+  five grid shifts tried) because its simulated patch differs from the
+  rounding revision there; the release base is not one of them (run record
+  "Rounding revision at 1.1 GHz").
+- The sign-off counts each queue RAM's Liberty power on the workload and
+  the specification's 3.3 mW on top of it, so the top's IR drop is read
+  with more RAM current than the specification gives (run record "Static
+  IR drop at 1.1 GHz").
 - The spares were exercised by the rounding change alone. No change of a
   control path, hold fix or register bit on generic clusters was tried,
   and the mapping script does not make an inverter from another cell when
@@ -189,7 +215,7 @@ signoff/pending is empty.
   hand-off views and the choice of revision.
 - doc/verification.rst: the project's own checks.
 - doc/restructuring.rst: RTL changes after the first freeze.
-- doc/release.rst: releases 1.2, 1.1 and 1.0.
+- doc/release.rst: releases 1.3, 1.2, 1.1 and 1.0.
 - flow/README.rst: the flow's stages, the ECO stage and the make targets.
 - tb/README.rst: the testbench's runs and what it does not check.
 - model/README.rst: the reference model and the Murphi models.
@@ -209,10 +235,13 @@ spares, and the failing cases of the project's own checks and of the
 spare mapping. It ends with a line 'N passed, N failed'.
 
 `make signoff` rebuilds every level of both revisions from a clean
-checkout to GDS, runs the sign-off command on the four configurations,
-each partition before its top, and then the project's checks on both
-revisions, with the two revisions' masks compared at both levels. `make correlation-LEVEL` then sets the flow's final timing
-against that run's report, endpoint by endpoint. `make model` runs the Murphi models (outside CI; the apt
+checkout to GDS, runs the sign-off command on the eight configurations
+(both revisions at both levels and both speed grades, each partition
+before its top, the two grades of a configuration side by side), and then
+the project's checks on both revisions at both grades, with the two
+revisions' masks compared at both levels. `make correlation-LEVEL` (with
+`GRADE=standard` or `fast`) then sets the flow's final timing against
+that grade's run, endpoint by endpoint. `make model` runs the Murphi models (outside CI; the apt
 package rumur).
 
 The sign-off command `signoff` is installed on the machine and is not part
