@@ -45,22 +45,6 @@ torus_nme,setup_slack_ns,0.168734
 torus_nme,synth_cells,10377
 torus_nme,timed_endpoints,15074
 torus_nme,wire_length_um,309346
-torus_nme_eco,bench_cycles,28453
-torus_nme_eco,bench_gpixel_per_s,16
-torus_nme_eco,bench_pixels_per_tap_cycle,1
-torus_nme_eco,cell_area_um2,2464.15
-torus_nme_eco,core_area_um2,64269.7
-torus_nme_eco,die_area_um2,65486.4
-torus_nme_eco,excepted_endpoints,1278
-torus_nme_eco,exceptions,8
-torus_nme_eco,hold_slack_ns,0.004113
-torus_nme_eco,max_delays_ns,11
-torus_nme_eco,period_ns,1
-torus_nme_eco,power_mw,174.86
-torus_nme_eco,setup_slack_ns,0.080094
-torus_nme_eco,synth_cells,10354
-torus_nme_eco,timed_endpoints,15074
-torus_nme_eco,wire_length_um,306025
 torus_nme_fast,bench_cycles,28453
 torus_nme_fast,bench_gpixel_per_s,17.602
 torus_nme_fast,bench_pixels_per_tap_cycle,1
@@ -109,3 +93,35 @@ tap_group_eco_fast,setup_slack_ns,0.027337
 tap_group_eco_fast,synth_cells,19195
 tap_group_eco_fast,timed_endpoints,16014
 tap_group_eco_fast,wire_length_um,110422
+torus_nme_eco,bench_cycles,28453
+torus_nme_eco,bench_gpixel_per_s,16
+torus_nme_eco,bench_pixels_per_tap_cycle,1
+torus_nme_eco,cell_area_um2,2516.62
+torus_nme_eco,core_area_um2,64633.8
+torus_nme_eco,die_area_um2,65853.7
+torus_nme_eco,excepted_endpoints,1278
+torus_nme_eco,exceptions,8
+torus_nme_eco,hold_slack_ns,0.005121
+torus_nme_eco,max_delays_ns,11
+torus_nme_eco,period_ns,1
+torus_nme_eco,power_mw,174.981
+torus_nme_eco,setup_slack_ns,0.168734
+torus_nme_eco,synth_cells,10377
+torus_nme_eco,timed_endpoints,15074
+torus_nme_eco,wire_length_um,309346
+torus_nme_eco_fast,bench_cycles,28453
+torus_nme_eco_fast,bench_gpixel_per_s,17.602
+torus_nme_eco_fast,bench_pixels_per_tap_cycle,1
+torus_nme_eco_fast,cell_area_um2,2516.62
+torus_nme_eco_fast,core_area_um2,64633.8
+torus_nme_eco_fast,die_area_um2,65853.7
+torus_nme_eco_fast,excepted_endpoints,1278
+torus_nme_eco_fast,exceptions,8
+torus_nme_eco_fast,hold_slack_ns,0.005121
+torus_nme_eco_fast,max_delays_ns,10.909
+torus_nme_eco_fast,period_ns,0.909
+torus_nme_eco_fast,power_mw,192.24
+torus_nme_eco_fast,setup_slack_ns,0.078347
+torus_nme_eco_fast,synth_cells,10377
+torus_nme_eco_fast,timed_endpoints,15074
+torus_nme_eco_fast,wire_length_um,309346
