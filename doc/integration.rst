@@ -13,7 +13,12 @@ Clocks
   PLL. Every sink in the block is reached within 600 ps of the pin (700 ps
   through the clock gate of ``cfg_clk``), so the neighbours balance their
   trees to that insertion.
-- The AXI master runs on its own 500 MHz clock from the same source, and
+- A part is sold at 1.0 GHz or at 1.1 GHz, sorted at test, with the same
+  GDS and views. At the fast grade ``clk`` has a 0.909 ns period and every
+  boundary budget below keeps its share of the period (the specification,
+  "Speed grades").
+- The AXI master runs on its own clock of half the ``clk`` rate (500 MHz,
+  or 550 MHz at the fast grade) from the same source, and
   drives ``cfg_phase`` high in each ``clk`` cycle that ends on a rising edge
   of that clock. Both engines take their ``cfg_clk`` phase from it during a
   chip reset, so one master clock serves both.
@@ -21,7 +26,7 @@ Clocks
   configuration clock of an engine in chip reset stops too, or runs at the
   ``clk`` rate, and its configuration domain does not reset.
 - The AXI ports are timed against ``cfg_clk`` with 900 ps of the 2 ns cycle
-  on each side. The master's clock must rise on the ``clk`` edges that end
+  on each side (818 ps of 1.818 ns at the fast grade). The master's clock must rise on the ``clk`` edges that end
   a ``cfg_phase`` cycle.
 
 Resets

@@ -18,7 +18,7 @@ Top-level ports
 ========================= ===== ============ ===========================================
 port                      dir   width        clock and timing
 ========================= ===== ============ ===========================================
-``clk``                   in    1            core clock, 1.0 ns
+``clk``                   in    1            core clock, 1.0 ns or 0.909 ns
 ``rst_n``                 in    1            asynchronous, active low, ``clk`` domain
 ``cfg_rst_n``             in    1            asynchronous, active low, ``cfg_clk`` domain
 ``cfg_phase``             in    1            ``clk``, input 450 ps
@@ -51,6 +51,11 @@ port                      dir   width        clock and timing
 ``scan_in``               in    20           ``clk`` in shift mode
 ``scan_out``              out   20           ``clk`` in shift mode
 ========================= ===== ============ ===========================================
+
+The budgets above are those of the standard grade (1.0 GHz). At the fast
+grade each keeps its share of the period: 409 ps for the pixel inputs and
+``cfg_phase``, 364 ps for the candidate ports and 818 ps for AXI4-Lite.
+
 
 In functional mode ``test_mode`` and ``scan_en`` are 0 and ``scan_in`` is
 ignored. ``scan_out`` carries no functional information. AXI4-Lite
