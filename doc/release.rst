@@ -5,6 +5,114 @@ Each release is one commit of this repository, and every earlier release
 builds from its own commit with ``make``. A release's limits are those of
 its own copy of ``signoff/*.limits.toml``.
 
+Release 1.3
+-----------
+
+Release 1.3 is a second speed grade of the same layout: each level and
+revision has one layout, built at 1.1 GHz (0.909 ns) and signed off at
+both 1.0 and 1.1 GHz. The release is the commit that adds this section. Its layouts
+were built and signed off by ``make signoff SIGNOFF_ARGS=--release`` in a
+clean clone of commit 03594c7, which also ran the project's checks on both
+revisions at both grades (run record "Release 1.3 sign-off"). The figures
+that the sign-off's ``record`` check compares against were recorded on a
+build of the same commit's flow. The RTL and the testbench are those of
+release 1.2. The limits add the fast grade's own files and raise the
+area and power goals.
+
+What changed
+~~~~~~~~~~~~
+
+- Speed grades (specification, "Speed grades"): the constraints of both
+  grades come from ``constraints/grades.tcl``, with the period and the
+  port budgets as variables of the grade, and every stage, synthesis
+  included, works at the fast grade. Eight sign-off configurations share
+  their parts, the fast grade's named ``_fast``, and the project's timing
+  checks run at both grades. The hand-off has a functional SDC for each
+  grade.
+- The 1.2 layouts were timed at 0.909 ns before any change, the closure
+  plan was reviewed by a reviewer who had not written it, and each step of
+  the closure is recorded (run records "Speed grades: trial of the 1.2
+  layouts at 0.909 ns" and "Speed grades: closure").
+- A loop margin in the partition's setup repair: 60 ps more uncertainty
+  at the update-loop registers, so that the rounding revision's spares
+  fit at 0.909 ns (run record "Rounding revision at 1.1 GHz").
+- The placement stage's repair changes only the paths under its aim, and
+  its outcome follows from its inputs (run record "Placement repair:
+  outcome from its inputs").
+- The top's grid in the south strip and over the queue RAMs carries the
+  1.1 GHz current (run record "Static IR drop at 1.1 GHz"), and every RAM
+  flush with a core edge stands with an M5 track on its pins.
+- The rounding revision's held route releases a held neighbour on M2 to
+  M4 where the router cannot close around it, and an SLVT patch cell takes
+  an SLVT spare. The map requests' minimum input delay at the partition is
+  27 ps (was 28).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+======================== ===================== ================ ================
+configuration            level                 1.0 GHz          1.1 GHz
+======================== ===================== ================ ================
+``tap_group``            partition, base       SIGNOFF PASS     SIGNOFF PASS
+``torus_nme``            top, base             SIGNOFF PASS     SIGNOFF PASS
+``tap_group_eco``        partition, rounding   SIGNOFF PASS     SIGNOFF PASS
+``torus_nme_eco``        top, rounding         SIGNOFF PASS     SIGNOFF PASS
+======================== ===================== ================ ================
+
+The fast grade's configurations are the names above with ``_fast``. Each
+verdict is that of the run with the release bars.
+
+============================ ============ ============ ============ ============
+figure                       tap_group    tap_group    torus_nme    torus_nme
+                             1.2          1.3          1.2          1.3
+============================ ============ ============ ============ ============
+cell area                    3,338.6      3,369.5      2,464.2      2,516.6
+power at 1.0 GHz, mW         36.82        36.83        174.84       174.96
+power at 1.1 GHz, mW         not run      40.46        not run      192.22
+placed cells                 21,478       21,575       16,731       17,525
+setup slack at 1.0 GHz, ps   +89.9        +118.3       +80.1        +168.7
+setup slack at 1.1 GHz, ps   -1.1         +27.3        +2.1         +78.3
+hold slack, ps               +5.2         +5.1         +4.2         +5.1
+IR drop at 1.0 / 1.1 GHz     0.37% / -    0.39 / 0.43% 2.29% / -    1.95 / 2.14%
+============================ ============ ============ ============ ============
+
+Cell area in um2. The 1.2 figures at 1.1 GHz are those of the trial of its
+layouts, timing only (the top's own paths; its partition pins read
+-1.2 ps). The power of the top includes the four partitions. The
+rounding revision took 82 of the partition's 608 spares, added, moved,
+removed and resized no cell, routed 286 nets again (one held net released
+by the route) and changed the masks V1 to V3 and M2 to M4 at both levels.
+Its partition has +118.3 / +27.3 ps of setup and +5.1 ps of hold at
+1.0 / 1.1 GHz, on the base's own worst path. The project's checks passed on
+both revisions at both grades (12 passed, 0 failed each), with the
+rounding top's GDS equal to the base's outside the partition and only the
+free masks changed.
+
+What is open
+~~~~~~~~~~~~
+
+- Figures that rest on the RAM's typical-only view are estimates.
+- Hold sits at the flow's 5 ps margin at both levels.
+- The final setup slack moves by up to about 12 ps between near-identical
+  inputs, through the clock tree stage's repair.
+- The rounding patch script stops on some near-identical bases, and the
+  held route's release acts on the router's markers only.
+- The top's hold buffers rose from 1,424 to 2,110, which was not traced.
+- On the release build the partition's configuration and reset inputs
+  arrive inside the 22 ps margin of their minimum input delays (by 1.3
+  and 17.8 ps); flat timing passes there with at least +40.0 ps of hold,
+  and the minima stay to be lowered on the next build.
+- The top's mutants item keeps the map RAM read-enable survivor, and at
+  the release bars the partition's five map-port mutants show as
+  survivors (the extra bench does not count there).
+- No change on generic clusters or spare flops was tried.
+- The flow's timer reads port budgets on a reference register more
+  pessimistically than sign-off.
+- The sign-off's frozen check of the rounding top reads its netlist only;
+  the project's GDS comparison stands in for the top's layout.
+
+signoff/pending is empty.
+
 Release 1.2
 -----------
 

@@ -205,3 +205,13 @@ rounding_fast,tap_group,final,29.4,0.0,5.4,,0,60.9,3345.8,,"acceaf4 with the spa
 rounding_fast,tap_group_eco,final,29.4,0.0,5.3,,0,60.9,3345.8,,"grid one row south: 81 spares; 11 markers at one place after the first route; 221 nets in full (_11101_ released), 57 branched; partition masks V1-V3 M2-M4"
 rounding_fast,tap_group,final,32.9,0.0,5.2,,0,61.0,3350.5,,"acceaf4 with the spare grid one site west (scratch copy); the rounding patch script stops on pipeline 1's variance registers"
 rounding_fast,tap_group,final,31.6,0.0,5.1,,0,61.1,3356.8,,"acceaf4 with the spare grid two sites east (scratch copy); the rounding patch script stops on pipeline 1's variance registers"
+release_13_signoff,tap_group,signoff,118.3,0.0,5.1,,0,61.2,3369.5,0,"--release SIGNOFF PASS 29 passed at 1.0 GHz; power 36.83 mW; IR 0.39%"
+release_13_signoff,tap_group_fast,signoff,27.3,0.0,5.1,,0,61.2,3369.5,0,"--release SIGNOFF PASS 29 passed at 1.1 GHz; power 40.46 mW; IR 0.43%; 17.602 Gpixel/s"
+release_13_signoff,torus_nme,signoff,168.7,0.0,5.1,,0,53.0,2516.6,0,"--release SIGNOFF PASS 30 passed at 1.0 GHz; power 174.96 mW; IR 1.95%"
+release_13_signoff,torus_nme_fast,signoff,78.3,0.0,5.1,,0,53.0,2516.6,0,"--release SIGNOFF PASS 30 passed at 1.1 GHz; power 192.22 mW; IR 2.14%; 17.602 Gpixel/s"
+release_13_signoff,tap_group_eco,signoff,118.3,0.0,5.1,,0,61.2,3369.5,0,"--release SIGNOFF PASS 30 passed at 1.0 GHz; 82 spares, 286 nets routed again, masks V1-V3 M2-M4"
+release_13_signoff,tap_group_eco_fast,signoff,27.3,0.0,5.1,,0,61.2,3369.5,0,"--release SIGNOFF PASS 30 passed at 1.1 GHz; variance loop +34.2 ps, mean loop +84.1 ps"
+release_13_signoff,torus_nme_eco,signoff,168.7,0.0,5.1,,0,53.0,2516.6,0,"--release SIGNOFF PASS 31 passed at 1.0 GHz; power 174.98 mW; GDS equal to the base's outside the partition"
+release_13_signoff,torus_nme_eco_fast,signoff,78.3,0.0,5.1,,0,53.0,2516.6,0,"--release SIGNOFF PASS 31 passed at 1.1 GHz; power 192.24 mW"
+release_13_signoff,both,flat_timing,27.3,0.0,5.1,,,,,,"fast grade, both revisions; standard grade setup +118.3 ps; insertion 470.7 ps; skew 78.4 ps; clock slew 66.7 ps; 12 of 12 checks on each revision"
+release_13_signoff,all,signoff,,,,,,,,,"make signoff SIGNOFF_ARGS=--release in a clean clone of 03594c7: exit 0 in 60 minutes; eight SIGNOFF PASS; handoff and correlation at both grades on the same build"

@@ -10,8 +10,9 @@ grades") gave a fix for each. Each step below is a full rebuild of the
 levels it touches (``make THREADS=8 gds-tap_group gds-torus_nme``, then
 the rounding revision), judged by the sign-off's ``timing`` group at the
 fast grade (``--only timing``) or, where said, by the flow's final report.
-The last row is the layout of commit 869d0d3, signed off whole at both
-grades (run record "Release 1.3 sign-off").
+The last row is the layout of the release build (commit 03594c7, whose
+flow is that of 869d0d3), signed off whole at both grades (run record
+"Release 1.3 sign-off").
 
 Steps
 -----
@@ -145,7 +146,27 @@ scan         11.0 ps    -11.0 ps   0
 ============ ========== ========== ==========
 
 Every class keeps the smallest arrival over the 1.0 GHz builds and this
-one, less the margin, so only the map requests' minimum moved. The top's
+one, less the margin, so only the map requests' minimum moved.
+
+The release build (last row of the steps) read again at the fast corner:
+
+============ ========== ========== ========== ===============
+class        earliest   less 22    minimum    flat hold slack
+============ ========== ========== ========== ===============
+pixel        24.9 ps    2.9 ps     1 ps       +30.7 ps
+map          53.3 ps    31.3 ps    27 ps      +46.1 ps
+config       51.7 ps    29.7 ps    31 ps      +49.0 ps
+reset        52.2 ps    30.2 ps    48 ps      +40.0 ps
+scan         7.7 ps     -14.3 ps   0          +15.4 ps
+============ ========== ========== ========== ===============
+
+The configuration and reset inputs now arrive earlier than on any build
+before, 1.3 ps and 17.8 ps inside the margin that their minima assume: the
+top's layout moved with its new grid and placement. Flat timing, which
+judges the real arrivals, still passes with at least +40.0 ps of hold at
+those pins, so no path misses. The minima were not lowered on this build
+(29 and 30 ps by the rule), since that needs another build of both levels
+and it is the release build; they stay open for the next one. The top's
 side of each boundary path fits its 545 ps: the latest arrival at a
 partition pin at the slow corner was 424.1 ps (``scan_in``), and the
 boundary class above has +214.1 ps on the top's side.

@@ -9,8 +9,8 @@ exceeds the class threshold squared times the bin variance, and queues the
 flags as 64-bit candidate records for the defect-merge block. The host
 reads and writes the maps over AXI4-Lite.
 
-The block is implemented in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with two
-levels: the top `torus_nme` (400 x 160 um core) and the hardened partition
+The block is implemented in ASAP7 (SS, 0.63 V, 100 C) and sold in two
+speed grades of one layout, 1.0 GHz and 1.1 GHz. It has two levels: the top `torus_nme` (400 x 160 um core) and the hardened partition
 `tap_group` (four tap pipelines and four 128x64 map RAMs), placed four
 times along the north edge. It ships in two revisions: the base revision,
 which truncates in the mean and variance updates, and the rounding
@@ -21,81 +21,86 @@ spare cells of the base revision's routed partition.
 
 ## Status
 
-Release 1.2 (doc/release.rst): spare cells in the base revision at both
-levels, and the rounding revision as a metal-only change on them. Both
-revisions are signed off at both levels. The figures below come from
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit b1be8e7,
-with the project's checks run again at commit ccb4bab on the same build
-and the release bars then passed on all four configurations (run record
-"Release 1.2 sign-off").
+Release 1.3 (doc/release.rst): a 1.1 GHz speed grade of the same layout.
+Every level and revision is built at 0.909 ns and signed off at both
+grades. The figures below come from `make signoff SIGNOFF_ARGS=--release`
+in a clean clone of commit 03594c7 (run record "Release 1.3 sign-off"),
+whose layouts equal, DEF for DEF, the build on which the sign-off's
+recorded figures were taken. Each cell gives the 1.0 GHz figure, then the
+1.1 GHz one.
 
-| target | limit | base tap_group | base torus_nme | rounding tap_group | rounding torus_nme |
+| target | limit, 1.0 / 1.1 GHz | base tap_group | base torus_nme | rounding tap_group | rounding torus_nme |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| setup slack, slow corner, both modes | >= 0 | +89.9 ps | +80.1 ps | +39.1 ps | +80.1 ps |
-| hold slack, every corner, both modes | >= 0 | +5.2 ps | +4.2 ps | +5.5 ps | +4.1 ps |
-| flat timing across the levels (project check) | >= 0 | | setup +65.3 ps, hold +5.5 ps | | setup +39.1 ps, hold +5.5 ps |
-| clock insertion, flat (project check) | <= 600 ps (700 through the divider) | | 446.6 ps | | 446.7 ps |
-| clock skew across the levels (project check) | <= 100 ps | | 71.2 ps | | 71.3 ps |
-| clock-path slew, every tree pin, 3 corners (project check) | <= 80 ps | | 66.5 ps at 20,324 pins | | 66.5 ps |
-| static IR drop | 0.5% / 2.5% share of 3% | 0.37% | 2.29% | 0.37% | 2.29% |
-| cell area | <= 3,350 / 2,800 um2 | 3,338.6 um2 | 2,464.2 um2 | 3,338.6 um2 | 2,464.2 um2 |
-| power, sign-off workload | <= 36.95 / 176.5 mW | 36.82 mW | 174.84 mW | 36.82 mW | 174.86 mW |
-| SLVT share (project check) | <= 32% | 8.8% | 3.9% | 8.8% | 3.9% |
-| utilization at the start (project check) | 54% / 52% | 53.7% | 51.6% | 53.7% | 51.6% |
-| die area | <= 7,800 / 66,100 um2 | 7,729 um2 | 65,486 um2 | 7,729 um2 | 65,486 um2 |
-| channels between partitions (project check) | <= 12 um | | 10.03 um | | 10.03 um |
-| throughput (bench) | >= 16.0 Gpixel/s | 16.0, 1.0 pixel per tap and cycle | 16.0 | 16.0 | 16.0 |
+| sign-off verdict, release bars | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS | PASS / PASS |
+| clock period | 1.000 / 0.909 ns | | | | |
+| setup slack, slow corner, both modes | >= 0 | +118.3 / +27.3 ps | +168.7 / +78.3 ps | +118.3 / +27.3 ps | +168.7 / +78.3 ps |
+| hold slack, every corner, both modes | >= 0 | +5.1 / +5.1 ps | +5.1 / +5.1 ps | +5.1 / +5.1 ps | +5.1 / +5.1 ps |
+| flat timing across the levels, setup / hold (project check) | >= 0 | | +118.3 / +27.3 ps, hold +5.1 / +5.1 ps | | +118.3 / +27.3 ps, hold +5.1 / +5.1 ps |
+| clock insertion, flat (project check) | <= 600 ps (700 through the divider) | | 470.7 ps | | 470.9 ps |
+| clock skew across the levels (project check) | <= 100 ps | | 78.4 ps | | 78.6 ps |
+| clock-path slew, every tree pin, 3 corners (project check) | <= 80 ps | | 66.7 ps at 20,266 pins | | 66.7 ps |
+| static IR drop | 0.5% / 2.5% share of 3% | 0.39% / 0.43% | 1.95% / 2.14% | 0.39% / 0.43% | 1.95% / 2.14% |
+| cell area | <= 3,500 / 2,800 um2 | 3,369.5 um2 | 2,516.6 um2 | 3,369.5 um2 | 2,516.6 um2 |
+| power, sign-off workload (top: both levels) | <= 37.6 / 41.4 mW and 178.5 / 196.4 mW | 36.83 / 40.46 mW | 174.96 / 192.22 mW | 36.83 / 40.46 mW | 174.98 / 192.24 mW |
+| SLVT share (project check) | <= 32% | 5.3% | 3.8% | 5.3% | 3.8% |
+| utilization at the start (project check) | 54% / 52% | 53.6% | 51.6% | 53.6% | 51.6% |
+| die area | <= 7,800 / 66,100 um2 | 7,766 um2 | 65,854 um2 | 7,766 um2 | 65,854 um2 |
+| channels between partitions (project check) | <= 12 um | | 10.01 um | | 10.01 um |
+| throughput (bench) | >= 16.0 / 17.6 Gpixel/s | 16.0 / 17.6, 1.0 pixel per tap and cycle | 16.0 / 17.6 | 16.0 / 17.6 | 16.0 / 17.6 |
 | west port to queue, map read to write-back | 16 and <= 8 cycles | 16 registers, 5 cycles | | same | |
 | DRC (sign-off deck) and LVS | no error class beyond a stock block's | 0, clean | 0, clean | 0, clean | 0, clean |
-| ECO cells added or moved | 0 (metal-only), <= 250 spares per partition | | | 0 added, 0 moved, 0 removed, 0 resized; 72 spares | 0 |
+| ECO cells added, moved, removed, resized | 0 (metal-only), <= 250 spares per partition | | | 0; 82 spares | 0 |
 | masks changed against the base (project check) | V1 to V3, M2 to M4 at most | | | V1, M2, V2, M3, V3, M4 | V1, M2, V2, M3, V3, M4 |
-| placed cells | about 106,000 in all | 21,478 (x4) | 16,731 | 21,478 (x4) | 16,731 |
+| placed cells | about 106,000 in all | 21,575 (x4) | 17,525 | 21,575 (x4) | 17,525 |
 
-Release 1.1 against release 1.2. The 1.1 figures come from its release
-sign-off of commit ef9d082 and `make cell-breakdown` on that build, the
-1.2 figures from the release sign-off above and the same target on its
-build:
+Release 1.2 against release 1.3. The 1.2 figures at 1.0 GHz come from its
+release sign-off (commit b1be8e7, checks at ccb4bab), those at 1.1 GHz
+from the trial of its layouts (run record "Speed grades: trial of the 1.2
+layouts at 0.909 ns", timing only), and the 1.3 figures from the release
+sign-off above:
 
-| figure | tap_group 1.1 | tap_group 1.2 | torus_nme 1.1 | torus_nme 1.2 |
+| figure | tap_group 1.2 | tap_group 1.3 | torus_nme 1.2 | torus_nme 1.3 |
 |---|---|---|---|---|
-| cell area | 3,236.6 um2 | 3,338.6 um2 | 2,304.7 um2 | 2,464.2 um2 |
-| power (top: both levels) | 36.76 mW | 36.82 mW | 174.45 mW | 174.84 mW |
-| placed cells | 20,455 | 21,478 | 15,533 | 16,731 |
-| of them spare cells and their ties | 0 | 822 (608 spares, 84.5 um2) | 0 | 1,470 (1,120 spares, 152.1 um2) |
-| setup / hold slack, base | +40.5 / +5.0 ps | +89.9 / +5.2 ps | +79.1 / +5.5 ps | +80.1 / +4.2 ps |
-| rounding revision: cells added, moved | 70, 0 | 0, 0 | 0, 0 | 0, 0 |
-| rounding revision: spares used | none | 72 of 608 | none | none |
-| rounding revision: nets routed again | all-layer change | 263 (53 of them by branches) | none | none |
-| rounding revision: masks changed | every layer | V1 to V3, M2 to M4 | every layer | V1 to V3, M2 to M4 |
-| rounding revision: setup / hold slack | +33.2 / +5.0 ps | +39.1 / +5.5 ps | +79.1 / +5.5 ps | +80.1 / +4.1 ps |
+| cell area | 3,338.6 um2 | 3,369.5 um2 | 2,464.2 um2 | 2,516.6 um2 |
+| power at 1.0 GHz (top: both levels) | 36.82 mW | 36.83 mW | 174.84 mW | 174.96 mW |
+| power at 1.1 GHz | not run | 40.46 mW | not run | 192.22 mW |
+| placed cells | 21,478 | 21,575 | 16,731 | 17,525 |
+| of them spare cells and their ties | 822 | 822 | 1,470 | 1,470 |
+| setup / hold slack at 1.0 GHz | +89.9 / +5.2 ps | +118.3 / +5.1 ps | +80.1 / +4.2 ps | +168.7 / +5.1 ps |
+| setup / hold slack at 1.1 GHz | -1.1 / +5.5 ps | +27.3 / +5.1 ps | +2.1 ps, partition pins -1.2 ps / +4.2 ps | +78.3 / +5.1 ps |
+| flat timing, setup at 1.0 / 1.1 GHz | | | +65.3 / -1.2 ps | +118.3 / +27.3 ps |
+| static IR drop at 1.0 / 1.1 GHz | 0.37% / not run | 0.39% / 0.43% | 2.29% / not run | 1.95% / 2.14% |
+| rounding revision: spares used | 72 of 608 | 82 of 608 | none | none |
+| rounding revision: nets routed again | 263 | 286 (one held net released) | none | none |
+| rounding revision: masks changed | V1 to V3, M2 to M4 | V1 to V3, M2 to M4 | V1 to V3, M2 to M4 | V1 to V3, M2 to M4 |
+| rounding revision: setup slack at 1.0 / 1.1 GHz | +39.1 ps / -51.9 ps | +118.3 / +27.3 ps | +80.1 ps / +2.1 ps | +168.7 / +78.3 ps |
 
-The spare cells cost 84.5 um2 in the partition and 152.1 um2 at the top,
-and leave 11.4 um2 of the partition's area goal (run record "Spare cells
-in the base revision"). The rounding revision takes 72 of the
-partition's 608 spares, routes its changed nets on M2 to M4 with every
-other wire held, and changes the first three vias and M2 to M4 at both
-levels, against every mask in release 1.1 (run record "Metal-only
-rounding change").
+The fast grade costs 31 um2 in the partition, mostly the loop margin that
+leaves the rounding revision its time (run record "Rounding revision at
+1.1 GHz"), and 52 um2 at the top, where the hold buffers rose from 1,424
+to 2,110. The rounding revision's worst path is the base's own, in the
+P4 square. Its update loops keep +34.2 ps (variance) and +84.1 ps (mean)
+at 0.909 ns.
 
 The placed cells break down as follows (`make cell-breakdown` on the
 release build, the classes described in the run record "Placed cells by
-origin"). Synthesis gave 86,454 cells:
+origin"). Synthesis gave 86,869 cells:
 
 | cells | tap_group (x4) | torus_nme | all |
 |---|---|---|---|
 | synthesized registers and clock gates | 3,699 | 3,063 | 17,859 |
-| synthesized gates | 15,281 | 7,283 | 68,407 |
-| port and tie cells | 326 | 679 | 1,983 |
-| scan-enable buffers | 161 | 77 | 721 |
-| design-rule repair buffers | 3 | 63 | 75 |
-| setup repair buffers and gates | 642 | 2,449 | 5,017 |
-| hold buffers | 324 | 1,424 | 2,720 |
-| clock tree buffers | 220 | 223 | 1,103 |
+| synthesized gates | 15,233 | 7,266 | 68,198 |
+| port buffers | 326 | 548 | 1,852 |
+| tie cells split by repair | 0 | 131 | 131 |
+| scan-enable buffers | 101 | 78 | 482 |
+| design-rule repair buffers | 5 | 65 | 85 |
+| setup repair buffers and gates | 845 | 2,572 | 5,952 |
+| hold buffers | 331 | 2,110 | 3,434 |
+| clock tree buffers | 213 | 222 | 1,074 |
 | spare cells and their ties | 822 | 1,470 | 4,758 |
-| placed cells | 21,478 | 16,731 | 102,643 |
+| placed cells | 21,575 | 17,525 | 103,825 |
 
-Taps (3,296), end caps (4,612), fill and decap are not placed cells.
+Taps (3,307), end caps (4,628), fill and decap are not placed cells.
 
 ## Closed and open
 
@@ -120,8 +125,9 @@ Closed:
   extraction in both modes, partition views per corner, the GDS merge and
   a power grid fed at modelled bumps.
 - The flow's final timing against the sign-off's, endpoint by endpoint
-  (`make correlation-LEVEL`): within 1.6 ps at every register endpoint
-  among the 20 worst of each mode, corner and check on the release build.
+  (`make correlation-LEVEL`, at both grades): within 0.2 ps in the
+  partition and 1.5 ps at the top at every register endpoint among the 20
+  worst of each mode, corner and check on the release build.
 - Spare cells in the base revision at both levels: targeted sets beside
   each pipeline's update loops and generic clusters on a grid, inserted by
   a stage of their own after global placement (specification, "Spare
@@ -166,15 +172,18 @@ Open:
 - Every figure that rests on the RAMs' typical-only view is an estimate:
   timing through the map and queue RAMs at SS and FF, RAM power and the IR
   drop that follows from it.
-- Hold slack is the thinnest margin by design: +5.0 ps in the partition
-  and +5.5 ps at the top, the margin that flat timing needs.
+- Hold slack is the thinnest margin by design: +5.1 ps at both levels,
+  the margin that flat timing needs. The top's hold buffers rose from
+  1,424 to 2,110 with this release, which was not traced.
 - Port budgets that count from a reference register are read more
-  pessimistically by the flow's timer than by sign-off (up to 24.5 ps at
-  the fast corner on the top's outputs and host inputs), which costs some
-  buffers on those ports. No setting of the layout tool changes it
+  pessimistically by the flow's timer than by sign-off (on the release
+  build up to 37.6 ps at the slow corner and 22.0 ps at the fast one, at
+  the registers behind the host inputs), which costs some buffers on those
+  ports. No setting of the layout tool changes it
   (tools/README.rst).
 - The top's own inputs keep the minimum input delay of 0 ps that the
-  specification gives them, and carry about 1,800 of its hold buffers.
+  specification gives them, and carried about 1,800 of its hold buffers
+  when that was last traced (release 1.1).
 - The sign-off's frozen check of the rounding top reads its netlist only,
   because the command refuses a start that is the final layout itself. The
   project's GDS comparison stands in for the top's layout.
@@ -185,6 +194,11 @@ Open:
   by the partition testbench, which the sign-off runs as an extra bench;
   the release bars leave extra benches out, so the partition's release
   run still lists them as survivors.
+- On the release build the partition's configuration and reset inputs
+  arrive 1.3 and 17.8 ps inside the 22 ps margin that their minimum input
+  delays assume (run record "Speed grades: closure"). Flat timing passes
+  at those pins with at least +40.0 ps of hold; the minima (29 and 30 ps
+  by the rule, now 31 and 48) were not lowered on this build.
 - The final setup slack still moves by up to about 12 ps between
   near-identical inputs, from the clock tree stage's repair, which sizes
   the whole design as the placement repair did before this release (run
