@@ -10,7 +10,7 @@ Release 1.3
 
 Release 1.3 is a second speed grade of the same layout: each level and
 revision has one layout, built at 1.1 GHz (0.909 ns) and signed off at
-both 1.0 and 1.1 GHz. The release is the commit that adds this section. Its layouts
+both 1.0 and 1.1 GHz. The release is commit 76b9f1c. Its layouts
 were built and signed off by ``make signoff SIGNOFF_ARGS=--release`` in a
 clean clone of commit 03594c7, which also ran the project's checks on both
 revisions at both grades (run record "Release 1.3 sign-off"). The figures
