@@ -21,9 +21,9 @@ spare cells of the base revision's routed partition.
 
 ## Status
 
-Release 1.3 (doc/release.rst, commit 76b9f1c): a 1.1 GHz speed grade of the same layout.
-Every level and revision is built at 0.909 ns and signed off at both
-grades. The figures below come from `make signoff SIGNOFF_ARGS=--release`
+Release 1.3 (doc/release.rst, commit 76b9f1c): a 1.1 GHz speed grade of
+the same layout. Every level and revision is built at 0.909 ns and signed
+off at both grades. The figures below come from `make signoff SIGNOFF_ARGS=--release`
 in a clean clone of commit 03594c7 (run record "Release 1.3 sign-off"),
 whose layouts equal, DEF for DEF, the build on which the sign-off's
 recorded figures were taken. Each cell gives the 1.0 GHz figure, then the
