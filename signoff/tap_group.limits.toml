@@ -34,4 +34,4 @@ max = 3500.0
 
 [[goal]]
 figure = "power_mw"
-max = 37.6
+max = 35.5

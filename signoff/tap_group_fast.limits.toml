@@ -34,4 +34,4 @@ max = 3500.0
 
 [[goal]]
 figure = "power_mw"
-max = 41.4
+max = 39.0

@@ -70,4 +70,4 @@ max = 2800.0
 
 [[goal]]
 figure = "power_mw"
-max = 178.5
+max = 169.0

@@ -70,4 +70,4 @@ max = 2800.0
 
 [[goal]]
 figure = "power_mw"
-max = 196.4
+max = 186.0
