@@ -309,6 +309,52 @@ check-cell-breakdown-case:
 	python3 scripts/cell_breakdown.py --level tap_group tests/cases/cell_breakdown.def tests/cases/cell_breakdown.v 1 \
 		| grep -E "^placed cells +4 +4$$"
 
+# POWER BREAKDOWN
+# The sign-off's power of each base configuration by group, from its sign-off
+# folder (POWER_BREAKDOWN_SIGNOFF/NAME) and the synthesized netlist and
+# partition abstract of POWER_BREAKDOWN_BUILD, e.g.
+# make power-breakdown POWER_BREAKDOWN_SIGNOFF=/path/build/signoff POWER_BREAKDOWN_BUILD=/path/build
+POWER_BREAKDOWN_SIGNOFF ?= $(BUILD)/signoff
+POWER_BREAKDOWN_BUILD ?= $(BUILD)
+POWER_BREAKDOWN := $(BUILD)/power_breakdown
+POWER_BREAKDOWN_CONFIGS := tap_group tap_group_fast torus_nme torus_nme_fast
+power_level = $(patsubst %_fast,%,$(1))
+power_partition = $(if $(filter torus_nme%,$(1)),--lef $(POWER_BREAKDOWN_BUILD)/tap_group/views/tap_group.lef \
+	--partition tap_group $(POWER_BREAKDOWN_SIGNOFF)/tap_group$(if $(filter %_fast,$(1)),_fast))
+
+# Registers' power with every pin but the clock held still, in the sign-off's
+# own power session.
+define power_breakdown_rule
+$(POWER_BREAKDOWN)/$(1).clock_pins.tsv: $(POWER_BREAKDOWN_SIGNOFF)/$(1)/power/instances.tsv scripts/power_clock_pins.tcl
+	mkdir -p $(POWER_BREAKDOWN)
+	SIGNOFF_RUN=$(POWER_BREAKDOWN_SIGNOFF)/$(1) CLOCK_PINS=$$@ \
+		openroad -threads 1 -no_init -no_splash -exit scripts/power_clock_pins.tcl > $(POWER_BREAKDOWN)/$(1).clock_pins.log 2>&1
+	grep -q "^REGISTERS [1-9]" $(POWER_BREAKDOWN)/$(1).clock_pins.log
+
+$(POWER_BREAKDOWN)/$(1).txt: $(POWER_BREAKDOWN)/$(1).clock_pins.tsv scripts/power_breakdown.py scripts/cell_breakdown.py
+	python3 scripts/power_breakdown.py --name $(1) --level $(call power_level,$(1)) --signoff $(POWER_BREAKDOWN_SIGNOFF)/$(1) \
+		--config signoff/$(1).toml --synth $(POWER_BREAKDOWN_BUILD)/$(call power_level,$(1))/synth/$(call power_level,$(1)).v \
+		--clock-pins $$< $(addprefix --lef ,$(KIT_LEFS)) $(call power_partition,$(1)) --out $$@ > /dev/null
+endef
+$(foreach config,$(POWER_BREAKDOWN_CONFIGS),$(eval $(call power_breakdown_rule,$(config))))
+
+.PHONY: power-breakdown check-power-breakdown-case
+power-breakdown: $(foreach config,$(POWER_BREAKDOWN_CONFIGS),$(POWER_BREAKDOWN)/$(config).txt)
+	cat $^
+
+# The breakdown must reject a power table that lacks one of the netlist's
+# instances, and add up the same case in full.
+POWER_BREAKDOWN_CASE := tests/cases/power_breakdown
+power_breakdown_case = python3 scripts/power_breakdown.py --name case --level tap_group --signoff $(POWER_BREAKDOWN_CASE)/$(1) \
+	--config $(POWER_BREAKDOWN_CASE)/config.toml --synth $(POWER_BREAKDOWN_CASE)/synth.v \
+	--clock-pins $(POWER_BREAKDOWN_CASE)/clock_pins.tsv $(addprefix --lef ,$(KIT_LEFS))
+check-power-breakdown-case:
+	mkdir -p $(BUILD)
+	! $(call power_breakdown_case,run_missing) > $(BUILD)/power_breakdown_case.txt 2>&1
+	cat $(BUILD)/power_breakdown_case.txt
+	grep -q "power_breakdown: FAIL case: netlist instance _2_ missing from instances.tsv" $(BUILD)/power_breakdown_case.txt
+	$(call power_breakdown_case,run) | grep -E "^total +0.016 +100.0$$"
+
 # DRC MARKERS BY RULE
 # Markers of a sign-off DRC folder by rule, per 1,000 um2 of the windows
 # that the deck checked, e.g. make drc-by-rule DRC_FOLDER=build/signoff/torus_nme/drc
@@ -775,7 +821,7 @@ ci-model:
 ci:
 	python3 scripts/ci.py --threads 4 --background ci-function \
 		ci-model ci-flow ci-equivalence ci-early ci-eco-patch ci-spare-map check-spare-map-case check-floorplan-case check-log-case check-eco-patch-case \
-		check-scan-case check-reset-x-case check-targets-case check-cell-breakdown-case check-correlation-case check-drc-by-rule-case
+		check-scan-case check-reset-x-case check-targets-case check-cell-breakdown-case check-power-breakdown-case check-correlation-case check-drc-by-rule-case
 
 # TESTBENCH IN THE SIMULATOR
 # The runs of design.json, four-state, with the project's cell models, then
