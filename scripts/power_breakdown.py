@@ -15,6 +15,7 @@ from netlist import NetlistError, read_lef_pins, read_verilog  # noqa: E402
 
 REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
+SPARE = next(pattern for kind, pattern, _ in ADDED if kind == "spare")
 TABLE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 QUIET_RATE = 0.02
 TOLERANCE_MW = 0.001
@@ -313,7 +314,10 @@ def breakdown(args):
     missing = sorted(set(netlist.instances) - set(table))
     if missing:
         raise BreakdownError("netlist instance %s missing from instances.tsv (%d in all)" % (missing[0], len(missing)))
-    extra = sorted(set(table) - set(netlist.instances))
+    # The netlist leaves out taps, end caps and fill, which the power table lists.
+    physical = {kind: pattern for kind, pattern, _ in ADDED if kind in ("tap", "end_cap", "fill")}
+    extra = sorted(name for name in set(table) - set(netlist.instances)
+                   if not any(pattern.search(name) for pattern in physical.values()))
     if extra:
         raise BreakdownError("instances.tsv lists %s, which the netlist lacks (%d in all)" % (extra[0], len(extra)))
     for name, master in netlist.instances.items():
@@ -325,13 +329,13 @@ def breakdown(args):
     partition_masters = {master for master in netlist.instances.values() if master in args.partition_runs}
 
     # Sort every instance into one kind.
-    kinds = {}
+    kinds = {name: "physical" for name in set(table) - set(netlist.instances)}
     for name, master in netlist.instances.items():
         if master in stated_mw:
             kinds[name] = "ram"
         elif master in partition_masters:
             kinds[name] = "partition"
-        elif REGISTER.match(master):
+        elif REGISTER.match(master) and not SPARE.search(name):
             kinds[name] = "register"
         elif CLOCK_GATE.match(master):
             kinds[name] = "clock_gate"
@@ -391,10 +395,19 @@ def breakdown(args):
     # CLOCK NETWORK
     registers = [name for name, kind in kinds.items() if kind == "register"]
     clock_pins = read_table(args.clock_pins)
-    missing = sorted(set(registers) ^ set(clock_pins))
+    missing = sorted({name for name, master in netlist.instances.items() if REGISTER.match(master)} ^ set(clock_pins))
     if missing:
         raise BreakdownError("%s and the netlist differ in register %s" % (args.clock_pins, missing[0]))
     clock_pin_w = sum(clock_pins[name][1] for name in registers)
+
+    # Where every pin but the clock stood still in the workload (scan inputs
+    # too), the sign-off's internal power is the clock pin's alone and must
+    # equal the clock-only session's.
+    still = [name for name in registers
+             if all(activity.get("%s.%s" % (name, pin), (0.0, 0.0))[0] == 0.0 for pin in netlist.pins[name] if pin != "CLK")]
+    worst = max((abs(table[name][1] - clock_pins[name][1]) / max(table[name][1], 1e-15) for name in still), default=0.0)
+    if worst > 1e-4:
+        raise BreakdownError("clock-only power differs from the sign-off's by %.2g of a still register's internal power" % worst)
     groups += [("clock network", "clock tree buffers", sum(dynamic(name) for name, kind in kinds.items() if kind == "clock_tree")),
                ("clock network", "clock gates (ICG)", sum(dynamic(name) for name, kind in kinds.items() if kind == "clock_gate")),
                ("clock network", "register clock pins", clock_pin_w)]
@@ -411,7 +424,7 @@ def breakdown(args):
             unit = unit_of(name, rules)
         return unit or "unit unknown (%s)" % name
 
-    combinational = {name for name, kind in kinds.items() if kind not in ("ram", "partition", "register", "clock_gate")}
+    combinational = {name for name, kind in kinds.items() if kind not in ("ram", "partition", "register", "clock_gate", "physical")}
     reach = reached_units(netlist, combinational, sink_unit)
     by_unit = defaultdict(float)
     for name, kind in kinds.items():
@@ -492,7 +505,7 @@ def breakdown(args):
         "total_mw": total_mw, "groups": groups, "figures": figures, "gates": gates,
         "registers": register_count, "gated": len(gated_registers), "banks": banks,
         "ram_gating": ram_gating, "kinds": kinds, "table": table, "stated": stated,
-        "partition_w": partition_w, "cycles_per_s": cycles_per_s,
+        "partition_w": partition_w, "cycles_per_s": cycles_per_s, "still": (len(still), worst),
     }
 
 
@@ -539,6 +552,8 @@ def report(name, result):
     lines.append("Sign-off groups against this table's cells:\n")
     lines.append(render(rows, ["sign-off figure", "sign-off mW", "here mW", "difference", "cells here"], "lrrrl"))
 
+    lines.append("Register clock pins from a power session with only the clock toggling. On the %d registers whose other\n"
+                 "pins stand still in the workload it differs from the sign-off's internal power by at most %.1g of it.\n" % result["still"])
     lines.append("Clock gates: %d of %d register bits (%.1f%%) are behind a gate.\n"
                  % (result["gated"], result["registers"], 100.0 * result["gated"] / max(result["registers"], 1)))
     rows = [[gate, str(flops), str(others), "%.3f" % duty, "%.3f" % (flop_w * 1e3), "%.3f" % (gate_w * 1e3)]

@@ -29,7 +29,9 @@ source $::so::annotate
 # CLOCK ONLY
 # Every register pin but the clock keeps its duty and stops toggling, so a
 # register's internal power is what its clock pin alone draws. The duty is
-# kept because the clock pin's energy depends on the state of D and Q.
+# kept because the clock pin's energy depends on the state of D and Q. It is
+# taken from the annotation, since reading a pin's activity back after each
+# change propagates the whole design's activity again.
 set table [open $::env(CLOCK_PINS) w]
 puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 set registers 0
@@ -37,8 +39,13 @@ foreach inst [sta::network_leaf_instances] {
     set cell [get_property $inst ref_name]
     if {![regexp {^(DFF|SDF|ASYNC_DFF)} $cell]} continue
     foreach pin [get_pins -quiet -of_objects $inst] {
-        if {[$pin is_pwr_gnd] || [get_property $pin lib_pin_name] eq "CLK"} continue
-        sta::set_power_pin_activity $pin 0 [lindex [get_property $pin activity] 1]
+        if {[$pin is_pwr_gnd] || [$pin net] eq "NULL" || [get_property $pin lib_pin_name] eq "CLK"} continue
+        set name [string map {\\ {} / .} [get_full_name $pin]]
+        if {![info exists ::so::activity($name)]} {
+            puts "FAIL no activity for $name"
+            exit 1
+        }
+        sta::set_power_pin_activity $pin 0 [lindex $::so::activity($name) 1]
     }
     incr registers
 }
