@@ -185,6 +185,8 @@ hold-causes: scripts/checks/hold_causes.py
 	$(CHECK_MAKE) -j $(CHECK_THREADS) $(HOLD_CAUSES_RUNS)
 	python3 scripts/checks/hold_causes.py --folder $(HOLD_CAUSES) $(addprefix --level ,$(LEVELS)) \
 		> $(HOLD_CAUSES)/summary.tsv
+	python3 scripts/checks/hold_causes.py --folder $(HOLD_CAUSES) $(addprefix --level ,$(LEVELS)) --units \
+		> $(HOLD_CAUSES)/units.tsv
 	cat $(HOLD_CAUSES)/summary.tsv
 
 # TARGETS

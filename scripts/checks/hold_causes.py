@@ -1,6 +1,7 @@
 import argparse
 import csv
 import os
+import re
 import sys
 
 CLASSES = ["scan_shift", "port_input", "port_output", "ram_pin", "partition_pin", "register_pair", "other"]
@@ -28,11 +29,87 @@ def read_buffers(folder, level):
     return buffers
 
 
+def group_of(name):
+    # Ports by bus, partition pins by their prefix, registers and RAMs by unit.
+    if "/" not in name and "." not in name:
+        port = re.sub(r"\[.*", "", name)
+        for prefix in ("pix_", "axi_"):
+            if port.startswith(prefix):
+                return f"port {prefix}*"
+        return f"port {port}"
+    if name.startswith("u_group"):
+        pin = re.sub(r"\[.*", "", name.partition("/")[2])
+        prefix = re.match(r"[a-z]+_?", pin).group(0)
+        return f"partition {prefix}" + ("*" if prefix.endswith("_") else "")
+    if ".u_macro/" in name:
+        return "queue RAM"
+    unit = re.sub(r"\d+$", "", name.split(".")[0])
+    return unit
+
+
+def unit_table(writer, level, runs, buffers):
+    # Each endpoint's start and end, its skew and slack at the fast corner of
+    # its mode, and the modes and corners where it misses without its buffers.
+    writer.writerow(["level", "start", "end", "hold_buffers", "endpoints", "needed", "needed_in",
+                     "skew_ps", "bare_slack_ps", "buffer_delay_ps", "slack_ps"])
+    pairs = {}
+    for name, ends in buffers.items():
+        for end in ends:
+            key = ("shift", "fast") if end.endswith("/SI") else ("func", "fast")
+            row = runs[key].get(end)
+            if row is None or row["class"] == "untimed":
+                row = runs["func", "fast"].get(end)
+            if row is None or row["class"] == "untimed":
+                continue
+            pair = (group_of(row["start"]), group_of(end))
+            entry = pairs.setdefault(pair, {"buffers": set(), "ends": {}})
+            entry["buffers"].add(name)
+            entry["ends"][end] = row
+    owner = {}
+    for pair in sorted(pairs, key=lambda pair: -len(pairs[pair]["buffers"])):
+        for name in pairs[pair]["buffers"]:
+            owner.setdefault(name, pair)
+    for pair in sorted(pairs, key=lambda pair: -len(pairs[pair]["buffers"])):
+        ends = pairs[pair]["ends"]
+        missed = {}
+        skews, bares, delays, slacks = [], [], [], []
+        for end, row in ends.items():
+            for key, rows in runs.items():
+                other = rows.get(end)
+                if other and other["slack_ps"] and float(other["slack_ps"]) - float(other["buffer_delay_ps"]) < 0:
+                    missed.setdefault(key, set()).add(end)
+            slack = float(row["slack_ps"])
+            bares.append(slack - float(row["buffer_delay_ps"]))
+            slacks.append(slack)
+            if int(row["buffers"]):
+                delays.append(float(row["buffer_delay_ps"]) / int(row["buffers"]))
+            launch = row["launch_clock_ps"] or row.get("start_arrival_ps", "")
+            if launch and row["capture_clock_ps"]:
+                skews.append(float(row["capture_clock_ps"]) - float(launch))
+        needed = set().union(*missed.values()) if missed else set()
+        mean = lambda values: f"{sum(values) / len(values):.1f}" if values else ""
+        writer.writerow([
+            level, pair[0], pair[1],
+            sum(1 for value in owner.values() if value == pair),
+            len(ends), len(needed),
+            " ".join(f"{mode}/{corner}:{len(missed[mode, corner])}" for mode, corner in sorted(missed)),
+            mean(skews), mean(bares), mean(delays), mean(slacks),
+        ])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
     parser.add_argument("--level", action="append", required=True)
+    parser.add_argument("--units", action="store_true",
+                        help="group the buffered endpoints by the unit or port that starts and ends each path")
     arguments = parser.parse_args()
+
+    if arguments.units:
+        writer = csv.writer(sys.stdout, delimiter="\t", lineterminator="\n")
+        for level in arguments.level:
+            unit_table(writer, level, read_runs(arguments.folder, level), read_buffers(arguments.folder, level))
+        return
 
     writer = csv.writer(sys.stdout, delimiter="\t", lineterminator="\n")
     writer.writerow(["level", "class", "hold_buffers", "buffered_endpoints", "needed", "margin_only",

@@ -100,7 +100,7 @@ proc macro_of {cell} {
     expr {[$master isBlock] ? [$master getName] : ""}
 }
 set report [open $out w]
-puts $report [join {level mode corner endpoint class start buffers buffer_delay_ps slack_ps launch_clock_ps capture_clock_ps worst} \t]
+puts $report [join {level mode corner endpoint class start buffers buffer_delay_ps slack_ps launch_clock_ps capture_clock_ps worst start_arrival_ps data_arrival_ps required_ps} \t]
 set endpoints [lsort -unique [concat [dict keys $buffered] $worst]]
 foreach name $endpoints {
     set pins [find_pin $name]
@@ -109,7 +109,7 @@ foreach name $endpoints {
         set path_ends {}
     }
     if {![llength $path_ends]} {
-        puts $report [join [list $level $::env(MODE) $corner $name untimed {} $buffers 0 {} {} {} 0] \t]
+        puts $report [join [list $level $::env(MODE) $corner $name untimed {} $buffers 0 {} {} {} 0 {} {} {}] \t]
         continue
     }
     set path_end [lindex $path_ends 0]
@@ -117,10 +117,15 @@ foreach name $endpoints {
     set start_name [get_full_name $start]
     set slack [get_property $path_end slack]
 
-    # Delay of the hold buffers on the path itself.
+    # Delay of the hold buffers on the path itself. The first point's arrival
+    # is the launch clock, or for a port the clock at its budget's reference.
     set buffer_delay 0.0
     set previous ""
-    foreach point [get_property $path_end points] {
+    set points [get_property $path_end points]
+    set start_arrival [get_property [lindex $points 0] arrival]
+    set data_arrival [get_property [lindex $points end] arrival]
+    set required [expr {$data_arrival - $slack}]
+    foreach point $points {
         set pin [get_property $point pin]
         set arrival [get_property $point arrival]
         if {$previous ne "" && [regexp {^hold[0-9]+/Y$} [get_full_name $pin]]} {
@@ -164,7 +169,8 @@ foreach name $endpoints {
     }
     set is_worst [expr {$name in $worst}]
     puts $report [join [list $level $::env(MODE) $corner $name $class $start_name $buffers \
-        [format %.1f $buffer_delay] [format %.1f $slack] $launch $capture $is_worst] \t]
+        [format %.1f $buffer_delay] [format %.1f $slack] $launch $capture $is_worst \
+        [format %.1f $start_arrival] [format %.1f $data_arrival] [format %.1f $required]] \t]
 }
 close $report
 puts "hold_causes: $buffer_count hold buffers, [dict size $buffered] buffered endpoints, [llength $endpoints] endpoints reported"
