@@ -215,3 +215,4 @@ release_13_signoff,torus_nme_eco,signoff,168.7,0.0,5.1,,0,53.0,2516.6,0,"--relea
 release_13_signoff,torus_nme_eco_fast,signoff,78.3,0.0,5.1,,0,53.0,2516.6,0,"--release SIGNOFF PASS 31 passed at 1.1 GHz; power 192.24 mW"
 release_13_signoff,both,flat_timing,27.3,0.0,5.1,,,,,,"fast grade, both revisions; standard grade setup +118.3 ps; insertion 470.7 ps; skew 78.4 ps; clock slew 66.7 ps; 12 of 12 checks on each revision"
 release_13_signoff,all,signoff,,,,,,,,,"make signoff SIGNOFF_ARGS=--release in a clean clone of 03594c7: exit 0 in 60 minutes; eight SIGNOFF PASS; handoff and correlation at both grades on the same build"
+hold_buffers,torus_nme,final,78.4,0.0,5.1,,0,52.9,2436.3,,"release 1.3 routed top, post-route with the delay cells free to hold repair: 942 hold cells against 2,110; sign-off slack and electrical pass at both grades, setup +141.5 / +78.3 ps, hold +4.8 ps; power 174.51 mW at 1.0 GHz"
