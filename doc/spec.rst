@@ -832,7 +832,7 @@ partition ports, the top's side         600 ps           545 ps
 RAM power at full load, each macro      3.0 mW           3.3 mW
 throughput (bench, one pixel per tap    16.0 Gpixel/s    17.6 Gpixel/s
 per cycle)
-power, partition and top, at most       37.6, 178.5 mW   41.4, 196.4 mW
+power, partition and top, at most       35.5, 169.0 mW   39.0, 186.0 mW
 ======================================= ================ ================
 
 The boundary budgets keep their share of the period: 45% for pixel
@@ -941,3 +941,113 @@ near-identical 1.2 builds (about 22 um2). Its outcome must follow from the
 inputs, so that a rebuild from a clean checkout gives the layout that the
 rounding revision is mapped on (run record "Placement repair: outcome from
 its inputs").
+
+Power
+-----
+
+The sign-off reads power on the bench's ``workload`` run: 28,453 cycles
+of startup, map clearing and configuration over AXI4-Lite, a learning scan
+and a detection scan. Power is taken at the typical corner with the final
+parasitics, averaged over the whole run, and the stated power of every RAM
+(3.0 mW at 1.0 GHz, 3.3 mW at 1.1 GHz) is added to it. The top adds its
+partition's figure once for each placement. From release 1.4 the figure
+must stay within 35.5 / 39.0 mW in the partition and 169.0 / 186.0 mW at
+the top, at 1.0 / 1.1 GHz.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 read 36.83 / 40.46 mW in the partition and 174.96 /
+192.22 mW at the top (run record "Power breakdown of release 1.3"). The
+engine takes a valid pixel in only 14% of the workload's cycles, because
+the host's map and register traffic takes the rest, but every clock in the
+block runs in every cycle. At 1.0 GHz:
+
+========================================= ============ ============
+group                                     partition    top, own
+========================================= ============ ============
+RAM clock pins (Liberty)                  21.52 mW     10.76 mW
+RAM stated power                          12.00 mW     6.00 mW
+clock tree, clock gates, register clocks  1.88 mW      5.30 mW
+registers, other                          0.34 mW      1.50 mW
+logic of synthesis                        0.35 mW      1.42 mW
+cells added by the layout                 0.17 mW      2.40 mW
+leakage                                   0.56 mW      0.29 mW
+========================================= ============ ============
+
+The RAM's Liberty view charges 1.345 pJ on every edge of each clock pin,
+whether the macro reads, writes or does nothing. A RAM whose clock never
+stops therefore draws 5.38 mW at 1.0 GHz, and the four map RAMs are 58%
+of the partition. Their enables are high in about 14.5% of the workload's
+cycles, and the queue RAMs' in under 1%. In the partition 94% of the
+register bits already stand behind a clock gate, and the logic, the
+registers and the layout's cells together draw under 3 mW.
+
+Recovery
+~~~~~~~~
+
+Each group below is taken at its cause where the gain is worth the change.
+Gains are estimates from the release 1.3 activity and the RAMs'
+typical-only view.
+
+=================================== ========================================= ==================== ===========
+group                               change                                    expected gain,       taken
+                                                                              1.0 / 1.1 GHz
+=================================== ========================================= ==================== ===========
+RAM clock pins                      one clock gate in front of each RAM,      18.4 / 20.2 mW a     yes
+                                    open when it reads or writes              partition, 84 / 93
+                                                                              mW at the top
+clock tree stage repair             setup repair on failing paths only, as    under 0.1 mW, and    yes, if the
+                                    in the placement stage                    the spread of final  build shows
+                                                                              setup slack          it
+top hold buffers                    at their cause, after tracing them (run   at most 0.6 mW       see below
+                                    record "Hold buffers at the top")
+ingress and spine while stopped     hold the pixel registers with ``run_q``   at most 3 mW at the  no
+                                                                              top
+configuration loads                 a load pulse after a register write       0.2 mW a partition,  no
+                                                                              0.6 mW at the top
+leakage                             threshold-voltage swaps                   under 0.05 mW        no
+=================================== ========================================= ==================== ===========
+
+The RAM gate alone brings both levels well inside their goals at both
+grades, so the smaller changes are left out. Each would add risk to a
+frozen design for a few percent at most. Holding the pixel registers
+while stopped would also need gated branches along the strip's clock
+trunk, whose skew the top's budgets depend on.
+
+RAM clock gate
+~~~~~~~~~~~~~~
+
+The gate is part of the RAM wrapper ``nme_ram_128x64``: one ICG with
+enable ``rd_en | wr_en`` and test enable ``scan_en``, whose output drives
+both clock pins of the macro.
+
+- It is cycle-exact. On an edge with both enables low the macro neither
+  reads nor writes, because its read port keeps its output and its write
+  port leaves the array, so removing that edge changes no state. No
+  register, stage or latency changes.
+- Both pins stay on one net. The macro's model returns the old word
+  inverted for a read and a write of one word on one edge, and it sees
+  the write by looking at ``wclk`` at the rising edge of ``rclk``. With a
+  gate for each pin the two edges would be separate events, so the bench
+  could miss an ordering fault. The two enables are high together in
+  nearly every cycle that either is, because a map write follows its read
+  by five cycles in a steady stream, so a second gate would save under
+  0.1 mW a RAM.
+- In shift mode the test enable holds the gate open, as every other gate.
+  The map port keeps the map RAMs' enables low in test mode, so the
+  macros change nothing while the chains shift.
+- The enable is timed at the gate's clock pin. Its sources are registers
+  (the pipeline's P0 and P6 valid bits, the map port's request registers,
+  the queue's slot and stage registers) through an OR and an AND.
+- The flow hangs the gate with its RAM on the register tree after the
+  tree is built: a buffer beside the chosen feed, the gate, and a buffer
+  beside the RAM that drives both pins. The gate cannot drive the pins'
+  50 fF itself with a clean edge (an ICGx4 gave 121 ps of slew at the
+  slow corner). The gate adds about 20 ps to the RAM's branch, so even
+  fed from the tree's root the map RAMs' clock pins land about 26 ps
+  before the registers' mean arrival, against the aim of 50 ps. Hold
+  repair covers the RAM inputs that this shortens.
+- The loop margin of the rounding revision stays as it is, because the
+  base is not sized down and the loops do not pass the gate.
+
