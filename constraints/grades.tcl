@@ -46,8 +46,9 @@ proc grade_value {key} {
 # a margin (run records "Partition port budgets" and "Speed grades:
 # closure"). Hold does not move with the period, so they serve both grades
 # and both modes.
+set partition_hold_margin 22  ;# derate window, timer difference, layout change
 set partition_min_tap 1
 set partition_min_map_req 27
-set partition_min_cfg 31
-set partition_min_rst 48
+set partition_min_cfg 27
+set partition_min_rst 30
 set partition_min_flag -16

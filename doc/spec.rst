@@ -576,23 +576,32 @@ and its clock-to-output delay and wire come on top. We measured the
 earliest arrival at every input of the four placements with the flat
 timing check, on two builds of both levels, at the fast corner, where the
 arrivals are about half of those at the slow corner (run record
-"Partition port budgets"), and again on the first build of both levels at
-the fast grade. Each class gets its smallest arrival over these builds
-less a margin of 22 ps, rounded down to a whole picosecond:
+"Partition port budgets"). We measured it again on the first build of both
+levels at the fast grade (run record "Speed grades: closure") and on the
+release 1.3 build (run record "Partition hold minima on the release 1.3
+build"). Each class gets its smallest arrival over these builds, in
+either mode, less a margin of 22 ps, rounded down to a whole picosecond:
 
-============ ============================== ============================= ========== ========== =========
-class        ports                          launched by                   earliest,  earliest,  minimum
-                                                                          1.0 GHz    1.1 GHz
-                                                                          builds     build
-============ ============================== ============================= ========== ========== =========
-pixel        ``tap_valid``, ``tap_diff``,   ``nme_binkey`` under the      23.7 ps    26.8 ps    1 ps
+============ ============================== ============================= ========== ========== ========== =========
+class        ports                          launched by                   earliest,  earliest,  earliest,  minimum
+                                                                          1.0 GHz    first      release
+                                                                          builds     1.1 GHz    1.3
+                                                                                     build      build
+============ ============================== ============================= ========== ========== ========== =========
+pixel        ``tap_valid``, ``tap_diff``,   ``nme_binkey`` under the      23.7 ps    26.8 ps    24.9 ps    1 ps
              ``tap_key``                    placement
-map          ``map_req_*``                  ``nme_map_bridge``            50.0 ps    49.6 ps    27 ps
-config       ``cfg_*``                      ``nme_axil`` on ``cfg_clk``,  53.6 ps    64.1 ps    31 ps
+map          ``map_req_*``                  ``nme_map_bridge``            50.0 ps    49.6 ps    53.3 ps    27 ps
+config       ``cfg_*``                      ``nme_axil`` on ``cfg_clk``,  53.6 ps    64.1 ps    49.0 ps    27 ps
                                             ``nme_map_bridge``
-reset        ``rst_n``                      ``nme_rst_sync``              70.6 ps    81.0 ps    48 ps
-scan         ``scan_in``                    the top's ``scan_in`` ports   7.4 ps     11.0 ps    0
-============ ============================== ============================= ========== ========== =========
+reset        ``rst_n``                      ``nme_rst_sync``              70.6 ps    81.0 ps    52.2 ps    30 ps
+scan         ``scan_in``                    the top's ``scan_in`` ports   7.4 ps     11.0 ps    7.7 ps     0
+============ ============================== ============================= ========== ========== ========== =========
+
+The configuration and reset minima come from the release 1.3 build, whose
+top was laid out again with its new grid and placement. Its earliest
+configuration arrival is in shift mode (``cfg_thr_sq`` from ``nme_axil``),
+2.7 ps before the functional one. The pixel and map minima still come from
+the earlier builds.
 
 The margin has three parts:
 
