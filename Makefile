@@ -775,7 +775,7 @@ ci-model:
 ci:
 	python3 scripts/ci.py --threads 4 --background ci-function \
 		ci-model ci-flow ci-equivalence ci-early ci-eco-patch ci-spare-map check-spare-map-case check-floorplan-case check-log-case check-eco-patch-case \
-		check-scan-case check-reset-x-case check-targets-case check-cell-breakdown-case check-correlation-case check-drc-by-rule-case
+		check-scan-case check-reset-x-case check-flat-timing-minima-case check-targets-case check-cell-breakdown-case check-correlation-case check-drc-by-rule-case
 
 # TESTBENCH IN THE SIMULATOR
 # The runs of design.json, four-state, with the project's cell models, then

@@ -45,7 +45,8 @@ proc grade_value {key} {
 # registers need the flags held, from flat timing at the fast corner less
 # a margin (run records "Partition port budgets" and "Speed grades:
 # closure"). Hold does not move with the period, so they serve both grades
-# and both modes.
+# and both modes. The flat timing check reads the minima and the margin
+# here, and fails where an input class arrives inside their sum.
 set partition_hold_margin 22  ;# derate window, timer difference, layout change
 set partition_min_tap 1
 set partition_min_map_req 27

@@ -648,7 +648,12 @@ The top's own ports keep a minimum delay of 0 from their mean clock
 arrival, which stands for the chip around the block. The flat timing
 check proves the budgets on every build, since it fails on negative hold
 slack anywhere in the flat block, and it reports the earliest arrival of
-each class.
+each class. It also fails when a pixel, map, configuration or reset input
+arrives at the fast corner, in either mode, earlier than its minimum plus
+the 22 ps margin, because the minimum then no longer follows the rule
+above and must be derived again. The flags' minimum rests on the
+partition's own check, which the flat sessions do not run, so that check
+does not judge it.
 
 Spare cells
 -----------

@@ -163,6 +163,19 @@ are the measurements behind the partition's minimum input delays
 (specification, "Partition port budgets"), and the check's hold slack at
 the fast corner is the proof that the budgets hold on the layout.
 
+The check also holds each input class to the rule behind its minimum. It
+reads the minima and the margin from the constraints in a Tcl session,
+takes each class's earliest arrival at the fast corner over both modes,
+and fails where that arrival lies below the minimum plus the margin, so
+that a new layout which moves the top's launch paths earlier shows as a
+failure until the minima are derived again. A line for each class gives
+the earliest arrival, the minimum, the margin and the room left. A value
+that is missing from the constraints, or is not a number, fails the check.
+The scan inputs keep 0 and are only reported. The flags' minimum output
+delay is not judged here, because the specification derives it from the
+difference between the partition's own hold check and flat timing, and the
+flat sessions do not run the partition's own check.
+
 Timing correlation
 ------------------
 
@@ -251,28 +264,33 @@ Each check is shown failing by ``make checks-cases`` on an input kept in
 ``tests/cases/checks``. The case passes only if the check fails with the
 stated message.
 
-============================= ============================================ =================================================
-case target                   bad input                                    the check reports
-============================= ============================================ =================================================
-``check-scan-case``           ``scan_gated_chain.v``: a chain behind a     ``chain 1: 97 of 97 bits wrong``
-                              clock gate that shift mode leaves closed
-``check-scan-case``           ``scan_synchronizer_end.v``: a chain ends    ``chain 1 ends on u_stage1, the first stage
-                              on the stage after an asynchronous clear     after u_async``
-``check-reset-x-case``        ``reset_x_unreset_bvalid.sv``: a top whose   ``not 0: axi_bvalid`` in reset, ``unknown:
-                              ``axi_bvalid`` has no reset                  axi_bvalid`` after it
-``check-flat-timing-case``    ``flat_timing_uncertainty.sdc``: 900 ps of   ``func slow: setup WNS`` below zero
-                              setup uncertainty on the real layout
-``check-targets-case``        ``targets_top.def``: a 20 um channel,        utilization, SLVT and channel failures
-                              two thirds SLVT, a core at 49.4%
-``check-targets-case``        ``clock_run``: a sink at 650 ps and a        insertion, skew and slew failures
-                              clock pin at 85 ps against a 60 ps limit
-``check-targets-case``        ``clock_slew_run``: a partition's RAM clock  ``1 clock pins over the slew limit, the worst
-                              buffer input at 80.4 ps, against the         u_group1/clkbuf_ram_0/A at 80.4 ps (limit 80)``
-                              project's own constraints
-============================= ============================================ =================================================
+================================= ============================================ =================================================
+case target                       bad input                                    the check reports
+================================= ============================================ =================================================
+``check-scan-case``               ``scan_gated_chain.v``: a chain behind a     ``chain 1: 97 of 97 bits wrong``
+                                  clock gate that shift mode leaves closed
+``check-scan-case``               ``scan_synchronizer_end.v``: a chain ends    ``chain 1 ends on u_stage1, the first stage
+                                  on the stage after an asynchronous clear     after u_async``
+``check-reset-x-case``            ``reset_x_unreset_bvalid.sv``: a top whose   ``not 0: axi_bvalid`` in reset, ``unknown:
+                                  ``axi_bvalid`` has no reset                  axi_bvalid`` after it
+``check-flat-timing-case``        ``flat_timing_uncertainty.sdc``: 900 ps of   ``func slow: setup WNS`` below zero
+                                  setup uncertainty on the real layout
+``check-flat-timing-minima-case`` ``flat_timing_minima``: a port table whose   ``hold minima: cfg earliest +40.0 ps``, inside
+                                  ``cfg_load`` arrives at +40.0 ps             the minimum plus the margin
+``check-flat-timing-minima-case`` the project's constraints with the margin    ``partition_hold_margin is unset``
+                                  line taken out
+``check-targets-case``            ``targets_top.def``: a 20 um channel,        utilization, SLVT and channel failures
+                                  two thirds SLVT, a core at 49.4%
+``check-targets-case``            ``clock_run``: a sink at 650 ps and a        insertion, skew and slew failures
+                                  clock pin at 85 ps against a 60 ps limit
+``check-targets-case``            ``clock_slew_run``: a partition's RAM clock  ``1 clock pins over the slew limit, the worst
+                                  buffer input at 80.4 ps, against the         u_group1/clkbuf_ram_0/A at 80.4 ps (limit 80)``
+                                  project's own constraints
+================================= ============================================ =================================================
 
 The flat timing case runs on the layout of ``CHECK_STAGE``. The others
-need only the kit and the files above.
+need only the kit and the files above. The minima case needs no layout and
+runs in CI.
 
 Results
 -------

@@ -27,7 +27,7 @@ pinned = timeout $(1) taskset -c $(CHECK_CPUS)
 
 CHECK_TARGETS := check-scan-tap_group check-scan-torus_nme check-reset-x check-flat-timing check-utilization \
 	check-slvt check-channels check-clock-tree check-clock-slew project-checks \
-	check-scan-case check-reset-x-case check-flat-timing-case check-targets-case checks-cases
+	check-scan-case check-reset-x-case check-flat-timing-case check-flat-timing-minima-case check-targets-case checks-cases
 .PHONY: $(CHECK_TARGETS)
 $(CHECK_TARGETS): THREADS := $(CHECK_THREADS)
 $(CHECKS)/%: THREADS := $(CHECK_THREADS)
@@ -147,13 +147,15 @@ $(TIMING)/$(1)_$(2).txt: $(call check_file,torus_nme,v) $(call check_file,tap_gr
 endef
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_run,$(mode),$(corner)))))
 
-check-flat-timing: scripts/checks/flat_timing.py
+# The partition's hold minima and their margin are read from the grade
+# source, and each input class must arrive no earlier than both together.
+check-flat-timing: scripts/checks/flat_timing.py $(GRADE_SOURCE)
 	rm -f $(RESULTS)/flat_timing_$(GRADE).txt
 	mkdir -p $(RESULTS)
 	$(CHECK_MAKE) $(addsuffix .txt,$(TIMING_RUNS)) \
 		|| $(call check_failed,$(RESULTS)/flat_timing_$(GRADE).txt,a flat timing session did not finish (logs in $(TIMING)))
 	python3 scripts/checks/flat_timing.py $(addprefix --run ,$(TIMING_RUNS)) --partitions $(PARTITION_COPIES) \
-		--result $(RESULTS)/flat_timing_$(GRADE).txt
+		--minima $(GRADE_SOURCE) --result $(RESULTS)/flat_timing_$(GRADE).txt
 
 # HOLD REPAIR BY CAUSE
 # A report, not a check: every hold buffer of the final layouts is traced to
@@ -284,9 +286,27 @@ check-flat-timing-case: $(call check_file,torus_nme,v) $(call check_file,tap_gro
 	$(timing_environment) MODE=func CORNER=slow SDC=tests/cases/checks/flat_timing_uncertainty.sdc REPORT=$(CASES)/timing/func_slow \
 		timeout 600 $(call layout,scripts/checks/flat_timing.tcl,$(CASES)/timing/func_slow.log)
 	! python3 scripts/checks/flat_timing.py --run $(CASES)/timing/func_slow --partitions $(PARTITION_COPIES) \
-		--result $(CASES)/timing/result.txt > $(CASES)/timing/judge.log
+		--minima $(GRADE_SOURCE) --result $(CASES)/timing/result.txt > $(CASES)/timing/judge.log
 	cat $(CASES)/timing/judge.log
 	$(call case_expect,'FAIL func slow: setup WNS','$(CASES)/timing/judge.log')
+
+# A port table whose configuration input arrives inside its minimum plus
+# the margin, judged against the project's own minima, and the same table
+# against a copy of those constraints without the margin.
+MINIMA_CASE := tests/cases/checks/flat_timing_minima/func_fast
+MINIMA_CASE_FAULT := flat_timing: FAIL hold minima: cfg earliest +40.0 ps (func fast, u_group0/cfg_load from
+check-flat-timing-minima-case: scripts/checks/flat_timing.py $(GRADE_SOURCE)
+	rm -rf $(CASES)/minima && mkdir -p $(CASES)/minima
+	! python3 scripts/checks/flat_timing.py --run $(MINIMA_CASE) --partitions 1 --minima $(GRADE_SOURCE) \
+		--result $(CASES)/minima/result.txt > $(CASES)/minima/judge.log
+	cat $(CASES)/minima/judge.log
+	$(call case_expect,'$(MINIMA_CASE_FAULT)','$(CASES)/minima/judge.log')
+	! grep -E 'FAIL hold minima: (tap|map_req|rst_n) ' $(CASES)/minima/judge.log
+	sed '/^set partition_hold_margin /d' $(GRADE_SOURCE) > $(CASES)/minima/no_margin.tcl
+	! python3 scripts/checks/flat_timing.py --run $(MINIMA_CASE) --partitions 1 --minima $(CASES)/minima/no_margin.tcl \
+		--result $(CASES)/minima/no_margin.txt > $(CASES)/minima/no_margin.log
+	cat $(CASES)/minima/no_margin.log
+	$(call case_expect,'flat_timing: FAIL .*no_margin.tcl: partition_hold_margin is unset$(comma) not a time in ps','$(CASES)/minima/no_margin.log')
 
 TARGETS_CASE := tests/cases/checks/targets_top.def
 check-targets-case: scripts/checks/targets.py
@@ -318,7 +338,7 @@ targets-case-run:
 		--run tests/cases/checks/clock_slew_run/func_slow $(foreach copy,0 1 2 3,--partition-instance u_group$(copy)) \
 		--result $(RESULTS)/clock_slew_project.txt || true
 
-checks-cases: check-scan-case check-reset-x-case check-flat-timing-case check-targets-case
+checks-cases: check-scan-case check-reset-x-case check-flat-timing-case check-flat-timing-minima-case check-targets-case
 
 # SIGN-OFF RUN
 # The sign-off target runs every check on the final databases.

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -18,6 +20,45 @@ PORT_CLASSES = [
     ("scan_in", ("scan_in",)), ("flag_tap", ("flag_tap",)), ("map_rsp", ("map_rsp_", "map_busy")),
     ("scan_out", ("scan_out",)),
 ]
+
+# Input classes held to their hold minimum plus the margin, and the Tcl
+# variables that the constraints give them in.
+MINIMA = [("tap", "partition_min_tap"), ("map_req", "partition_min_map_req"), ("cfg", "partition_min_cfg"),
+          ("rst_n", "partition_min_rst")]
+MARGIN = "partition_hold_margin"
+
+
+def read_minima(path):
+    """The hold minima and margin in ps, as a Tcl session reads them from the constraints."""
+    if not os.path.exists(path):
+        raise ValueError("%s is missing" % path)
+    names = [MARGIN] + [variable for _, variable in MINIMA]
+    script = "source $env(MINIMA_SOURCE)\n" + "".join(
+        "if {[info exists %s]} { puts \"minima: %s $%s\" } else { puts \"minima: %s unset\" }\n" % (name, name, name, name)
+        for name in names)
+    try:
+        session = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60,
+                                 env=dict(os.environ, MINIMA_SOURCE=path))
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise ValueError("%s could not be read by tclsh: %s" % (path, error))
+    if session.returncode:
+        raise ValueError("%s could not be read by tclsh: %s" % (path, session.stderr.strip() or "exit %d" % session.returncode))
+    values = {}
+    for line in session.stdout.splitlines():
+        if not line.startswith("minima: "):
+            continue
+        name, _, value = line[len("minima: "):].partition(" ")
+        try:
+            number = float(value)
+        except ValueError:
+            number = math.nan
+        if not math.isfinite(number):
+            raise ValueError("%s: %s is %s, not a time in ps" % (path, name, value.strip() or "empty"))
+        values[name] = number
+    missing = [name for name in names if name not in values]
+    if missing:
+        raise ValueError("%s: no value read for %s" % (path, ", ".join(missing)))
+    return values
 
 
 def read_report(path):
@@ -128,11 +169,34 @@ def port_lines(name, classes):
     return lines
 
 
+def judge_minima(minima, earliest):
+    """One line a held input class and the faults: the earliest arrival at the
+    fast corner over every mode must not lie inside its minimum plus the margin."""
+    lines = []
+    faults = []
+    margin = minima[MARGIN]
+    for label, variable in MINIMA:
+        minimum = minima[variable]
+        if label not in earliest:
+            faults.append("hold minima: %s inputs have no timed pin at the fast corner" % label)
+            continue
+        arrival, run, row = earliest[label]
+        room = round(arrival - minimum - margin, 6)
+        where = "%s fast, %s from %s" % (run, row["instance"] + "/" + row["port"], row["start"])
+        lines.append("%-8s earliest %+6.1f ps (%s)  minimum %g ps  margin %g ps  room %+.1f ps" % (
+            label, arrival, where, minimum, margin, room))
+        if room < 0:
+            faults.append("hold minima: %s earliest %+.1f ps (%s) lies %.1f ps inside minimum %g ps plus margin %g ps" % (
+                label, arrival, where, -room, minimum, margin))
+    return lines, faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", action="append", required=True, help="report prefix of one mode and corner")
     parser.add_argument("--partitions", type=int, required=True)
     parser.add_argument("--clock-port", action="append", default=["clk"])
+    parser.add_argument("--minima", required=True, help="the constraints that set the partition's hold minima")
     parser.add_argument("--result", required=True)
     args = parser.parse_args()
 
@@ -140,6 +204,12 @@ def main():
     notes = []
     rows = []
     ports = []
+    earliest = {}
+    try:
+        minima = read_minima(args.minima)
+    except ValueError as error:
+        minima = None
+        faults.append(str(error))
     for prefix in args.run:
         try:
             report = read_report(prefix + ".txt")
@@ -154,6 +224,11 @@ def main():
             faults.append("%s: no partition port was timed" % name)
         if report["corner"] != "typical":
             ports.extend(port_lines(name, classes))
+        if report["corner"] == "fast":
+            for label, _ in MINIMA:
+                for row in classes.get(label, []):
+                    if row and (label not in earliest or row["early_ps"] < earliest[label][0]):
+                        earliest[label] = (row["early_ps"], report["mode"], row)
         if report["partitions"] != args.partitions:
             faults.append("%s: %d partition instances read, expected %d" % (name, report["partitions"], args.partitions))
         if report["clock_sinks"] == 0:
@@ -190,6 +265,17 @@ def main():
         faults.append("no run could be read")
     for line in ports:
         print("flat_timing: ports " + line)
+    if minima is not None:
+        if any(report["corner"] == "fast" for _, report in rows):
+            lines, misses = judge_minima(minima, earliest)
+            for line in lines:
+                print("flat_timing: minima " + line)
+            faults.extend(misses)
+        else:
+            faults.append("hold minima: no fast corner run was read")
+        notes.append("hold minima: scan_in keeps 0 from the top's scan_in ports and is not held to the margin")
+        notes.append("hold minima: the flags' minimum output delay is not judged, because its rule compares the "
+                     "partition's own hold check with flat timing and these sessions time the flat block only")
     for note in notes:
         print("flat_timing: note: " + note)
     for fault in faults:
