@@ -215,3 +215,6 @@ release_13_signoff,torus_nme_eco,signoff,168.7,0.0,5.1,,0,53.0,2516.6,0,"--relea
 release_13_signoff,torus_nme_eco_fast,signoff,78.3,0.0,5.1,,0,53.0,2516.6,0,"--release SIGNOFF PASS 31 passed at 1.1 GHz; power 192.24 mW"
 release_13_signoff,both,flat_timing,27.3,0.0,5.1,,,,,,"fast grade, both revisions; standard grade setup +118.3 ps; insertion 470.7 ps; skew 78.4 ps; clock slew 66.7 ps; 12 of 12 checks on each revision"
 release_13_signoff,all,signoff,,,,,,,,,"make signoff SIGNOFF_ARGS=--release in a clean clone of 03594c7: exit 0 in 60 minutes; eight SIGNOFF PASS; handoff and correlation at both grades on the same build"
+hold_minima_13,tap_group_fast,signoff,27.3,0.0,5.1,,,,,,"release 1.3 layout with the new hold minima (cfg 27 ps, rst 30 ps): --only slack,sdc PASS; cfg hold +14.5 ps, rst_n +16.9 ps"
+hold_minima_13,tap_group,signoff,118.3,0.0,5.1,,,,,,"release 1.3 layout with the new hold minima: --only slack,sdc PASS"
+hold_minima_13,both,flat_timing,27.3,0.0,5.1,,,,,,"release 1.3 sessions, both revisions and grades: FAIL on cfg (-4.0 ps) and rst_n (-17.8 ps) with the old minima, PASS with the new (room +0.0 and +0.2 ps)"
