@@ -525,9 +525,13 @@ each finding, or says that none does.
    * - G-Q6
      - Measuring the hold minima again has no stop rule, and the pixel
        class has little room.
-     - The smallest arrival over the measured builds less 22 ps. Only the
-       map class moved (28 to 27 ps).
-     - Flat ``flat_timing`` check, ports by class, on the release build.
+     - The smallest arrival over the measured builds less 22 ps. The map
+       class moved at the first 1.1 GHz build (28 to 27 ps), and the
+       configuration and reset classes on the release 1.3 build (31 to
+       27 ps, 48 to 30 ps).
+     - Flat ``flat_timing`` check, which fails when an input class arrives
+       inside its minimum plus the margin; run record "Partition hold
+       minima on the release 1.3 build".
    * - G-Q7
      - The partition's own drop at 1.1 GHz and the sum of both levels were
        not given.
