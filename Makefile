@@ -821,7 +821,8 @@ ci-model:
 ci:
 	python3 scripts/ci.py --threads 4 --background ci-function \
 		ci-model ci-flow ci-equivalence ci-early ci-eco-patch ci-spare-map check-spare-map-case check-floorplan-case check-log-case check-eco-patch-case \
-		check-scan-case check-reset-x-case check-flat-timing-minima-case check-targets-case check-cell-breakdown-case check-power-breakdown-case check-correlation-case check-drc-by-rule-case
+		check-scan-case check-reset-x-case check-flat-timing-minima-case check-targets-case check-cell-breakdown-case check-power-breakdown-case \
+		check-ram-gate check-ram-gate-case check-correlation-case check-drc-by-rule-case
 
 # TESTBENCH IN THE SIMULATOR
 # The runs of design.json, four-state, with the project's cell models, then
@@ -831,6 +832,30 @@ BENCH_ROOT :=
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(BENCH_ROOT)design.json"))["bench"]["plusargs"]))')
 PARTITION_BENCH_DIR = $(BENCH_DIR)/tap_group
 PARTITION_BENCH_RUNS = $(shell python3 -c 'import tomllib; print(" ".join(r.replace(" ", ",") for b in tomllib.load(open("signoff/parts/tap_group.toml", "rb"))["extra_bench"] for r in b["plusargs"]))')
+
+# RAM CLOCK GATE
+# The wrapper's gate passes an edge to the macro only when it reads or
+# writes, and the model's same-word trap still fires through it. The case
+# is the ungated wrapper of release 1.3, which the test must reject.
+RAM_GATE_DIR := $(BUILD)/ram_gate
+
+.PHONY: check-ram-gate check-ram-gate-case
+check-ram-gate: $(CELL_MODELS)
+	mkdir -p $(RAM_GATE_DIR)
+	printf '%s\n' rtl/nme_icg.sv rtl/nme_ram_128x64.sv $(CELL_MODELS) tb/scan/asap7_sequential.v \
+		tb/models/fakeregfile_128x64.v tests/ram_gate/ram_gate_tb.sv > $(RAM_GATE_DIR)/design.f
+	$(call simulate,$(RAM_GATE_DIR)/design.f,ram_gate_tb,1,$(RAM_GATE_DIR)/design.log) || true
+	cat $(RAM_GATE_DIR)/design.log
+	tail -1 $(RAM_GATE_DIR)/design.log | grep -qx "ram_gate: PASS"
+
+check-ram-gate-case: $(CELL_MODELS)
+	mkdir -p $(RAM_GATE_DIR)
+	printf '%s\n' rtl/nme_icg.sv tests/cases/ram_gate/nme_ram_128x64_ungated.sv $(CELL_MODELS) tb/scan/asap7_sequential.v \
+		tb/models/fakeregfile_128x64.v tests/ram_gate/ram_gate_tb.sv > $(RAM_GATE_DIR)/case.f
+	$(call simulate,$(RAM_GATE_DIR)/case.f,ram_gate_tb,1,$(RAM_GATE_DIR)/case.log) || true
+	cat $(RAM_GATE_DIR)/case.log
+	grep -q "ram_gate: FAIL .* clock edges reached the macro with both enables low" $(RAM_GATE_DIR)/case.log
+	tail -1 $(RAM_GATE_DIR)/case.log | grep -qx "ram_gate: FAIL"
 
 # $(call bench_runs,FILE_LIST,TESTBENCH,RUNS,LOG_DIR)
 bench_runs = for run in $(3); do \

@@ -7,6 +7,15 @@ proc location {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 # CLOCK PIN ON TRACK
 # The floorplan places the clock pin at a point, off its layer's tracks and
 # half outside the die, and the router then leaves the die to reach it. It
@@ -36,13 +45,21 @@ detailed_placement
 # The tree builder puts macros on a tree of their own, which clocks the RAMs
 # well before the flops around them and costs many hold buffers. Their clock
 # pins leave the clock net here and join the nearest leaf of the register
-# tree once it is built.
+# tree once it is built. A RAM behind its own clock gate moves with the gate,
+# whose clock pin is then the one that leaves the net.
 set ram_clock_pins {}
+set ram_sinks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $ram_master} continue
     foreach name $ram_clock_terms {
         set iterm [$inst findITerm $name]
-        lappend ram_clock_pins $iterm [[$iterm getNet] getName]
+        dict lappend ram_sinks [$inst getName] $iterm
+        set driver [net_driver [$iterm getNet]]
+        if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set iterm [[$driver getInst] findITerm CLK]
+            if {[$iterm getNet] eq "NULL"} continue
+        }
+        lappend ram_clock_pins [$inst getName] $iterm [[$iterm getNet] getName]
         $iterm disconnect
     }
 }
@@ -78,15 +95,6 @@ proc tree_nets {net} {
     return $nets
 }
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
 proc pin_arrival {iterm} {
     get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
 }
@@ -107,16 +115,17 @@ puts [format "clock_tree: registers at %.1f ps, RAM clock pins aimed at %.1f ps"
 set ram_buffer_master [[ord::get_db] findMaster $ram_clock_buffer]
 set ram_pins {}
 set ram_roots {}
-foreach {iterm root} $ram_clock_pins {
-    dict lappend ram_pins [[$iterm getInst] getName] $iterm
-    dict set ram_roots [[$iterm getInst] getName] $root
+foreach {name iterm root} $ram_clock_pins {
+    dict lappend ram_pins $name $iterm
+    dict set ram_roots $name $root
 }
-set ram_stage 50.0                      ;# ps, two buffers and the pins, until measured
+set ram_stage 75.0                      ;# ps, two buffers, the gate and the pins, until measured
 set ram_index 0
 foreach {name pins} $ram_pins {
     set ram [$block findInst $name]
     set root [dict get $ram_roots $name]
-    lassign [[lindex $pins 0] getAvgXY] found x y
+    set sinks [dict get $ram_sinks $name]
+    lassign [[lindex $sinks 0] getAvgXY] found x y
 
     set candidates {}
     foreach net [tree_nets [$block findNet $root]] {
@@ -132,7 +141,8 @@ foreach {name pins} $ram_pins {
 
     # Two buffers: one beside the feed's driver drives the wire across, one
     # beside the RAM drives its pins, so that neither net is both long and
-    # heavy.
+    # heavy. A RAM's own clock gate goes in front of the second buffer,
+    # because the gate cannot drive the pins' 50 fF with a clean edge.
     set near_buffer [odb::dbInst_create $block $ram_buffer_master clkbuf_ram_${ram_index}_feed]
     set middle [odb::dbNet_create $block clknet_ram_${ram_index}_feed]
     $middle setSigType CLOCK
@@ -140,10 +150,25 @@ foreach {name pins} $ram_pins {
     set buffer [odb::dbInst_create $block $ram_buffer_master clkbuf_ram_$ram_index]
     set net [odb::dbNet_create $block clknet_ram_$ram_index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $middle
     [$buffer findITerm Y] connect $net
-    foreach iterm $pins {
-        $iterm connect $net
+    set gate [[lindex $pins 0] getInst]
+    set stage_pins [list [$near_buffer findITerm A] [$buffer findITerm A]]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+        [$gate findITerm CLK] connect $middle
+        set gated [[$gate findITerm GCLK] getNet]
+        $gated setSigType CLOCK
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $gated
+        lappend stage_pins [$gate findITerm CLK]
+    } else {
+        [$buffer findITerm A] connect $middle
+        foreach iterm $pins {
+            $iterm connect $net
+        }
+        set gate ""
     }
     set box [$ram getBBox]
     set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
@@ -151,6 +176,11 @@ foreach {name pins} $ram_pins {
     $buffer setLocation $buffer_x $y
     $buffer setPlacementStatus PLACED
     $near_buffer setPlacementStatus PLACED
+    if {$gate ne ""} {
+        set gate_x [expr {$side > 0 ? $buffer_x + [$ram_buffer_master getWidth] : $buffer_x - [[$gate getMaster] getWidth]}]
+        $gate setLocation $gate_x $y
+        $gate setPlacementStatus PLACED
+    }
 
     # Feeds are tried in the order of their expected miss, the nearer first
     # where two miss alike, and each is timed with the buffers in place. The
@@ -165,8 +195,8 @@ foreach {name pins} $ram_pins {
         lassign [location [net_driver $feed]] near_x near_y
         $near_buffer setLocation $near_x $near_y
         estimate_parasitics -placement
-        set arrival [pin_arrival [lindex $pins 0]]
-        set slews [lmap pin [concat [list [$near_buffer findITerm A] [$buffer findITerm A]] $pins] {
+        set arrival [pin_arrival [lindex $sinks 0]]
+        set slews [lmap pin [concat $stage_pins $sinks] {
             get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] slew_max
         }]
         set slew [tcl::mathfunc::max {*}$slews]

@@ -68,6 +68,7 @@ module nme_cand_queue
   // RAMS
   nme_ram_128x64 u_ram_even (
     .clk     (clk),
+    .test_enable (scan_en),
     .rd_en   (fetch_even),
     .rd_addr (read_slot_q[SLOT_W-1:1]),
     .rd_data (even_data),
@@ -79,6 +80,7 @@ module nme_cand_queue
 
   nme_ram_128x64 u_ram_odd (
     .clk     (clk),
+    .test_enable (scan_en),
     .rd_en   (fetch_odd),
     .rd_addr (read_slot_q[SLOT_W-1:1]),
     .rd_data (odd_data),

@@ -114,6 +114,7 @@ module tap_group
 
     nme_ram_128x64 u_map (
       .clk     (clk),
+      .test_enable (scan_en),
       .rd_en   (ram_rd_en[tap]),
       .rd_addr (ram_rd_addr[tap * BIN_W +: BIN_W]),
       .rd_data (ram_rd_data[tap * MAP_W +: MAP_W]),
