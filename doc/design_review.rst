@@ -563,3 +563,169 @@ each finding, or says that none does.
      - None.
      - Sign-off ``bench`` at 0.909 ns (17.6 Gpixel/s); flat
        ``clock_tree`` and ``clock_slew`` checks at both grades.
+
+Power recovery
+--------------
+
+The power recovery plan of release 1.4 (the specification's section
+"Power", as first written after the breakdown of release 1.3) was reviewed
+by a reviewer who had not written it and had only the requirements, the
+specification and a statement of the job. Six cases were worked through
+it: a clock gate on a pipeline stage or a RAM while a flat region hits one
+bin every cycle, an enable that falls for one cycle in mid-traffic, scan
+shift and test mode with every gate forced on, a reset of each domain alone
+in mid-traffic, hold at the fast corner through the new enable path and at
+the RAM inputs, and the loop margin of the rounding revision on the new
+base. The review made no runs. Its 23 findings are below: ten faults
+(P-F), seven questions (P-Q) and six cases that held (P-C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 25 26
+
+   * - #
+     - finding
+     - change
+     - covered by
+   * - P-F1
+     - Cycle-exactness of the gate was argued from the macro's behaviour,
+       with no check named. Equivalence of the 1.4 netlist to the 1.4 RTL
+       cannot show it, since both hold the gate.
+     - A test of the wrapper (``make check-ram-gate``, in CI): every
+       combination of the enables, idle cycles with moving inputs, a
+       same-word read and write, and test mode. It fails on the ungated
+       wrapper of release 1.3 (``make check-ram-gate-case``).
+     - That test; the locked bench's per-cycle comparison of records and
+       map contents on the RTL and on both netlists (sign-off ``bench``
+       and ``gatesim``). No sequential proof against release 1.3 was run.
+   * - P-F2
+     - The queue RAMs' gated branches at the top were not planned. The
+       gate adds about 20 ps to a branch aimed at the registers' mean, and
+       the queue RAM's buffer had the worst clock slew of the block.
+     - None to the plan. The flow hangs the queue RAMs' gates as the map
+       RAMs'.
+     - Project checks ``clock_tree`` and ``clock_slew`` at both grades;
+       sign-off ``clocks``. Run record "Power recovery".
+   * - P-F3
+     - The specification's rule for a RAM branch (within 10 ps of a 50 ps
+       lead) no longer holds, and a branch in which the gate replaces the
+       feed-side buffer was not considered.
+     - The rule in "Physical plan" now takes the feed that misses the aim
+       least when none lands within the window, and states the leads that
+       the gate leaves. The other branch form was not tried, because the
+       gate would then drive the long wire across with a weaker output than
+       the buffer's.
+     - Clock tree stage log; run record "Power recovery".
+   * - P-F4
+     - The hold repair at the RAM inputs, whose lead shrinks, was not
+       sized.
+     - None to the plan.
+     - Cell breakdown of each build: the partition's hold buffers went
+       from 331 to 320 (run record "Power recovery").
+   * - P-F5
+     - Hold buffers on the write data hang on ``variance_stage[6]``,
+       which also closes the variance loop, and hold repair does not see
+       the loop margin.
+     - None to the plan.
+     - Loop endpoints' slack in the sign-off's per-endpoint table of
+       ``tap_group_fast`` (run record "Power recovery").
+   * - P-F6
+     - The rounding revision's loop margin was argued, not run, on a new
+       base.
+     - None to the plan. The revision is mapped on the 1.4 base as on
+       every base.
+     - Sign-off of ``tap_group_eco`` and ``tap_group_eco_fast`` (run
+       record "Release 1.4 sign-off").
+   * - P-F7
+     - The clock tree stage's repair on failing paths contradicts "the
+       base is not sized down", and "if the build shows it" gave no
+       criterion.
+     - The row states the criterion: taken only if the final setup at
+       both grades, the loops' slack and the spread between near-identical
+       inputs are no worse.
+     - Run record "Clock tree stage repair: failing paths only".
+   * - P-F8
+     - The row of the top's hold buffers pointed to text that did not
+       exist.
+     - The row now says no, with the trace's figures and reason.
+     - Run record "Hold buffers at the top".
+   * - P-F9
+     - The 1.4 power figures rest mostly on the RAMs' stated power and
+       typical-only view, not only the gains.
+     - The README and the release notes mark them as estimates.
+     - Document check.
+   * - P-F10
+     - The rounding revision's power was not covered.
+     - None to the plan.
+     - Sign-off ``power`` of the four rounding configurations.
+   * - P-Q1
+     - The enable was given as ``rd_en | wr_en`` and also as registers
+       through an OR and an AND.
+     - One definition: the OR of the macro's own read and write enables,
+       after the map port's selection.
+     - ``rtl/nme_ram_128x64.sv``; ``make check-ram-gate``.
+   * - P-Q2
+     - The queue RAMs' read enable might depend on ``cand_ready`` in the
+       same cycle, which would put a port path on the gate's enable.
+     - None. The specification's "Candidate queue" keeps ``cand_ready``
+       out of the RAM read enables.
+     - Sign-off ``slack`` of ``torus_nme_fast``.
+   * - P-Q3
+     - The power run must take the gated clock's toggles from the
+       workload, not from the ideal clock.
+     - None.
+     - The activity of the netlist simulation on the gated nets; the
+       breakdown's RAM clock pins on the 1.4 build (run record "Power
+       recovery").
+   * - P-Q4
+     - The saving of a second gate (one per clock pin) rests on writes
+       following nearly every read. The text said five cycles where
+       "Forwarding" gives six edges.
+     - Text corrected. One gate stays because the model's same-word
+       check needs both pins on one net.
+     - Enable duties on the 1.4 workload (run record "Power recovery").
+   * - P-Q5
+     - The later RAM clock costs setup on paths from the RAMs' outputs.
+     - None.
+     - Sign-off ``slack`` at both grades.
+   * - P-Q6
+     - A sustained scan still draws release 1.3's full current, and the
+       gates add current steps that static IR does not check.
+     - None to the plan. The grid is unchanged, and the steps are listed
+       as not checked.
+     - Sign-off ``ir`` at both grades, at the workload's power with the
+       stated RAM power.
+   * - P-Q7
+     - The locked bench must see the wrapper's hierarchy unchanged, and its
+       same-word check could race in a netlist simulation with delays.
+     - None. The macro keeps its instance path.
+     - Sign-off ``bench`` and ``gatesim``. No simulation with delays was
+       run.
+   * - P-C1
+     - Committed write-backs and forwarding survive the gate when its
+       enable is the macro's own.
+     - None.
+     - ``make check-ram-gate``; sign-off ``bench``.
+   * - P-C2
+     - A closed edge in mid-traffic (bubble, learning off, host idle,
+       queue stall) leaves the macro as an idle edge did.
+     - None.
+     - ``make check-ram-gate``; sign-off ``bench``.
+   * - P-C3
+     - The expected gains agree with the stated figures, and both goals
+       hold at both grades with a wide margin.
+     - None.
+     - Sign-off ``power`` of all eight configurations.
+   * - P-C4
+     - Shift with every gate forced on behaves as in release 1.3.
+     - None.
+     - Project scan shift check; sign-off ``slack`` in shift mode.
+   * - P-C5
+     - Resets of each domain alone and together behave as in release 1.3,
+       since every enable source has a reset.
+     - None.
+     - Sign-off ``bench`` reset tests; project four-state check.
+   * - P-C6
+     - The gate's enable has ample setup and positive hold.
+     - None.
+     - Sign-off ``slack`` (clock-gating checks) at both grades.

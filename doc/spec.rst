@@ -517,10 +517,14 @@ Clock tree:
   the top's constraints.
 - A RAM's inputs need 50 ps of hold, so each partition RAM's clock pins
   are aimed 50 ps before the mean arrival of the partition's registers.
-  Each RAM has two buffers of its own, one beside the driver of a net of
-  the free-running tree and one beside the RAM, and the net is the one
-  that lands the RAM's pins within 10 ps of that aim with at most 60 ps of
-  slew at either buffer or at the RAM. The queue RAMs at the top are aimed at the
+  Each RAM has its own clock gate and two buffers, one beside the driver
+  of a net of the free-running tree and one beside the RAM after the gate,
+  and the net is the one that lands the RAM's pins within 10 ps of that
+  aim with at most 60 ps of slew at either buffer, the gate or the RAM, or
+  else the one that misses the aim least. Since release 1.4 the gate adds
+  about 20 ps to the branch, so even the tree's root lands the map RAMs
+  16 to 31 ps after the aim, a lead of 19 to 34 ps, and hold repair covers
+  the rest at the RAM inputs. The queue RAMs at the top are aimed at the
   registers' mean, because an earlier queue RAM broke the flat skew
   budget. The aim stays within that budget. With the partition's
   registers about 200 ps behind its pin at the slow corner, the RAM's
@@ -1011,11 +1015,12 @@ group                               change                                    ex
 RAM clock pins                      one clock gate in front of each RAM,      18.4 / 20.2 mW a     yes
                                     open when it reads or writes              partition, 84 / 93
                                                                               mW at the top
-clock tree stage repair             setup repair on failing paths only, as    under 0.1 mW, and    yes, if the
-                                    in the placement stage                    the spread of final  build shows
-                                                                              setup slack          it
-top hold buffers                    at their cause, after tracing them (run   at most 0.6 mW       see below
-                                    record "Hold buffers at the top")
+clock tree stage repair             setup repair on failing paths only, as    under 0.1 mW, and    if no worse
+                                    in the placement stage                    the spread of final  (see below)
+                                                                              setup slack
+top hold buffers                    the kit's delay cells in the top's hold   0.46 mW (942 in      no
+                                    repair                                    place of 2,110
+                                                                              buffers)
 ingress and spine while stopped     hold the pixel registers with ``run_q``   at most 3 mW at the  no
                                                                               top
 configuration loads                 a load pulse after a register write       0.2 mW a partition,  no
@@ -1024,7 +1029,16 @@ leakage                             threshold-voltage swaps                   un
 =================================== ========================================= ==================== ===========
 
 The RAM gate alone brings both levels well inside their goals at both
-grades, so the smaller changes are left out. Each would add risk to a
+grades, so the smaller changes are left out. The clock tree stage's repair
+is limited to failing paths only if the final setup at both grades, the
+loops' slack with their margin and the spread between near-identical
+inputs come out no worse, because its gain in power is small and its
+purpose is a result that follows from the inputs. The top's hold buffers
+sit almost all on the pixel inputs, whose locked minimum of 0 ps they
+serve (run record "Hold buffers at the top"). The kit's delay cells would
+take 942 cells in place of 2,110 on the release 1.3 route, but they left
+hold at 4.8 ps, under the flow's 5 ps margin, and their layout was not
+signed off, for 0.46 mW. Each would add risk to a
 frozen design for a few percent at most. Holding the pixel registers
 while stopped would also need gated branches along the strip's clock
 trunk, whose skew the top's budgets depend on.
@@ -1033,8 +1047,10 @@ RAM clock gate
 ~~~~~~~~~~~~~~
 
 The gate is part of the RAM wrapper ``nme_ram_128x64``: one ICG with
-enable ``rd_en | wr_en`` and test enable ``scan_en``, whose output drives
-both clock pins of the macro.
+test enable ``scan_en``, whose output drives both clock pins of the macro.
+Its enable is the OR of the macro's own read and write enables, as they
+reach the macro after the map port's selection, so no edge that reads or
+writes is ever held back.
 
 - It is cycle-exact. On an edge with both enables low the macro neither
   reads nor writes, because its read port keeps its output and its write
@@ -1045,23 +1061,28 @@ both clock pins of the macro.
   the write by looking at ``wclk`` at the rising edge of ``rclk``. With a
   gate for each pin the two edges would be separate events, so the bench
   could miss an ordering fault. The two enables are high together in
-  nearly every cycle that either is, because a map write follows its read
-  by five cycles in a steady stream, so a second gate would save under
-  0.1 mW a RAM.
+  nearly every cycle that either is, because a write-back follows its read
+  by six edges in a steady stream, so a second gate would save little.
+  Where a class does not learn, writes are fewer than reads, and the
+  saving is the write enable's share of idle cycles on one pin.
 - In shift mode the test enable holds the gate open, as every other gate.
   The map port keeps the map RAMs' enables low in test mode, so the
   macros change nothing while the chains shift.
-- The enable is timed at the gate's clock pin. Its sources are registers
+- The enable is timed at the gate's clock pin. It comes from registers
   (the pipeline's P0 and P6 valid bits, the map port's request registers,
-  the queue's slot and stage registers) through an OR and an AND.
+  the queue's slot and stage registers) through a few gates, and no port
+  reaches it in the same cycle.
 - The flow hangs the gate with its RAM on the register tree after the
   tree is built: a buffer beside the chosen feed, the gate, and a buffer
   beside the RAM that drives both pins. The gate cannot drive the pins'
   50 fF itself with a clean edge (an ICGx4 gave 121 ps of slew at the
   slow corner). The gate adds about 20 ps to the RAM's branch, so even
-  fed from the tree's root the map RAMs' clock pins land about 26 ps
+  fed from the tree's root the map RAMs' clock pins land 19 to 34 ps
   before the registers' mean arrival, against the aim of 50 ps. Hold
   repair covers the RAM inputs that this shortens.
+- Every power figure of the RAMs, before and after, rests on their
+  stated power and their typical-only Liberty view, and is an estimate.
+  So is every total in which they stand.
 - The loop margin of the rounding revision stays as it is, because the
   base is not sized down and the loops do not pass the gate.
 
