@@ -43,13 +43,13 @@ proc grade_value {key} {
 # The earliest arrival that the top's launch registers give each class of
 # the partition's inputs, and the time for which the top's capturing
 # registers need the flags held, from flat timing at the fast corner less
-# a margin (run records "Partition port budgets" and "Speed grades:
-# closure"). Hold does not move with the period, so they serve both grades
+# a margin (run records "Partition port budgets", "Speed grades:
+# closure" and "Power recovery"). Hold does not move with the period, so they serve both grades
 # and both modes. The flat timing check reads the minima and the margin
 # here, and fails where an input class arrives inside their sum.
 set partition_hold_margin 22  ;# derate window, timer difference, layout change
 set partition_min_tap 1
-set partition_min_map_req 27
-set partition_min_cfg 27
+set partition_min_map_req 20
+set partition_min_cfg 25
 set partition_min_rst 30
 set partition_min_flag -16

@@ -586,26 +586,28 @@ release 1.3 build (run record "Partition hold minima on the release 1.3
 build"). Each class gets its smallest arrival over these builds, in
 either mode, less a margin of 22 ps, rounded down to a whole picosecond:
 
-============ ============================== ============================= ========== ========== ========== =========
-class        ports                          launched by                   earliest,  earliest,  earliest,  minimum
-                                                                          1.0 GHz    first      release
-                                                                          builds     1.1 GHz    1.3
-                                                                                     build      build
-============ ============================== ============================= ========== ========== ========== =========
-pixel        ``tap_valid``, ``tap_diff``,   ``nme_binkey`` under the      23.7 ps    26.8 ps    24.9 ps    1 ps
+============ ============================== ============================= ========== ========== ========== ========== =========
+class        ports                          launched by                   earliest,  earliest,  earliest,  earliest,  minimum
+                                                                          1.0 GHz    first      release    first
+                                                                          builds     1.1 GHz    1.3        1.4
+                                                                                     build      build      build
+============ ============================== ============================= ========== ========== ========== ========== =========
+pixel        ``tap_valid``, ``tap_diff``,   ``nme_binkey`` under the      23.7 ps    26.8 ps    24.9 ps    28.0 ps    1 ps
              ``tap_key``                    placement
-map          ``map_req_*``                  ``nme_map_bridge``            50.0 ps    49.6 ps    53.3 ps    27 ps
-config       ``cfg_*``                      ``nme_axil`` on ``cfg_clk``,  53.6 ps    64.1 ps    49.0 ps    27 ps
+map          ``map_req_*``                  ``nme_map_bridge``            50.0 ps    49.6 ps    53.3 ps    42.4 ps    20 ps
+config       ``cfg_*``                      ``nme_axil`` on ``cfg_clk``,  53.6 ps    64.1 ps    49.0 ps    47.6 ps    25 ps
                                             ``nme_map_bridge``
-reset        ``rst_n``                      ``nme_rst_sync``              70.6 ps    81.0 ps    52.2 ps    30 ps
-scan         ``scan_in``                    the top's ``scan_in`` ports   7.4 ps     11.0 ps    7.7 ps     0
-============ ============================== ============================= ========== ========== ========== =========
+reset        ``rst_n``                      ``nme_rst_sync``              70.6 ps    81.0 ps    52.2 ps    100.5 ps   30 ps
+scan         ``scan_in``                    the top's ``scan_in`` ports   7.4 ps     11.0 ps    7.7 ps     6.9 ps     0
+============ ============================== ============================= ========== ========== ========== ========== =========
 
-The configuration and reset minima come from the release 1.3 build, whose
-top was laid out again with its new grid and placement. Its earliest
-configuration arrival is in shift mode (``cfg_thr_sq`` from ``nme_axil``),
-2.7 ps before the functional one. The pixel and map minima still come from
-the earlier builds.
+The reset minimum comes from the release 1.3 build, whose top was laid
+out again with its new grid and placement. The map and configuration
+minima come from the first 1.4 build, whose top was built again around the
+RAM clock gates: its map bridge reached the map requests 7 ps earlier than
+before, and ``nme_axil`` the configuration inputs 1.4 ps earlier (both in
+functional mode, ``map_req_valid`` and ``cfg_thr_sq``). The pixel minimum
+still comes from the earlier builds.
 
 The margin has three parts:
 
