@@ -227,6 +227,17 @@ class Design:
             raise LogicError("%d cells lie on combinational loops" % (len(self.logic) - len(order)))
         self.order = order
 
+    def evaluate(self, master, inputs, width):
+        """Outputs of one library cell (pin -> int of width patterns) for its input values."""
+        mask = (1 << width) - 1
+        outputs = {}
+        for pin, function in self.cells[master]["outputs"].items():
+            key = (master, pin)
+            if key not in self.functions:
+                self.functions[key] = eval(compile("lambda v, MASK: " + compile_function(function), master, "eval"))
+            outputs[pin] = self.functions[key](inputs, mask)
+        return outputs
+
     def simulate(self, values, width):
         """Propagates source values (net -> int of width patterns) through the logic."""
         mask = (1 << width) - 1

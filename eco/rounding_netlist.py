@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import random
 import re
 import sys
 
@@ -17,6 +18,9 @@ LIBRARY = "_ASAP7_75t_L"
 # at about 0.7 ps a micron of branch wire, that is the delay of the inverter.
 OPERAND_DETOUR = 15.0
 INVERTERS = re.compile(r"^(INV|BUF|HB)")
+# A load that makes a carry again is searched among the readers of the nets
+# this many cells back from the carry, and of logic made from those alone.
+REBUILT_DEPTH = 2
 
 # Cells of one pipeline's patch: (name, master, {pin: term}, output term).
 # Terms name nets of the base netlist (operand bits, configuration bits and
@@ -100,15 +104,23 @@ def variance_carry(variance, square, select, mask, rounding):
 
 
 def mean_next(mean, difference, select, mask, rounding):
+    return mean_sum(mean, difference, select, mean_carry(mean, select, mask, rounding))
+
+
+def mean_sum(mean, difference, select, carry):
     aligned = shift_mean((signed(difference, 11) * 256) & ((1 << MEAN_BITS) - 1), select)
-    total = mean + (~shift_mean(mean, select) & ((1 << MEAN_BITS) - 1)) + aligned + mean_carry(mean, select, mask, rounding)
+    total = mean + (~shift_mean(mean, select) & ((1 << MEAN_BITS) - 1)) + aligned + carry
     return total & ((1 << MEAN_BITS) - 1)
 
 
 def variance_next(variance, square, select, mask, rounding):
+    return variance_sum(variance, square, select, variance_carry(variance, square, select, mask, rounding))
+
+
+def variance_sum(variance, square, select, carry):
     scaled = square >> SQUARE_TO_VARIANCE
     total = (variance + shift_variance(scaled, select) + (~shift_variance(variance, select) & ((1 << VARIANCE_BITS) - 1))
-             + variance_carry(variance, square, select, mask, rounding))
+             + carry)
     return total & ((1 << VARIANCE_BITS) - 1)
 
 
@@ -119,6 +131,7 @@ class Patch:
         self.design = logic.Design([args.netlist], args.top, cells)
         self.registers = logic.read_registers(args.registers)
         self.width = args.patterns
+        self.seed = args.seed
         self.patterns = logic.Patterns(self.design, self.registers, self.width, args.seed)
         self.mask = self.patterns.mask
         self.places, self.units = read_places(args.def_file) if args.def_file else ({}, 1000.0)
@@ -127,6 +140,7 @@ class Patch:
         for net, value in self.values.items():
             self.by_value.setdefault(value, []).append(net)
         self.inverters = {}
+        self.also = {}
 
     def word(self, name, bits):
         return logic.pattern_ints(self.patterns.word(name, bits), self.width)
@@ -191,8 +205,15 @@ class Patch:
         roots = [(net, polarity) for net, polarity in roots
                  if not (self.design.loads.get(net)
                          and all(self.drives_any(instance, named - {net}) for instance, _ in self.design.loads[net]))]
-        if len(roots) != 1:
-            raise logic.LogicError("%s: expected one net that makes the carry, found %s" % (label, roots or "none"))
+        if not roots:
+            raise logic.LogicError("%s: expected one net that makes the carry, found none" % label)
+
+        # Timing repair may make the carry on a second net (a cloned gate, or
+        # a load rebuilt from the carry's logic). The first net in the true
+        # polarity is taken, and the cut check finds where the others are
+        # made again.
+        roots.sort(key=lambda root: (root[1] != "true", root[0]))
+        self.also[roots[0][0]] = roots[1:]
         return roots[0]
 
     def drives_any(self, instance, nets):
@@ -298,7 +319,9 @@ def build(patch, replace):
     cells = []          # (instance, master, {pin: net}, output net)
     rewires = []        # (load instance, pin, old net, new net)
     report = ["rounding patch of %s, %d random patterns" % (design.module.name, width)]
-    removed_roots = []
+    cuts = {}           # (load instance, pin): (carry root, complemented)
+    targets = {}        # carry root: (label, new carry, its library, cells that the patch keeps)
+    tap_carries = []
     anchors = []
     for tap in range(TAPS):
         prefix = "g_tap[%d].u_pipe." % tap
@@ -367,17 +390,22 @@ def build(patch, replace):
         # make the other carry or a term that the patch reads.
         patch_inputs = set(terms.values()) | set(variance_terms.values())
         keep = cone(design, patch_inputs | {mean_root[0], carry0_root[0], carry1_root[0]}, stop=set())
-        for root, new in ((mean_root[0], name + "mean_carry"), (carry0_root[0], name + "variance_carry0"),
-                          (carry1_root[0], name + "variance_carry1")):
+        for root, new, label in ((mean_root[0], name + "mean_carry", "mean carry"),
+                                 (carry0_root[0], name + "variance_carry0", "variance carry bit 0"),
+                                 (carry1_root[0], name + "variance_carry1", "variance carry bit 1")):
             moved = 0
             for instance, pin in design.loads.get(root, []):
                 if instance in keep:
                     continue
                 rewires.append((instance, pin, root, new))
+                cuts[(instance, pin)] = (root, False)
                 moved += 1
             if not moved:
                 raise logic.LogicError("tap %d: carry net %s has no load outside the carry logic" % (tap, root))
-            removed_roots.append(root)
+            library = LIBRARY_FAST if "variance" in new else LIBRARY
+            targets[root] = ("tap %d %s %s" % (tap, label, root), new, library, keep)
+        tap_carries.append((mean_root, carry0_root, carry1_root))
+
         # Where the patch joins each loop: the adder cells that take the new
         # carries and the nearest cell of every operand net.
         for kind, roots, near, operand_terms in (("mean", (mean_root[0],), near_mean, terms),
@@ -395,6 +423,45 @@ def build(patch, replace):
                             sum(y for _, y in points) / len(points) / patch.units))
         report.append("tap %d: mean carry %s (%s), variance carries %s (%s) and %s (%s)"
                       % (tap, mean_root[0], mean_root[1], carry0_root[0], carry0_root[1], carry1_root[0], carry1_root[1]))
+        for root, polarity in (mean_root, carry0_root, carry1_root):
+            if patch.also[root]:
+                report.append("tap %d: carry %s is also made on %s" % (tap, root, " ".join(
+                    "%s (%s)" % other for other in patch.also[root])))
+
+    # CARRIES MADE AGAIN BY REPAIR
+    # Timing repair may rebuild a load of a carry together with the carry's
+    # last gate (an OR3 and a NAND2 as an OR2 and an OAI21), so the carry
+    # reaches its loop past its net. The pins of such a load move to the new
+    # carry together, and the cut check must then pass for every carry.
+    cut = Cut(patch, tap_carries, cuts, select)
+    roots = {root for carries in tap_carries for root, _ in carries}
+    registers = cut.faults(roots)
+    for root in cut.suspects(registers):
+        if not cut.faults({root}):
+            continue
+        label, new, library, keep = targets[root]
+        for instance, complemented, pins in rebuilt_carry(patch, root, keep):
+            target = new
+            if complemented:
+                target = new + "_complement"
+                if not any(output == target for _, _, _, output in cells):
+                    cells.append((new.replace("rounding_", "rounding_gate_", 1) + "_complement", "INVx1" + library,
+                                  {"A": new}, target))
+            moved = [pin for pin in pins if (instance, pin) not in cuts]
+            for pin in moved:
+                rewires.append((instance, pin, design.pin_net(instance, pin), target))
+                cuts[(instance, pin)] = (root, complemented)
+            report.append("%s is made again in %s (%s): pins %s move to %s"
+                          % (label, instance, design.module.instances[instance][0], " ".join(moved), target))
+        registers = cut.faults({root})
+        if registers:
+            raise logic.LogicError("%s also reaches register %s through gates that make it again outside its net, "
+                                   "and no set of their pins can take the new carry, so this base cannot take the "
+                                   "patch; %s" % (label, registers[0],
+                                                  readers_of(design, root, cuts, patch.registers[registers[0]])))
+    if registers and cut.faults(roots):
+        raise logic.LogicError("the carries reach registers %s by other paths than the pins that move to the new "
+                               "carries" % " ".join(cut.faults(roots)[:4]))
 
     cells = list(patch.inverters.values()) + cells
     for index, (name, master, pins, output) in enumerate(cells):
@@ -404,7 +471,7 @@ def build(patch, replace):
         raise logic.LogicError("no patch cell %s to replace" % " ".join(replace))
 
     # Check the patched netlist against the rounding RTL before writing it.
-    removed = dead_cells(design, rewires, removed_roots, cells)
+    removed = dead_cells(design, rewires, sorted({old for _, _, old, _ in rewires}), cells)
     check(patch, cells, rewires, removed, select, mask)
     report.append("cells added: %d" % len(cells))
     report.append("cells removed: %d (base carry logic that nothing else reads)" % len(removed))
@@ -434,6 +501,157 @@ def cone(design, nets, stop):
             if pins.get(pin):
                 pending.append(design.net(pins[pin][0]))
     return instances
+
+
+def rebuilt_carry(patch, root, keep):
+    """Loads outside the carry logic that make the carry again from the nets
+    of its last gates, as (instance, complemented, pins). With all those
+    pins on the carry, or on its complement, a load gives the same outputs,
+    and other outputs with them on the inverse."""
+    design = patch.design
+    near = set(nets_before(design, root, REBUILT_DEPTH)) | {root}
+    found = []
+    for instance in design.order:
+        if instance in keep:
+            continue
+        master, pins = design.module.instances[instance]
+        inputs = {pin: design.net(pins[pin][0]) for pin in design.cells[master]["inputs"] if pins.get(pin)}
+        side = tuple(pin for pin in sorted(inputs) if inputs[pin] in near)
+        if not side or all(inputs[pin] == root for pin in side) or len(inputs) != len(design.cells[master]["inputs"]):
+            continue
+        values = {pin: patch.values[net] for pin, net in inputs.items()}
+        before = design.evaluate(master, values, patch.width)
+        for complemented in (False, True):
+            carry = patch.values[root] ^ (patch.mask if complemented else 0)
+            same = design.evaluate(master, dict(values, **{pin: carry for pin in side}), patch.width)
+            inverse = design.evaluate(master, dict(values, **{pin: carry ^ patch.mask for pin in side}), patch.width)
+            if same == before and inverse != before:
+                found.append((instance, complemented, side))
+                break
+        else:
+            # made from those nets alone, so its own loads are searched too
+            if all(net in near or net.startswith("1'b") for net in inputs.values()):
+                near.update(output_nets(design, instance))
+    return found
+
+
+def nets_before(design, net, depth):
+    """Nets up to the given number of cells back from a net, short of state
+    and ports, nearest first."""
+    found = []
+    level = [net]
+    for _ in range(depth):
+        following = []
+        for net in level:
+            driver = design.driver.get(net)
+            if not driver or net in design.sources:
+                continue
+            master, pins = design.module.instances[driver[0]]
+            for pin in design.cells[master]["inputs"]:
+                if pins.get(pin):
+                    source = design.net(pins[pin][0])
+                    if source not in design.sources and not source.startswith("1'b") and source not in found:
+                        found.append(source)
+                        following.append(source)
+        level = following
+    return found
+
+
+def output_nets(design, instance):
+    master, pins = design.module.instances[instance]
+    return [design.net(pins[pin][0]) for pin in design.cells[master]["outputs"] if pins.get(pin)]
+
+
+class Cut:
+    """The base netlist with the carries cut at the pins that move to the
+    new carries and driven from random values there. Where a carry reaches
+    its registers through those pins alone, the loop registers take the
+    RTL's sums at those values and every other register its base value."""
+
+    def __init__(self, patch, tap_carries, cuts, select):
+        self.patch = patch
+        self.tap_carries = tap_carries
+        self.cuts = cuts
+        self.select = select
+        source = random.Random(patch.seed + 1)
+        self.free = {root: source.getrandbits(patch.width) for carries in tap_carries for root, _ in carries}
+
+    def faults(self, roots):
+        """Registers whose inputs are wrong with the given carries cut."""
+        patch = self.patch
+        width = patch.width
+        rewires = []
+        sources = {}
+        for (instance, pin), (root, complemented) in sorted(self.cuts.items()):
+            if root in roots:
+                net = "cut:%s:%d" % (root, complemented)
+                sources[net] = self.free[root] ^ (patch.mask if complemented else 0)
+                rewires.append((instance, pin, None, net))
+        values = simulate_edited(patch, [], rewires, set(), sources)
+
+        expected = {}
+        for tap, carries in enumerate(self.tap_carries):
+            prefix = "g_tap[%d].u_pipe." % tap
+            carry = []
+            for root, polarity in carries:
+                value = self.free[root] if root in roots else patch.values[root]
+                carry.append(logic.pattern_ints([value ^ patch.mask if polarity == "inverted" else value], width))
+            gap1_mean = patch.bit(prefix + "gap1_stage[3]")
+            gap1_variance = patch.bit(prefix + "gap1_stage[5]")
+            loop_mean = patch.word(prefix + "mean_stage[4]", MEAN_BITS)
+            pre_mean = patch.word(prefix + "mean_pre_p3", MEAN_BITS)
+            difference = patch.word(prefix + "diff_stage[3]", 11)
+            loop_variance = patch.word(prefix + "variance_stage[6]", VARIANCE_BITS)
+            pre_variance = patch.word(prefix + "variance_pre_p5", VARIANCE_BITS)
+            square = patch.word(prefix + "square_p5", SQUARE_KEPT_BITS)
+            means = [mean_sum(loop_mean[i] if gap1_mean[i] else pre_mean[i], difference[i], self.select[i], carry[0][i])
+                     for i in range(width)]
+            variances = [variance_sum(loop_variance[i] if gap1_variance[i] else pre_variance[i], square[i],
+                                      self.select[i], carry[2][i] << 1 | carry[1][i]) for i in range(width)]
+            for index, value in enumerate(logic.bit_ints(means, MEAN_BITS)):
+                expected[prefix + "mean_stage[4][%d]" % index] = value
+            for index, value in enumerate(logic.bit_ints(variances, VARIANCE_BITS)):
+                expected[prefix + "variance_stage[6][%d]" % index] = value
+
+        faults = []
+        for name, (instance, _, _) in sorted(patch.registers.items()):
+            net = patch.design.pin_net(instance, "D")
+            if net is not None and values[net] != expected.get(name, patch.values.get(net)):
+                faults.append(name)
+        return faults
+
+    def suspects(self, registers):
+        """The carries of the loops that hold the given registers, or every
+        carry where a register outside the loops is among them."""
+        roots = []
+        for tap, (mean_root, carry0_root, carry1_root) in enumerate(self.tap_carries):
+            prefix = "g_tap[%d].u_pipe." % tap
+            if any(name.startswith(prefix + "mean_stage[4][") for name in registers):
+                roots.append(mean_root[0])
+            if any(name.startswith(prefix + "variance_stage[6][") for name in registers):
+                roots += [carry0_root[0], carry1_root[0]]
+        loop = re.compile(r"g_tap\[\d\]\.u_pipe\.(mean_stage\[4\]|variance_stage\[6\])\[")
+        if any(not loop.match(name) for name in registers):
+            roots = [root for carries in self.tap_carries for root, _ in carries]
+        return roots
+
+
+def readers_of(design, root, cuts, register):
+    """Cells outside the carry logic that read the nets of its last gates,
+    nearest first, among those that the register reads."""
+    logic_cells = cone(design, {root}, stop=set())
+    instance, _, _ = register
+    read = cone(design, {design.pin_net(instance, "D")}, stop=set())
+    moved = {instance for instance, _ in cuts}
+    cells = []
+    for net in nets_before(design, root, REBUILT_DEPTH):
+        for reader, _ in design.loads.get(net, []):
+            if reader in read and reader not in logic_cells and reader not in moved and reader not in cells:
+                cells.append(reader)
+    if not cells:
+        return "no cell outside the carry logic reads the nets of its last gates"
+    return "cells outside the carry logic that read the nets of its last gates: " + ", ".join(
+        "%s (%s)" % (cell, design.module.instances[cell][0]) for cell in cells[:4])
 
 
 def dead_cells(design, rewires, roots, cells):
@@ -467,8 +685,9 @@ def dead_cells(design, rewires, roots, cells):
     return removed
 
 
-def check(patch, cells, rewires, removed, select, mask):
-    """Simulates the patched netlist and compares it with the rounding RTL."""
+def simulate_edited(patch, cells, rewires, removed, sources=None):
+    """Net values of the base netlist with the given edits, from the same
+    random states, and from the given values of nets that nothing drives."""
     design = patch.design
     width = patch.width
     module = design.module
@@ -506,10 +725,21 @@ def check(patch, cells, rewires, removed, select, mask):
                 for bit in module.bits(port):
                     patched.sources.add(bit)
         patched._order()
-        values = patched.simulate(patch.patterns.values, width)
+        given = dict(patch.patterns.values)
+        given.update(sources or {})
+        values = patched.simulate(given, width)
     finally:
         module.instances.clear()
         module.instances.update(saved)
+    return values
+
+
+def check(patch, cells, rewires, removed, select, mask):
+    """Simulates the patched netlist and compares it with the rounding RTL."""
+    design = patch.design
+    width = patch.width
+    module = design.module
+    values = simulate_edited(patch, cells, rewires, removed)
 
     expected = {}
     for tap in range(TAPS):
