@@ -648,6 +648,34 @@ check-eco-patch-case: $(BUILD)/tap_group/6_scan_stitch.odb eco/rounding_netlist.
 	cat $(ECO)/ci/case.txt
 	grep -q "FAIL the patched netlist is wrong: register g_tap\[2\].u_pipe.variance_stage\[6\]" $(ECO)/ci/case.txt
 
+# Pipeline 1's variance carry made again outside its net, edited into the
+# stitched netlist as timing repair left it on two bases. Rebuilt as an OR2
+# and an OAI21, or as its complement in an AND3, the patch must move those
+# pins to the new carry. Spread over three AND2 gates, it must stop and name
+# them. The edits name cells of the current synthesis, so each is seen to
+# replace the NAND2 that it stands for.
+ECO_CASES := tests/cases/eco_patch
+eco_case_netlist = sed -f $(ECO_CASES)/$(1).sed $(BUILD)/tap_group/6_scan_stitch.v > $(ECO)/ci/$(1).v && \
+	! grep -q " _25540_ " $(ECO)/ci/$(1).v && grep -q " case_" $(ECO)/ci/$(1).v
+eco_case_patch = python3 eco/rounding_netlist.py --netlist $(ECO)/ci/$(1).v --def $(BUILD)/tap_group/6_scan_stitch.def \
+	--registers $(BUILD)/tap_group/synth/registers.tsv $(addprefix --lib ,$(SLOW_LIBS)) \
+	--tcl $(ECO)/ci/$(1).tcl --report $(ECO)/ci/$(1).txt
+
+check-eco-rebuilt-case: $(BUILD)/tap_group/6_scan_stitch.odb eco/rounding_netlist.py eco/logic.py $(wildcard $(ECO_CASES)/*.sed)
+	mkdir -p $(ECO)/ci
+	$(call eco_case_netlist,carry_rebuilt)
+	$(call eco_case_patch,carry_rebuilt)
+	grep -q "^move_load {case_carry_oai} A1 {case_carry_high} {rounding_tap1_variance_carry0}" $(ECO)/ci/carry_rebuilt.tcl
+	grep -q "^move_load {case_carry_oai} A2 {_07414_} {rounding_tap1_variance_carry0}" $(ECO)/ci/carry_rebuilt.tcl
+	$(call eco_case_netlist,carry_complement)
+	$(call eco_case_patch,carry_complement)
+	grep -q "^move_load {case_and} C {case_low2} {rounding_tap1_variance_carry0_complement}" $(ECO)/ci/carry_complement.tcl
+	$(call eco_case_netlist,carry_spread)
+	! $(call eco_case_patch,carry_spread) > $(ECO)/ci/carry_spread.log
+	cat $(ECO)/ci/carry_spread.log
+	grep -q "FAIL tap 1 variance carry bit 0 _07423_ also reaches register g_tap\[1\].u_pipe.variance_stage\[6\]\[0\] .*case_and0" \
+		$(ECO)/ci/carry_spread.txt
+
 # The patch on the stitched placement must find spares within reach, and
 # the mapping must stop when a cell finds none (a reach of 1 um) or when
 # the change takes more spares than its budget.
@@ -671,7 +699,7 @@ check-gds-frozen-case: $(ECO_PARTITION)/final/tap_group.gds
 		--revision $(ECO_PARTITION)/final/tap_group.gds --top tap_group --result $(ECO)/checks/gds_frozen_case.txt
 	grep -q "FAIL tap_group: cell tap_group differs" $(ECO)/checks/gds_frozen_case.txt
 
-.PHONY: ci-eco-patch ci-spare-map check-spare-map-case check-eco-patch-case check-gds-frozen-case eco-source eco-bench eco-tap_group gds-eco-tap_group gds-eco-torus_nme eco-equivalence signoff-eco-tap_group signoff-eco-torus_nme eco-checks \
+.PHONY: ci-eco-patch ci-spare-map check-spare-map-case check-eco-patch-case check-eco-rebuilt-case check-gds-frozen-case eco-source eco-bench eco-tap_group gds-eco-tap_group gds-eco-torus_nme eco-equivalence signoff-eco-tap_group signoff-eco-torus_nme eco-checks \
 	signoff-eco-tap_group-fast signoff-eco-torus_nme-fast signoff-grades-eco-tap_group signoff-grades-eco-torus_nme
 eco-source: $(ECO_SOURCE)/patched
 eco-tap_group: $(ECO_PARTITION)/1_eco.odb
@@ -774,7 +802,7 @@ ci-model:
 
 ci:
 	python3 scripts/ci.py --threads 4 --background ci-function \
-		ci-model ci-flow ci-equivalence ci-early ci-eco-patch ci-spare-map check-spare-map-case check-floorplan-case check-log-case check-eco-patch-case \
+		ci-model ci-flow ci-equivalence ci-early ci-eco-patch ci-spare-map check-spare-map-case check-floorplan-case check-log-case check-eco-patch-case check-eco-rebuilt-case \
 		check-scan-case check-reset-x-case check-targets-case check-cell-breakdown-case check-correlation-case check-drc-by-rule-case
 
 # TESTBENCH IN THE SIMULATOR
