@@ -445,7 +445,9 @@ Open and unchecked:
   before any routing (``rounding_netlist: FAIL the patched netlist is
   wrong: register g_tap[1].u_pipe.variance_stage[6][0] differs from the
   rounding revision``, and for its other low bits). On the second base the
-  script's seeds 2 and 3 stopped alike. This was not pursued here.
+  script's seeds 2 and 3 stopped alike. This was not pursued here. The
+  cause and the script's fix are in the run record "Rounding patch on
+  near-identical bases".
 - The release acts on the router's markers only. An open that the router
   leaves without a marker still fails the route's wiring check, and was
   not met on these bases.

@@ -215,3 +215,7 @@ release_13_signoff,torus_nme_eco,signoff,168.7,0.0,5.1,,0,53.0,2516.6,0,"--relea
 release_13_signoff,torus_nme_eco_fast,signoff,78.3,0.0,5.1,,0,53.0,2516.6,0,"--release SIGNOFF PASS 31 passed at 1.1 GHz; power 192.24 mW"
 release_13_signoff,both,flat_timing,27.3,0.0,5.1,,,,,,"fast grade, both revisions; standard grade setup +118.3 ps; insertion 470.7 ps; skew 78.4 ps; clock slew 66.7 ps; 12 of 12 checks on each revision"
 release_13_signoff,all,signoff,,,,,,,,,"make signoff SIGNOFF_ARGS=--release in a clean clone of 03594c7: exit 0 in 60 minutes; eight SIGNOFF PASS; handoff and correlation at both grades on the same build"
+rounding_patch_bases,tap_group,final,32.9,0.0,5.2,,0,61.0,3350.5,,"e671a47 flow with the spare grid one site west (scratch copy); NAND2 after pipeline 1's variance carry rebuilt with the carry's OR3 as an OR2 and an OAI21; --only timing +33.0 ps, that loop +97.4 ps"
+rounding_patch_bases,tap_group_eco_fast,signoff,9.7,,5.2,,0,,,,"grid one site west, --only timing: OAI21 A1 and A2 moved to the new carry; 82 spares; 227 nets in full, 58 branched, one route; pipeline 1 variance loop +9.7 ps; equivalence proved"
+rounding_patch_bases,tap_group,final,31.6,0.0,5.1,,0,61.1,3356.8,,"e671a47 flow with the spare grid two sites east (scratch copy); the same rebuilt load; --only timing +31.7 ps, that loop +91.8 ps"
+rounding_patch_bases,tap_group_eco_fast,signoff,13.5,,5.1,,0,,,,"grid two sites east, --only timing: OAI21 A1 and A2 moved to the new carry; 82 spares; 225 nets in full, 64 branched, one route; pipeline 1 variance loop +13.5 ps; equivalence proved"
