@@ -14,9 +14,9 @@ We rebuilt those bases and found the cause in the base netlist, which the
 script did not allow for. Every base below is the partition's flow of
 commit e671a47, built with ``make THREADS=4 final-tap_group`` in a scratch
 copy whose spares stage moves the grid's bins, as in the run record
-"Placement repair: outcome from its inputs". None of the copies is kept.
-Each base ended with the setup and hold figures that the earlier record
-gives for it, so we take them for the same bases.
+"Placement repair: outcome from its inputs". The copies are not part of
+the project. Each base ended with the setup and hold figures that the
+earlier record gives for it, so we take them for the same bases.
 
 Cause
 -----
