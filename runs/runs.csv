@@ -219,3 +219,7 @@ hold_buffers,torus_nme,final,78.4,0.0,5.1,,0,52.9,2436.3,,"release 1.3 routed to
 hold_minima_13,tap_group_fast,signoff,27.3,0.0,5.1,,,,,,"release 1.3 layout with the new hold minima (cfg 27 ps, rst 30 ps): --only slack,sdc PASS; cfg hold +14.5 ps, rst_n +16.9 ps"
 hold_minima_13,tap_group,signoff,118.3,0.0,5.1,,,,,,"release 1.3 layout with the new hold minima: --only slack,sdc PASS"
 hold_minima_13,both,flat_timing,27.3,0.0,5.1,,,,,,"release 1.3 sessions, both revisions and grades: FAIL on cfg (-4.0 ps) and rst_n (-17.8 ps) with the old minima, PASS with the new (room +0.0 and +0.2 ps)"
+rounding_patch_bases,tap_group,final,32.9,0.0,5.2,,0,61.0,3350.5,,"e671a47 flow with the spare grid one site west (scratch copy); NAND2 after pipeline 1's variance carry rebuilt with the carry's OR3 as an OR2 and an OAI21; --only timing +33.0 ps, that loop +97.4 ps"
+rounding_patch_bases,tap_group_eco_fast,signoff,9.7,,5.2,,0,,,,"grid one site west, --only timing: OAI21 A1 and A2 moved to the new carry; 82 spares; 227 nets in full, 58 branched, one route; pipeline 1 variance loop +9.7 ps; equivalence proved"
+rounding_patch_bases,tap_group,final,31.6,0.0,5.1,,0,61.1,3356.8,,"e671a47 flow with the spare grid two sites east (scratch copy); the same rebuilt load; --only timing +31.7 ps, that loop +91.8 ps"
+rounding_patch_bases,tap_group_eco_fast,signoff,13.5,,5.1,,0,,,,"grid two sites east, --only timing: OAI21 A1 and A2 moved to the new carry; 82 spares; 225 nets in full, 64 branched, one route; pipeline 1 variance loop +13.5 ps; equivalence proved"
