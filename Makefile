@@ -698,29 +698,32 @@ check-eco-patch-case: $(BUILD)/tap_group/6_scan_stitch.odb eco/rounding_netlist.
 # stitched netlist as timing repair left it on two bases. Rebuilt as an OR2
 # and an OAI21, or as its complement in an AND3, the patch must move those
 # pins to the new carry. Spread over three AND2 gates, it must stop and name
-# them. The edits name cells of the current synthesis, so each is seen to
-# replace the NAND2 that it stands for.
+# them. The edits name the carry, its terms and its NAND2 load by role, found
+# from the patch report on the unedited netlist, and each edit is seen to
+# replace that NAND2.
 ECO_CASES := tests/cases/eco_patch
-eco_case_netlist = sed -f $(ECO_CASES)/$(1).sed $(BUILD)/tap_group/6_scan_stitch.v > $(ECO)/ci/$(1).v && \
-	! grep -q " _25540_ " $(ECO)/ci/$(1).v && grep -q " case_" $(ECO)/ci/$(1).v
+eco_case_role = pattern=$$(printf '%s' '$(1)' | sed -f $(ECO)/ci/carry_role.sed) && [[ -n "$$pattern" && "$$pattern" != *@* ]]
+eco_case_expect = $(call eco_case_role,$(2)) && grep -q -- "$$pattern" $(ECO)/ci/$(1)
+eco_case_netlist = sed -f $(ECO)/ci/$(1).sed $(BUILD)/tap_group/6_scan_stitch.v > $(ECO)/ci/$(1).v && \
+	$(call eco_case_role,[ ]@nand@[ ]) && ! grep -q -- "$$pattern" $(ECO)/ci/$(1).v && grep -q " case_" $(ECO)/ci/$(1).v
 eco_case_patch = python3 eco/rounding_netlist.py --netlist $(ECO)/ci/$(1).v --def $(BUILD)/tap_group/6_scan_stitch.def \
 	--registers $(BUILD)/tap_group/synth/registers.tsv $(addprefix --lib ,$(SLOW_LIBS)) \
 	--tcl $(ECO)/ci/$(1).tcl --report $(ECO)/ci/$(1).txt
 
-check-eco-rebuilt-case: $(BUILD)/tap_group/6_scan_stitch.odb eco/rounding_netlist.py eco/logic.py $(wildcard $(ECO_CASES)/*.sed)
-	mkdir -p $(ECO)/ci
+check-eco-rebuilt-case: ci-eco-patch scripts/eco_rebuilt_case.py $(wildcard $(ECO_CASES)/*.sed)
+	python3 scripts/eco_rebuilt_case.py --netlist $(BUILD)/tap_group/6_scan_stitch.v --report $(ECO)/ci/rounding_patch.txt \
+		--tap 1 --cases $(ECO_CASES) --out $(ECO)/ci
 	$(call eco_case_netlist,carry_rebuilt)
 	$(call eco_case_patch,carry_rebuilt)
-	grep -q "^move_load {case_carry_oai} A1 {case_carry_high} {rounding_tap1_variance_carry0}" $(ECO)/ci/carry_rebuilt.tcl
-	grep -q "^move_load {case_carry_oai} A2 {_07414_} {rounding_tap1_variance_carry0}" $(ECO)/ci/carry_rebuilt.tcl
+	$(call eco_case_expect,carry_rebuilt.tcl,^move_load {case_carry_oai} A1 {case_carry_high} {rounding_tap1_variance_carry0})
+	$(call eco_case_expect,carry_rebuilt.tcl,^move_load {case_carry_oai} A2 {@term2@} {rounding_tap1_variance_carry0})
 	$(call eco_case_netlist,carry_complement)
 	$(call eco_case_patch,carry_complement)
-	grep -q "^move_load {case_and} C {case_low2} {rounding_tap1_variance_carry0_complement}" $(ECO)/ci/carry_complement.tcl
+	$(call eco_case_expect,carry_complement.tcl,^move_load {case_and} C {case_low2} {rounding_tap1_variance_carry0_complement})
 	$(call eco_case_netlist,carry_spread)
 	! $(call eco_case_patch,carry_spread) > $(ECO)/ci/carry_spread.log
 	cat $(ECO)/ci/carry_spread.log
-	grep -q "FAIL tap 1 variance carry bit 0 _07423_ also reaches register g_tap\[1\].u_pipe.variance_stage\[6\]\[0\] .*case_and0" \
-		$(ECO)/ci/carry_spread.txt
+	$(call eco_case_expect,carry_spread.txt,FAIL tap 1 variance carry bit 0 @carry@ also reaches register g_tap\[1\].u_pipe.variance_stage\[6\]\[0\] .*case_and0)
 
 # The patch on the stitched placement must find spares within reach, and
 # the mapping must stop when a cell finds none (a reach of 1 um) or when

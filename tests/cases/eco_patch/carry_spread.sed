@@ -1,17 +1,18 @@
-/^ NAND2x1_ASAP7_75t_SL _25540_ (\.A(_07435_),$/,/^    \.Y(_07436_));$/c\
+/^ NAND2x[0-9a-z_]*_ASAP7_75t_[A-Z]* @nand@ (/,/);$/c\
  wire case_term0;\
  wire case_term1;\
  wire case_term2;\
- AND2x2_ASAP7_75t_L case_and0 (.A(_07435_),\
-    .B(_07391_),\
+@products@
+ AND2x2_ASAP7_75t_L case_and0 (.A(@sum@),\
+    .B(@term0@),\
     .Y(case_term0));\
- AND2x2_ASAP7_75t_L case_and1 (.A(_07435_),\
-    .B(_07422_),\
+ AND2x2_ASAP7_75t_L case_and1 (.A(@sum@),\
+    .B(@term1@),\
     .Y(case_term1));\
- AND2x2_ASAP7_75t_L case_and2 (.A(_07435_),\
-    .B(_07414_),\
+ AND2x2_ASAP7_75t_L case_and2 (.A(@sum@),\
+    .B(@term2@),\
     .Y(case_term2));\
  NOR3x1_ASAP7_75t_L case_nor (.A(case_term0),\
     .B(case_term1),\
     .C(case_term2),\
-    .Y(_07436_));
+    .Y(@out@));
