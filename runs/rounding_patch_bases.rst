@@ -171,7 +171,8 @@ Regression cases
 
 ``make check-eco-rebuilt-case`` edits the stitched netlist that CI builds
 with the three ``sed`` scripts in ``tests/cases/eco_patch`` and runs the
-script on each copy. Each edit replaces the NAND2 ``_25540_``, and a
+script on each copy. Each edit replaces the NAND2 after pipeline 1's
+variance carry bit 0 (``_25540_`` on the release 1.3 build), and a
 simulation of 4096 random states gave the same register inputs and
 outputs as the unedited netlist for all three.
 
@@ -182,14 +183,51 @@ OR2 and OAI21, as on the     stops: the patched netlist is wrong     OAI21 A1 an
 failing bases
 complement in an AND3 of     stops: expected one net that makes      AND3 A, B and C move to an inverter
 three inverters              the carry, found two                    of the new carry
-spread over three AND2 and   stops: the patched netlist is wrong     stops and names ``case_and0`` to
-a NOR3                                                               ``case_and2``
+spread over three AND2 and   stops: the patched netlist is wrong     stops and names ``case_and0``
+a NOR3
 ============================ ======================================= =====================================
 
 The target fails with the script of e671a47 at its first case. It checks
-the moved pins in each patch and the message of the third case. The
-edits name cells of the current synthesis, so the target also fails if
-an edit no longer finds the NAND2 that it replaces.
+the moved pins in each patch and the message of the third case.
+
+Cases by role
+~~~~~~~~~~~~~
+
+The RAM clock gate of release 1.4 changed the synthesis names, and the
+first edit no longer found ``_25540_``. The edits now name roles, not
+cells: ``scripts/eco_rebuilt_case.py`` reads pipeline 1's variance carry
+bit 0 from the patch report on the unedited netlist (the ``ci-eco-patch``
+run), takes its last gate's three OR terms and its one NAND2 load, and
+writes the edits and the expected lines from the templates in
+``tests/cases/eco_patch``. It stops when the carry is made inverted, when
+its last gate is no OR or AND-OR gate of three terms, or when the carry
+has no single NAND2 load. Each edit must still remove that NAND2.
+
+On the release 1.4 build (``make THREADS=4 build/tap_group/6_scan_stitch.odb``
+on this branch) the carry is ``_07488_``, made by an AO221 (``_25643_``)
+whose three terms are ``_07485_``, the product of ``_05171_`` and
+``_07469_``, and ``_07487_``. Its NAND2 load is ``_25656_``. The product
+term has no net of its own, so each edit makes it with an AND2
+(``case_product_and1``)::
+
+    tap 1 variance carry bit 0: carry=_07488_ nand=_25656_ sum=_07501_ out=_07502_ term0=_07485_ term1=case_product1 term2=_07487_
+    tap 1 variance carry bit 0 _07488_ is made again in case_carry_oai (OAI21x1_ASAP7_75t_L): pins A1 A2 move to rounding_tap1_variance_carry0
+    tap 1 variance carry bit 0 _07488_ is made again in case_and (AND3x1_ASAP7_75t_L): pins A B C move to rounding_tap1_variance_carry0_complement
+
+The target passes with the current script. In a scratch copy with the
+script and ``eco/logic.py`` of 5ec8907's parent it fails at its first
+case, as before::
+
+    rounding_netlist: FAIL the patched netlist is wrong: register g_tap[1].u_pipe.variance_stage[6][0] differs from the rounding revision; ...
+
+``make ci-eco-patch`` and ``make check-eco-patch-case`` pass on the same
+build. The role step was seen to fail on the first case's netlist (no
+NAND2 load left) and on a report without the tap's line. The message of
+the third case lists at most four cells, and on this build it names
+``case_and0``, ``case_product_and1`` and two repair buffers of the base,
+not ``case_and1`` and ``case_and2``. The target checks ``case_and0`` only.
+We did not repeat the random simulation of the edited netlists against
+the unedited one on this build.
 
 Open and unchecked
 ------------------
