@@ -187,3 +187,8 @@ Not run
   and which change made the tree 13 ps longer, were not traced.
 - Every path through the queue RAMs rests on their typical-only view, so
   its figures are estimates.
+
+Release 1.4 keeps the top's hold repair as it was. The delay cells left
+hold under the flow's 5 ps margin and were not signed off, and their
+0.46 mW is small beside the RAM clock gate (specification, section
+"Power"), so ``hold_delay_cells`` is not in the flow.
