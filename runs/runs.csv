@@ -223,3 +223,5 @@ rounding_patch_bases,tap_group,final,32.9,0.0,5.2,,0,61.0,3350.5,,"e671a47 flow 
 rounding_patch_bases,tap_group_eco_fast,signoff,9.7,,5.2,,0,,,,"grid one site west, --only timing: OAI21 A1 and A2 moved to the new carry; 82 spares; 227 nets in full, 58 branched, one route; pipeline 1 variance loop +9.7 ps; equivalence proved"
 rounding_patch_bases,tap_group,final,31.6,0.0,5.1,,0,61.1,3356.8,,"e671a47 flow with the spare grid two sites east (scratch copy); the same rebuilt load; --only timing +31.7 ps, that loop +91.8 ps"
 rounding_patch_bases,tap_group_eco_fast,signoff,13.5,,5.1,,0,,,,"grid two sites east, --only timing: OAI21 A1 and A2 moved to the new carry; 82 spares; 225 nets in full, 64 branched, one route; pipeline 1 variance loop +13.5 ps; equivalence proved"
+clock_tree_repair,tap_group,final,47.2,0.0,5.1,,0,61.0,3354.6,,"trial, not kept: clock tree stage repair on failing paths: 51 cells resized against 6,921; sign-off setup +138.3 / +47.3 ps (from +123.4 / +32.4), hold +5.1 ps, power 18.438 / 20.225 mW (from 18.421 / 20.208) at 1.0 / 1.1 GHz; SLVT 10.3% (from 4.6%); final setup over five near-identical inputs +34.1 to +54.2 ps (from +27.4 to +41.8), spread 20.1 ps (from 14.4)"
+clock_tree_repair,torus_nme,final,43.4,0.0,5.3,,0,53.0,2476.1,,"new partition views, clock tree repair of the whole design kept; the trial on failing paths ended at +22.4 ps on the same input"
