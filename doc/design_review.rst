@@ -642,7 +642,7 @@ base. The review made no runs. Its 23 findings are below: ten faults
        criterion.
      - The row states the criterion: taken only if the final setup at
        both grades, the loops' slack and the spread between near-identical
-       inputs are no worse.
+       inputs are no worse. The spread grew, so the change was not kept.
      - Run record "Clock tree stage repair: failing paths only".
    * - P-F8
      - The row of the top's hold buffers pointed to text that did not

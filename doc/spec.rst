@@ -1017,8 +1017,8 @@ group                               change                                    ex
 RAM clock pins                      one clock gate in front of each RAM,      18.4 / 20.2 mW a     yes
                                     open when it reads or writes              partition, 84 / 93
                                                                               mW at the top
-clock tree stage repair             setup repair on failing paths only, as    under 0.1 mW, and    if no worse
-                                    in the placement stage                    the spread of final  (see below)
+clock tree stage repair             setup repair on failing paths only, as    under 0.1 mW, and    no (tried, the
+                                    in the placement stage                    the spread of final  spread grew)
                                                                               setup slack
 top hold buffers                    the kit's delay cells in the top's hold   0.46 mW (942 in      no
                                     repair                                    place of 2,110
@@ -1032,10 +1032,13 @@ leakage                             threshold-voltage swaps                   un
 
 The RAM gate alone brings both levels well inside their goals at both
 grades, so the smaller changes are left out. The clock tree stage's repair
-is limited to failing paths only if the final setup at both grades, the
-loops' slack with their margin and the spread between near-identical
-inputs come out no worse, because its gain in power is small and its
-purpose is a result that follows from the inputs. The top's hold buffers
+was to be limited to failing paths only if the final setup at both
+grades, the loops' slack with their margin and the spread between
+near-identical inputs came out no worse, because its gain in power is
+small and its purpose is a result that follows from the inputs. The
+setup improved, but the spread grew from 14.4 to 20.1 ps over five inputs
+and the SLVT share doubled, so the stage keeps its whole-design repair
+(run record "Clock tree stage repair: failing paths only"). The top's hold buffers
 sit almost all on the pixel inputs, whose locked minimum of 0 ps they
 serve (run record "Hold buffers at the top"). The kit's delay cells would
 take 942 cells in place of 2,110 on the release 1.3 route, but they left

@@ -176,6 +176,17 @@ buffers on the write data did not reach the loops. The rounding revision
 mapped on the step 2 base took 82 spares with the same 36 replaced cells
 left in place, and its final report reads +32.3 / +5.3 ps at 0.909 ns.
 
+Step 3: clock tree stage repair, not kept
+-----------------------------------------
+
+The clock tree stage's setup repair was limited to failing paths in the
+partition on a scratch branch of step 1 (run record "Clock tree stage
+repair: failing paths only"). Setup rose by 15 ps at both grades, and
+power moved by +0.017 mW, but the final setup spread over five
+near-identical inputs grew from 14.4 to 20.1 ps and the SLVT share from
+4.6% to 10.3%. By the plan's criterion the change was not kept, and the
+release is built with the whole-design repair of step 2.
+
 Not run or open
 ---------------
 
