@@ -42,6 +42,25 @@ Changes after the first freeze
        patched partition's netlist is proved equal to the patched RTL
        (``make eco-equivalence``, exit 0). Latencies are those of the base
        revision, since the patch only changes carry terms inside P3 and P5.
+   * - ffd0a58
+     - The RAM wrapper ``nme_ram_128x64`` gates both clock pins of its
+       macro with one ICG, open when the macro reads or writes
+       (``rd_en | wr_en`` as they reach the macro), forced open by the test
+       enable, which the partition and the queue connect to ``scan_en``.
+       Reason: the power breakdown of release 1.3 put 21.5 of the
+       partition's 36.8 mW in the RAMs' clock pins, charged on every edge
+       while the engine takes a pixel in 14% of the workload's cycles
+       (run record "Power breakdown of release 1.3").
+     - Cycle-exact: on an edge with both enables low the macro neither
+       reads nor writes, and its read port keeps its output, so removing
+       the edge changes no state. No register, stage or latency changes.
+       The wrapper's test drives every combination of the enables through
+       the gate and fails on the ungated wrapper (``make check-ram-gate``
+       and ``make check-ram-gate-case``). The locked bench passes
+       unchanged on the RTL and on both netlists, the netlist is proved
+       equal to the RTL, and the scan and crossing checks pass as before
+       (sign-off ``bench``, ``gatesim``, ``rtl``, ``equiv``,
+       ``structure``, ``crossings``; run record "Power recovery").
 
 Release 1.3 changes no RTL. The fast grade closes by building every
 layout at 0.909 ns, with a loop margin in the partition's setup repair.
@@ -50,6 +69,10 @@ built and dropped: the two forward candidates' low sums built apart (the
 die grew past its goal) and a copy of the gap-1 register for the low sum
 (synthesis built the low sum as ripple adders, and the patch's loads cost
 up to about 100 ps). Run record "Rounding revision at 1.1 GHz".
+
+Release 1.4 changes the RAM wrapper for power (the row of ffd0a58 above),
+and ``tap_group`` and ``nme_cand_queue`` connect its new test enable to
+``scan_en``. Every other RTL file is as frozen.
 
 RTL freeze
 ----------
