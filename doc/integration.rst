@@ -75,6 +75,18 @@ The block uses M1 to M7 for signals. M8 and M9 carry its power grid, which
 the chip's bumps feed on a 50 um pitch. Its static drop share is 2.5% at
 the top level and 0.5% inside each partition.
 
+Since release 1.4 every RAM's clock stops while the RAM neither reads nor
+writes, and the engine's datapath clocks stop while no pixel is in
+flight. The block's current therefore follows its load. On the bench's
+workload (about 14% of cycles with a valid pixel) the sign-off reads
+about half of release 1.3's power, but a scan at full rate opens every
+gate and draws about what release 1.3 drew. The chip's supply must be
+sized for the full rate and for the step between a stopped engine and a
+running one, about 21.5 mW a partition and 11 mW at the top at 1.0 GHz
+from the RAM clocks alone. The static drop is signed off at the
+workload's power with each RAM at its stated full-load figure, and no
+dynamic drop is checked.
+
 Hand-off views
 --------------
 

@@ -64,6 +64,22 @@ register that the rounding leaves alone is unchanged.
 cell (an XOR2 for an XNOR2) and must see that check fail on tap 2's
 variance registers.
 
+RAM clock gate
+--------------
+
+Each RAM's wrapper gates the macro's clock pins with its own enables
+(specification, "RAM clock gate"). ``make check-ram-gate`` simulates the
+wrapper with the kit's clock gate and the macro's model, and counts the
+clock edges that reach the macro. It writes two words, reads one back,
+runs 20 idle cycles with moving addresses and data, reads and writes one
+word on one edge, and runs eight cycles with the test enable high and the
+enables low. It fails on an edge at the macro with both enables low
+outside test mode, on read data that moved while idle, and on a same-word
+read and write that does not return the old word inverted.
+``make check-ram-gate-case`` runs it on the ungated wrapper of release 1.3
+(``tests/cases/ram_gate``), which it must reject with ``22 of 36 clock
+edges reached the macro with both enables low``. Both run in CI.
+
 Scan shift
 ----------
 
