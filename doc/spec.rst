@@ -1091,3 +1091,7 @@ writes is ever held back.
 - The loop margin of the rounding revision stays as it is, because the
   base is not sized down and the loops do not pass the gate.
 
+On the release 1.4 build the partition reads 18.42 / 20.21 mW and the top
+90.87 / 99.71 mW at 1.0 / 1.1 GHz (run records "Power recovery" and
+"Release 1.4 sign-off").
+
