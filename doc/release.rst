@@ -5,6 +5,123 @@ Each release is one commit of this repository, and every earlier release
 builds from its own commit with ``make``. A release's limits are those of
 its own copy of ``signoff/*.limits.toml``.
 
+Release 1.4
+-----------
+
+Release 1.4 is a power recovery at both speed grades: the same function,
+outline and floorplan style, both revisions, with a clock gate in front
+of every RAM. The release is the commit that adds this section. Its layouts were built and
+signed off by ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of
+commit 88a8304, which also ran the project's checks on both revisions at
+both grades (run record "Release 1.4 sign-off"). The figures that the
+sign-off's ``record`` check compares against were recorded on a build of
+the same flow whose final DEFs are byte-identical. The testbench is
+release 1.2's. The limits lower the power goals to 35.5 / 39.0 mW for the
+partition and 169.0 / 186.0 mW for the top.
+
+What changed
+~~~~~~~~~~~~
+
+- The power of release 1.3 was broken down by group on the sign-off's own
+  workload and parasitics (run record "Power breakdown of release 1.3"):
+  58% of the partition went into the RAMs' clock pins, which the RAMs'
+  Liberty view charges on every edge while the engine takes a pixel in
+  only 14% of the workload's cycles. The top's hold buffers were traced by
+  cause (run record "Hold buffers at the top").
+- The recovery plan (specification, "Power") was reviewed by a reviewer
+  who had not written it, and its 23 findings are in the design review
+  with what covers each.
+- RAM clock gate: each RAM wrapper gates both clock pins of its macro
+  with one ICG, open when the macro reads or writes (doc/restructuring.rst).
+  The clock tree stage hangs the gate with its RAM on the register tree.
+  A test of the wrapper runs in CI (``make check-ram-gate``).
+- The partition's hold minima are derived by the rule from the release
+  1.3 build and the first 1.4 build (map requests 20 ps, configuration
+  25 ps, reset 30 ps), and the flat timing check fails where a class
+  arrives inside its minimum plus the 22 ps margin.
+- The rounding patch script moves a carry that timing repair made a
+  second time inside a load, or stops naming the carry, on any base
+  (run record "Rounding patch on near-identical bases").
+- Tried and not kept: the clock tree stage's repair on failing paths
+  only (run record "Clock tree stage repair: failing paths only") and the
+  kit's delay cells in the top's hold repair (run record "Hold buffers at
+  the top").
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+======================== ===================== ================ ================
+configuration            level                 1.0 GHz          1.1 GHz
+======================== ===================== ================ ================
+``tap_group``            partition, base       SIGNOFF PASS     SIGNOFF PASS
+``torus_nme``            top, base             SIGNOFF PASS     SIGNOFF PASS
+``tap_group_eco``        partition, rounding   SIGNOFF PASS     SIGNOFF PASS
+``torus_nme_eco``        top, rounding         SIGNOFF PASS     SIGNOFF PASS
+======================== ===================== ================ ================
+
+The fast grade's configurations are the names above with ``_fast``. Each
+verdict is that of the run with the release bars.
+
+============================ ============ ============ ============ ============
+figure                       tap_group    tap_group    torus_nme    torus_nme
+                             1.3          1.4          1.3          1.4
+============================ ============ ============ ============ ============
+power at 1.0 GHz, mW         36.83        18.42        174.96       90.87
+power at 1.1 GHz, mW         40.46        20.21        192.22       99.71
+RAM clock pins, 1.0 GHz, mW  21.52        3.24         10.76        0.16
+cell area                    3,369.5      3,358.9      2,516.6      2,482.8
+placed cells                 21,575       21,570       17,525       16,769
+hold buffers                 331          349          2,110        1,566
+clock tree buffers           213          210          222          250
+setup slack at 1.0 GHz, ps   +118.3       +124.5       +168.7       +97.5
+setup slack at 1.1 GHz, ps   +27.3        +33.5        +78.3        +42.5
+hold slack, ps               +5.1         +5.3         +5.1         +5.1
+IR drop at 1.0 / 1.1 GHz     0.39 / 0.43% 0.23 / 0.25% 1.95 / 2.14% 0.88 / 0.96%
+============================ ============ ============ ============ ============
+
+Cell area in um2. The power of the top includes the four partitions, and
+RAM figures are estimates. Flat timing passed at +81.3 / +26.3 ps of setup
+and +5.1 ps of hold, on the top's ``cand_ready`` input. The rounding
+revision took 82 of the partition's 608 spares, added, moved, removed and
+resized no cell, routed 278 nets again (no held net released) and changed
+the masks V1 to V3 and M2 to M4 at both levels. Its partition has
++123.4 / +32.4 ps of setup and +5.4 ps of hold, and 18.42 / 20.21 mW,
+and its top 90.88 / 99.72 mW. Its worst path is pipeline 1's variance
+loop through the patch, from the held low mask of ``group_cfg`` (the mean
+loop keeps +95.4 ps at 0.909 ns). The project's
+checks passed on both revisions at both grades (12 passed, 0 failed each),
+with the rounding top's GDS equal to the base's outside the partition and
+only the free masks changed. ``make handoff`` and ``make correlation-LEVEL``
+at both grades ran on the release build.
+
+What is open
+~~~~~~~~~~~~
+
+- Every power figure rests mostly on the RAMs' stated power and
+  typical-only Liberty view, and is an estimate, as are the figures of
+  paths through the RAMs.
+- Hold sits at the flow's 5 ps margin at both levels. The configuration
+  inputs of the partition arrive 0.4 ps above their minimum plus the
+  margin on the release build.
+- The final setup slack moves by about 14 ps between near-identical
+  inputs. Limiting the clock tree stage's repair made it 20 ps, and the
+  global route stage's repair is the next place to look.
+- The gates make the block's current follow its load. The step when a
+  scan starts is not checked, since sign-off judges static drop only.
+- Smaller power groups were left (about 3 mW of ingress and spine
+  registers while stopped, 0.2 mW a partition of configuration loads).
+- The top's mutants item keeps the map RAM read-enable survivor, and at
+  the release bars the partition's five map-port mutants show as
+  survivors (the extra bench does not count there).
+- No change on generic clusters or spare flops was tried, and the held
+  route's release acts on the router's markers only.
+- The flow's timer reads port budgets on a reference register more
+  pessimistically than sign-off.
+- The sign-off's frozen check of the rounding top reads its netlist only;
+  the project's GDS comparison stands in for the top's layout.
+
+signoff/pending is empty.
+
 Release 1.3
 -----------
 

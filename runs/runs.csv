@@ -225,3 +225,19 @@ rounding_patch_bases,tap_group,final,31.6,0.0,5.1,,0,61.1,3356.8,,"e671a47 flow 
 rounding_patch_bases,tap_group_eco_fast,signoff,13.5,,5.1,,0,,,,"grid two sites east, --only timing: OAI21 A1 and A2 moved to the new carry; 82 spares; 225 nets in full, 64 branched, one route; pipeline 1 variance loop +13.5 ps; equivalence proved"
 clock_tree_repair,tap_group,final,47.2,0.0,5.1,,0,61.0,3354.6,,"trial, not kept: clock tree stage repair on failing paths: 51 cells resized against 6,921; sign-off setup +138.3 / +47.3 ps (from +123.4 / +32.4), hold +5.1 ps, power 18.438 / 20.225 mW (from 18.421 / 20.208) at 1.0 / 1.1 GHz; SLVT 10.3% (from 4.6%); final setup over five near-identical inputs +34.1 to +54.2 ps (from +27.4 to +41.8), spread 20.1 ps (from 14.4)"
 clock_tree_repair,torus_nme,final,43.4,0.0,5.3,,0,53.0,2476.1,,"new partition views, clock tree repair of the whole design kept; the trial on failing paths ended at +22.4 ps on the same input"
+power_recovery,tap_group,signoff,32.4,0.0,5.1,,0,61.2,3363.0,,"step 1, RAM clock gate (ffd0a58): --only power,slack; 18.42 / 20.21 mW at 1.0 / 1.1 GHz (36.83 / 40.46 before); setup +123.4 / +32.4 ps"
+power_recovery,torus_nme,signoff,86.6,0.0,5.4,,0,53.0,2479.1,,"step 1: --only power,slack,clocks; own 16.86 / 18.51 mW, with four partitions 90.5 / 99.4 mW (174.96 / 192.22 before); setup +149.7 / +86.6 ps"
+power_recovery,both,flat_timing,26.3,0.0,5.1,,,,,,"step 1 layout: FAIL on the hold minima, map requests 6.6 ps and configuration 1.4 ps inside minimum plus margin"
+power_recovery,tap_group,signoff,33.5,0.0,5.3,,0,61.1,3358.9,,"step 2, minima 20 / 25 ps (120f739): --only power,slack; 18.42 / 20.21 mW; setup +124.5 / +33.5 ps; 349 hold buffers"
+power_recovery,torus_nme,signoff,42.5,0.0,5.1,,0,53.0,2482.8,,"step 2: own 17.19 / 18.89 mW, with four partitions 90.87 / 99.71 mW; setup +97.5 / +42.5 ps"
+power_recovery,both,flat_timing,26.3,0.0,5.1,,,,,,"step 2 layout, fast grade: PASS, configuration inputs 0.4 ps above minimum plus margin"
+release_14_signoff,tap_group,signoff,124.5,0.0,5.3,,0,61.1,3358.9,0,"--release SIGNOFF PASS 29 passed at 1.0 GHz; power 18.42 mW; IR 0.23%"
+release_14_signoff,tap_group_fast,signoff,33.5,0.0,5.3,,0,61.1,3358.9,0,"--release SIGNOFF PASS 29 passed at 1.1 GHz; power 20.21 mW; IR 0.25%; 17.602 Gpixel/s"
+release_14_signoff,torus_nme,signoff,97.5,0.0,5.1,,0,53.0,2482.8,0,"--release SIGNOFF PASS 30 passed at 1.0 GHz; power 90.87 mW; IR 0.88%"
+release_14_signoff,torus_nme_fast,signoff,42.5,0.0,5.1,,0,53.0,2482.8,0,"--release SIGNOFF PASS 30 passed at 1.1 GHz; power 99.71 mW; IR 0.96%; 17.602 Gpixel/s"
+release_14_signoff,tap_group_eco,signoff,123.4,0.0,5.4,,0,61.1,3358.9,0,"--release SIGNOFF PASS 30 passed at 1.0 GHz; 82 spares, 278 nets routed again, masks V1-V3 M2-M4"
+release_14_signoff,tap_group_eco_fast,signoff,32.4,0.0,5.4,,0,61.1,3358.9,0,"--release SIGNOFF PASS 30 passed at 1.1 GHz; worst path the variance loop through the patch; mean loop +95.4 ps"
+release_14_signoff,torus_nme_eco,signoff,97.5,0.0,5.1,,0,53.0,2482.8,0,"--release SIGNOFF PASS 31 passed at 1.0 GHz; power 90.88 mW; GDS equal to the base's outside the partition"
+release_14_signoff,torus_nme_eco_fast,signoff,42.5,0.0,5.1,,0,53.0,2482.8,0,"--release SIGNOFF PASS 31 passed at 1.1 GHz; power 99.72 mW"
+release_14_signoff,both,flat_timing,26.3,0.0,5.1,,,,,,"fast grade, both revisions; standard grade setup +81.3 ps; worst path cand_ready into the queue's record count; insertion 480.0 ps; skew 45.1 ps; clock slew 66.9 ps; 12 of 12 checks on each revision"
+release_14_signoff,all,signoff,,,,,,,,,"make signoff SIGNOFF_ARGS=--release in a clean clone of 88a8304: no failure in 80 minutes; eight SIGNOFF PASS; handoff, correlation, power breakdown and pictures on the same build"

@@ -21,86 +21,102 @@ spare cells of the base revision's routed partition.
 
 ## Status
 
-Release 1.3 (doc/release.rst, commit 76b9f1c): a 1.1 GHz speed grade of
-the same layout. Every level and revision is built at 0.909 ns and signed
-off at both grades. The figures below come from `make signoff SIGNOFF_ARGS=--release`
-in a clean clone of commit 03594c7 (run record "Release 1.3 sign-off"),
+Release 1.4 (doc/release.rst, the commit that adds its notes): power recovery at both
+speed grades. Every RAM's clock now stops while the RAM neither reads
+nor writes, which halves the sign-off's power on the bench's workload at
+both levels. The figures below come from `make signoff SIGNOFF_ARGS=--release`
+in a clean clone of commit 88a8304 (run record "Release 1.4 sign-off"),
 whose layouts equal, DEF for DEF, the build on which the sign-off's
 recorded figures were taken. Each cell gives the 1.0 GHz figure, then the
-1.1 GHz one.
+1.1 GHz one. Power and every path through a RAM rest on the RAMs' stated
+power and typical-only view, so they are estimates.
 
 | target | limit, 1.0 / 1.1 GHz | base tap_group | base torus_nme | rounding tap_group | rounding torus_nme |
 |---|---|---|---|---|---|
 | sign-off verdict, release bars | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS | PASS / PASS |
 | clock period | 1.000 / 0.909 ns | | | | |
-| setup slack, slow corner, both modes | >= 0 | +118.3 / +27.3 ps | +168.7 / +78.3 ps | +118.3 / +27.3 ps | +168.7 / +78.3 ps |
-| hold slack, every corner, both modes | >= 0 | +5.1 / +5.1 ps | +5.1 / +5.1 ps | +5.1 / +5.1 ps | +5.1 / +5.1 ps |
-| flat timing across the levels, setup / hold (project check) | >= 0 | | +118.3 / +27.3 ps, hold +5.1 / +5.1 ps | | +118.3 / +27.3 ps, hold +5.1 / +5.1 ps |
-| clock insertion, flat (project check) | <= 600 ps (700 through the divider) | | 470.7 ps | | 470.9 ps |
-| clock skew across the levels (project check) | <= 100 ps | | 78.4 ps | | 78.6 ps |
-| clock-path slew, every tree pin, 3 corners (project check) | <= 80 ps | | 66.7 ps at 20,266 pins | | 66.7 ps |
-| static IR drop | 0.5% / 2.5% share of 3% | 0.39% / 0.43% | 1.95% / 2.14% | 0.39% / 0.43% | 1.95% / 2.14% |
-| cell area | <= 3,500 / 2,800 um2 | 3,369.5 um2 | 2,516.6 um2 | 3,369.5 um2 | 2,516.6 um2 |
-| power, sign-off workload (top: both levels) | <= 37.6 / 41.4 mW and 178.5 / 196.4 mW | 36.83 / 40.46 mW | 174.96 / 192.22 mW | 36.83 / 40.46 mW | 174.98 / 192.24 mW |
-| SLVT share (project check) | <= 32% | 5.3% | 3.8% | 5.3% | 3.8% |
-| utilization at the start (project check) | 54% / 52% | 53.6% | 51.6% | 53.6% | 51.6% |
-| die area | <= 7,800 / 66,100 um2 | 7,766 um2 | 65,854 um2 | 7,766 um2 | 65,854 um2 |
+| setup slack, slow corner, both modes | >= 0 | +124.5 / +33.5 ps | +97.5 / +42.5 ps | +123.4 / +32.4 ps | +97.5 / +42.5 ps |
+| hold slack, every corner, both modes | >= 0 | +5.3 / +5.3 ps | +5.1 / +5.1 ps | +5.4 / +5.4 ps | +5.1 / +5.1 ps |
+| flat timing across the levels, setup / hold (project check) | >= 0 | | +81.3 / +26.3 ps, hold +5.1 / +5.1 ps | | +81.2 / +26.2 ps, hold +5.1 / +5.1 ps |
+| clock insertion, flat (project check) | <= 600 ps (700 through the divider) | | 480.0 ps | | 480.0 ps |
+| clock skew across the levels (project check) | <= 100 ps | | 45.1 ps | | 45.1 ps |
+| clock-path slew, every tree pin, 3 corners (project check) | <= 80 ps | | 66.9 ps at 20,334 pins | | 66.9 ps |
+| static IR drop | 0.5% / 2.5% share of 3% | 0.23% / 0.25% | 0.88% / 0.96% | 0.23% / 0.25% | 0.88% / 0.96% |
+| cell area | <= 3,500 / 2,800 um2 | 3,358.9 um2 | 2,482.8 um2 | 3,358.9 um2 | 2,482.8 um2 |
+| power, sign-off workload (top: both levels) | <= 35.5 / 39.0 mW and 169.0 / 186.0 mW | 18.42 / 20.21 mW | 90.87 / 99.71 mW | 18.42 / 20.21 mW | 90.88 / 99.72 mW |
+| SLVT share (project check) | <= 32% | 4.6% | 4.1% | 4.6% | 4.1% |
+| utilization at the start (project check) | 54% / 52% | 53.6% | 51.7% | 53.6% | 51.7% |
+| die area | <= 7,800 / 66,100 um2 | 7,766 um2 | 65,745 um2 | 7,766 um2 | 65,745 um2 |
 | channels between partitions (project check) | <= 12 um | | 10.01 um | | 10.01 um |
 | throughput (bench) | >= 16.0 / 17.6 Gpixel/s | 16.0 / 17.6, 1.0 pixel per tap and cycle | 16.0 / 17.6 | 16.0 / 17.6 | 16.0 / 17.6 |
 | west port to queue, map read to write-back | 16 and <= 8 cycles | 16 registers, 5 cycles | | same | |
 | DRC (sign-off deck) and LVS | no error class beyond a stock block's | 0, clean | 0, clean | 0, clean | 0, clean |
 | ECO cells added, moved, removed, resized | 0 (metal-only), <= 250 spares per partition | | | 0; 82 spares | 0 |
 | masks changed against the base (project check) | V1 to V3, M2 to M4 at most | | | V1, M2, V2, M3, V3, M4 | V1, M2, V2, M3, V3, M4 |
-| placed cells | about 106,000 in all | 21,575 (x4) | 17,525 | 21,575 (x4) | 17,525 |
+| placed cells | about 106,000 in all | 21,570 (x4) | 16,769 | 21,570 (x4) | 16,769 |
 
-Release 1.2 against release 1.3. The 1.2 figures at 1.0 GHz come from its
-release sign-off (commit b1be8e7, checks at ccb4bab), those at 1.1 GHz
-from the trial of its layouts (run record "Speed grades: trial of the 1.2
-layouts at 0.909 ns", timing only), and the 1.3 figures from the release
-sign-off above:
+Release 1.3 against release 1.4. The 1.3 figures come from its release
+sign-off (commit 03594c7, run record "Release 1.3 sign-off") and the
+power breakdown of that build (run record "Power breakdown of release
+1.3"), the 1.4 figures from the release sign-off above and `make
+power-breakdown` on it. Power is in mW at 1.0 / 1.1 GHz:
 
-| figure | tap_group 1.2 | tap_group 1.3 | torus_nme 1.2 | torus_nme 1.3 |
+| figure | tap_group 1.3 | tap_group 1.4 | torus_nme 1.3 | torus_nme 1.4 |
 |---|---|---|---|---|
-| cell area | 3,338.6 um2 | 3,369.5 um2 | 2,464.2 um2 | 2,516.6 um2 |
-| power at 1.0 GHz (top: both levels) | 36.82 mW | 36.83 mW | 174.84 mW | 174.96 mW |
-| power at 1.1 GHz | not run | 40.46 mW | not run | 192.22 mW |
-| placed cells | 21,478 | 21,575 | 16,731 | 17,525 |
-| of them spare cells and their ties | 822 | 822 | 1,470 | 1,470 |
-| setup / hold slack at 1.0 GHz | +89.9 / +5.2 ps | +118.3 / +5.1 ps | +80.1 / +4.2 ps | +168.7 / +5.1 ps |
-| setup / hold slack at 1.1 GHz | -1.1 / +5.5 ps | +27.3 / +5.1 ps | +2.1 ps, partition pins -1.2 ps / +4.2 ps | +78.3 / +5.1 ps |
-| flat timing, setup at 1.0 / 1.1 GHz | | | +65.3 / -1.2 ps | +118.3 / +27.3 ps |
-| static IR drop at 1.0 / 1.1 GHz | 0.37% / not run | 0.39% / 0.43% | 2.29% / not run | 1.95% / 2.14% |
-| rounding revision: spares used | 72 of 608 | 82 of 608 | none | none |
-| rounding revision: nets routed again | 263 | 286 (one held net released) | none | none |
+| power, total (top: both levels) | 36.83 / 40.46 | 18.42 / 20.21 | 174.96 / 192.22 | 90.87 / 99.71 |
+| of it: four partitions | | | 147.30 / 161.82 | 73.67 / 80.82 |
+| of it: RAMs, Liberty clock pins | 21.52 / 23.67 | 3.24 / 3.56 | 10.76 / 11.84 | 0.16 / 0.18 |
+| of it: RAMs, stated power and other pins | 12.01 / 13.21 | 12.01 / 13.21 | 6.00 / 6.60 | 6.00 / 6.60 |
+| of it: clock tree, clock gates, register clock pins | 1.88 / 2.07 | 1.76 / 1.94 | 5.30 / 5.83 | 5.42 / 5.97 |
+| of it: registers, other | 0.34 / 0.37 | 0.34 / 0.37 | 1.50 / 1.65 | 1.53 / 1.68 |
+| of it: logic of synthesis | 0.35 / 0.39 | 0.35 / 0.39 | 1.42 / 1.56 | 1.53 / 1.69 |
+| of it: cells added by the layout | 0.17 / 0.19 | 0.16 / 0.18 | 2.40 / 2.64 | 2.26 / 2.48 |
+| of it: leakage | 0.56 | 0.56 | 0.29 | 0.29 |
+| cell area | 3,369.5 um2 | 3,358.9 um2 | 2,516.6 um2 | 2,482.8 um2 |
+| placed cells | 21,575 | 21,570 | 17,525 | 16,769 |
+| of them hold buffers | 331 | 349 | 2,110 | 1,566 |
+| of them clock tree buffers | 213 | 210 | 222 | 250 |
+| setup slack at 1.0 / 1.1 GHz | +118.3 / +27.3 ps | +124.5 / +33.5 ps | +168.7 / +78.3 ps | +97.5 / +42.5 ps |
+| hold slack | +5.1 ps | +5.3 ps | +5.1 ps | +5.1 ps |
+| flat timing, setup / hold at 1.0 / 1.1 GHz | | | +118.3 / +27.3, +5.1 ps | +81.3 / +26.3, +5.1 ps |
+| static IR drop at 1.0 / 1.1 GHz | 0.39% / 0.43% | 0.23% / 0.25% | 1.95% / 2.14% | 0.88% / 0.96% |
+| rounding revision: spares used | 82 of 608 | 82 of 608 | none | none |
+| rounding revision: nets routed again | 286 (one held net released) | 278 (none released) | none | none |
 | rounding revision: masks changed | V1 to V3, M2 to M4 | V1 to V3, M2 to M4 | V1 to V3, M2 to M4 | V1 to V3, M2 to M4 |
-| rounding revision: setup slack at 1.0 / 1.1 GHz | +39.1 ps / -51.9 ps | +118.3 / +27.3 ps | +80.1 ps / +2.1 ps | +168.7 / +78.3 ps |
+| rounding revision: setup slack at 1.0 / 1.1 GHz | +118.3 / +27.3 ps | +123.4 / +32.4 ps | +168.7 / +78.3 ps | +97.5 / +42.5 ps |
 
-The fast grade costs 31 um2 in the partition, mostly the loop margin that
-leaves the rounding revision its time (run record "Rounding revision at
-1.1 GHz"), and 52 um2 at the top, where the hold buffers rose from 1,424
-to 2,110. The rounding revision's worst path is the base's own, in the
-P4 square. Its update loops keep +34.2 ps (variance) and +84.1 ps (mean)
-at 0.909 ns.
+The gate takes the map RAMs' clock pins from 21.5 to 3.2 mW in the
+partition, since their enables are high in 15% of the workload's cycles,
+and the queue RAMs' from 10.8 to 0.16 mW. The rest of each level moved by
+under 0.2 mW. The IR drop falls with the current on an unchanged grid.
+The top's setup fell from +168.7 / +78.3 to +97.5 / +42.5 ps. Its worst
+path is now the `cand_ready` input into the queue's record count
+(`stored_q`), whose placement the rebuilt top changed; it was not traced
+further. Flat timing reads the same path 16 ps tighter (+81.3 / +26.3 ps)
+and finds it the worst of the block at both grades, ahead of the
+partition's P4 square. The rounding revision's worst path is pipeline 1's
+variance loop through the patch (+123.4 / +32.4 ps), the loop for which
+the base keeps its loop margin.
 
 The placed cells break down as follows (`make cell-breakdown` on the
 release build, the classes described in the run record "Placed cells by
-origin"). Synthesis gave 86,869 cells:
+origin"):
 
 | cells | tap_group (x4) | torus_nme | all |
 |---|---|---|---|
-| synthesized registers and clock gates | 3,699 | 3,063 | 17,859 |
-| synthesized gates | 15,233 | 7,266 | 68,198 |
+| synthesized registers and clock gates | 3,703 | 3,065 | 17,877 |
+| synthesized gates | 15,292 | 7,233 | 68,401 |
 | port buffers | 326 | 548 | 1,852 |
-| tie cells split by repair | 0 | 131 | 131 |
-| scan-enable buffers | 101 | 78 | 482 |
-| design-rule repair buffers | 5 | 65 | 85 |
-| setup repair buffers and gates | 845 | 2,572 | 5,952 |
-| hold buffers | 331 | 2,110 | 3,434 |
-| clock tree buffers | 213 | 222 | 1,074 |
+| tie cells split by repair | 0 | 130 | 130 |
+| scan-enable buffers | 100 | 71 | 471 |
+| design-rule repair buffers | 1 | 129 | 133 |
+| setup repair buffers and gates | 767 | 2,307 | 5,375 |
+| hold buffers | 349 | 1,566 | 2,962 |
+| clock tree buffers | 210 | 250 | 1,090 |
 | spare cells and their ties | 822 | 1,470 | 4,758 |
-| placed cells | 21,575 | 17,525 | 103,825 |
+| placed cells | 21,570 | 16,769 | 103,049 |
 
-Taps (3,307), end caps (4,628), fill and decap are not placed cells.
+Taps, end caps, fill and decap are not placed cells.
 
 ## Closed and open
 
@@ -109,9 +125,10 @@ Closed:
 - Specification (with the rounding revision and the partition port
   budgets), interface note, review tables of the plan and of the ECO
   plan, integration notes, reference model and the two Murphi models.
-- RTL of every unit at full size, frozen at commit 8bf24f6 and unchanged
-  since. The rounding revision is `eco/rounding.patch`, applied to a copy
-  (doc/restructuring.rst).
+- RTL of every unit at full size, frozen at commit 8bf24f6. Since then
+  only the RAM wrapper changed, for power in release 1.4, with its gate's
+  test enable wired in the partition and the queue. The rounding revision
+  is `eco/rounding.patch`, applied to a copy (doc/restructuring.rst).
 - A testbench written from the specification: twelve runs that pass in
   both simulators and both revisions. The quiet run ends with the drift
   test, which shows the bias that the rounding removes (a climbing bin
@@ -166,15 +183,36 @@ Closed:
 - The placement stage's repair changes only the paths under its aim, so
   its outcome follows from its inputs (run record "Placement repair:
   outcome from its inputs").
+- Power within the release 1.4 goals at both grades and levels. The
+  power of release 1.3 was broken down by group on the sign-off's own
+  workload (`make power-breakdown`, run record "Power breakdown of release
+  1.3"), the recovery plan was reviewed with every finding and what covers
+  it in the design review, and a clock gate in front of every RAM took
+  the partition from 36.83 to 18.42 mW and the top from 174.96 to
+  90.87 mW at 1.0 GHz (run record "Power recovery"). A test of the RAM
+  wrapper shows that no clock edge reaches a macro with both enables low,
+  and fails on the ungated wrapper.
+- The top's hold buffers traced by cause: 1,841 of release 1.3's 2,110
+  served the pixel inputs and their locked 0 ps minimum, and the rise
+  from 1,424 came from the ingress clock, the repair's cell choice and
+  rounding (run record "Hold buffers at the top").
+- The partition's hold minima hold on the build itself: the flat timing
+  check fails where an input class arrives inside its minimum plus the
+  22 ps margin, and the minima were lowered by the rule.
+- The rounding patch script maps a correct patch when timing repair made
+  a carry a second time inside a load, or stops naming the carry (run
+  record "Rounding patch on near-identical bases").
 
 Open:
 
 - Every figure that rests on the RAMs' typical-only view is an estimate:
   timing through the map and queue RAMs at SS and FF, RAM power and the IR
   drop that follows from it.
-- Hold slack is the thinnest margin by design: +5.1 ps at both levels,
-  the margin that flat timing needs. The top's hold buffers rose from
-  1,424 to 2,110 with this release, which was not traced.
+- Hold slack is the thinnest margin by design: +5.1 ps at the top and
+  +5.3 ps in the partition, the margin that flat timing needs. The
+  partition's configuration inputs arrive 0.4 ps above their minimum plus
+  the margin on the release build, so a top laid out again may need the
+  minimum lowered once more.
 - Port budgets that count from a reference register are read more
   pessimistically by the flow's timer than by sign-off (on the release
   build up to 37.6 ps at the slow corner and 22.0 ps at the fast one, at
@@ -182,8 +220,9 @@ Open:
   ports. No setting of the layout tool changes it
   (tools/README.rst).
 - The top's own inputs keep the minimum input delay of 0 ps that the
-  specification gives them, and carried about 1,800 of its hold buffers
-  when that was last traced (release 1.1).
+  specification gives them, and carried 1,841 of release 1.3's 2,110 hold
+  buffers. The kit's delay cells would take 942 cells in place of 2,110
+  but left hold under the flow's margin, and were not taken.
 - The sign-off's frozen check of the rounding top reads its netlist only,
   because the command refuses a start that is the final layout itself. The
   project's GDS comparison stands in for the top's layout.
@@ -194,19 +233,25 @@ Open:
   by the partition testbench, which the sign-off runs as an extra bench;
   the release bars leave extra benches out, so the partition's release
   run still lists them as survivors.
-- On the release build the partition's configuration and reset inputs
-  arrive 1.3 and 17.8 ps inside the 22 ps margin that their minimum input
-  delays assume (run record "Speed grades: closure"). Flat timing passes
-  at those pins with at least +40.0 ps of hold; the minima (29 and 30 ps
-  by the rule, now 31 and 48) were not lowered on this build.
-- The final setup slack still moves by up to about 12 ps between
-  near-identical inputs, from the clock tree stage's repair, which sizes
-  the whole design as the placement repair did before this release (run
-  record "Placement repair: outcome from its inputs").
-- The rounding patch script stops on some near-identical bases (two of
-  five grid shifts tried) because its simulated patch differs from the
-  rounding revision there; the release base is not one of them (run record
-  "Rounding revision at 1.1 GHz").
+- The final setup slack still moves by about 14 ps between
+  near-identical inputs. Limiting the clock tree stage's repair to failing
+  paths made it 20 ps and was not kept, and the global route stage's
+  repair is the next place to look (run record "Clock tree stage repair:
+  failing paths only").
+- The rounding patch script looks two cells back from a carry for a load
+  that repair rebuilt. A deeper rebuild stops the script with its cause,
+  and on two near-identical bases the patched loop kept only +9.7 and
+  +13.5 ps at 0.909 ns (run record "Rounding patch on near-identical
+  bases").
+- The clock gates make the block's current follow its load. The step
+  when a scan starts is not checked, since sign-off judges static drop
+  only, and glitch power is not in the sign-off's figure.
+- Smaller power groups were left as they are: the ingress and spine
+  registers work while the engine is stopped (about 3 mW at the top), and
+  the configuration copies load in most cycles (0.2 mW a partition).
+- The top's clock tree grew from 222 to 250 buffers and its setup fell by
+  71 ps at 1.0 GHz with the rebuild around the gated queue RAMs, which was
+  not traced.
 - The sign-off counts each queue RAM's Liberty power on the workload and
   the specification's 3.3 mW on top of it, so the top's IR drop is read
   with more RAM current than the specification gives (run record "Static
@@ -229,7 +274,7 @@ signoff/pending is empty.
   hand-off views and the choice of revision.
 - doc/verification.rst: the project's own checks.
 - doc/restructuring.rst: RTL changes after the first freeze.
-- doc/release.rst: releases 1.3, 1.2, 1.1 and 1.0.
+- doc/release.rst: releases 1.4, 1.3, 1.2, 1.1 and 1.0.
 - flow/README.rst: the flow's stages, the ECO stage and the make targets.
 - tb/README.rst: the testbench's runs and what it does not check.
 - model/README.rst: the reference model and the Murphi models.
@@ -245,8 +290,9 @@ design, bench and coverage checks of the rounding top, the partition's
 flow through scan stitching with its stage checks, the equivalence proof of
 that netlist against the RTL, the sign-off command's early run on both
 levels, the rounding patch found on that placement and mapped onto its
-spares, and the failing cases of the project's own checks and of the
-spare mapping. It ends with a line 'N passed, N failed'.
+spares, the test of the RAM wrapper's clock gate, and the failing cases
+of the project's own checks, of the spare mapping and of the patch
+script. It ends with a line 'N passed, N failed'.
 
 `make signoff` rebuilds every level of both revisions from a clean
 checkout to GDS, runs the sign-off command on the eight configurations
