@@ -10,7 +10,7 @@ Release 1.4
 
 Release 1.4 is a power recovery at both speed grades: the same function,
 outline and floorplan style, both revisions, with a clock gate in front
-of every RAM. The release is the commit that adds this section. Its layouts were built and
+of every RAM. The release is commit e945c9a. Its layouts were built and
 signed off by ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of
 commit 88a8304, which also ran the project's checks on both revisions at
 both grades (run record "Release 1.4 sign-off"). The figures that the

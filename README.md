@@ -21,7 +21,7 @@ spare cells of the base revision's routed partition.
 
 ## Status
 
-Release 1.4 (doc/release.rst, the commit that adds its notes): power recovery at both
+Release 1.4 (doc/release.rst, commit e945c9a): power recovery at both
 speed grades. Every RAM's clock now stops while the RAM neither reads
 nor writes, which halves the sign-off's power on the bench's workload at
 both levels. The figures below come from `make signoff SIGNOFF_ARGS=--release`
