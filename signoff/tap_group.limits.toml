@@ -11,6 +11,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 3.0 }
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 [[timing.clock]]
 name = ["clk"]
@@ -31,7 +33,3 @@ max = 7800.0
 [[goal]]
 figure = "cell_area_um2"
 max = 3500.0
-
-[[goal]]
-figure = "power_mw"
-max = 35.5

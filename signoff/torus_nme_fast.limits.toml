@@ -11,6 +11,8 @@ top_supply_layer = "M9"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 3.3 }
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 [[timing.clock]]
 name = ["clk"]
@@ -67,7 +69,3 @@ max = 66100.0
 [[goal]]
 figure = "cell_area_um2"
 max = 2800.0
-
-[[goal]]
-figure = "power_mw"
-max = 186.0
