@@ -222,6 +222,13 @@ module torus_nme_tb;
   longint fig_pixels;
   longint fig_cycles;
 
+  // FULL-RATE WINDOW
+  bit window_track;
+  logic [TAPS-1:0] window_taps [longint];    // taps that took a pixel, by edge
+  real window_edge_ns [longint];
+  longint window_from;
+  longint window_to;
+
   // AXI MASTER STATE
   bit host_in_reset;
   bit axi_live;
@@ -412,6 +419,11 @@ module torus_nme_tb;
     track_all = 1'b0;
     fig_pixels = 0;
     fig_cycles = 0;
+    window_track = 1'b0;
+    window_taps.delete();
+    window_edge_ns.delete();
+    window_from = -1;
+    window_to = -1;
     host_in_reset = 1'b0;
     axi_live = 1'b0;
     axi_jitter = 1'b0;
@@ -678,6 +690,7 @@ module torus_nme_tb;
   // SCOREBOARD
   function automatic void accept_pixel(input longint n);
     logic [15:0] mask;
+    logic [TAPS-1:0] taken;
     logic [63:0] next_word;
     bit flag;
     int test_value;
@@ -686,6 +699,7 @@ module torus_nme_tb;
     int bin;
     int w;
     mask = '0;
+    taken = '0;
     for (int t = 0; t < TAPS; t++) begin
       test_value = int'({22'b0, pix_test[10*t +: 10]});
       ref_value = int'({22'b0, pix_ref[10*t +: 10]});
@@ -697,6 +711,7 @@ module torus_nme_tb;
           map_dirty[w] = 1'b1;
         continue;
       end
+      taken[t] = 1'b1;
       map_dirty[w] = 1'b1;
       if (map_known[w] != 2'b11 || map_unsure[w]) begin
         fail($sformatf("bench sequence: tap %0d bin %0d used while its map word is not known", t, bin));
@@ -715,6 +730,8 @@ module torus_nme_tb;
       pend_q.push_back('{n + LATENCY, {pixel_index, mask}});
       records_made++;
     end
+    if (window_track)
+      window_taps[n] = taken;
     pixel_index++;
     scan_pixels++;
     last_acc_edge = n;
@@ -863,6 +880,8 @@ module torus_nme_tb;
     forever begin
       clk = 1'b1;
       edge_no++;
+      if (window_track)
+        window_edge_ns[edge_no] = $realtime;
       #(0.2 * period_ns);
       drive_slot = 1'b1;
       ->ev_drive;
@@ -1671,6 +1690,51 @@ module torus_nme_tb;
     check_config_regs();
   endtask
 
+  // FULL-RATE WINDOW
+  function automatic bit all_taps_took(input longint e);
+    return window_taps.exists(e) && window_taps[e] == '1;
+  endfunction
+
+  // The window opens LATENCY edges into the longest run of edges on which every tap took a pixel,
+  // so that every stage from the port register to the queue holds a pixel of the run.
+  function automatic void find_window();
+    longint run_first;
+    longint best_first;
+    longint best_last;
+    run_first = -1;
+    best_first = 0;
+    best_last = -1;
+    for (longint e = scan_first_edge; e <= scan_last_edge; e++) begin
+      if (!all_taps_took(e))
+        run_first = -1;
+      else begin
+        if (run_first < 0)
+          run_first = e;
+        if (e - run_first > best_last - best_first) begin
+          best_first = run_first;
+          best_last = e;
+        end
+      end
+    end
+    if (best_last - best_first < LATENCY) begin
+      fail($sformatf("full-rate window: no run of pixels on every tap longer than %0d edges", LATENCY));
+      return;
+    end
+    window_from = best_first + LATENCY;
+    window_to = best_last;
+  endfunction
+
+  function automatic void check_window();
+    for (longint e = window_from - LATENCY; e <= window_to; e++)
+      if (!all_taps_took(e)) begin
+        fail($sformatf("full-rate window %0d to %0d: on edge %0d only taps %h took a pixel", window_from, window_to, e,
+                       window_taps.exists(e) ? window_taps[e] : '0));
+        return;
+      end
+    if (!window_edge_ns.exists(window_from) || !window_edge_ns.exists(window_to))
+      fail($sformatf("full-rate window %0d to %0d: edge time not recorded", window_from, window_to));
+  endfunction
+
   // TESTS
   task automatic test_workload();
     logic [31:0] status;
@@ -1694,6 +1758,7 @@ module torus_nme_tb;
     ready_mode = 2;
     ready_low_pct = 5;
     start_scan();
+    window_track = 1'b1;
     @(ev_drive);
     gen_left = -1;
     gen_state = G_ACC;
@@ -1704,6 +1769,10 @@ module torus_nme_tb;
     reg_write(A_WEIGHT, 32'h2, SLVERR);
     wait_cycles(1300);
     stop_scan(1'b1);
+    window_track = 1'b0;
+    find_window();
+    if (window_to >= 0)
+      check_window();
     fig_cycles += scan_last_edge - scan_first_edge + 1;
     fig_pixels += scan_pixels;
     check_maps();
@@ -2525,6 +2594,10 @@ module torus_nme_tb;
     if (fig_cycles > 0) begin
       $display("FIGURE gpixel_per_s %0.3f", real'(fig_pixels) * real'(TAPS) / (real'(fig_cycles) * period_ns));
       $display("FIGURE pixels_per_tap_cycle %0.4f", real'(fig_pixels) / real'(fig_cycles));
+    end
+    if (window_to >= 0) begin
+      $display("FIGURE power_from_ns %0.3f", window_edge_ns[window_from]);
+      $display("FIGURE power_to_ns %0.3f", window_edge_ns[window_to]);
     end
     $display("FIGURE cycles %0d", edge_no);
     $display("run %s: %0d records checked, %0d notes", test_name, records_taken, notes);
