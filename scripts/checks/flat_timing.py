@@ -102,6 +102,24 @@ def unannotated_clock_drivers(prefix, clock_ports):
     return sorted(name for name in names if name in clock_pins or name in clock_ports)
 
 
+def read_references(prefix):
+    """The registers that the top's port budgets count from, one row a clock and pin."""
+    path = prefix + ".references.tsv"
+    if not os.path.exists(path):
+        raise ValueError("%s is missing" % path)
+    rows = []
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        for number, line in enumerate(handle, 2):
+            row = dict(zip(header, line.rstrip("\n").split("\t")))
+            try:
+                row["late_ps"] = float(row["late_ps"])
+            except (KeyError, ValueError):
+                raise ValueError("%s:%d: unread line" % (path, number))
+            rows.append(row)
+    return rows
+
+
 def port_class(port):
     for name, prefixes in PORT_CLASSES:
         if port.startswith(prefixes):
@@ -204,6 +222,7 @@ def main():
     notes = []
     rows = []
     ports = []
+    reference_lines = []
     earliest = {}
     try:
         minima = read_minima(args.minima)
@@ -215,11 +234,22 @@ def main():
             report = read_report(prefix + ".txt")
             missing = unannotated_clock_drivers(prefix, set(args.clock_port))
             classes = read_ports(prefix)
+            references = read_references(prefix)
         except (OSError, ValueError) as error:
             faults.append(str(error))
             continue
         name = "%s %s" % (report["mode"], report["corner"])
         rows.append((name, report))
+        # The top's constraints name one of the top's own registers once the
+        # tree is built, as its sign-off reads them.
+        if report["clocks"] == "propagated" and not references:
+            faults.append("%s: no port budget counts from a reference register" % name)
+        for row in references:
+            reference_lines.append("%-13s %-8s %s (%s, late %.1f ps)" % (
+                name, row["clock"], row["pin"], row["level"], row["late_ps"]))
+            if row["level"] != "top":
+                faults.append("%s: %s port budgets count from %s, a register of partition %s, not of the top" % (
+                    name, row["clock"], row["pin"], row["level"]))
         if report["partitions"] and not report["partition_ports"]:
             faults.append("%s: no partition port was timed" % name)
         if report["corner"] != "typical":
@@ -263,6 +293,8 @@ def main():
     else:
         figure = "no run could be read"
         faults.append("no run could be read")
+    for line in reference_lines:
+        print("flat_timing: reference " + line)
     for line in ports:
         print("flat_timing: ports " + line)
     if minima is not None:

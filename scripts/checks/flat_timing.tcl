@@ -33,7 +33,26 @@ foreach inst $partitions {
 if {$clock_tree} {
     set ::clock_tree_built 1
 }
+
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, where its flow and sign-off see each partition as one block.
+# The constraints' helper looks registers up by a plain all_registers, so a
+# command of that name in its namespace keeps the partitions' registers out
+# while the constraints are read. With them in, the reference moved to a
+# partition register 16 ps later at the slow corner (run record "Flat timing
+# against the top's sign-off").
+proc top_registers {partitions args} {
+    lmap pin [all_registers {*}$args] {
+        if {[lindex [split [get_full_name $pin] /] 0] in $partitions} continue
+        set pin
+    }
+}
+namespace eval ::clock_arrival {}
+interp alias {} ::clock_arrival::all_registers {} top_registers $partitions
 read_sdc $::env(SDC)
+if {[info commands ::clock_arrival::all_registers] ne ""} {
+    rename ::clock_arrival::all_registers {}
+}
 
 # TIMER SETTINGS
 # The tool layer's settings that make the timer read paths as sign-off does.
@@ -43,6 +62,27 @@ if {[info exists ::env(TIMER_SETTINGS)]} {
 if {$clock_tree} {
     set_propagated_clock [all_clocks]
 }
+
+# PORT BUDGET REFERENCES
+# Read back from the constraints as the timer holds them.
+write_sdc $out.sdc
+set references [open $out.references.tsv w]
+puts $references "clock\tpin\tlevel\tlate_ps\tearly_ps"
+set sdc [open $out.sdc]
+foreach line [split [read $sdc] \n] {
+    if {![regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{?([^\]\}]+)\}?\].*-reference_pin \[get_pins (?:\{([^\}]+)\}|([^\]\s]+))\]} $line -> clock braced plain]} continue
+    set name [expr {$braced ne "" ? $braced : $plain}]
+    if {[info exists seen($clock,$name)]} continue
+    set seen($clock,$name) 1
+    set level [lindex [split $name /] 0]
+    if {$level ni $partitions} {
+        set level top
+    }
+    set pin [get_pins $name]
+    puts $references [join [list $clock $name $level [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] \t]
+}
+close $sdc
+close $references
 
 set report [open $out.txt w]
 puts $report "corner $corner"
