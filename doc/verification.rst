@@ -158,10 +158,21 @@ slew at every leaf pin that a clock reaches (tree buffers' inputs and
 outputs, clock gates, the test clock mux, flop and RAM clock pins), inside
 each partition placement too.
 
+The top's port budgets count from the register nearest the mean clock
+arrival at the top's own registers, as the top's flow and sign-off read
+its constraints with each partition as one block. The session keeps the
+partitions' registers out of that mean while it reads the constraints,
+then writes them back as the timer holds them and lists the reference
+register of each clock. Until release 1.5 the mean took in the registers
+of both levels, which read the top's ports 16 ps tighter than sign-off at
+the slow corner (run record "Flat timing against the top's sign-off").
+
 ``flat_timing.py`` fails on negative setup or hold slack at the slow or
 fast corner in either mode, on fewer than four partition placements, on a
-clock pin or clock port without parasitics, and on a report that is
-missing, incomplete or holds a line it cannot read. The typical corner
+clock pin or clock port without parasitics, on a port budget that counts
+from a partition register, or from no register once the tree is built,
+and on a report that is missing, incomplete or holds a line it cannot
+read. The typical corner
 serves the slew check only. Constant and unused nets have no parasitics
 before routing, which the report counts but does not fail.
 
@@ -280,32 +291,36 @@ Each check is shown failing by ``make checks-cases`` on an input kept in
 ``tests/cases/checks``. The case passes only if the check fails with the
 stated message.
 
-================================= ============================================ =================================================
-case target                       bad input                                    the check reports
-================================= ============================================ =================================================
-``check-scan-case``               ``scan_gated_chain.v``: a chain behind a     ``chain 1: 97 of 97 bits wrong``
-                                  clock gate that shift mode leaves closed
-``check-scan-case``               ``scan_synchronizer_end.v``: a chain ends    ``chain 1 ends on u_stage1, the first stage
-                                  on the stage after an asynchronous clear     after u_async``
-``check-reset-x-case``            ``reset_x_unreset_bvalid.sv``: a top whose   ``not 0: axi_bvalid`` in reset, ``unknown:
-                                  ``axi_bvalid`` has no reset                  axi_bvalid`` after it
-``check-flat-timing-case``        ``flat_timing_uncertainty.sdc``: 900 ps of   ``func slow: setup WNS`` below zero
-                                  setup uncertainty on the real layout
-``check-flat-timing-minima-case`` ``flat_timing_minima``: a port table whose   ``hold minima: cfg earliest +40.0 ps``, inside
-                                  ``cfg_load`` arrives at +40.0 ps             the minimum plus the margin
-``check-flat-timing-minima-case`` the project's constraints with the margin    ``partition_hold_margin is unset``
-                                  line taken out
-``check-targets-case``            ``targets_top.def``: a 20 um channel,        utilization, SLVT and channel failures
-                                  two thirds SLVT, a core at 49.4%
-``check-targets-case``            ``clock_run``: a sink at 650 ps and a        insertion, skew and slew failures
-                                  clock pin at 85 ps against a 60 ps limit
-``check-targets-case``            ``clock_slew_run``: a partition's RAM clock  ``1 clock pins over the slew limit, the worst
-                                  buffer input at 80.4 ps, against the         u_group1/clkbuf_ram_0/A at 80.4 ps (limit 80)``
-                                  project's own constraints
-================================= ============================================ =================================================
+===================================== ============================================ =================================================
+case target                           bad input                                    the check reports
+===================================== ============================================ =================================================
+``check-scan-case``                   ``scan_gated_chain.v``: a chain behind a     ``chain 1: 97 of 97 bits wrong``
+                                      clock gate that shift mode leaves closed
+``check-scan-case``                   ``scan_synchronizer_end.v``: a chain ends    ``chain 1 ends on u_stage1, the first stage
+                                      on the stage after an asynchronous clear     after u_async``
+``check-reset-x-case``                ``reset_x_unreset_bvalid.sv``: a top whose   ``not 0: axi_bvalid`` in reset, ``unknown:
+                                      ``axi_bvalid`` has no reset                  axi_bvalid`` after it
+``check-flat-timing-case``            ``flat_timing_uncertainty.sdc``: 900 ps of   ``func slow: setup WNS`` below zero
+                                      setup uncertainty on the real layout
+``check-flat-timing-reference-case``  ``flat_timing_partition_reference.sdc``:     ``clk port budgets count from u_group2/...``,
+                                      the top's constraints with the               ``a register of partition u_group2``
+                                      partitions' registers in the mean clock
+                                      arrival
+``check-flat-timing-minima-case``     ``flat_timing_minima``: a port table whose   ``hold minima: cfg earliest +40.0 ps``, inside
+                                      ``cfg_load`` arrives at +40.0 ps             the minimum plus the margin
+``check-flat-timing-minima-case``     the project's constraints with the margin    ``partition_hold_margin is unset``
+                                      line taken out
+``check-targets-case``                ``targets_top.def``: a 20 um channel,        utilization, SLVT and channel failures
+                                      two thirds SLVT, a core at 49.4%
+``check-targets-case``                ``clock_run``: a sink at 650 ps and a        insertion, skew and slew failures
+                                      clock pin at 85 ps against a 60 ps limit
+``check-targets-case``                ``clock_slew_run``: a partition's RAM clock  ``1 clock pins over the slew limit, the worst
+                                      buffer input at 80.4 ps, against the         u_group1/clkbuf_ram_0/A at 80.4 ps (limit 80)``
+                                      project's own constraints
+===================================== ============================================ =================================================
 
-The flat timing case runs on the layout of ``CHECK_STAGE``. The others
-need only the kit and the files above. The minima case needs no layout and
+The two flat timing cases on a layout run on that of ``CHECK_STAGE``.
+The others need only the kit and the files above. The minima case needs no layout and
 runs in CI.
 
 Results
@@ -341,7 +356,7 @@ check               placed                                       final
 - On the final databases, the hold misses at the fast corner are the
   paths from the pixel inputs into the ingress registers (``u_ingress``),
   in both modes. Their input delays count from the mean clock arrival,
-  which flat timing takes over the registers of both levels.
+  which flat timing then took over the registers of both levels.
 - The sign-off command has not been run on these databases as part of
   this work.
 - The ``clock_slew`` row comes from later layouts than the rest of the

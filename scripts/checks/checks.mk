@@ -27,7 +27,8 @@ pinned = timeout $(1) taskset -c $(CHECK_CPUS)
 
 CHECK_TARGETS := check-scan-tap_group check-scan-torus_nme check-reset-x check-flat-timing check-utilization \
 	check-slvt check-channels check-clock-tree check-clock-slew project-checks \
-	check-scan-case check-reset-x-case check-flat-timing-case check-flat-timing-minima-case check-targets-case checks-cases
+	check-scan-case check-reset-x-case check-flat-timing-case check-flat-timing-reference-case check-flat-timing-minima-case \
+	check-targets-case checks-cases
 .PHONY: $(CHECK_TARGETS)
 $(CHECK_TARGETS): THREADS := $(CHECK_THREADS)
 $(CHECKS)/%: THREADS := $(CHECK_THREADS)
@@ -292,6 +293,19 @@ check-flat-timing-case: $(call check_file,torus_nme,v) $(call check_file,tap_gro
 	cat $(CASES)/timing/judge.log
 	$(call case_expect,'FAIL func slow: setup WNS','$(CASES)/timing/judge.log')
 
+# The top's constraints with the partitions' registers left in the mean
+# clock arrival, which puts the reference of the top's port budgets inside
+# a partition.
+check-flat-timing-reference-case: $(call check_file,torus_nme,v) $(call check_file,tap_group,v) $(call check_spef,torus_nme) \
+		$(call check_spef,tap_group) scripts/checks/flat_timing.tcl scripts/checks/flat_timing.py
+	rm -rf $(CASES)/reference && mkdir -p $(CASES)/reference
+	$(timing_environment) MODE=func CORNER=slow SDC=tests/cases/checks/flat_timing_partition_reference.sdc \
+		REPORT=$(CASES)/reference/func_slow timeout 600 $(call layout,scripts/checks/flat_timing.tcl,$(CASES)/reference/func_slow.log)
+	! python3 scripts/checks/flat_timing.py --run $(CASES)/reference/func_slow --partitions $(PARTITION_COPIES) \
+		--minima $(GRADE_SOURCE) --result $(CASES)/reference/result.txt > $(CASES)/reference/judge.log
+	cat $(CASES)/reference/judge.log
+	$(call case_expect,'FAIL func slow: clk port budgets count from u_group[0-3]/.*$(comma) a register of partition u_group','$(CASES)/reference/judge.log')
+
 # A port table whose configuration input arrives inside its minimum plus
 # the margin, judged against the project's own minima, and the same table
 # against a copy of those constraints without the margin.
@@ -340,7 +354,8 @@ targets-case-run:
 		--run tests/cases/checks/clock_slew_run/func_slow $(foreach copy,0 1 2 3,--partition-instance u_group$(copy)) \
 		--result $(RESULTS)/clock_slew_project.txt || true
 
-checks-cases: check-scan-case check-reset-x-case check-flat-timing-case check-flat-timing-minima-case check-targets-case
+checks-cases: check-scan-case check-reset-x-case check-flat-timing-case check-flat-timing-reference-case \
+	check-flat-timing-minima-case check-targets-case
 
 # SIGN-OFF RUN
 # The sign-off target runs every check on the final databases.
