@@ -241,3 +241,4 @@ release_14_signoff,torus_nme_eco,signoff,97.5,0.0,5.1,,0,53.0,2482.8,0,"--releas
 release_14_signoff,torus_nme_eco_fast,signoff,42.5,0.0,5.1,,0,53.0,2482.8,0,"--release SIGNOFF PASS 31 passed at 1.1 GHz; power 99.72 mW"
 release_14_signoff,both,flat_timing,26.3,0.0,5.1,,,,,,"fast grade, both revisions; standard grade setup +81.3 ps; worst path cand_ready into the queue's record count; insertion 480.0 ps; skew 45.1 ps; clock slew 66.9 ps; 12 of 12 checks on each revision"
 release_14_signoff,all,signoff,,,,,,,,,"make signoff SIGNOFF_ARGS=--release in a clean clone of 88a8304: no failure in 80 minutes; eight SIGNOFF PASS; handoff, correlation, power breakdown and pictures on the same build"
+flat_check_trace,torus_nme,flat_timing,33.5,0.0,5.1,,,,,,"release 1.4 base build, corrected check, fast grade; standard grade +97.2 ps; cand_ready into stored_q[8] +97.2 / +42.2 ps against sign-off's +97.5 / +42.5 (was +81.3 / +26.3, reference on a partition register)"
