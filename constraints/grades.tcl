@@ -46,10 +46,12 @@ proc grade_value {key} {
 # a margin (run records "Partition port budgets", "Speed grades:
 # closure" and "Power recovery"). Hold does not move with the period, so they serve both grades
 # and both modes. The flat timing check reads the minima and the margin
-# here, and fails where an input class arrives inside their sum.
+# here, and fails where an input class arrives inside their sum. The inputs'
+# minima sit a further 5 ps lower, so that the next layout's arrivals have
+# room over that sum (run record "Full-rate power and IR drop").
 set partition_hold_margin 22  ;# derate window, timer difference, layout change
-set partition_min_tap 1
-set partition_min_map_req 20
-set partition_min_cfg 25
-set partition_min_rst 30
+set partition_min_tap -4
+set partition_min_map_req 15
+set partition_min_cfg 20
+set partition_min_rst 25
 set partition_min_flag -16

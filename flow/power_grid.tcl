@@ -14,6 +14,45 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 {*}$strap_m5 -extend_to_core_ring
 add_pdn_stripe -grid core -layer M6 {*}$strap_m6 -extend_to_core_ring
+
+# ROW ENDS BESIDE THE RAMS
+# A row cut back by a RAM's halo can end most of a strap pitch past the last
+# M5 pair, and the RAM's clock buffer stands at that end. The rails there are
+# fed from one side only, which gave the partition's worst drop at full rate,
+# so such an end gets a pair of its own just inside it.
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set strap_width [dict get $strap_m5 -width]
+set pair_width [expr {2 * $strap_width + [dict get $strap_m5 -spacing]}]
+set strap_pitch [dict get $strap_m5 -pitch]
+set first_left [expr {$core_x + [dict get $strap_m5 -offset] - $strap_width / 2}]
+set halo_reach [expr {round(($macro_halo + 0.01) * $dbu)}]
+set row_ends {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $ram_master} continue
+        set ram [$inst getBBox]
+        if {[$box yMin] >= [$ram yMax] + $halo_reach || [$box yMax] <= [$ram yMin] - $halo_reach} continue
+        if {abs([$ram xMin] - [$box xMax]) <= $halo_reach} { lappend row_ends [list east [expr {[$box xMax] / double($dbu)}]] }
+        if {abs([$box xMin] - [$ram xMax]) <= $halo_reach} { lappend row_ends [list west [expr {[$box xMin] / double($dbu)}]] }
+    }
+}
+foreach end [lsort -unique $row_ends] {
+    lassign $end side x
+    set steps [expr {($x - $first_left) / $strap_pitch}]
+    if {$side eq "east"} {
+        set gap [expr {$x - ($first_left + floor($steps - $pair_width / $strap_pitch) * $strap_pitch + $pair_width)}]
+        set left [expr {$x - $end_strap_inset - $pair_width}]
+    } else {
+        set gap [expr {$first_left + ceil($steps) * $strap_pitch - $x}]
+        set left [expr {$x + $end_strap_inset}]
+    }
+    if {$gap <= $end_strap_gap} continue
+    set offset [format %.3f [expr {$left + $strap_width / 2 - $core_x}]]
+    add_pdn_stripe -grid core -layer M5 {*}[dict remove $strap_m5 -offset] -offset $offset -number_of_straps 1 -extend_to_core_ring
+    puts "power grid: M5 pair at [format %.3f [expr {$left}]] um inside the $side row end at $x um ([format %.2f $gap] um from the last pair)"
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -27,6 +27,8 @@ set pin_sides {pix_* left cfg_phase left cand_* right * bottom}   ;# port patter
 set grid_top_layer M9
 set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set end_strap_gap 1.08                  ;# um, rail end past the last pair that gets its own
+set end_strap_inset 0.246
 # M6 at its widest and M7 at the M6 pitch in the south strip add to M8 and
 # M9 on the way from the bumps to the queue RAMs in the south-east corner.
 set strap_m6 {-width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.513}
