@@ -241,3 +241,9 @@ release_14_signoff,torus_nme_eco,signoff,97.5,0.0,5.1,,0,53.0,2482.8,0,"--releas
 release_14_signoff,torus_nme_eco_fast,signoff,42.5,0.0,5.1,,0,53.0,2482.8,0,"--release SIGNOFF PASS 31 passed at 1.1 GHz; power 99.72 mW"
 release_14_signoff,both,flat_timing,26.3,0.0,5.1,,,,,,"fast grade, both revisions; standard grade setup +81.3 ps; worst path cand_ready into the queue's record count; insertion 480.0 ps; skew 45.1 ps; clock slew 66.9 ps; 12 of 12 checks on each revision"
 release_14_signoff,all,signoff,,,,,,,,,"make signoff SIGNOFF_ARGS=--release in a clean clone of 88a8304: no failure in 80 minutes; eight SIGNOFF PASS; handoff, correlation, power breakdown and pictures on the same build"
+top_setup_trace,torus_nme,signoff,97.5,0.0,5.1,,,53.0,2482.8,,"commit d9a1cc6 at 4 threads, final DEFs the same as release 1.4's; --only timing; worst path cand_ready into u_cand_queue.stored_q[8]"
+top_setup_trace,torus_nme_fast,signoff,42.5,0.0,5.1,,,53.0,2482.8,,"same build at 1.1 GHz; --only timing"
+top_setup_trace,torus_nme,final,77.6,0.0,5.5,,0,53.0,2497.2,,"trial, not kept: 90 ps of setup uncertainty on the queue's counts in every setup repair; 236 clock tree buffers"
+top_setup_trace,torus_nme,signoff,129.6,0.0,5.5,,,53.0,2497.2,,"trial, not kept; --only timing; worst path cand_ready into the even RAM gate's enable"
+top_setup_trace,torus_nme_fast,signoff,74.6,0.0,5.5,,,53.0,2497.2,,"trial, not kept; --only timing"
+top_setup_trace,both,flat_timing,33.5,0.0,5.3,,,,,,"trial, not kept; fast grade; worst path the partition's P4 square; insertion 452.2 ps; skew 48.2 ps; clock slew 66.8 ps"
