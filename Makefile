@@ -355,6 +355,55 @@ check-power-breakdown-case:
 	grep -q "power_breakdown: FAIL case: netlist instance _2_ missing from instances.tsv" $(BUILD)/power_breakdown_case.txt
 	$(call power_breakdown_case,run) | grep -E "^total +0.016 +100.0$$"
 
+# IR DROP MAPS
+# Both supply nets of each base configuration's sign-off IR run
+# (DROP_MAP_SIGNOFF/NAME), side by side on the scale of the level's share
+# of the drop limit, read from its locked limits, and copied into runs/.
+DROP_MAP_SIGNOFF ?= $(BUILD)/signoff
+DROP_MAPS := $(BUILD)/drop_maps
+DROP_MAP_CONFIGS := tap_group tap_group_fast torus_nme torus_nme_fast
+tap_group_DROP_MAP_PIXEL := 0.25
+torus_nme_DROP_MAP_PIXEL := 1.0
+drop_limit = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["limits"]["ir_drop_pct"])' signoff/$(1).limits.toml)
+
+# Missing tables are left to the script, which names them.
+define drop_map_rule
+$(DROP_MAPS)/$(1).png: $(wildcard $(addprefix $(DROP_MAP_SIGNOFF)/$(1)/,ir/VDD.voltage.csv ir/VSS.voltage.csv report.json)) \
+		signoff/$(1).limits.toml scripts/drop_map.py
+	mkdir -p $(DROP_MAPS)
+	python3 scripts/drop_map.py --run $(DROP_MAP_SIGNOFF)/$(1) --limit-pct $$(call drop_limit,$(1)) \
+		--pixel-um $$($(patsubst %_fast,%,$(1))_DROP_MAP_PIXEL) --out $$@ | tee $(DROP_MAPS)/$(1).txt
+endef
+$(foreach config,$(DROP_MAP_CONFIGS),$(eval $(call drop_map_rule,$(config))))
+
+.PHONY: drop-maps check-drop-map-case
+drop-maps: $(foreach config,$(DROP_MAP_CONFIGS),$(DROP_MAPS)/$(config).png)
+	for config in $(DROP_MAP_CONFIGS); do cp $(DROP_MAPS)/$$config.png runs/drop_map_$$config.png; done
+
+# The map must reject a table with a row that it cannot read, a voltage
+# above the supply and a run without its VSS table, and draw the small
+# good run.
+DROP_MAP_CASE := tests/cases/drop_map
+drop_map_case = python3 scripts/drop_map.py --run $(DROP_MAP_CASE)/$(1) --limit-pct 0.5 --pixel-um 0.5 \
+	--out $(BUILD)/drop_map_case/$(1).png > $(BUILD)/drop_map_case/$(1).txt
+check-drop-map-case:
+	rm -rf $(BUILD)/drop_map_case
+	mkdir -p $(BUILD)/drop_map_case
+	! $(call drop_map_case,unreadable_row)
+	! $(call drop_map_case,above_supply)
+	! $(call drop_map_case,missing_vss)
+	$(call drop_map_case,good)
+	cat $(addprefix $(BUILD)/drop_map_case/,unreadable_row.txt above_supply.txt missing_vss.txt good.txt)
+	grep -q "drop_map: FAIL .*/unreadable_row/ir/VDD.voltage.csv:4: cannot read location or voltage" $(BUILD)/drop_map_case/unreadable_row.txt
+	grep -q "drop_map: FAIL .*/above_supply/ir/VDD.voltage.csv:3: case_inv1 at 0.710000 V, outside 0 to 0.7 V" $(BUILD)/drop_map_case/above_supply.txt
+	grep -q "drop_map: FAIL .*/missing_vss/ir/VSS.voltage.csv is missing" $(BUILD)/drop_map_case/missing_vss.txt
+	! test -e $(BUILD)/drop_map_case/unreadable_row.png -o -e $(BUILD)/drop_map_case/above_supply.png -o -e $(BUILD)/drop_map_case/missing_vss.png
+	grep -q "^drop_map: VDD worst 2.500 mV 0.357% at (2.100, 1.350) case_nand2, 1 of 5 pins (20.00%) above half the limit" \
+		$(BUILD)/drop_map_case/good.txt
+	grep -q "^drop_map: VSS worst 4.000 mV 0.571% at (1.400, 2.160) case_dff, 2 of 5 pins (40.00%) above half the limit" \
+		$(BUILD)/drop_map_case/good.txt
+	test -s $(BUILD)/drop_map_case/good.png
+
 # DRC MARKERS BY RULE
 # Markers of a sign-off DRC folder by rule, per 1,000 um2 of the windows
 # that the deck checked, e.g. make drc-by-rule DRC_FOLDER=build/signoff/torus_nme/drc
@@ -853,7 +902,7 @@ ci:
 	python3 scripts/ci.py --threads 4 --background ci-function \
 		ci-model ci-flow ci-equivalence ci-early ci-eco-patch ci-spare-map check-spare-map-case check-floorplan-case check-log-case check-eco-patch-case check-eco-rebuilt-case \
 		check-scan-case check-reset-x-case check-flat-timing-minima-case check-targets-case check-cell-breakdown-case check-power-breakdown-case \
-		check-ram-gate check-ram-gate-case check-correlation-case check-drc-by-rule-case
+		check-ram-gate check-ram-gate-case check-correlation-case check-drc-by-rule-case check-drop-map-case
 
 # TESTBENCH IN THE SIMULATOR
 # The runs of design.json, four-state, with the project's cell models, then
