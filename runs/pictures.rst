@@ -8,19 +8,25 @@ without a display (``flow/picture.tcl``) and copies them into ``runs/``.
 They were drawn anew for release 1.2 from its release build, the clean
 ``make signoff`` of commit b1be8e7 (run record "Release 1.2 sign-off"),
 with the spare cells in a colour of their own.
-Fill is hidden in every picture.
+Fill is hidden in every picture. The IR drop maps are drawn instead by
+``make drop-maps`` (``scripts/drop_map.py``) from the voltage tables of
+the IR check in the sign-off folder that ``DROP_MAP_SIGNOFF`` names.
 
-============================== ========= ============== =====================================
-file                           level     um a pixel     shows
-============================== ========= ============== =====================================
-``units_tap_group.png``        partition 0.15           units of the final layout
-``units_torus_nme.png``        top       0.25           units of the final layout
-``layout_small.png``           top       0.5            the same, for the README (82 kB)
-``clock_tree_tap_group.png``   partition 0.15           clock nets, tree buffers, clock gates
-``clock_tree_torus_nme.png``   top       0.25           clock nets, tree buffers, clock gates
-``power_grid_tap_group.png``   partition 0.15           supply straps on M5 and M6
-``power_grid_torus_nme.png``   top       0.25           supply straps on M7, M8 and M9
-============================== ========= ============== =====================================
+================================ ========= ============== =====================================
+file                             level     um a pixel     shows
+================================ ========= ============== =====================================
+``units_tap_group.png``          partition 0.15           units of the final layout
+``units_torus_nme.png``          top       0.25           units of the final layout
+``layout_small.png``             top       0.5            the same, for the README (82 kB)
+``clock_tree_tap_group.png``     partition 0.15           clock nets, tree buffers, clock gates
+``clock_tree_torus_nme.png``     top       0.25           clock nets, tree buffers, clock gates
+``power_grid_tap_group.png``     partition 0.15           supply straps on M5 and M6
+``power_grid_torus_nme.png``     top       0.25           supply straps on M7, M8 and M9
+``drop_map_tap_group.png``       partition 0.25           IR drop on VDD and VSS at 1.0 GHz
+``drop_map_tap_group_fast.png``  partition 0.25           IR drop on VDD and VSS at 1.1 GHz
+``drop_map_torus_nme.png``       top       1.0            IR drop on VDD and VSS at 1.0 GHz
+``drop_map_torus_nme_fast.png``  top       1.0            IR drop on VDD and VSS at 1.1 GHz
+================================ ========= ============== =====================================
 
 The older pictures (``final_*.png`` and ``first_placement_*.png``) stay as
 they were drawn for their own run records.
@@ -123,6 +129,50 @@ Power grids
 .. image:: power_grid_tap_group.png
 
 .. image:: power_grid_torus_nme.png
+
+IR drop maps
+------------
+
+Each map shows the die of one sign-off configuration, north up, with VDD
+on the left and VSS on the right on the same grid from the die's origin.
+A pixel takes the largest drop of the supply pins inside it, which is the
+nominal 0.7 V less the pin's voltage on VDD and the voltage itself on VSS.
+The colours are:
+
+- pale yellow through orange to deep red for 0 up to the level's share of
+  the drop limit, read from the locked limits: 0.5% of the supply
+  (3.5 mV) in the partition and 2.5% (17.5 mV) at the top,
+- magenta above the share,
+- grey where no pin lies in the pixel.
+
+The scale is the same in every map of a level, so the two grades can be
+compared by eye. The strip under the maps is the scale from 0 to the share
+with a tick at every quarter, then a magenta and a grey block. A black
+ring is drawn around the worst pin of each net, clear of the pin's own
+pixel.
+
+A RAM, and at the top a partition, has one supply pin of each net in the
+tables, near its middle, so it stands as a grey block with one coloured
+pixel. In the partition the rails of one net lie 0.54 um apart, so at
+0.25 um a pixel only about every other line of pixels holds a pin of that
+net, and the maps are striped, with grey between the cells along each
+rail.
+
+The script also prints a line per net, which ``make drop-maps`` keeps in
+``build/drop_maps/NAME.txt``: the worst drop in mV and in percent of the
+supply, its location, its instance (up to three where pins tie), and how
+many pins lie above half the share. It writes no picture when a table or
+one of its columns is missing, a row cannot be read, a table is empty or a
+voltage lies outside 0 to the supply, and it stops as well when the run's
+``report.json`` gives an ``ir_drop_mv`` more than 0.01 mV away from the
+tables' worst drop, since the two would then come from different runs.
+The CI target ``check-drop-map-case`` runs it on the cases in
+``tests/cases/drop_map``, three of which must fail with their message and
+one of which must give its worst drops.
+
+.. image:: drop_map_tap_group_fast.png
+
+.. image:: drop_map_torus_nme_fast.png
 
 Checks and limits
 -----------------
