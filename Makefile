@@ -404,6 +404,39 @@ check-drop-map-case:
 		$(BUILD)/drop_map_case/good.txt
 	test -s $(BUILD)/drop_map_case/good.png
 
+# WHOLE-RUN POWER
+# The sign-off reads power in the workload's full-rate window. For the
+# comparison with earlier releases, its power check also runs over the
+# whole workload run, on a copy of the configuration whose limits differ
+# from the locked ones only in having no window. This is a measurement,
+# not a sign-off. A top's run counts each partition at the window's power
+# of the partition's sign-off run, so its total takes the partition's
+# whole-run figure in its place.
+POWER_WHOLE := $(BUILD)/power_whole
+POWER_WHOLE_CONFIGS := tap_group tap_group_fast torus_nme torus_nme_fast
+define power_whole_rule
+$(POWER_WHOLE)/$(1)/report.json: signoff/$(1).toml signoff/$(1).limits.toml
+	mkdir -p $(POWER_WHOLE)
+	grep -q -E '^from_ns = ' signoff/$(1).limits.toml
+	grep -v -E '^(from_ns|to_ns) = ' signoff/$(1).limits.toml > $(POWER_WHOLE)/$(1).limits.toml
+	sed 's#"signoff/$(1).limits.toml"#"$(POWER_WHOLE)/$(1).limits.toml"#' signoff/$(1).toml > $(POWER_WHOLE)/$(1).toml
+	grep -q '"$(POWER_WHOLE)/$(1).limits.toml"' $(POWER_WHOLE)/$(1).toml
+	signoff run $(POWER_WHOLE)/$(1).toml --only power --out $(POWER_WHOLE)/$(1) > $(POWER_WHOLE)/$(1).log 2>&1; \
+		grep -q "^PASS  power" $(POWER_WHOLE)/$(1).log || { tail -5 $(POWER_WHOLE)/$(1).log; rm -f $$@; exit 1; }
+	! grep -q "activity is counted from" $(POWER_WHOLE)/$(1).log
+endef
+$(foreach config,$(POWER_WHOLE_CONFIGS),$(eval $(call power_whole_rule,$(config))))
+
+.PHONY: power-whole-run
+power-whole-run: $(foreach config,$(POWER_WHOLE_CONFIGS),$(POWER_WHOLE)/$(config)/report.json)
+	for config in $(POWER_WHOLE_CONFIGS); do \
+		case $$config in torus_nme*) partition=tap_group$${config#torus_nme}; \
+			top="--partition $(POWER_WHOLE)/$$partition --counted $(BUILD)/signoff/$$partition";; *) top="";; esac; \
+		line=$$(python3 scripts/power_whole.py --run $(POWER_WHOLE)/$$config --log $(POWER_WHOLE)/$$config.log $$top) \
+			|| exit 1; \
+		echo "$$config: $$line"; \
+	done
+
 # DRC MARKERS BY RULE
 # Markers of a sign-off DRC folder by rule, per 1,000 um2 of the windows
 # that the deck checked, e.g. make drc-by-rule DRC_FOLDER=build/signoff/torus_nme/drc
