@@ -20,6 +20,71 @@ report_tns -digits 1
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# RAM GRID VIAS
+# For a wide M5 strap the grid generator builds the via onto a RAM's M4 pin
+# with an M4 enclosure four minimum widths tall, which the kit's M4.W.3
+# forbids, and the RAMs' GDS is empty, so nothing covers it. Each such via
+# is replaced after routing by one whose M4 enclosure is as tall as its
+# cuts, as the generator builds for narrow straps. The enclosure only
+# shrinks, so no wire or spacing changes.
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_width [$m4 getWidth]
+set narrowed {}
+foreach via [$block getVias] {
+    set cut_low {}
+    set cut_high {}
+    set enclosure {}
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] eq "CUT" && [$layer getName] eq "V4"} {
+            lappend cut_low [$box yMin]
+            lappend cut_high [$box yMax]
+        } elseif {$layer eq $m4} {
+            set enclosure $box
+        }
+    }
+    if {$enclosure eq "" || $cut_low eq ""} continue
+    set height [$enclosure getDY]
+    if {$height % $m4_width != 0 || ($height / $m4_width) % 2 != 0} continue
+    set narrow [odb::dbVia_create $block "[$via getName]_m4"]
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq $m4} {
+            odb::dbBox_create $narrow $layer [$box xMin] [tcl::mathfunc::min {*}$cut_low] [$box xMax] [tcl::mathfunc::max {*}$cut_high]
+        } else {
+            odb::dbBox_create $narrow $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+    dict set narrowed $via $narrow
+}
+set replaced 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] {
+        if {![llength [lmap box [$wire getWires] {expr {[$box isVia] && [dict exists $narrowed [$box getBlockVia]] ? 1 : [continue]}}]]} continue
+        set copy [odb::dbSWire_create $net [$wire getWireType]]
+        foreach box [$wire getWires] {
+            set shape [$box getWireShapeType]
+            if {[$box isVia]} {
+                set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+                if {[dict exists $narrowed $via]} {
+                    set via [dict get $narrowed $via]
+                    incr replaced
+                }
+                lassign [$box getViaXY] x y
+                odb::dbSBox_create $copy $via $x $y $shape
+            } else {
+                odb::dbSBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $shape
+            }
+        }
+        odb::dbSWire_destroy $wire
+    }
+}
+dict for {via narrow} $narrowed {
+    odb::dbVia_destroy $via
+}
+puts "final: $replaced grid vias narrowed on M4 ([dict size $narrowed] via kinds)"
+
 # FINAL DATABASE
 write_db ${final}.odb
 write_def ${final}.def

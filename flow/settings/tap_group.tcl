@@ -22,10 +22,8 @@ set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 # Each RAM draws about 12 mA at full rate through its M4 pins, so the RAM
-# grid's M5 straps run at twice the core's density. Wider straps get vias
-# whose M4 enclosure is four times the minimum width tall, which the kit's
-# M4.W.3 forbids.
-set ram_strap_m5 {-width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.4}
+# grid's M5 straps are as dense and wide as over the top's queue RAMs.
+set ram_strap_m5 {-width 0.312 -spacing 0.072 -pitch 1.08 -offset 0.4}
 set end_strap_gap 1.08                  ;# um, rail end past the last pair that gets its own
 set end_strap_inset 0.246
 
