@@ -26,7 +26,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # forbids, and the RAMs' GDS is empty, so nothing covers it. Each such via
 # is replaced after routing by one whose M4 enclosure is as tall as its
 # cuts, as the generator builds for narrow straps. The enclosure only
-# shrinks, so no wire or spacing changes.
+# shrinks, so no wire or spacing changes. The old via stays defined but
+# unused, and the GDS merge draws only vias in use.
 set m4 [[ord::get_db_tech] findLayer M4]
 set m4_width [$m4 getWidth]
 set narrowed {}
@@ -79,9 +80,6 @@ foreach net [$block getNets] {
         }
         odb::dbSWire_destroy $wire
     }
-}
-dict for {via narrow} $narrowed {
-    odb::dbVia_destroy $via
 }
 puts "final: $replaced grid vias narrowed on M4 ([dict size $narrowed] via kinds)"
 
