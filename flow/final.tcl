@@ -47,6 +47,10 @@ foreach via [$block getVias] {
     if {$enclosure eq "" || $cut_low eq ""} continue
     set height [$enclosure getDY]
     if {$height % $m4_width != 0 || ($height / $m4_width) % 2 != 0} continue
+    if {[$block findVia "[$via getName]_m4"] ne "NULL"} {
+        dict set narrowed $via [$block findVia "[$via getName]_m4"]
+        continue
+    }
     set narrow [odb::dbVia_create $block "[$via getName]_m4"]
     foreach box [$via getBoxes] {
         set layer [$box getTechLayer]
