@@ -48,7 +48,7 @@ proc grade_value {key} {
 # and both modes. The flat timing check reads the minima and the margin
 # here, and fails where an input class arrives inside their sum. The inputs'
 # minima sit a further 5 ps lower, so that the next layout's arrivals have
-# room over that sum (run record "Full-rate power and IR drop").
+# room over that sum (run record "IR drop at full rate").
 set partition_hold_margin 22  ;# derate window, timer difference, layout change
 set partition_min_tap -4
 set partition_min_map_req 15
