@@ -77,15 +77,30 @@ the top level and 0.5% inside each partition.
 
 Since release 1.4 every RAM's clock stops while the RAM neither reads nor
 writes, and the engine's datapath clocks stop while no pixel is in
-flight. The block's current therefore follows its load. On the bench's
-workload (about 14% of cycles with a valid pixel) the sign-off reads
-about half of release 1.3's power, but a scan at full rate opens every
-gate and draws about what release 1.3 drew. The chip's supply must be
-sized for the full rate and for the step between a stopped engine and a
-running one, about 21.5 mW a partition and 11 mW at the top at 1.0 GHz
-from the RAM clocks alone. The static drop is signed off at the
-workload's power with each RAM at its stated full-load figure, and no
-dynamic drop is checked.
+flight, so the block's current follows its load. The chip's supply must
+be sized for the full rate. From release 1.5 the sign-off reads power in
+the full-rate stretch of the bench's learning scan, where every tap takes
+a pixel on every edge, and computes the static drop at that power (run
+record "Full-rate power breakdown"):
+
+============================ ============ ============ ============ ============
+figure                       tap_group    tap_group    torus_nme    torus_nme
+                             1.0 GHz      1.1 GHz      1.0 GHz      1.1 GHz
+============================ ============ ============ ============ ============
+power at full rate           44.91 mW     49.35 mW     193.99 mW    213.16 mW
+supply current at 0.7 V      64.2 mA      70.5 mA      277.1 mA     304.5 mA
+static drop, worst net       0.27%        0.30%        2.17%        2.38%
+============================ ============ ============ ============ ============
+
+The top's figures include its four partitions. Each RAM's figure rests on
+its stated power and typical-only view, so every total is an estimate.
+The step between a stopped engine and one running at full rate was not
+measured, because the bench has no stretch with the engine stopped and
+the host quiet. Over the bench's whole workload (about 14% of cycles with
+a valid pixel) the same layouts read 18.44 / 20.23 mW in the partition and
+90.64 / 99.45 mW at the top. That is an average over the scans and the host's
+traffic, not a stopped engine, but it shows how far the current moves
+with the load. No dynamic drop is checked.
 
 Hand-off views
 --------------

@@ -584,30 +584,36 @@ arrivals are about half of those at the slow corner (run record
 levels at the fast grade (run record "Speed grades: closure") and on the
 release 1.3 build (run record "Partition hold minima on the release 1.3
 build"). Each class gets its smallest arrival over these builds, in
-either mode, less a margin of 22 ps, rounded down to a whole picosecond:
+either mode, less a margin of 22 ps and a further 5 ps of room, rounded
+down to a whole picosecond. The flat timing check fails where a class
+arrives inside its minimum plus the margin, so the room is what the next
+layout can take from the earliest arrival before that check fails:
 
-============ ============================== ============================= ========== ========== ========== ========== =========
-class        ports                          launched by                   earliest,  earliest,  earliest,  earliest,  minimum
-                                                                          1.0 GHz    first      release    first
-                                                                          builds     1.1 GHz    1.3        1.4
-                                                                                     build      build      build
-============ ============================== ============================= ========== ========== ========== ========== =========
-pixel        ``tap_valid``, ``tap_diff``,   ``nme_binkey`` under the      23.7 ps    26.8 ps    24.9 ps    28.0 ps    1 ps
+============ ============================== ============================= ========== ========== ========== ========== ========== ========== =========
+class        ports                          launched by                   earliest,  earliest,  earliest,  earliest,  earliest,  earliest,  minimum
+                                                                          1.0 GHz    first      release    first      release    first
+                                                                          builds     1.1 GHz    1.3        1.4        1.4        1.5
+                                                                                     build      build      build      build      build
+============ ============================== ============================= ========== ========== ========== ========== ========== ========== =========
+pixel        ``tap_valid``, ``tap_diff``,   ``nme_binkey`` under the      23.7 ps    26.8 ps    24.9 ps    28.0 ps    27.8 ps    23.7 ps    -4 ps
              ``tap_key``                    placement
-map          ``map_req_*``                  ``nme_map_bridge``            50.0 ps    49.6 ps    53.3 ps    42.4 ps    20 ps
-config       ``cfg_*``                      ``nme_axil`` on ``cfg_clk``,  53.6 ps    64.1 ps    49.0 ps    47.6 ps    25 ps
+map          ``map_req_*``                  ``nme_map_bridge``            50.0 ps    49.6 ps    53.3 ps    42.4 ps    47.6 ps    53.3 ps    15 ps
+config       ``cfg_*``                      ``nme_axil`` on ``cfg_clk``,  53.6 ps    64.1 ps    49.0 ps    47.6 ps    47.4 ps    57.5 ps    20 ps
                                             ``nme_map_bridge``
-reset        ``rst_n``                      ``nme_rst_sync``              70.6 ps    81.0 ps    52.2 ps    100.5 ps   30 ps
-scan         ``scan_in``                    the top's ``scan_in`` ports   7.4 ps     11.0 ps    7.7 ps     6.9 ps     0
-============ ============================== ============================= ========== ========== ========== ========== =========
+reset        ``rst_n``                      ``nme_rst_sync``              70.6 ps    81.0 ps    52.2 ps    100.5 ps   88.5 ps    97.1 ps    25 ps
+scan         ``scan_in``                    the top's ``scan_in`` ports   7.4 ps     11.0 ps    7.7 ps     6.9 ps                           0
+============ ============================== ============================= ========== ========== ========== ========== ========== ========== =========
 
-The reset minimum comes from the release 1.3 build, whose top was laid
-out again with its new grid and placement. The map and configuration
-minima come from the first 1.4 build, whose top was built again around the
-RAM clock gates: its map bridge reached the map requests 7 ps earlier than
-before, and ``nme_axil`` the configuration inputs 1.4 ps earlier (both in
-functional mode, ``map_req_valid`` and ``cfg_thr_sq``). The pixel minimum
-still comes from the earlier builds.
+Up to release 1.4 the minima had no room of their own. On the release
+1.4 build the configuration inputs arrived 0.4 ps above minimum plus
+margin, and the pixel inputs 4.8 ps, so the next layout change could fail
+the flat check without any fault in the design. From release 1.5 every
+input class sits 5 ps lower, which the partition's hold repair covers at
+its inputs. The release 1.4 column is the minimum plus margin plus the
+room that the flat check reported on that build (run record "Release 1.4
+sign-off"), and the first 1.5 column is the check's own earliest arrival
+on the first build of 1.5 (run record "IR drop at full rate"), where the
+pixel inputs keep 5.7 ps of room and the configuration inputs 15.5 ps.
 
 The margin has three parts:
 
@@ -965,49 +971,62 @@ its inputs").
 Power
 -----
 
-The sign-off reads power on the bench's ``workload`` run: 28,453 cycles
-of startup, map clearing and configuration over AXI4-Lite, a learning scan
-and a detection scan. Power is taken at the typical corner with the final
-parasitics, averaged over the whole run, and the stated power of every RAM
-(3.0 mW at 1.0 GHz, 3.3 mW at 1.1 GHz) is added to it. The top adds its
-partition's figure once for each placement. From release 1.4 the figure
-must stay within 35.5 / 39.0 mW in the partition and 169.0 / 186.0 mW at
-the top, at 1.0 / 1.1 GHz.
+The sign-off reads power on the learning scan of the bench's ``workload``
+run, from the first to the last edge of its full-rate stretch, in which
+every tap takes a pixel on every edge (2,499 edges, named by the run's
+figures ``power_from_ns`` and ``power_to_ns``). Power is taken at the
+typical corner with the final parasitics, and the stated power of every
+RAM (3.0 mW at 1.0 GHz, 3.3 mW at 1.1 GHz) is added to it. The top adds
+its partition's figure once for each placement. The static IR drop is
+computed at that power.
+
+The window is the sustained load. The whole run (28,453 cycles of
+startup, map clearing, configuration over AXI4-Lite, a learning scan and a
+detection scan) takes a valid pixel in only 14% of its cycles, and since
+release 1.4 the block's clocks stop with its load, so its average is
+mostly idle power. Releases 1.0 to 1.4 read that average, which on the
+release 1.5 layouts is 41% of the full-rate figure in the partition and
+47% at the top. The IR-drop target is stated at full
+load and the chip's supply is sized from the hand-off, so from release
+1.5 the sign-off reads the window, and there is no power goal. The
+release 1.5 figures below are the reference for later power work.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 read 36.83 / 40.46 mW in the partition and 174.96 /
-192.22 mW at the top (run record "Power breakdown of release 1.3"). The
-engine takes a valid pixel in only 14% of the workload's cycles, because
-the host's map and register traffic takes the rest, but every clock in the
-block runs in every cycle. At 1.0 GHz:
+The release 1.5 build reads 44.91 / 49.35 mW in the partition and
+193.99 / 213.16 mW at the top at 1.0 / 1.1 GHz in the window (run record
+"Full-rate power breakdown"). Over the whole run the same layouts read
+18.44 / 20.23 mW and 90.64 / 99.45 mW. At 1.0 GHz, with release 1.4's whole-run figure beside it:
 
-========================================= ============ ============
-group                                     partition    top, own
-========================================= ============ ============
-RAM clock pins (Liberty)                  21.52 mW     10.76 mW
-RAM stated power                          12.00 mW     6.00 mW
-clock tree, clock gates, register clocks  1.88 mW      5.30 mW
-registers, other                          0.34 mW      1.50 mW
-logic of synthesis                        0.35 mW      1.42 mW
-cells added by the layout                 0.17 mW      2.40 mW
-leakage                                   0.56 mW      0.29 mW
-========================================= ============ ============
+========================================= ============ ============ ============ ============
+group                                     partition,   partition,   top's own,   top's own,
+                                          1.4 whole    1.5 window   1.4 whole    1.5 window
+                                          run                       run
+========================================= ============ ============ ============ ============
+RAMs (clock pins, other pins, stated)     15.25 mW     33.60 mW     6.16 mW      7.05 mW
+clock tree, clock gates, register clocks  1.76 mW      6.65 mW      5.42 mW      4.29 mW
+registers, other                          0.34 mW      1.63 mW      1.53 mW      0.81 mW
+logic of synthesis                        0.35 mW      2.19 mW      1.53 mW      0.72 mW
+cells added by the layout                 0.16 mW      0.30 mW      2.26 mW      1.17 mW
+leakage                                   0.56 mW      0.56 mW      0.29 mW      0.29 mW
+========================================= ============ ============ ============ ============
 
 The RAM's Liberty view charges 1.345 pJ on every edge of each clock pin,
-whether the macro reads, writes or does nothing. A RAM whose clock never
-stops therefore draws 5.38 mW at 1.0 GHz, and the four map RAMs are 58%
-of the partition. Their enables are high in about 14.5% of the workload's
-cycles, and the queue RAMs' in under 1%. In the partition 94% of the
-register bits already stand behind a clock gate, and the logic, the
-registers and the layout's cells together draw under 3 mW.
+whether the macro reads, writes or does nothing. In the window every RAM
+reads and writes on every edge, so its clock gate is always open and each
+map RAM draws 5.38 mW from its clock pins alone, 48% of the partition.
+The datapath gates of the four pipelines are open on every edge too, and
+only the configuration and map-request gates stay shut. The gates
+therefore save nothing at full rate. They take the power down only while
+the engine waits.
 
-Recovery
-~~~~~~~~
+Recovery in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Each group below is taken at its cause where the gain is worth the change.
-Gains are estimates from the release 1.3 activity and the RAMs'
+Release 1.4 had power goals on the whole run. Each group below was taken
+at its cause where the gain was worth the change. Gains are estimates
+from the release 1.3 activity over the whole run and the RAMs'
 typical-only view.
 
 =================================== ========================================= ==================== ===========
@@ -1030,8 +1049,8 @@ configuration loads                 a load pulse after a register write       0.
 leakage                             threshold-voltage swaps                   under 0.05 mW        no
 =================================== ========================================= ==================== ===========
 
-The RAM gate alone brings both levels well inside their goals at both
-grades, so the smaller changes are left out. The clock tree stage's repair
+The RAM gate alone brought both levels well inside release 1.4's goals at
+both grades, so the smaller changes were left out. The clock tree stage's repair
 was to be limited to failing paths only if the final setup at both
 grades, the loops' slack with their margin and the spread between
 near-identical inputs came out no worse, because its gain in power is
@@ -1091,7 +1110,29 @@ writes is ever held back.
 - The loop margin of the rounding revision stays as it is, because the
   base is not sized down and the loops do not pass the gate.
 
-On the release 1.4 build the partition reads 18.42 / 20.21 mW and the top
+On the release 1.4 build the partition read 18.42 / 20.21 mW and the top
 90.87 / 99.71 mW at 1.0 / 1.1 GHz (run records "Power recovery" and
 "Release 1.4 sign-off").
+
+Worth taking at full rate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window's breakdown points a later power job at these groups, largest
+first. None is taken in release 1.5.
+
+- The RAMs' clock pins, 21.5 mW a partition. Nothing can be gated at full
+  rate, so only a RAM that charges less per edge helps. The figure comes
+  from the view that stands in for the macro, so the real macro's view
+  must be read first.
+- Register clock pins and the tree, 6.6 mW a partition. The pipelines'
+  stage registers that hold configuration or rarely change in the window
+  (``thr_sq_p5``, ``product_carry_p6``, the variance history stages) take
+  about 0.9 mW behind the pipeline's one datapath gate, and finer gates
+  or a shared copy of the threshold would take part of it. A tree with
+  fewer levels would take part of the 2.5 mW of its buffers.
+- The pipelines' square and variance logic (P4 to P6), 1.7 mW a
+  partition, where the operands change on every edge.
+- At the top's own 14.3 mW, the clock network (4.3 mW). Of the top's
+  3,057 register bits 57% stand outside any gate, and their clock pins
+  take 2.4 mW. The setup repair's buffers take 0.7 mW.
 

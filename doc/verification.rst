@@ -80,6 +80,26 @@ read and write that does not return the old word inverted.
 (``tests/cases/ram_gate``), which it must reject with ``22 of 36 clock
 edges reached the macro with both enables low``. Both run in CI.
 
+Full-rate window and drop maps
+------------------------------
+
+The workload run prints the first and last edge of the learning scan's
+full-rate stretch (``power_from_ns``, ``power_to_ns``), which the
+sign-off's power check reads. The testbench fails the run if any tap
+missed a pixel on an edge inside the window or in the fill before it.
+Scratch copies of the testbench that moved the window five edges into the
+fill or three into the drain were seen to fail with that message
+(testbench notes). ``scripts/drop_map.py`` draws the static drop of a
+sign-off run's IR tables and fails on a missing table or column, an
+unread row or a voltage outside the supply. ``make check-drop-map-case``
+runs it on three bad inputs and one good one under ``tests/cases/drop_map``
+and runs in CI. ``scripts/power_whole.py``, which adds the partitions'
+whole-run power to a top's own for the comparison with earlier releases,
+has no failing case in CI. It stops when the top's log does not name the
+partition power it counted, or when that figure differs from the
+partition's sign-off run, and was seen to stop when given the partition's
+log in place of the top's.
+
 Scan shift
 ----------
 

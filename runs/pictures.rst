@@ -5,9 +5,10 @@ The pictures in this record show the final layouts of both levels, with
 each unit in a colour of its own, the clock trees and the power grids.
 ``make pictures`` draws them from the final DEFs in the open tool's GUI
 without a display (``flow/picture.tcl``) and copies them into ``runs/``.
-They were drawn anew for release 1.2 from its release build, the clean
-``make signoff`` of commit b1be8e7 (run record "Release 1.2 sign-off"),
-with the spare cells in a colour of their own.
+They were drawn anew for release 1.5 from its release build, the clean
+``make signoff`` of commit 3462dda (run record "Release 1.5 sign-off"),
+with the spare cells in a colour of their own, and the IR drop maps from
+that build's sign-off runs at full-rate power.
 Fill is hidden in every picture. The IR drop maps are drawn instead by
 ``make drop-maps`` (``scripts/drop_map.py``) from the voltage tables of
 the IR check in the sign-off folder that ``DROP_MAP_SIGNOFF`` names.

@@ -248,3 +248,11 @@ top_setup_trace,torus_nme,final,77.6,0.0,5.5,,0,53.0,2497.2,,"trial, not kept: 9
 top_setup_trace,torus_nme,signoff,129.6,0.0,5.5,,,53.0,2497.2,,"trial, not kept; --only timing; worst path cand_ready into the even RAM gate's enable"
 top_setup_trace,torus_nme_fast,signoff,74.6,0.0,5.5,,,53.0,2497.2,,"trial, not kept; --only timing"
 top_setup_trace,both,flat_timing,33.5,0.0,5.3,,,,,,"trial, not kept; fast grade; worst path the partition's P4 square; insertion 452.2 ps; skew 48.2 ps; clock slew 66.8 ps"
+ir_full_rate,tap_group,signoff,,,,,,,,,"release 1.4 layouts (88a8304) with the 1.5 testbench and limits; --only power,ir; 44.90 / 49.34 mW in the window; drop 0.59% / 0.64%, over the 0.5% share, at clkbuf_ram_2 by the east row end"
+ir_full_rate,torus_nme,signoff,,,,,,,,,"release 1.4 layouts; partial runs count no partition power, so our rerun of the sign-off's IR script with each partition at 49.34 mW: 2.12% VDD, 2.33% VSS at 1.1 GHz"
+ir_full_rate,tap_group,study,,,,,,,,,"grid rebuilt on the release 1.4 database, sign-off's IR script rerun at 1.0 GHz: RAM grid M5 at 1.08 um and a row-end pair 1.69 / 1.78 mV (VDD / VSS) against 4.10 / 3.92 mV as built"
+ir_full_rate,tap_group,signoff,122.4,0.0,5.5,,0,61.4,3378.8,0,"attempt 1 (3f6dc0b): --record SIGNOFF PASS at 1.0 GHz, drop 0.27%; 1.1 GHz +31.4 ps, 0.30%; rounding partition PASS at both grades"
+ir_full_rate,torus_nme,signoff,105.9,0.0,5.2,,0,52.9,2475.6,1988,"attempt 1: SIGNOFF FAIL on drc at both grades, 1,988 markers of M4.W.3 at the grid vias onto the partitions' RAM pins; drop 2.17% / 2.39%"
+ir_full_rate,tap_group,place,,,,,,,,,"attempt 2 (0c707ae, 0.12 um RAM grid straps): the rounding patch script refused the base (tap 1 mean carry reaches a register of tap 2); not signed off"
+ir_full_rate,tap_group,signoff,122.4,0.0,5.5,,0,61.4,3378.8,0,"attempt 3 (3803959 and the final stage's via fix, recorded at 3462dda): --record SIGNOFF PASS at 1.0 / 1.1 GHz, drop 0.27% / 0.30%, 44.91 / 49.35 mW; rounding partition PASS, 81 spares, 294 nets"
+ir_full_rate,torus_nme,signoff,105.9,0.0,5.2,,0,52.9,2475.6,0,"attempt 3: --record SIGNOFF PASS at 1.0 / 1.1 GHz (+50.9 ps), drop 2.17% / 2.38%, 193.99 / 213.16 mW; rounding top PASS at both grades"
