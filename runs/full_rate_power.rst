@@ -2,13 +2,13 @@ Full-rate power breakdown
 =========================
 
 Release 1.5 signs off power in the workload run's full-rate window: the
-learning scan from its 516th to its 3,014th edge, in which every tap takes
-a pixel on every edge (515.5 to 3,013.5 ns at 1.0 GHz, 468.59 to
+run's edges 516 to 3,014, in the learning scan, on each of which every
+tap takes a pixel (515.5 to 3,013.5 ns at 1.0 GHz, 468.59 to
 2,739.27 ns at 1.1 GHz). The window is named by the testbench's figures
 ``power_from_ns`` and ``power_to_ns`` and read by the sign-off's own
 power check. The figures below come from the whole sign-off runs with
-``--record`` on the release 1.5 layouts (build of 3f6dc0b, recorded at
-a4e070d; ``make power-breakdown`` on each run folder). Release 1.4's
+``--record`` on the build of commit 3462dda, whose final DEFs equal the
+release build's (``make power-breakdown`` on each run folder). Release 1.4's
 figures are its release build's over the whole run (run record "Release
 1.4 sign-off"). The 1.5 layouts over the whole run come from ``make
 power-whole-run``, the sign-off's power check on a copy of each
