@@ -195,7 +195,18 @@ verdict, all four revisions     PASS         PASS         PASS         PASS
    SIGNOFF PASS tap_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS torus_nme_fast: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The partition keeps 1.6 mV of its 3.5 mV share at 1.1 GHz and the top
+The partition's worst pins are now clock tree buffers in the rows
+(``clkbuf_leaf_7__03956_`` at x = 58.3, y = 26.7 um on VDD and
+``clkbuf_2_1__f__03957_`` at x = 20.1, y = 31.9 um on VSS), no longer the
+row ends or the RAMs (``make drop-maps`` on the release build):
+
+.. code-block:: text
+
+   drop_map: VDD worst 2.099 mV 0.300% at (58.320, 26.730) clkbuf_leaf_7__03956_, 17 of 45310 pins (0.04%) above half the limit (1.750 mV)
+   drop_map: VSS worst 1.923 mV 0.275% at (20.088, 31.860) clkbuf_2_1__f__03957_, 13 of 45310 pins (0.03%) above half the limit (1.750 mV)
+   drop_map: VSS worst 16.694 mV 2.385% at (247.212, 113.103) u_group2, 4 of 118094 pins (0.00%) above half the limit (8.750 mV)
+
+The partition keeps 1.4 mV of its 3.5 mV share at 1.1 GHz and the top
 0.8 mV of its 17.5 mV. The top's drop is in the partitions' pins and the
 upper grid, which this release did not change, and it grew with the
 partitions' current from 0.96% over the whole run. Its margin is thin:
