@@ -21,100 +21,116 @@ spare cells of the base revision's routed partition.
 
 ## Status
 
-Release 1.4 (doc/release.rst, commit e945c9a): power recovery at both
-speed grades. Every RAM's clock now stops while the RAM neither reads
-nor writes, which halves the sign-off's power on the bench's workload at
-both levels. The figures below come from `make signoff SIGNOFF_ARGS=--release`
-in a clean clone of commit 88a8304 (run record "Release 1.4 sign-off"),
-whose layouts equal, DEF for DEF, the build on which the sign-off's
-recorded figures were taken. Each cell gives the 1.0 GHz figure, then the
-1.1 GHz one. Power and every path through a RAM rest on the RAMs' stated
-power and typical-only view, so they are estimates.
+Release 1.5 (doc/release.rst, commit @RELCOMMIT@): power and static IR
+drop at full rate. The sign-off now reads power, and the drop at that
+power, in the learning scan's full-rate stretch of the bench's workload
+run, where every tap takes a pixel on every edge, instead of over the
+whole run, whose average is mostly idle power since release 1.4. The
+partition's grid was mended where the drop built up at full rate (run
+record "IR drop at full rate"). The figures below come from `make signoff
+SIGNOFF_ARGS=--release` in a clean clone of commit 3462dda (run record
+"Release 1.5 sign-off"), whose layouts equal, DEF for DEF, the build on
+which the sign-off's recorded figures were taken. Each cell gives the
+1.0 GHz figure, then the 1.1 GHz one. Power and every path through a RAM
+rest on the RAMs' stated power and typical-only view, so they are
+estimates.
 
 | target | limit, 1.0 / 1.1 GHz | base tap_group | base torus_nme | rounding tap_group | rounding torus_nme |
 |---|---|---|---|---|---|
 | sign-off verdict, release bars | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS | PASS / PASS |
 | clock period | 1.000 / 0.909 ns | | | | |
-| setup slack, slow corner, both modes | >= 0 | +124.5 / +33.5 ps | +97.5 / +42.5 ps | +123.4 / +32.4 ps | +97.5 / +42.5 ps |
-| hold slack, every corner, both modes | >= 0 | +5.3 / +5.3 ps | +5.1 / +5.1 ps | +5.4 / +5.4 ps | +5.1 / +5.1 ps |
-| flat timing across the levels, setup / hold (project check) | >= 0 | | +81.3 / +26.3 ps, hold +5.1 / +5.1 ps | | +81.2 / +26.2 ps, hold +5.1 / +5.1 ps |
-| clock insertion, flat (project check) | <= 600 ps (700 through the divider) | | 480.0 ps | | 480.0 ps |
-| clock skew across the levels (project check) | <= 100 ps | | 45.1 ps | | 45.1 ps |
-| clock-path slew, every tree pin, 3 corners (project check) | <= 80 ps | | 66.9 ps at 20,334 pins | | 66.9 ps |
-| static IR drop | 0.5% / 2.5% share of 3% | 0.23% / 0.25% | 0.88% / 0.96% | 0.23% / 0.25% | 0.88% / 0.96% |
-| cell area | <= 3,500 / 2,800 um2 | 3,358.9 um2 | 2,482.8 um2 | 3,358.9 um2 | 2,482.8 um2 |
-| power, sign-off workload (top: both levels) | <= 35.5 / 39.0 mW and 169.0 / 186.0 mW | 18.42 / 20.21 mW | 90.87 / 99.71 mW | 18.42 / 20.21 mW | 90.88 / 99.72 mW |
-| SLVT share (project check) | <= 32% | 4.6% | 4.1% | 4.6% | 4.1% |
-| utilization at the start (project check) | 54% / 52% | 53.6% | 51.7% | 53.6% | 51.7% |
-| die area | <= 7,800 / 66,100 um2 | 7,766 um2 | 65,745 um2 | 7,766 um2 | 65,745 um2 |
+| setup slack, slow corner, both modes | >= 0 | +122.4 / +31.4 ps | +105.9 / +50.9 ps | +122.4 / +31.4 ps | +105.9 / +50.9 ps |
+| hold slack, every corner, both modes | >= 0 | +5.5 / +5.5 ps | +5.2 / +5.2 ps | +5.5 / +5.5 ps | +5.2 / +5.2 ps |
+| flat timing across the levels, setup / hold (project check) | >= 0 | | +107.5 / +31.3 ps, hold +5.2 / +5.2 ps | | @ECOFLAT@ |
+| clock insertion, flat (project check) | <= 600 ps (700 through the divider) | | 455.3 ps | | @ECOINS@ |
+| clock skew across the levels (project check) | <= 100 ps | | 53.4 ps | | @ECOSKEW@ |
+| clock-path slew, every tree pin, 3 corners (project check) | <= 80 ps | | 66.4 ps at 20,268 pins | | @ECOSLEW@ |
+| power at full rate (top: both levels) | none | 44.91 / 49.35 mW | 193.99 / 213.16 mW | 44.95 / 49.39 mW | 194.12 / 213.30 mW |
+| static IR drop at full-rate power | 0.5% / 2.5% share of 3% | 0.27% / 0.30% | 2.17% / 2.38% | 0.27% / 0.30% | 2.17% / 2.39% |
+| cell area | <= 3,500 / 2,800 um2 | 3,378.8 um2 | 2,475.6 um2 | 3,378.8 um2 | 2,475.6 um2 |
+| SLVT share (project check) | <= 32% | 4.4% | 4.1% | @ECOSLVT@ | @ECOSLVTTOP@ |
+| utilization at the start (project check) | 54% / 52% | 53.6% | 51.6% | 53.6% | 51.6% |
+| die area | <= 7,800 / 66,100 um2 | 7,766 um2 | 65,854 um2 | 7,766 um2 | 65,854 um2 |
 | channels between partitions (project check) | <= 12 um | | 10.01 um | | 10.01 um |
 | throughput (bench) | >= 16.0 / 17.6 Gpixel/s | 16.0 / 17.6, 1.0 pixel per tap and cycle | 16.0 / 17.6 | 16.0 / 17.6 | 16.0 / 17.6 |
 | west port to queue, map read to write-back | 16 and <= 8 cycles | 16 registers, 5 cycles | | same | |
 | DRC (sign-off deck) and LVS | no error class beyond a stock block's | 0, clean | 0, clean | 0, clean | 0, clean |
-| ECO cells added, moved, removed, resized | 0 (metal-only), <= 250 spares per partition | | | 0; 82 spares | 0 |
-| masks changed against the base (project check) | V1 to V3, M2 to M4 at most | | | V1, M2, V2, M3, V3, M4 | V1, M2, V2, M3, V3, M4 |
-| placed cells | about 106,000 in all | 21,570 (x4) | 16,769 | 21,570 (x4) | 16,769 |
+| ECO cells added, moved, removed, resized | 0 (metal-only), <= 250 spares per partition | | | 0; 81 spares | 0 |
+| masks changed against the base (project check) | V1 to V3, M2 to M4 at most | | | @MASKS@ | @MASKS@ |
+| placed cells | about 106,000 in all | 21,771 (x4) | 16,910 | 21,771 (x4) | 16,910 |
 
-Release 1.3 against release 1.4. The 1.3 figures come from its release
-sign-off (commit 03594c7, run record "Release 1.3 sign-off") and the
-power breakdown of that build (run record "Power breakdown of release
-1.3"), the 1.4 figures from the release sign-off above and `make
-power-breakdown` on it. Power is in mW at 1.0 / 1.1 GHz:
+Release 1.4 against release 1.5. The 1.4 figures come from its release
+sign-off (commit 88a8304, run record "Release 1.4 sign-off") and `make
+power-breakdown` on it, all over the whole workload run. The 1.5 figures
+come from the sign-off runs recorded on the build of commit 3462dda, whose
+final DEFs equal the release build's: `make power-breakdown` on them in
+the full-rate window, `make power-whole-run` on the same layouts over the
+whole run, `make checks` and `make cell-breakdown` (run records
+"Full-rate power breakdown" and "Release 1.5 sign-off"). Power is in mW at
+1.0 / 1.1 GHz:
 
-| figure | tap_group 1.3 | tap_group 1.4 | torus_nme 1.3 | torus_nme 1.4 |
+| figure | tap_group 1.4 | tap_group 1.5 | torus_nme 1.4 | torus_nme 1.5 |
 |---|---|---|---|---|
-| power, total (top: both levels) | 36.83 / 40.46 | 18.42 / 20.21 | 174.96 / 192.22 | 90.87 / 99.71 |
-| of it: four partitions | | | 147.30 / 161.82 | 73.67 / 80.82 |
-| of it: RAMs, Liberty clock pins | 21.52 / 23.67 | 3.24 / 3.56 | 10.76 / 11.84 | 0.16 / 0.18 |
-| of it: RAMs, stated power and other pins | 12.01 / 13.21 | 12.01 / 13.21 | 6.00 / 6.60 | 6.00 / 6.60 |
-| of it: clock tree, clock gates, register clock pins | 1.88 / 2.07 | 1.76 / 1.94 | 5.30 / 5.83 | 5.42 / 5.97 |
-| of it: registers, other | 0.34 / 0.37 | 0.34 / 0.37 | 1.50 / 1.65 | 1.53 / 1.68 |
-| of it: logic of synthesis | 0.35 / 0.39 | 0.35 / 0.39 | 1.42 / 1.56 | 1.53 / 1.69 |
-| of it: cells added by the layout | 0.17 / 0.19 | 0.16 / 0.18 | 2.40 / 2.64 | 2.26 / 2.48 |
-| of it: leakage | 0.56 | 0.56 | 0.29 | 0.29 |
-| cell area | 3,369.5 um2 | 3,358.9 um2 | 2,516.6 um2 | 2,482.8 um2 |
-| placed cells | 21,575 | 21,570 | 17,525 | 16,769 |
-| of them hold buffers | 331 | 349 | 2,110 | 1,566 |
-| of them clock tree buffers | 213 | 210 | 222 | 250 |
-| setup slack at 1.0 / 1.1 GHz | +118.3 / +27.3 ps | +124.5 / +33.5 ps | +168.7 / +78.3 ps | +97.5 / +42.5 ps |
-| hold slack | +5.1 ps | +5.3 ps | +5.1 ps | +5.1 ps |
-| flat timing, setup / hold at 1.0 / 1.1 GHz | | | +118.3 / +27.3, +5.1 ps | +81.3 / +26.3, +5.1 ps |
-| static IR drop at 1.0 / 1.1 GHz | 0.39% / 0.43% | 0.23% / 0.25% | 1.95% / 2.14% | 0.88% / 0.96% |
-| rounding revision: spares used | 82 of 608 | 82 of 608 | none | none |
-| rounding revision: nets routed again | 286 (one held net released) | 278 (none released) | none | none |
-| rounding revision: masks changed | V1 to V3, M2 to M4 | V1 to V3, M2 to M4 | V1 to V3, M2 to M4 | V1 to V3, M2 to M4 |
-| rounding revision: setup slack at 1.0 / 1.1 GHz | +118.3 / +27.3 ps | +123.4 / +32.4 ps | +168.7 / +78.3 ps | +97.5 / +42.5 ps |
+| power over the whole run (top: both levels) | 18.42 / 20.21 | 18.44 / 20.23 | 90.87 / 99.71 | 90.64 / 99.45 |
+| power in the full-rate window (top: both levels) | | 44.91 / 49.35 | | 193.99 / 213.16 |
+| of the window: four partitions | | | | 179.66 / 197.42 |
+| of the window: RAMs, Liberty clock pins | | 21.52 / 23.67 | | 1.04 / 1.15 |
+| of the window: RAMs, stated power and other pins | | 12.08 / 13.29 | | 6.01 / 6.61 |
+| of the window: clock tree, clock gates, register clock pins | | 6.65 / 7.31 | | 4.29 / 4.72 |
+| of the window: registers, other | | 1.63 / 1.79 | | 0.81 / 0.89 |
+| of the window: logic of synthesis | | 2.19 / 2.41 | | 0.72 / 0.80 |
+| of the window: cells added by the layout | | 0.30 / 0.32 | | 1.17 / 1.29 |
+| of the window: leakage | | 0.56 | | 0.29 |
+| static IR drop at 1.0 / 1.1 GHz | 0.23% / 0.25% (whole run) | 0.27% / 0.30% (window) | 0.88% / 0.96% (whole run) | 2.17% / 2.38% (window) |
+| cell area | 3,358.9 um2 | 3,378.8 um2 | 2,482.8 um2 | 2,475.6 um2 |
+| placed cells | 21,570 | 21,771 | 16,769 | 16,910 |
+| of them hold buffers | 349 | 424 | 1,566 | 1,543 |
+| of them setup repair buffers and gates | 767 | 860 | 2,307 | 2,434 |
+| of them clock tree buffers | 210 | 211 | 250 | 213 |
+| setup slack at 1.0 / 1.1 GHz | +124.5 / +33.5 ps | +122.4 / +31.4 ps | +97.5 / +42.5 ps | +105.9 / +50.9 ps |
+| hold slack | +5.3 ps | +5.5 ps | +5.1 ps | +5.2 ps |
+| flat timing, setup / hold at 1.0 / 1.1 GHz | | | +81.3 / +26.3, +5.1 ps (check before its correction) | +107.5 / +31.3, +5.2 ps |
+| rounding revision: spares used | 82 of 608 | 81 of 608 | none | none |
+| rounding revision: nets routed again | 278 (none released) | 294 (none released) | none | none |
+| rounding revision: masks changed | V1 to V3, M2 to M4 | @MASKS@ | V1 to V3, M2 to M4 | @MASKS@ |
+| rounding revision: setup slack at 1.0 / 1.1 GHz | +123.4 / +32.4 ps | +122.4 / +31.4 ps | +97.5 / +42.5 ps | +105.9 / +50.9 ps |
 
-The gate takes the map RAMs' clock pins from 21.5 to 3.2 mW in the
-partition, since their enables are high in 15% of the workload's cycles,
-and the queue RAMs' from 10.8 to 0.16 mW. The rest of each level moved by
-under 0.2 mW. The IR drop falls with the current on an unchanged grid.
-The top's setup fell from +168.7 / +78.3 to +97.5 / +42.5 ps. Its worst
-path is now the `cand_ready` input into the queue's record count
-(`stored_q`), whose placement the rebuilt top changed; it was not traced
-further. Flat timing reads the same path 16 ps tighter (+81.3 / +26.3 ps)
-and finds it the worst of the block at both grades, ahead of the
-partition's P4 square. The rounding revision's worst path is pipeline 1's
-variance loop through the patch (+123.4 / +32.4 ps), the loop for which
-the base keeps its loop margin.
+The full-rate window draws 2.4 times the whole run's power in the
+partition, where every map RAM reads and writes on every edge, so the
+RAM clock gates of release 1.4 stay open throughout the window. The
+partition's drop at full rate was 0.59 / 0.64% on release 1.4's layouts,
+over its share. A pair of M5 straps inside the east row ends beside the
+RAMs, where the RAMs' clock buffers stood at the end of one-sided rails,
+and a denser RAM grid brought it to 0.27 / 0.30% (run record "IR drop at
+full rate"). The top's drop is 2.17 / 2.38% against its 2.5% share, at
+the partitions' pins, with the upper grid unchanged. The top's setup is
++105.9 / +50.9 ps. The 16 ps by which flat timing read `cand_ready` into
+the queue tighter than the top's sign-off was the flat check's own
+reference register, now corrected (run record "Flat timing check against
+the top's sign-off"), and the top's setup drop of release 1.4 was a logic
+rebuild that release 1.3's global route repair had made on a near miss,
+not a regression (run record "Top setup between releases 1.3 and 1.4").
+The partition's input hold minima sit 5 ps lower, which added 75 hold
+buffers to the partition and leaves the configuration inputs 15.5 ps and
+the pixel inputs 5.7 ps of room.
 
 The placed cells break down as follows (`make cell-breakdown` on the
-release build, the classes described in the run record "Placed cells by
-origin"):
+recorded build of 3462dda, whose final DEFs equal the release build's,
+the classes described in the run record "Placed cells by origin"):
 
 | cells | tap_group (x4) | torus_nme | all |
 |---|---|---|---|
 | synthesized registers and clock gates | 3,703 | 3,065 | 17,877 |
-| synthesized gates | 15,292 | 7,233 | 68,401 |
-| port buffers | 326 | 548 | 1,852 |
-| tie cells split by repair | 0 | 130 | 130 |
-| scan-enable buffers | 100 | 71 | 471 |
-| design-rule repair buffers | 1 | 129 | 133 |
-| setup repair buffers and gates | 767 | 2,307 | 5,375 |
-| hold buffers | 349 | 1,566 | 2,962 |
-| clock tree buffers | 210 | 250 | 1,090 |
+| synthesized gates | 15,324 | 7,319 | 68,615 |
+| port buffers | 325 | 552 | 1,852 |
+| tie cells split by repair | 0 | 131 | 131 |
+| scan-enable buffers | 101 | 90 | 494 |
+| design-rule repair buffers | 1 | 93 | 97 |
+| setup repair buffers and gates | 860 | 2,434 | 5,874 |
+| hold buffers | 424 | 1,543 | 3,239 |
+| clock tree buffers | 211 | 213 | 1,057 |
 | spare cells and their ties | 822 | 1,470 | 4,758 |
-| placed cells | 21,570 | 16,769 | 103,049 |
+| placed cells | 21,771 | 16,910 | 103,994 |
 
 Taps, end caps, fill and decap are not placed cells.
 
@@ -202,17 +218,46 @@ Closed:
 - The rounding patch script maps a correct patch when timing repair made
   a carry a second time inside a load, or stops naming the carry (run
   record "Rounding patch on near-identical bases").
+- Power and static IR drop at full rate (release 1.5). The testbench
+  marks the learning scan's full-rate stretch, the sign-off reads power
+  and drop there, and the power is broken down by group with each gate's
+  duty in the window (run record "Full-rate power breakdown"). The
+  partition's grid got an M5 pair inside each row end beside a RAM and a
+  denser RAM grid, which took its drop from 0.59 / 0.64% to 0.27 / 0.30%
+  at full rate, and the final stage narrows the grid vias onto the RAM
+  pins that the top's DRC flagged (run record "IR drop at full rate").
+  IR drop maps of both levels at both grades (`make drop-maps`).
+- The flat timing check counts the top's port budgets from the top's own
+  reference register, as the top's sign-off does (run record "Flat timing
+  check against the top's sign-off"). The top's setup drop of release 1.4
+  was traced to a logic rebuild in release 1.3, not a regression (run
+  record "Top setup between releases 1.3 and 1.4").
+- The partition's input hold minima leave 5 ps of room over minimum plus
+  margin by rule.
 
 Open:
 
 - Every figure that rests on the RAMs' typical-only view is an estimate:
   timing through the map and queue RAMs at SS and FF, RAM power and the IR
   drop that follows from it.
-- Hold slack is the thinnest margin by design: +5.1 ps at the top and
-  +5.3 ps in the partition, the margin that flat timing needs. The
-  partition's configuration inputs arrive 0.4 ps above their minimum plus
-  the margin on the release build, so a top laid out again may need the
-  minimum lowered once more.
+- Hold slack is the thinnest margin by design: +5.2 ps at the top and
+  +5.5 ps in the partition, the margin that flat timing needs. The pixel
+  inputs keep 5.7 ps of room over their minimum plus margin, the
+  configuration inputs 15.5 ps.
+- The top's static drop at full rate is 2.38% at 1.1 GHz against its 2.5%
+  share, so about 5% more current would use the margin. The upper grid
+  was not changed in this release.
+- The step between a stopped engine and one running at full rate was not
+  measured, because the testbench has no stretch with the engine stopped
+  and the host quiet.
+- The partition's own DRC checks 36 of its windows and missed the M4
+  enclosures at the RAM pins that the top's DRC found. The final stage
+  now mends every such via, but the partition's sign-off alone would not
+  have shown them.
+- On one base (0.12 um RAM grid straps) the rounding patch script found
+  tap 1's mean carry logic feeding gates that reach a register of tap 2,
+  and stopped, so that base could not take the rounding revision (run
+  record "IR drop at full rate").
 - Port budgets that count from a reference register are read more
   pessimistically by the flow's timer than by sign-off (on the release
   build up to 37.6 ps at the slow corner and 22.0 ps at the fast one, at
@@ -243,15 +288,14 @@ Open:
   and on two near-identical bases the patched loop kept only +9.7 and
   +13.5 ps at 0.909 ns (run record "Rounding patch on near-identical
   bases").
-- The clock gates make the block's current follow its load. The step
-  when a scan starts is not checked, since sign-off judges static drop
-  only, and glitch power is not in the sign-off's figure.
-- Smaller power groups were left as they are: the ingress and spine
-  registers work while the engine is stopped (about 3 mW at the top), and
-  the configuration copies load in most cycles (0.2 mW a partition).
-- The top's clock tree grew from 222 to 250 buffers and its setup fell by
-  71 ps at 1.0 GHz with the rebuild around the gated queue RAMs, which was
-  not traced.
+- The clock gates make the block's current follow its load. The current
+  step when a scan starts is not checked, since sign-off judges static
+  drop only, and glitch power is not in the sign-off's figure.
+- No power was recovered at full rate. The breakdown points at the RAMs'
+  clock pins (21.5 mW a partition, from the view that stands in for the
+  macro), the register clocks and the tree (6.6 mW a partition) and the
+  top's free-running registers (specification, "Worth taking at full
+  rate").
 - The sign-off counts each queue RAM's Liberty power on the workload and
   the specification's 3.3 mW on top of it, so the top's IR drop is read
   with more RAM current than the specification gives (run record "Static
@@ -274,7 +318,7 @@ signoff/pending is empty.
   hand-off views and the choice of revision.
 - doc/verification.rst: the project's own checks.
 - doc/restructuring.rst: RTL changes after the first freeze.
-- doc/release.rst: releases 1.4, 1.3, 1.2, 1.1 and 1.0.
+- doc/release.rst: releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0.
 - flow/README.rst: the flow's stages, the ECO stage and the make targets.
 - tb/README.rst: the testbench's runs and what it does not check.
 - model/README.rst: the reference model and the Murphi models.
@@ -291,8 +335,8 @@ flow through scan stitching with its stage checks, the equivalence proof of
 that netlist against the RTL, the sign-off command's early run on both
 levels, the rounding patch found on that placement and mapped onto its
 spares, the test of the RAM wrapper's clock gate, and the failing cases
-of the project's own checks, of the spare mapping and of the patch
-script. It ends with a line 'N passed, N failed'.
+of the project's own checks, of the spare mapping, of the patch script
+and of the drop maps. It ends with a line 'N passed, N failed'.
 
 `make signoff` rebuilds every level of both revisions from a clean
 checkout to GDS, runs the sign-off command on the eight configurations
@@ -301,8 +345,12 @@ before its top, the two grades of a configuration side by side), and then
 the project's checks on both revisions at both grades, with the two
 revisions' masks compared at both levels. `make correlation-LEVEL` (with
 `GRADE=standard` or `fast`) then sets the flow's final timing against
-that grade's run, endpoint by endpoint. `make model` runs the Murphi models (outside CI; the apt
-package rumur).
+that grade's run, endpoint by endpoint. `make power-breakdown` breaks
+the sign-off's power in the full-rate window down by group, `make
+power-whole-run` reads the same layouts' power over the whole workload
+run for comparison, and `make drop-maps` draws the sign-off's static drop
+of both levels at both grades. `make model` runs the Murphi models
+(outside CI; the apt package rumur).
 
 The sign-off command `signoff` is installed on the machine and is not part
 of this repository. It is the project's sign-off, and only its SIGNOFF PASS
