@@ -5,6 +5,128 @@ Each release is one commit of this repository, and every earlier release
 builds from its own commit with ``make``. A release's limits are those of
 its own copy of ``signoff/*.limits.toml``.
 
+Release 1.5
+-----------
+
+Release 1.5 measures power and static IR drop at full rate and closes the
+drop at full rate at both grades on both revisions: the same function,
+outline and floorplan style. The release is the commit that adds this
+entry. Its
+layouts were built and signed off by ``make signoff SIGNOFF_ARGS=--release``
+in a clean clone of commit 3462dda, which also ran the project's checks
+on both revisions at both grades (run record "Release 1.5 sign-off"). The
+figures that the sign-off's ``record`` check compares against were
+recorded on a build of the same flow whose final DEFs are byte-identical.
+The limits take power in the testbench's full-rate window and have no
+power goal. The drop shares are unchanged (0.5% in the partition, 2.5% at
+the top).
+
+What changed
+~~~~~~~~~~~~
+
+- The testbench's workload run prints the first and last edge of the
+  learning scan's full-rate stretch (``power_from_ns``, ``power_to_ns``)
+  and fails if a tap missed a pixel inside it. Nothing else in the
+  testbench changed (tb/README.rst).
+- Power at full rate was broken down by group at both grades, with each
+  clock gate's enable duty in the window and release 1.4's whole-run
+  figure beside it (run record "Full-rate power breakdown"). The partition
+  draws 44.91 / 49.35 mW at full rate against 18.44 / 20.23 mW over the
+  whole run. The specification's "Power" says which figure the sign-off
+  reads and why, and lists what a later power job could take. The
+  integration notes give the full-rate power and current of each level.
+- On release 1.4's layouts at full rate the partition's drop was 0.59 /
+  0.64%, over its 0.5% share, at the east row ends beside the RAMs and at
+  the RAMs themselves. The partition's RAM grid has M5 straps of 0.312 um
+  at 1.08 um, every row end beside a RAM that lies far from the last M5
+  pair gets a pair of its own, and the final stage narrows the M4
+  enclosure of the grid vias onto the RAM pins, which the top's DRC
+  flagged. Three attempts are recorded (run record "IR drop at full
+  rate").
+- The flat timing check counts the top's port budgets from the top's own
+  reference register, as the top's sign-off does. The 16 ps gap on
+  ``cand_ready`` into the queue was the check's (run record "Flat timing
+  against the top's sign-off").
+- The top's setup drop between releases 1.3 and 1.4 was traced to a
+  logic rebuild that release 1.3's global route repair made only because
+  that stage started on a near miss. It is not a regression, and no flow
+  change was made (run record "Top setup between releases 1.3 and 1.4").
+- The partition's input hold minima sit 5 ps lower, so that each class
+  has room over minimum plus margin (specification, "Partition port
+  budgets"). The configuration inputs keep 15.5 ps of room on the release
+  build.
+- IR drop maps of both levels at both grades (``make drop-maps``) and the
+  sign-off's power check over the whole run for comparison (``make
+  power-whole-run``).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+======================== ===================== ================ ================
+configuration            level                 1.0 GHz          1.1 GHz
+======================== ===================== ================ ================
+``tap_group``            partition, base       SIGNOFF PASS     SIGNOFF PASS
+``torus_nme``            top, base             SIGNOFF PASS     SIGNOFF PASS
+``tap_group_eco``        partition, rounding   SIGNOFF PASS     SIGNOFF PASS
+``torus_nme_eco``        top, rounding         SIGNOFF PASS     SIGNOFF PASS
+======================== ===================== ================ ================
+
+The fast grade's configurations are the names above with ``_fast``. Each
+verdict is that of the run with the release bars.
+
+============================== ================ ================ ================ ================
+figure, 1.0 / 1.1 GHz          tap_group 1.4    tap_group 1.5    torus_nme 1.4    torus_nme 1.5
+============================== ================ ================ ================ ================
+power over the whole run, mW   18.42 / 20.21    18.44 / 20.23    90.87 / 99.71    90.64 / 99.45
+power at full rate, mW                          44.91 / 49.35                     193.99 / 213.16
+IR drop, whole run             0.23 / 0.25%                      0.88 / 0.96%
+IR drop, full rate                              0.27 / 0.30%                      2.17 / 2.38%
+cell area, um2                 3,358.9          3,378.8          2,482.8          2,475.6
+placed cells                   21,570           21,771           16,769           16,910
+hold buffers                   349              424              1,566            1,543
+clock tree buffers             210              211              250              213
+setup slack, ps                +124.5 / +33.5   +122.4 / +31.4   +97.5 / +42.5    +105.9 / +50.9
+hold slack, ps                 +5.3             +5.5             +5.1             +5.2
+============================== ================ ================ ================ ================
+
+The rounding revision took 81 of the partition's 608 spares, added,
+moved, removed and resized no cell, routed 294 nets again (three held nets
+released after the first route) and changed the masks V1 to V3 and M2 to M4 at both levels. Its
+partition has +122.4 / +31.4 ps of setup and +5.5 ps of hold, 44.95 /
+49.39 mW and 0.27 / 0.30% of drop at full rate, and its top 194.12 /
+213.30 mW and 2.17 / 2.39%. The project's checks passed on both
+revisions at both grades (12 passed, 0 failed each), with the rounding top's GDS equal to the base's outside the partition and only the free masks changed, and ``make handoff`` and ``make
+correlation-LEVEL`` at both grades ran on the release build.
+
+What is open
+~~~~~~~~~~~~
+
+- Every power figure rests mostly on the RAMs' stated power and
+  typical-only Liberty view, and is an estimate, as are the figures of
+  paths through the RAMs and the drop at the RAMs.
+- The top's drop at full rate is 2.38% at 1.1 GHz against its 2.5% share.
+- The step between a stopped engine and one at full rate was not
+  measured, and the current step when a scan starts is not checked.
+- No power was recovered at full rate; the specification lists what a
+  later power job could take.
+- Hold sits at the flow's 5 ps margin at both levels.
+- The final setup slack moves by about 14 ps between near-identical
+  inputs.
+- The partition's own DRC samples 36 windows and did not see the grid
+  via enclosures that the top's DRC flagged; the final stage now mends
+  them on every build.
+- The rounding patch script refuses a base on which a carry's logic
+  feeds another tap's registers, as on attempt 2's base.
+- The top's mutants item keeps the map RAM read-enable survivor, and at
+  the release bars the partition's five map-port mutants show as
+  survivors (the extra bench does not count there).
+- The flow's timer reads port budgets on a reference register more
+  pessimistically than sign-off.
+- The sign-off's frozen check of the rounding top reads its netlist only;
+  the project's GDS comparison stands in for the top's layout.
+
+signoff/pending is empty.
+
 Release 1.4
 -----------
 

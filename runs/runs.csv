@@ -256,3 +256,13 @@ ir_full_rate,torus_nme,signoff,105.9,0.0,5.2,,0,52.9,2475.6,1988,"attempt 1: SIG
 ir_full_rate,tap_group,place,,,,,,,,,"attempt 2 (0c707ae, 0.12 um RAM grid straps): the rounding patch script refused the base (tap 1 mean carry reaches a register of tap 2); not signed off"
 ir_full_rate,tap_group,signoff,122.4,0.0,5.5,,0,61.4,3378.8,0,"attempt 3 (3803959 and the final stage's via fix, recorded at 3462dda): --record SIGNOFF PASS at 1.0 / 1.1 GHz, drop 0.27% / 0.30%, 44.91 / 49.35 mW; rounding partition PASS, 81 spares, 294 nets"
 ir_full_rate,torus_nme,signoff,105.9,0.0,5.2,,0,52.9,2475.6,0,"attempt 3: --record SIGNOFF PASS at 1.0 / 1.1 GHz (+50.9 ps), drop 2.17% / 2.38%, 193.99 / 213.16 mW; rounding top PASS at both grades"
+release_15_signoff,tap_group,signoff,122.4,0.0,5.5,,0,61.4,3378.8,0,"--release SIGNOFF PASS 29 passed at 1.0 GHz; full-rate power 44.91 mW; IR 0.27%"
+release_15_signoff,tap_group_fast,signoff,31.4,0.0,5.5,,0,61.4,3378.8,0,"--release SIGNOFF PASS 29 passed at 1.1 GHz; full-rate power 49.35 mW; IR 0.30%; 17.602 Gpixel/s"
+release_15_signoff,torus_nme,signoff,105.9,0.0,5.2,,0,52.9,2475.6,0,"--release SIGNOFF PASS 30 passed at 1.0 GHz; full-rate power 193.99 mW; IR 2.17%"
+release_15_signoff,torus_nme_fast,signoff,50.9,0.0,5.2,,0,52.9,2475.6,0,"--release SIGNOFF PASS 30 passed at 1.1 GHz; full-rate power 213.16 mW; IR 2.38%"
+release_15_signoff,tap_group_eco,signoff,122.4,0.0,5.5,,0,61.4,3378.8,0,"--release SIGNOFF PASS 30 passed at 1.0 GHz; 81 spares, 294 nets routed again; 44.95 mW; IR 0.27%"
+release_15_signoff,tap_group_eco_fast,signoff,31.4,0.0,5.5,,0,61.4,3378.8,0,"--release SIGNOFF PASS 30 passed at 1.1 GHz; 49.39 mW; IR 0.30%"
+release_15_signoff,torus_nme_eco,signoff,105.9,0.0,5.2,,0,52.9,2475.6,0,"--release SIGNOFF PASS 31 passed at 1.0 GHz; 194.12 mW; IR 2.17%"
+release_15_signoff,torus_nme_eco_fast,signoff,50.9,0.0,5.2,,0,52.9,2475.6,0,"--release SIGNOFF PASS 31 passed at 1.1 GHz; 213.30 mW; IR 2.39%"
+release_15_signoff,both,flat_timing,31.3,0.0,5.2,,,,,,"fast grade, both revisions; standard grade setup +107.5 ps; insertion 455.3 ps; skew 53.4 ps; clock slew 66.4 ps; 12 of 12 checks on each revision"
+release_15_signoff,all,signoff,,,,,,,,,"make signoff SIGNOFF_ARGS=--release in a clean clone of 3462dda: no failure in 83 minutes; eight SIGNOFF PASS; handoff, correlation, drop maps and pictures on the same build"

@@ -21,7 +21,7 @@ spare cells of the base revision's routed partition.
 
 ## Status
 
-Release 1.5 (doc/release.rst, commit @RELCOMMIT@): power and static IR
+Release 1.5 (doc/release.rst): power and static IR
 drop at full rate. The sign-off now reads power, and the drop at that
 power, in the learning scan's full-rate stretch of the bench's workload
 run, where every tap takes a pixel on every edge, instead of over the
@@ -41,14 +41,14 @@ estimates.
 | clock period | 1.000 / 0.909 ns | | | | |
 | setup slack, slow corner, both modes | >= 0 | +122.4 / +31.4 ps | +105.9 / +50.9 ps | +122.4 / +31.4 ps | +105.9 / +50.9 ps |
 | hold slack, every corner, both modes | >= 0 | +5.5 / +5.5 ps | +5.2 / +5.2 ps | +5.5 / +5.5 ps | +5.2 / +5.2 ps |
-| flat timing across the levels, setup / hold (project check) | >= 0 | | +107.5 / +31.3 ps, hold +5.2 / +5.2 ps | | @ECOFLAT@ |
-| clock insertion, flat (project check) | <= 600 ps (700 through the divider) | | 455.3 ps | | @ECOINS@ |
-| clock skew across the levels (project check) | <= 100 ps | | 53.4 ps | | @ECOSKEW@ |
-| clock-path slew, every tree pin, 3 corners (project check) | <= 80 ps | | 66.4 ps at 20,268 pins | | @ECOSLEW@ |
+| flat timing across the levels, setup / hold (project check) | >= 0 | | +107.5 / +31.3 ps, hold +5.2 / +5.2 ps | | +107.5 / +31.3 ps, hold +5.2 / +5.2 ps |
+| clock insertion, flat (project check) | <= 600 ps (700 through the divider) | | 455.3 ps | | 455.3 ps |
+| clock skew across the levels (project check) | <= 100 ps | | 53.4 ps | | 53.4 ps |
+| clock-path slew, every tree pin, 3 corners (project check) | <= 80 ps | | 66.4 ps at 20,268 pins | | 66.4 ps |
 | power at full rate (top: both levels) | none | 44.91 / 49.35 mW | 193.99 / 213.16 mW | 44.95 / 49.39 mW | 194.12 / 213.30 mW |
 | static IR drop at full-rate power | 0.5% / 2.5% share of 3% | 0.27% / 0.30% | 2.17% / 2.38% | 0.27% / 0.30% | 2.17% / 2.39% |
 | cell area | <= 3,500 / 2,800 um2 | 3,378.8 um2 | 2,475.6 um2 | 3,378.8 um2 | 2,475.6 um2 |
-| SLVT share (project check) | <= 32% | 4.4% | 4.1% | @ECOSLVT@ | @ECOSLVTTOP@ |
+| SLVT share (project check) | <= 32% | 4.4% | 4.1% | 4.4% | 4.1% |
 | utilization at the start (project check) | 54% / 52% | 53.6% | 51.6% | 53.6% | 51.6% |
 | die area | <= 7,800 / 66,100 um2 | 7,766 um2 | 65,854 um2 | 7,766 um2 | 65,854 um2 |
 | channels between partitions (project check) | <= 12 um | | 10.01 um | | 10.01 um |
@@ -56,7 +56,7 @@ estimates.
 | west port to queue, map read to write-back | 16 and <= 8 cycles | 16 registers, 5 cycles | | same | |
 | DRC (sign-off deck) and LVS | no error class beyond a stock block's | 0, clean | 0, clean | 0, clean | 0, clean |
 | ECO cells added, moved, removed, resized | 0 (metal-only), <= 250 spares per partition | | | 0; 81 spares | 0 |
-| masks changed against the base (project check) | V1 to V3, M2 to M4 at most | | | @MASKS@ | @MASKS@ |
+| masks changed against the base (project check) | V1 to V3, M2 to M4 at most | | | V1, M2, V2, M3, V3, M4 | V1, M2, V2, M3, V3, M4 |
 | placed cells | about 106,000 in all | 21,771 (x4) | 16,910 | 21,771 (x4) | 16,910 |
 
 Release 1.4 against release 1.5. The 1.4 figures come from its release
@@ -91,8 +91,8 @@ whole run, `make checks` and `make cell-breakdown` (run records
 | hold slack | +5.3 ps | +5.5 ps | +5.1 ps | +5.2 ps |
 | flat timing, setup / hold at 1.0 / 1.1 GHz | | | +81.3 / +26.3, +5.1 ps (check before its correction) | +107.5 / +31.3, +5.2 ps |
 | rounding revision: spares used | 82 of 608 | 81 of 608 | none | none |
-| rounding revision: nets routed again | 278 (none released) | 294 (none released) | none | none |
-| rounding revision: masks changed | V1 to V3, M2 to M4 | @MASKS@ | V1 to V3, M2 to M4 | @MASKS@ |
+| rounding revision: nets routed again | 278 (none released) | 294 (three held nets released) | none | none |
+| rounding revision: masks changed | V1 to V3, M2 to M4 | V1 to V3, M2 to M4 | V1 to V3, M2 to M4 | V1 to V3, M2 to M4 |
 | rounding revision: setup slack at 1.0 / 1.1 GHz | +123.4 / +32.4 ps | +122.4 / +31.4 ps | +97.5 / +42.5 ps | +105.9 / +50.9 ps |
 
 The full-rate window draws 2.4 times the whole run's power in the
@@ -106,7 +106,7 @@ full rate"). The top's drop is 2.17 / 2.38% against its 2.5% share, at
 the partitions' pins, with the upper grid unchanged. The top's setup is
 +105.9 / +50.9 ps. The 16 ps by which flat timing read `cand_ready` into
 the queue tighter than the top's sign-off was the flat check's own
-reference register, now corrected (run record "Flat timing check against
+reference register, now corrected (run record "Flat timing against
 the top's sign-off"), and the top's setup drop of release 1.4 was a logic
 rebuild that release 1.3's global route repair had made on a near miss,
 not a regression (run record "Top setup between releases 1.3 and 1.4").
@@ -229,7 +229,7 @@ Closed:
   IR drop maps of both levels at both grades (`make drop-maps`).
 - The flat timing check counts the top's port budgets from the top's own
   reference register, as the top's sign-off does (run record "Flat timing
-  check against the top's sign-off"). The top's setup drop of release 1.4
+  against the top's sign-off"). The top's setup drop of release 1.4
   was traced to a logic rebuild in release 1.3, not a regression (run
   record "Top setup between releases 1.3 and 1.4").
 - The partition's input hold minima leave 5 ps of room over minimum plus
