@@ -10,8 +10,7 @@ Release 1.5
 
 Release 1.5 measures power and static IR drop at full rate and closes the
 drop at full rate at both grades on both revisions: the same function,
-outline and floorplan style. The release is the commit that adds this
-entry. Its
+outline and floorplan style. The release is commit f4f3e80. Its
 layouts were built and signed off by ``make signoff SIGNOFF_ARGS=--release``
 in a clean clone of commit 3462dda, which also ran the project's checks
 on both revisions at both grades (run record "Release 1.5 sign-off"). The

@@ -21,7 +21,7 @@ spare cells of the base revision's routed partition.
 
 ## Status
 
-Release 1.5 (doc/release.rst): power and static IR
+Release 1.5 (doc/release.rst, commit f4f3e80): power and static IR
 drop at full rate. The sign-off now reads power, and the drop at that
 power, in the learning scan's full-rate stretch of the bench's workload
 run, where every tap takes a pixel on every edge, instead of over the
