@@ -328,7 +328,8 @@ signoff/pending is empty.
 ## Tests
 
 The test command is `make ci`, which `.ci/run` calls after installing
-pytest. It runs the reference model's tests, the sign-off command's lock,
+pytest and checking that at least 4 GB are free under build/ (it stops
+with the free space otherwise; `CI_MIN_FREE_GB` sets the floor). It runs the reference model's tests, the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels and the lock,
 design, bench and coverage checks of the rounding top, the partition's
 flow through scan stitching with its stage checks, the equivalence proof of
