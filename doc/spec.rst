@@ -1136,3 +1136,187 @@ first. None is taken in release 1.5.
   3,057 register bits 57% stand outside any gate, and their clock pins
   take 2.4 mW. The setup repair's buffers take 0.7 mW.
 
+
+Square derivative
+-----------------
+
+The same engine is also offered for a slot of about 1:1, where the 2.5:1
+row does not fit. The derivative ``torus_nme_2x2`` has the same RTL, the
+same synthesized top netlist and the same partition master as release
+1.5: the routed ``tap_group`` and its rounding revision, unchanged,
+placed four times. Only the top's floorplan, grid, placement, tree and
+routing are new. Its configurations are ``torus_nme_2x2`` (1.0 GHz) and
+``torus_nme_2x2_fast`` (1.1 GHz), and ``torus_nme_2x2_eco`` and
+``torus_nme_2x2_eco_fast`` for the rounding revision, with the base top's
+limits and a die aspect (width over height) of 0.9 to 1.1. Clocks, modes,
+port names and budgets are the base's. The base outline stays the
+released design, and its build must still give release 1.5's final DEFs
+at both levels.
+
+Outline
+~~~~~~~
+
+The core is sized as the base's, from the first synthesis (1,617.9 um2 of
+cells, and 31,625.6 um2 of macros: four partitions of 80.568 x 96.390 um
+and two queue RAMs) and the tap cells, at 52%, now with a height over
+width of 1.0:
+
+============================= ==================== ====================
+figure                        base                 derivative
+============================= ==================== ====================
+core                          401.652 x 160.920 um 254.124 x 254.340 um
+die (1.08 um margin)          403.812 x 163.080 um 256.284 x 256.500 um
+die area, at most 66,100 um2  65,853.7 um2         65,736.8 um2
+width over height             2.48                 0.999
+start utilization             52%                  52%
+============================= ==================== ====================
+
+Both cores hold the same area, so the start utilization is the same
+figure. A square die has less margin for its area, which keeps the die
+within the limit.
+
+Arrangement
+~~~~~~~~~~~
+
+Core coordinates below are in um from the die's south-west corner.
+
+- The partitions stand in two rows of two, in name order. ``u_group0``
+  and ``u_group1`` form the north row, west to east, flush with the core's
+  north edge (y = 159.03 to 255.42) and unmirrored (R0), so their ports
+  face south. ``u_group2`` and ``u_group3`` form the south row, flush with
+  the core's south edge (y = 1.08 to 97.47) and mirrored (MX), so their
+  ports face north.
+- Each row is centred, with a plain channel of 185 sites (9.99 um) between
+  its partitions: the west pair at x = 42.61 to 123.17, the east pair at
+  x = 133.16 to 213.73. The side columns, 41.5 um wide, run the full core
+  height.
+- The strip between the rows is 61.56 um high (y = 97.47 to 159.03) and
+  spans the core. Every partition's ports face it, at x = 14 to 66 um of
+  the partition, which is x = 56.6 to 108.9 for the west pair and 147.2 to
+  199.5 for the east pair. The partition clock pins are at x = 82.9 and
+  173.4.
+- The strip is cut into three bands of about 20 um. The north band holds
+  the tap-offs of ``u_group0`` and ``u_group1`` (their ``nme_binkey`` and
+  the spine's last stage of their slice) under each partition's pins, and
+  the south band those of ``u_group2`` and ``u_group3``. The middle band
+  carries the spine and holds the host units (``nme_axil``,
+  ``nme_clkgen``, ``nme_map_bridge``) at the strip's centre, which is
+  where their configuration and map wires fan out to all four
+  partitions. The ingress takes the strip's west end, beside the pixel
+  pins.
+- The two queue RAMs stand in one stack flush with the core's east edge
+  (x = 246.8 to 255.2), unmirrored so that their pins face west, centred
+  on the strip's centre line. The stack with its halos is 71.5 um high,
+  so it reaches about 5 um past the strip into the east column on either
+  side, which is free there. The collector and the queue take the middle
+  band from the middle of the east pair to the RAMs.
+
+Pins
+~~~~
+
+============================== ============ ================================ =====================================
+ports                          edge         span                             path into the strip
+============================== ============ ================================ =====================================
+``pix_*``, ``cfg_phase``       west         the strip's height               straight in, to the ingress
+``cand_*``                     east         north of the RAM stack, beside   along the stack's north end, to the
+                                            ``u_group1``                     queue's output registers
+``axi_*``                      south        the west column, x = 6 to 40     up the west column, 97 um
+``clk``                        south        the south-west corner, x = 3.2   up the west column, then east
+``rst_n``, ``cfg_rst_n``,      south        the channel between the south    up the channel, 97 um
+``test_mode``, ``scan_en``,                 partitions
+``scan_in*``, ``scan_out*``
+============================== ============ ================================ =====================================
+
+Pins are on M5 (south edge) and M4 (west and east edges), two tracks
+apart, as in the base.
+
+Tracks needed against tracks available, counting only the vertical
+layers for a vertical path and the horizontal ones for a horizontal
+path, before power straps:
+
+=============================== ====== ======================================== ===========
+path                            wires  tracks across it                         share used
+=============================== ====== ======================================== ===========
+AXI4-Lite up the west column    114    41.5 um: M3 1,152, M5 864, M7 648        4%
+resets, test and scan (channel) 45     9.99 um: M3 277, M5 208, M7 156          7%
+spine along the strip           369    61.56 um: M4 1,282, M6 961               17%
+pixel pins on the west edge     370    35.5 um of pins at two M4 tracks         58% of
+                                       in the strip's 61.56 um                  the edge
+candidate pins on the east edge 66     6.3 um at two M4 tracks                  beside
+                                                                                the stack
+a partition's port face         331    52 um of pins at M5: 1,090 tracks        30%
+=============================== ====== ======================================== ===========
+
+The M5 and M6 straps (a pair every 5.4 um) take about 6% of those layers
+and the M7 straps (5.4 um pitch, 0.544 um wide) about 10%. The channel
+keeps no rows, so its tracks carry only wires and straps.
+
+Wire lengths
+~~~~~~~~~~~~
+
+- The spine runs from the west pins to the tap-offs: to the far end of
+  the east pair's pins about 200 um, against about 360 um in the base (the
+  base's fourth partition's pins end 360 um from the west edge). The
+  mean reach to a tap-off's centre is about 130 um against about 200 um.
+- The flags return from each partition to the collector in two register
+  stages. The farthest flag pin (``u_group0`` or ``u_group2``, x = 56.6)
+  is about 190 um from the queue's region, against about 320 um in the
+  base.
+- The configuration and map wires run from the strip's centre to every
+  partition's pins, at most about 60 um plus the half band, against up to
+  about 170 um in the base.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the south-west corner (3.2, 0), runs up the west
+column into the strip and along the strip to its centre (128.2, 128.3),
+and from there the tree reaches the four partition clock pins, two on
+each side of the strip at (82.9, 159.0), (173.4, 159.0), (82.9, 97.5)
+and (173.4, 97.5). By Manhattan distance the farthest partition pin is
+330 um from the clock pin, against 400 um in the base, and every pin is
+about 250 um from the pin through the centre plus 75 um to its partition.
+The budgets stay as the base's: 350 ps to a partition pin and 250 ps
+inside the partition, every sink within 600 ps (700 ps through the
+divider), skew within 100 ps measured flat, and 80 ps of slew at every
+pin of the tree at every corner. The partition clock pins are delayed by
+buffers as in the base until the partitions' registers arrive with the
+top's own, and the queue RAMs are aimed at the registers' mean.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is the base's (rails on M1 and M2, M5 and M6 pairs at 5.4 um,
+M7 at 5.4 um, M8 and M9 at 6.25 um, the partitions reached on their M6
+straps through M7, and the queue RAMs' own M5 to M7 straps). The bumps
+keep the 50 um pitch, centred on the die: five columns and five rows at
+x and y = 28.1, 78.1, 128.1, 178.1 and 228.1 um (about), VDD and VSS
+alternating, 13 of one net and 12 of the other. The base has 8 x 3 bumps
+on a die of 403.8 x 163.1 um. Every point of the core is within about
+35 um of a bump of each net in both layouts, and the queue RAMs, which
+drew the base's worst drop from the die's south-east corner, now stand
+about 20 um east of a bump column at mid-height. We therefore expect the
+top's drop at or below the base's 2.17 / 2.38% at 1.0 / 1.1 GHz, within
+the top's 2.5% share. The drop is read at full rate by the sign-off.
+
+Partition boundary
+~~~~~~~~~~~~~~~~~~
+
+The partition's port budgets and hold minima are locked with it (section
+"Partition port budgets"): the top's side of a boundary path keeps 60% of
+the period (600 / 545 ps), and every input must arrive no earlier than
+its class's minimum (pixel -4 ps, map 15 ps, configuration 20 ps, reset
+25 ps, scan 0) at both grades and corners. The derivative's top must meet
+them as the base's does, with the same launch units under the partition
+pins, and the flat check reads them on the derivative's layout. Shorter
+wires can only bring an input earlier, so the hold repair at the top
+covers what the new placement takes away.
+
+What must be measured
+~~~~~~~~~~~~~~~~~~~~~
+
+The arrangement is judged at global placement and global route before
+any detailed route: the congestion map, the spine's wire length, the
+partition port paths against their budgets, and the layout picture. The
+gains above (a shorter spine and a shorter clock reach to the farthest
+partition) are estimates until those runs measure them.
