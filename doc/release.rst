@@ -97,6 +97,95 @@ partition has +122.4 / +31.4 ps of setup and +5.5 ps of hold, 44.95 /
 revisions at both grades (12 passed, 0 failed each), with the rounding top's GDS equal to the base's outside the partition and only the free masks changed, and ``make handoff`` and ``make
 correlation-LEVEL`` at both grades ran on the release build.
 
+Release 1.4 against 1.5 by group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table adds to the one above. The 1.4 figures come from its release
+sign-off (commit 88a8304, run record "Release 1.4 sign-off") and ``make
+power-breakdown`` on it, all over the whole workload run. The 1.5 figures
+come from the sign-off runs recorded on the build of commit 3462dda, whose
+final DEFs equal the release build's: ``make power-breakdown`` on them in
+the full-rate window, ``make power-whole-run`` on the same layouts over the
+whole run, ``make checks`` and ``make cell-breakdown`` (run records
+"Full-rate power breakdown" and "Release 1.5 sign-off"). The top's window
+groups are its own cells beside the four partitions.
+
+======================================================== =================== ============================== =================== ====================
+figure, 1.0 / 1.1 GHz                                    tap_group 1.4       tap_group 1.5                  torus_nme 1.4       torus_nme 1.5
+======================================================== =================== ============================== =================== ====================
+window: four partitions, mW                                                                                                     179.66 / 197.42
+window: RAMs, Liberty clock pins, mW                                         21.52 / 23.67                                      1.04 / 1.15
+window: RAMs, stated power and other pins, mW                                12.08 / 13.29                                      6.01 / 6.61
+window: clock tree, clock gates, register clock pins, mW                     6.65 / 7.31                                        4.29 / 4.72
+window: registers, other, mW                                                 1.63 / 1.79                                        0.81 / 0.89
+window: logic of synthesis, mW                                               2.19 / 2.41                                        0.72 / 0.80
+window: cells added by the layout, mW                                        0.30 / 0.32                                        1.17 / 1.29
+window: leakage, mW                                                          0.56                                               0.29
+setup repair buffers and gates                           767                 860                            2,307               2,434
+flat timing, setup and hold, ps                                                                             +81.3 / +26.3, +5.1 +107.5 / +31.3, +5.2
+rounding revision: spares used                           82 of 608           81 of 608                      none                none
+rounding revision: nets routed again                     278 (none released) 294 (three held nets released) none                none
+rounding revision: masks changed                         V1 to V3, M2 to M4  V1 to V3, M2 to M4             V1 to V3, M2 to M4  V1 to V3, M2 to M4
+rounding revision: setup slack, ps                       +123.4 / +32.4      +122.4 / +31.4                 +97.5 / +42.5       +105.9 / +50.9
+======================================================== =================== ============================== =================== ====================
+
+Release 1.4's flat timing is that of the check before its correction.
+The full-rate window draws 2.4 times the whole run's power in the
+partition, where every map RAM reads and writes on every edge, so the RAM
+clock gates of release 1.4 stay open throughout the window. The new M5
+pairs stand inside the east row ends beside the RAMs, where the RAMs'
+clock buffers stood at the end of one-sided rails (run record "IR drop at
+full rate"). The top's drop of 2.17 / 2.38% is taken at the partitions'
+pins, with the upper grid unchanged. The lower input hold minima of the
+partition added 75 hold buffers to it and leave the pixel inputs 5.7 ps
+of room. The design has 16 registers from the west port to the queue and
+5 cycles from map read to write-back, against the specification's 16 and
+at most 8 cycles.
+
+Placed cells by origin
+~~~~~~~~~~~~~~~~~~~~~~
+
+The classes are those of the run record "Placed cells by origin", counted
+by ``make cell-breakdown`` on the recorded build of 3462dda, whose final
+DEFs equal the release build's. The specification plans about 106,000
+placed cells in all. Taps, end caps, fill and decap are not placed cells.
+
+===================================== ============== ========= =======
+cells                                 tap_group (x4) torus_nme all
+===================================== ============== ========= =======
+synthesized registers and clock gates 3,703          3,065     17,877
+synthesized gates                     15,324         7,319     68,615
+port buffers                          325            552       1,852
+tie cells split by repair             0              131       131
+scan-enable buffers                   101            90        494
+design-rule repair buffers            1              93        97
+setup repair buffers and gates        860            2,434     5,874
+hold buffers                          424            1,543     3,239
+clock tree buffers                    211            213       1,057
+spare cells and their ties            822            1,470     4,758
+placed cells                          21,771         16,910    103,994
+===================================== ============== ========= =======
+
+What is closed
+~~~~~~~~~~~~~~
+
+- Power and static IR drop at full rate. The testbench marks the learning
+  scan's full-rate stretch, the sign-off reads power and drop there, and
+  the power is broken down by group with each gate's duty in the window
+  (run record "Full-rate power breakdown"). The partition's grid got an M5
+  pair inside each row end beside a RAM and a denser RAM grid, which took
+  its drop from 0.59 / 0.64% to 0.27 / 0.30% at full rate, and the final
+  stage narrows the grid vias onto the RAM pins that the top's DRC flagged
+  (run record "IR drop at full rate"). IR drop maps of both levels at both
+  grades (``make drop-maps``).
+- The flat timing check counts the top's port budgets from the top's own
+  reference register, as the top's sign-off does (run record "Flat timing
+  against the top's sign-off"). The top's setup drop of release 1.4 was
+  traced to a logic rebuild in release 1.3, not a regression (run record
+  "Top setup between releases 1.3 and 1.4").
+- The partition's input hold minima leave 5 ps of room over minimum plus
+  margin by rule.
+
 What is open
 ~~~~~~~~~~~~
 
@@ -215,6 +304,32 @@ with the rounding top's GDS equal to the base's outside the partition and
 only the free masks changed. ``make handoff`` and ``make correlation-LEVEL``
 at both grades ran on the release build.
 
+What is closed
+~~~~~~~~~~~~~~
+
+- RTL: since the freeze at commit 8bf24f6 only the RAM wrapper changed,
+  for power, with its gate's test enable wired in the partition and the
+  queue (doc/restructuring.rst).
+- Power within the release 1.4 goals at both grades and levels. The
+  power of release 1.3 was broken down by group on the sign-off's own
+  workload (``make power-breakdown``, run record "Power breakdown of release
+  1.3"), the recovery plan was reviewed with every finding and what covers
+  it in the design review, and a clock gate in front of every RAM took
+  the partition from 36.83 to 18.42 mW and the top from 174.96 to
+  90.87 mW at 1.0 GHz (run record "Power recovery"). A test of the RAM
+  wrapper shows that no clock edge reaches a macro with both enables low,
+  and fails on the ungated wrapper.
+- The top's hold buffers traced by cause: 1,841 of release 1.3's 2,110
+  served the pixel inputs and their locked 0 ps minimum, and the rise
+  from 1,424 came from the ingress clock, the repair's cell choice and
+  rounding (run record "Hold buffers at the top").
+- The partition's hold minima hold on the build itself: the flat timing
+  check fails where an input class arrives inside its minimum plus the
+  22 ps margin, and the minima were lowered by the rule.
+- The rounding patch script maps a correct patch when timing repair made
+  a carry a second time inside a load, or stops naming the carry (run
+  record "Rounding patch on near-identical bases").
+
 What is open
 ~~~~~~~~~~~~
 
@@ -326,6 +441,33 @@ both revisions at both grades (12 passed, 0 failed each), with the
 rounding top's GDS equal to the base's outside the partition and only the
 free masks changed.
 
+What is closed
+~~~~~~~~~~~~~~
+
+- Two speed grades of one layout: every level and revision is built at
+  1.1 GHz and signed off at 1.0 and 1.1 GHz (eight configurations). The
+  constraints of both grades come from one source (``constraints/grades.tcl``),
+  and the project's timing checks run at both grades. The 1.2 layouts
+  were timed at 0.909 ns first (run record "Speed grades: trial of the 1.2
+  layouts at 0.909 ns"), the closure plan was reviewed with every finding
+  and what covers it in the design review, and each closure step is in the
+  run record "Speed grades: closure".
+- The flow's final timing against the sign-off's, endpoint by endpoint
+  (``make correlation-LEVEL``, at both grades): within 0.2 ps in the
+  partition and 1.5 ps at the top at every register endpoint among the 20
+  worst of each mode, corner and check on the release build.
+- A loop margin in the partition's setup repair, so that the rounding
+  revision's spares fit on the update loops at 1.1 GHz (run record
+  "Rounding revision at 1.1 GHz"), and a held ECO route that releases a
+  held neighbour on M2 to M4 where the router cannot close around it.
+- The top's power grid for the 1.1 GHz current (run record "Static IR
+  drop at 1.1 GHz"), and RAMs placed so that an M5 track lies on their
+  pins whatever the core's size.
+- The placement stage's repair changes only the paths under its aim, so
+  its outcome follows from its inputs (run record "Placement repair:
+  outcome from its inputs").
+- Hand-off views with the functional SDC once for each speed grade.
+
 What is open
 ~~~~~~~~~~~~
 
@@ -418,6 +560,24 @@ had stopped on the spare flops' unclocked pins), with the rounding top's
 GDS equal to the base's outside the partition and only the free masks
 changed.
 
+What is closed
+~~~~~~~~~~~~~~
+
+- Spare cells in the base revision at both levels: targeted sets beside
+  each pipeline's update loops and generic clusters on a grid, inserted by
+  a stage of their own after global placement (specification, "Spare
+  cells", reviewed with every finding and what covers it in the design
+  review).
+- The rounding revision as a metal-only ECO on the routed partition: the
+  patch found in the base netlist by simulation, mapped onto spares of
+  its function, the connections changed with no cell added, removed,
+  moved or resized, the changed nets routed on M2 to M4 with every other
+  wire held, and proved equal to the patched RTL. The stage stops when a
+  cell finds no spare within reach or the change exceeds 250 spares, and
+  the masks that change are compared at both levels (``make eco-masks``).
+- A testbench of the partition at its own ports, which catches the five
+  map-port mutants that the top's bench let survive.
+
 What is open
 ~~~~~~~~~~~~
 
@@ -501,6 +661,17 @@ partition and moved none, against a budget of 250. The project's own
 checks passed on both revisions (9 passed, 0 failed on the base revision and
 9 passed, 0 failed, and the rounding top's GDS equal to the base's outside the partition on the rounding revision).
 
+What is closed
+~~~~~~~~~~~~~~
+
+- The specification's partition port budgets, and constraints with the
+  partition's minimum input delays derived from flat timing.
+- The flow with scan chains stitched by clock net, clock trees with RAM
+  clocks aimed by arrival, and a post-route stage that repairs on the
+  sign-off's own extraction in both modes.
+- The flow's final timing set against the sign-off's, endpoint by
+  endpoint (``make correlation-LEVEL``).
+
 What is open
 ~~~~~~~~~~~~
 
@@ -562,6 +733,31 @@ SLVT), against a budget of 250.
 
 The project's own checks: 9 passed, 0 failed on the base revision and
 9 passed, 0 failed, with the rounding top's GDS equal to the base's outside the partition on the rounding revision.
+
+What is closed
+~~~~~~~~~~~~~~
+
+- Specification (with the rounding revision), interface note, review
+  tables of the plan and of the ECO plan, integration notes, reference
+  model and the two Murphi models.
+- RTL of every unit at full size, frozen at commit 8bf24f6. The rounding
+  revision is ``eco/rounding.patch``, applied to a copy
+  (doc/restructuring.rst).
+- A testbench written from the specification: twelve runs that pass in
+  both simulators and both revisions. The quiet run ends with the drift
+  test, which shows the bias that the rounding removes (a climbing bin
+  mean stalls at 1/256 of its target of 1 in the base revision and at
+  129/256 with rounding, within half an LSB).
+- Constraints by level and mode, with a clock-path slew limit of 80 ps.
+  The flow from synthesis to GDS with scan, clock trees, top placement
+  guided along the data flow, partition views per corner, the GDS merge
+  and a power grid fed at modelled bumps.
+- The project's own checks on both revisions: scan shift through all 20
+  chains, the four-state reset check, flat timing, utilization, SLVT share,
+  channels, clock insertion and skew, clock-path slew at every tree pin,
+  and the rounding top's GDS against the base's outside the partition.
+- Hand-off views of both levels and revisions (``make handoff``, the
+  integration notes).
 
 What is open
 ~~~~~~~~~~~~
