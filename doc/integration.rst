@@ -92,8 +92,25 @@ supply current at 0.7 V      64.2 mA      70.5 mA      277.1 mA     304.5 mA
 static drop, worst net       0.27%        0.30%        2.17%        2.38%
 ============================ ============ ============ ============ ============
 
-The top's figures include its four partitions. Each RAM's figure rests on
-its stated power and typical-only view, so every total is an estimate.
+The top's figures include its four partitions. Each RAM's share of them
+has two parts. The sign-off adds the specification's stated power of every
+RAM (3.0 mW at 1.0 GHz, 3.3 mW at 1.1 GHz) to the pin power of the
+typical-only Liberty view that stands in for the macro, and at full rate
+that view puts 21.5 mW on the clock pins of each partition's four map RAMs
+at 1.0 GHz. By group, in mW at 1.0 / 1.1 GHz (run record "Full-rate power
+breakdown"):
+
+======================================= ============= ===================
+group                                   tap_group     torus_nme own cells
+======================================= ============= ===================
+RAMs, Liberty clock pins                21.52 / 23.67 1.04 / 1.15
+RAMs, stated power and other pins       12.08 / 13.29 6.01 / 6.61
+======================================= ============= ===================
+
+The top's own cells hold its two queue RAMs. A chip power estimate should
+put the real macro's figure in place of both rows, and every total above
+is an estimate until then.
+
 The step between a stopped engine and one running at full rate was not
 measured, because the bench has no stretch with the engine stopped and
 the host quiet. Over the bench's whole workload (about 14% of cycles with
