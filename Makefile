@@ -13,6 +13,17 @@ KIT_SETTINGS := flow/settings/kit.tcl
 GRADES := standard fast
 export GRADE ?= fast
 GRADE_SOURCE := constraints/grades.tcl
+
+# OUTLINES
+# The top has two layouts of one netlist: the 2.5:1 row of the release
+# (torus_nme) and the square derivative (torus_nme_2x2). TOP_LAYOUT names
+# the top's settings, floorplan and sign-off configurations. The derivative
+# is built in a folder of its own (section "Square derivative" below).
+TOP_LAYOUT ?= torus_nme
+layout_name = $(if $(filter torus_nme,$(1)),$(TOP_LAYOUT),$(1))
+PARTITION_ROWS := $(if $(filter torus_nme_2x2,$(TOP_LAYOUT)),2,1)
+# Sign-off runs stand in build/signoff whatever the build folder.
+SIGNOFF_RUNS := build/signoff
 include tools/tools.mk
 
 kit_value = $(shell printf 'source $(KIT_SETTINGS)\nputs [concat $(1)]\n' | tclsh)
@@ -104,11 +115,12 @@ signoff_grades = mkdir -p $(BUILD)/signoff_logs; \
 # Each stage reads the previous stage's database and writes its own, with a
 # DEF and a netlist beside it, so a change restarts the flow where it lands.
 # $(call stage_environment,LEVEL,MODE), in functional mode unless MODE is given.
-stage_environment = FLOW_DIR=flow KIT_SETTINGS=$(KIT_SETTINGS) LEVEL=$(1) LEVEL_SETTINGS=flow/settings/$(1).tcl \
+stage_environment = FLOW_DIR=flow KIT_SETTINGS=$(KIT_SETTINGS) LEVEL=$(1) LAYOUT=$(call layout_name,$(1)) \
+	LEVEL_SETTINGS=flow/settings/$(call layout_name,$(1)).tcl \
 	SDC=constraints/$(1)_$(or $(2),func).sdc
 
 define stage_rule
-$(BUILD)/$(1)/$(3)_$(2).odb: $(4) flow/$(2).tcl flow/open.tcl flow/loop_margin.tcl flow/save.tcl flow/settings/$(1).tcl $(KIT_SETTINGS) constraints/$(1)_func.sdc $(GRADE_SOURCE) $$($(1)_VIEWS)
+$(BUILD)/$(1)/$(3)_$(2).odb: $(4) flow/$(2).tcl flow/open.tcl flow/loop_margin.tcl flow/save.tcl flow/settings/$(call layout_name,$(1)).tcl $(KIT_SETTINGS) constraints/$(1)_func.sdc $(GRADE_SOURCE) $$($(1)_VIEWS)
 	$$(call stage_environment,$(1)) SPARE_ANCHORS=$$($(1)_SPARE_ANCHORS) STAGE_IN=$(4) STAGE_OUT=$(BUILD)/$(1)/$(3)_$(2) \
 		$$(call layout,flow/$(2).tcl,$(BUILD)/$(1)/$(3)_$(2).log)
 
@@ -118,7 +130,7 @@ endef
 # From the clock tree on, each stage reads both corners and may be stopped
 # after its time, in seconds.
 define routed_stage_rule
-$(BUILD)/$(1)/$(3)_$(2).odb: $(4) flow/$(2).tcl $(5) flow/open_corners.tcl flow/loop_margin.tcl flow/save.tcl flow/settings/$(1).tcl $(KIT_SETTINGS) constraints/$(1)_func.sdc $(GRADE_SOURCE) $$($(1)_VIEWS)
+$(BUILD)/$(1)/$(3)_$(2).odb: $(4) flow/$(2).tcl $(5) flow/open_corners.tcl flow/loop_margin.tcl flow/save.tcl flow/settings/$(call layout_name,$(1)).tcl $(KIT_SETTINGS) constraints/$(1)_func.sdc $(GRADE_SOURCE) $$($(1)_VIEWS)
 	$$(call stage_environment,$(1)) $(6) STAGE_IN=$(4) STAGE_OUT=$(BUILD)/$(1)/$(3)_$(2) \
 		$$(call layout_within,flow/$(2).tcl,$(BUILD)/$(1)/$(3)_$(2).log,$(7))
 
@@ -128,11 +140,11 @@ endef
 
 define level_stages
 $(call stage_rule,$(1),floorplan,1,$(BUILD)/$(1)/synth/$(1).v)
-$(BUILD)/$(1)/1_floorplan.odb: $(wildcard flow/floorplan_$(1).tcl)
+$(BUILD)/$(1)/1_floorplan.odb: $(wildcard flow/floorplan_$(call layout_name,$(1)).tcl)
 $(call stage_rule,$(1),power_grid,2,$(BUILD)/$(1)/1_floorplan.odb)
 $(call stage_rule,$(1),scan_swap,3,$(BUILD)/$(1)/2_power_grid.odb)
 $(call stage_rule,$(1),global_place,4,$(BUILD)/$(1)/3_scan_swap.odb)
-$(BUILD)/$(1)/4_global_place.odb: $(wildcard flow/global_place_$(1).tcl)
+$(BUILD)/$(1)/4_global_place.odb: $(wildcard flow/global_place_$(call layout_name,$(1)).tcl flow/regions.tcl)
 $(call stage_rule,$(1),spares,5,$(BUILD)/$(1)/4_global_place.odb)
 $(BUILD)/$(1)/5_spares.odb: $$($(1)_SPARE_ANCHORS)
 $(call stage_rule,$(1),scan_stitch,6,$(BUILD)/$(1)/5_spares.odb)
@@ -151,7 +163,7 @@ $(BUILD)/$(1)/%.spef: $(BUILD)/$(1)/%.odb flow/extract.tcl $(KIT_SETTINGS) $$($(
 $(call routed_stage_rule,$(1),post_route,11,$(BUILD)/$(1)/10_detailed_route.odb,$(BUILD)/$(1)/10_detailed_route.spef,CLOCK_TREE_BUILT=1 STAGE_SPEF=$(BUILD)/$(1)/10_detailed_route.spef,1800)
 
 $(BUILD)/$(1)/12_shift_hold.odb: $(BUILD)/$(1)/11_post_route.odb $(BUILD)/$(1)/11_post_route.spef flow/post_route.tcl flow/open_corners.tcl flow/save.tcl \
-		flow/settings/$(1).tcl $(KIT_SETTINGS) constraints/$(1)_shift.sdc $(GRADE_SOURCE) $$($(1)_VIEWS)
+		flow/settings/$(call layout_name,$(1)).tcl $(KIT_SETTINGS) constraints/$(1)_shift.sdc $(GRADE_SOURCE) $$($(1)_VIEWS)
 	$$(call stage_environment,$(1),shift) CLOCK_TREE_BUILT=1 REPAIR_MODE=shift STAGE_IN=$(BUILD)/$(1)/11_post_route.odb \
 		STAGE_SPEF=$(BUILD)/$(1)/11_post_route.spef STAGE_OUT=$(BUILD)/$(1)/12_shift_hold \
 		$$(call layout_within,flow/post_route.tcl,$(BUILD)/$(1)/12_shift_hold.log,1800)
@@ -159,7 +171,7 @@ $(BUILD)/$(1)/12_shift_hold.odb: $(BUILD)/$(1)/11_post_route.odb $(BUILD)/$(1)/1
 # FINAL LAYOUT
 # Timing on the extraction at both corners, the final database, DEF,
 # netlist, SPEF and SDC, and the GDS with every cell's layout merged in.
-$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/12_shift_hold.odb $(BUILD)/$(1)/12_shift_hold.spef flow/final.tcl flow/open_corners.tcl flow/settings/$(1).tcl $(KIT_SETTINGS) $$($(1)_VIEWS)
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/12_shift_hold.odb $(BUILD)/$(1)/12_shift_hold.spef flow/final.tcl flow/open_corners.tcl flow/settings/$(call layout_name,$(1)).tcl $(KIT_SETTINGS) $$($(1)_VIEWS)
 	$$(call stage_environment,$(1)) CLOCK_TREE_BUILT=1 STAGE_IN=$$< STAGE_SPEF=$(BUILD)/$(1)/12_shift_hold.spef FINAL=$(BUILD)/$(1)/final/$(1) \
 		$$(call layout_within,flow/final.tcl,$(BUILD)/$(1)/13_final.log,900)
 	$$(call check_layout_log,$(foreach stage,8_clock_tree 9_global_route 10_detailed_route 11_post_route 12_shift_hold 13_final,$(BUILD)/$(1)/$(stage).log))
@@ -180,13 +192,13 @@ gds-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final.png
 # A whole sign-off run of the level at one grade, which empties its own
 # folder first, and both grades' runs, side by side unless they record.
 signoff-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final.png
-	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(call layout_name,$(1)).toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-$(1)-fast: $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final.png $(GRADE_DESIGNS)
-	signoff run signoff/$(1)_fast.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(call layout_name,$(1))_fast.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-grades-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final.png $(GRADE_DESIGNS)
-	$$(call signoff_grades,$(1))
+	$$(call signoff_grades,$(call layout_name,$(1)))
 
 # REPORTS AND PICTURE
 $(BUILD)/$(1)/reports/summary.txt: $(BUILD)/$(1)/7_place.odb flow/reports.tcl
@@ -215,8 +227,8 @@ check-$(1): $(BUILD)/$(1)/6_scan_stitch.odb
 	$$(call check_layout_log,$(BUILD)/$(1)/synth/synth.log $(foreach stage,1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_spares 6_scan_stitch,$(BUILD)/$(1)/$(stage).log))
 	$$(call stage_environment,$(1)) STAGE_IN=$$< \
 		$$(call layout,flow/check_stage.tcl,$(BUILD)/$(1)/check_stage.log) || (tail -20 $(BUILD)/$(1)/check_stage.log; false)
-	python3 scripts/check_floorplan.py --def $(BUILD)/$(1)/6_scan_stitch.def --settings flow/settings/$(1).tcl \
-		--kit $(KIT_SETTINGS) --level $(1)
+	python3 scripts/check_floorplan.py --def $(BUILD)/$(1)/6_scan_stitch.def --settings flow/settings/$(call layout_name,$(1)).tcl \
+		--kit $(KIT_SETTINGS) --level $(call layout_name,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
@@ -230,7 +242,7 @@ TIMING_CORNERS_REPORTED := slow fast
 CORRELATION_SIGNOFF ?=
 # Each grade's reports and sign-off run stand apart (GRADE=standard or fast).
 TIMING_REPORTS = $(BUILD)/$(1)/final/timing/$(GRADE)
-grade_config = $(1)$(if $(filter fast,$(GRADE)),_fast)
+grade_config = $(call layout_name,$(1))$(if $(filter fast,$(GRADE)),_fast)
 
 define timing_report_rule
 $(call TIMING_REPORTS,$(1))/$(2)_$(3)_setup.rpt: $(BUILD)/$(1)/final/$(1).def flow/timing_report.tcl constraints/$(1)_$(2).sdc $(GRADE_SOURCE)
@@ -246,7 +258,7 @@ define correlation_rule
 timing-$(1): $(foreach mode,$(TIMING_MODES_REPORTED),$(foreach corner,$(TIMING_CORNERS_REPORTED),$(call TIMING_REPORTS,$(1))/$(mode)_$(corner)_setup.rpt))
 
 correlation-$(1): timing-$(1) scripts/correlation.py
-	python3 scripts/correlation.py --flow $(call TIMING_REPORTS,$(1)) --signoff $(or $(CORRELATION_SIGNOFF),$(BUILD)/signoff/$(call grade_config,$(1))) \
+	python3 scripts/correlation.py --flow $(call TIMING_REPORTS,$(1)) --signoff $(or $(CORRELATION_SIGNOFF),$(SIGNOFF_RUNS)/$(call grade_config,$(1))) \
 		--level $(1) --out $(BUILD)/$(1)/final/correlation_$(GRADE).txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call correlation_rule,$(level))))
@@ -277,6 +289,12 @@ pictures: $(BUILD)/torus_nme/layout_small.png $(foreach level,$(LEVELS),$(addpre
 		cp $(BUILD)/$$level/clock.png runs/clock_tree_$$level.png; \
 		cp $(BUILD)/$$level/power.png runs/power_grid_$$level.png; \
 	done
+	$(MAKE) derivative-links
+	$(DERIVATIVE_MAKE) $(addprefix $(DERIVATIVE_BUILD)/torus_nme/,layout_small.png final.png clock.png power.png)
+	cp $(DERIVATIVE_BUILD)/torus_nme/layout_small.png runs/layout_small_$(DERIVATIVE).png
+	cp $(DERIVATIVE_BUILD)/torus_nme/final.png runs/units_$(DERIVATIVE).png
+	cp $(DERIVATIVE_BUILD)/torus_nme/clock.png runs/clock_tree_$(DERIVATIVE).png
+	cp $(DERIVATIVE_BUILD)/torus_nme/power.png runs/power_grid_$(DERIVATIVE).png
 
 # CELL BREAKDOWN
 # The placed cells of both final layouts by origin, from the final DEF and
@@ -314,7 +332,7 @@ check-cell-breakdown-case:
 # folder (POWER_BREAKDOWN_SIGNOFF/NAME) and the synthesized netlist and
 # partition abstract of POWER_BREAKDOWN_BUILD, e.g.
 # make power-breakdown POWER_BREAKDOWN_SIGNOFF=/path/build/signoff POWER_BREAKDOWN_BUILD=/path/build
-POWER_BREAKDOWN_SIGNOFF ?= $(BUILD)/signoff
+POWER_BREAKDOWN_SIGNOFF ?= $(SIGNOFF_RUNS)
 POWER_BREAKDOWN_BUILD ?= $(BUILD)
 POWER_BREAKDOWN := $(BUILD)/power_breakdown
 POWER_BREAKDOWN_CONFIGS := tap_group tap_group_fast torus_nme torus_nme_fast
@@ -359,11 +377,12 @@ check-power-breakdown-case:
 # Both supply nets of each base configuration's sign-off IR run
 # (DROP_MAP_SIGNOFF/NAME), side by side on the scale of the level's share
 # of the drop limit, read from its locked limits, and copied into runs/.
-DROP_MAP_SIGNOFF ?= $(BUILD)/signoff
+DROP_MAP_SIGNOFF ?= $(SIGNOFF_RUNS)
 DROP_MAPS := $(BUILD)/drop_maps
-DROP_MAP_CONFIGS := tap_group tap_group_fast torus_nme torus_nme_fast
+DROP_MAP_CONFIGS := tap_group tap_group_fast torus_nme torus_nme_fast torus_nme_2x2 torus_nme_2x2_fast
 tap_group_DROP_MAP_PIXEL := 0.25
 torus_nme_DROP_MAP_PIXEL := 1.0
+torus_nme_2x2_DROP_MAP_PIXEL := 1.0
 drop_limit = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["limits"]["ir_drop_pct"])' signoff/$(1).limits.toml)
 
 # Missing tables are left to the script, which names them.
@@ -492,7 +511,7 @@ partition_handoff = $(foreach partition,$($(2)_BLACKBOXES),HANDOFF_PARTITION=$(H
 # mode at a speed grade, with the grade named in its first lines.
 define handoff_sdc
 $(HANDOFF)/$(1)/$(3)/$(3)_$(4).sdc: $(2)/$(3)/final/$(3).def constraints/$(3)_$(call handoff_mode,$(4)).sdc $(GRADE_SOURCE) \
-		flow/mode_sdc.tcl flow/open_corners.tcl flow/settings/$(3).tcl $(KIT_SETTINGS) $(call partition_views,$(2),$(3))
+		flow/mode_sdc.tcl flow/open_corners.tcl flow/settings/$(call layout_name,$(3)).tcl $(KIT_SETTINGS) $(call partition_views,$(2),$(3))
 	mkdir -p $$(@D) $(HANDOFF)/$(1)/work
 	$$(call stage_environment,$(3),$(call handoff_mode,$(4))) GRADE=$(call handoff_grade,$(4)) $(call partition_environment,$(2),$(3)) \
 		CLOCK_TREE_BUILT=1 STAGE_IN=$(2)/$(3)/final/$(3).odb MODE_SDC=$$@ MODE_NAME=$(call handoff_mode,$(4)) \
@@ -541,7 +560,7 @@ $(call handoff_level,$(1),$(2),torus_nme,$(HANDOFF)/$(1)/work)
 
 # The top's abstract and timing views, made as the partition's are.
 $(addprefix $(HANDOFF)/$(1)/work/torus_nme,.lef $(HANDOFF_CORNERS:%=_%.lib)) &: $(2)/torus_nme/final/torus_nme.def flow/views.tcl \
-		flow/settings/torus_nme.tcl $(KIT_SETTINGS) constraints/torus_nme_func.sdc $(GRADE_SOURCE) $(call partition_views,$(2),torus_nme)
+		flow/settings/$(TOP_LAYOUT).tcl $(KIT_SETTINGS) constraints/torus_nme_func.sdc $(GRADE_SOURCE) $(call partition_views,$(2),torus_nme)
 	mkdir -p $(HANDOFF)/$(1)/work
 	for corner in $(HANDOFF_CORNERS); do \
 		$(call stage_environment,torus_nme) $(call partition_environment,$(2),torus_nme) STAGE_IN=$(2)/torus_nme/final/torus_nme.odb \
@@ -560,6 +579,9 @@ $(eval $(call handoff_rules,eco,$(ECO_BUILD)))
 
 .PHONY: handoff
 handoff: handoff-base handoff-eco
+ifeq ($(TOP_LAYOUT),torus_nme)
+	$(MAKE) derivative-handoff-base derivative-handoff-eco
+endif
 	test -d $(HANDOFF)/$(REVISION)
 	ln -sfn $(REVISION) $(HANDOFF)/chip
 
@@ -595,6 +617,7 @@ ci-equivalence: $(EQUIVALENCE_DIR)/proved
 ci-early: $(BUILD)/tap_group/6_scan_stitch.odb $(BUILD)/torus_nme/synth/torus_nme.v
 	signoff run signoff/tap_group.toml --early $(BUILD)/tap_group/6_scan_stitch.def
 	signoff run signoff/torus_nme.toml --early $(BUILD)/torus_nme/synth/torus_nme.v
+	signoff run signoff/torus_nme_2x2.toml --early $(BUILD)/torus_nme/synth/torus_nme.v
 
 # Function checks of both levels side by side, each in its own out folder.
 # The rounding revision's bench and coverage run on its patched copy.
@@ -842,19 +865,19 @@ signoff-eco-tap_group: $(ECO_SOURCE)/patched $(ECO_PARTITION)/synth/tap_group.v 
 	signoff run signoff/tap_group_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-eco-torus_nme: $(ECO_SOURCE)/patched $(ECO_TOP)/final/torus_nme.gds
-	signoff run signoff/torus_nme_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(TOP_LAYOUT)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-eco-tap_group-fast: $(ECO_SOURCE)/patched $(ECO_PARTITION)/synth/tap_group.v $(ECO_PARTITION)/final/tap_group.gds $(ECO_PARTITION)/final.png $(ECO_GRADE_DESIGNS)
 	signoff run signoff/tap_group_eco_fast.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-eco-torus_nme-fast: $(ECO_SOURCE)/patched $(ECO_TOP)/final/torus_nme.gds $(ECO_GRADE_DESIGNS)
-	signoff run signoff/torus_nme_eco_fast.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(TOP_LAYOUT)_eco_fast.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-grades-eco-tap_group: $(ECO_SOURCE)/patched $(ECO_PARTITION)/synth/tap_group.v $(ECO_PARTITION)/final/tap_group.gds $(ECO_PARTITION)/final.png $(ECO_GRADE_DESIGNS)
 	$(call signoff_grades,tap_group_eco)
 
 signoff-grades-eco-torus_nme: $(ECO_SOURCE)/patched $(ECO_TOP)/final/torus_nme.gds $(ECO_GRADE_DESIGNS)
-	$(call signoff_grades,torus_nme_eco)
+	$(call signoff_grades,$(TOP_LAYOUT)_eco)
 
 # The testbench runs on the patched copy.
 eco-bench: $(ECO_SOURCE)/patched
@@ -873,6 +896,9 @@ eco-masks: $(ECO_PARTITION)/final/tap_group.gds $(ECO_TOP)/final/torus_nme.gds s
 	mkdir -p $(ECO)/checks/results
 	$(call gds_layers,$(BUILD)/tap_group/final/tap_group.gds,$(ECO_PARTITION)/final/tap_group.gds,tap_group,$(ECO_FREE_MASKS),$(ECO)/checks/results/masks_tap_group.txt)
 	$(call gds_layers,$(BUILD)/torus_nme/final/torus_nme.gds,$(ECO_TOP)/final/torus_nme.gds,torus_nme,$(ECO_FREE_MASKS),$(ECO)/checks/results/masks_torus_nme.txt)
+ifeq ($(TOP_LAYOUT),torus_nme)
+	$(MAKE) derivative-eco-masks
+endif
 
 eco-checks: $(ECO_PARTITION)/final/tap_group.def $(ECO_TOP)/final/torus_nme.gds
 	mkdir -p $(ECO)/checks/results
@@ -894,18 +920,42 @@ SIGNOFF_LOG := $(BUILD)/signoff.log
 SIGNOFF_ARGS ?=
 .PHONY: signoff power-sources
 signoff:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO) $(SIGNOFF_LOG)
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO) $(DERIVATIVE_BUILD) $(SIGNOFF_LOG)
 	mkdir -p $(BUILD)
 	status=0; \
 	for level in $(LEVELS) eco-tap_group eco-torus_nme; do \
 		$(MAKE) signoff-grades-$$level 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 	done; \
+	for level in torus_nme eco-torus_nme; do \
+		$(MAKE) derivative-signoff-grades-$$level 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+	done; \
 	if [ -f scripts/checks/checks.mk ]; then \
 		$(MAKE) checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 		$(MAKE) eco-checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+		$(MAKE) derivative-checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+		$(MAKE) derivative-eco-checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 	else echo "signoff: scripts/checks/checks.mk is missing, so the project's own checks did not run" | tee -a $(SIGNOFF_LOG); status=1; fi; \
 	grep -E "^SIGNOFF " $(SIGNOFF_LOG); \
 	exit $$status
+
+# SQUARE DERIVATIVE
+# The derivative's layouts stand in DERIVATIVE_BUILD, which links in this
+# build's partition, its rounding revision, the top's synthesis and the
+# grade descriptions, so that the derivative takes them unchanged. Every
+# target runs there as derivative-TARGET, for example
+# make derivative-final-torus_nme or make derivative-checks.
+DERIVATIVE := torus_nme_2x2
+DERIVATIVE_BUILD := $(BUILD)/2x2
+DERIVATIVE_MAKE := $(MAKE) BUILD=$(DERIVATIVE_BUILD) TOP_LAYOUT=$(DERIVATIVE)
+DERIVATIVE_LINKS := tap_group torus_nme/synth eco/tap_group eco/src grades
+
+.PHONY: derivative-links
+derivative-links:
+	mkdir -p $(DERIVATIVE_BUILD)/torus_nme $(DERIVATIVE_BUILD)/eco
+	$(foreach link,$(DERIVATIVE_LINKS),ln -sfn $(abspath $(BUILD)/$(link)) $(DERIVATIVE_BUILD)/$(link);)
+
+derivative-%: derivative-links
+	$(DERIVATIVE_MAKE) $*
 
 # The GDS merge must reject a layout with cells that have no layout: here
 # the SLVT cells, whose library is left out.
@@ -920,7 +970,7 @@ check-gds-case: $(BUILD)/tap_group/final/tap_group.def flow/gds.py
 # between the markers of the supply part, which every configuration of the
 # top includes, is written by this target.
 power-sources: $(BUILD)/torus_nme/2_power_grid.odb flow/bumps.py
-	python3 flow/bumps.py --def $(BUILD)/torus_nme/2_power_grid.def --config signoff/parts/torus_nme_supply.toml
+	python3 flow/bumps.py --def $(BUILD)/torus_nme/2_power_grid.def --config signoff/parts/$(TOP_LAYOUT)_supply.toml
 
 # REFERENCE MODEL
 .PHONY: model ci-model

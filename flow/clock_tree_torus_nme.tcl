@@ -47,8 +47,15 @@ foreach inst [$block getInsts] {
         $clock_pin disconnect
         $clock_pin connect $net
         [$buffer findITerm Y] connect $net
+        # Outside the partition, on the side that its ports face.
         lassign [$clock_pin getAvgXY] found x y
-        $buffer setLocation [expr {$x - [$delay_master getWidth] / 2}] [expr {$y - int(2 * $macro_halo * $dbu)}]
+        set offset [expr {int(2 * $macro_halo * $dbu)}]
+        if {[$inst getOrient] eq "MX"} {
+            set y [expr {$y + $offset}]
+        } else {
+            set y [expr {$y - $offset}]
+        }
+        $buffer setLocation [expr {$x - [$delay_master getWidth] / 2}] $y
         $buffer setPlacementStatus PLACED
         incr delay_index
     }

@@ -93,6 +93,11 @@ proc ram_x_on_track {x side master} {
     return [expr {$moved / double($dbu)}]
 }
 
-source $::env(FLOW_DIR)/floorplan_$level.tcl
+# The level's layout: the top has the base row and the square derivative.
+set layout $level
+if {[info exists ::env(LAYOUT)]} {
+    set layout $::env(LAYOUT)
+}
+source $::env(FLOW_DIR)/floorplan_$layout.tcl
 
 source $::env(FLOW_DIR)/save.tcl

@@ -2,7 +2,11 @@ source $::env(FLOW_DIR)/open.tcl
 set_dont_use $dont_use_cells
 
 # REGIONS OF THE LEVEL
-set regions_script $::env(FLOW_DIR)/global_place_$level.tcl
+set layout $level
+if {[info exists ::env(LAYOUT)]} {
+    set layout $::env(LAYOUT)
+}
+set regions_script $::env(FLOW_DIR)/global_place_$layout.tcl
 if {[file exists $regions_script]} {
     source $regions_script
 }

@@ -12,7 +12,9 @@ M5_PITCH_UM = 0.048
 TARGETS = {
     "tap_group": {"utilization": 0.54, "top_layer": "M6", "supply_layer": "M6", "chains": 4},
     "torus_nme": {"utilization": 0.52, "top_layer": "M7", "supply_layer": "M9", "chains": 4,
-                  "aspect": 2.5, "channel_max_um": 12.0},
+                  "aspect": (2.25, 2.75), "rows": {"north": "N"}, "channel_max_um": 12.0},
+    "torus_nme_2x2": {"utilization": 0.52, "top_layer": "M7", "supply_layer": "M9", "chains": 4,
+                      "aspect": (0.9, 1.1), "rows": {"north": "N", "south": "FS"}, "channel_max_um": 12.0},
 }
 SCAN_FLOP = re.compile(r"^SDFH")
 
@@ -174,7 +176,12 @@ def main():
             faults.append("macro %s is %s, not fixed" % (name, status))
         if lx < core_lx or ly < core_ly or ux > core_ux or uy > core_uy:
             faults.append("macro %s lies outside the core" % name)
-        if master != settings["ram_master"] or args.level != "tap_group":
+        if master != settings["ram_master"]:
+            continue
+        if args.level != "tap_group":
+            # The queue RAMs stand flush with the core's east edge, pins west.
+            if orient != "N" or not 0 <= core_ux - ux < flush:
+                faults.append("queue RAM %s is %s ending at x %.3f; it must be N and flush at %.3f" % (name, orient, ux / dbu, core_ux / dbu))
             continue
         ram_count += 1
         west = (lx + ux) / 2 < middle
@@ -185,26 +192,40 @@ def main():
     if args.level == "tap_group" and ram_count == 0:
         faults.append("no RAM of master %s" % settings["ram_master"])
 
-    # PARTITION ROW AND OUTLINE
-    # The partitions stand in one row flush with the core's north edge, with
-    # channels no wider than the specification allows.
+    # PARTITION ROWS AND OUTLINE
+    # The partitions stand in rows flush with the core's north edge and, in
+    # the square derivative, its south edge, each row in its own orientation,
+    # with channels no wider than the specification allows.
     if "aspect" in target:
         aspect = (die[2] - die[0]) / float(die[3] - die[1])
-        figures["outline_aspect"] = round(aspect, 2)
-        if abs(aspect - target["aspect"]) > 0.1 * target["aspect"]:
-            faults.append("outline is %.2f:1, not about %.1f:1" % (aspect, target["aspect"]))
-        row = sorted((lx, ly, ux, uy, name) for name, (master, _, lx, ly, ux, uy, _) in macros.items()
-                     if master == settings.get("partition_master"))
-        if not row:
+        figures["outline_aspect"] = round(aspect, 3)
+        lowest, highest = target["aspect"]
+        if not lowest <= aspect <= highest:
+            faults.append("outline is %.3f:1, outside %.2f to %.2f" % (aspect, lowest, highest))
+        placed = sorted((lx, ly, ux, uy, name, orient) for name, (master, _, lx, ly, ux, uy, orient) in macros.items()
+                        if master == settings.get("partition_master"))
+        if not placed:
             faults.append("no partition of master %s" % settings.get("partition_master"))
-        for lx, ly, ux, uy, name in row:
-            if uy != core_uy:
-                faults.append("partition %s does not reach the core's north edge" % name)
-        channels = [(right[0] - left[2]) / dbu for left, right in zip(row, row[1:])]
+        rows = {side: [] for side in target["rows"]}
+        for lx, ly, ux, uy, name, orient in placed:
+            side = "north" if uy == core_uy else "south" if ly == core_ly else None
+            if side not in rows:
+                faults.append("partition %s reaches no core edge that has a row (%s)" % (name, ", ".join(sorted(rows))))
+                continue
+            if orient != target["rows"][side]:
+                faults.append("partition %s in the %s row is %s, not %s" % (name, side, orient, target["rows"][side]))
+            rows[side].append((lx, ly, ux, uy, name))
+        channels = []
+        for side in sorted(rows):
+            if not rows[side]:
+                faults.append("the %s row has no partition" % side)
+            channels += [(right[0] - left[2]) / dbu for left, right in zip(rows[side], rows[side][1:])]
         figures["channels_um"] = [round(channel, 2) for channel in channels]
         for channel in channels:
             if channel > target["channel_max_um"]:
                 faults.append("a channel of %.2f um is wider than %.0f um" % (channel, target["channel_max_um"]))
+            if channel < 0:
+                faults.append("two partitions of a row overlap by %.2f um" % -channel)
     intruders = 0
     for name, (master, status, x, y, orient) in design["components"].items():
         if name in macros or master not in sizes:

@@ -214,7 +214,7 @@ check-slvt: $(call check_file,tap_group,def) $(call check_file,torus_nme,def) sc
 check-channels: $(call check_file,torus_nme,def) scripts/checks/targets.py
 	mkdir -p $(RESULTS)
 	$(call targets,channels) --def $(call check_file,torus_nme,def) --partition tap_group \
-		--count $(PARTITION_COPIES) --limit 12
+		--count $(PARTITION_COPIES) --rows $(PARTITION_ROWS) --limit 12
 
 FUNCTIONAL_RUNS := $(TIMING)/func_slow $(TIMING)/func_fast
 

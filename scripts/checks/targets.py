@@ -191,18 +191,26 @@ def check_channels(args, cells, sites):
     lines = []
     if len(placed) != args.count:
         faults.append("%d placements of %s, the specification's count is %d" % (len(placed), args.partition, args.count))
-    placed.sort()
+    rows = {}
+    for box in placed:
+        rows.setdefault(box[1], []).append(box)
+    if len(rows) != args.rows:
+        faults.append("%d rows of %s, the specification's count is %d" % (len(rows), args.partition, args.rows))
+    bands = sorted((min(box[1] for box in row), max(box[3] for box in row)) for row in rows.values())
+    for lower, upper in zip(bands, bands[1:]):
+        if upper[0] < lower[1]:
+            faults.append("two rows of %s overlap by %.2f um" % (args.partition, (lower[1] - upper[0]) / dbu))
     channels = []
-    for left, right in zip(placed, placed[1:]):
-        width = (right[0] - left[2]) / dbu
-        channels.append(width)
-        lines.append("channel between %s and %s: %.2f um" % (left[4], right[4], width))
-        if width < 0:
-            faults.append("%s and %s overlap by %.2f um" % (left[4], right[4], -width))
-        elif width > args.limit:
-            faults.append("channel between %s and %s is %.2f um, over %.0f um" % (left[4], right[4], width, args.limit))
-        if left[1] != right[1]:
-            faults.append("%s and %s are not in one row" % (left[4], right[4]))
+    for y in sorted(rows):
+        row = sorted(rows[y])
+        for left, right in zip(row, row[1:]):
+            width = (right[0] - left[2]) / dbu
+            channels.append(width)
+            lines.append("channel between %s and %s: %.2f um" % (left[4], right[4], width))
+            if width < 0:
+                faults.append("%s and %s overlap by %.2f um" % (left[4], right[4], -width))
+            elif width > args.limit:
+                faults.append("channel between %s and %s is %.2f um, over %.0f um" % (left[4], right[4], width, args.limit))
     figure = "%.2f um widest (limit %.0f um)" % (max(channels), args.limit) if channels else "no channels"
     return faults, lines, figure
 
@@ -411,6 +419,7 @@ def main():
     parser.add_argument("--partition")
     parser.add_argument("--partition-instance", action="append", default=[])
     parser.add_argument("--count", type=int)
+    parser.add_argument("--rows", type=int, default=1)
     parser.add_argument("--run", action="append", default=[])
     parser.add_argument("--insertion", action="append", default=[])
     parser.add_argument("--skew", type=float)
