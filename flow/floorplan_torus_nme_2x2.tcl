@@ -24,7 +24,7 @@ set channel [expr {round($partition_channel / $site_width) * $site_width}]
 set row_width [expr {2 * $partition_width + $channel}]
 set west_x [expr {$core_lx + round(($core_ux - $core_lx - $row_width) / 2.0 / $site_width) * $site_width}]
 set east_x [expr {$west_x + $partition_width + $channel}]
-set north_y [expr {$core_ly + floor(($core_uy - $partition_height - $core_ly) / $row_height) * $row_height}]
+set north_y [expr {$core_ly + floor(($core_uy - $partition_height - $core_ly) / $row_height + 1e-6) * $row_height}]
 set south_y $core_ly
 foreach name $partitions x [list $west_x $east_x $west_x $east_x] y [list $north_y $north_y $south_y $south_y] \
     orientation {R0 R0 MX MX} {
