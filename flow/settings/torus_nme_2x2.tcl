@@ -10,3 +10,12 @@ set partition_rows 2
 # and scan), never under a partition.
 set pin_sides {pix_* left cfg_phase left cand_* right * bottom}
 set host_pin_span {6.0 40.0}            ;# um from the die's west edge
+
+# POWER GRID
+# Half a pitch off the base's M6 offset. At the base's offset the pair
+# nearest the north partitions' south edge stood 0.57 um outside it, where
+# the partitions' own M7 straps put a second via array on the VSS strap
+# (420 V6 cut-spacing markers after routing). Here that pair lies inside the
+# north partitions and the next one 2.6 um clear of them, and the pairs at
+# the south partitions' edge are as clear.
+set strap_m6 {-width 0.544 -spacing 0.096 -pitch 5.4 -offset 3.213}
