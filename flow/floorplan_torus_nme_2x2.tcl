@@ -32,8 +32,9 @@ foreach name $partitions x [list $west_x $east_x $west_x $east_x] y [list $north
 }
 set strip_south [expr {$south_y + $partition_height}]
 set strip_north $north_y
+set placed [lmap name [lrange $partitions 0 1] {expr {[[[$block findInst $name] getBBox] xMin] / double($dbu)}}]
 puts [format "floorplan: partitions at x %.3f and %.3f, channel %.3f um, strip %.3f to %.3f um" \
-    $west_x $east_x $channel $strip_south $strip_north]
+    {*}$placed [expr {[lindex $placed 1] - [lindex $placed 0] - $partition_width}] $strip_south $strip_north]
 
 # QUEUE RAMS
 # One stack flush with the core's east edge, unmirrored so that the pins face
@@ -43,9 +44,48 @@ set stack_height [expr {2 * $macro_halo}]
 foreach name $rams {
     set stack_height [expr {$stack_height + [[[$block findInst $name] getMaster] getHeight] / double($dbu)}]
 }
+# The RAMs' own grid reaches past their edges and drops a second via array
+# on a core M6 pair that stands just outside an edge (V6 cut spacing). The
+# stack moves by whole rows from the strip's centre until no pair lies
+# between 0.3 um and one halo outside the edge of any RAM.
+proc pairs_clear {edges} {
+    global strap_m6 core_ly
+    set width [dict get $strap_m6 -width]
+    set pitch [dict get $strap_m6 -pitch]
+    set first [expr {$core_ly + [dict get $strap_m6 -offset] - $width / 2.0}]
+    set span [expr {2 * $width + [dict get $strap_m6 -spacing]}]
+    foreach {bottom top} $edges {
+        set below [expr {$first + floor(($bottom - $first) / $pitch) * $pitch + $span}]
+        set above [expr {$first + ceil(($top - $first) / $pitch) * $pitch}]
+        if {$below <= $bottom - 0.3 && $below >= $bottom - 2.16} { return 0 }
+        if {$above >= $top + 0.3 && $above <= $top + 2.16} { return 0 }
+    }
+    return 1
+}
+proc stack_edges {bottom} {
+    global rams block dbu core_ly row_height macro_halo
+    set edges {}
+    foreach name [lsort -dictionary $rams] {
+        set height [expr {[[[$block findInst $name] getMaster] getHeight] / double($dbu)}]
+        lappend edges $bottom [expr {$bottom + $height}]
+        set bottom [expr {$core_ly + ceil(($bottom + $height + 2 * $macro_halo - $core_ly) / $row_height) * $row_height}]
+    }
+    return $edges
+}
 set middle [expr {($strip_south + $strip_north) / 2.0}]
-set y [expr {$core_ly + round(($middle - $stack_height / 2.0 - $core_ly) / $row_height) * $row_height}]
-set ram_bottom $y
+set centred [expr {$core_ly + round(($middle - $stack_height / 2.0 - $core_ly) / $row_height) * $row_height}]
+set y {}
+foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
+    set bottom [expr {$centred + $step * $row_height}]
+    if {[pairs_clear [stack_edges $bottom]]} {
+        set y $bottom
+        break
+    }
+}
+if {$y eq {}} {
+    error "floorplan: no row within ten of the strip's centre keeps the RAM edges clear of the M6 pairs"
+}
+puts [format "floorplan: RAM stack from %.3f um, %d rows off the strip's centre" $y [expr {round(($y - $centred) / $row_height)}]]
 foreach name [lsort -dictionary $rams] {
     set master [[$block findInst $name] getMaster]
     set ram_width [expr {[$master getWidth] / double($dbu)}]
