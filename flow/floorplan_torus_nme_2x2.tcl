@@ -47,9 +47,10 @@ foreach name $rams {
 # The RAMs' own grid reaches past their edges and drops a second via array
 # on a core M6 pair that stands just outside an edge (V6 cut spacing). The
 # stack moves by whole rows from the strip's centre until no pair lies
-# between 0.3 um and one halo outside the edge of any RAM.
+# wholly outside a RAM edge within one halo of it. A pair that overlaps the
+# edge is covered by the RAM's own straps.
 proc pairs_clear {edges} {
-    global strap_m6 core_ly
+    global strap_m6 core_ly macro_halo
     set width [dict get $strap_m6 -width]
     set pitch [dict get $strap_m6 -pitch]
     set first [expr {$core_ly + [dict get $strap_m6 -offset] - $width / 2.0}]
@@ -57,8 +58,8 @@ proc pairs_clear {edges} {
     foreach {bottom top} $edges {
         set below [expr {$first + floor(($bottom - $first) / $pitch) * $pitch + $span}]
         set above [expr {$first + ceil(($top - $first) / $pitch) * $pitch}]
-        if {$below <= $bottom - 0.3 && $below >= $bottom - 2.16} { return 0 }
-        if {$above >= $top + 0.3 && $above <= $top + 2.16} { return 0 }
+        if {$below <= $bottom && $below >= $bottom - $macro_halo} { return 0 }
+        if {$above >= $top && $above <= $top + $macro_halo} { return 0 }
     }
     return 1
 }
