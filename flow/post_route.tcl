@@ -29,7 +29,20 @@ if {$repair_mode eq "func"} {
     repair_design
     repair_setup_with_loop_margin $setup_margin
 }
+# Where the level sets partition_hold_uncertainty, its hold repair also
+# keeps the partitions' inputs above their hold minima plus the flat check's
+# margin, which the partition's timing view does not carry. The repair then
+# sees that uncertainty at the partitions' clock pins.
+set partition_pins {}
+if {[info exists partition_hold_uncertainty]} {
+    set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $partition_master"] -filter "name == clk"]
+    set_clock_uncertainty -hold $partition_hold_uncertainty $partition_pins
+    puts "post_route: hold uncertainty $partition_hold_uncertainty ps at [llength $partition_pins] partition clock pins"
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}$hold_repair_options
+if {$partition_pins ne {}} {
+    unset_clock_uncertainty -hold $partition_pins
+}
 
 set changed {}
 set locked {}

@@ -19,3 +19,12 @@ set host_pin_span {6.0 40.0}            ;# um from the die's west edge
 # north partitions and the next one 2.6 um clear of them, and the pairs at
 # the south partitions' edge are as clear.
 set strap_m6 {-width 0.544 -spacing 0.096 -pitch 5.4 -offset 3.213}
+
+# POST-ROUTE REPAIR
+# The host units stand nearer the partitions than in the base row. On the
+# first build the configuration inputs arrived 10.1 ps inside their minimum
+# plus margin (shift mode, fast corner) while the partition's timing view
+# still gave them 27.8 ps of hold slack, so the view reads about 38 ps more
+# than the flat check. Hold repair therefore sees 40 ps more uncertainty at
+# the partitions' clock pins, which the base row had by wire length.
+set partition_hold_uncertainty 48       ;# ps at the partitions' clock pins, against 8
