@@ -59,7 +59,7 @@ KIT_EMPTY := $(call kit_value,$$empty_layouts)
 # Route of a metal-only change with every other wire held.
 include scripts/eco_route.mk
 
-.PHONY: all ci ci-model ci-flow ci-equivalence ci-early ci-function check-floorplan-case check-log-case
+.PHONY: all ci ci-model ci-flow ci-equivalence ci-early ci-function check-floorplan-case check-derivative-floorplan-case check-log-case
 all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/summary.txt $(BUILD)/$(level)/layout.png)
 
 # SYNTHESIS
@@ -641,6 +641,17 @@ check-floorplan-case:
 	grep -q "FAIL RAM g_tap\[1\].u_map.u_macro in the west stack is N" $(BUILD)/tap_group/floorplan_case.txt
 	! grep -q "check_floorplan: PASS" $(BUILD)/tap_group/floorplan_case.txt
 
+# The floorplan check must reject a square derivative whose south row is not
+# mirrored.
+check-derivative-floorplan-case:
+	mkdir -p $(BUILD)
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan_2x2_unmirrored.def --settings flow/settings/$(DERIVATIVE).tcl \
+		--kit $(KIT_SETTINGS) --level $(DERIVATIVE) --partition-lef tests/cases/checks/tap_group_abstract.lef \
+		> $(BUILD)/derivative_floorplan_case.txt || true
+	cat $(BUILD)/derivative_floorplan_case.txt
+	grep -q "FAIL partition u_group2 in the south row is N, not FS" $(BUILD)/derivative_floorplan_case.txt
+	! grep -q "check_floorplan: PASS" $(BUILD)/derivative_floorplan_case.txt
+
 # The log check must reject a constraint that matches nothing.
 check-log-case:
 	! $(call check_layout_log,tools/logs/unmatched_constraint.log)
@@ -957,6 +968,27 @@ derivative-links:
 derivative-%: derivative-links
 	$(DERIVATIVE_MAKE) $*
 
+# LAYOUT COMPARISON
+# The final tops of both outlines side by side: die, the spine's reach from
+# the pixel pins and its routed wire, routed wire by layer and vias.
+.PHONY: layout-compare check-layout-compare-case
+layout-compare: $(BUILD)/torus_nme/final/torus_nme.def scripts/layout_compare.py
+	$(MAKE) derivative-final-torus_nme
+	python3 scripts/layout_compare.py --layout torus_nme=$(BUILD)/torus_nme/final/torus_nme.def \
+		--layout $(DERIVATIVE)=$(DERIVATIVE_BUILD)/torus_nme/final/torus_nme.def --out $(BUILD)/layout_compare.txt
+
+# The comparison must reject a DEF whose net list is cut short, and measure
+# the small good case in full.
+LAYOUT_COMPARE_CASE := tests/cases/layout_compare
+check-layout-compare-case:
+	mkdir -p $(BUILD)
+	! python3 scripts/layout_compare.py --layout case=$(LAYOUT_COMPARE_CASE)/truncated.def --out $(BUILD)/layout_compare_case.txt \
+		> $(BUILD)/layout_compare_case.log
+	cat $(BUILD)/layout_compare_case.log
+	grep -q "layout_compare: FAIL .*truncated.def: the NETS section is missing or has no end" $(BUILD)/layout_compare_case.log
+	python3 scripts/layout_compare.py --layout case=$(LAYOUT_COMPARE_CASE)/good.def --out $(BUILD)/layout_compare_case.txt \
+		| grep -E "^spine reach from pins, max, um +14.0$$"
+
 # The GDS merge must reject a layout with cells that have no layout: here
 # the SLVT cells, whose library is left out.
 .PHONY: check-gds-case
@@ -985,7 +1017,8 @@ ci:
 	python3 scripts/ci.py --threads 4 --background ci-function \
 		ci-model ci-flow ci-equivalence ci-early ci-eco-patch ci-spare-map check-spare-map-case check-floorplan-case check-log-case check-eco-patch-case check-eco-rebuilt-case \
 		check-scan-case check-reset-x-case check-flat-timing-minima-case check-targets-case check-cell-breakdown-case check-power-breakdown-case \
-		check-ram-gate check-ram-gate-case check-correlation-case check-drc-by-rule-case check-drop-map-case
+		check-ram-gate check-ram-gate-case check-correlation-case check-drc-by-rule-case check-drop-map-case \
+		check-layout-compare-case check-derivative-floorplan-case
 
 # TESTBENCH IN THE SIMULATOR
 # The runs of design.json, four-state, with the project's cell models, then

@@ -729,3 +729,128 @@ base. The review made no runs. Its 23 findings are below: ten faults
      - The gate's enable has ample setup and positive hold.
      - None.
      - Sign-off ``slack`` (clock-gating checks) at both grades.
+
+Square derivative
+-----------------
+
+The physical plan of the square derivative (the specification's section
+"Square derivative", as first written) was reviewed by a reviewer who had
+no part in it and had the requirements and the plan. The cases worked
+through it: area and outline at 52%, the fit of two partitions and a
+channel across the core and of two rows and the strip up it, the RAM stack
+against the strip, the ports by edge against their spans, the tracks of
+every path into the strip, setup and hold across the partition boundary at
+both grades and corners, the AXI4-Lite and ``cand_ready`` budgets along
+their paths, the clock reach and budgets, the bumps and the drop, and the
+mirrored south row. The review ran only the bump rule on drawn straps and
+read release 1.5's build. Its 17 findings are below: five faults (S-F),
+three questions (S-Q) and nine cases that held (S-C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 25 26
+
+   * - #
+     - finding
+     - change
+     - covered by
+   * - S-F1
+     - High. The plan left the partition's hold minima to the top's hold
+       repair, which works against the partition's timing view and stops
+       28 to 40 ps short of the flat check's minimum plus margin. A tree
+       that clocks a tap-off 6 ps earlier than release 1.5 fails the flat
+       check with the view's slack still 28 ps, so the repair adds nothing.
+     - The derivative's hold repair sees 40 ps more uncertainty at the
+       partitions' clock pins. The first clean build had shown the fault:
+       configuration inputs 10.1 ps inside their minimum plus margin (shift
+       mode, fast corner).
+     - Project flat timing check (hold minima) on the derivative at both
+       grades; run record "Square derivative: arrangement and closure".
+   * - S-F2
+     - Medium. The drop was expected to fall because the queue RAMs move,
+       but release 1.5's worst drop is at the partitions (VSS at
+       ``u_group2``, 2.385% at 1.1 GHz), and the plan's 35 um from every
+       point to a bump of each net was wrong.
+     - The expectation is restated on the partitions and VSS: centre lines
+       2.8 to 6.6 um from a bump column and 21.4 to 21.8 um from a VSS
+       bump, VDD current per bump down from 25.4 to 23.4 mA.
+     - Sign-off ``ir`` of the derivative at both grades and both revisions.
+   * - S-F3
+     - Low. The M6 and M7 straps take about 20% of the metal and a quarter
+       of the tracks, not 6% and 10%.
+     - Shares corrected. The spine still uses under a fifth of its tracks.
+     - Global route overflow of the derivative.
+   * - S-F4
+     - Low. Partition x must be a multiple of the 0.048 um M5 pitch for the
+       pins to lie on the top's tracks, so no pair gives a 9.99 um channel.
+     - The plan gives the placed positions, 42.576 and 133.152 (channel
+       10.008 um), which the floorplan's macro placement snaps to.
+     - Project channel check; sign-off ``routing``.
+   * - S-F5
+     - Low. Counts: 44 channel wires, 329 signal pins on a port face, a RAM
+       stack of about 76 um with its halos, configuration and map wires of
+       up to 94 um.
+     - Figures corrected.
+     - Sign-off ``slack`` at the partition pins; project flat timing check.
+   * - S-Q1
+     - Medium. The channel has no rows for 97.5 um, so its 44 nets cross
+       it unbuffered and a spare for them may be that far away.
+     - Stated in the plan. These nets are scan, test and reset nets of the
+       top, which the rounding revision does not touch.
+     - Sign-off ``electrical`` (slew and capacitance) and ``slack`` in
+       both modes.
+   * - S-Q2
+     - Low. The plan did not place ``nme_rst_sync`` or the first flag
+       stage.
+     - Stated: neither is guided, and the placer puts both beside the
+       collector.
+     - Sign-off ``slack`` and ``crossings``; project flat timing check of
+       the flags' outputs.
+   * - S-Q3
+     - Low. The rounding revision's top is frozen, so a shortfall at the
+       boundary cannot be repaired there, and the plan named no GDS check
+       for it.
+     - Stated: the rounding revision keeps the derivative's top, and its
+       merged GDS and masks are compared with the derivative's base.
+     - Project checks on the derivative's rounding revision (GDS equal
+       outside the partitions, masks); sign-off ``frozen``.
+   * - S-C1
+     - Core 254.124 x 254.340 um, die 65,736.8 um2, aspect 0.999.
+     - None.
+     - Sign-off ``goals`` (die area and aspect).
+   * - S-C2
+     - The width and height add up, the channel gets no rows, and the
+       columns and the rows beside the RAMs get taps.
+     - None.
+     - Sign-off ``placement``; project floorplan check.
+   * - S-C3
+     - Every port group fits its span, and the track shares hold.
+     - None.
+     - Project floorplan check (pin sides); global route.
+   * - S-C4
+     - AXI4-Lite over at most 250 um, about 175 ps against 1,100 ps.
+     - None.
+     - Sign-off ``slack``.
+   * - S-C5
+     - ``cand_ready`` about 65 um to its capture, 2 ps more than the base.
+     - None.
+     - Sign-off ``slack`` at both grades.
+   * - S-C6
+     - Configuration and map paths of 94 um or less take about 70 ps of the
+       top's 545 ps.
+     - None.
+     - Sign-off ``slack``; project flat timing check.
+   * - S-C7
+     - Every partition pin about 329 um from the clock pin, against
+       400 um; the budgets have room.
+     - None.
+     - Project clock tree and clock slew checks.
+   * - S-C8
+     - Five by five bumps, 13 VDD and 12 VSS, none off the die.
+     - None.
+     - The supply part written by ``make derivative-power-sources``.
+   * - S-C9
+     - Mirroring the south row about the x axis keeps its pins on track and
+       its supply straps reachable; MY would not.
+     - None.
+     - Sign-off ``macros``, ``grid`` and ``routing``.

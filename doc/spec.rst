@@ -1178,38 +1178,48 @@ within the limit.
 Arrangement
 ~~~~~~~~~~~
 
-Core coordinates below are in um from the die's south-west corner.
+Coordinates below are in um from the die's south-west corner.
 
 - The partitions stand in two rows of two, in name order. ``u_group0``
   and ``u_group1`` form the north row, west to east, flush with the core's
   north edge (y = 159.03 to 255.42) and unmirrored (R0), so their ports
   face south. ``u_group2`` and ``u_group3`` form the south row, flush with
-  the core's south edge (y = 1.08 to 97.47) and mirrored (MX), so their
-  ports face north.
-- Each row is centred, with a plain channel of 185 sites (9.99 um) between
-  its partitions: the west pair at x = 42.61 to 123.17, the east pair at
-  x = 133.16 to 213.73. The side columns, 41.5 um wide, run the full core
-  height.
-- The strip between the rows is 61.56 um high (y = 97.47 to 159.03) and
-  spans the core. Every partition's ports face it, at x = 14 to 66 um of
-  the partition, which is x = 56.6 to 108.9 for the west pair and 147.2 to
-  199.5 for the east pair. The partition clock pins are at x = 82.9 and
-  173.4.
-- The strip is cut into three bands of about 20 um. The north band holds
+  the core's south edge (y = 1.08 to 97.47) and mirrored about the x axis
+  (MX), so their ports face north. MX keeps every pin's x, so the pins stay
+  on the top's M5 tracks. MY would not, because the partition is 1,678.5
+  M5 pitches wide.
+- Each row is centred. A partition's x must be a multiple of the M5 pitch
+  (0.048 um) for its pins to lie on the top's tracks, so the west pair
+  stands at x = 42.576 and the east pair at x = 133.152, with a plain
+  channel of 10.008 um between them. The side columns, 41.5 um wide, run
+  the full core height.
+- The strip between the rows is 61.56 um high (y = 97.47 to 159.03, with
+  57.24 um of rows inside the partitions' halos) and spans the core. Every
+  partition's ports face it, at x = 14 to 66 um of the partition, which is
+  x = 56.6 to 108.9 for the west pair and 147.2 to 199.5 for the east pair.
+  The partition clock pins are at x = 82.86 and 173.44.
+- The strip is cut into three bands of about 19 um. The north band holds
   the tap-offs of ``u_group0`` and ``u_group1`` (their ``nme_binkey`` and
   the spine's last stage of their slice) under each partition's pins, and
   the south band those of ``u_group2`` and ``u_group3``. The middle band
   carries the spine and holds the host units (``nme_axil``,
-  ``nme_clkgen``, ``nme_map_bridge``) at the strip's centre, which is
-  where their configuration and map wires fan out to all four
-  partitions. The ingress takes the strip's west end, beside the pixel
-  pins.
+  ``nme_clkgen``, ``nme_map_bridge``) between the two columns of
+  partition clock pins, from where their configuration and map wires fan
+  out to all four partitions. The ingress takes the strip's west end,
+  beside the pixel pins. These are placement guides for the units'
+  registers only. ``nme_rst_sync`` and the collector's two flag stages
+  are not guided, and the placer puts them beside the collector.
 - The two queue RAMs stand in one stack flush with the core's east edge
-  (x = 246.8 to 255.2), unmirrored so that their pins face west, centred
-  on the strip's centre line. The stack with its halos is 71.5 um high,
-  so it reaches about 5 um past the strip into the east column on either
-  side, which is free there. The collector and the queue take the middle
-  band from the middle of the east pair to the RAMs.
+  (x = 246.808), unmirrored so that their pins face west. With its halos
+  the stack is about 76 um high, more than the strip, so it reaches into
+  the east column, which is free beside the partitions. It starts near the
+  strip's centre and moves by whole rows until no M6 supply pair lies
+  wholly outside a RAM edge within one halo of it. The RAMs' own grid
+  reaches past their edges, and on such a pair it drops a second via array
+  that breaks the V6 cut spacing (56 markers on the first route). The
+  stack ends 5 rows below the centre, at y = 91.296 and 129.360. The
+  collector and the queue take the middle band from the middle of the east
+  pair to the RAMs.
 
 Pins
 ~~~~
@@ -1220,15 +1230,16 @@ ports                          edge         span                             pat
 ``pix_*``, ``cfg_phase``       west         the strip's height               straight in, to the ingress
 ``cand_*``                     east         north of the RAM stack, beside   along the stack's north end, to the
                                             ``u_group1``                     queue's output registers
-``axi_*``                      south        the west column, x = 6 to 40     up the west column, 97 um
-``clk``                        south        the south-west corner, x = 3.2   up the west column, then east
+``axi_*``                      south        the west column, x = 5 to 40     up the west column, 97 um
+``clk``                        south        the south-west corner, x = 3.16  up the west column, then east
 ``rst_n``, ``cfg_rst_n``,      south        the channel between the south    up the channel, 97 um
 ``test_mode``, ``scan_en``,                 partitions
 ``scan_in*``, ``scan_out*``
 ============================== ============ ================================ =====================================
 
 Pins are on M5 (south edge) and M4 (west and east edges), two tracks
-apart, as in the base.
+apart, as in the base. Of the 595 ports, 370 are on the west edge, 66 on
+the east and 159 on the south.
 
 Tracks needed against tracks available, counting only the vertical
 layers for a vertical path and the horizontal ones for a horizontal
@@ -1238,79 +1249,113 @@ path, before power straps:
 path                            wires  tracks across it                         share used
 =============================== ====== ======================================== ===========
 AXI4-Lite up the west column    114    41.5 um: M3 1,152, M5 864, M7 648        4%
-resets, test and scan (channel) 45     9.99 um: M3 277, M5 208, M7 156          7%
+resets, test and scan (channel) 44     10.0 um: M3 277, M5 208, M7 156          7%
 spine along the strip           369    61.56 um: M4 1,282, M6 961               17%
 pixel pins on the west edge     370    35.5 um of pins at two M4 tracks         58% of
                                        in the strip's 61.56 um                  the edge
 candidate pins on the east edge 66     6.3 um at two M4 tracks                  beside
                                                                                 the stack
-a partition's port face         331    52 um of pins at M5: 1,090 tracks        30%
+a partition's port face         329    52 um of pins at M5: 1,090 tracks        30%
 =============================== ====== ======================================== ===========
 
-The M5 and M6 straps (a pair every 5.4 um) take about 6% of those layers
-and the M7 straps (5.4 um pitch, 0.544 um wide) about 10%. The channel
-keeps no rows, so its tracks carry only wires and straps.
+The M5 straps (a pair of 0.12 um every 5.4 um) take about 6% of M5. The
+M6 and M7 straps (a pair of 0.544 um every 5.4 um) take about 20% of the
+metal and a quarter of the tracks on those layers, so the spine has about
+720 M6 tracks and still uses under a fifth of its tracks. The channel
+keeps no rows, so its 44 nets cross its 97.5 um without a buffer and the
+first cell of each stands at the channel's end. The sign-off's slew and
+capacitance checks read them.
+
+The derivative's M6 straps sit half a pitch off the base's. At the base's
+offset the pair nearest the north partitions' south edge stood 0.57 um
+outside it, where the partitions' own M7 straps drop a second via array
+on it (420 V6 cut-spacing markers on the first route). Half a pitch over,
+that pair lies inside the north partitions, the next one 2.6 um clear of
+them, and the pairs at the south partitions' edge as clear.
 
 Wire lengths
 ~~~~~~~~~~~~
 
 - The spine runs from the west pins to the tap-offs: to the far end of
   the east pair's pins about 200 um, against about 360 um in the base (the
-  base's fourth partition's pins end 360 um from the west edge). The
-  mean reach to a tap-off's centre is about 130 um against about 200 um.
+  base's fourth partition's pins end 360 um from the west edge).
 - The flags return from each partition to the collector in two register
-  stages. The farthest flag pin (``u_group0`` or ``u_group2``, x = 56.6)
-  is about 190 um from the queue's region, against about 320 um in the
-  base.
-- The configuration and map wires run from the strip's centre to every
-  partition's pins, at most about 60 um plus the half band, against up to
-  about 170 um in the base.
+  stages beside the collector. The farthest flag pin (``u_group0`` or
+  ``u_group2``, x = 56.6) is about 160 um from them, against about 320 um
+  in the base.
+- The configuration and map wires run from the middle band to every
+  partition's pins, at most about 94 um (``map_rsp_rdata`` of
+  ``u_group1``), against up to about 245 um in the base. Such a wire takes
+  about 70 ps against the top's 545 ps share.
+- AXI4-Lite runs at most about 250 um from its pins to the host units,
+  about 175 ps against 1,100 ps. ``cand_ready`` runs about 65 um to the
+  queue's counters, against 60 um in the base.
 
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the south-west corner (3.2, 0), runs up the west
-column into the strip and along the strip to its centre (128.2, 128.3),
-and from there the tree reaches the four partition clock pins, two on
-each side of the strip at (82.9, 159.0), (173.4, 159.0), (82.9, 97.5)
-and (173.4, 97.5). By Manhattan distance the farthest partition pin is
-330 um from the clock pin, against 400 um in the base, and every pin is
-about 250 um from the pin through the centre plus 75 um to its partition.
-The budgets stay as the base's: 350 ps to a partition pin and 250 ps
-inside the partition, every sink within 600 ps (700 ps through the
-divider), skew within 100 ps measured flat, and 80 ps of slew at every
-pin of the tree at every corner. The partition clock pins are delayed by
-buffers as in the base until the partitions' registers arrive with the
-top's own, and the queue RAMs are aimed at the registers' mean.
+The clock enters at the south-west corner (3.16, 0), runs up the west
+column into the strip and along the strip to its centre, and from there
+the tree reaches the four partition clock pins, two on each side of the
+strip, at (82.86, 159.03), (173.44, 159.03), (82.86, 97.47) and (173.44,
+97.47). By Manhattan distance every partition pin is about 329 um from
+the clock pin through the strip's centre, against 400 um for the farthest
+in the base. The budgets stay as the base's: 350 ps to a partition pin
+and 250 ps inside the partition, every sink within 600 ps (700 ps through
+the divider), skew within 100 ps measured flat, and 80 ps of slew at
+every pin of the tree at every corner. The partition clock pins are
+delayed by buffers as in the base until the partitions' registers arrive
+with the top's own, each buffer placed outside its partition on the side
+that the ports face. The queue RAMs are aimed at the registers' mean.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
 The grid is the base's (rails on M1 and M2, M5 and M6 pairs at 5.4 um,
 M7 at 5.4 um, M8 and M9 at 6.25 um, the partitions reached on their M6
-straps through M7, and the queue RAMs' own M5 to M7 straps). The bumps
-keep the 50 um pitch, centred on the die: five columns and five rows at
-x and y = 28.1, 78.1, 128.1, 178.1 and 228.1 um (about), VDD and VSS
-alternating, 13 of one net and 12 of the other. The base has 8 x 3 bumps
-on a die of 403.8 x 163.1 um. Every point of the core is within about
-35 um of a bump of each net in both layouts, and the queue RAMs, which
-drew the base's worst drop from the die's south-east corner, now stand
-about 20 um east of a bump column at mid-height. We therefore expect the
-top's drop at or below the base's 2.17 / 2.38% at 1.0 / 1.1 GHz, within
-the top's 2.5% share. The drop is read at full rate by the sign-off.
+straps through M7, and the queue RAMs' own M5 to M7 straps), with the M6
+offset above. The bumps keep the 50 um pitch, centred on the die: five
+columns and five rows about x, y = 28 + 50i, VDD and VSS alternating, 13
+VDD (the four corners among them) and 12 VSS. The base
+has 8 x 3 bumps, 12 of each net.
+
+In release 1.5 the top's worst drop is at the partitions, not at the
+queue RAMs: VSS at ``u_group2`` reads 16.69 mV (2.385%) at 1.1 GHz, VDD
+at ``u_group1`` 14.75 mV, and the RAMs 6.4 to 7.1 mV. A partition's
+current gathers on its centre line. In the derivative each centre line
+stands 2.8 to 6.6 um from a bump column (7.7 to 20.4 um in the base), and
+every partition centre is 21.4 to 21.8 um from a VSS bump (20.7 to
+34.7 um in the base), by the bump positions of both supply files. VDD gains a bump, so its current per bump falls from 25.4 to
+23.4 mA at 1.1 GHz, and VSS, the limiting rail, keeps 12 bumps at 25.4 mA
+each. We therefore expect the top's drop at or below the base's, within
+the top's 2.5% share. The core's corners stand 82 um from the nearest VSS
+bump, but only the side columns' few cells lie there. The drop is read by
+the sign-off at full rate.
 
 Partition boundary
 ~~~~~~~~~~~~~~~~~~
 
 The partition's port budgets and hold minima are locked with it (section
 "Partition port budgets"): the top's side of a boundary path keeps 60% of
-the period (600 / 545 ps), and every input must arrive no earlier than
-its class's minimum (pixel -4 ps, map 15 ps, configuration 20 ps, reset
-25 ps, scan 0) at both grades and corners. The derivative's top must meet
-them as the base's does, with the same launch units under the partition
-pins, and the flat check reads them on the derivative's layout. Shorter
-wires can only bring an input earlier, so the hold repair at the top
-covers what the new placement takes away.
+the period (600 / 545 ps), and every input must arrive no earlier than its
+class's minimum (pixel -4 ps, map 15 ps, configuration 20 ps, reset
+25 ps, scan 0) plus the flat check's 22 ps margin, at both grades and
+corners. The top's hold repair works against the partition's timing view,
+whose hold arcs read 28 to 40 ps more slack than the flat check leaves
+above that sum, so the repair alone does not keep the minima. The base row
+kept them by wire length. In the derivative the host units stand nearer
+the partitions, and on the first clean build the configuration inputs
+arrived 10.1 ps inside their minimum plus margin (shift mode, fast
+corner) with 27.8 ps of slack in the view. The derivative's hold repair
+therefore sees 40 ps more uncertainty at the partitions' clock pins
+(48 ps against the constraints' 8 ps). Sign-off and the flat check see the
+constraints alone.
+
+The rounding revision keeps the derivative's top and clock tree frozen,
+with the rounding partition in place, so what the base top leaves at the
+boundary must also hold for the rounding partition's views. Its merged GDS
+is compared with the derivative's outside the partitions, and its masks
+with the derivative's base (``make eco-masks`` covers both outlines).
 
 What must be measured
 ~~~~~~~~~~~~~~~~~~~~~

@@ -114,11 +114,13 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--kit", required=True)
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--partition-lef", help="the partition's abstract in place of the settings' own")
     args = parser.parse_args()
 
     target = TARGETS[args.level]
     settings = read_settings([args.kit, args.settings])
-    lefs = tcl_list(settings["cell_lefs"]) + tcl_list(settings["macro_lefs"]) + tcl_list(settings.get("partition_lefs", ""))
+    partition_lefs = [args.partition_lef] if args.partition_lef else tcl_list(settings.get("partition_lefs", ""))
+    lefs = tcl_list(settings["cell_lefs"]) + tcl_list(settings["macro_lefs"]) + partition_lefs
     sizes = read_lef_sizes(lefs)
     design = read_def(args.def_path)
     dbu = design["dbu"]
