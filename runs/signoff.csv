@@ -141,3 +141,79 @@ torus_nme_fast,setup_slack_ns,0.050918
 torus_nme_fast,synth_cells,10388
 torus_nme_fast,timed_endpoints,15078
 torus_nme_fast,wire_length_um,309013
+torus_nme_2x2,bench_cycles,28453
+torus_nme_2x2,bench_gpixel_per_s,16
+torus_nme_2x2,bench_pixels_per_tap_cycle,1
+torus_nme_2x2,bench_power_from_ns,515.5
+torus_nme_2x2,bench_power_to_ns,3013.5
+torus_nme_2x2,cell_area_um2,2512.34
+torus_nme_2x2,core_area_um2,64633.9
+torus_nme_2x2,die_area_um2,65736.8
+torus_nme_2x2,die_aspect,0.999158
+torus_nme_2x2,excepted_endpoints,1278
+torus_nme_2x2,exceptions,8
+torus_nme_2x2,hold_slack_ns,0.005187
+torus_nme_2x2,max_delays_ns,11
+torus_nme_2x2,period_ns,1
+torus_nme_2x2,power_mw,194.097
+torus_nme_2x2,setup_slack_ns,0.119725
+torus_nme_2x2,synth_cells,10388
+torus_nme_2x2,timed_endpoints,15078
+torus_nme_2x2,wire_length_um,342378
+torus_nme_2x2_eco,bench_cycles,28453
+torus_nme_2x2_eco,bench_gpixel_per_s,16
+torus_nme_2x2_eco,bench_pixels_per_tap_cycle,1
+torus_nme_2x2_eco,bench_power_from_ns,515.5
+torus_nme_2x2_eco,bench_power_to_ns,3013.5
+torus_nme_2x2_eco,cell_area_um2,2512.34
+torus_nme_2x2_eco,core_area_um2,64633.9
+torus_nme_2x2_eco,die_area_um2,65736.8
+torus_nme_2x2_eco,die_aspect,0.999158
+torus_nme_2x2_eco,excepted_endpoints,1278
+torus_nme_2x2_eco,exceptions,8
+torus_nme_2x2_eco,hold_slack_ns,0.005187
+torus_nme_2x2_eco,max_delays_ns,11
+torus_nme_2x2_eco,period_ns,1
+torus_nme_2x2_eco,power_mw,194.225
+torus_nme_2x2_eco,setup_slack_ns,0.119725
+torus_nme_2x2_eco,synth_cells,10388
+torus_nme_2x2_eco,timed_endpoints,15078
+torus_nme_2x2_eco,wire_length_um,342378
+torus_nme_2x2_fast,bench_cycles,28453
+torus_nme_2x2_fast,bench_gpixel_per_s,17.602
+torus_nme_2x2_fast,bench_pixels_per_tap_cycle,1
+torus_nme_2x2_fast,bench_power_from_ns,468.59
+torus_nme_2x2_fast,bench_power_to_ns,2739.27
+torus_nme_2x2_fast,cell_area_um2,2512.34
+torus_nme_2x2_fast,core_area_um2,64633.9
+torus_nme_2x2_fast,die_area_um2,65736.8
+torus_nme_2x2_fast,die_aspect,0.999158
+torus_nme_2x2_fast,excepted_endpoints,1278
+torus_nme_2x2_fast,exceptions,8
+torus_nme_2x2_fast,hold_slack_ns,0.005187
+torus_nme_2x2_fast,max_delays_ns,10.909
+torus_nme_2x2_fast,period_ns,0.909
+torus_nme_2x2_fast,power_mw,213.271
+torus_nme_2x2_fast,setup_slack_ns,0.064726
+torus_nme_2x2_fast,synth_cells,10388
+torus_nme_2x2_fast,timed_endpoints,15078
+torus_nme_2x2_fast,wire_length_um,342378
+torus_nme_2x2_eco_fast,bench_cycles,28453
+torus_nme_2x2_eco_fast,bench_gpixel_per_s,17.602
+torus_nme_2x2_eco_fast,bench_pixels_per_tap_cycle,1
+torus_nme_2x2_eco_fast,bench_power_from_ns,468.59
+torus_nme_2x2_eco_fast,bench_power_to_ns,2739.27
+torus_nme_2x2_eco_fast,cell_area_um2,2512.34
+torus_nme_2x2_eco_fast,core_area_um2,64633.9
+torus_nme_2x2_eco_fast,die_area_um2,65736.8
+torus_nme_2x2_eco_fast,die_aspect,0.999158
+torus_nme_2x2_eco_fast,excepted_endpoints,1278
+torus_nme_2x2_eco_fast,exceptions,8
+torus_nme_2x2_eco_fast,hold_slack_ns,0.005187
+torus_nme_2x2_eco_fast,max_delays_ns,10.909
+torus_nme_2x2_eco_fast,period_ns,0.909
+torus_nme_2x2_eco_fast,power_mw,213.412
+torus_nme_2x2_eco_fast,setup_slack_ns,0.064726
+torus_nme_2x2_eco_fast,synth_cells,10388
+torus_nme_2x2_eco_fast,timed_endpoints,15078
+torus_nme_2x2_eco_fast,wire_length_um,342378
