@@ -119,6 +119,58 @@ a valid pixel) the same layouts read 18.44 / 20.23 mW in the partition and
 traffic, not a stopped engine, but it shows how far the current moves
 with the load. No dynamic drop is checked.
 
+Square derivative
+-----------------
+
+The block also comes in a square outline, ``torus_nme_2x2``, for a slot
+where the 2.5:1 row does not fit. It has the same ports, port timing,
+clocks, resets, netlist behaviour and partition views, and only its
+layout differs. Both outlines are sold at both grades and in both
+revisions.
+
+======================== ======================== ========================
+figure                   ``torus_nme``            ``torus_nme_2x2``
+======================== ======================== ========================
+die                      403.812 x 163.080 um     256.284 x 256.500 um
+core                     401.652 x 160.920 um     254.124 x 254.340 um
+partitions               one row along the north  two rows; the south row
+                                                  mirrored about the x axis
+clock pin                (3.16, 0), south edge    (3.18, 0), south edge
+bumps (50 um pitch)      8 x 3, 12 VDD, 12 VSS    5 x 5, 13 VDD, 12 VSS
+======================== ======================== ========================
+
+Pins of the derivative, in um from the die's south-west corner:
+
+============================================ ====== ===== =======================
+ports                                        edge   layer span
+============================================ ====== ===== =======================
+``pix_*`` (369), ``cfg_phase``               west   M4    y = 99.5 to 157.0
+``cand_*`` (66)                              east   M4    y = 167.5 to 173.7
+``axi_*`` (114)                              south  M5    x = 5.2 to 40.4
+``clk``                                      south  M5    x = 3.18
+``rst_n``, ``cfg_rst_n``, ``test_mode``,     south  M5    x = 123.7 to 132.5
+``scan_en``, ``scan_in*``, ``scan_out*``
+============================================ ====== ===== =======================
+
+Full-rate power, supply current and static drop of the derivative's top,
+partitions included, from partial sign-off runs of its base revision
+(run record "Square derivative: arrangement and closure"):
+
+============================ ============ ============
+figure                       1.0 GHz      1.1 GHz
+============================ ============ ============
+power at full rate           194.10 mW    213.27 mW
+supply current at 0.7 V      277.3 mA     304.7 mA
+static drop, worst net       1.54%        1.69%
+============================ ============ ============
+
+The RAMs count as in the base outline, so these figures are estimates in
+the same way. ``make derivative-handoff-base`` and
+``make derivative-handoff-eco`` build the derivative's views into
+``build/2x2/handoff/REVISION/``, and ``make handoff`` builds them with
+the base outline's. The partition's views are the same files in both
+outlines.
+
 Hand-off views
 --------------
 
