@@ -266,3 +266,11 @@ release_15_signoff,torus_nme_eco,signoff,105.9,0.0,5.2,,0,52.9,2475.6,0,"--relea
 release_15_signoff,torus_nme_eco_fast,signoff,50.9,0.0,5.2,,0,52.9,2475.6,0,"--release SIGNOFF PASS 31 passed at 1.1 GHz; 213.30 mW; IR 2.39%"
 release_15_signoff,both,flat_timing,31.3,0.0,5.2,,,,,,"fast grade, both revisions; standard grade setup +107.5 ps; insertion 455.3 ps; skew 53.4 ps; clock slew 66.4 ps; 12 of 12 checks on each revision"
 release_15_signoff,all,signoff,,,,,,,,,"make signoff SIGNOFF_ARGS=--release in a clean clone of 3462dda: no failure in 83 minutes; eight SIGNOFF PASS; handoff, correlation, drop maps and pictures on the same build"
+derivative_2x2,torus_nme_2x2,global_place,-140.6,,,0.0946,,,,,"first arrangement, stages run one by one from 81b4e1f; a bin key's gates spread over u_group1 (base +14.7 ps, 0.0909)"
+derivative_2x2,torus_nme_2x2,place,96.1,0.0,,,,52.8,,,"7092 cells resized, 1855 to another Vt (base +55.7 ps, 2671)"
+derivative_2x2,torus_nme_2x2,global_route,35.1,0.0,-54.8,0,,,,,"19 gcell edges over the adjusted capacity, all with free tracks; base +45.4 / -60.3 ps"
+derivative_2x2,torus_nme_2x2,detailed_route,,,,,420,,,,"f9c7227: V6 cut spacing on VSS at the north partitions' south edge"
+derivative_2x2,torus_nme_2x2,detailed_route,,,,,56,,,,"e2deffd, M6 half a pitch over: V6 cut spacing on VDD under the RAMs"
+derivative_2x2,torus_nme_2x2,detailed_route,,,,,28,,,,"fef1669, RAM stack moved 4 rows: the upper RAM keeps a pair 0.2 um below"
+derivative_2x2,torus_nme_2x2,final,46.0,0.0,5.1,,0,,,,"cba83c3, stack 5 rows below the centre; flat check: cfg inputs 10.1 ps inside minimum plus margin"
+derivative_2x2,torus_nme_2x2,final,64.7,0.0,5.2,,0,53.0,2512.3,,"b4fd585, hold repair 48 ps at the partition clock pins: every project check passes, cfg room +4.1 ps"
