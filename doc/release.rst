@@ -5,6 +5,123 @@ Each release is one commit of this repository, and every earlier release
 builds from its own commit with ``make``. A release's limits are those of
 its own copy of ``signoff/*.limits.toml``.
 
+Release 1.6
+-----------
+
+Release 1.6 adds a derivative of the top in a square outline,
+``torus_nme_2x2``, for a slot of about 1:1. It has the same RTL, top
+netlist, limits and partition master as release 1.5: the routed
+``tap_group`` and its rounding revision, unchanged, placed four times in
+two rows of two with the top's logic and queue RAMs in a strip between
+the rows. Only the top's layout is new, and the base outline stays the
+released design. Its layouts were built
+and signed off by ``make signoff SIGNOFF_ARGS=--release`` in a clean clone
+of commit ad6958e, which also ran the project's checks on both outlines,
+both revisions and both grades (run record "Release 1.6 sign-off"). The
+derivative's figures for the sign-off's ``record`` check were recorded
+on a build of 34812f7 whose final DEFs are byte-identical to the release
+build's.
+
+The derivative is not signed off. Its sign-off DRC finds rule M4.S.2 at
+the pins of the partitions' mirrored RAMs, in release 1.5's partition GDS,
+which this release reuses unchanged (run record "M4 spacing at the
+mirrored RAMs' pins"). The same places are in the base outline, whose
+sign-off samples other windows and passes.
+
+What changed
+~~~~~~~~~~~~
+
+- The specification's "Square derivative" gives the derivative's plan:
+  outline, arrangement, pins and their paths into the strip with track
+  counts, wire lengths, clock reach, grid and bumps, and the partition's
+  boundary. A reviewer with no part in it worked 17 cases through it
+  (design review, "Square derivative"; run record "Review of the square
+  derivative's plan"), and the plan was fixed.
+- The derivative's layout uses the base's scripts with its own settings
+  (``flow/settings/torus_nme_2x2.tcl``), floorplan and placement regions,
+  found by query. ``TOP_LAYOUT`` names the top's layout, and every target
+  of the derivative runs in ``build/2x2`` as ``make derivative-TARGET``,
+  with the base partition, rounding partition and synthesis linked in.
+- Three faults of the first routes and checks were fixed in the
+  derivative's settings and floorplan: its M6 straps sit half a pitch off
+  the base's, the RAM stack keeps every M6 pair clear of the RAM edges,
+  and its hold repair keeps the partition inputs above their minima plus
+  the flat check's margin (run record "Square derivative: arrangement and
+  closure"). The partition's clock-pin buffers are placed on the side that
+  the ports face. The base's final DEFs are byte for byte release 1.5's.
+- Four sign-off configurations, a floorplan check that takes two rows of
+  partitions and a mirrored south row, a channel check of two rows, the
+  derivative's early check in CI, a layout comparison of both outlines
+  (``make layout-compare``), and ``make eco-masks``, ``make handoff`` and
+  ``make pictures`` over both outlines.
+- The README is cut to the design, one table of targets against results
+  and the open items, and the release-by-release tables moved here. The
+  integration notes say what the full-rate power holds for each RAM and
+  give the derivative's outline, pins, bumps, power and current.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+============================ ===================== ================ ================
+configuration                level                 1.0 GHz          1.1 GHz
+============================ ===================== ================ ================
+``tap_group``                partition, base       SIGNOFF PASS     SIGNOFF PASS
+``torus_nme``                top, base             SIGNOFF PASS     SIGNOFF PASS
+``tap_group_eco``            partition, rounding   SIGNOFF PASS     SIGNOFF PASS
+``torus_nme_eco``            top, rounding         SIGNOFF PASS     SIGNOFF PASS
+``torus_nme_2x2``            square top, base      FAIL (drc)       FAIL (drc)
+``torus_nme_2x2_eco``        square top, rounding  FAIL (drc)       FAIL (drc)
+============================ ===================== ================ ================
+
+The fast grade's configurations are the names above with ``_fast``. Each
+verdict is that of the run with the release bars and an empty pending
+list. The derivative's runs fail only ``drc``, rule M4.S.2, now listed in
+``signoff/pending``.
+
+==================================== ================ ================
+figure, 1.0 / 1.1 GHz                torus_nme        torus_nme_2x2
+==================================== ================ ================
+die, um                              403.8 x 163.1    256.3 x 256.5
+setup slack, ps                      +105.9 / +50.9   +119.7 / +64.7
+hold slack, ps                       +5.2             +5.2
+flat setup, ps                       +107.5 / +31.3   +119.7 / +31.3
+clock insertion and skew, ps         455.3, 53.4      411.4, 58.9
+power at full rate, mW               193.99 / 213.16  194.10 / 213.27
+IR drop at full rate                 2.17 / 2.38%     1.54 / 1.69%
+cell area, um2                       2,475.6          2,512.3
+placed cells                         16,910           17,171
+routed wire, um                      309,013          342,378
+spine reach from the pins, at most   310.4 um         230.0 um
+==================================== ================ ================
+
+What is closed
+~~~~~~~~~~~~~~
+
+- The derivative's layout at both grades and both revisions: every
+  sign-off check but ``drc`` passes, the ``record`` check among them, and
+  the project's checks pass on both revisions at both grades (12 of 12
+  each), as they do on the base outline. Its floorplan check passes on
+  the stitched placement.
+- The derivative's drop at full rate is 1.54 / 1.69% against the top's
+  2.5% share, and its clock reaches the latest sink in 411.4 ps against
+  the base's 455.3 ps.
+- ``make handoff`` (both outlines, both revisions), ``make
+  derivative-correlation-torus_nme`` at both grades (register endpoints
+  within 0.5 ps of sign-off), ``make drop-maps``, ``make layout-compare``
+  and ``make pictures`` ran on the release build.
+
+What is open
+~~~~~~~~~~~~
+
+- The derivative is not signed off: ``drc`` fails rule M4.S.2 inside its
+  partitions, listed in ``signoff/pending`` for its four configurations.
+  The fix keeps the RAM grid's straps off the pin column of a mirrored RAM
+  in the partition, which changes the partition and so both outlines.
+- The base outline carries the same 96 places. Its sign-off passes because
+  its sampled windows miss them.
+- Every open item of release 1.5 below stands for both outlines, except
+  that the derivative's top drop at 1.1 GHz is 1.69%.
+
 Release 1.5
 -----------
 

@@ -1363,5 +1363,8 @@ What must be measured
 The arrangement is judged at global placement and global route before
 any detailed route: the congestion map, the spine's wire length, the
 partition port paths against their budgets, and the layout picture. The
-gains above (a shorter spine and a shorter clock reach to the farthest
-partition) are estimates until those runs measure them.
+gains above were estimates. Measured on the routed layouts, the spine's
+farthest register stands 230 um from the pixel pins against 310 um in the
+base, its mean reach is 72 um against 134 um, and the latest clock sink
+is reached in 411 ps against 455 ps (run record "Square derivative:
+arrangement and closure").

@@ -13,21 +13,27 @@ Fill is hidden in every picture. The IR drop maps are drawn instead by
 ``make drop-maps`` (``scripts/drop_map.py``) from the voltage tables of
 the IR check in the sign-off folder that ``DROP_MAP_SIGNOFF`` names.
 
-================================ ========= ============== =====================================
-file                             level     um a pixel     shows
-================================ ========= ============== =====================================
-``units_tap_group.png``          partition 0.15           units of the final layout
-``units_torus_nme.png``          top       0.25           units of the final layout
-``layout_small.png``             top       0.5            the same, for the README (82 kB)
-``clock_tree_tap_group.png``     partition 0.15           clock nets, tree buffers, clock gates
-``clock_tree_torus_nme.png``     top       0.25           clock nets, tree buffers, clock gates
-``power_grid_tap_group.png``     partition 0.15           supply straps on M5 and M6
-``power_grid_torus_nme.png``     top       0.25           supply straps on M7, M8 and M9
-``drop_map_tap_group.png``       partition 0.25           IR drop on VDD and VSS at 1.0 GHz
-``drop_map_tap_group_fast.png``  partition 0.25           IR drop on VDD and VSS at 1.1 GHz
-``drop_map_torus_nme.png``       top       1.0            IR drop on VDD and VSS at 1.0 GHz
-``drop_map_torus_nme_fast.png``  top       1.0            IR drop on VDD and VSS at 1.1 GHz
-================================ ========= ============== =====================================
+=================================== ========= ========== =====================================
+file                                level     um a pixel shows
+=================================== ========= ========== =====================================
+``units_tap_group.png``             partition 0.15       units of the final layout
+``units_torus_nme.png``             top       0.25       units of the final layout
+``layout_small.png``                top       0.5        the same, for the README (82 kB)
+``clock_tree_tap_group.png``        partition 0.15       clock nets, tree buffers, clock gates
+``clock_tree_torus_nme.png``        top       0.25       clock nets, tree buffers, clock gates
+``power_grid_tap_group.png``        partition 0.15       supply straps on M5 and M6
+``power_grid_torus_nme.png``        top       0.25       supply straps on M7, M8 and M9
+``drop_map_tap_group.png``          partition 0.25       IR drop on VDD and VSS at 1.0 GHz
+``drop_map_tap_group_fast.png``     partition 0.25       IR drop on VDD and VSS at 1.1 GHz
+``drop_map_torus_nme.png``          top       1.0        IR drop on VDD and VSS at 1.0 GHz
+``drop_map_torus_nme_fast.png``     top       1.0        IR drop on VDD and VSS at 1.1 GHz
+``units_torus_nme_2x2.png``         square    0.25       units of the final layout
+``layout_small_torus_nme_2x2.png``  square    0.5        the same, small
+``clock_tree_torus_nme_2x2.png``    square    0.25       clock nets, tree buffers, clock gates
+``power_grid_torus_nme_2x2.png``    square    0.25       supply straps on M7, M8 and M9
+``drop_map_torus_nme_2x2.png``      square    1.0        IR drop on VDD and VSS at 1.0 GHz
+``drop_map_torus_nme_2x2_fast.png`` square    1.0        IR drop on VDD and VSS at 1.1 GHz
+=================================== ========= ========== =====================================
 
 The older pictures (``final_*.png`` and ``first_placement_*.png``) stay as
 they were drawn for their own run records.

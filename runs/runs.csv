@@ -274,3 +274,8 @@ derivative_2x2,torus_nme_2x2,detailed_route,,,,,56,,,,"e2deffd, M6 half a pitch 
 derivative_2x2,torus_nme_2x2,detailed_route,,,,,28,,,,"fef1669, RAM stack moved 4 rows: the upper RAM keeps a pair 0.2 um below"
 derivative_2x2,torus_nme_2x2,final,46.0,0.0,5.1,,0,,,,"cba83c3, stack 5 rows below the centre; flat check: cfg inputs 10.1 ps inside minimum plus margin"
 derivative_2x2,torus_nme_2x2,final,64.7,0.0,5.2,,0,53.0,2512.3,,"b4fd585, hold repair 48 ps at the partition clock pins: every project check passes, cfg room +4.1 ps"
+release_16_signoff,torus_nme_2x2,signoff,119.7,0.0,5.2,,0,53.0,2512.3,64,"--release SIGNOFF FAIL on drc only (rule M4.S.2 inside the partitions), 29 passed at 1.0 GHz; 194.10 mW; IR 1.54%"
+release_16_signoff,torus_nme_2x2_fast,signoff,64.7,0.0,5.2,,0,53.0,2512.3,64,"--release SIGNOFF FAIL on drc only, 29 passed at 1.1 GHz; 213.27 mW; IR 1.69%"
+release_16_signoff,torus_nme_2x2_eco,signoff,119.7,0.0,5.2,,0,53.0,2512.3,64,"--release SIGNOFF FAIL on drc only, 30 passed at 1.0 GHz; 194.22 mW; IR 1.54%"
+release_16_signoff,torus_nme_2x2_eco_fast,signoff,64.7,0.0,5.2,,0,53.0,2512.3,64,"--release SIGNOFF FAIL on drc only, 30 passed at 1.1 GHz; 213.41 mW; IR 1.69%"
+release_16_signoff,all,signoff,,,,,,,,,"make signoff SIGNOFF_ARGS=--release in a clean clone of ad6958e: 167 minutes, exit 2; eight SIGNOFF PASS (base outline), four SIGNOFF FAIL on drc only (derivative); project checks 12 of 12 on each of the four layouts; base final DEFs byte for byte release 1.5's"

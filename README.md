@@ -21,34 +21,36 @@ on the base's spare cells.
 
 ## Targets and results
 
-The base outline's figures come from the release 1.5 sign-off of the
-layouts of commit 3462dda (run record "Release 1.5 sign-off"). Where a row
+All figures come from the release 1.6 sign-off, `make signoff
+SIGNOFF_ARGS=--release` in a clean clone of commit ad6958e, and the
+project's checks on the same build (run record "Release 1.6 sign-off").
+The base outline's layouts are release 1.5's, byte for byte. Where a row
 has two figures, the first is the partition and the second the top, whose
 power includes its partitions. The rounding revision's figure follows a
-slash where it differs. Power, IR drop and paths through a RAM rest on the
-RAMs' typical-only view and are estimates.
+slash where it differs. Power, IR drop and paths through a RAM rest on
+the RAMs' typical-only view and are estimates.
 
 | target | limit | torus_nme 1.0 GHz | torus_nme 1.1 GHz | torus_nme_2x2 1.0 GHz | torus_nme_2x2 1.1 GHz |
 |---|---|---|---|---|---|
-| clock period | 1.000 ns (1.0 GHz), 0.909 ns (1.1 GHz) | 1.000 ns | 0.909 ns | not yet built | not yet built |
-| setup slack | >= 0 | +122.4, +105.9 ps | +31.4, +50.9 ps | not yet built | not yet built |
-| hold slack | >= 0 | +5.5, +5.2 ps | +5.5, +5.2 ps | not yet built | not yet built |
-| flat timing, both levels | >= 0 | +107.5 ps, hold +5.2 ps | +31.3 ps, hold +5.2 ps | not yet built | not yet built |
-| clock insertion, flat | <= 600 ps (700 via the divider) | 455.3 ps | 455.3 ps | not yet built | not yet built |
-| clock skew across the levels | <= 100 ps | 53.4 ps | 53.4 ps | not yet built | not yet built |
-| clock-path slew | <= 80 ps | 66.4 ps | 66.4 ps | not yet built | not yet built |
-| SLVT share | <= 32% | 4.4%, 4.1% | 4.4%, 4.1% | not yet built | not yet built |
-| utilization at the start | 54%, 52% | 53.6%, 51.6% | 53.6%, 51.6% | not yet built | not yet built |
-| channels between partitions | <= 12 um | 10.01 um | 10.01 um | not yet built | not yet built |
-| cell area | <= 3,500, 2,800 um2 | 3,378.8, 2,475.6 um2 | 3,378.8, 2,475.6 um2 | not yet built | not yet built |
-| die area | <= 7,800, 66,100 um2 | 7,765.9, 65,853.7 um2 | 7,765.9, 65,853.7 um2 | not yet built | not yet built |
-| die aspect of the top | 0.9 to 1.1, derivative only | 2.5:1 outline | 2.5:1 outline | not yet built | not yet built |
-| static IR drop at full rate | <= 0.5%, 2.5% | 0.27%, 2.17% | 0.30%, 2.38% / 2.39% | not yet built | not yet built |
-| power at full rate | none | 44.91 / 44.95, 193.99 / 194.12 mW | 49.35 / 49.39, 213.16 / 213.30 mW | not yet built | not yet built |
-| scan shift at 100 MHz | every chain | 4, 20 chains | 4, 20 chains | not yet built | not yet built |
-| four-state reset | no control output unknown | 6 runs, none unknown | 6 runs, none unknown | not yet built | not yet built |
-| DRC and LVS | no error class beyond a stock block's | clean at both levels | clean at both levels | not yet built | not yet built |
-| throughput (bench) | 1 pixel per tap and cycle | 16.0 Gpixel/s | 17.6 Gpixel/s | not yet built | not yet built |
+| clock period | 1.000 ns (1.0 GHz), 0.909 ns (1.1 GHz) | 1.000 ns | 0.909 ns | 1.000 ns | 0.909 ns |
+| setup slack | >= 0 | +122.4, +105.9 ps | +31.4, +50.9 ps | +122.4, +119.7 ps | +31.4, +64.7 ps |
+| hold slack | >= 0 | +5.5, +5.2 ps | +5.5, +5.2 ps | +5.5, +5.2 ps | +5.5, +5.2 ps |
+| flat timing, both levels | >= 0 | +107.5 ps, hold +5.2 ps | +31.3 ps, hold +5.2 ps | +119.7 ps, hold +5.1 ps | +31.3 ps, hold +5.1 ps |
+| clock insertion, flat | <= 600 ps (700 via the divider) | 455.3 ps | 455.3 ps | 411.4 ps | 411.4 ps |
+| clock skew across the levels | <= 100 ps | 53.4 ps | 53.4 ps | 58.9 ps | 58.9 ps |
+| clock-path slew | <= 80 ps | 66.4 ps | 66.4 ps | 64.6 ps | 64.6 ps |
+| SLVT share | <= 32% | 4.4%, 4.1% | 4.4%, 4.1% | 4.4%, 6.3% | 4.4%, 6.3% |
+| utilization at the start | 54%, 52% | 53.6%, 51.6% | 53.6%, 51.6% | 53.6%, 51.7% | 53.6%, 51.7% |
+| channels between partitions | <= 12 um | 10.01 um | 10.01 um | 10.01 um | 10.01 um |
+| cell area | <= 3,500, 2,800 um2 | 3,378.8, 2,475.6 um2 | 3,378.8, 2,475.6 um2 | 3,378.8, 2,512.3 um2 | 3,378.8, 2,512.3 um2 |
+| die area | <= 7,800, 66,100 um2 | 7,765.9, 65,853.7 um2 | 7,765.9, 65,853.7 um2 | 7,765.9, 65,736.8 um2 | 7,765.9, 65,736.8 um2 |
+| die aspect of the top | 0.9 to 1.1, derivative only | 2.5:1 outline | 2.5:1 outline | 0.999 | 0.999 |
+| static IR drop at full rate | <= 0.5%, 2.5% | 0.27%, 2.17% | 0.30%, 2.38% / 2.39% | 0.27%, 1.54% | 0.30%, 1.69% |
+| power at full rate | none | 44.91 / 44.95, 193.99 / 194.12 mW | 49.35 / 49.39, 213.16 / 213.30 mW | 44.91 / 44.95, 194.10 / 194.22 mW | 49.35 / 49.39, 213.27 / 213.41 mW |
+| scan shift at 100 MHz | every chain | 4, 20 chains | 4, 20 chains | 4, 20 chains | 4, 20 chains |
+| four-state reset | no control output unknown | 6 runs, none unknown | 6 runs, none unknown | 6 runs, none unknown | 6 runs, none unknown |
+| DRC and LVS | no error class beyond a stock block's | pass on the sampled windows, but M4.S.2 at 96 places in the partitions | pass on the sampled windows, but M4.S.2 at 96 places in the partitions | LVS clean; DRC fails M4.S.2 inside the partitions | LVS clean; DRC fails M4.S.2 inside the partitions |
+| throughput (bench) | 1 pixel per tap and cycle | 16.0 Gpixel/s | 17.6 Gpixel/s | 16.0 Gpixel/s | 17.6 Gpixel/s |
 
 The clock, flat timing, SLVT, utilization, channel, scan and reset
 figures come from the project's own checks.
@@ -57,16 +59,19 @@ figures come from the project's own checks.
 
 Closed:
 
-- Release 1.5 (commit f4f3e80): SIGNOFF PASS with the release bars on all
-  eight configurations, and the project's checks 12 of 12 on both
-  revisions at both grades. signoff/pending is empty.
-- The rounding revision uses 81 of 608 spares and changes V1 to V3 and M2
-  to M4 only. Hand-off views of both levels and revisions.
+- The base outline: SIGNOFF PASS with the release bars on its eight
+  configurations, and the project's checks on both revisions at both
+  grades. Its layouts are those of release 1.5.
+- The square derivative `torus_nme_2x2` at both grades and both
+  revisions: every sign-off check but `drc` passes, and so do the
+  project's checks (run record "Square derivative: arrangement and
+  closure").
 - The release notes list every closed item, release by release.
 
 Open:
 
-- The square derivative `torus_nme_2x2` (release 1.6) is being built and is not signed off.
+- The derivative is not signed off: its `drc` fails rule M4.S.2 inside the partitions, at the pins of the mirrored RAMs (signoff/pending; run record "M4 spacing at the mirrored RAMs' pins").
+- The base outline has the same 96 places in its partitions; its sign-off passes because its sampled windows miss them.
 - Timing through the RAMs at SS and FF, RAM power and the IR drop that follows are estimates.
 - Hold is the thinnest margin by design (pixel inputs 5.7 ps over minimum plus margin).
 - The top's drop of 2.38% at 1.1 GHz leaves room for about 5% more current.
@@ -96,8 +101,10 @@ It ends with a line 'N passed, N failed'.
 
 | target | work |
 |---|---|
-| `make signoff` | a clean build to GDS, the eight sign-off runs and the project's checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and revisions |
+| `make signoff` | a clean build to GDS of both outlines, the twelve sign-off runs and the project's checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, outlines and revisions |
+| `make derivative-TARGET` | any target on the square derivative, built in build/2x2 |
+| `make layout-compare` | both outlines' tops side by side: die, spine, wire and vias |
 | `make correlation-LEVEL` | the flow's final timing against sign-off (`GRADE=standard` or `fast`) |
 | `make power-breakdown` | full-rate power by group (`make power-whole-run` over the whole run) |
 | `make drop-maps` | static drop maps of both levels at both grades |
