@@ -14,7 +14,7 @@ netlist, limits and partition master as release 1.5: the routed
 ``tap_group`` and its rounding revision, unchanged, placed four times in
 two rows of two with the top's logic and queue RAMs in a strip between
 the rows. Only the top's layout is new, and the base outline stays the
-released design. Its layouts were built
+released design. The release is commit 4de0534. Its layouts were built
 and signed off by ``make signoff SIGNOFF_ARGS=--release`` in a clean clone
 of commit ad6958e, which also ran the project's checks on both outlines,
 both revisions and both grades (run record "Release 1.6 sign-off"). The
