@@ -86,15 +86,79 @@ if {$grid_top_layer eq "M9"} {
 # corner farthest from the VDD bumps, so they get M6 straps of their own at
 # the M5 pitch, which replace the core's M6 over them, and M7 straps that
 # join these to M8.
-define_pdn_grid -name ram -macro -cells $ram_master -grid_over_boundary
-add_pdn_stripe -grid ram -layer M5 {*}$ram_strap_m5
-add_pdn_connect -grid ram -layers {M4 M5}
-add_pdn_connect -grid ram -layers {M5 M6}
-if {$grid_top_layer eq "M9"} {
-    add_pdn_stripe -grid ram -layer M6 {*}$ram_strap_m6
-    add_pdn_stripe -grid ram -layer M7 {*}$ram_strap_m7
-    add_pdn_connect -grid ram -layers {M6 M7} -cut_pitch $via_pitch_m6_m7
-    add_pdn_connect -grid ram -layers {M7 M8} -cut_pitch $via_pitch_m7_m8
+#
+# The upright straps are laid from the RAM's pin edge, not from its west
+# edge: the settings' offset is the distance from the pin edge to the
+# centre of the nearest strap, and that strap is the ground strap. The pin
+# edge is found from the RAM's signal pins and each instance's orientation.
+# A RAM with its pins on the east gets the mirror image of the pattern, so
+# that no grid via on a supply pin, nor its M4 enclosure, comes near the
+# pin access wires at the pin edge in either orientation (laid from the
+# west edge, the last strap of a mirrored RAM stood on its pin column).
+proc ram_pin_side {master} {
+    # West or east in the master's own coordinates.
+    set low {}
+    set high {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend low [$box xMin]
+                lappend high [$box xMax]
+            }
+        }
+    }
+    if {$low eq {}} {
+        error "power grid: [$master getName] has no signal pin shapes"
+    }
+    set west [expr {[tcl::mathfunc::max {*}$high] <= [$master getWidth] / 2}]
+    set east [expr {[tcl::mathfunc::min {*}$low] >= [$master getWidth] / 2}]
+    if {$west == $east} {
+        error "power grid: [$master getName] has signal pins on both halves, no single pin edge"
+    }
+    return [expr {$west ? "west" : "east"}]
+}
+proc ram_strap_from_pin_edge {strap pin_side width} {
+    # Stripe arguments for a RAM whose pins face pin_side, with the
+    # strap's offset measured from that edge. pdngen lays straps from the
+    # instance's west edge in the order given by -starts_with.
+    if {$pin_side eq "west"} {
+        return [concat $strap -starts_with GROUND]
+    }
+    set pitch [dict get $strap -pitch]
+    set pair_span [expr {[dict get $strap -width] + [dict get $strap -spacing]}]
+    set from_west [expr {$width - [dict get $strap -offset] - $pair_span}]
+    set offset [expr {$from_west - floor($from_west / $pitch) * $pitch}]
+    return [concat [dict replace $strap -offset [format %.4f $offset]] -starts_with POWER]
+}
+set ram_master_object [[ord::get_db] findMaster $ram_master]
+set ram_width [expr {[$ram_master_object getWidth] / double($dbu)}]
+set master_side [ram_pin_side $ram_master_object]
+set flipped_side [dict get {west east east west} $master_side]
+set ram_orients {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $ram_master_object} continue
+    set orient [$inst getOrient]
+    switch -- $orient {
+        R0 - MX { dict lappend ram_orients $master_side $orient }
+        MY - R180 { dict lappend ram_orients $flipped_side $orient }
+        default { error "power grid: RAM [$inst getName] in orientation $orient, whose pins do not face west or east" }
+    }
+}
+foreach side [lsort [dict keys $ram_orients]] {
+    set orients [lsort -unique [dict get $ram_orients $side]]
+    set grid ram_pins_$side
+    define_pdn_grid -name $grid -macro -cells $ram_master -orient $orients -grid_over_boundary
+    add_pdn_stripe -grid $grid -layer M5 {*}[ram_strap_from_pin_edge $ram_strap_m5 $side $ram_width]
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    if {$grid_top_layer eq "M9"} {
+        add_pdn_stripe -grid $grid -layer M6 {*}$ram_strap_m6
+        add_pdn_stripe -grid $grid -layer M7 {*}[ram_strap_from_pin_edge $ram_strap_m7 $side $ram_width]
+        add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $via_pitch_m6_m7
+        add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch $via_pitch_m7_m8
+    }
+    puts "power grid: RAMs in [join $orients {, }] have their pins on the $side edge; M5 straps [ram_strap_from_pin_edge $ram_strap_m5 $side $ram_width]"
 }
 
 pdngen
