@@ -4,8 +4,8 @@
 The sign-off's DRC checks a sample of the die's 10 um windows and keeps
 each one as windowN.gds in the run's drc folder, with every shape that
 touches it. The window is placed on the die's grid of ceil(W / 10) by
-ceil(H / 10) windows from the extent of its smallest via shapes, which
-the clip keeps inside the window and its margin. The script prints, for
+ceil(H / 10) windows from the extent of its via shapes, which the clip
+keeps inside the window and its margin. The script prints, for
 each run, its verdict, the windows it took and the rules that failed,
 then the windows that no run took.
 """
@@ -58,7 +58,9 @@ def window_cell(path, columns, rows, width, height):
             if not region.is_empty():
                 boxes.append(region.bbox().to_dtype(layout.dbu))
         if boxes:
-            box = min(boxes, key=lambda box: box.width() * box.height())
+            box = boxes[0]
+            for other in boxes[1:]:
+                box = box + other
             if box.width() > 2 * width / columns or box.height() > 2 * height / rows:
                 continue
             column = min(columns - 1, max(0, int(box.center().x // (width / columns))))
@@ -108,7 +110,9 @@ def report(args):
     print("drc_windows: %d runs took %d of the die's %d windows (%d x %d of %.3f x %.3f um)" % (
         len(args.runs), len(taken), total, columns, rows, width / columns, height / rows))
     if missing:
-        print("never taken: %s" % " ".join("(%d,%d)" % cell for cell in missing))
+        listed = " ".join("(%d,%d)" % cell for cell in missing[:30])
+        print("never taken: %d windows (column, row from the south-west): %s%s" % (
+            len(missing), listed, " ..." if len(missing) > 30 else ""))
 
 
 if __name__ == "__main__":
