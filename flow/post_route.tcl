@@ -29,6 +29,19 @@ if {$repair_mode eq "func"} {
     repair_design
     repair_setup_with_loop_margin $setup_margin
 }
+
+# TEST NETS
+# With its ports held by case analysis, a test net has no edge in the timer,
+# so the repair above leaves its slew alone, and the top's scan_en reached
+# u_group3 at 276 ps against the partition pin's 271 ps limit. Design-rule
+# repair runs again with the case analysis lifted, and the functional
+# constraints' value is put back.
+if {$repair_mode eq "func" && [info exists case_ports_repaired]} {
+    set case_ports [get_ports $case_ports_repaired]
+    unset_case_analysis $case_ports
+    repair_design
+    set_case_analysis 0 $case_ports
+}
 # Where the level sets partition_hold_uncertainty, its hold repair also
 # keeps the partitions' inputs above their hold minima plus the flat check's
 # margin, which the partition's timing view does not carry. The repair then

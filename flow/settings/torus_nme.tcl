@@ -86,6 +86,10 @@ set partition_clock_buffers 2           ;# at most, on each partition pin
 
 # POST-ROUTE REPAIR
 set hold_margin 5                       ;# ps over the constraints' own, kept for flat timing
+# Test ports that both modes hold by case analysis. Their nets still get
+# design-rule repair, because sign-off checks their slew at the partition
+# pins all the same.
+set case_ports_repaired {scan_en test_mode}
 # Hold repair leaves 50 ps of setup slack on every path, so that the
 # paths from cand_ready into the queue's counters, the top's setup-critical
 # ones, are never padded back towards their first +6.8 ps.
