@@ -81,14 +81,15 @@ flight, so the block's current follows its load. The chip's supply must
 be sized for the full rate. From release 1.5 the sign-off reads power in
 the full-rate stretch of the bench's learning scan, where every tap takes
 a pixel on every edge, and computes the static drop at that power (run
-record "Full-rate power breakdown"):
+record "Full-rate power breakdown"). The figures below are release 1.7's
+(run record "Release 1.7 sign-off"):
 
 ============================ ============ ============ ============ ============
 figure                       tap_group    tap_group    torus_nme    torus_nme
                              1.0 GHz      1.1 GHz      1.0 GHz      1.1 GHz
 ============================ ============ ============ ============ ============
-power at full rate           44.91 mW     49.35 mW     193.99 mW    213.16 mW
-supply current at 0.7 V      64.2 mA      70.5 mA      277.1 mA     304.5 mA
+power at full rate           44.91 mW     49.35 mW     193.88 mW    213.03 mW
+supply current at 0.7 V      64.2 mA      70.5 mA      277.0 mA     304.3 mA
 static drop, worst net       0.27%        0.30%        2.17%        2.38%
 ============================ ============ ============ ============ ============
 
@@ -153,14 +154,14 @@ ports                                        edge   layer span
 ============================================ ====== ===== =======================
 
 Full-rate power, supply current and static drop of the derivative's top,
-partitions included, from partial sign-off runs of its base revision
-(run record "Square derivative: arrangement and closure"):
+partitions included, from the release 1.7 sign-off of its base revision
+(run record "Release 1.7 sign-off"):
 
 ============================ ============ ============
 figure                       1.0 GHz      1.1 GHz
 ============================ ============ ============
-power at full rate           194.10 mW    213.27 mW
-supply current at 0.7 V      277.3 mA     304.7 mA
+power at full rate           194.20 mW    213.38 mW
+supply current at 0.7 V      277.4 mA     304.8 mA
 static drop, worst net       1.54%        1.69%
 ============================ ============ ============
 

@@ -5,6 +5,126 @@ Each release is one commit of this repository, and every earlier release
 builds from its own commit with ``make``. A release's limits are those of
 its own copy of ``signoff/*.limits.toml``.
 
+Release 1.7
+-----------
+
+Release 1.7 is a revision of the partition ``tap_group`` whose RAM grid is
+laid from each RAM's pin edge, with both outlines, both revisions and both
+grades built again on it and signed off. The RTL, the constraints, the
+testbench and the limits are release 1.6's. The release is commit @@REL@@.
+Its layouts were built and signed off by ``make signoff
+SIGNOFF_ARGS=--release`` in a clean clone of commit 6da6e14, which also
+ran the project's checks on both outlines, both revisions and both grades
+(run record "Release 1.7 sign-off"). The sign-off's ``record`` check of
+that run compared this release's figures with release 1.6's rows in
+``runs/signoff.csv``, within its tolerance. The rows were then recorded
+again on the release build.
+
+What changed
+~~~~~~~~~~~~
+
+- The power grid stage lays the RAM grid's upright straps from each RAM's
+  pin edge, found from the RAM's signal pins and the instance's
+  orientation. A mirrored RAM gets the mirror image of an unmirrored RAM's
+  straps. In releases 1.5 and 1.6 the last M5 strap of each mirrored RAM
+  stood on its pin column, and the M4 enclosure of its via on a supply pin
+  stood 34 nm from a signal pin's access wire, under rule M4.S.2's 40 nm:
+  24 places in each partition, 96 in each top (run records "M4 spacing at
+  the mirrored RAMs' pins" and "RAM grid from the pin edge").
+- The final stage still narrows the M4 enclosure of the grid vias onto
+  the RAM pins, which rule M4.W.3 needs; it applies to the same one via
+  kind as before.
+- The top's post-route stage repairs the design rules of the test nets
+  with their case analysis lifted. The first release run failed the base
+  top's ``electrical`` check: ``scan_en`` reached ``u_group3`` at 276 ps
+  against the partition pin's 271 ps limit, on a net that both modes hold
+  constant, so the flow's repair had passed it by.
+- Every Python script of the build runs with a fixed hash salt. The
+  rounding patch script's choice of where a carry is made again followed
+  the order of its sets, and under some salts it refused this release's
+  base, as it had refused one base in release 1.5.
+- Two readings for run records: the grid vias' M4 against other M4 at
+  every RAM of a GDS (``scripts/ram_pin_reading.py``), and the windows
+  that sampled DRC runs took (``scripts/drc_windows.py``).
+
+Which releases carry the places
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions of releases 1.5 and 1.6 (the same layout) carry the 24
+places, and both tops of release 1.6 and the top of release 1.5 carry 96.
+The partitions of releases 1.0 to 1.4, rebuilt from their own commits
+and read the same way, have none: their RAM grid had 0.12 um straps at
+2.16 um, whose last pair ends 1.31 um from the pin column. The grid
+script was the same at every commit. Release 1.5's denser straps, added
+for the drop at full rate, brought the last strap onto the pin column.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+============================ ===================== ================ ================
+configuration                level                 1.0 GHz          1.1 GHz
+============================ ===================== ================ ================
+``tap_group``                partition, base       SIGNOFF PASS     SIGNOFF PASS
+``torus_nme``                top, base             SIGNOFF PASS     SIGNOFF PASS
+``tap_group_eco``            partition, rounding   SIGNOFF PASS     SIGNOFF PASS
+``torus_nme_eco``            top, rounding         SIGNOFF PASS     SIGNOFF PASS
+``torus_nme_2x2``            square top, base      SIGNOFF PASS     SIGNOFF PASS
+``torus_nme_2x2_eco``        square top, rounding  SIGNOFF PASS     SIGNOFF PASS
+============================ ===================== ================ ================
+
+The fast grade's configurations are the names above with ``_fast``. Each
+verdict is that of the run with the release bars and an empty pending
+list.
+
+==================================== ================ ================ ================
+figure, 1.0 / 1.1 GHz                tap_group        torus_nme        torus_nme_2x2
+==================================== ================ ================ ================
+setup slack, ps                      +123.2 / +32.2   +113.7 / +54.8   +111.8 / +56.8
+hold slack, ps                       +5.5             +5.2             +5.1
+power at full rate, mW               44.91 / 49.35    193.88 / 213.03  194.20 / 213.38
+IR drop at full rate                 0.27 / 0.30%     2.17 / 2.38%     1.54 / 1.69%
+cell area, um2                       3,377.9          2,442.1          2,523.9
+placed cells                         21,770           16,434           17,283
+routed wire, um                      109,761          312,772          343,994
+==================================== ================ ================ ================
+
+Against release 1.6 the partition's figures moved by less than 1 ps of
+slack, 0.01 mW and 0.001 of a point of drop. The tops were laid out anew
+on a netlist that synthesis gave from the partition's moved timing views
+(run record "RAM grid from the pin edge"): the base top gained 7.8 / 3.9
+ps of setup and lost 33.5 um2 of cells, and the derivative lost 7.9 / 7.9
+ps of setup and gained 11.6 um2, within every limit.
+
+What is closed
+~~~~~~~~~~~~~~
+
+- Rule M4.S.2 at the mirrored RAMs' pins: 0 places at every RAM of the
+  partition at both revisions and of both tops, against 24 and 96. The
+  queue RAMs, unmirrored, read 0 before and after.
+- Both outlines at both grades and both revisions: SIGNOFF PASS with the
+  release bars, and the project's checks 12 of 12 on each of the four
+  layouts (flat setup +115.8 / +32.2 ps and +111.2 / +32.2 ps, hold +5.1 and +5.2 ps; the derivative's configuration inputs keep 4.4 ps of room over minimum plus margin, against 4.1 ps in release 1.6).
+- The partition's DRC was drawn again: 9 draws at the base revision and 8
+  at the rounding revision, 77 of its 90 windows, no judged marker. Each
+  top outline was drawn four more times (5 draws in all), taking 8 (base
+  row) and 15 (derivative) of the 32 windows on the partitions' west pin
+  columns at the RAMs, with no judged marker.
+- ``make eco-masks`` (V1 to V3 and M2 to M4 only, both outlines), ``make
+  handoff`` (both outlines, both revisions), ``make correlation-LEVEL`` and
+  ``make derivative-correlation-torus_nme`` at both grades ran on the
+  release build.
+
+What is open
+~~~~~~~~~~~~
+
+- The sign-off's DRC never took the partition's 12 windows over the RAMs
+  and its south-west corner in 22 seeds. The grid via reading stands for
+  the RAM edges.
+- The rounding patch script still depends on the order of its sets; the
+  fixed salt only makes it repeat.
+- Every open item of release 1.6 below stands, except the derivative's
+  DRC and the 96 places of the base outline, which are closed.
+
 Release 1.6
 -----------
 

@@ -67,3 +67,14 @@ while this release keeps release 1.5's partition and base layouts
 unchanged. The derivative's four configurations list the rule in
 ``signoff/pending``, and the base outline's sign-off still passes only
 because its sample misses the places. Both are open items of release 1.6.
+
+Release 1.7
+-----------
+
+Release 1.7 lays the RAM grid from each RAM's pin edge and clears every
+place (run record "RAM grid from the pin edge"). Reading release 1.6's
+partition run again corrects one point above: its sample did take a
+window over a west pin column, and the deck's marker file lists M4.S.2
+there, while the run's ``violations.txt`` has none. At the partition the
+sign-off takes the RAM as its LEF pins, and the RAM's VDD pin shape covers
+the narrowed enclosure.

@@ -279,3 +279,11 @@ release_16_signoff,torus_nme_2x2_fast,signoff,64.7,0.0,5.2,,0,53.0,2512.3,64,"--
 release_16_signoff,torus_nme_2x2_eco,signoff,119.7,0.0,5.2,,0,53.0,2512.3,64,"--release SIGNOFF FAIL on drc only, 30 passed at 1.0 GHz; 194.22 mW; IR 1.54%"
 release_16_signoff,torus_nme_2x2_eco_fast,signoff,64.7,0.0,5.2,,0,53.0,2512.3,64,"--release SIGNOFF FAIL on drc only, 30 passed at 1.1 GHz; 213.41 mW; IR 1.69%"
 release_16_signoff,all,signoff,,,,,,,,,"make signoff SIGNOFF_ARGS=--release in a clean clone of ad6958e: 167 minutes, exit 2; eight SIGNOFF PASS (base outline), four SIGNOFF FAIL on drc only (derivative); project checks 12 of 12 on each of the four layouts; base final DEFs byte for byte release 1.5's"
+partition_ram_grid,tap_group,final,32.2,0.0,5.5,,0,61.4,3377.9,,"RAM grid from each RAM's pin edge; 0 grid via places at the RAMs against 24; 389 cells moved and 5,352 nets routed differently from release 1.6 after the global route repair moved 42 cells off the sagging rails (24 before)"
+partition_ram_grid,torus_nme,final,54.8,0.0,5.1,,0,52.9,2442.1,,"top synthesized again on the partition's moved views (10,366 cells against 10,388) and laid out anew; grid and queue RAM straps as in release 1.6"
+partition_ram_grid,torus_nme_2x2,final,56.5,0.0,5.2,,0,53.1,2523.9,,"derivative laid out anew on the new top netlist"
+release_17_signoff,torus_nme,signoff,113.7,0.0,5.2,,0,52.9,2442.1,0,"first attempt (clean clone of f6b9c84): SIGNOFF FAIL on electrical at both grades, scan_en at u_group3 276.3 ps against 270.8 ps; partition PASS at both grades"
+release_17_signoff,tap_group,signoff,123.2,0.0,5.5,,0,61.4,3377.9,0,"--release SIGNOFF PASS at 1.0 GHz; +32.2 ps at 1.1 GHz; 44.91 / 49.35 mW; IR 0.27 / 0.30%"
+release_17_signoff,torus_nme,signoff,113.7,0.0,5.2,,0,52.9,2442.1,0,"--release SIGNOFF PASS at both grades; +54.8 ps at 1.1 GHz; 193.88 / 213.03 mW; IR 2.17 / 2.38%"
+release_17_signoff,torus_nme_2x2,signoff,111.8,0.0,5.1,,0,53.1,2523.9,0,"--release SIGNOFF PASS at both grades (drc passed); +56.8 ps at 1.1 GHz; 194.20 / 213.38 mW; IR 1.54 / 1.69%"
+release_17_signoff,all,signoff,,,,,,,,,"make signoff SIGNOFF_ARGS=--release in a clean clone of 6da6e14: 187 minutes, exit 0; twelve SIGNOFF PASS; project checks 12 of 12 on each of the four layouts"

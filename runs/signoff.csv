@@ -4,216 +4,216 @@ tap_group,bench_gpixel_per_s,16
 tap_group,bench_pixels_per_tap_cycle,1
 tap_group,bench_power_from_ns,515.5
 tap_group,bench_power_to_ns,3013.5
-tap_group,cell_area_um2,3378.84
+tap_group,cell_area_um2,3377.92
 tap_group,core_area_um2,7388.39
 tap_group,die_area_um2,7765.95
 tap_group,excepted_endpoints,0
 tap_group,exceptions,4
-tap_group,hold_slack_ns,0.005465
+tap_group,hold_slack_ns,0.005519
 tap_group,period_ns,1
-tap_group,power_mw,44.9146
-tap_group,setup_slack_ns,0.122361
+tap_group,power_mw,44.9068
+tap_group,setup_slack_ns,0.12318
 tap_group,synth_cells,19185
 tap_group,timed_endpoints,15194
-tap_group,wire_length_um,109690
+tap_group,wire_length_um,109761
 tap_group_eco,bench_cycles,28453
 tap_group_eco,bench_gpixel_per_s,16
 tap_group_eco,bench_pixels_per_tap_cycle,1
 tap_group_eco,bench_power_from_ns,515.5
 tap_group_eco,bench_power_to_ns,3013.5
-tap_group_eco,cell_area_um2,3378.84
+tap_group_eco,cell_area_um2,3377.92
 tap_group_eco,cells_added_or_moved,0
 tap_group_eco,core_area_um2,7388.39
 tap_group_eco,die_area_um2,7765.95
 tap_group_eco,excepted_endpoints,0
 tap_group_eco,exceptions,4
-tap_group_eco,hold_slack_ns,0.00554
+tap_group_eco,hold_slack_ns,0.00562
 tap_group_eco,period_ns,1
-tap_group_eco,power_mw,44.9455
-tap_group_eco,setup_slack_ns,0.122351
+tap_group_eco,power_mw,44.9378
+tap_group_eco,setup_slack_ns,0.122709
 tap_group_eco,synth_cells,19193
 tap_group_eco,timed_endpoints,15194
-tap_group_eco,wire_length_um,110328
+tap_group_eco,wire_length_um,110384
 tap_group_eco_fast,bench_cycles,28453
 tap_group_eco_fast,bench_gpixel_per_s,17.602
 tap_group_eco_fast,bench_pixels_per_tap_cycle,1
 tap_group_eco_fast,bench_power_from_ns,468.59
 tap_group_eco_fast,bench_power_to_ns,2739.27
-tap_group_eco_fast,cell_area_um2,3378.84
+tap_group_eco_fast,cell_area_um2,3377.92
 tap_group_eco_fast,cells_added_or_moved,0
 tap_group_eco_fast,core_area_um2,7388.39
 tap_group_eco_fast,die_area_um2,7765.95
 tap_group_eco_fast,excepted_endpoints,0
 tap_group_eco_fast,exceptions,4
-tap_group_eco_fast,hold_slack_ns,0.00554
+tap_group_eco_fast,hold_slack_ns,0.00562
 tap_group_eco_fast,period_ns,0.909
-tap_group_eco_fast,power_mw,49.3883
-tap_group_eco_fast,setup_slack_ns,0.031351
+tap_group_eco_fast,power_mw,49.3798
+tap_group_eco_fast,setup_slack_ns,0.031709
 tap_group_eco_fast,synth_cells,19193
 tap_group_eco_fast,timed_endpoints,15194
-tap_group_eco_fast,wire_length_um,110328
+tap_group_eco_fast,wire_length_um,110384
 tap_group_fast,bench_cycles,28453
 tap_group_fast,bench_gpixel_per_s,17.602
 tap_group_fast,bench_pixels_per_tap_cycle,1
 tap_group_fast,bench_power_from_ns,468.59
 tap_group_fast,bench_power_to_ns,2739.27
-tap_group_fast,cell_area_um2,3378.84
+tap_group_fast,cell_area_um2,3377.92
 tap_group_fast,core_area_um2,7388.39
 tap_group_fast,die_area_um2,7765.95
 tap_group_fast,excepted_endpoints,0
 tap_group_fast,exceptions,4
-tap_group_fast,hold_slack_ns,0.005465
+tap_group_fast,hold_slack_ns,0.005519
 tap_group_fast,period_ns,0.909
-tap_group_fast,power_mw,49.3543
-tap_group_fast,setup_slack_ns,0.031361
+tap_group_fast,power_mw,49.3457
+tap_group_fast,setup_slack_ns,0.03218
 tap_group_fast,synth_cells,19185
 tap_group_fast,timed_endpoints,15194
-tap_group_fast,wire_length_um,109690
+tap_group_fast,wire_length_um,109761
 torus_nme,bench_cycles,28453
 torus_nme,bench_gpixel_per_s,16
 torus_nme,bench_pixels_per_tap_cycle,1
 torus_nme,bench_power_from_ns,515.5
 torus_nme,bench_power_to_ns,3013.5
-torus_nme,cell_area_um2,2475.55
+torus_nme,cell_area_um2,2442.08
 torus_nme,core_area_um2,64633.8
 torus_nme,die_area_um2,65853.7
 torus_nme,excepted_endpoints,1278
 torus_nme,exceptions,8
-torus_nme,hold_slack_ns,0.005218
+torus_nme,hold_slack_ns,0.005233
 torus_nme,max_delays_ns,11
 torus_nme,period_ns,1
-torus_nme,power_mw,193.992
-torus_nme,setup_slack_ns,0.105918
-torus_nme,synth_cells,10388
+torus_nme,power_mw,193.88
+torus_nme,setup_slack_ns,0.113652
+torus_nme,synth_cells,10366
 torus_nme,timed_endpoints,15078
-torus_nme,wire_length_um,309013
+torus_nme,wire_length_um,312772
 torus_nme_eco,bench_cycles,28453
 torus_nme_eco,bench_gpixel_per_s,16
 torus_nme_eco,bench_pixels_per_tap_cycle,1
 torus_nme_eco,bench_power_from_ns,515.5
 torus_nme_eco,bench_power_to_ns,3013.5
-torus_nme_eco,cell_area_um2,2475.55
+torus_nme_eco,cell_area_um2,2442.08
 torus_nme_eco,core_area_um2,64633.8
 torus_nme_eco,die_area_um2,65853.7
 torus_nme_eco,excepted_endpoints,1278
 torus_nme_eco,exceptions,8
-torus_nme_eco,hold_slack_ns,0.005218
+torus_nme_eco,hold_slack_ns,0.005233
 torus_nme_eco,max_delays_ns,11
 torus_nme_eco,period_ns,1
-torus_nme_eco,power_mw,194.12
-torus_nme_eco,setup_slack_ns,0.105918
-torus_nme_eco,synth_cells,10388
+torus_nme_eco,power_mw,194.008
+torus_nme_eco,setup_slack_ns,0.113652
+torus_nme_eco,synth_cells,10366
 torus_nme_eco,timed_endpoints,15078
-torus_nme_eco,wire_length_um,309013
+torus_nme_eco,wire_length_um,312772
 torus_nme_eco_fast,bench_cycles,28453
 torus_nme_eco_fast,bench_gpixel_per_s,17.602
 torus_nme_eco_fast,bench_pixels_per_tap_cycle,1
 torus_nme_eco_fast,bench_power_from_ns,468.59
 torus_nme_eco_fast,bench_power_to_ns,2739.27
-torus_nme_eco_fast,cell_area_um2,2475.55
+torus_nme_eco_fast,cell_area_um2,2442.08
 torus_nme_eco_fast,core_area_um2,64633.8
 torus_nme_eco_fast,die_area_um2,65853.7
 torus_nme_eco_fast,excepted_endpoints,1278
 torus_nme_eco_fast,exceptions,8
-torus_nme_eco_fast,hold_slack_ns,0.005218
+torus_nme_eco_fast,hold_slack_ns,0.005233
 torus_nme_eco_fast,max_delays_ns,10.909
 torus_nme_eco_fast,period_ns,0.909
-torus_nme_eco_fast,power_mw,213.297
-torus_nme_eco_fast,setup_slack_ns,0.050918
-torus_nme_eco_fast,synth_cells,10388
+torus_nme_eco_fast,power_mw,213.174
+torus_nme_eco_fast,setup_slack_ns,0.054847
+torus_nme_eco_fast,synth_cells,10366
 torus_nme_eco_fast,timed_endpoints,15078
-torus_nme_eco_fast,wire_length_um,309013
+torus_nme_eco_fast,wire_length_um,312772
 torus_nme_fast,bench_cycles,28453
 torus_nme_fast,bench_gpixel_per_s,17.602
 torus_nme_fast,bench_pixels_per_tap_cycle,1
 torus_nme_fast,bench_power_from_ns,468.59
 torus_nme_fast,bench_power_to_ns,2739.27
-torus_nme_fast,cell_area_um2,2475.55
+torus_nme_fast,cell_area_um2,2442.08
 torus_nme_fast,core_area_um2,64633.8
 torus_nme_fast,die_area_um2,65853.7
 torus_nme_fast,excepted_endpoints,1278
 torus_nme_fast,exceptions,8
-torus_nme_fast,hold_slack_ns,0.005218
+torus_nme_fast,hold_slack_ns,0.005233
 torus_nme_fast,max_delays_ns,10.909
 torus_nme_fast,period_ns,0.909
-torus_nme_fast,power_mw,213.156
-torus_nme_fast,setup_slack_ns,0.050918
-torus_nme_fast,synth_cells,10388
+torus_nme_fast,power_mw,213.033
+torus_nme_fast,setup_slack_ns,0.054847
+torus_nme_fast,synth_cells,10366
 torus_nme_fast,timed_endpoints,15078
-torus_nme_fast,wire_length_um,309013
+torus_nme_fast,wire_length_um,312772
 torus_nme_2x2,bench_cycles,28453
 torus_nme_2x2,bench_gpixel_per_s,16
 torus_nme_2x2,bench_pixels_per_tap_cycle,1
 torus_nme_2x2,bench_power_from_ns,515.5
 torus_nme_2x2,bench_power_to_ns,3013.5
-torus_nme_2x2,cell_area_um2,2512.34
+torus_nme_2x2,cell_area_um2,2523.94
 torus_nme_2x2,core_area_um2,64633.9
 torus_nme_2x2,die_area_um2,65736.8
 torus_nme_2x2,die_aspect,0.999158
 torus_nme_2x2,excepted_endpoints,1278
 torus_nme_2x2,exceptions,8
-torus_nme_2x2,hold_slack_ns,0.005187
+torus_nme_2x2,hold_slack_ns,0.005147
 torus_nme_2x2,max_delays_ns,11
 torus_nme_2x2,period_ns,1
-torus_nme_2x2,power_mw,194.097
-torus_nme_2x2,setup_slack_ns,0.119725
-torus_nme_2x2,synth_cells,10388
+torus_nme_2x2,power_mw,194.199
+torus_nme_2x2,setup_slack_ns,0.111758
+torus_nme_2x2,synth_cells,10366
 torus_nme_2x2,timed_endpoints,15078
-torus_nme_2x2,wire_length_um,342378
+torus_nme_2x2,wire_length_um,343994
 torus_nme_2x2_eco,bench_cycles,28453
 torus_nme_2x2_eco,bench_gpixel_per_s,16
 torus_nme_2x2_eco,bench_pixels_per_tap_cycle,1
 torus_nme_2x2_eco,bench_power_from_ns,515.5
 torus_nme_2x2_eco,bench_power_to_ns,3013.5
-torus_nme_2x2_eco,cell_area_um2,2512.34
+torus_nme_2x2_eco,cell_area_um2,2523.94
 torus_nme_2x2_eco,core_area_um2,64633.9
 torus_nme_2x2_eco,die_area_um2,65736.8
 torus_nme_2x2_eco,die_aspect,0.999158
 torus_nme_2x2_eco,excepted_endpoints,1278
 torus_nme_2x2_eco,exceptions,8
-torus_nme_2x2_eco,hold_slack_ns,0.005187
+torus_nme_2x2_eco,hold_slack_ns,0.005147
 torus_nme_2x2_eco,max_delays_ns,11
 torus_nme_2x2_eco,period_ns,1
-torus_nme_2x2_eco,power_mw,194.225
-torus_nme_2x2_eco,setup_slack_ns,0.119725
-torus_nme_2x2_eco,synth_cells,10388
+torus_nme_2x2_eco,power_mw,194.328
+torus_nme_2x2_eco,setup_slack_ns,0.111758
+torus_nme_2x2_eco,synth_cells,10366
 torus_nme_2x2_eco,timed_endpoints,15078
-torus_nme_2x2_eco,wire_length_um,342378
+torus_nme_2x2_eco,wire_length_um,343994
 torus_nme_2x2_fast,bench_cycles,28453
 torus_nme_2x2_fast,bench_gpixel_per_s,17.602
 torus_nme_2x2_fast,bench_pixels_per_tap_cycle,1
 torus_nme_2x2_fast,bench_power_from_ns,468.59
 torus_nme_2x2_fast,bench_power_to_ns,2739.27
-torus_nme_2x2_fast,cell_area_um2,2512.34
+torus_nme_2x2_fast,cell_area_um2,2523.94
 torus_nme_2x2_fast,core_area_um2,64633.9
 torus_nme_2x2_fast,die_area_um2,65736.8
 torus_nme_2x2_fast,die_aspect,0.999158
 torus_nme_2x2_fast,excepted_endpoints,1278
 torus_nme_2x2_fast,exceptions,8
-torus_nme_2x2_fast,hold_slack_ns,0.005187
+torus_nme_2x2_fast,hold_slack_ns,0.005147
 torus_nme_2x2_fast,max_delays_ns,10.909
 torus_nme_2x2_fast,period_ns,0.909
-torus_nme_2x2_fast,power_mw,213.271
-torus_nme_2x2_fast,setup_slack_ns,0.064726
-torus_nme_2x2_fast,synth_cells,10388
+torus_nme_2x2_fast,power_mw,213.384
+torus_nme_2x2_fast,setup_slack_ns,0.056758
+torus_nme_2x2_fast,synth_cells,10366
 torus_nme_2x2_fast,timed_endpoints,15078
-torus_nme_2x2_fast,wire_length_um,342378
+torus_nme_2x2_fast,wire_length_um,343994
 torus_nme_2x2_eco_fast,bench_cycles,28453
 torus_nme_2x2_eco_fast,bench_gpixel_per_s,17.602
 torus_nme_2x2_eco_fast,bench_pixels_per_tap_cycle,1
 torus_nme_2x2_eco_fast,bench_power_from_ns,468.59
 torus_nme_2x2_eco_fast,bench_power_to_ns,2739.27
-torus_nme_2x2_eco_fast,cell_area_um2,2512.34
+torus_nme_2x2_eco_fast,cell_area_um2,2523.94
 torus_nme_2x2_eco_fast,core_area_um2,64633.9
 torus_nme_2x2_eco_fast,die_area_um2,65736.8
 torus_nme_2x2_eco_fast,die_aspect,0.999158
 torus_nme_2x2_eco_fast,excepted_endpoints,1278
 torus_nme_2x2_eco_fast,exceptions,8
-torus_nme_2x2_eco_fast,hold_slack_ns,0.005187
+torus_nme_2x2_eco_fast,hold_slack_ns,0.005147
 torus_nme_2x2_eco_fast,max_delays_ns,10.909
 torus_nme_2x2_eco_fast,period_ns,0.909
-torus_nme_2x2_eco_fast,power_mw,213.412
-torus_nme_2x2_eco_fast,setup_slack_ns,0.064726
-torus_nme_2x2_eco_fast,synth_cells,10388
+torus_nme_2x2_eco_fast,power_mw,213.526
+torus_nme_2x2_eco_fast,setup_slack_ns,0.056758
+torus_nme_2x2_eco_fast,synth_cells,10366
 torus_nme_2x2_eco_fast,timed_endpoints,15078
-torus_nme_2x2_eco_fast,wire_length_um,342378
+torus_nme_2x2_eco_fast,wire_length_um,343994

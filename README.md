@@ -21,63 +21,65 @@ on the base's spare cells.
 
 ## Targets and results
 
-All figures come from the release 1.6 sign-off, `make signoff
-SIGNOFF_ARGS=--release` in a clean clone of commit ad6958e, and the
-project's checks on the same build (run record "Release 1.6 sign-off").
-The base outline's layouts are release 1.5's, byte for byte. Where a row
-has two figures, the first is the partition and the second the top, whose
-power includes its partitions. The rounding revision's figure follows a
-slash where it differs. Power, IR drop and paths through a RAM rest on
-the RAMs' typical-only view and are estimates.
+All figures come from the release 1.7 sign-off, `make signoff
+SIGNOFF_ARGS=--release` in a clean clone of commit 6da6e14, and the
+project's checks on the same build (run record "Release 1.7 sign-off").
+Where a row has two figures, the first is the partition and the second
+the top, whose power includes its partitions. The rounding revision's
+figure follows a slash where it differs. Power, IR drop and paths through
+a RAM rest on the RAMs' typical-only view and are estimates.
 
 | target | limit | torus_nme 1.0 GHz | torus_nme 1.1 GHz | torus_nme_2x2 1.0 GHz | torus_nme_2x2 1.1 GHz |
 |---|---|---|---|---|---|
 | clock period | 1.000 ns (1.0 GHz), 0.909 ns (1.1 GHz) | 1.000 ns | 0.909 ns | 1.000 ns | 0.909 ns |
-| setup slack | >= 0 | +122.4, +105.9 ps | +31.4, +50.9 ps | +122.4, +119.7 ps | +31.4, +64.7 ps |
-| hold slack | >= 0 | +5.5, +5.2 ps | +5.5, +5.2 ps | +5.5, +5.2 ps | +5.5, +5.2 ps |
-| flat timing, both levels | >= 0 | +107.5 ps, hold +5.2 ps | +31.3 ps, hold +5.2 ps | +119.7 ps, hold +5.1 ps | +31.3 ps, hold +5.1 ps |
-| clock insertion, flat | <= 600 ps (700 via the divider) | 455.3 ps | 455.3 ps | 411.4 ps | 411.4 ps |
-| clock skew across the levels | <= 100 ps | 53.4 ps | 53.4 ps | 58.9 ps | 58.9 ps |
-| clock-path slew | <= 80 ps | 66.4 ps | 66.4 ps | 64.6 ps | 64.6 ps |
-| SLVT share | <= 32% | 4.4%, 4.1% | 4.4%, 4.1% | 4.4%, 6.3% | 4.4%, 6.3% |
+| setup slack | >= 0 | +123.2 / +122.7, +113.7 ps | +32.2 / +31.7, +54.8 ps | +123.2 / +122.7, +111.8 ps | +32.2 / +31.7, +56.8 ps |
+| hold slack | >= 0 | +5.5 / +5.6, +5.2 ps | +5.5 / +5.6, +5.2 ps | +5.5 / +5.6, +5.1 ps | +5.5 / +5.6, +5.1 ps |
+| flat timing, both levels | >= 0 | +115.8 ps, hold +5.1 ps | +32.2 / +31.7 ps, hold +5.1 ps | +111.2 ps, hold +5.2 ps | +32.2 ps, hold +5.2 ps |
+| clock insertion, flat | <= 600 ps (700 via the divider) | 450.1 ps | 450.1 ps | 409.2 ps | 409.2 ps |
+| clock skew across the levels | <= 100 ps | 48.0 ps | 48.0 ps | 42.3 ps | 42.3 ps |
+| clock-path slew | <= 80 ps | 67.0 ps | 67.0 ps | 64.6 ps | 64.6 ps |
+| SLVT share | <= 32% | 4.4% at most | 4.4% at most | 4.4% at most | 4.4% at most |
 | utilization at the start | 54%, 52% | 53.6%, 51.6% | 53.6%, 51.6% | 53.6%, 51.7% | 53.6%, 51.7% |
 | channels between partitions | <= 12 um | 10.01 um | 10.01 um | 10.01 um | 10.01 um |
-| cell area | <= 3,500, 2,800 um2 | 3,378.8, 2,475.6 um2 | 3,378.8, 2,475.6 um2 | 3,378.8, 2,512.3 um2 | 3,378.8, 2,512.3 um2 |
+| cell area | <= 3,500, 2,800 um2 | 3,377.9, 2,442.1 um2 | 3,377.9, 2,442.1 um2 | 3,377.9, 2,523.9 um2 | 3,377.9, 2,523.9 um2 |
 | die area | <= 7,800, 66,100 um2 | 7,765.9, 65,853.7 um2 | 7,765.9, 65,853.7 um2 | 7,765.9, 65,736.8 um2 | 7,765.9, 65,736.8 um2 |
 | die aspect of the top | 0.9 to 1.1, derivative only | 2.5:1 outline | 2.5:1 outline | 0.999 | 0.999 |
 | static IR drop at full rate | <= 0.5%, 2.5% | 0.27%, 2.17% | 0.30%, 2.38% / 2.39% | 0.27%, 1.54% | 0.30%, 1.69% |
-| power at full rate | none | 44.91 / 44.95, 193.99 / 194.12 mW | 49.35 / 49.39, 213.16 / 213.30 mW | 44.91 / 44.95, 194.10 / 194.22 mW | 49.35 / 49.39, 213.27 / 213.41 mW |
+| power at full rate | none | 44.91 / 44.94, 193.88 / 194.01 mW | 49.35 / 49.38, 213.03 / 213.17 mW | 44.91 / 44.94, 194.20 / 194.33 mW | 49.35 / 49.38, 213.38 / 213.53 mW |
 | scan shift at 100 MHz | every chain | 4, 20 chains | 4, 20 chains | 4, 20 chains | 4, 20 chains |
 | four-state reset | no control output unknown | 6 runs, none unknown | 6 runs, none unknown | 6 runs, none unknown | 6 runs, none unknown |
-| DRC and LVS | no error class beyond a stock block's | pass on the sampled windows, but M4.S.2 at 96 places in the partitions | pass on the sampled windows, but M4.S.2 at 96 places in the partitions | LVS clean; DRC fails M4.S.2 inside the partitions | LVS clean; DRC fails M4.S.2 inside the partitions |
+| DRC and LVS | no error class beyond a stock block's | pass; 5 DRC draws of the top, 9 / 8 of the partition | pass; 5 DRC draws of the top, 9 / 8 of the partition | pass; 5 DRC draws of the top | pass; 5 DRC draws of the top |
+| RAM grid vias beside other M4 | none under the kit's 40 nm (M4.S.2) | 0 of 12,672 | 0 of 12,672 | 0 of 12,672 | 0 of 12,672 |
 | throughput (bench) | 1 pixel per tap and cycle | 16.0 Gpixel/s | 17.6 Gpixel/s | 16.0 Gpixel/s | 17.6 Gpixel/s |
 
 The clock, flat timing, SLVT, utilization, channel, scan and reset
-figures come from the project's own checks.
+figures come from the project's own checks, and the RAM grid via figure
+from the reading in the run record "RAM grid from the pin edge".
 
 ## Status
 
 Closed:
 
-- The base outline: SIGNOFF PASS with the release bars on its eight
-  configurations, and the project's checks on both revisions at both
-  grades. Its layouts are those of release 1.5.
-- The square derivative `torus_nme_2x2` at both grades and both
-  revisions: every sign-off check but `drc` passes, and so do the
-  project's checks (run record "Square derivative: arrangement and
-  closure").
+- Both outlines, `torus_nme` and the square derivative `torus_nme_2x2`:
+  SIGNOFF PASS with the release bars on all twelve configurations (both
+  levels, both revisions, both grades), and the project's checks on all
+  four layouts at both grades.
+- The partition's RAM grid is laid from each RAM's pin edge, so no grid
+  via stands near a pin access wire in either orientation (0 places at any
+  RAM of any layout, against 24 in each partition of releases 1.5 and 1.6;
+  run record "RAM grid from the pin edge").
 - The release notes list every closed item, release by release.
 
 Open:
 
-- The derivative is not signed off: its `drc` fails rule M4.S.2 inside the partitions, at the pins of the mirrored RAMs (signoff/pending; run record "M4 spacing at the mirrored RAMs' pins").
-- The base outline has the same 96 places in its partitions; its sign-off passes because its sampled windows miss them.
+- The sign-off's DRC never took the partition's 12 windows that lie over a RAM with no row of cells, nor its south-west corner, in 22 seeds; a reading of the grid vias at every RAM stands for them.
+- At the partition the sign-off takes each RAM as its LEF pins and did not count the M4.S.2 markers that its deck found there in release 1.6.
+- The rounding patch script's result follows the order of its sets; a fixed hash salt makes it repeat, and under other salts it refuses this release's base.
+- The top's netlist is synthesized again whenever the partition's timing views move, as they did in this release.
 - Timing through the RAMs at SS and FF, RAM power and the IR drop that follows are estimates.
-- Hold is the thinnest margin by design (pixel inputs 5.7 ps over minimum plus margin).
+- Hold is the thinnest margin by design (the derivative's configuration inputs keep 4.4 ps over minimum plus margin).
 - The top's drop of 2.38% at 1.1 GHz leaves room for about 5% more current.
 - The step from a stopped engine to full rate was not measured.
-- The partition's own DRC missed the via enclosures at the RAM pins that the final stage now mends.
-- One base could not take the rounding patch (run record "IR drop at full rate").
 - The flow's timer reads port budgets on a reference register more pessimistically than sign-off (tools/README.rst).
 - The top's inputs keep the specification's 0 ps minimum delay and need most of its hold buffers.
 - The frozen check of the rounding top reads its netlist only, and a GDS comparison stands in.
