@@ -11,7 +11,7 @@ Release 1.7
 Release 1.7 is a revision of the partition ``tap_group`` whose RAM grid is
 laid from each RAM's pin edge, with both outlines, both revisions and both
 grades built again on it and signed off. The RTL, the constraints, the
-testbench and the limits are release 1.6's. The release is commit @@REL@@.
+testbench and the limits are release 1.6's. The release is commit 4b824d3.
 Its layouts were built and signed off by ``make signoff
 SIGNOFF_ARGS=--release`` in a clean clone of commit 6da6e14, which also
 ran the project's checks on both outlines, both revisions and both grades
