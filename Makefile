@@ -925,6 +925,8 @@ eco-checks: $(ECO_PARTITION)/final/tap_group.def $(ECO_TOP)/final/torus_nme.gds
 	$(MAKE) project-checks CHECK_STAGE=final CHECK_BUILD=$(ECO) RESET_X_rtl="$(addprefix $(ECO_SOURCE)/,$(torus_nme_FILES))" \
 		RESET_X_synthesis="$(ECO_PARTITION)/synth/tap_group.v $(BUILD)/torus_nme/synth/torus_nme.v"
 
+include scripts/status.mk
+
 # SIGN-OFF
 # Every level of both revisions from a clean build to GDS, each partition
 # before its top, then the sign-off of each at both speed grades and the

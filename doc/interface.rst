@@ -172,7 +172,7 @@ Registers
 name                  address access contents
 ===================== ======= ====== ========================================================
 ``CTRL``              0x0000  rw     [0] RUN; [1] CLEAR, write 1 to zero every map, reads 0
-``STATUS``            0x0004  ro     [0] BUSY; [1] CLEARING
+``STATUS``            0x0004  ro     [0] BUSY; [1] CLEARING; [2] EMPTY, status revision only
 ``DROPS``             0x0008  ro     [15:0] records dropped since RUN last rose, saturating
 ``WEIGHT``            0x0010  rw     [2:0] k - 1, so k = 1 to 8
 ``MIN_COUNT``         0x0014  rw     [11:0] count that a bin must have reached to be judged
@@ -195,6 +195,27 @@ write. ``STATUS.CLEARING`` is 1 from the write that sets ``CTRL.CLEAR``
 until every map word is zero. The response to that write comes once the
 clear has started. A ``clk`` reset during a clear stops it and clears
 ``CLEARING``, leaving some words unchanged, so software repeats the clear.
+
+``STATUS.EMPTY`` exists in the status revision of the top. It is 1 when
+the queue holds no record, in its RAMs or in its output registers, and 0
+otherwise. It is taken from the queue's occupancy count without a register
+of its own. It falls on the ``clk`` edge that writes a record into an empty
+queue (edge 15 of that record's pixel) and rises on the ``clk`` edge on
+which the last record held leaves (``cand_valid`` and ``cand_ready`` both
+1), with no further delay. In the base and rounding revisions ``STATUS[2]``
+reads 0.
+
+A read of ``STATUS`` returns all of its bits from one ``clk`` cycle: the
+state after the ``clk`` edge one cycle before the ``cfg_clk`` edge that
+raises ``axi_rvalid`` for the read. Because a record is written on or
+before the edge on which ``BUSY`` falls, a read that returns ``BUSY`` = 0
+also returns ``EMPTY`` = 0 while any record of an accepted pixel is still
+held. So one read of ``STATUS`` that returns ``BUSY`` = 0 and
+``EMPTY`` = 1, taken after the response to a write of ``CTRL.RUN`` = 0,
+means that every record of every accepted pixel has either left on the
+candidate port or was dropped and counted in ``DROPS``. ``EMPTY`` alone
+does not say that: between the last record leaving and a later pixel's
+record being written it is 1 while ``BUSY`` is 1.
 
 ``DROPS`` is cleared on the ``clk`` edge on which ``RUN`` is seen to rise.
 
@@ -255,7 +276,10 @@ or may reset the domain.
 
 - While the ``clk`` domain is in reset, ``cand_valid`` is 0, no pixel is
   accepted, and every map access ends with SLVERR. Records in the queue are
-  lost. A map access under way when the reset takes effect ends with
+  lost. ``STATUS`` reads ``BUSY`` = 0, ``CLEARING`` = 0 and, in the status
+  revision, ``EMPTY`` = 1 from the ``clk`` edge on which the reset takes
+  effect, through the reset and after it until a record is written. Before
+  that edge a read may still return the state before the reset. A map access under way when the reset takes effect ends with
   SLVERR. A map write cut off so may or may not have changed its word.
   The held configuration and the maps are kept, except that bins updated
   by pixels in flight may or may not hold those updates: a pixel whose
@@ -264,7 +288,9 @@ or may reset the domain.
   ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0, and transfers
   under way are dropped without a response. The engine stops accepting
   pixels, because ``RUN`` is cleared. Pixels already in flight are finished
-  with the held configuration and their records stay in the queue. A map
+  with the held configuration and their records stay in the queue.
+  ``STATUS.EMPTY`` keeps following the queue, and the first read after the
+  reset returns the state of that moment. A map
   access cut off by this reset completes no later access: the next access
   after the reset gets its own response.
 - A handshake that completes on the ``cfg_clk`` edge on which the reset
