@@ -1033,6 +1033,28 @@ def marker_box(marker, units):
     return None
 
 
+def same_connections(routed, expected):
+    """A held net's connections as the router wrote them against the patched DEF's.
+
+    The DEF writer may give a special net's pins on several instances as one
+    ( * PIN ) when they share the pin's name (the top's two queue RAMs on one
+    read address bit). Such an entry stands for every expected connection to
+    a pin of that name, and for at least one.
+    """
+    routed = list(routed)
+    expected = list(expected)
+    for wildcard in [item for item in routed if item[0] == "*"]:
+        routed.remove(wildcard)
+        if wildcard in expected:
+            expected.remove(wildcard)
+            continue
+        matched = [item for item in expected if item[1] == wildcard[1] and item[0] not in ("*", "PIN")]
+        if not matched:
+            return False
+        expected = [item for item in expected if item not in matched]
+    return sorted(routed) == sorted(expected)
+
+
 def splice(args):
     technology = Technology(args.lef)
     patched = Definition(args.definition)
@@ -1134,7 +1156,7 @@ def splice(args):
                                                           net_rule(properties), args.definition))
     differing = sorted(name for name in set(expected) | set(routed_special)
                        if name not in routed_special or name not in expected or
-                       sorted(routed_special[name][0]) != sorted(expected[name][0]) or
+                       not same_connections(routed_special[name][0], expected[name][0]) or
                        routed_special[name][1] != expected[name][1])
     if differing:
         faults.append("%d held nets differ after the route, such as %s" % (len(differing), " ".join(differing[:5])))

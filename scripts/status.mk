@@ -33,3 +33,168 @@ status-bench: $(STATUS_SOURCE)/patched
 
 status-eco-bench: $(STATUS_ECO_SOURCE)/patched
 	$(MAKE) bench BENCH_ROOT=$(STATUS_ECO_SOURCE)/ BENCH_DIR=$(STATUS)/eco_bench
+
+# SYNTHESIS OF THE PATCHED TOP
+# The sign-off's equivalence compares the changed layout with this netlist.
+# Both revisions share it, since the partition is a black box at the top.
+STATUS_TOP := $(STATUS)/torus_nme
+torus_nme_STATUS_FILES = $(addprefix $(STATUS_SOURCE)/,$(torus_nme_FILES))
+
+$(STATUS_TOP)/synth/torus_nme.v: $(STATUS_SOURCE)/patched constraints/torus_nme_func.sdc $(GRADE_SOURCE) tools/synth.tcl $(KIT_SETTINGS) $(torus_nme_VIEWS)
+	rm -rf $(STATUS_TOP)/synth
+	mkdir -p $(STATUS_TOP)/synth
+	$(call synthesize,torus_nme,$(STATUS_TOP)/synth,constraints/torus_nme_func.sdc,$(torus_nme_STATUS_FILES),$(torus_nme_BLACKBOXES),$(filter %_SS.lib,$(torus_nme_VIEWS)))
+
+# GATE-LEVEL CHANGE
+# The change is found by simulating the released top's netlist, and takes
+# the top's own spares within STATUS_REACH of their places. The changed
+# nets are routed on STATUS_ROUTE_LAYERS with every other wire held.
+STATUS_REACH ?= 30
+STATUS_SEGMENT ?= 70
+STATUS_ROUTE_LAYERS ?= M2 M4
+STATUS_FREE_MASKS ?= $(ECO_ROUTE_FREE_MASKS)
+STATUS_PATCH = python3 eco/status_netlist.py --netlist $(BUILD)/torus_nme/final/torus_nme.v --def $(BUILD)/torus_nme/final/torus_nme.def \
+	--registers $(BUILD)/torus_nme/synth/registers.tsv $(addprefix --lib ,$(SLOW_LIBS) $(BUILD)/tap_group/views/tap_group_SS.lib) \
+	--segment $(STATUS_SEGMENT)
+
+$(STATUS_TOP)/status_patch.tcl: $(BUILD)/torus_nme/final/torus_nme.def eco/status_netlist.py eco/logic.py scripts/checks/netlist.py
+	mkdir -p $(STATUS_TOP)
+	$(STATUS_PATCH) --reach $(STATUS_REACH) --tcl $@ --report $(STATUS_TOP)/status_patch.txt
+
+$(STATUS_TOP)/1_eco.odb: $(STATUS_TOP)/status_patch.tcl flow/eco_spares.tcl flow/open.tcl flow/save.tcl flow/settings/torus_nme.tcl $(KIT_SETTINGS) $(torus_nme_VIEWS)
+	$(call stage_environment,torus_nme) CLOCK_TREE_BUILT=1 STAGE_IN=$(BUILD)/torus_nme/final/torus_nme.odb PATCH=$< ECO_ROUTE=held \
+		STAGE_OUT=$(STATUS_TOP)/1_eco $(call layout_within,flow/eco_spares.tcl,$(STATUS_TOP)/1_eco.log,1800)
+
+$(STATUS_TOP)/route/torus_nme.def: $(STATUS_TOP)/1_eco.odb $(ECO_ROUTE_SCRIPTS)
+	$(call eco_route,$(STATUS_TOP)/1_eco.def,$(STATUS_TOP)/1_eco_nets.txt,$(STATUS_TOP)/route,torus_nme,$(STATUS_ROUTE_LAYERS),$(STATUS_TOP)/1_eco_branches.txt)
+
+$(STATUS_TOP)/2_route.odb: $(STATUS_TOP)/route/torus_nme.def flow/save_layout.tcl flow/save.tcl
+	$(call stage_environment,torus_nme) STAGE_IN=$< STAGE_OUT=$(STATUS_TOP)/2_route \
+		$(call layout,flow/save_layout.tcl,$(STATUS_TOP)/2_route.log)
+	cp $(STATUS_TOP)/route/4_check_drc.rpt $(STATUS_TOP)/2_route_drc.rpt
+
+$(STATUS_TOP)/2_route.spef: $(STATUS_TOP)/2_route.odb flow/extract.tcl $(KIT_SETTINGS)
+	$(call stage_environment,torus_nme) $(call extract,$(STATUS_TOP)/2_route.def,$@,$(STATUS_TOP)/2_route_extract.log)
+
+$(STATUS_TOP)/final/torus_nme.def: $(STATUS_TOP)/2_route.odb $(STATUS_TOP)/2_route.spef flow/final.tcl flow/open_corners.tcl flow/settings/torus_nme.tcl $(KIT_SETTINGS) $(torus_nme_VIEWS)
+	mkdir -p $(STATUS_TOP)/final
+	$(call stage_environment,torus_nme) CLOCK_TREE_BUILT=1 STAGE_IN=$< STAGE_SPEF=$(STATUS_TOP)/2_route.spef FINAL=$(STATUS_TOP)/final/torus_nme \
+		$(call layout_within,flow/final.tcl,$(STATUS_TOP)/3_final.log,900)
+	$(call check_layout_log,$(addprefix $(STATUS_TOP)/,1_eco.log 2_route.log 3_final.log))
+	cp $(BUILD)/torus_nme/1_floorplan.def $(BUILD)/torus_nme/6_scan_stitch.log $(STATUS_TOP)/
+
+$(STATUS_TOP)/final/torus_nme.gds: $(STATUS_TOP)/final/torus_nme.def flow/gds.py $(torus_nme_GDS)
+	python3 flow/gds.py --def $< --tech $(KIT_TECH) --top torus_nme --out $@ --allow-empty '$(KIT_EMPTY)' \
+		$(addprefix --lef ,$(KIT_LEFS) $(filter %.lef,$(torus_nme_VIEWS))) $(addprefix --gds ,$(KIT_GDS) $(torus_nme_GDS)) \
+		> $(STATUS_TOP)/4_gds.log 2>&1 || (cat $(STATUS_TOP)/4_gds.log; false)
+	cat $(STATUS_TOP)/4_gds.log
+
+# WITH THE ROUNDING PARTITIONS
+# The status top's layout, cell for cell, with the rounding partition's
+# views and GDS, as the rounding revision takes the base top.
+STATUS_ECO_TOP := $(STATUS)/eco/torus_nme
+$(STATUS_ECO_TOP)/final/torus_nme.gds: $(STATUS_TOP)/final/torus_nme.def $(ECO_PARTITION)/final/tap_group.gds $(ECO_PARTITION)/views/tap_group.lef flow/gds.py
+	mkdir -p $(STATUS_ECO_TOP)/final
+	$(foreach file,$(ECO_TOP_COPIES),cp $(STATUS_TOP)/$(file) $(STATUS_ECO_TOP)/$(file);)
+	python3 flow/gds.py --def $(STATUS_ECO_TOP)/final/torus_nme.def --tech $(KIT_TECH) --top torus_nme --out $@ --allow-empty '$(KIT_EMPTY)' \
+		$(addprefix --lef ,$(KIT_LEFS) $(ECO_PARTITION)/views/tap_group.lef) $(addprefix --gds ,$(KIT_GDS) $(ECO_PARTITION)/final/tap_group.gds) \
+		> $(STATUS_ECO_TOP)/3_gds.log 2>&1 || (cat $(STATUS_ECO_TOP)/3_gds.log; false)
+	cat $(STATUS_ECO_TOP)/3_gds.log
+
+.PHONY: status-patch status-layout gds-status-torus_nme gds-status-eco-torus_nme
+status-patch: $(STATUS_TOP)/status_patch.tcl
+status-layout: $(STATUS_TOP)/final/torus_nme.def
+gds-status-torus_nme: $(STATUS_TOP)/final/torus_nme.gds
+gds-status-eco-torus_nme: $(STATUS_ECO_TOP)/final/torus_nme.gds
+
+# SIGN-OFF OF THE STATUS REVISION
+# Both outlines' partitions are signed off with their own revisions, so
+# these runs read the partitions' reports from there.
+STATUS_GRADE_DESIGNS := $(BUILD)/grades/fast/status/design.json $(BUILD)/grades/fast/status_eco/design.json
+$(BUILD)/grades/fast/status/design.json: $(STATUS_SOURCE)/patched scripts/grade_design.py $(GRADE_SOURCE)
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py --design $(STATUS_SOURCE)/design.json --period-ns $(FAST_PERIOD_NS) --out $@
+
+$(BUILD)/grades/fast/status_eco/design.json: $(STATUS_ECO_SOURCE)/patched scripts/grade_design.py $(GRADE_SOURCE)
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py --design $(STATUS_ECO_SOURCE)/design.json --period-ns $(FAST_PERIOD_NS) --out $@
+
+STATUS_SIGNOFF_INPUTS := $(STATUS_SOURCE)/patched $(STATUS_ECO_SOURCE)/patched $(STATUS_TOP)/synth/torus_nme.v \
+	$(STATUS_TOP)/final/torus_nme.gds $(STATUS_GRADE_DESIGNS)
+
+.PHONY: signoff-grades-status-torus_nme signoff-grades-status-eco-torus_nme
+signoff-grades-status-torus_nme: $(STATUS_SIGNOFF_INPUTS)
+	$(call signoff_grades,torus_nme_status)
+
+signoff-grades-status-eco-torus_nme: $(STATUS_SIGNOFF_INPUTS) $(STATUS_ECO_TOP)/final/torus_nme.gds
+	$(call signoff_grades,torus_nme_eco_status)
+
+# PROJECT CHECKS OF THE STATUS REVISION
+# Each revision's folder takes its partition by a link, as the project's
+# checks read one folder a revision.
+.PHONY: status-links status-masks status-checks
+status-links:
+	mkdir -p $(STATUS)/eco
+	ln -sfn $(abspath $(BUILD)/tap_group) $(STATUS)/tap_group
+	ln -sfn $(abspath $(ECO_PARTITION)) $(STATUS)/eco/tap_group
+
+# The masks that the status change alters against the released top of the
+# same partition revision. Any mask outside STATUS_FREE_MASKS fails it.
+status-masks: $(STATUS_TOP)/final/torus_nme.gds $(STATUS_ECO_TOP)/final/torus_nme.gds $(ECO_TOP)/final/torus_nme.gds scripts/gds_layers.py
+	mkdir -p $(STATUS)/checks/results
+	$(call gds_layers,$(BUILD)/torus_nme/final/torus_nme.gds,$(STATUS_TOP)/final/torus_nme.gds,torus_nme,$(STATUS_FREE_MASKS),$(STATUS)/checks/results/masks_torus_nme.txt)
+	$(call gds_layers,$(ECO_TOP)/final/torus_nme.gds,$(STATUS_ECO_TOP)/final/torus_nme.gds,torus_nme,$(STATUS_FREE_MASKS),$(STATUS)/checks/results/masks_eco_torus_nme.txt)
+
+status-checks: $(STATUS_TOP)/final/torus_nme.gds $(STATUS_ECO_TOP)/final/torus_nme.gds $(STATUS_TOP)/synth/torus_nme.v status-links
+	mkdir -p $(STATUS)/checks/results $(STATUS)/eco/checks/results
+	$(MAKE) status-masks
+	python3 scripts/checks/gds_frozen.py --base $(BUILD)/torus_nme/final/torus_nme.gds --revision $(STATUS_TOP)/final/torus_nme.gds \
+		--top torus_nme --changed torus_nme --result $(STATUS)/checks/results/top_frozen.txt
+	python3 scripts/checks/gds_frozen.py --base $(ECO_TOP)/final/torus_nme.gds --revision $(STATUS_ECO_TOP)/final/torus_nme.gds \
+		--top torus_nme --changed torus_nme --result $(STATUS)/eco/checks/results/top_frozen.txt
+	$(MAKE) project-checks CHECK_STAGE=final CHECK_BUILD=$(STATUS) RESET_X_rtl="$(torus_nme_STATUS_FILES)" \
+		RESET_X_synthesis="$(BUILD)/tap_group/synth/tap_group.v $(STATUS_TOP)/synth/torus_nme.v"
+	$(MAKE) project-checks CHECK_STAGE=final CHECK_BUILD=$(STATUS)/eco RESET_X_rtl="$(addprefix $(STATUS_ECO_SOURCE)/,$(torus_nme_FILES))" \
+		RESET_X_synthesis="$(ECO_PARTITION)/synth/tap_group.v $(STATUS_TOP)/synth/torus_nme.v"
+
+# The patch script must stop where no free spare stands within its reach,
+# or where a register that it needs is missing, and must pass over a spare
+# that an earlier change already uses.
+STATUS_CASES := $(STATUS)/cases
+.PHONY: check-status-patch-case
+check-status-patch-case: $(STATUS_TOP)/status_patch.tcl
+	rm -rf $(STATUS_CASES) && mkdir -p $(STATUS_CASES)
+	! $(STATUS_PATCH) --reach 2 --tcl $(STATUS_CASES)/reach.tcl --report $(STATUS_CASES)/reach.txt
+	grep -q "FAIL the nearest free AND2x2_ASAP7_75t_L spare for the zero test's low01 (.*) stands .* beyond the reach of 2.0 um" $(STATUS_CASES)/reach.txt
+	grep -v "^u_cand_queue.held_q\[8\]	" $(BUILD)/torus_nme/synth/registers.tsv > $(STATUS_CASES)/registers.tsv
+	! $(STATUS_PATCH) --registers $(STATUS_CASES)/registers.tsv --tcl $(STATUS_CASES)/register.tcl --report $(STATUS_CASES)/register.txt
+	grep -q "FAIL no register u_cand_queue.held_q\[8\] in the record" $(STATUS_CASES)/register.txt
+	spare=$$(awk '$$1 == "low01" {print $$2}' $(STATUS_TOP)/status_patch.txt) && test -n "$$spare" && \
+		sed -E "/^ AND2x2_ASAP7_75t_L $$spare \(/,/\);/ s/\)\);$$/), .Y(case_used));/" $(BUILD)/torus_nme/final/torus_nme.v \
+			> $(STATUS_CASES)/used.v && grep -q "case_used" $(STATUS_CASES)/used.v && \
+		python3 eco/status_netlist.py --netlist $(STATUS_CASES)/used.v --def $(BUILD)/torus_nme/final/torus_nme.def \
+			--registers $(BUILD)/torus_nme/synth/registers.tsv $(addprefix --lib ,$(SLOW_LIBS) $(BUILD)/tap_group/views/tap_group_SS.lib) \
+			--segment $(STATUS_SEGMENT) --reach $(STATUS_REACH) --tcl $(STATUS_CASES)/used.tcl --report $(STATUS_CASES)/used.txt && \
+		! grep -q "{$$spare}" $(STATUS_CASES)/used.tcl && echo "status patch case: $$spare, already used, was passed over"
+	cat $(STATUS_CASES)/reach.txt $(STATUS_CASES)/register.txt
+
+# TIMING OF THE NEW PATH
+# The paths through the zero test's output, before routing (on the placed
+# change, estimated) and on the final layout (extracted), in each mode and
+# corner at the grade that GRADE names.
+STATUS_PATHS = $(STATUS_TOP)/paths/$(GRADE)
+STATUS_PATH_NET := status_empty
+
+.PHONY: status-paths
+status-paths: $(STATUS_TOP)/final/torus_nme.def flow/path_report.tcl
+	mkdir -p $(STATUS_PATHS)
+	for mode in func shift; do for corner in slow fast; do for stage in placed final; do \
+		if [ $$stage = placed ]; then database=$(STATUS_TOP)/1_eco.odb; spef=; \
+		else database=$(STATUS_TOP)/final/torus_nme.odb; spef=$(STATUS_TOP)/final/torus_nme.spef; fi; \
+		report=$(STATUS_PATHS)/$${stage}_$${mode}_$${corner}; \
+		FLOW_DIR=flow KIT_SETTINGS=$(KIT_SETTINGS) LEVEL=torus_nme LAYOUT=torus_nme LEVEL_SETTINGS=flow/settings/torus_nme.tcl \
+			SDC=constraints/torus_nme_$$mode.sdc GRADE=$(GRADE) STAGE_IN=$$database STAGE_SPEF=$$spef CORNER=$$corner \
+			THROUGH=$(STATUS_PATH_NET) REPORT=$$report $(call layout,flow/path_report.tcl,$$report.log) \
+			|| { tail -3 $$report.log; exit 1; }; \
+		grep "^path_report: [sh]" $$report.log | sed "s/^path_report:/$(GRADE) $$stage $$mode $$corner:/"; \
+	done; done; done
