@@ -68,6 +68,23 @@ Software
 - Start the pixel stream after the response to the write that sets
   ``CTRL.RUN``, and clear ``RUN`` after the last pixel.
 
+Stopping without losing a record (status revision of the top only, from
+release 1.8):
+
+1. Write ``CTRL.RUN`` = 0 and wait for its response.
+2. Read ``STATUS`` until one read returns ``BUSY`` = 0 and ``EMPTY`` = 1.
+   Both bits must come from the same read. The defect-merge block must keep
+   taking records (``cand_ready``) meanwhile, or ``EMPTY`` never rises.
+   With ``cand_ready`` held high, 256 records drain in about 260 ``clk``
+   cycles.
+3. Read ``DROPS``. A non-zero count means that records were lost to a full
+   queue during the scan, not during the stop.
+4. Only now assert ``rst_n``, or reconfigure the engine.
+
+The base and rounding revisions read ``EMPTY`` as 0, so on them step 2
+never ends. Firmware that serves every revision must tell them apart by
+its own means, because the block has no revision register.
+
 Power and layers
 ----------------
 

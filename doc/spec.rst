@@ -832,6 +832,156 @@ masks for V1 to V3 and M2 to M4 at most.
 
 The change must close with spares alone, at the base revision's margins.
 
+Status revision
+---------------
+
+The status revision of the top adds ``STATUS[2]`` = ``EMPTY``, so that the
+host can tell when the last candidate record has left the block before it
+stops the engine or resets the ``clk`` domain. It is taken as a metal-only
+change of the released top on the top's own generic spares. The base
+layers, both partition revisions and the clock tree's cells stay as taped
+out. Ports, port timing, throughput and every latency are unchanged. In
+the base and rounding revisions ``STATUS[2]`` reads 0.
+
+Function
+~~~~~~~~
+
+``EMPTY`` is 1 exactly when the queue's occupancy count is 0. The count
+already covers every record held, in the RAMs and in the output stage
+(section "Candidate queue"), so no other state is needed. It is decoded
+from the count's register without a register of its own, so it changes on
+the same ``clk`` edge as the count: it falls on the edge that writes a
+record into an empty queue and rises on the edge on which the last record
+leaves.
+
+``BUSY`` and ``EMPTY`` are read together. A ``STATUS`` read is registered
+on a ``cfg_clk`` edge, which is also a ``clk`` edge, so both bits show the
+state left by the ``clk`` edge one cycle earlier. Counting the edge that
+accepts a pixel cycle as edge 0, its record is written on edge 15, and the
+collector's activity that holds ``BUSY`` ends with that edge, so ``BUSY``
+falls on edge 16 at the earliest. The record cannot leave before edge 17.
+A read that shows ``BUSY`` = 0 therefore shows ``EMPTY`` = 0 until every
+record of the accepted pixels has left, with one edge to spare. A register
+after the decode would take that edge: it would still read 1 after edge
+15, and only ``BUSY``, falling one edge later, would keep a read from
+showing both bits clear. The decode is therefore taken straight from the
+count, which also leaves the spare flops unused.
+
+A record that finds the queue full is dropped and counted in ``DROPS``. It
+never enters the queue, so ``BUSY`` = 0 and ``EMPTY`` = 1 after ``RUN`` = 0
+mean that every record of every accepted pixel has left on the candidate
+port or was counted there. Firmware reads ``DROPS`` to tell which.
+
+Resets. A ``clk`` reset clears the count on the edge on which it takes
+effect, so ``EMPTY`` reads 1 from then on, through the reset and after it
+until the next record is written. A ``cfg_rst_n`` reset alone leaves the
+queue and its records alone, and ``EMPTY`` keeps following them. The first
+``STATUS`` read after either reset returns the state of that moment. A
+chip reset behaves as a ``clk`` reset for ``EMPTY``.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+The change is found in the released top's routed netlist by function, not
+by name, and mapped onto spares by the patch script of the status
+revision. It simulates the netlist from random register states, biased
+towards a ``STATUS`` read with an empty queue, and takes:
+
+- the nine occupancy registers by their RTL names from the synthesis
+  record. Their outputs are QN, so the zero test is an AND of the nine
+  complements.
+- the net that carries ``read_word_q`` == ``STATUS``, from the read decode
+  (one net carries it on the release 1.7 netlist).
+- the join point: of the nets in the fan-in of the ``axi_rdata[2]``
+  register, the one nearest the register for which feeding its loads in
+  that fan-in with ``value | select & EMPTY`` gives the patched RTL's next
+  state in every pattern. On release 1.7 it is the output of the OR5 that
+  forms bit 2 of the read value, two levels before the register.
+
+It then simulates the patched netlist again and stops if the register's
+next state differs from the patched RTL's in any pattern.
+
+================ ============================================= =======
+part             cells                                         count
+================ ============================================= =======
+zero test        AND2 x 4 on complement pairs, NAND2 x 2,      8
+                 NOR2, AND2 with the ninth complement
+repeaters        BUFx2, one every 70 um at most                3
+join             AO22: select and ``EMPTY``, and the read      1
+                 value on both B inputs
+================ ============================================= =======
+
+Each cell takes the nearest free spare of its function within 30 um of its
+place, which for the zero test is the middle of the pins that it joins,
+for the join the read mux cell, and for each repeater an even share of
+the way between them. The queue stands at the east end of the strip and
+the read mux near its middle, 244 um apart on release 1.7, so the three
+repeaters keep each net within about 70 um. The spares on release 1.7:
+
+============ ========================== ==================
+role         spare                      from its place
+============ ========================== ==================
+low01        ``spare_c1_18_AND2x2_0``   12.5 um
+low23        ``spare_c1_19_AND2x2_0``   17.2 um
+high45       ``spare_c0_18_AND2x2_0``   16.1 um
+high67       ``spare_c2_18_AND2x2_0``   21.1 um
+low_any      ``spare_c1_18_NAND2x1_0``  7.5 um
+high_any     ``spare_c1_19_NAND2x1_0``  15.3 um
+none07       ``spare_c1_18_NOR2x1_0``   8.1 um
+empty        ``spare_c2_19_AND2x2_0``   25.9 um
+repeat0      ``spare_c2_16_BUFx2_0``    6.2 um
+repeat1      ``spare_c1_13_BUFx2_1``    12.4 um
+repeat2      ``spare_c1_11_BUFx2_0``    11.8 um
+join         ``spare_c1_8_AO22x1_0``    8.2 um
+============ ========================== ==================
+
+No spare flop is used. The clock tree, its sinks and the scan chains are
+therefore those of the released top, and the 20 chains, insertion and
+skew are measured again only to show that they did not move.
+
+Nets. The nine complement nets and the select gain a pin, the read value
+net loses the AO332's two inputs to the join's output and gains the
+join's inputs, the 12 spares leave their tie nets, and 12 new nets join
+the spares: 34 nets in all. Nets that only gained pins and reach M5 or
+above keep their wiring and get a branch to the new pin. Every other
+changed net is routed again in full on M2 to M4, with every other wire
+held, as the rounding change is routed (section "Metal-only rounding
+change"). The masks that may change are V1 to V3 and M2 to M4. M5 to M9
+and V4 to V8 are held by the sign-off's frozen table, and the project's
+mask comparison names every layer that differs from release 1.7's top of
+the same partition revision.
+
+Timing of the new path. The path starts at an occupancy register
+(``clk``) and ends at ``axi_rdata[2]`` (``cfg_clk``), a single-cycle path
+of 1.0 ns or 0.909 ns between the two clocks. Slack on release 1.7's top
+with the change, worst path through the zero test's output:
+
+============== ========= ============= ============= ============= =============
+grade          stage     func setup    func hold     shift setup   shift hold
+                         (slow)        (fast)        (slow)        (fast)
+============== ========= ============= ============= ============= =============
+standard       placed    +116.9 ps     +274.9 ps     +9111.2 ps    +275.2 ps
+standard       final     +316.2 ps     +186.8 ps     +9312.6 ps    +185.7 ps
+fast           placed    +25.9 ps      +274.9 ps     +9111.2 ps    +275.2 ps
+fast           final     +225.2 ps     +186.8 ps     +9312.6 ps    +185.7 ps
+============== ========= ============= ============= ============= =============
+
+"Placed" is the patched database before the changed nets are routed, with
+every net's parasitics estimated from the placement, which overstates the
+long nets. "Final" is the routed layout with its extraction. The path
+leaves the top's worst setup path and hold path where they were.
+
+Configurations
+~~~~~~~~~~~~~~
+
+``torus_nme_status`` and ``torus_nme_status_fast`` sign off the status top
+with the base partitions, and ``torus_nme_eco_status`` and
+``torus_nme_eco_status_fast`` the same layout with the rounding partitions.
+They take the top's limits unchanged and add a frozen table against the
+released top's final DEF. The equivalence check compares the changed
+layout's netlist with the patched RTL's own synthesis. The square
+derivative keeps release 1.7's top.
+
 Speed grades
 ------------
 
