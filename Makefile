@@ -915,6 +915,7 @@ eco-masks: $(ECO_PARTITION)/final/tap_group.gds $(ECO_TOP)/final/torus_nme.gds s
 	$(call gds_layers,$(BUILD)/torus_nme/final/torus_nme.gds,$(ECO_TOP)/final/torus_nme.gds,torus_nme,$(ECO_FREE_MASKS),$(ECO)/checks/results/masks_torus_nme.txt)
 ifeq ($(TOP_LAYOUT),torus_nme)
 	$(MAKE) derivative-eco-masks
+	$(MAKE) status-masks
 endif
 
 eco-checks: $(ECO_PARTITION)/final/tap_group.def $(ECO_TOP)/final/torus_nme.gds
@@ -929,8 +930,9 @@ include scripts/status.mk
 
 # SIGN-OFF
 # Every level of both revisions from a clean build to GDS, each partition
-# before its top, then the sign-off of each at both speed grades and the
-# project's own checks on both revisions at both grades. A failing level
+# before its top, and the top's status revision with either partition, then
+# the sign-off of each at both speed grades and the project's own checks on
+# every layout at both grades. A failing level
 # does not stop the next one, and the target fails at the end if any step
 # failed.
 -include scripts/checks/checks.mk
@@ -939,10 +941,10 @@ SIGNOFF_LOG := $(BUILD)/signoff.log
 SIGNOFF_ARGS ?=
 .PHONY: signoff power-sources
 signoff:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO) $(DERIVATIVE_BUILD) $(SIGNOFF_LOG)
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO) $(STATUS) $(DERIVATIVE_BUILD) $(SIGNOFF_LOG)
 	mkdir -p $(BUILD)
 	status=0; \
-	for level in $(LEVELS) eco-tap_group eco-torus_nme; do \
+	for level in $(LEVELS) eco-tap_group eco-torus_nme status-torus_nme status-eco-torus_nme; do \
 		$(MAKE) signoff-grades-$$level 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 	done; \
 	for level in torus_nme eco-torus_nme; do \
@@ -951,6 +953,8 @@ signoff:
 	if [ -f scripts/checks/checks.mk ]; then \
 		$(MAKE) checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 		$(MAKE) eco-checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+		$(MAKE) status-checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+		$(MAKE) check-status-patch-case 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 		$(MAKE) derivative-checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 		$(MAKE) derivative-eco-checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 	else echo "signoff: scripts/checks/checks.mk is missing, so the project's own checks did not run" | tee -a $(SIGNOFF_LOG); status=1; fi; \

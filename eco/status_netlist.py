@@ -102,8 +102,7 @@ class Netlist:
             if not bits or not TIE_NET.match(self.design.net(bits[0])):
                 return False
         for pin in cell["outputs"]:
-            bits = pins.get(pin)
-            if bits and self.design.loads.get(self.design.net(bits[0])):
+            if pins.get(pin):
                 return False
         return True
 

@@ -216,4 +216,40 @@ if {$kind eq "eco"} {
     }
 }
 
+# STATUS CHANGE
+# The changed nets in red over the layout, the spares that the change took
+# in yellow and the free spares in blue.
+if {$kind eq "status"} {
+    set changed_nets 0
+    foreach name [split [string trim [exec cat $::env(PICTURE_NETS)]] "\n"] {
+        set net [$block findNet [lindex $name 0]]
+        if {$net eq "NULL"} {
+            error "picture: no net [lindex $name 0] in $::env(STAGE_IN)"
+        }
+        gui::highlight_net [$net getName] 4
+        incr changed_nets
+    }
+    set patch_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name] || [string match *_tie_* $name]} continue
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set used 1
+            }
+        }
+        if {$used} {
+            gui::highlight_inst $name 1
+            incr patch_cells
+        } else {
+            gui::highlight_inst $name $spare_group
+        }
+    }
+    puts "picture: $changed_nets changed nets, $patch_cells spares taken"
+    if {$changed_nets == 0 || $patch_cells == 0} {
+        error "picture: no changed net or no spare taken in $::env(STAGE_IN)"
+    }
+}
+
 save_image -area $area -resolution $resolution $::env(PICTURE)

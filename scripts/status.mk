@@ -148,6 +148,7 @@ status-masks: $(STATUS_TOP)/final/torus_nme.gds $(STATUS_ECO_TOP)/final/torus_nm
 status-checks: $(STATUS_TOP)/final/torus_nme.gds $(STATUS_ECO_TOP)/final/torus_nme.gds $(STATUS_TOP)/synth/torus_nme.v status-links
 	mkdir -p $(STATUS)/checks/results $(STATUS)/eco/checks/results
 	$(MAKE) status-masks
+	$(MAKE) check-status-splice-case
 	python3 scripts/checks/gds_frozen.py --base $(BUILD)/torus_nme/final/torus_nme.gds --revision $(STATUS_TOP)/final/torus_nme.gds \
 		--top torus_nme --changed torus_nme --result $(STATUS)/checks/results/top_frozen.txt
 	python3 scripts/checks/gds_frozen.py --base $(ECO_TOP)/final/torus_nme.gds --revision $(STATUS_ECO_TOP)/final/torus_nme.gds \
@@ -161,7 +162,7 @@ status-checks: $(STATUS_TOP)/final/torus_nme.gds $(STATUS_ECO_TOP)/final/torus_n
 # or where a register that it needs is missing, and must pass over a spare
 # that an earlier change already uses.
 STATUS_CASES := $(STATUS)/cases
-.PHONY: check-status-patch-case
+.PHONY: check-status-patch-case check-status-splice-case
 check-status-patch-case: $(STATUS_TOP)/status_patch.tcl
 	rm -rf $(STATUS_CASES) && mkdir -p $(STATUS_CASES)
 	! $(STATUS_PATCH) --reach 2 --tcl $(STATUS_CASES)/reach.tcl --report $(STATUS_CASES)/reach.txt
@@ -198,3 +199,26 @@ status-paths: $(STATUS_TOP)/final/torus_nme.def flow/path_report.tcl
 			|| { tail -3 $$report.log; exit 1; }; \
 		grep "^path_report: [sh]" $$report.log | sed "s/^path_report:/$(GRADE) $$stage $$mode $$corner:/"; \
 	done; done; done
+
+# PICTURE
+# The final top with the changed nets drawn over it.
+$(STATUS_TOP)/status.png: $(STATUS_TOP)/final/torus_nme.def flow/picture.tcl
+	{ cat $(STATUS_TOP)/1_eco_nets.txt; cut -d' ' -f1 $(STATUS_TOP)/1_eco_branches.txt; } | sort -u > $(STATUS_TOP)/changed_nets.txt
+	$(call stage_environment,torus_nme) STAGE_IN=$< PICTURE=$@ PICTURE_RESOLUTION=0.25 PICTURE_KIND=status PICTURE_NETS=$(STATUS_TOP)/changed_nets.txt \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(STATUS_TOP)/status_picture.log 2>&1 \
+		|| { tail -5 $(STATUS_TOP)/status_picture.log; false; }
+	test -s $@
+
+# The splice check must still tell a held net whose ( * PIN ) entry names a
+# pin that the net does not reach: here a queue RAM read address bit taken
+# for another.
+check-status-splice-case: $(STATUS_TOP)/route/torus_nme.def
+	mkdir -p $(STATUS_CASES)/splice
+	grep -q "( \* raddr_in\[1\] )" $(STATUS_TOP)/route/2_trim.def
+	sed '0,/( \* raddr_in\[1\] )/ s//( * raddr_in[5] )/' $(STATUS_TOP)/route/2_trim.def > $(STATUS_CASES)/splice/wildcard.def
+	! python3 scripts/eco_splice.py splice --def $(STATUS_TOP)/route/1_release.def --routed $(STATUS_CASES)/splice/wildcard.def \
+		--drc $(STATUS_TOP)/route/2_route_drc.rpt --changed $(STATUS_TOP)/route/1_release_nets.txt \
+		--released $(STATUS_TOP)/route/1_released.txt --branches $(STATUS_TOP)/1_eco_branches.txt --lef $(TECH_LEF) \
+		--layers "$(STATUS_ROUTE_LAYERS)" --out $(STATUS_CASES)/splice/wildcard_out.def > $(STATUS_CASES)/splice/wildcard.txt 2>&1
+	cat $(STATUS_CASES)/splice/wildcard.txt
+	grep -q "1 held nets differ after the route" $(STATUS_CASES)/splice/wildcard.txt
