@@ -78,8 +78,14 @@ release 1.8):
    With ``cand_ready`` held high, 256 records drain in about 260 ``clk``
    cycles.
 3. Read ``DROPS``. A non-zero count means that records were lost to a full
-   queue during the scan, not during the stop.
+   queue, during the scan or among the pixels still in flight when ``RUN``
+   fell.
 4. Only now assert ``rst_n``, or reconfigure the engine.
+
+The sequence holds only if no ``clk`` reset takes effect between step 1
+and step 2's last read. Such a reset empties the queue and clears
+``DROPS`` without a trace in any register, so the system must keep
+``rst_n`` for step 4 or report any other reset of the engine itself.
 
 The base and rounding revisions read ``EMPTY`` as 0, so on them step 2
 never ends. Firmware that serves every revision must tell them apart by

@@ -191,7 +191,10 @@ are 0 everywhere, except ``WEIGHT`` (k - 1 = 0) and ``MIN_COUNT`` (0).
 ``STATUS.BUSY`` is 1 while any accepted pixel has not yet been written into
 the queue, while a map clear is under way, and while the engine is
 running. It falls within two ``clk`` cycles of the last pixel's queue
-write. ``STATUS.CLEARING`` is 1 from the write that sets ``CTRL.CLEAR``
+write. Exactly, counting the edge that accepts the last pixel as edge 0,
+``BUSY`` is 0 from edge 16, whether that pixel forms a record or not, or
+from the edge after the ``clk``-domain copy of ``RUN`` falls if that is
+later, unless a clear is under way. ``STATUS.CLEARING`` is 1 from the write that sets ``CTRL.CLEAR``
 until every map word is zero. The response to that write comes once the
 clear has started. A ``clk`` reset during a clear stops it and clears
 ``CLEARING``, leaving some words unchanged, so software repeats the clear.
@@ -199,7 +202,9 @@ clear has started. A ``clk`` reset during a clear stops it and clears
 ``STATUS.EMPTY`` exists in the status revision of the top. It is 1 when
 the queue holds no record, in its RAMs or in its output registers, and 0
 otherwise. It is taken from the queue's occupancy count without a register
-of its own. It falls on the ``clk`` edge that writes a record into an empty
+of its own. The count rises by one on each edge that writes a record, falls
+by one on each edge on which a record leaves, and holds when both happen
+on one edge, whatever the output stage's read-ahead is doing. It falls on the ``clk`` edge that writes a record into an empty
 queue (edge 15 of that record's pixel) and rises on the ``clk`` edge on
 which the last record held leaves (``cand_valid`` and ``cand_ready`` both
 1), with no further delay. In the base and rounding revisions ``STATUS[2]``
@@ -213,7 +218,9 @@ also returns ``EMPTY`` = 0 while any record of an accepted pixel is still
 held. So one read of ``STATUS`` that returns ``BUSY`` = 0 and
 ``EMPTY`` = 1, taken after the response to a write of ``CTRL.RUN`` = 0,
 means that every record of every accepted pixel has either left on the
-candidate port or was dropped and counted in ``DROPS``. ``EMPTY`` alone
+candidate port or was dropped and counted in ``DROPS``, provided that no
+``clk`` reset took effect in between. A ``clk`` reset empties the queue and
+clears ``DROPS`` and leaves no trace that a later read could show. ``EMPTY`` alone
 does not say that: between the last record leaving and a later pixel's
 record being written it is 1 while ``BUSY`` is 1.
 
@@ -276,10 +283,15 @@ or may reset the domain.
 
 - While the ``clk`` domain is in reset, ``cand_valid`` is 0, no pixel is
   accepted, and every map access ends with SLVERR. Records in the queue are
-  lost. ``STATUS`` reads ``BUSY`` = 0, ``CLEARING`` = 0 and, in the status
-  revision, ``EMPTY`` = 1 from the ``clk`` edge on which the reset takes
-  effect, through the reset and after it until a record is written. Before
-  that edge a read may still return the state before the reset. A map access under way when the reset takes effect ends with
+  lost. ``cand_valid`` is 0 from the second ``clk`` edge after ``rst_n``
+  falls, and the queue is cleared on the third, the first edge on which
+  the logic sees the reset. From that edge to the release ``STATUS`` reads
+  ``BUSY`` = 0 and ``CLEARING`` = 0, and in the status revision
+  ``EMPTY`` = 1, which stays 1 after the release until a record is written.
+  Before that edge a read may still return the state before the reset. A
+  ``clk`` reset does not clear ``CTRL.RUN``: with ``RUN`` = 1 the engine
+  accepts pixels again from the second ``clk`` edge after the release, and
+  ``BUSY`` is 1 again from that edge. A map access under way when the reset takes effect ends with
   SLVERR. A map write cut off so may or may not have changed its word.
   The held configuration and the maps are kept, except that bins updated
   by pixels in flight may or may not hold those updates: a pixel whose

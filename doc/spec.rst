@@ -872,9 +872,16 @@ never enters the queue, so ``BUSY`` = 0 and ``EMPTY`` = 1 after ``RUN`` = 0
 mean that every record of every accepted pixel has left on the candidate
 port or was counted there. Firmware reads ``DROPS`` to tell which.
 
-Resets. A ``clk`` reset clears the count on the edge on which it takes
-effect, so ``EMPTY`` reads 1 from then on, through the reset and after it
-until the next record is written. A ``cfg_rst_n`` reset alone leaves the
+Resets. A ``clk`` reset clears the count on the third ``clk`` edge after
+``rst_n`` falls, the first on which the synchronized reset is seen, and
+``cand_valid`` is already held low from the second, so no record leaves
+on the clearing edge. ``EMPTY`` reads 1 from then on, through the reset
+and after it until the next record is written. The reset does not clear
+``CTRL.RUN``, so with ``RUN`` = 1 ``BUSY`` returns on the second edge after
+the release while ``EMPTY`` is still 1. The firmware's guarantee is
+therefore stated after a write of ``RUN`` = 0 and without a ``clk`` reset
+in between: a reset empties the queue and clears ``DROPS`` and leaves no
+trace. A ``cfg_rst_n`` reset alone leaves the
 queue and its records alone, and ``EMPTY`` keeps following them. The first
 ``STATUS`` read after either reset returns the state of that moment. A
 chip reset behaves as a ``clk`` reset for ``EMPTY``.
@@ -947,9 +954,12 @@ above keep their wiring and get a branch to the new pin. Every other
 changed net is routed again in full on M2 to M4, with every other wire
 held, as the rounding change is routed (section "Metal-only rounding
 change"). The masks that may change are V1 to V3 and M2 to M4. M5 to M9
-and V4 to V8 are held by the sign-off's frozen table, and the project's
-mask comparison names every layer that differs from release 1.7's top of
-the same partition revision.
+and V4 to V8 are held by the sign-off's frozen table. M1 is not in that
+table, because every new pin connection adds a first via whose enclosure
+lies on M1, so the project's mask comparison holds it instead: it compares
+every layer with release 1.7's top of the same partition revision and
+fails on any change outside V1 to V3 and M2 to M4. A branch is routed to
+a port drawn over the net's own wiring on M2 to M4, so it needs no new V4.
 
 Timing of the new path. The path starts at an occupancy register
 (``clk``) and ends at ``axi_rdata[2]`` (``cfg_clk``), a single-cycle path
