@@ -413,7 +413,7 @@ def build(patch, replace):
                                                    variance_terms)):
             points = [patch.places[instance] for instance, _, root, _ in rewires
                       if root in roots and instance in patch.places]
-            for net in set(operand_terms.values()):
+            for net in sorted(set(operand_terms.values())):
                 place = patch.nearest_place(net, near)
                 if place is not None:
                     points.append(place)
@@ -437,10 +437,12 @@ def build(patch, replace):
     roots = {root for carries in tap_carries for root, _ in carries}
     registers = cut.faults(roots)
     for root in cut.suspects(registers):
-        if not cut.faults({root}):
+        broken = cut.faults({root})
+        if not broken:
             continue
         label, new, library, keep = targets[root]
-        for instance, complemented, pins in rebuilt_carry(patch, root, keep):
+        feeding = cone(design, {design.pin_net(patch.registers[name][0], "D") for name in broken}, stop=set())
+        for instance, complemented, pins in rebuilt_carry(patch, root, keep, feeding):
             target = new
             if complemented:
                 target = new + "_complement"
@@ -503,7 +505,7 @@ def cone(design, nets, stop):
     return instances
 
 
-def rebuilt_carry(patch, root, keep):
+def rebuilt_carry(patch, root, keep, feeding):
     """Loads outside the carry logic that make the carry again from the nets
     of its last gates, as (instance, complemented, pins). With all those
     pins on the carry, or on its complement, a load gives the same outputs,
@@ -512,7 +514,11 @@ def rebuilt_carry(patch, root, keep):
     near = set(nets_before(design, root, REBUILT_DEPTH)) | {root}
     found = []
     for instance in design.order:
-        if instance in keep:
+        # Only cells that feed a register which the cut breaks are searched.
+        # Gates of other pipelines read the same configuration nets, and the
+        # random states can sensitize such a pin too rarely to tell it from
+        # the carry (an AND5 of pipeline 2 in two states of 4096).
+        if instance in keep or instance not in feeding:
             continue
         master, pins = design.module.instances[instance]
         inputs = {pin: design.net(pins[pin][0]) for pin in design.cells[master]["inputs"] if pins.get(pin)}
