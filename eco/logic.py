@@ -293,7 +293,10 @@ class Patterns:
         self.width = width
         self.mask = (1 << width) - 1
         self.random = random.Random(seed)
-        self.values = {bit: self.random.getrandbits(width) for bit in design.sources}
+        # Draw in net name order: a set of names iterates in the order of
+        # Python's salted string hash, which gave each net other random
+        # values in every run.
+        self.values = {bit: self.random.getrandbits(width) for bit in sorted(design.sources)}
         self.register_values = {}
 
     def register_net(self, name):
