@@ -6,12 +6,6 @@ SHELL := /bin/bash
 BUILD := build
 KIT_SETTINGS := flow/settings/kit.tcl
 
-# Python salts its string hashing anew in every run, and the rounding patch
-# script's choice of where a carry is made again follows the order of its
-# sets: on release 1.7's base it took the patch with some salts and refused
-# it with others. A fixed salt makes every script's result repeat.
-export PYTHONHASHSEED := 0
-
 # SPEED GRADE
 # One layout of each level signs off at both grades (constraints/grades.tcl).
 # The layout is built and repaired at the fast grade, whose clock is the
