@@ -857,6 +857,43 @@ check-spare-map-case: ci-eco-patch eco/spare_map.py
 	grep -q "FAIL the change takes .* spares, over the budget of 10" $(ECO)/ci/spare_case_budget.txt
 	cat $(ECO)/ci/spare_case_reach.txt $(ECO)/ci/spare_case_budget.txt
 
+# PATCH ORDER
+# Python salts its string hashing anew in every run, so the patch and its
+# spare mapping are found on the stitched placement under two salts, and
+# every output must match byte for byte. Salts 1 and 2 took and refused
+# release 1.7's routed base while the random states followed set order.
+# Each salt writes to the same paths, because the outputs name their inputs.
+PATCH_ORDER_SALTS := 1 2
+patch_order_run = PYTHONHASHSEED=$(3) python3 $(1)/rounding_netlist.py --netlist $(BUILD)/tap_group/6_scan_stitch.v \
+		--def $(BUILD)/tap_group/6_scan_stitch.def --registers $(BUILD)/tap_group/synth/registers.tsv \
+		$(addprefix --lib ,$(SLOW_LIBS)) --tcl $(2)/rounding_patch.tcl --report $(2)/rounding_patch.txt --anchors $(2)/anchors.txt && \
+	PYTHONHASHSEED=$(3) python3 $(1)/spare_map.py --patch $(2)/rounding_patch.tcl --def $(BUILD)/tap_group/6_scan_stitch.def \
+		$(addprefix --lef ,$(KIT_LEFS)) --reach $(ECO_REACH) --budget $(ECO_BUDGET) --tcl $(2)/spare_patch.tcl --report $(2)/spare_patch.txt && \
+	mkdir -p $(2)/salt$(3) && mv $(addprefix $(2)/,rounding_patch.tcl rounding_patch.txt anchors.txt spare_patch.tcl spare_patch.txt) $(2)/salt$(3)/
+patch_order = rm -rf $(2) && mkdir -p $(2) && \
+	$(foreach salt,$(PATCH_ORDER_SALTS),$(call patch_order_run,$(1),$(2),$(salt)) && ) \
+	{ diff -r $(foreach salt,$(PATCH_ORDER_SALTS),$(2)/salt$(salt)) || \
+		{ echo "patch order: FAIL the outputs differ between salts $(PATCH_ORDER_SALTS)"; false; }; } && \
+	echo "patch order: the outputs are the same under salts $(PATCH_ORDER_SALTS)"
+
+ci-eco-patch-order: $(BUILD)/tap_group/6_scan_stitch.odb eco/rounding_netlist.py eco/logic.py eco/spare_map.py scripts/checks/netlist.py
+	$(call patch_order,eco,$(ECO)/ci/order)
+
+# The same comparison on a copy of the scripts that writes the removed
+# cells in set order must fail.
+PATCH_ORDER_CASE := $(ECO)/ci/order_case
+check-eco-patch-order-case: $(BUILD)/tap_group/6_scan_stitch.odb eco/rounding_netlist.py eco/logic.py eco/spare_map.py tests/cases/patch_order/set_order.sed
+	rm -rf $(PATCH_ORDER_CASE)
+	mkdir -p $(PATCH_ORDER_CASE)/eco $(PATCH_ORDER_CASE)/scripts
+	cp eco/*.py $(PATCH_ORDER_CASE)/eco/
+	cp -r scripts/checks $(PATCH_ORDER_CASE)/scripts/
+	sed -i -f tests/cases/patch_order/set_order.sed $(PATCH_ORDER_CASE)/eco/rounding_netlist.py
+	! cmp -s eco/rounding_netlist.py $(PATCH_ORDER_CASE)/eco/rounding_netlist.py
+	! { $(call patch_order,$(PATCH_ORDER_CASE)/eco,$(PATCH_ORDER_CASE)/run); } > $(PATCH_ORDER_CASE)/run.log 2>&1
+	tail -5 $(PATCH_ORDER_CASE)/run.log
+	grep -q "^patch order: FAIL the outputs differ between salts" $(PATCH_ORDER_CASE)/run.log
+	grep -q "^< remove_cell" $(PATCH_ORDER_CASE)/run.log
+
 # The GDS comparison must reject a partition that the patch changed.
 check-gds-frozen-case: $(ECO_PARTITION)/final/tap_group.gds
 	mkdir -p $(ECO)/checks
@@ -864,7 +901,7 @@ check-gds-frozen-case: $(ECO_PARTITION)/final/tap_group.gds
 		--revision $(ECO_PARTITION)/final/tap_group.gds --top tap_group --result $(ECO)/checks/gds_frozen_case.txt
 	grep -q "FAIL tap_group: cell tap_group differs" $(ECO)/checks/gds_frozen_case.txt
 
-.PHONY: ci-eco-patch ci-spare-map check-spare-map-case check-eco-patch-case check-eco-rebuilt-case check-gds-frozen-case eco-source eco-bench eco-tap_group gds-eco-tap_group gds-eco-torus_nme eco-equivalence signoff-eco-tap_group signoff-eco-torus_nme eco-checks \
+.PHONY: ci-eco-patch ci-eco-patch-order check-eco-patch-order-case ci-spare-map check-spare-map-case check-eco-patch-case check-eco-rebuilt-case check-gds-frozen-case eco-source eco-bench eco-tap_group gds-eco-tap_group gds-eco-torus_nme eco-equivalence signoff-eco-tap_group signoff-eco-torus_nme eco-checks \
 	signoff-eco-tap_group-fast signoff-eco-torus_nme-fast signoff-grades-eco-tap_group signoff-grades-eco-torus_nme
 eco-source: $(ECO_SOURCE)/patched
 eco-tap_group: $(ECO_PARTITION)/1_eco.odb
@@ -1017,7 +1054,7 @@ ci-model:
 
 ci:
 	python3 scripts/ci.py --threads 4 --background ci-function \
-		ci-model ci-flow ci-equivalence ci-early ci-eco-patch ci-spare-map check-spare-map-case check-floorplan-case check-log-case check-eco-patch-case check-eco-rebuilt-case \
+		ci-model ci-flow ci-equivalence ci-early ci-eco-patch ci-eco-patch-order check-eco-patch-order-case ci-spare-map check-spare-map-case check-floorplan-case check-log-case check-eco-patch-case check-eco-rebuilt-case \
 		check-scan-case check-reset-x-case check-flat-timing-minima-case check-targets-case check-cell-breakdown-case check-power-breakdown-case \
 		check-ram-gate check-ram-gate-case check-correlation-case check-drc-by-rule-case check-drop-map-case \
 		check-layout-compare-case check-derivative-floorplan-case

@@ -64,6 +64,14 @@ register that the rounding leaves alone is unchanged.
 cell (an XOR2 for an XNOR2) and must see that check fail on tap 2's
 variance registers.
 
+The patch must not depend on Python's hash salt. ``make
+ci-eco-patch-order`` finds the patch and its spare mapping on the
+stitched placement under salts 1 and 2 and fails unless the patch, its
+report, the anchors and the spare patch are the same byte for byte.
+``make check-eco-patch-order-case`` runs the same comparison on a copy of
+the script that writes the removed cells in set order, and must see it
+fail.
+
 RAM clock gate
 --------------
 

@@ -1,0 +1,1 @@
+s/^    for name in sorted(removed):$/    for name in removed:/
