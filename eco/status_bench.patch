@@ -89,21 +89,21 @@
 +  sample that first sees ``axi_rvalid`` (before edge n), takes the read as
 +  the state after edge n - 3, and keeps the values allowed after each of
 +  the last 64 edges.
-+- ``EMPTY`` must equal the model exactly: 1 when no record is held after
-+  the edge, counting a record written on that edge and not one that left
-+  on it. The only tolerance is on the first two edges after ``rst_n``
-+  falls, where the reset may not have acted yet, and the model's value or
-+  1 is taken. From the third edge until the domain runs again it must
-+  be 1.
-+- ``BUSY`` must be 1 while an accepted pixel has not reached the queue,
-+  and while ``RUN`` is set from 2 edges after the response to its write.
-+  It must be 0 from 2 edges after the last pixel's queue write once
-+  ``RUN`` is clear and no clear or write to ``CTRL`` is under way, and in a
-+  ``clk`` reset from its third edge. Either value is taken elsewhere, and
-+  for 8 edges after ``rst_n`` rises, because the note gives no edge for
-+  the ``clk`` copy of ``RUN`` there.
-+- ``CLEARING`` must be 0 except while a clear or a write to ``CTRL`` is
-+  under way, and in a ``clk`` reset.
++- ``EMPTY`` must equal the model after every edge, with no tolerance: 1
++  when no record is held, counting a record written on that edge and not
++  one that left on it. The queue is cleared on the third edge after
++  ``rst_n`` falls, and from there until a record is written ``EMPTY``
++  must be 1.
++- ``BUSY`` must be 1 up to edge 15 of the last accepted pixel, and while
++  ``RUN`` is set from 2 edges after the response to its write. It must be
++  0 from edge 16 of the last pixel once ``RUN`` is clear and no clear or
++  write to ``CTRL`` is under way, and in a ``clk`` reset from its third
++  edge. The bench does not see the ``clk`` copy of ``RUN``, so either value
++  is taken around writes of ``CTRL``, during a clear, on the first two
++  edges of a ``clk`` reset, for 8 edges after ``rst_n`` rises, and after
++  pixels that may or may not have been taken.
++- ``CLEARING`` must be 0 in a ``clk`` reset, and elsewhere unless a clear
++  or a write to ``CTRL`` is under way.
 +- Bits 31 to 3 must be 0. The four checks of an idle ``STATUS`` in the
 +  runs above expect 0x4 (``EMPTY`` alone).
 +
@@ -142,19 +142,16 @@
 +           ``axi_arready`` is back.
 +========== ===========================================================================
 +
-+Where the interface note leaves a point open, the bench reads it so:
-+
-+- "Falls within two ``clk`` cycles of the last pixel's queue write" means
-+  that ``BUSY`` is 0 after the second edge following that write.
-+- A record written on the edge on which the last held record leaves keeps
-+  ``EMPTY`` at 0, since the note defines ``EMPTY`` by the records held.
-+
 +Every run passes in the simulator through ``make status-bench`` (status
 +RTL with the base partition) and ``make status-eco-bench`` (with the
 +rounding partition), with the four partition runs. Only the two reset runs
 +grow, from 16,945 and 17,692 cycles to 24,565 and 25,182, and they check
-+1,167 and 1,141 ``STATUS`` reads. ``+test=status +seed=7`` alone takes
-+7,431 cycles, 0.26 s in Verilator. Its stop rounds print:
++1,167 and 1,141 ``STATUS`` reads. In the sign-off's bench check
++(Verilator) they took 0.39 s and 0.75 s of CPU, and all twelve runs 6.8 s.
++The two reset runs also pass in the simulator from three random two-state
++start states of ``torus_nme``, and ``+test=status`` alone passes with
++``+seed`` 21 to 26. With ``+seed=7`` it takes 7,431 cycles, and its stop
++rounds print:
 +
 +===== ==================== ============ ======= ======= ======================
 +round ``cand_ready`` low   records made left    dropped reads to the stop read
@@ -188,10 +185,13 @@
 +                                                                             their way to the queue
 +========================== ======================================== ======== ======================================
 +
-+The sign-off's mutant draw on the status sources (``signoff run --only
-+design,bench,mutants``) holds no mutant of ``EMPTY`` or of ``STATUS[2]``.
-+The cases above stand for the kinds of change that it would make there
-+(stuck at 0 or 1, inverted, a bit of the compare left out).
++``signoff run signoff/torus_nme_status.toml --only bench,mutants -j 4``
++(folder ``build/so_status_mutants``) passed the bench, 15 of 15 items, and
++caught 29 of 30 mutants over all modules and 20 of 20 in control logic.
++The survivor is mutant 13, the map RAM's read enable held at 1 (see
++Surviving mutants). The draw holds no mutant of ``EMPTY`` or of
++``STATUS[2]``, so the cases above stand for the changes that it would make
++there (stuck at 0 or 1, inverted, part of the compare left out).
 +
  Partition testbench
  ===================
@@ -293,7 +293,7 @@
        default: cand_ready = (rnd(100) >= ready_low_pct);
      endcase
      gen_cycle();
-@@ -850,12 +895,97 @@
+@@ -850,12 +895,98 @@
      end
    endfunction
  
@@ -310,8 +310,8 @@
 +    logic [2:0] may0;
 +    logic [2:0] may1;
 +    empty = (exp_q.size() == 0);
-+    quiet_from = (last_acc_edge > last_inert_edge ? last_acc_edge : last_inert_edge) + LATENCY + 2;
-+    in_flight = n < last_acc_edge + LATENCY;
++    quiet_from = (last_acc_edge > last_inert_edge ? last_acc_edge : last_inert_edge) + LATENCY + 1;
++    in_flight = n <= last_acc_edge + LATENCY;
 +    busy_free = ctrl_pending || clearing || n <= busy_free_until || n < quiet_from;
 +    may0[2] = !empty;
 +    may1[2] = empty;
@@ -326,12 +326,13 @@
 +    end
 +
 +    // clk reset
-+    // It acts on one of the first three edges, and the domain is released within four
-+    // edges of the rise, so its RUN copy may come back a few edges later.
++    // The queue is cleared on its third edge, and BUSY may still show the pixels that it
++    // cuts off before that. The domain is released within four edges of the rise, so
++    // its RUN copy may come back a few edges later.
 +    if (clk_fall >= 0 && n >= clk_fall) begin
 +      if (n <= clk_fall + 1) begin
 +        may0[1:0] = 2'b11;
-+        may1 = '1;
++        may1[1:0] = 2'b11;
 +      end else if (clk_rise < 0 || n < clk_rise) begin
 +        may0 = 3'b011;
 +        may1 = 3'b100;
@@ -391,7 +392,7 @@
      case (drv_tag)
        G_ACC: begin
          if (n < acc_ok_from || n >= acc_ok_until || acc_ok_from < 0)
-@@ -1072,6 +1202,7 @@
+@@ -1072,6 +1203,7 @@
          r_expected = 1'b1;
          r_from = edge_no + 1 + 4;
          last_hs_edge = edge_no + 1;
@@ -399,7 +400,7 @@
          host_wait_drive();
          axi_arvalid = 1'b0;
          break;
-@@ -1094,6 +1225,8 @@
+@@ -1094,6 +1226,8 @@
        if (axi_rvalid === 1'b1) begin
          if (seen && {axi_rresp, axi_rdata} !== held_value)
            fail("read response changed while axi_rvalid waited for axi_rready");
@@ -408,7 +409,7 @@
          seen = 1'b1;
          held_value = {axi_rresp, axi_rdata};
          if (axi_rready)
-@@ -1121,6 +1254,8 @@
+@@ -1121,6 +1255,8 @@
        fail($sformatf("read of %h ended with SLVERR and data %h", addr, data));
      if (resp !== OKAY && resp !== SLVERR)
        fail($sformatf("read of %h answered %b", addr, resp));
@@ -417,7 +418,7 @@
      host_wait_drive();
      axi_rready = 1'b1;
    endtask
-@@ -1140,7 +1275,15 @@
+@@ -1140,7 +1276,15 @@
        if (wr_stop && acc_ok_until > edge_no + 2)
          acc_ok_until = edge_no + 2;
        wr_issued = 1'b1;
@@ -433,7 +434,7 @@
        wr_go = 1'b0;
      end
    endtask
-@@ -1584,6 +1727,8 @@
+@@ -1584,6 +1728,8 @@
      release_seen = 1'b0;
      axi_drop();
      reg_defaults();
@@ -442,7 +443,7 @@
      if (acc_ok_until > e)
        acc_ok_until = e;
    endfunction
-@@ -1685,7 +1830,7 @@
+@@ -1685,7 +1831,7 @@
      wait_edge(cfg_rise + 8);
      if (!startup_done)
        fail("AXI outputs never released after the first chip reset");
@@ -451,7 +452,7 @@
      reg_expect(A_DROPS, 32'h0);
      check_config_regs();
    endtask
-@@ -2250,7 +2395,7 @@
+@@ -2250,7 +2396,7 @@
      clearing = 1'b1;
      apply_resets(0, 8, -1, 0, 1'b0);
      wait_edge(clk_rise + 3);
@@ -460,7 +461,7 @@
      clearing = 1'b0;
      for (int i = 0; i < WORDS; i++)
        map_known[i] = 2'b00;
-@@ -2260,7 +2405,7 @@
+@@ -2260,7 +2406,7 @@
      length = 8 + rnd(8);
      apply_resets(0, length + 6, 3, length, 1'b0);
      wait_edge(clk_rise + 3);
@@ -469,7 +470,7 @@
      apply_resets(4, length, 0, length + 6, 1'b0);
      reg_expect(A_CTRL, 32'h0);
      set_gray_standard();
-@@ -2386,7 +2531,7 @@
+@@ -2386,7 +2532,7 @@
        fail($sformatf("write with no strobes answered %b", resp));
      reg_write(A_CTRL, 32'h3, SLVERR);
      check_config_regs();
@@ -478,7 +479,7 @@
  
      // map words, both halves, partial strobes
      clear_maps();
-@@ -2584,6 +2729,275 @@
+@@ -2584,6 +2730,275 @@
      check_maps();
    endtask
  
@@ -754,7 +755,7 @@
    // MAIN
    task automatic finish_run();
      ready_mode = 0;
-@@ -2600,6 +3014,8 @@
+@@ -2600,6 +3015,8 @@
        $display("FIGURE power_to_ns %0.3f", window_edge_ns[window_to]);
      end
      $display("FIGURE cycles %0d", edge_no);
@@ -763,7 +764,7 @@
      $display("run %s: %0d records checked, %0d notes", test_name, records_taken, notes);
      finished = 1'b1;
      if (errors == 0)
-@@ -2658,6 +3074,11 @@
+@@ -2658,6 +3075,11 @@
  
    initial begin
      wait (ready);
@@ -775,7 +776,7 @@
      case (test_name)
        "workload": test_workload();
        "flat": test_flat();
-@@ -2675,8 +3096,14 @@
+@@ -2675,8 +3097,14 @@
        "phase": test_phase();
        "registers": test_registers();
        "cfg_hold": test_cfg_hold();
