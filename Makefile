@@ -621,16 +621,18 @@ ci-early: $(BUILD)/tap_group/6_scan_stitch.odb $(BUILD)/torus_nme/synth/torus_nm
 
 # Function checks of both levels side by side, each in its own out folder.
 # The rounding revision's bench and coverage run on its patched copy.
-ci-function: $(BUILD)/eco/src/patched
+ci-function: $(BUILD)/eco/src/patched $(BUILD)/status/src/patched
 	mkdir -p $(BUILD)/ci
 	signoff run signoff/tap_group.toml -j $(THREADS) --only lock,design,bench,coverage,mutants > $(BUILD)/ci/function_tap_group.log 2>&1 & first=$$!; \
 	signoff run signoff/torus_nme_eco.toml -j $(THREADS) --only lock,design,bench,coverage > $(BUILD)/ci/function_torus_nme_eco.log 2>&1 & third=$$!; \
+	signoff run signoff/torus_nme_status.toml -j $(THREADS) --only lock,design,bench,coverage > $(BUILD)/ci/function_torus_nme_status.log 2>&1 & fourth=$$!; \
 	signoff run signoff/torus_nme.toml -j $(THREADS) --only lock,design,bench,coverage,mutants > $(BUILD)/ci/function_torus_nme.log 2>&1; second=$$?; \
 	wait $$first; first=$$?; \
 	wait $$third; third=$$?; \
+	wait $$fourth; fourth=$$?; \
 	grep -hE "^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +fail" $(BUILD)/ci/function_tap_group.log $(BUILD)/ci/function_torus_nme.log \
-		$(BUILD)/ci/function_torus_nme_eco.log; \
-	test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0
+		$(BUILD)/ci/function_torus_nme_eco.log $(BUILD)/ci/function_torus_nme_status.log; \
+	test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0 -a $$fourth -eq 0
 
 # The floorplan check must reject a placement whose west RAM is not mirrored.
 check-floorplan-case:
@@ -1061,7 +1063,7 @@ ci:
 		ci-model ci-flow ci-equivalence ci-early ci-eco-patch ci-eco-patch-order check-eco-patch-order-case ci-spare-map check-spare-map-case check-floorplan-case check-log-case check-eco-patch-case check-eco-rebuilt-case \
 		check-scan-case check-reset-x-case check-flat-timing-minima-case check-targets-case check-cell-breakdown-case check-power-breakdown-case \
 		check-ram-gate check-ram-gate-case check-correlation-case check-drc-by-rule-case check-drop-map-case \
-		check-layout-compare-case check-derivative-floorplan-case
+		check-layout-compare-case check-derivative-floorplan-case status-bench-cases
 
 # TESTBENCH IN THE SIMULATOR
 # The runs of design.json, four-state, with the project's cell models, then
