@@ -854,3 +854,117 @@ three questions (S-Q) and nine cases that held (S-C).
        its supply straps reachable; MY would not.
      - None.
      - Sign-off ``macros``, ``grid`` and ``routing``.
+
+Status revision
+---------------
+
+The status revision of the top (the specification's section "Status
+revision", the interface note's ``STATUS.EMPTY`` and the integration
+notes' stop sequence, as first written) was reviewed by a reviewer who had
+no part in it and had only the requirements, the plan and those
+documents. The review was on paper: it worked the last pixel's edges, the
+read's sampling edge, back-pressure, each reset in mid-traffic at its
+minimum length, the first read after each reset, the gate-level change and
+the frozen bars through the documents, and ran nothing. Its seven findings
+are below (T-F), then the cases that held (T-C). Bench runs are named by
+their ``+test`` argument, and the status test runs at the end of both
+``resets`` runs (``+status``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 25 26
+
+   * - #
+     - finding
+     - change
+     - covered by
+   * - T-F1
+     - Medium. The reset text had ``BUSY`` = 0 through a ``clk`` reset and
+       after it until a record is written, while ``rst_n`` keeps
+       ``CTRL.RUN``. With ``RUN`` = 1 and pixels arriving, pixels are
+       accepted again soon after the release, so a host would have seen
+       ``BUSY`` = 0 and ``EMPTY`` = 1 while pixels were being taken.
+     - The note limits ``BUSY`` = 0 to the reset, states that ``RUN`` is
+       kept and that ``BUSY`` returns on the second edge after the release.
+     - Status test (reset parts): ``BUSY`` checked against the model
+       outside the first 8 edges after ``rst_n`` rises, which the note's
+       "within four edges" of the release leaves open.
+   * - T-F2
+     - Medium. The stop guarantee failed silently when a ``clk`` reset
+       came between the write of ``RUN`` = 0 and the read: the queue and
+       ``DROPS`` are cleared, and the read shows ``BUSY`` = 0,
+       ``EMPTY`` = 1, ``DROPS`` = 0 with 100 records lost.
+     - The guarantee is stated for a stop with no ``clk`` reset in
+       between, and the integration notes ask the system to keep
+       ``rst_n`` for the last step or to report other resets itself.
+     - None by test: the block keeps no trace of a reset to test for. The
+       stop sequence's rounds in the status test run with no reset inside.
+   * - T-F3
+     - Low. "Takes effect" did not say on which edge the queue clears or
+       whether a record can leave on it.
+     - The note gives the edges: ``cand_valid`` is 0 from the second edge
+       after ``rst_n`` falls, the queue clears on the third.
+     - Status test: ``EMPTY`` must read 1 for every state from the third
+       edge after ``rst_n`` falls; bad design "EMPTY low in reset".
+   * - T-F4
+     - Low. ``BUSY``'s fall after the last pixel was "within two cycles of
+       the last queue write", which says nothing for a last pixel without a
+       record, and the specification allowed edge 15 or 16.
+     - The note pins it: 0 from edge 16 of the last accepted pixel, or
+       from the edge after the ``clk``-domain copy of ``RUN`` falls if
+       that is later.
+     - Status test: ``BUSY`` must be 1 up to edge 15 and 0 from edge 16;
+       bad design "BUSY without the collector".
+   * - T-F5
+     - Low. The queue's count was not tied to writes and handshakes, so a
+       count of RAM words and output-stage valids would lose a lone
+       record between its RAM read and its capture.
+     - The note states that the count rises on a write, falls on a
+       handshake and holds when both meet, whatever the read-ahead does.
+     - Status test: a lone record with reads aimed at edges 14 and 15 of
+       its pixel and at the edge of its leaving; bad designs "EMPTY
+       without the output stage" and "EMPTY one edge early".
+   * - T-F6
+     - Low. The stop sequence said a non-zero ``DROPS`` meant losses
+       during the scan, not during the stop, but a pixel accepted on the
+       edge after ``RUN`` fell can still find the queue full.
+     - Reworded: losses during the scan or among the pixels still in
+       flight when ``RUN`` fell.
+     - Status test, stop part: records made equal records that left plus
+       ``DROPS`` in every round.
+   * - T-F7
+     - Low. The frozen table did not hold M1, and a branch onto a net's
+       wiring on M5 or above would need a new V4.
+     - M1 is held by the project's mask comparison, which fails on any
+       change outside V1 to V3 and M2 to M4. Branches are routed to ports
+       drawn over the net's own wiring on M2 to M4.
+     - ``make eco-masks`` (status tops of both partition revisions
+       against release 1.7's); sign-off ``frozen`` (V4 to V8 and M5 to M9
+       held).
+   * - T-C1
+     - The last record at its edges: ``EMPTY`` falls on edge 15 with the
+       write, ``BUSY`` falls on edge 16, the record leaves on edge 18 at
+       the earliest; both bits come from one state. Several last pixels,
+       a drop at 256, a write and a handshake on one edge, ``RUN`` cleared
+       on the edge before the last pixel, a clear under way.
+     - None.
+     - Status test (hold and stop parts); bench run ``overflow``.
+   * - T-C2
+     - ``cand_ready`` toggling: the count changes only on handshakes, and
+       ``EMPTY`` rises on the last record's handshake edge.
+     - None.
+     - Status test, stop part at three levels of back-pressure.
+   * - T-C3
+     - ``cfg_rst_n`` alone leaves the queue alone, clears ``RUN``, and the
+       firmware repeats its polling; the minimum reset length covers every
+       clock and handshake.
+     - None.
+     - Status test (idle and reset parts); bench runs ``resets``.
+   * - T-C4
+     - The zero test (two NANDs of AND pairs into a NOR, ANDed with the
+       ninth complement), the join ``value | select & EMPTY`` with the
+       base's bit 2 at 0, the spares within reach, three repeaters for
+       244 um, and the slack figures (the grades differ by 91 ps).
+     - None.
+     - Sign-off ``equiv`` and ``rtl`` on the status configurations; the
+       patch script's own simulation; the path report of the status top.

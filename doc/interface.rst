@@ -218,8 +218,9 @@ also returns ``EMPTY`` = 0 while any record of an accepted pixel is still
 held. So one read of ``STATUS`` that returns ``BUSY`` = 0 and
 ``EMPTY`` = 1, taken after the response to a write of ``CTRL.RUN`` = 0,
 means that every record of every accepted pixel has either left on the
-candidate port or was dropped and counted in ``DROPS``, provided that no
-``clk`` reset took effect in between. A ``clk`` reset empties the queue and
+candidate port or was dropped and counted in ``DROPS`` (or dropped after
+``DROPS`` saturated at 65,535), provided that no ``clk`` reset took effect
+in between. A ``clk`` reset empties the queue and
 clears ``DROPS`` and leaves no trace that a later read could show. ``EMPTY`` alone
 does not say that: between the last record leaving and a later pixel's
 record being written it is 1 while ``BUSY`` is 1.
