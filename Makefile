@@ -581,6 +581,7 @@ $(eval $(call handoff_rules,eco,$(ECO_BUILD)))
 handoff: handoff-base handoff-eco
 ifeq ($(TOP_LAYOUT),torus_nme)
 	$(MAKE) derivative-handoff-base derivative-handoff-eco
+	$(MAKE) handoff-status-all
 endif
 	test -d $(HANDOFF)/$(REVISION)
 	ln -sfn $(REVISION) $(HANDOFF)/chip

@@ -259,3 +259,31 @@ status-bench-cases: $(STATUS_SOURCE)/patched $(CELL_MODELS)
 	done; \
 	test -n "$(STATUS_BENCH_CASES)" || { echo "FAIL no case in tests/cases/status_bench"; status=1; }; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# The status top of either partition revision, with the partition's views
+# of that revision, written and read back as the other revisions are.
+$(eval $(call handoff_rules,status,$(STATUS)))
+$(eval $(call handoff_rules,status_eco,$(STATUS)/eco))
+
+.PHONY: handoff-status-all
+handoff-status-all: status-links
+	$(MAKE) handoff-status handoff-status_eco
+
+# FINAL TIMING AND CORRELATION
+# The status top's slack at every endpoint, one session a mode and corner,
+# against the sign-off's own report of the same layout at the grade that
+# GRADE names.
+STATUS_TIMING = $(STATUS_TOP)/final/timing/$(GRADE)
+STATUS_CORRELATION_SIGNOFF ?= $(SIGNOFF_RUNS)/torus_nme_status$(if $(filter fast,$(GRADE)),_fast)
+
+.PHONY: status-correlation-torus_nme
+status-correlation-torus_nme: $(STATUS_TOP)/final/torus_nme.def flow/timing_report.tcl scripts/correlation.py
+	mkdir -p $(STATUS_TIMING)
+	for mode in $(TIMING_MODES_REPORTED); do for corner in $(TIMING_CORNERS_REPORTED); do \
+		$(call stage_environment,torus_nme) SDC=constraints/torus_nme_$$mode.sdc GRADE=$(GRADE) STAGE_IN=$(STATUS_TOP)/final/torus_nme.odb \
+			CORNER=$$corner REPORT=$(STATUS_TIMING)/$${mode}_$$corner $(call layout,flow/timing_report.tcl,$(STATUS_TIMING)/$${mode}_$$corner.log) \
+			|| { tail -3 $(STATUS_TIMING)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/correlation.py --flow $(STATUS_TIMING) --signoff $(STATUS_CORRELATION_SIGNOFF) \
+		--level torus_nme --out $(STATUS_TOP)/final/correlation_$(GRADE).txt
