@@ -72,6 +72,7 @@ def window_cell(path, columns, rows, width, height):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for its die")
+    parser.add_argument("--changed", help="boxes of the changed shapes (layer and four um figures a line), to count the windows over them")
     parser.add_argument("runs", nargs="+", help="sign-off run folders (with drc/ and report.json)")
     args = parser.parse_args()
     try:
@@ -80,10 +81,34 @@ def main():
         sys.exit("drc_windows: FAIL %s" % error)
 
 
+def changed_windows(path, columns, rows, width, height):
+    """Grid places of the windows that hold a changed shape."""
+    places = set()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise WindowError("cannot read %s: %s" % (path, error))
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        try:
+            left, bottom, right, top = (float(word) for word in words[1:])
+        except ValueError:
+            raise WindowError("%s line %d not read: %s" % (path, number, line))
+        if len(words) != 5:
+            raise WindowError("%s line %d not read: %s" % (path, number, line))
+        for column in range(int(left // (width / columns)), int(right // (width / columns)) + 1):
+            for row in range(int(bottom // (height / rows)), int(top // (height / rows)) + 1):
+                places.add((min(columns - 1, column), min(rows - 1, row)))
+    if not places:
+        raise WindowError("%s holds no changed shape" % path)
+    return places
+
+
 def report(args):
     width, height = die_size(args.def_file)
     columns, rows = math.ceil(width / 10), math.ceil(height / 10)
     total = columns * rows
+    changed = changed_windows(args.changed, columns, rows, width, height) if args.changed else set()
     taken = set()
     for run in args.runs:
         try:
@@ -104,11 +129,16 @@ def report(args):
         print("%s: drc %s, %d windows (%d not taken before), markers %s; %s" % (
             run, drc.get("status"), len(cells), len(new),
             drc.get("figures", {}).get("drc_violations", {}).get("value"), "; ".join(sampled)))
+        if changed:
+            print("  over the changed shapes: %d of %d windows" % (len(set(cells) & changed), len(changed)))
         for line in failed:
             print("  failed %s" % line)
     missing = sorted(set((column, row) for column in range(columns) for row in range(rows)) - taken)
     print("drc_windows: %d runs took %d of the die's %d windows (%d x %d of %.3f x %.3f um)" % (
         len(args.runs), len(taken), total, columns, rows, width / columns, height / rows))
+    if changed:
+        print("drc_windows: windows over the changed shapes: %d of %d taken; never taken: %s" % (
+            len(changed & taken), len(changed), " ".join("(%d,%d)" % cell for cell in sorted(changed - taken)) or "none"))
     if missing:
         listed = " ".join("(%d,%d)" % cell for cell in missing[:30])
         print("never taken: %d windows (column, row from the south-west): %s%s" % (

@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--layer-map", required=True, help="the kit's layer map: name, purpose, layer, datatype")
     parser.add_argument("--free", help="masks that may change, by name; with it every other layer must be unchanged")
     parser.add_argument("--result", help="file that gets the report as well")
+    parser.add_argument("--changed-boxes", help="file that gets the box of every changed shape, by layer, in um")
     args = parser.parse_args()
 
     report = []
@@ -75,6 +76,7 @@ def main():
         changed_masks = set()
         unchanged_masks = set()
         changed_layers = []
+        changed_boxes = []
         for key in sorted(set(first_layers) | set(second_layers)):
             name, purpose = names.get(key, ("unmapped", "%d/%d" % key))
             region_first = flat_region(first_cell, first_layers, key)
@@ -86,6 +88,9 @@ def main():
                 region_first.count(), region_second.count()))
             if state == "changed":
                 changed_layers.append(name if purpose == "drawing" else "%s %s" % (name, purpose))
+                for polygon in difference.merged().each():
+                    box = polygon.bbox().to_dtype(first.dbu)
+                    changed_boxes.append("%s %.4f %.4f %.4f %.4f" % (name, box.left, box.bottom, box.right, box.top))
             if purpose == "drawing":
                 (unchanged_masks if state == "unchanged" else changed_masks).add(name)
         unchanged_masks -= changed_masks
@@ -117,6 +122,9 @@ def main():
     if args.result:
         with open(args.result, "w") as handle:
             handle.write(text + "\n")
+    if args.changed_boxes:
+        with open(args.changed_boxes, "w") as handle:
+            handle.write("".join(line + "\n" for line in changed_boxes))
     return 1 if failed else 0
 
 

@@ -142,7 +142,8 @@ status-links:
 # same partition revision. Any mask outside STATUS_FREE_MASKS fails it.
 status-masks: $(STATUS_TOP)/final/torus_nme.gds $(STATUS_ECO_TOP)/final/torus_nme.gds $(ECO_TOP)/final/torus_nme.gds scripts/gds_layers.py
 	mkdir -p $(STATUS)/checks/results
-	$(call gds_layers,$(BUILD)/torus_nme/final/torus_nme.gds,$(STATUS_TOP)/final/torus_nme.gds,torus_nme,$(STATUS_FREE_MASKS),$(STATUS)/checks/results/masks_torus_nme.txt)
+	$(call gds_layers,$(BUILD)/torus_nme/final/torus_nme.gds,$(STATUS_TOP)/final/torus_nme.gds,torus_nme,$(STATUS_FREE_MASKS),$(STATUS)/checks/results/masks_torus_nme.txt) \
+		--changed-boxes $(STATUS)/checks/results/changed_boxes_torus_nme.txt
 	$(call gds_layers,$(ECO_TOP)/final/torus_nme.gds,$(STATUS_ECO_TOP)/final/torus_nme.gds,torus_nme,$(STATUS_FREE_MASKS),$(STATUS)/checks/results/masks_eco_torus_nme.txt)
 
 status-checks: $(STATUS_TOP)/final/torus_nme.gds $(STATUS_ECO_TOP)/final/torus_nme.gds $(STATUS_TOP)/synth/torus_nme.v status-links
@@ -287,3 +288,16 @@ status-correlation-torus_nme: $(STATUS_TOP)/final/torus_nme.def flow/timing_repo
 	done; done
 	python3 scripts/correlation.py --flow $(STATUS_TIMING) --signoff $(STATUS_CORRELATION_SIGNOFF) \
 		--level torus_nme --out $(STATUS_TOP)/final/correlation_$(GRADE).txt
+
+# DRC WINDOWS OVER THE CHANGE
+# The windows that sampled DRC runs of the status top took, and how many of
+# them hold a shape that the change altered. STATUS_DRAWS names the runs'
+# folders.
+STATUS_DRAWS ?= $(SIGNOFF_RUNS)/torus_nme_status
+.PHONY: status-drc-windows
+status-drc-windows: $(STATUS)/checks/results/changed_boxes_torus_nme.txt scripts/drc_windows.py
+	$(GDS_PYTHON) scripts/drc_windows.py --def $(STATUS_TOP)/final/torus_nme.def --changed $< $(STATUS_DRAWS) \
+		| tee $(STATUS)/checks/results/drc_windows.txt
+
+$(STATUS)/checks/results/changed_boxes_torus_nme.txt:
+	$(MAKE) status-masks
