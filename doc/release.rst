@@ -5,6 +5,40 @@ Each release is one commit of this repository, and every earlier release
 builds from its own commit with ``make``. A release's limits are those of
 its own copy of ``signoff/*.limits.toml``.
 
+Release 1.8 (in preparation)
+----------------------------
+
+Release 1.8 is the status revision of the top: ``STATUS[2]`` = ``EMPTY``,
+taken as a metal-only change of release 1.7's top on the top's own spare
+cells, with the base and with the rounding partitions. Both partition
+revisions, the base layers and the clock tree's cells are release 1.7's.
+The square derivative keeps release 1.7's top, and its status revision is
+open. The release run (``make signoff SIGNOFF_ARGS=--release`` in a clean
+clone) has not been made yet, so this release has no commit and nothing of
+it is signed off by that run.
+
+What changed
+~~~~~~~~~~~~
+
+- ``eco/status.patch`` (RTL) and ``eco/status_bench.patch`` (testbench,
+  model and the runs' list) are applied by make to copies of the base and
+  the rounding sources. The base RTL and ``tb/`` are unchanged.
+- The status change is found on the released top's netlist by simulation
+  (``eco/status_netlist.py``) and takes 12 of the top's spares: the zero
+  test of the queue's occupancy count beside the queue, three repeaters
+  and an AO22 at the read data mux. No spare flop is used. The changed 34
+  nets are routed on M2 to M4 with every other wire held, and the masks
+  V1 to V3 and M2 to M4 change (run record "Status change of the top").
+- The route's splice check takes the DEF writer's ``( * PIN )`` entries,
+  which the top's two queue RAMs need.
+- The rounding patch script no longer follows the order of Python's sets,
+  and the Makefile no longer fixes the hash salt. Its result under salts 0
+  to 3 is release 1.7's patch, byte for byte (run record "Rounding patch
+  script and the hash salt").
+- Four configurations: ``torus_nme_status``, ``torus_nme_status_fast``,
+  ``torus_nme_eco_status`` and ``torus_nme_eco_status_fast``, with the
+  locked top limits and a frozen table against the released top.
+
 Release 1.7
 -----------
 
