@@ -217,3 +217,79 @@ torus_nme_2x2_eco_fast,setup_slack_ns,0.056758
 torus_nme_2x2_eco_fast,synth_cells,10366
 torus_nme_2x2_eco_fast,timed_endpoints,15078
 torus_nme_2x2_eco_fast,wire_length_um,343994
+torus_nme_status,bench_cycles,28453
+torus_nme_status,bench_gpixel_per_s,16
+torus_nme_status,bench_pixels_per_tap_cycle,1
+torus_nme_status,bench_power_from_ns,515.5
+torus_nme_status,bench_power_to_ns,3013.5
+torus_nme_status,cell_area_um2,2442.08
+torus_nme_status,cells_changed,0
+torus_nme_status,core_area_um2,64633.8
+torus_nme_status,die_area_um2,65853.7
+torus_nme_status,excepted_endpoints,1278
+torus_nme_status,exceptions,8
+torus_nme_status,hold_slack_ns,0.005326
+torus_nme_status,max_delays_ns,11
+torus_nme_status,period_ns,1
+torus_nme_status,power_mw,193.882
+torus_nme_status,setup_slack_ns,0.114625
+torus_nme_status,synth_cells,10334
+torus_nme_status,timed_endpoints,15078
+torus_nme_status,wire_length_um,313288
+torus_nme_status_fast,bench_cycles,28453
+torus_nme_status_fast,bench_gpixel_per_s,17.602
+torus_nme_status_fast,bench_pixels_per_tap_cycle,1
+torus_nme_status_fast,bench_power_from_ns,468.59
+torus_nme_status_fast,bench_power_to_ns,2739.27
+torus_nme_status_fast,cell_area_um2,2442.08
+torus_nme_status_fast,cells_changed,0
+torus_nme_status_fast,core_area_um2,64633.8
+torus_nme_status_fast,die_area_um2,65853.7
+torus_nme_status_fast,excepted_endpoints,1278
+torus_nme_status_fast,exceptions,8
+torus_nme_status_fast,hold_slack_ns,0.005326
+torus_nme_status_fast,max_delays_ns,10.909
+torus_nme_status_fast,period_ns,0.909
+torus_nme_status_fast,power_mw,213.035
+torus_nme_status_fast,setup_slack_ns,0.054476
+torus_nme_status_fast,synth_cells,10334
+torus_nme_status_fast,timed_endpoints,15078
+torus_nme_status_fast,wire_length_um,313288
+torus_nme_eco_status,bench_cycles,28453
+torus_nme_eco_status,bench_gpixel_per_s,16
+torus_nme_eco_status,bench_pixels_per_tap_cycle,1
+torus_nme_eco_status,bench_power_from_ns,515.5
+torus_nme_eco_status,bench_power_to_ns,3013.5
+torus_nme_eco_status,cell_area_um2,2442.08
+torus_nme_eco_status,cells_changed,0
+torus_nme_eco_status,core_area_um2,64633.8
+torus_nme_eco_status,die_area_um2,65853.7
+torus_nme_eco_status,excepted_endpoints,1278
+torus_nme_eco_status,exceptions,8
+torus_nme_eco_status,hold_slack_ns,0.005326
+torus_nme_eco_status,max_delays_ns,11
+torus_nme_eco_status,period_ns,1
+torus_nme_eco_status,power_mw,194.011
+torus_nme_eco_status,setup_slack_ns,0.114625
+torus_nme_eco_status,synth_cells,10334
+torus_nme_eco_status,timed_endpoints,15078
+torus_nme_eco_status,wire_length_um,313288
+torus_nme_eco_status_fast,bench_cycles,28453
+torus_nme_eco_status_fast,bench_gpixel_per_s,17.602
+torus_nme_eco_status_fast,bench_pixels_per_tap_cycle,1
+torus_nme_eco_status_fast,bench_power_from_ns,468.59
+torus_nme_eco_status_fast,bench_power_to_ns,2739.27
+torus_nme_eco_status_fast,cell_area_um2,2442.08
+torus_nme_eco_status_fast,cells_changed,0
+torus_nme_eco_status_fast,core_area_um2,64633.8
+torus_nme_eco_status_fast,die_area_um2,65853.7
+torus_nme_eco_status_fast,excepted_endpoints,1278
+torus_nme_eco_status_fast,exceptions,8
+torus_nme_eco_status_fast,hold_slack_ns,0.005326
+torus_nme_eco_status_fast,max_delays_ns,10.909
+torus_nme_eco_status_fast,period_ns,0.909
+torus_nme_eco_status_fast,power_mw,213.177
+torus_nme_eco_status_fast,setup_slack_ns,0.054476
+torus_nme_eco_status_fast,synth_cells,10334
+torus_nme_eco_status_fast,timed_endpoints,15078
+torus_nme_eco_status_fast,wire_length_um,313288
