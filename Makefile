@@ -295,6 +295,7 @@ pictures: $(BUILD)/torus_nme/layout_small.png $(foreach level,$(LEVELS),$(addpre
 	cp $(DERIVATIVE_BUILD)/torus_nme/final.png runs/units_$(DERIVATIVE).png
 	cp $(DERIVATIVE_BUILD)/torus_nme/clock.png runs/clock_tree_$(DERIVATIVE).png
 	cp $(DERIVATIVE_BUILD)/torus_nme/power.png runs/power_grid_$(DERIVATIVE).png
+	$(MAKE) status-picture
 
 # CELL BREAKDOWN
 # The placed cells of both final layouts by origin, from the final DEF and

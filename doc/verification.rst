@@ -72,6 +72,35 @@ report, the anchors and the spare patch are the same byte for byte.
 the script that writes the removed cells in set order, and must see it
 fail.
 
+The status revision
+-------------------
+
+``make status-checks`` runs the same checks on both status tops, in
+``build/status`` (with the base partitions) and ``build/status/eco`` (with
+the rounding ones), each folder taking its partition by a link. It also
+compares each status top's GDS with release 1.7's top of the same
+partition revision, layer by layer (``make status-masks``, failing on any
+change outside V1 to V3 and M2 to M4) and cell by cell outside the top's
+own cell. The four-state reset check runs there on the status RTL, the
+status top's synthesized netlist and its layout netlist.
+
+The status patch script simulates the patched netlist from 1,024 random
+register states, biased to read ``STATUS`` with an empty queue, and stops
+unless the read data register's next state is the patched RTL's in every
+one. ``make check-status-patch-case`` shows it stopping with no spare in
+reach and with a register missing from the synthesis record, and passing
+over a spare that is already wired.
+
+The bench sees ``EMPTY`` only through ``STATUS`` reads, because a bench
+of the sign-off may not reach inside the design. Its model follows the
+queue on every edge, and every read is compared with the model at the
+edge that the read samples. While traffic runs, a poller reads
+``STATUS`` once every 6 ``clk`` cycles, and the status test aims single
+reads at the edges around a record's write and its leaving. ``EMPTY`` is
+therefore checked on every read, not on every cycle. ``make
+status-bench-cases`` applies ten wrong designs of the status bits to a
+copy and must see the status test reject each.
+
 RAM clock gate
 --------------
 

@@ -28,6 +28,7 @@ file                                level     um a pixel shows
 ``drop_map_torus_nme.png``          top       1.0        IR drop on VDD and VSS at 1.0 GHz
 ``drop_map_torus_nme_fast.png``     top       1.0        IR drop on VDD and VSS at 1.1 GHz
 ``units_torus_nme_2x2.png``         square    0.25       units of the final layout
+``status_change_torus_nme.png``     top       0.25       the status change's nets in red, its spares in yellow
 ``layout_small_torus_nme_2x2.png``  square    0.5        the same, small
 ``clock_tree_torus_nme_2x2.png``    square    0.25       clock nets, tree buffers, clock gates
 ``power_grid_torus_nme_2x2.png``    square    0.25       supply straps on M7, M8 and M9

@@ -45,7 +45,10 @@ or above. The held route (``scripts/eco_route.mk``, M2 to M4)::
 
 One route, 613 um of new wire (M2 58, M3 226, M4 328 um). The eight
 markers were each between a scratch net and its own branch net, which
-the splice takes out.
+the splice takes out. The changed nets, from the queue at the east end to
+the read mux near the strip's middle (``make status-picture``):
+
+.. image:: status_change_torus_nme.png
 
 Splice check and the queue RAMs
 -------------------------------

@@ -301,3 +301,7 @@ status-drc-windows: $(STATUS)/checks/results/changed_boxes_torus_nme.txt scripts
 
 $(STATUS)/checks/results/changed_boxes_torus_nme.txt:
 	$(MAKE) status-masks
+
+.PHONY: status-picture
+status-picture: $(STATUS_TOP)/status.png
+	cp $< runs/status_change_torus_nme.png

@@ -15,7 +15,10 @@ of a 2.5:1 outline. The square derivative `torus_nme_2x2` has the same
 top netlist and partition, placed in two rows of two with the top's logic
 between them. The base revision truncates in the mean and variance
 updates, and the rounding revision rounds to nearest as a metal-only ECO
-on the base's spare cells.
+on the base's spare cells. The status revision of the top adds
+`STATUS.EMPTY`, so that firmware can tell when the last candidate record
+has left, as a metal-only change of the released top on its own spares,
+with either partition revision.
 
 ![torus_nme, routed, each unit in its own colour and the spare cells in blue](runs/layout_small.png)
 
@@ -56,6 +59,36 @@ The clock, flat timing, SLVT, utilization, channel, scan and reset
 figures come from the project's own checks, and the RAM grid via figure
 from the reading in the run record "RAM grid from the pin edge".
 
+### Status revision (release 1.8, not yet released)
+
+`STATUS[2]` = `EMPTY` is 1 when the candidate queue and its output
+registers hold no record. One `STATUS` read with `BUSY` = 0 and
+`EMPTY` = 1 after `RUN` was cleared means that every record of every
+accepted pixel has left or was counted in `DROPS` (interface note,
+"Registers"). The change takes 12 of the top's spares and reroutes 34
+nets on M2 to M4. No cell is added, moved or resized, no spare flop is
+used, and only the masks V1 to V3 and M2 to M4 differ from release 1.7's
+top. The figures below come from sign-off runs on the development build
+of commit 220e565, whose status layouts were built by the stage of commit 860d361 and have not changed since, without the release run (run records "Status change of
+the top" and "Status revision sign-off").
+
+| target | limit | status top 1.0 GHz | status top 1.1 GHz |
+|---|---|---|---|
+| setup slack | >= 0 | +114.6 ps | +54.5 ps |
+| hold slack | >= 0 | +5.3 ps | +5.3 ps |
+| flat timing, both levels | >= 0 | +114.6 ps, hold +5.1 ps | +32.2 / +31.7 ps, hold +5.1 ps |
+| new path (occupancy to read data), final | >= 0 | +316.2 ps setup, +186.8 ps hold | +225.2 ps setup, +186.8 ps hold |
+| clock insertion, flat | <= 600 ps (700 via the divider) | 450.4 ps | 450.4 ps |
+| clock skew across the levels | <= 100 ps | 48.3 ps | 48.3 ps |
+| clock-path slew | <= 80 ps | 67.0 ps | 67.0 ps |
+| static IR drop at full rate | <= 2.5% | 2.17% | 2.38% / 2.39% |
+| power at full rate | none | 193.88 / 194.01 mW | 213.04 / 213.18 mW |
+| cells added, removed, resized or moved | 0 | 0 | 0 |
+| masks changed against release 1.7 | V1 to V3, M2 to M4 at most | V1 to V3, M2 to M4 | V1 to V3, M2 to M4 |
+| scan shift, four-state reset | every chain; none unknown | 20 chains; 6 runs, none unknown | 20 chains; 6 runs, none unknown |
+| LVS, DRC | no error class beyond a stock block's | LVS pass; 9 DRC draws pass, 38 of the 40 windows over the change taken | LVS pass |
+| sign-off | SIGNOFF PASS with the release bars | 29 checks pass, drc drawn apart; release run open | 29 checks pass; release run open |
+
 ## Status
 
 Closed:
@@ -68,13 +101,33 @@ Closed:
   via stands near a pin access wire in either orientation (0 places at any
   RAM of any layout, against 24 in each partition of releases 1.5 and 1.6;
   run record "RAM grid from the pin edge").
+- The status revision of the top (release 1.8 in preparation): RTL and
+  bench patches, the metal-only change on 12 of the top's spares, four
+  configurations that pass every sign-off check but the release run's
+  DRC on the development build, the project's checks 12 of 12 on both
+  status tops, nine DRC draws of the status top with no judged marker
+  (run record "Status revision sign-off").
+- The rounding patch script no longer follows the order of its sets, and
+  the hash salt is free again; its patch under salts 0 to 3 is release
+  1.7's, byte for byte.
 - The release notes list every closed item, release by release.
 
 Open:
 
+- Release 1.8's release run (`make signoff SIGNOFF_ARGS=--release` in a
+  clean clone, sixteen configurations) has not been made, so the status
+  revision is not signed off by it.
+- The square derivative's status revision.
+- Two of the 40 DRC windows over the status change were taken by no seed
+  from 2 to 24.
+- The sign-off's mutant draws held no mutant of the status logic; the
+  status test's ten bad designs stand in.
+- The bench compares `EMPTY` with its model on every `STATUS` read (one
+  every 6 cycles while it polls), not on every cycle, since it sees the
+  design only at its ports.
+
 - The sign-off's DRC never took the partition's 12 windows that lie over a RAM with no row of cells, nor its south-west corner, in 22 seeds; a reading of the grid vias at every RAM stands for them.
 - At the partition the sign-off takes each RAM as its LEF pins and did not count the M4.S.2 markers that its deck found there in release 1.6.
-- The rounding patch script's result follows the order of its sets; a fixed hash salt makes it repeat, and under other salts it refuses this release's base.
 - The top's netlist is synthesized again whenever the partition's timing views move, as they did in this release.
 - Timing through the RAMs at SS and FF, RAM power and the IR drop that follows are estimates.
 - Hold is the thinnest margin by design (the derivative's configuration inputs keep 4.4 ps over minimum plus margin).
@@ -98,12 +151,14 @@ pytest. It stops first, naming the free space, when under 4 GB are free
 under build/ (`CI_MIN_FREE_GB` sets the floor). CI runs the sign-off's
 lock, design, bench, coverage, mutant and early checks, the partition's
 flow through scan stitching with its equivalence proof, the rounding
-patch on that placement, and the project's own tests and failing cases.
+patch on that placement under two hash salts, the status revision's
+bench and its ten bad designs, and the project's own tests and failing
+cases.
 It ends with a line 'N passed, N failed'.
 
 | target | work |
 |---|---|
-| `make signoff` | a clean build to GDS of both outlines, the twelve sign-off runs and the project's checks |
+| `make signoff` | a clean build to GDS of both outlines and the status revision, the sixteen sign-off runs and the project's checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, outlines and revisions |
 | `make derivative-TARGET` | any target on the square derivative, built in build/2x2 |
 | `make layout-compare` | both outlines' tops side by side: die, spine, wire and vias |
@@ -120,7 +175,7 @@ tools/README.rst with the step that each runs.
 ## Where things are
 
 - rtl/, tb/, model/: the design, its testbench and the reference models.
-- constraints/, flow/, eco/: the SDC, the flow's stages and the rounding ECO.
+- constraints/, flow/, eco/: the SDC, the flow's stages, the rounding ECO and the status change.
 - signoff/: sign-off configurations, locked limits and the pending list.
 - scripts/, tests/: the project's own checks and their failing cases.
 - doc/: specification, interface, design review, integration, RTL changes, verification and releases.
