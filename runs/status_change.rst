@@ -150,6 +150,13 @@ netlist, it takes another spare. The first version of the script took a
 spare whose output drove a net without loads as free; the case showed
 it, and a spare with any output connection is now taken as used.
 
+The readings written for this record were also run once on bad input:
+the path report with a net that the layout does not have stops
+(``Error: path_report.tcl, 41 path_report: no net of status_no_such_net``,
+exit 1), and the DRC window reading stops on a changed-shape list with an
+unreadable line (``drc_windows: FAIL ... line 1 not read: M2 1.0 2.0 x 4.0``)
+or with none (``... holds no changed shape``).
+
 Sign-off on the dev build
 -------------------------
 
