@@ -109,10 +109,11 @@ The sign-off's DRC samples 140 of the die's 697 windows of about 10 um.
 The layer comparison writes a box for every changed shape, and
 ``scripts/drc_windows.py --changed`` counts the windows that hold one: 40.
 Four draws (seeds 2 to 5) took 27 of them. To reach the rest, runs of
-seeds 6 to 24 were started and stopped once their windows were written,
-which shows a seed's windows without running the deck. Two windows,
-(32, 3) and (37, 2), were taken by none of those seeds. Seeds 22, 19, 20,
-10 and 12 between them take the other 11, and were run in full.
+seeds 6 to 40 were started and stopped once their windows were written,
+which shows a seed's windows without running the deck. Seeds 22, 19, 20,
+10 and 12 between them take 11 of the 13 left, and seed 32 takes window
+(37, 2), which no seed to 31 took. All six were run in full. Window
+(32, 3) was taken by no seed from 2 to 40.
 
 ====== ======================= ================ ====================== ========
 seed   windows (new to the     over the change  verdict                time
@@ -127,15 +128,19 @@ seed   windows (new to the     over the change  verdict                time
 20     140 (24)                22               ``drc`` 3 of 3, 0      2710 s
 10     140 (29)                18               ``drc`` 3 of 3, 0      2744 s
 12     140 (26)                17               ``drc`` 3 of 3, 0      2753 s
-all    451 of 697              38 of 40
+32     140 (23)                17               ``drc`` 3 of 3, 0      613 s
+all    474 of 697              39 of 40
 ====== ======================= ================ ====================== ========
 
 The verdict column gives the items passed and the judged markers. Each
-run used 2 threads, four or five side by side at low priority. From the
+run used 2 threads, four or five side by side at low priority, but seed
+32, which ran alone on 10 threads. Its first run stopped when the stopped
+probe runs' folders filled the disk (``OSError: [Errno 28] No space left
+on device``), and it was run again after they were removed. From the
 window reading::
 
-    drc_windows: 9 runs took 451 of the die's 697 windows (41 x 17 of 9.849 x 9.593 um)
-    drc_windows: windows over the changed shapes: 38 of 40 taken; never taken: (32,3) (37,2)
+    drc_windows: 10 runs took 474 of the die's 697 windows (41 x 17 of 9.849 x 9.593 um)
+    drc_windows: windows over the changed shapes: 39 of 40 taken; never taken: (32,3)
 
 Every draw passed ``drc`` (3 of 3 items) with no judged marker. Each run
 notes 92,000 to 105,000 markers in 17 rules that stock blocks break too,
@@ -146,7 +151,7 @@ Not done
 
 - The release run. Its DRC takes the default seed's windows, and the
   release bars apply.
-- Windows (32, 3) and (37, 2) over the changed wiring were taken by no
-  seed from 2 to 24.
+- Window (32, 3) over the changed wiring was taken by no seed from 2 to
+  40.
 - No mutant of the new logic was drawn; the status test's ten bad designs
   stand in for them.

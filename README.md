@@ -86,7 +86,7 @@ the top" and "Status revision sign-off").
 | cells added, removed, resized or moved | 0 | 0 | 0 |
 | masks changed against release 1.7 | V1 to V3, M2 to M4 at most | V1 to V3, M2 to M4 | V1 to V3, M2 to M4 |
 | scan shift, four-state reset | every chain; none unknown | 20 chains; 6 runs, none unknown | 20 chains; 6 runs, none unknown |
-| LVS, DRC | no error class beyond a stock block's | LVS pass; 9 DRC draws pass, 38 of the 40 windows over the change taken | LVS pass |
+| LVS, DRC | no error class beyond a stock block's | LVS pass; 10 DRC draws pass, 39 of the 40 windows over the change taken | LVS pass |
 | sign-off | SIGNOFF PASS with the release bars | 29 checks pass, drc drawn apart; release run open | 29 checks pass; release run open |
 
 ## Status
@@ -105,7 +105,7 @@ Closed:
   bench patches, the metal-only change on 12 of the top's spares, four
   configurations that pass every sign-off check but the release run's
   DRC on the development build, the project's checks 12 of 12 on both
-  status tops, nine DRC draws of the status top with no judged marker
+  status tops, ten DRC draws of the status top with no judged marker
   (run record "Status revision sign-off").
 - The rounding patch script no longer follows the order of its sets, and
   the hash salt is free again; its patch under salts 0 to 3 is release
@@ -118,8 +118,8 @@ Open:
   clean clone, sixteen configurations) has not been made, so the status
   revision is not signed off by it.
 - The square derivative's status revision.
-- Two of the 40 DRC windows over the status change were taken by no seed
-  from 2 to 24.
+- One of the 40 DRC windows over the status change was taken by no seed
+  from 2 to 40.
 - The sign-off's mutant draws held no mutant of the status logic; the
   status test's ten bad designs stand in.
 - The bench compares `EMPTY` with its model on every `STATUS` read (one
