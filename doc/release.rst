@@ -15,7 +15,10 @@ revisions, the base layers and the clock tree's cells are release 1.7's.
 The square derivative keeps release 1.7's top, and its status revision is
 open. The release run (``make signoff SIGNOFF_ARGS=--release`` in a clean
 clone) has not been made yet, so this release has no commit and nothing of
-it is signed off by that run.
+it is signed off by that run. On the development build, whose layouts are
+release 1.7's with the status change, the four status configurations gave
+SIGNOFF PASS with the release bars (run record "Status revision
+sign-off").
 
 What changed
 ~~~~~~~~~~~~

@@ -290,3 +290,4 @@ release_17_signoff,all,signoff,,,,,,,,,"make signoff SIGNOFF_ARGS=--release in a
 status_change,torus_nme,eco_route,54.4,0.0,5.2,,0,52.9,2442.1,0,"status change on release 1.7's top: 12 spares, 34 nets (26 in full on M2-M4, 8 branched), 613 um of new wire; flow's final report at 1.1 GHz; new path +316.2 / +225.2 ps setup at 1.0 / 1.1 GHz"
 status_signoff,torus_nme_status,signoff,114.6,0.0,5.3,,0,52.9,2442.1,0,"every check but drc passed (29) at 1.0 GHz; +54.5 ps at 1.1 GHz; 193.88 / 213.04 mW; IR 2.17 / 2.38%; frozen 16/16, 34 nets rerouted, no cell changed"
 status_signoff,torus_nme_eco_status,signoff,114.6,0.0,5.3,,0,52.9,2442.1,0,"every check but drc passed (29) at both grades; +54.5 ps at 1.1 GHz; 194.01 / 213.18 mW; IR 2.17 / 2.39%"
+status_signoff,torus_nme_status,signoff,114.6,0.0,5.3,,0,52.9,2442.1,0,"--release SIGNOFF PASS on the development build (c6e39f0) for all four status configurations (31 passed each); not the release run"

@@ -6,8 +6,30 @@ base layouts are release 1.7's (final DEFs byte-identical), with every
 sign-off check but ``drc``. The DRC was drawn separately on
 ``torus_nme_status``. The release run, ``make signoff
 SIGNOFF_ARGS=--release`` in a clean clone, has not been made, so nothing
-here is a release verdict. The commits are those of the status change's
+here is the release run's verdict. The commits are those of the status change's
 run record and of this record.
+
+Release bars on the development build
+-------------------------------------
+
+At the end of the session each of the four configurations was run whole
+with ``--release`` on the same development build (commit c6e39f0, the
+same layouts), in folders of their own, after the rows below had been
+recorded:
+
+================================ ============ ==================================
+configuration                    verdict      checks
+================================ ============ ==================================
+``torus_nme_status``             SIGNOFF PASS 31 passed, ``drc`` 3 of 3
+``torus_nme_status_fast``        SIGNOFF PASS 31 passed, ``drc`` 3 of 3
+``torus_nme_eco_status``         SIGNOFF PASS 31 passed, ``drc`` 3 of 3
+``torus_nme_eco_status_fast``    SIGNOFF PASS 31 passed, ``drc`` 3 of 3
+================================ ============ ==================================
+
+``antenna``, ``rebuilt`` and ``faults`` were not applicable, and the
+``record`` check passed against the rows recorded here (21 of 21 items).
+These are not the release run, which builds every level again from a
+clean clone.
 
 Partitions first
 ----------------
@@ -105,6 +127,11 @@ both, 8 tables each, for example
 DRC draws
 ---------
 
+The default draw of ``torus_nme_status`` in its release-bar run took 16
+of the 40 windows over the change, with no judged marker. With it, 11
+draws took 495 of the die's 697 windows and 39 of the 40 over the change.
+The draws below were made before it.
+
 The sign-off's DRC samples 140 of the die's 697 windows of about 10 um.
 The layer comparison writes a box for every changed shape, and
 ``scripts/drc_windows.py --changed`` counts the windows that hold one: 40.
@@ -149,8 +176,7 @@ which are not judged.
 Not done
 --------
 
-- The release run. Its DRC takes the default seed's windows, and the
-  release bars apply.
+- The release run from a clean clone, with all sixteen configurations.
 - Window (32, 3) over the changed wiring was taken by no seed from 2 to
   40.
 - No mutant of the new logic was drawn; the status test's ten bad designs

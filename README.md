@@ -69,7 +69,7 @@ accepted pixel has left or was counted in `DROPS` (interface note,
 nets on M2 to M4. No cell is added, moved or resized, no spare flop is
 used, and only the masks V1 to V3 and M2 to M4 differ from release 1.7's
 top. The figures below come from sign-off runs on the development build
-of commit 220e565, whose status layouts were built by the stage of commit 860d361 and have not changed since, without the release run (run records "Status change of
+of commits 220e565 and c6e39f0, whose status layouts were built by the stage of commit 860d361 and have not changed since, without the release run (run records "Status change of
 the top" and "Status revision sign-off").
 
 | target | limit | status top 1.0 GHz | status top 1.1 GHz |
@@ -86,8 +86,8 @@ the top" and "Status revision sign-off").
 | cells added, removed, resized or moved | 0 | 0 | 0 |
 | masks changed against release 1.7 | V1 to V3, M2 to M4 at most | V1 to V3, M2 to M4 | V1 to V3, M2 to M4 |
 | scan shift, four-state reset | every chain; none unknown | 20 chains; 6 runs, none unknown | 20 chains; 6 runs, none unknown |
-| LVS, DRC | no error class beyond a stock block's | LVS pass; 10 DRC draws pass, 39 of the 40 windows over the change taken | LVS pass |
-| sign-off | SIGNOFF PASS with the release bars | 29 checks pass, drc drawn apart; release run open | 29 checks pass; release run open |
+| LVS, DRC | no error class beyond a stock block's | LVS pass; 11 DRC draws pass, 39 of the 40 windows over the change taken | LVS pass |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS with `--release` on the development build (both partition revisions); release run open | the same |
 
 ## Status
 
@@ -102,11 +102,11 @@ Closed:
   RAM of any layout, against 24 in each partition of releases 1.5 and 1.6;
   run record "RAM grid from the pin edge").
 - The status revision of the top (release 1.8 in preparation): RTL and
-  bench patches, the metal-only change on 12 of the top's spares, four
-  configurations that pass every sign-off check but the release run's
-  DRC on the development build, the project's checks 12 of 12 on both
-  status tops, ten DRC draws of the status top with no judged marker
-  (run record "Status revision sign-off").
+  bench patches, the metal-only change on 12 of the top's spares, SIGNOFF
+  PASS with the release bars on all four status configurations on the
+  development build, the project's checks 12 of 12 on both status tops,
+  eleven DRC draws of the status top with no judged marker (run record
+  "Status revision sign-off").
 - The rounding patch script no longer follows the order of its sets, and
   the hash salt is free again; its patch under salts 0 to 3 is release
   1.7's, byte for byte.
