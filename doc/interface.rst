@@ -153,9 +153,15 @@ slave serves one transfer at a time.
 - A register write is executed on the first ``cfg_clk`` edge after both
   its address and its data have been accepted, and ``axi_bvalid`` rises on
   that edge. A register read is
-  answered on the edge after it is accepted. Map accesses take several
-  ``clk`` cycles more.
-- While a response waits for its ready, no other transfer is executed.
+  answered on the edge after it is accepted.
+- A map read or write that is served is answered on the third ``cfg_clk``
+  edge after the edge that executes it. A map access refused in the ``clk``
+  domain, and a write of ``CTRL.CLEAR``, are answered on the next
+  ``cfg_clk`` edge. A write with a bad strobe, and an access from 0xC000 up,
+  are answered like a register access.
+- While a response waits for its ready, no other transfer is executed. A
+  transfer that waits behind a response is executed on the ``cfg_clk`` edge
+  after the one on which that response is taken.
 - ``axi_bresp`` and ``axi_rresp`` are OKAY (0) or SLVERR (2). A read that
   ends with SLVERR returns 0 in ``axi_rdata``. A write that ends with
   SLVERR changes nothing.
@@ -182,16 +188,17 @@ name                  address access contents
 ``MAP`` window        0x8000  rw     map words, see below
 ===================== ======= ====== ========================================================
 
-Unlisted bits and read-only fields of writable registers (``CLASS_THR``
-[31:16]) read as defined and ignore writes. Values after a ``cfg_rst_n`` reset
+Unlisted bits read 0 and ignore writes. Read-only fields of writable
+registers (``CLASS_THR`` [31:16]) read as defined and ignore writes. Values after a ``cfg_rst_n`` reset
 are 0 everywhere, except ``WEIGHT`` (k - 1 = 0) and ``MIN_COUNT`` (0).
 ``DROPS`` and ``STATUS`` are ``clk``-domain state and are cleared by a
 ``clk`` reset.
 
 ``STATUS.BUSY`` is 1 while any accepted pixel has not yet been written into
 the queue, while a map clear is under way, and while the engine is
-running. It falls within two ``clk`` cycles of the last pixel's queue
-write. Exactly, counting the edge that accepts the last pixel as edge 0,
+running. ``BUSY`` rises on the ``clk`` edge after the one on which the
+``clk``-domain copy of ``RUN`` rises. It falls within two ``clk`` cycles of
+the last pixel's queue write. Exactly, counting the edge that accepts the last pixel as edge 0,
 ``BUSY`` is 0 from edge 16, whether that pixel forms a record or not, or
 from the edge after the ``clk``-domain copy of ``RUN`` falls if that is
 later, unless a clear is under way. ``STATUS.CLEARING`` is 1 from the write that sets ``CTRL.CLEAR``
@@ -225,11 +232,17 @@ clears ``DROPS`` and leaves no trace that a later read could show. ``EMPTY`` alo
 does not say that: between the last record leaving and a later pixel's
 record being written it is 1 while ``BUSY`` is 1.
 
-``DROPS`` is cleared on the ``clk`` edge on which ``RUN`` is seen to rise.
+``DROPS`` is cleared on the ``clk`` edge after the one on which the
+``clk``-domain copy of ``RUN`` rises. A read of ``DROPS`` samples the count as
+a read of ``STATUS`` does.
 
 Configuration writes. A write to ``WEIGHT``, ``MIN_COUNT``, ``CLASS_EN``,
 ``GRAY_THR*``, ``CLASS_THR*``, or to ``CTRL`` with CLEAR = 1, ends with
-SLVERR and changes nothing unless ``RUN`` = 0 and ``BUSY`` = 0. A write to
+SLVERR and changes nothing unless ``RUN`` = 0 and ``BUSY`` = 0. ``BUSY``
+here is the value that a read of ``STATUS`` answered on the executing
+``cfg_clk`` edge would return. A write of ``CTRL.CLEAR`` that reaches the
+``clk`` domain while it is in reset ends with SLVERR and starts no clear.
+A write to
 ``CTRL`` with CLEAR = 0 is always accepted, so the engine can always be
 stopped. A write to ``CTRL`` with both RUN and CLEAR set ends with SLVERR.
 Writes to read-only registers end with SLVERR.
@@ -292,11 +305,15 @@ or may reset the domain.
   Before that edge a read may still return the state before the reset. A
   ``clk`` reset does not clear ``CTRL.RUN``: with ``RUN`` = 1 the engine
   accepts pixels again from the second ``clk`` edge after the release, and
-  ``BUSY`` is 1 again from that edge. A map access under way when the reset takes effect ends with
-  SLVERR. A map write cut off so may or may not have changed its word.
+  ``BUSY`` is 1 again from that edge. A map access that the maps have not
+  answered when the reset takes effect ends with SLVERR. One answered before
+  is answered normally. A map write cut off so may or may not have changed
+  its word.
   The held configuration and the maps are kept, except that bins updated
-  by pixels in flight may or may not hold those updates: a pixel whose
-  write-back is due after the reset takes effect is lost.
+  by pixels in flight may or may not hold those updates. Counting the edge
+  that accepts a pixel as edge 0, its update is written on edge 11. It is
+  kept exactly when that edge is no later than the fourth ``clk`` edge after
+  ``rst_n`` falls (one edge later when the fall meets an edge).
 - While the ``cfg_clk`` domain is in reset, ``axi_awready``, ``axi_wready``,
   ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0, and transfers
   under way are dropped without a response. The engine stops accepting

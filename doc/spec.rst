@@ -1018,7 +1018,6 @@ partition ports, the top's side         600 ps           545 ps
 RAM power at full load, each macro      3.0 mW           3.3 mW
 throughput (bench, one pixel per tap    16.0 Gpixel/s    17.6 Gpixel/s
 per cycle)
-power, partition and top, at most       35.5, 169.0 mW   39.0, 186.0 mW
 ======================================= ================ ================
 
 The boundary budgets keep their share of the period: 45% for pixel
