@@ -62,7 +62,9 @@ Software
 --------
 
 - The maps are not initialized by any reset. Clear them with
-  ``CTRL.CLEAR``, or write every word, before the first scan.
+  ``CTRL.CLEAR``, or write every word, before the first scan. After a
+  clear, read ``STATUS`` until ``CLEARING`` = 0 before setting ``RUN``: a
+  write that sets ``RUN`` during a clear ends with SLVERR.
 - Configure while the engine is stopped and drained (``STATUS.BUSY`` = 0).
   A configuration or map access at any other time ends with SLVERR.
 - Start the pixel stream after the response to the write that sets

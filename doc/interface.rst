@@ -230,8 +230,10 @@ record being written it is 1 while ``BUSY`` is 1.
 Configuration writes. A write to ``WEIGHT``, ``MIN_COUNT``, ``CLASS_EN``,
 ``GRAY_THR*``, ``CLASS_THR*``, or to ``CTRL`` with CLEAR = 1, ends with
 SLVERR and changes nothing unless ``RUN`` = 0 and ``BUSY`` = 0. A write to
-``CTRL`` with CLEAR = 0 is always accepted, so the engine can always be
-stopped. A write to ``CTRL`` with both RUN and CLEAR set ends with SLVERR.
+``CTRL`` with RUN = 0 and CLEAR = 0 is always accepted, so the engine can
+always be stopped. A write to ``CTRL`` with both RUN and CLEAR set ends with
+SLVERR. A write that sets ``RUN`` while ``CLEARING`` is 1 ends with SLVERR
+and changes nothing, so no pixel is accepted before every map word is zero.
 Writes to read-only registers end with SLVERR.
 
 The configuration that the datapath uses is a copy held in the ``clk``
@@ -239,7 +241,9 @@ domain. It is loaded from the registers only while the engine is not
 running and no pixel is in flight, so every pixel of a scan is processed
 with the configuration in force when the scan started, even across a
 ``cfg_rst_n`` reset. A configuration write takes effect for pixels
-accepted after its response.
+accepted after its response. The copy is also loaded while the ``clk``
+domain is in reset, so a configuration written then is used from the
+first pixel after the release.
 
 Map window
 ----------

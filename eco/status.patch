@@ -19,7 +19,7 @@
      end else if (read_word_q == WORD_WEIGHT) begin
 --- a/rtl/nme_cand_queue.sv
 +++ b/rtl/nme_cand_queue.sv
-@@ -11,7 +11,8 @@
+@@ -12,7 +12,8 @@
    input  logic                cand_ready,
    output logic                cand_valid,
    output logic [RECORD_W-1:0] cand_data,
@@ -29,7 +29,7 @@
  );
  
    // Record n sits in RAM n % 2 at word (n / 2) % 128, so a slot number
-@@ -146,6 +147,11 @@
+@@ -149,6 +150,11 @@
    assign cand_valid = stage_valid_q[0];
    assign cand_data = stage0_q;
  
@@ -43,7 +43,7 @@
      if (!rst_n || drops_clear) begin
 --- a/rtl/torus_nme.sv
 +++ b/rtl/torus_nme.sv
-@@ -76,6 +76,7 @@
+@@ -77,6 +77,7 @@
    logic [RECORD_W-1:0]     rec_data;
    logic                    collect_active;
    logic [DROPS_W-1:0]      drops;
@@ -51,7 +51,7 @@
  
    // CONFIGURATION
    logic                             ctrl_run;
-@@ -375,7 +376,8 @@
+@@ -378,7 +379,8 @@
      .cand_ready  (cand_ready),
      .cand_valid  (cand_valid),
      .cand_data   (cand_data),
@@ -61,7 +61,7 @@
    );
  
    // HOST ACCESS
-@@ -402,6 +404,7 @@
+@@ -405,6 +407,7 @@
      .status_busy     (status_busy),
      .status_clearing (status_clearing),
      .status_drops    (drops),

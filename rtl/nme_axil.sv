@@ -160,7 +160,7 @@ module nme_axil
   assign write_map = (write_word_q[WORD_W-1 -: 2] == 2'b10) & ({1'b0, write_word_q[9:8]} < TAP_LIMIT);
   assign write_clear = write_ctrl & write_data_q[1];
   assign engine_idle = ~ctrl_run & ~status_busy;
-  assign write_error = ~write_strobe_ok_q | ~(write_ctrl | write_config | write_map) | (write_config & ~engine_idle) | (write_clear & (write_data_q[0] | ~engine_idle));
+  assign write_error = ~write_strobe_ok_q | ~(write_ctrl | write_config | write_map) | (write_config & ~engine_idle) | (write_clear & (write_data_q[0] | ~engine_idle)) | (write_ctrl & write_data_q[0] & status_clearing);
   assign write_local = do_write & ~write_error & (write_config | (write_ctrl & ~write_clear));
 
   // READ DECODE

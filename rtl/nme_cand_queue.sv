@@ -4,6 +4,7 @@ module nme_cand_queue
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                early_rst_n,  // falls one edge ahead of rst_n
   input  logic                scan_en,
   input  logic                rec_valid,
   input  logic [RECORD_W-1:0] rec_data,
@@ -119,8 +120,10 @@ module nme_cand_queue
   assign free_slot = {kept_valid[1], kept_valid[0] & ~kept_valid[1], ~kept_valid[0]};
   assign stage_valid_next = kept_valid | (fetch_q ? free_slot : '0);
 
+  // The output stage is emptied one edge ahead of the rest, so no record
+  // leaves on the edge that clears the queue.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !early_rst_n) begin
       stage_valid_q <= '0;
     end else begin
       stage_valid_q <= stage_valid_next;

@@ -155,13 +155,17 @@ module nme_map_bridge
   // BUSY AND CONFIGURATION LOAD
   assign busy_next = run_active | port_active | spine_active | collect_active | status_clearing;
 
+  // The load on an edge is decided on the edge before, so it also looks at
+  // ctrl_run, which the run copy takes on that edge. The copy loads while
+  // the domain is in reset, since no pixel is then in flight, so a
+  // configuration written in reset is held before RUN can start a scan.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
-      cfg_load_q <= 1'b0;
+      cfg_load_q <= 1'b1;
     end else begin
       busy_q <= busy_next;
-      cfg_load_q <= ~busy_next;
+      cfg_load_q <= ~(busy_next | ctrl_run);
     end
   end
 

@@ -5,6 +5,7 @@ module nme_rst_sync (
   input  logic cfg_rst_n,
   input  logic test_mode,
   output logic core_rst_n,    // clk domain, synchronous
+  output logic core_early_n,  // clk domain, one edge ahead of core_rst_n
   output logic config_rst_n   // cfg_clk domain, synchronous, released on a clk edge
 );
 
@@ -48,6 +49,16 @@ module nme_rst_sync (
     .in0    (core_stage2_n),
     .in1    (rst_n),
     .out    (core_rst_n)
+  );
+
+  // Stage one reaches a single register, the candidate output, so that the
+  // output is low on the edge before the logic sees the reset. That register
+  // samples stage one as stage two does, with a whole cycle to settle.
+  nme_testmux u_early_bypass (
+    .select (test_mode),
+    .in0    (core_stage1_n),
+    .in1    (rst_n),
+    .out    (core_early_n)
   );
 
   nme_testmux u_config_bypass (

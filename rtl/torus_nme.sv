@@ -51,6 +51,7 @@ module torus_nme
   // CLOCKS AND RESETS
   logic cfg_clk;
   logic core_rst_n;
+  logic core_early_n;
   logic config_rst_n;
 
   // PIXEL PATH
@@ -122,6 +123,7 @@ module torus_nme
     .cfg_rst_n    (cfg_rst_n),
     .test_mode    (test_mode),
     .core_rst_n   (core_rst_n),
+    .core_early_n (core_early_n),
     .config_rst_n (config_rst_n)
   );
 
@@ -368,6 +370,7 @@ module torus_nme
   nme_cand_queue u_cand_queue (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .early_rst_n (core_early_n),
     .scan_en     (scan_en),
     .rec_valid   (rec_valid),
     .rec_data    (rec_data),
