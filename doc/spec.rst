@@ -369,7 +369,10 @@ Host map accesses pass from ``nme_axil`` (``cfg_clk``) to ``nme_map_bridge``
 (``clk``) to the group's ``map_`` port. ``cfg_clk`` is synchronous to ``clk``,
 so these are single-cycle paths. The bridge checks, in the ``clk`` domain,
 that the engine is stopped and drained and no map clear is under way, and
-otherwise answers SLVERR at once. ``group_map_port`` gives the pipelines
+otherwise answers SLVERR at once. ``nme_axil`` refuses a write that sets
+``RUN`` while ``CLEARING`` is 1, because ``group_map_port`` gives a pixel's
+write-back the RAM's write port ahead of the clear, which would then pass
+that bin without zeroing it. ``group_map_port`` gives the pipelines
 both RAM ports whenever a valid pixel is in a stage that uses them, and
 answers a request that meets one with an error. The bridge's checks make
 that case unreachable in normal use.
@@ -381,7 +384,13 @@ The configuration registers live in the ``cfg_clk`` domain. The datapath
 uses copies held in the ``clk`` domain (the gray thresholds in each
 ``nme_binkey``, the rest in each ``group_cfg``), loaded on every cycle in
 which the engine is not running, no pixel is in flight and no clear is
-under way. While a scan runs or drains, the copies hold, even through a
+under way. The load enable is a register in ``nme_map_bridge``, so the load
+on an edge is decided on the edge before. It therefore also looks at
+``CTRL.RUN``, which the ``clk``-domain copy of ``RUN`` takes on that edge,
+so that no load meets the first pixel of a scan. It is 1 while the ``clk``
+domain is in reset, so a configuration written then, or the registers
+before a ``cfg_rst_n`` reset that acts as the ``clk`` domain leaves its
+own, is held before the first pixel after the release. While a scan runs or drains, the copies hold, even through a
 ``cfg_rst_n`` reset. Configuration writes are also refused with SLVERR
 while the engine runs or is busy, so software sees the rule.
 
@@ -421,6 +430,12 @@ Each reset port has its own synchronizer in ``nme_rst_sync``:
 2. Two plain flops on ``clk`` after them. Their output is the domain's
    synchronous reset, asserted and released on ``clk`` edges. It drives
    every synchronous reset and every handshake gate.
+3. In the ``clk`` domain, the first plain flop's output (``core_early_n``)
+   also empties the queue's output stage, one edge ahead of the rest, so
+   that ``cand_valid`` is 0 from the second edge after ``rst_n`` falls and
+   no record leaves on the edge that clears the queue. It reaches only the
+   output stage's three valid bits, which sample it as the second plain
+   flop does.
 
 The second step keeps an asynchronous assertion away from the D inputs of
 running logic. Without it a ``cfg_rst_n`` edge just before a ``cfg_clk`` edge

@@ -51,9 +51,9 @@ module nme_rst_sync (
     .out    (core_rst_n)
   );
 
-  // Stage one reaches a single register, the candidate output, so that the
-  // output is low on the edge before the logic sees the reset. That register
-  // samples stage one as stage two does, with a whole cycle to settle.
+  // Stage one reaches only the candidate output stage's valid bits, so that
+  // cand_valid is low on the edge before the logic sees the reset. They
+  // sample stage one as stage two does, with a whole cycle to settle.
   nme_testmux u_early_bypass (
     .select (test_mode),
     .in0    (core_stage1_n),
