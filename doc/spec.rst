@@ -933,7 +933,7 @@ join             AO22: select and ``EMPTY``, and the read      1
                  value on both B inputs
 ================ ============================================= =======
 
-Each cell takes the nearest free spare of its function within 30 um of its
+Each cell takes the nearest free spare of its function within 50 um of its
 place, which for the zero test is the middle of the pins that it joins,
 for the join the read mux cell, and for each repeater an even share of
 the way between them. The queue stands at the east end of the strip and

@@ -48,8 +48,10 @@ $(STATUS_TOP)/synth/torus_nme.v: $(STATUS_SOURCE)/patched constraints/torus_nme_
 # GATE-LEVEL CHANGE
 # The change is found by simulating the released top's netlist, and takes
 # the top's own spares within STATUS_REACH of their places. The changed
-# nets are routed on STATUS_ROUTE_LAYERS with every other wire held.
-STATUS_REACH ?= 30
+# nets are routed on STATUS_ROUTE_LAYERS with every other wire held. The
+# zero test takes five AND2 spares from a grid of one a site, 15 um by
+# 20 um, so its last gate can stand two sites from its place.
+STATUS_REACH ?= 50
 STATUS_SEGMENT ?= 70
 STATUS_ROUTE_LAYERS ?= M2 M4
 STATUS_FREE_MASKS ?= $(ECO_ROUTE_FREE_MASKS)
