@@ -242,9 +242,12 @@ SLVERR and changes nothing unless ``RUN`` = 0 and ``BUSY`` = 0. ``BUSY``
 here is the value that a read of ``STATUS`` answered on the executing
 ``cfg_clk`` edge would return. A write of ``CTRL.CLEAR`` that reaches the
 ``clk`` domain while it is in reset ends with SLVERR and starts no clear.
-A write to
-``CTRL`` with CLEAR = 0 is always accepted, so the engine can always be
-stopped. A write to ``CTRL`` with both RUN and CLEAR set ends with SLVERR.
+A write to ``CTRL`` with RUN = 0 and CLEAR = 0 is always accepted, so the
+engine can always be stopped. A write to ``CTRL`` with both RUN and CLEAR
+set ends with SLVERR. A write that sets ``RUN`` while ``CLEARING`` is 1
+(sampled as ``BUSY`` is) ends with SLVERR and changes nothing. No pixel is
+therefore accepted during a clear, and a clear always writes one bin of
+every map per ``clk`` cycle (128 cycles for the 128 bins).
 Writes to read-only registers end with SLVERR.
 
 The configuration that the datapath uses is a copy held in the ``clk``
@@ -252,7 +255,9 @@ domain. It is loaded from the registers only while the engine is not
 running and no pixel is in flight, so every pixel of a scan is processed
 with the configuration in force when the scan started, even across a
 ``cfg_rst_n`` reset. A configuration write takes effect for pixels
-accepted after its response.
+accepted after its response. The copy is also loaded while the ``clk``
+domain is in reset, so a configuration written then is used from the
+first pixel after the release.
 
 Map window
 ----------
