@@ -853,9 +853,9 @@ Status revision
 The status revision of the top adds ``STATUS[2]`` = ``EMPTY``, so that the
 host can tell when the last candidate record has left the block before it
 stops the engine or resets the ``clk`` domain. It is taken as a metal-only
-change of the released top on the top's own generic spares. The base
-layers, both partition revisions and the clock tree's cells stay as taped
-out. Ports, port timing, throughput and every latency are unchanged. In
+change of the base top on the top's own generic spares. The base
+layers, both partition revisions and the clock tree's cells stay as they
+are in the base top. Ports, port timing, throughput and every latency are unchanged. In
 the base and rounding revisions ``STATUS[2]`` reads 0.
 
 Function
@@ -904,7 +904,7 @@ chip reset behaves as a ``clk`` reset for ``EMPTY``.
 Gate-level change
 ~~~~~~~~~~~~~~~~~
 
-The change is found in the released top's routed netlist by function, not
+The change is found in the base top's routed netlist by function, not
 by name, and mapped onto spares by the patch script of the status
 revision. It simulates the netlist from random register states, biased
 towards a ``STATUS`` read with an empty queue, and takes:
@@ -913,11 +913,11 @@ towards a ``STATUS`` read with an empty queue, and takes:
   record. Their outputs are QN, so the zero test is an AND of the nine
   complements.
 - the net that carries ``read_word_q`` == ``STATUS``, from the read decode
-  (one net carries it on the release 1.7 netlist).
+  (one net carries it on the base top's netlist).
 - the join point: of the nets in the fan-in of the ``axi_rdata[2]``
   register, the one nearest the register for which feeding its loads in
   that fan-in with ``value | select & EMPTY`` gives the patched RTL's next
-  state in every pattern. On release 1.7 it is the output of the OR5 that
+  state in every pattern. On the base top it is the output of the OR5 that
   forms bit 2 of the read value, two levels before the register.
 
 It then simulates the patched netlist again and stops if the register's
@@ -928,7 +928,7 @@ part             cells                                         count
 ================ ============================================= =======
 zero test        AND2 x 4 on complement pairs, NAND2 x 2,      8
                  NOR2, AND2 with the ninth complement
-repeaters        BUFx2, one every 70 um at most                3
+repeaters        BUFx2, one every 70 um at most                2
 join             AO22: select and ``EMPTY``, and the read      1
                  value on both B inputs
 ================ ============================================= =======
@@ -937,34 +937,33 @@ Each cell takes the nearest free spare of its function within 50 um of its
 place, which for the zero test is the middle of the pins that it joins,
 for the join the read mux cell, and for each repeater an even share of
 the way between them. The queue stands at the east end of the strip and
-the read mux near its middle, 244 um apart on release 1.7, so the three
-repeaters keep each net within about 70 um. The spares on release 1.7:
+the read mux near its middle, 206 um apart on the base top, so the two
+repeaters keep each net within about 70 um. The spares on the base top:
 
 ============ ========================== ==================
 role         spare                      from its place
 ============ ========================== ==================
-low01        ``spare_c1_18_AND2x2_0``   12.5 um
-low23        ``spare_c1_19_AND2x2_0``   17.2 um
-high45       ``spare_c0_18_AND2x2_0``   16.1 um
-high67       ``spare_c2_18_AND2x2_0``   21.1 um
-low_any      ``spare_c1_18_NAND2x1_0``  7.5 um
-high_any     ``spare_c1_19_NAND2x1_0``  15.3 um
-none07       ``spare_c1_18_NOR2x1_0``   8.1 um
-empty        ``spare_c2_19_AND2x2_0``   25.9 um
-repeat0      ``spare_c2_16_BUFx2_0``    6.2 um
-repeat1      ``spare_c1_13_BUFx2_1``    12.4 um
-repeat2      ``spare_c1_11_BUFx2_0``    11.8 um
-join         ``spare_c1_8_AO22x1_0``    8.2 um
+low01        ``spare_c1_18_AND2x2_0``   8.1 um
+low23        ``spare_c1_19_AND2x2_0``   12.6 um
+high45       ``spare_c2_18_AND2x2_0``   20.6 um
+high67       ``spare_c2_19_AND2x2_0``   17.0 um
+low_any      ``spare_c1_19_NAND2x1_0``  7.9 um
+high_any     ``spare_c2_18_NAND2x1_0``  6.7 um
+none07       ``spare_c2_19_NOR2x1_0``   16.0 um
+empty        ``spare_c2_17_AND2x2_0``   36.0 um
+repeat0      ``spare_c2_14_BUFx2_0``    8.3 um
+repeat1      ``spare_c1_11_BUFx2_0``    6.9 um
+join         ``spare_c1_8_AO22x1_0``    5.8 um
 ============ ========================== ==================
 
 No spare flop is used. The clock tree, its sinks and the scan chains are
-therefore those of the released top, and the 20 chains, insertion and
+therefore those of the base top, and the 20 chains, insertion and
 skew are measured again only to show that they did not move.
 
 Nets. The nine complement nets and the select gain a pin, the read value
 net loses the AO332's two inputs to the join's output and gains the
-join's inputs, the 12 spares leave their tie nets, and 12 new nets join
-the spares: 34 nets in all. Nets that only gained pins and reach M5 or
+join's inputs, the 11 spares leave their tie nets, and new nets join the
+spares: 33 nets in all on the base top. Nets that only gained pins and reach M5 or
 above keep their wiring and get a branch to the new pin. Every other
 changed net is routed again in full on M2 to M4, with every other wire
 held, as the rounding change is routed (section "Metal-only rounding
@@ -972,23 +971,23 @@ change"). The masks that may change are V1 to V3 and M2 to M4. M5 to M9
 and V4 to V8 are held by the sign-off's frozen table. M1 is not in that
 table, because every new pin connection adds a first via whose enclosure
 lies on M1, so the project's mask comparison holds it instead: it compares
-every layer with release 1.7's top of the same partition revision and
+every layer with the base top of the same partition revision and
 fails on any change outside V1 to V3 and M2 to M4. A branch is routed to
 a port drawn over the net's own wiring on M2 to M4, so it needs no new V4.
 
 Timing of the new path. The path starts at an occupancy register
 (``clk``) and ends at ``axi_rdata[2]`` (``cfg_clk``), a single-cycle path
-of 1.0 ns or 0.909 ns between the two clocks. Slack on release 1.7's top
-with the change, worst path through the zero test's output:
+of 1.0 ns or 0.909 ns between the two clocks. Slack on the base top with
+the change, worst path through the zero test's output:
 
 ============== ========= ============= ============= ============= =============
 grade          stage     func setup    func hold     shift setup   shift hold
                          (slow)        (fast)        (slow)        (fast)
 ============== ========= ============= ============= ============= =============
-standard       placed    +116.9 ps     +274.9 ps     +9111.2 ps    +275.2 ps
-standard       final     +316.2 ps     +186.8 ps     +9312.6 ps    +185.7 ps
-fast           placed    +25.9 ps      +274.9 ps     +9111.2 ps    +275.2 ps
-fast           final     +225.2 ps     +186.8 ps     +9312.6 ps    +185.7 ps
+standard       placed    +181.3 ps     +249.7 ps     +9167.5 ps    +257.9 ps
+standard       final     +342.4 ps     +160.6 ps     +9328.8 ps    +168.5 ps
+fast           placed    +90.3 ps      +249.7 ps     +9167.5 ps    +257.9 ps
+fast           final     +251.4 ps     +160.6 ps     +9328.8 ps    +168.5 ps
 ============== ========= ============= ============= ============= =============
 
 "Placed" is the patched database before the changed nets are routed, with
@@ -1003,9 +1002,9 @@ Configurations
 with the base partitions, and ``torus_nme_eco_status`` and
 ``torus_nme_eco_status_fast`` the same layout with the rounding partitions.
 They take the top's limits unchanged and add a frozen table against the
-released top's final DEF. The equivalence check compares the changed
+base top's final DEF. The equivalence check compares the changed
 layout's netlist with the patched RTL's own synthesis. The square
-derivative keeps release 1.7's top.
+derivative has no status revision.
 
 Speed grades
 ------------
