@@ -140,7 +140,7 @@ endef
 
 define level_stages
 $(call stage_rule,$(1),floorplan,1,$(BUILD)/$(1)/synth/$(1).v)
-$(BUILD)/$(1)/1_floorplan.odb: $(wildcard flow/floorplan_$(call layout_name,$(1)).tcl)
+$(BUILD)/$(1)/1_floorplan.odb: $(wildcard flow/floorplan_$(call layout_name,$(1)).tcl) $(wildcard flow/pins/$(call layout_name,$(1)).tcl)
 $(call stage_rule,$(1),power_grid,2,$(BUILD)/$(1)/1_floorplan.odb)
 $(call stage_rule,$(1),scan_swap,3,$(BUILD)/$(1)/2_power_grid.odb)
 $(call stage_rule,$(1),global_place,4,$(BUILD)/$(1)/3_scan_swap.odb)

@@ -480,7 +480,12 @@ Physical plan
 Utilization is one figure at both levels: standard cells, taps and macros
 over the core area, with each partition counted as a macro at the top.
 Each level's core is sized so that its synthesized netlist starts at its
-target, 54% for the partition and 52% for the top.
+target, 54% for the partition and 52% for the top. Once a top has been
+handed off, its core and pins stay as released when its netlist changes:
+both tops keep release 1.7's core (401.652 x 160.920 um and 254.124 x
+254.340 um) and every pin of release 1.7, so that a change of the RTL moves
+no edge or pin under the chip's floorplan. The top then starts a little
+under 52%.
 
 The plan's first estimate, to be replaced by the first synthesis:
 
@@ -928,7 +933,7 @@ part             cells                                         count
 ================ ============================================= =======
 zero test        AND2 x 4 on complement pairs, NAND2 x 2,      8
                  NOR2, AND2 with the ninth complement
-repeaters        BUFx2, one every 70 um at most                2
+repeaters        BUFx2, one every 70 um at most                3
 join             AO22: select and ``EMPTY``, and the read      1
                  value on both B inputs
 ================ ============================================= =======
@@ -937,23 +942,24 @@ Each cell takes the nearest free spare of its function within 50 um of its
 place, which for the zero test is the middle of the pins that it joins,
 for the join the read mux cell, and for each repeater an even share of
 the way between them. The queue stands at the east end of the strip and
-the read mux near its middle, 206 um apart on the base top, so the two
+the read mux near its middle, 237 um apart on the base top, so the three
 repeaters keep each net within about 70 um. The spares on the base top:
 
 ============ ========================== ==================
 role         spare                      from its place
 ============ ========================== ==================
-low01        ``spare_c1_18_AND2x2_0``   8.1 um
-low23        ``spare_c1_19_AND2x2_0``   12.6 um
-high45       ``spare_c2_18_AND2x2_0``   20.6 um
-high67       ``spare_c2_19_AND2x2_0``   17.0 um
-low_any      ``spare_c1_19_NAND2x1_0``  7.9 um
-high_any     ``spare_c2_18_NAND2x1_0``  6.7 um
-none07       ``spare_c2_19_NOR2x1_0``   16.0 um
-empty        ``spare_c2_17_AND2x2_0``   36.0 um
-repeat0      ``spare_c2_14_BUFx2_0``    8.3 um
-repeat1      ``spare_c1_11_BUFx2_0``    6.9 um
-join         ``spare_c1_8_AO22x1_0``    5.8 um
+low01        ``spare_c1_18_AND2x2_0``   10.5 um
+low23        ``spare_c1_19_AND2x2_0``   7.8 um
+high45       ``spare_c2_19_AND2x2_0``   22.1 um
+high67       ``spare_c2_18_AND2x2_0``   16.5 um
+low_any      ``spare_c1_19_NAND2x1_0``  8.2 um
+high_any     ``spare_c2_18_NAND2x1_0``  7.3 um
+none07       ``spare_c1_19_NOR2x1_0``   16.2 um
+empty        ``spare_c0_19_AND2x2_0``   29.0 um
+repeat0      ``spare_c0_16_BUFx2_0``    5.4 um
+repeat1      ``spare_c0_13_BUFx2_0``    11.7 um
+repeat2      ``spare_c1_10_BUFx2_1``    15.4 um
+join         ``spare_c1_8_AO22x1_0``    11.1 um
 ============ ========================== ==================
 
 No spare flop is used. The clock tree, its sinks and the scan chains are
@@ -962,8 +968,8 @@ skew are measured again only to show that they did not move.
 
 Nets. The nine complement nets and the select gain a pin, the read value
 net loses the AO332's two inputs to the join's output and gains the
-join's inputs, the 11 spares leave their tie nets, and new nets join the
-spares: 33 nets in all on the base top. Nets that only gained pins and reach M5 or
+join's inputs, the 12 spares leave their tie nets, and new nets join the
+spares: 34 nets in all on the base top. Nets that only gained pins and reach M5 or
 above keep their wiring and get a branch to the new pin. Every other
 changed net is routed again in full on M2 to M4, with every other wire
 held, as the rounding change is routed (section "Metal-only rounding
@@ -984,10 +990,10 @@ the change, worst path through the zero test's output:
 grade          stage     func setup    func hold     shift setup   shift hold
                          (slow)        (fast)        (slow)        (fast)
 ============== ========= ============= ============= ============= =============
-standard       placed    +181.3 ps     +249.7 ps     +9167.5 ps    +257.9 ps
-standard       final     +342.4 ps     +160.6 ps     +9328.8 ps    +168.5 ps
-fast           placed    +90.3 ps      +249.7 ps     +9167.5 ps    +257.9 ps
-fast           final     +251.4 ps     +160.6 ps     +9328.8 ps    +168.5 ps
+standard       placed    +134.9 ps     +271.6 ps     +9120.3 ps    +280.4 ps
+standard       final     +322.0 ps     +175.1 ps     +9312.1 ps    +180.0 ps
+fast           placed    +43.9 ps      +271.6 ps     +9120.3 ps    +280.4 ps
+fast           final     +231.0 ps     +175.1 ps     +9312.1 ps    +180.0 ps
 ============== ========= ============= ============= ============= =============
 
 "Placed" is the patched database before the changed nets are routed, with

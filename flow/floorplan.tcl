@@ -27,6 +27,12 @@ set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_util
 
 set width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
 set height [expr {ceil($core_area / $width / $row_height) * $row_height}]
+
+# A block whose outline has been handed off keeps it when its netlist
+# changes, so that no edge or pin moves under the chip's floorplan.
+if {[info exists core_size]} {
+    lassign $core_size width height
+}
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $width $height]
 
 set die_width [expr {$width + 2 * $core_margin}]

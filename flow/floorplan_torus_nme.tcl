@@ -62,6 +62,11 @@ set_io_pin_constraint -pin_names [lmap port [get_ports {axi_*}] { get_name $port
 set_io_pin_constraint -pin_names [lmap port [get_ports {rst_n cfg_rst_n test_mode scan_en scan_in* scan_out*}] { get_name $port }] \
     -region bottom:*
 
-place_pin -pin_name clk -layer $pin_layer -location [list [expr {$die_lx + 2 * $core_margin + 1.0}] 0]
-place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance $pin_spacing_tracks -min_distance_in_tracks \
-    -corner_avoidance [expr {2 * $core_margin}]
+# A released outline keeps its pins where the hand-off put them.
+if {[info exists held_pins]} {
+    source $held_pins
+} else {
+    place_pin -pin_name clk -layer $pin_layer -location [list [expr {$die_lx + 2 * $core_margin + 1.0}] 0]
+    place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance $pin_spacing_tracks -min_distance_in_tracks \
+        -corner_avoidance [expr {2 * $core_margin}]
+}

@@ -15,6 +15,8 @@ set partition_latency_file $partition_views/tap_group_SS.latency
 # Standard cells, taps, queue RAMs and the four partitions over the core area.
 set core_utilization 0.52
 set core_aspect 0.4                     ;# height over width, an outline of 2.5:1
+set core_size {401.652 160.920}         ;# um, release 1.7's core, held
+set held_pins flow/pins/torus_nme.tcl   ;# release 1.7's pins, held
 set core_margin 1.08
 set macro_halo 2.16
 set partition_channel 10.0

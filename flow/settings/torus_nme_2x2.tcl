@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] torus_nme.tcl]
 
 # FLOORPLAN
 set core_aspect 1.0                     ;# height over width, an outline of 1:1
+set core_size {254.124 254.340}         ;# um, release 1.7's core, held
+set held_pins flow/pins/torus_nme_2x2.tcl ;# release 1.7's pins, held
 set partition_rows 2
 # Ports of the south edge enter the strip through the west column (host
 # bus, clock) or the channel between the south partitions (resets, test
