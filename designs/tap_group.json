@@ -55,10 +55,10 @@
       "+test=overflow +seed=6",
       "+test=resets +seed=7",
       "+test=resets +seed=8",
-      "+test=phase +host_phase=0",
-      "+test=phase +host_phase=1",
-      "+test=registers +seed=11",
-      "+test=cfg_hold +seed=12"
+      "+test=phase +host_phase=0 +reset_output",
+      "+test=phase +host_phase=1 +reset_output",
+      "+test=registers +seed=11 +clear_run +cfg_reset_edge",
+      "+test=cfg_hold +seed=12 +cfg_reset_edge +clear_run"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,9 +8,9 @@
 -      "+test=resets +seed=8",
 +      "+test=resets +seed=7 +status",
 +      "+test=resets +seed=8 +status",
-       "+test=phase +host_phase=0",
-       "+test=phase +host_phase=1",
-       "+test=registers +seed=11",
+       "+test=phase +host_phase=0 +reset_output",
+       "+test=phase +host_phase=1 +reset_output",
+       "+test=registers +seed=11 +clear_run +cfg_reset_edge",
 --- a/model/README.rst
 +++ b/model/README.rst
 @@ -127,6 +127,10 @@
@@ -211,18 +211,18 @@
  
    // GENERATOR STATES AND MODES
    localparam int G_OFF = 0;
-@@ -157,8 +158,9 @@
+@@ -160,8 +161,9 @@
    int burst_gap;
    bit burst_always;
    logic [TAPS-1:0] burst_mask;
--  int ready_mode;                       // 0 high, 1 low, 2 random
-+  int ready_mode;                       // 0 high, 1 low, 2 random, 3 one edge
+-  int ready_mode;                       // 0 high, 1 low, 2 random, 4 high from ready_from
++  int ready_mode;                       // 0 high, 1 low, 2 random, 3 one edge, 4 high from ready_from
    int ready_low_pct;
 +  longint ready_edge;                   // the one edge of mode 3
+   longint ready_from;
+   bit ign_real;                         // G_IGN drives the mode's pixels instead of random ones
    bit phase_noise;                      // cfg_phase random, the host clock unchanged
-   typedef struct packed {
-     logic [10*TAPS-1:0] test;
-@@ -273,6 +275,28 @@
+@@ -282,6 +284,28 @@
    bit clearing;
    int outcomes [4][3];                  // per reset kind: OKAY, SLVERR, no response
  
@@ -251,15 +251,15 @@
    // BASICS
    function automatic void fail(input string msg);
      errors++;
-@@ -384,6 +408,7 @@
+@@ -393,6 +417,7 @@
      burst_mask = '0;
      ready_mode = 0;
      ready_low_pct = 0;
 +    ready_edge = -1;
+     ready_from = -1;
+     ign_real = 1'b0;
      phase_noise = 1'b0;
-     reg_defaults();
-     held_k = 1;
-@@ -466,6 +491,25 @@
+@@ -483,6 +508,25 @@
      for (int kind = 0; kind < 4; kind++)
        for (int i = 0; i < 3; i++)
          outcomes[kind][i] = 0;
@@ -285,15 +285,15 @@
    endfunction
  
    function automatic void reg_defaults();
-@@ -682,6 +726,7 @@
+@@ -719,6 +763,7 @@
      case (ready_mode)
        0: cand_ready = 1'b1;
        1: cand_ready = 1'b0;
 +      3: cand_ready = (upcoming == ready_edge);
+       4: cand_ready = (upcoming >= ready_from);
        default: cand_ready = (rnd(100) >= ready_low_pct);
      endcase
-     gen_cycle();
-@@ -850,12 +895,98 @@
+@@ -890,12 +935,98 @@
      end
    endfunction
  
@@ -392,7 +392,7 @@
      case (drv_tag)
        G_ACC: begin
          if (n < acc_ok_from || n >= acc_ok_until || acc_ok_from < 0)
-@@ -1072,6 +1203,7 @@
+@@ -1113,6 +1244,7 @@
          r_expected = 1'b1;
          r_from = edge_no + 1 + 4;
          last_hs_edge = edge_no + 1;
@@ -400,7 +400,7 @@
          host_wait_drive();
          axi_arvalid = 1'b0;
          break;
-@@ -1094,6 +1226,8 @@
+@@ -1135,6 +1267,8 @@
        if (axi_rvalid === 1'b1) begin
          if (seen && {axi_rresp, axi_rdata} !== held_value)
            fail("read response changed while axi_rvalid waited for axi_rready");
@@ -409,7 +409,7 @@
          seen = 1'b1;
          held_value = {axi_rresp, axi_rdata};
          if (axi_rready)
-@@ -1121,6 +1255,8 @@
+@@ -1162,6 +1296,8 @@
        fail($sformatf("read of %h ended with SLVERR and data %h", addr, data));
      if (resp !== OKAY && resp !== SLVERR)
        fail($sformatf("read of %h answered %b", addr, resp));
@@ -418,7 +418,7 @@
      host_wait_drive();
      axi_rready = 1'b1;
    endtask
-@@ -1140,7 +1276,15 @@
+@@ -1181,7 +1317,15 @@
        if (wr_stop && acc_ok_until > edge_no + 2)
          acc_ok_until = edge_no + 2;
        wr_issued = 1'b1;
@@ -434,7 +434,7 @@
        wr_go = 1'b0;
      end
    endtask
-@@ -1584,6 +1728,8 @@
+@@ -1629,6 +1773,8 @@
      release_seen = 1'b0;
      axi_drop();
      reg_defaults();
@@ -443,7 +443,7 @@
      if (acc_ok_until > e)
        acc_ok_until = e;
    endfunction
-@@ -1685,7 +1831,7 @@
+@@ -1776,7 +1922,7 @@
      wait_edge(cfg_rise + 8);
      if (!startup_done)
        fail("AXI outputs never released after the first chip reset");
@@ -452,7 +452,7 @@
      reg_expect(A_DROPS, 32'h0);
      check_config_regs();
    endtask
-@@ -2250,7 +2396,7 @@
+@@ -2341,7 +2487,7 @@
      clearing = 1'b1;
      apply_resets(0, 8, -1, 0, 1'b0);
      wait_edge(clk_rise + 3);
@@ -461,7 +461,7 @@
      clearing = 1'b0;
      for (int i = 0; i < WORDS; i++)
        map_known[i] = 2'b00;
-@@ -2260,7 +2406,7 @@
+@@ -2351,7 +2497,7 @@
      length = 8 + rnd(8);
      apply_resets(0, length + 6, 3, length, 1'b0);
      wait_edge(clk_rise + 3);
@@ -470,7 +470,7 @@
      apply_resets(4, length, 0, length + 6, 1'b0);
      reg_expect(A_CTRL, 32'h0);
      set_gray_standard();
-@@ -2386,7 +2532,7 @@
+@@ -2477,7 +2623,7 @@
        fail($sformatf("write with no strobes answered %b", resp));
      reg_write(A_CTRL, 32'h3, SLVERR);
      check_config_regs();
@@ -479,8 +479,8 @@
  
      // map words, both halves, partial strobes
      clear_maps();
-@@ -2584,6 +2730,275 @@
-     check_maps();
+@@ -3100,6 +3246,275 @@
+     end
    endtask
  
 +  // STATUS REVISION TESTS
@@ -755,7 +755,7 @@
    // MAIN
    task automatic finish_run();
      ready_mode = 0;
-@@ -2600,6 +3015,8 @@
+@@ -3116,6 +3531,8 @@
        $display("FIGURE power_to_ns %0.3f", window_edge_ns[window_to]);
      end
      $display("FIGURE cycles %0d", edge_no);
@@ -764,7 +764,7 @@
      $display("run %s: %0d records checked, %0d notes", test_name, records_taken, notes);
      finished = 1'b1;
      if (errors == 0)
-@@ -2658,6 +3075,11 @@
+@@ -3179,6 +3596,11 @@
  
    initial begin
      wait (ready);
@@ -776,13 +776,18 @@
      case (test_name)
        "workload": test_workload();
        "flat": test_flat();
-@@ -2675,8 +3097,14 @@
-       "phase": test_phase();
-       "registers": test_registers();
-       "cfg_hold": test_cfg_hold();
+@@ -3199,6 +3621,7 @@
+       "reset_output": test_reset_output();
+       "cfg_reset_edge": test_cfg_reset_edge();
+       "clear_run": test_clear_run();
 +      "status": test_status();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
+ 
+@@ -3210,6 +3633,11 @@
+       test_cfg_reset_edge();
+     if (test_name != "clear_run" && $test$plusargs("clear_run"))
+       test_clear_run();
 +
 +    // The sign-off bench takes twelve runs at most, so a run given +status also
 +    // carries the status revision's test, after a chip reset.

@@ -42,6 +42,8 @@ module torus_nme_tb;
   localparam int M_ALT = 5;
   localparam int M_EXTREME = 6;
   localparam int M_STEADY = 7;
+  localparam int M_MARK = 8;
+  localparam int M_SMALL = 9;
 
   // RESET KINDS
   localparam int R_CLK = 1;
@@ -129,6 +131,7 @@ module torus_nme_tb;
   bit finished;
   event ev_drive;
   event ev_sample;
+  event ev_edge;
   logic [63:0] rng;
 
   // PIXEL GENERATOR
@@ -157,8 +160,10 @@ module torus_nme_tb;
   int burst_gap;
   bit burst_always;
   logic [TAPS-1:0] burst_mask;
-  int ready_mode;                       // 0 high, 1 low, 2 random
+  int ready_mode;                       // 0 high, 1 low, 2 random, 4 high from ready_from
   int ready_low_pct;
+  longint ready_from;
+  bit ign_real;                         // G_IGN drives the mode's pixels instead of random ones
   bit phase_noise;                      // cfg_phase random, the host clock unchanged
   typedef struct packed {
     logic [10*TAPS-1:0] test;
@@ -268,6 +273,10 @@ module torus_nme_tb;
   longint clk_rise;
   longint cfg_fall;
   longint cfg_rise;
+  longint clk_fall_late;                // 1 when the rst_n fall is near an edge
+  longint timed_edge [2];               // rst_n, cfg_rst_n: change after this edge
+  int timed_ps [2];
+  logic timed_value [2];
   bit release_seen;
   bit startup_done;
   bit clearing;
@@ -384,6 +393,8 @@ module torus_nme_tb;
     burst_mask = '0;
     ready_mode = 0;
     ready_low_pct = 0;
+    ready_from = -1;
+    ign_real = 1'b0;
     phase_noise = 1'b0;
     reg_defaults();
     held_k = 1;
@@ -460,6 +471,12 @@ module torus_nme_tb;
     clk_rise = -1;
     cfg_fall = -1;
     cfg_rise = -1;
+    clk_fall_late = 0;
+    for (int port = 0; port < 2; port++) begin
+      timed_edge[port] = -1;
+      timed_ps[port] = 0;
+      timed_value[port] = 1'b1;
+    end
     release_seen = 1'b0;
     startup_done = 1'b0;
     clearing = 1'b0;
@@ -587,6 +604,16 @@ module torus_nme_tb;
         ref_value = g_ref[t];
         s = g_difference;
       end
+      M_MARK: begin
+        cls = g_class[t];
+        ref_value = g_ref[t];
+        s = int'(((g_pos + 1) >> t) & 1);
+      end
+      M_SMALL: begin
+        cls = g_class[t];
+        ref_value = g_ref[t];
+        s = rnd(5);
+      end
       M_BURST: begin
         cls = g_class[t];
         ref_value = g_ref[t];
@@ -616,17 +643,35 @@ module torus_nme_tb;
     end
   endfunction
 
-  function automatic void gen_cycle();
+  function automatic void gen_pixels();
     int test_value;
     int ref_value;
     int cls;
+    if (gen_mode == M_BURST)
+      next_burst();
+    for (int t = 0; t < TAPS; t++) begin
+      gen_tap(t, test_value, ref_value, cls);
+      pix_test[10*t +: 10] = 10'(test_value);
+      pix_ref[10*t +: 10] = 10'(ref_value);
+      pix_class[3*t +: 3] = 3'(cls);
+    end
+    g_pos++;
+  endfunction
+
+  function automatic void gen_cycle();
     pix_valid = 1'b0;
     drv_tag = G_OFF;
     case (gen_state)
       G_IGN: begin
-        gen_garbage(1'b0);
-        pix_valid = 1'b1;
-        drv_tag = G_IGN;
+        if (!ign_real) begin
+          gen_garbage(1'b0);
+          pix_valid = 1'b1;
+          drv_tag = G_IGN;
+        end else if (rnd(100) >= g_bubble_pct) begin
+          gen_pixels();
+          pix_valid = 1'b1;
+          drv_tag = G_IGN;
+        end
       end
       G_INERT: begin
         gen_garbage(1'b1);
@@ -647,15 +692,7 @@ module torus_nme_tb;
             gen_state = gen_after;
         end else if (gen_left != 0) begin
           if (rnd(100) >= g_bubble_pct) begin
-            if (gen_mode == M_BURST)
-              next_burst();
-            for (int t = 0; t < TAPS; t++) begin
-              gen_tap(t, test_value, ref_value, cls);
-              pix_test[10*t +: 10] = 10'(test_value);
-              pix_ref[10*t +: 10] = 10'(ref_value);
-              pix_class[3*t +: 3] = 3'(cls);
-            end
-            g_pos++;
+            gen_pixels();
             pix_valid = 1'b1;
             drv_tag = G_ACC;
           end
@@ -682,6 +719,7 @@ module torus_nme_tb;
     case (ready_mode)
       0: cand_ready = 1'b1;
       1: cand_ready = 1'b0;
+      4: cand_ready = (upcoming >= ready_from);
       default: cand_ready = (rnd(100) >= ready_low_pct);
     endcase
     gen_cycle();
@@ -747,9 +785,11 @@ module torus_nme_tb;
     bit relax;
     record_t head;
     transfer = (cand_valid === 1'b1) && cand_ready;
-    relax = (clk_fall >= 0) && (n >= clk_fall) && (n <= clk_fall + 3);
-    if (clk_fall >= 0 && n >= clk_fall + 3 && (clk_rise < 0 || n <= clk_rise + 4) && cand_valid !== 1'b0)
-      fail($sformatf("cand_valid is %b while the clk domain is in reset", cand_valid));
+    relax = (clk_fall >= 0) && (n >= clk_fall) && (n <= clk_fall + 3 + clk_fall_late);
+    if (clk_fall >= 0 && n >= clk_fall + 2 + clk_fall_late && (clk_rise < 0 || n <= clk_rise + 4) &&
+        cand_valid !== 1'b0)
+      fail($sformatf("cand_valid is %b after edge %0d (E%0d, counting the last edge before rst_n fell as E0)",
+                     cand_valid, n - 1, n - clk_fall));
     else if (startup_done || (clk_fall >= 0 && n > clk_fall + 3)) begin
       if (cand_valid === 1'b1) begin
         if (exp_q.size() == 0)
@@ -780,7 +820,7 @@ module torus_nme_tb;
         drops_model++;
       void'(pend_q.pop_front());
     end
-    if (clk_fall >= 0 && n == clk_fall + 3) begin
+    if (clk_fall >= 0 && n == clk_fall + 3 + clk_fall_late) begin
       exp_q.delete();
       pend_q.delete();
       drops_model = 0;
@@ -880,6 +920,7 @@ module torus_nme_tb;
     forever begin
       clk = 1'b1;
       edge_no++;
+      ->ev_edge;
       if (window_track)
         window_edge_ns[edge_no] = $realtime;
       #(0.2 * period_ns);
@@ -1553,9 +1594,12 @@ module torus_nme_tb;
   endtask
 
   // RESETS
-  function automatic void clk_fall_now(input longint e);
-    rst_n = 1'b0;
+  // With drive_port = 0 the test moves the port itself, at a point of the cycle before edge e.
+  function automatic void clk_fall_now(input longint e, input bit drive_port = 1'b1);
+    if (drive_port)
+      rst_n = 1'b0;
     clk_fall = e;
+    clk_fall_late = 0;
     clk_rise = -1;
     foreach (update_log[i])
       if (update_log[i].edge_acc + WRITE_BACK >= e - 1) begin
@@ -1575,8 +1619,9 @@ module torus_nme_tb;
       acc_ok_until = e;
   endfunction
 
-  function automatic void cfg_fall_now(input longint e);
-    cfg_rst_n = 1'b0;
+  function automatic void cfg_fall_now(input longint e, input bit drive_port = 1'b1);
+    if (drive_port)
+      cfg_rst_n = 1'b0;
     cfg_fall = e;
     cfg_rise = -1;
     host_in_reset = 1'b1;
@@ -1671,6 +1716,52 @@ module torus_nme_tb;
       sched_state[0] = G_IGN;
     end
   endtask
+
+  // TIMED RESET PORTS
+  // rst_n (port 0) and cfg_rst_n (port 1) can change at any point of a cycle, given in ps after
+  // a clk edge. The test updates the model at the drive point of that cycle.
+  function automatic void schedule_port(input int port, input longint edge_index, input int delay_ps,
+                                        input logic value);
+    timed_edge[port] = edge_index;
+    timed_ps[port] = delay_ps;
+    timed_value[port] = value;
+  endfunction
+
+  task automatic timed_ports();
+    int port;
+    int waited_ps;
+    forever begin
+      @(ev_edge);
+      waited_ps = 0;
+      for (int i = 0; i < 2; i++) begin
+        port = (timed_ps[1] < timed_ps[0]) ? 1 - i : i;
+        if (timed_edge[port] != edge_no)
+          continue;
+        // verilator lint_off ZERODLY
+        if (timed_ps[port] > waited_ps)
+          #(real'(timed_ps[port] - waited_ps) / 1000.0);
+        // verilator lint_on ZERODLY
+        waited_ps = timed_ps[port];
+        if (port == 0)
+          rst_n = timed_value[port];
+        else
+          cfg_rst_n = timed_value[port];
+        timed_edge[port] = -1;
+      end
+    end
+  endtask
+
+  function automatic void clk_rise_model(input longint e);
+    clk_rise = e;
+    inert_seen = 1'b0;
+  endfunction
+
+  function automatic void cfg_rise_model(input longint e);
+    cfg_rise = e;
+    host_in_reset = 1'b0;
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+  endfunction
 
   task automatic chip_reset(input int length);
     apply_resets(0, length, 0, length, 1'b0);
@@ -2584,6 +2675,431 @@ module torus_nme_tb;
     check_maps();
   endtask
 
+  // RESET OF THE CANDIDATE OUTPUT
+  // rst_n alone falls at a chosen point of the cycle after edge E0 while 40 records wait with
+  // cand_ready low. cand_valid must be 0 after E2, so no record leaves on E3, the edge that clears
+  // the queue. A fall within EDGE_MARGIN_PS of an edge may act one edge later.
+  localparam int EDGE_MARGIN_PS = 50;
+  int output_cases;
+  int output_high;
+  int output_taken;
+  int output_near;                      // falls near an edge that took the extra edge
+
+  task automatic reset_output_case(input int offset_ps, input int ready_at);
+    longint e0;
+    logic valid_after [5];
+    logic ready_on [5];
+    logic [63:0] data_after [5];
+    int period_ps;
+    int deadline;
+    string setting;
+    period_ps = int'(period_ns * 1000.0);
+
+    // 40 records held
+    ready_mode = 1;
+    run_pixels(40);
+    wait_edge(last_acc_edge + LATENCY + 4);
+    if (exp_q.size() != 40 || cand_valid !== 1'b1)
+      fail($sformatf("bench sequence: %0d records held and cand_valid %b before the reset", exp_q.size(),
+                     cand_valid));
+
+    // rst_n falls offset_ps after E0, and cand_ready rises before E(ready_at) unless ready_at is 0
+    e0 = edge_no + 1;
+    schedule_port(0, e0, offset_ps, 1'b0);
+    if (ready_at > 0) begin
+      ready_from = e0 + longint'(ready_at);
+      ready_mode = 4;
+    end
+    @(ev_drive);
+    clk_fall_now(e0 + 1, 1'b0);
+    clk_fall_late = (offset_ps < EDGE_MARGIN_PS || offset_ps > period_ps - EDGE_MARGIN_PS) ? 1 : 0;
+    sched_edge[0] = e0 + 4 + clk_fall_late;
+    sched_state[0] = G_IGN;
+
+    // cand_valid after E0 to E4, cand_ready on E1 to E5
+    for (int k = 0; k < 5; k++) begin
+      @(ev_sample);
+      valid_after[k] = cand_valid;
+      data_after[k] = cand_data;
+      ready_on[k] = cand_ready;
+    end
+    deadline = 2 + int'(clk_fall_late);
+    setting = (ready_at == 0) ? "cand_ready low" : $sformatf("cand_ready high from E%0d", ready_at);
+    output_cases++;
+    if (clk_fall_late != 0 && valid_after[2] === 1'b1)
+      output_near++;
+    for (int k = deadline; k < 5; k++)
+      if (valid_after[k] !== 1'b0) begin
+        fail($sformatf("reset_output: rst_n fell %0d ps after edge %0d (E0), %s: cand_valid %b after E%0d, must be 0 from E%0d",
+                       offset_ps, e0, setting, valid_after[k], k, deadline));
+        output_high++;
+        break;
+      end
+    for (int k = deadline; k < 4; k++)
+      if (valid_after[k] === 1'b1 && ready_on[k] === 1'b1) begin
+        fail($sformatf("reset_output: rst_n fell %0d ps after edge %0d (E0), %s: record %h (index %0d) transferred on E%0d, the queue is cleared on E%0d",
+                       offset_ps, e0, setting, data_after[k], data_after[k][63:16], k + 1, deadline + 1));
+        output_taken++;
+      end
+
+    // released 9 to 11 cycles after E0
+    wait_edge(e0 + 10 + longint'(rnd(3)));
+    rst_n = 1'b1;
+    clk_rise_model(edge_no + 1);
+    sched_edge[0] = clk_rise + 3;
+    sched_state[0] = G_OFF;
+    acc_ok_from = clk_rise + 6;
+    acc_ok_until = 64'sh7fff_ffff_ffff_ffff;
+    ready_mode = 1;
+    wait_edge(clk_rise + 6);
+  endtask
+
+  task automatic test_reset_output();
+    int period_ps;
+    int per_mille [10];
+    startup();
+    axi_jitter = 1'b0;
+    phase_noise = 1'b0;
+    ign_real = 1'b0;
+    clear_maps();
+    set_gray_standard();
+
+    // class 3 detects at T = 0 and nothing learns, so every pixel cycle gives a record
+    configure(1, 0, 8'h00, 8'h08, same_thr(8'h00));
+    gen_mode = M_BURST;
+    burst_always = 1'b1;
+    g_bubble_pct = 0;
+    for (int t = 0; t < TAPS; t++) begin
+      g_class[t] = 3;
+      g_ref[t] = 300 + 16 * t;
+    end
+    output_cases = 0;
+    output_high = 0;
+    output_taken = 0;
+    output_near = 0;
+    period_ps = int'(period_ns * 1000.0);
+    per_mille = '{0, 20, 100, 300, 500, 700, 900, 980, 0, 0};
+    per_mille[8] = rnd(1000);
+    per_mille[9] = rnd(1000);
+    start_scan();
+    foreach (per_mille[i])
+      for (int ready_at = 0; ready_at < 4; ready_at++)
+        reset_output_case(period_ps * per_mille[i] / 1000, ready_at);
+
+    // the scan goes on after the last reset
+    ready_mode = 0;
+    run_pixels(40);
+    stop_scan(1'b1);
+    wait_drained();
+    reg_expect(A_DROPS, 32'h0);
+    $display("reset_output: %0d resets, cand_valid high too late in %0d, a record taken in reset in %0d, the extra edge taken near an edge in %0d",
+             output_cases, output_high, output_taken, output_near);
+  endtask
+
+  // RESET EDGES OF THE CONFIGURATION
+  // rst_n alone falls after edge F, which is not a cfg_clk edge, and rises after R0 = F + 8, so
+  // the clk domain runs again from R5. Then RUN is cleared on a cfg_clk edge C: by cfg_rst_n
+  // falling after R2 (C = R5) or after R4 (C = R7), or by a write of CTRL = 0 executed on R5. The
+  // pixels of R6 to C + 1 are taken, from index 0, and must be learned and judged with the
+  // configuration programmed before the resets. Every pixel cycle is valid, of class 0 and with
+  // test = ref or ref + 1 by the bits of a counter, so each record's mask tells its pixel. Pixels
+  // before the reset use another bin than those after it, because the reset may or may not keep
+  // the updates of pixels in flight.
+  task automatic cfg_edge_case(input int kind);
+    longint f;
+    longint r0;
+    longint cfg_fall_edge;
+    longint clear_edge;
+    longint made;
+    int third_ps;
+    string name;
+    third_ps = int'(period_ns * 300.0);
+    name = (kind == 0) ? "cfg_rst_n after R2" : ((kind == 1) ? "cfg_rst_n after R4" : "CTRL = 0 on R5");
+    set_gray_standard();
+    configure(8, 0, 8'h01, 8'h01, same_thr(8'h10));
+    gen_mode = M_MARK;
+    ign_real = 1'b1;
+    g_bubble_pct = 0;
+    for (int t = 0; t < TAPS; t++) begin
+      g_class[t] = 0;
+      g_ref[t] = 300;
+    end
+    g_pos = 0;
+    ready_mode = 0;
+    start_scan();
+    @(ev_drive);
+    gen_left = -1;
+    gen_state = G_ACC;
+    wait_cycles(20 + rnd(10));
+    while (host_rise(edge_no + 1))
+      @(ev_drive);
+    f = edge_no + 1;
+    r0 = f + 8;
+    cfg_fall_edge = (kind == 1) ? r0 + 4 : r0 + 2;
+    clear_edge = (kind == 1) ? r0 + 7 : r0 + 5;
+
+    // rst_n falls 300 ps after F
+    schedule_port(0, f, third_ps, 1'b0);
+    @(ev_drive);
+    clk_fall_now(f + 1, 1'b0);
+    gen_state = G_INERT;
+    sched_edge[0] = f + 3;
+    sched_state[0] = G_IGN;
+    for (int t = 0; t < TAPS; t++)
+      g_ref[t] = 100;
+
+    // rises 300 ps after R0
+    wait_edge(r0);
+    schedule_port(0, r0, third_ps, 1'b1);
+    @(ev_drive);
+    clk_rise_model(r0 + 1);
+    sched_edge[0] = r0 + 6;
+    sched_state[0] = G_ACC;
+    gen_left = clear_edge - r0 - 4;
+    gen_after = G_IGN;
+    made = records_made;
+
+    // RUN cleared on the cfg_clk edge C
+    if (kind == 2) begin
+      wait_edge(r0 + 2);
+      post_write(A_CTRL, 32'h0, 4'hF, 0);
+    end else begin
+      wait_edge(cfg_fall_edge);
+      schedule_port(1, cfg_fall_edge, third_ps, 1'b0);
+      @(ev_drive);
+      cfg_fall_now(cfg_fall_edge + 1, 1'b0);
+    end
+    acc_ok_from = r0 + 6;
+    acc_ok_until = clear_edge + 2;
+    if (kind != 2) begin
+      wait_edge(cfg_fall_edge + 9);
+      schedule_port(1, cfg_fall_edge + 9, third_ps, 1'b1);
+      @(ev_drive);
+      cfg_rise_model(cfg_fall_edge + 10);
+    end
+    wait_edge(clear_edge + 12);
+    gen_state = G_OFF;
+    if (kind == 2) begin
+      wait (!wr_go);
+      if (!wr_done || wr_resp !== OKAY)
+        fail($sformatf("write clearing RUN answered %b", wr_resp));
+      reg_run = 1'b0;
+    end
+    if (records_made - made != clear_edge - r0 - 4)
+      fail($sformatf("bench sequence: %0d records made for the %0d pixels after the clk reset", records_made - made,
+                     clear_edge - r0 - 4));
+
+    // the records of those pixels
+    wait_edge(clear_edge + 1 + LATENCY + 4);
+    if (exp_q.size() + pend_q.size() > 0) begin
+      fail($sformatf("cfg_reset_edge, %s: %0d of the %0d pixels taken on edges %0d to %0d after the clk reset, from index 0, gave no record",
+                     name, exp_q.size() + pend_q.size(), clear_edge - r0 - 4, r0 + 6, clear_edge + 1));
+      exp_q.delete();
+      pend_q.delete();
+    end
+    if (kind != 2) begin
+      wait_edge(cfg_rise + 8);
+      reg_expect(A_CTRL, 32'h0);
+      check_config_regs();
+    end
+    wait_idle();
+    wait_drained();
+    check_maps();
+    ign_real = 1'b0;
+  endtask
+
+  // A configuration written while the clk domain is held in reset is used from the first pixel
+  // after the release, with RUN set in the reset or after it.
+  task automatic cfg_in_reset_case(input bit run_in_reset);
+    longint made;
+    longint e;
+
+    // a scan of class 0 pixels
+    configure(8, 0, 8'h01, 8'h01, same_thr(8'h10));
+    gen_mode = M_MARK;
+    ign_real = 1'b1;
+    g_bubble_pct = 0;
+    for (int t = 0; t < TAPS; t++) begin
+      g_class[t] = 0;
+      g_ref[t] = 100;
+    end
+    start_scan();
+    run_pixels(20);
+    stop_scan(1'b1);
+
+    // rst_n alone while class 1 is configured
+    @(ev_drive);
+    e = edge_no + 1;
+    clk_fall_now(e);
+    gen_state = G_OFF;
+    sched_edge[0] = e + 3;
+    sched_state[0] = G_IGN;
+    for (int t = 0; t < TAPS; t++)
+      g_class[t] = 1;
+    wait_cycles(4);
+    set_gray_standard();
+    configure(2, 0, 8'h02, 8'h02, same_thr(8'h18));
+    if (run_in_reset)
+      start_scan();
+    gen_state = G_IGN;
+    made = records_made;
+    wait_cycles(2);
+
+    // release, then class 1 pixels
+    rst_n = 1'b1;
+    clk_rise_model(edge_no + 1);
+    if (run_in_reset) begin
+      acc_ok_from = clk_rise + 5;
+      acc_ok_until = 64'sh7fff_ffff_ffff_ffff;
+      sched_edge[0] = clk_rise + 5;
+      sched_state[0] = G_ACC;
+      gen_left = 30;
+      gen_after = G_OFF;
+      wait_edge(clk_rise + 6);
+      while (gen_left != 0)
+        @(ev_drive);
+    end else begin
+      wait_cycles(8);
+      gen_state = G_OFF;
+      start_scan();
+      run_pixels(30);
+    end
+    stop_scan(1'b1);
+    if (records_made == made)
+      fail("bench sequence: no record made after the clk reset");
+    wait_drained();
+    check_maps();
+    ign_real = 1'b0;
+  endtask
+
+  task automatic test_cfg_reset_edge();
+    startup();
+    axi_jitter = 1'b0;
+    phase_noise = 1'b0;
+    ready_mode = 0;
+    clear_maps();
+    set_gray_standard();
+    cfg_edge_case(0);
+    cfg_edge_case(1);
+    cfg_edge_case(2);
+    cfg_edge_case(0);
+    cfg_in_reset_case(1'b1);
+    cfg_in_reset_case(1'b0);
+  endtask
+
+  // RUN DURING A MAP CLEAR
+  // A write that sets RUN while CLEARING is 1 must end with SLVERR and change nothing, so no
+  // pixel is taken and every map word is zero once CLEARING falls. Class 0 pixels go to bin 0 of
+  // every tap, and bins 1 to 127 of one tap in each group are read back.
+  task automatic clear_run_round(input int delay, input int cycles);
+    int half;
+    int kept;
+    int written [$];                    // word * 2 + half
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0] resp;
+    longint start;
+    int guard;
+
+    // about every second word of bins 1 to 127 of one tap a group made non-zero, a few elsewhere
+    for (int t = 0; t < TAPS; t++)
+      for (int bin = 1; bin < BINS; bin++)
+        if ((t == (t / TPG) * TPG + (t / TPG) % TPG && rnd(2) == 0) || rnd(64) == 0) begin
+          half = rnd(2);
+          map_half_write(word_id(t, bin), half, 32'(rnd64()) | 32'h1, OKAY);
+          written.push_back(2 * word_id(t, bin) + half);
+        end
+
+    // CLEAR, then RUN delay cycles after its response
+    reg_write(A_CTRL, 32'h2, OKAY);
+    start = last_hs_edge;
+    clearing = 1'b1;
+    post_write(A_CTRL, 32'h1, 4'hF, delay);
+    wait (!wr_go);
+    if (!wr_done || wr_resp !== SLVERR)
+      fail($sformatf("clear_run: write of RUN %0d cycles after the response to CTRL.CLEAR answered %b, expected SLVERR",
+                     delay, wr_resp));
+    reg_read(A_STATUS, status, resp);
+    if (resp !== OKAY || status[1:0] !== 2'b11)
+      fail($sformatf("clear_run: STATUS %b %0d cycles into the clear", status[1:0], last_resp_edge - start));
+    reg_expect(A_CTRL, 32'h0);
+
+    // pixels, none of which may be taken
+    ign_real = 1'b1;
+    g_bubble_pct = 10;
+    gen_state = G_IGN;
+    wait_cycles(cycles);
+    gen_state = G_OFF;
+    ign_real = 1'b0;
+
+    // RUN = 0, then STATUS until BUSY and CLEARING are 0
+    reg_write(A_CTRL, 32'h0, OKAY);
+    guard = 0;
+    do begin
+      reg_read(A_STATUS, status, resp);
+      guard++;
+    end while (status[1:0] !== 2'b00 && guard < 200);
+    if (status[1:0] !== 2'b00)
+      fail($sformatf("clear_run: STATUS %b after the clear", status[1:0]));
+    if (last_resp_edge - start < longint'(BINS))
+      fail($sformatf("clear_run: CLEARING fell %0d cycles after CTRL.CLEAR", last_resp_edge - start));
+    clearing = 1'b0;
+    for (int w = 0; w < WORDS; w++) begin
+      map_word[w] = '0;
+      map_known[w] = 2'b11;
+      map_dirty[w] = 1'b0;
+      map_unsure[w] = 1'b0;
+    end
+    unsure_q.delete();
+
+    // every half written before the clear, and bin 0 of every tap, reads zero
+    kept = 0;
+    foreach (written[i]) begin
+      reg_read(map_addr(written[i] / 2, written[i] % 2), data, resp);
+      if (resp !== OKAY || data !== 32'h0) begin
+        fail($sformatf("clear_run: tap %0d bin %0d half %0d reads %h (%b) after CLEARING fell", written[i] / 2 / BINS,
+                       (written[i] / 2) % BINS, written[i] % 2, data, resp));
+        kept++;
+      end
+    end
+    for (int t = 0; t < TAPS; t++)
+      check_word(word_id(t, 0));
+    if (kept > 0)
+      $display("MISMATCH edge %0d: clear_run: %0d of %0d map halves written before CTRL.CLEAR not zero after CLEARING fell (RUN written %0d cycles after the clear's response)",
+               edge_no, kept, written.size(), delay);
+
+    // RUN once the clear is done, and a scan on bin 0
+    start_scan();
+    g_bubble_pct = 10;
+    run_pixels(cycles);
+    g_bubble_pct = 0;
+    stop_scan(1'b1);
+    wait_drained();
+    check_maps();
+  endtask
+
+  task automatic test_clear_run();
+    int delay;
+    startup();
+    axi_jitter = 1'b0;
+    phase_noise = 1'b0;
+    ready_mode = 0;
+    ign_real = 1'b0;
+    clear_maps();
+    configure(3, 0, 8'h01, 8'h01, same_thr(8'h20));
+    for (int i = 0; i < 15; i++)
+      reg_write(A_GRAY + 16'(4 * i), 32'd1023, OKAY);
+    gen_mode = M_SMALL;
+    for (int t = 0; t < TAPS; t++) begin
+      g_class[t] = 0;
+      g_ref[t] = 100;
+    end
+    for (int round = 0; round < 4; round++) begin
+      delay = (round == 0) ? 0 : ((round == 1) ? 20 : rnd(21));
+      clear_run_round(delay, rnd_range(20, 80));
+    end
+  endtask
+
   // MAIN
   task automatic finish_run();
     ready_mode = 0;
@@ -2658,6 +3174,11 @@ module torus_nme_tb;
 
   initial begin
     wait (ready);
+    timed_ports();
+  end
+
+  initial begin
+    wait (ready);
     case (test_name)
       "workload": test_workload();
       "flat": test_flat();
@@ -2675,8 +3196,20 @@ module torus_nme_tb;
       "phase": test_phase();
       "registers": test_registers();
       "cfg_hold": test_cfg_hold();
+      "reset_output": test_reset_output();
+      "cfg_reset_edge": test_cfg_reset_edge();
+      "clear_run": test_clear_run();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // The sign-off bench takes twelve runs at most, so a run given +reset_output,
+    // +cfg_reset_edge or +clear_run also carries that test, after a chip reset.
+    if (test_name != "reset_output" && $test$plusargs("reset_output"))
+      test_reset_output();
+    if (test_name != "cfg_reset_edge" && $test$plusargs("cfg_reset_edge"))
+      test_cfg_reset_edge();
+    if (test_name != "clear_run" && $test$plusargs("clear_run"))
+      test_clear_run();
     finish_run();
   end
 
