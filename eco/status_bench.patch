@@ -251,7 +251,7 @@
    // BASICS
    function automatic void fail(input string msg);
      errors++;
-@@ -393,6 +417,7 @@
+@@ -399,6 +423,7 @@
      burst_mask = '0;
      ready_mode = 0;
      ready_low_pct = 0;
@@ -259,7 +259,7 @@
      ready_from = -1;
      ign_real = 1'b0;
      phase_noise = 1'b0;
-@@ -483,6 +508,25 @@
+@@ -489,6 +514,25 @@
      for (int kind = 0; kind < 4; kind++)
        for (int i = 0; i < 3; i++)
          outcomes[kind][i] = 0;
@@ -285,7 +285,7 @@
    endfunction
  
    function automatic void reg_defaults();
-@@ -719,6 +763,7 @@
+@@ -725,6 +769,7 @@
      case (ready_mode)
        0: cand_ready = 1'b1;
        1: cand_ready = 1'b0;
@@ -293,7 +293,7 @@
        4: cand_ready = (upcoming >= ready_from);
        default: cand_ready = (rnd(100) >= ready_low_pct);
      endcase
-@@ -890,12 +935,98 @@
+@@ -896,12 +941,98 @@
      end
    endfunction
  
@@ -392,7 +392,7 @@
      case (drv_tag)
        G_ACC: begin
          if (n < acc_ok_from || n >= acc_ok_until || acc_ok_from < 0)
-@@ -1113,6 +1244,7 @@
+@@ -1119,6 +1250,7 @@
          r_expected = 1'b1;
          r_from = edge_no + 1 + 4;
          last_hs_edge = edge_no + 1;
@@ -400,7 +400,7 @@
          host_wait_drive();
          axi_arvalid = 1'b0;
          break;
-@@ -1135,6 +1267,8 @@
+@@ -1141,6 +1273,8 @@
        if (axi_rvalid === 1'b1) begin
          if (seen && {axi_rresp, axi_rdata} !== held_value)
            fail("read response changed while axi_rvalid waited for axi_rready");
@@ -409,7 +409,7 @@
          seen = 1'b1;
          held_value = {axi_rresp, axi_rdata};
          if (axi_rready)
-@@ -1162,6 +1296,8 @@
+@@ -1168,6 +1302,8 @@
        fail($sformatf("read of %h ended with SLVERR and data %h", addr, data));
      if (resp !== OKAY && resp !== SLVERR)
        fail($sformatf("read of %h answered %b", addr, resp));
@@ -418,7 +418,7 @@
      host_wait_drive();
      axi_rready = 1'b1;
    endtask
-@@ -1181,7 +1317,15 @@
+@@ -1187,7 +1323,15 @@
        if (wr_stop && acc_ok_until > edge_no + 2)
          acc_ok_until = edge_no + 2;
        wr_issued = 1'b1;
@@ -434,7 +434,7 @@
        wr_go = 1'b0;
      end
    endtask
-@@ -1629,6 +1773,8 @@
+@@ -1635,6 +1779,8 @@
      release_seen = 1'b0;
      axi_drop();
      reg_defaults();
@@ -443,7 +443,7 @@
      if (acc_ok_until > e)
        acc_ok_until = e;
    endfunction
-@@ -1776,7 +1922,7 @@
+@@ -1782,7 +1928,7 @@
      wait_edge(cfg_rise + 8);
      if (!startup_done)
        fail("AXI outputs never released after the first chip reset");
@@ -452,7 +452,7 @@
      reg_expect(A_DROPS, 32'h0);
      check_config_regs();
    endtask
-@@ -2341,7 +2487,7 @@
+@@ -2347,7 +2493,7 @@
      clearing = 1'b1;
      apply_resets(0, 8, -1, 0, 1'b0);
      wait_edge(clk_rise + 3);
@@ -461,7 +461,7 @@
      clearing = 1'b0;
      for (int i = 0; i < WORDS; i++)
        map_known[i] = 2'b00;
-@@ -2351,7 +2497,7 @@
+@@ -2357,7 +2503,7 @@
      length = 8 + rnd(8);
      apply_resets(0, length + 6, 3, length, 1'b0);
      wait_edge(clk_rise + 3);
@@ -470,7 +470,7 @@
      apply_resets(4, length, 0, length + 6, 1'b0);
      reg_expect(A_CTRL, 32'h0);
      set_gray_standard();
-@@ -2477,7 +2623,7 @@
+@@ -2483,7 +2629,7 @@
        fail($sformatf("write with no strobes answered %b", resp));
      reg_write(A_CTRL, 32'h3, SLVERR);
      check_config_regs();
@@ -479,7 +479,7 @@
  
      // map words, both halves, partial strobes
      clear_maps();
-@@ -3100,6 +3246,275 @@
+@@ -3109,6 +3255,275 @@
      end
    endtask
  
@@ -755,7 +755,7 @@
    // MAIN
    task automatic finish_run();
      ready_mode = 0;
-@@ -3116,6 +3531,8 @@
+@@ -3125,6 +3540,8 @@
        $display("FIGURE power_to_ns %0.3f", window_edge_ns[window_to]);
      end
      $display("FIGURE cycles %0d", edge_no);
@@ -764,7 +764,7 @@
      $display("run %s: %0d records checked, %0d notes", test_name, records_taken, notes);
      finished = 1'b1;
      if (errors == 0)
-@@ -3179,6 +3596,11 @@
+@@ -3188,6 +3605,11 @@
  
    initial begin
      wait (ready);
@@ -776,7 +776,7 @@
      case (test_name)
        "workload": test_workload();
        "flat": test_flat();
-@@ -3199,6 +3621,7 @@
+@@ -3208,6 +3630,7 @@
        "reset_output": test_reset_output();
        "cfg_reset_edge": test_cfg_reset_edge();
        "clear_run": test_clear_run();
@@ -784,7 +784,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -3210,6 +3633,11 @@
+@@ -3219,6 +3642,11 @@
        test_cfg_reset_edge();
      if (test_name != "clear_run" && $test$plusargs("clear_run"))
        test_clear_run();

@@ -289,6 +289,12 @@ module torus_nme_tb;
       $display("MISMATCH edge %0d: %s", edge_no, msg);
   endfunction
 
+  // Printed whatever the count, for a test's own verdict.
+  function automatic void fail_verdict(input string msg);
+    errors++;
+    $display("MISMATCH edge %0d: %s", edge_no, msg);
+  endfunction
+
   function automatic void note(input string msg);
     notes++;
     $display("NOTE edge %0d: %s", edge_no, msg);
@@ -2794,6 +2800,9 @@ module torus_nme_tb;
     reg_expect(A_DROPS, 32'h0);
     $display("reset_output: %0d resets, cand_valid high too late in %0d, a record taken in reset in %0d, the extra edge taken near an edge in %0d",
              output_cases, output_high, output_taken, output_near);
+    if (output_high + output_taken > 0)
+      fail_verdict($sformatf("reset_output: %0d of %0d rst_n resets left cand_valid 1 past E2 (E3 near an edge), %0d let a record leave on or after the clearing edge",
+                             output_high, output_cases, output_taken));
   endtask
 
   // RESET EDGES OF THE CONFIGURATION
@@ -2892,8 +2901,8 @@ module torus_nme_tb;
     // the records of those pixels
     wait_edge(clear_edge + 1 + LATENCY + 4);
     if (exp_q.size() + pend_q.size() > 0) begin
-      fail($sformatf("cfg_reset_edge, %s: %0d of the %0d pixels taken on edges %0d to %0d after the clk reset, from index 0, gave no record",
-                     name, exp_q.size() + pend_q.size(), clear_edge - r0 - 4, r0 + 6, clear_edge + 1));
+      fail_verdict($sformatf("cfg_reset_edge, %s: %0d of the %0d pixels taken on edges %0d to %0d after the clk reset, from index 0, gave no record",
+                             name, exp_q.size() + pend_q.size(), clear_edge - r0 - 4, r0 + 6, clear_edge + 1));
       exp_q.delete();
       pend_q.delete();
     end
@@ -3017,8 +3026,8 @@ module torus_nme_tb;
     post_write(A_CTRL, 32'h1, 4'hF, delay);
     wait (!wr_go);
     if (!wr_done || wr_resp !== SLVERR)
-      fail($sformatf("clear_run: write of RUN %0d cycles after the response to CTRL.CLEAR answered %b, expected SLVERR",
-                     delay, wr_resp));
+      fail_verdict($sformatf("clear_run: write of RUN %0d cycles after the response to CTRL.CLEAR answered %b, expected SLVERR",
+                             delay, wr_resp));
     reg_read(A_STATUS, status, resp);
     if (resp !== OKAY || status[1:0] !== 2'b11)
       fail($sformatf("clear_run: STATUS %b %0d cycles into the clear", status[1:0], last_resp_edge - start));
@@ -3065,8 +3074,8 @@ module torus_nme_tb;
     for (int t = 0; t < TAPS; t++)
       check_word(word_id(t, 0));
     if (kept > 0)
-      $display("MISMATCH edge %0d: clear_run: %0d of %0d map halves written before CTRL.CLEAR not zero after CLEARING fell (RUN written %0d cycles after the clear's response)",
-               edge_no, kept, written.size(), delay);
+      fail_verdict($sformatf("clear_run: %0d of %0d map halves written before CTRL.CLEAR not zero after CLEARING fell (RUN written %0d cycles after the clear's response)",
+                             kept, written.size(), delay));
 
     // RUN once the clear is done, and a scan on bin 0
     start_scan();
