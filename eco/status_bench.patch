@@ -59,19 +59,19 @@
              return OKAY, self.drops
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -347,8 +347,9 @@
+@@ -432,8 +432,9 @@
    run on the patched copy with ``ROUND_NEAREST`` set. The other cases under
    Results were run on the base revision only.
  - Wrap of the 48-bit pixel index.
--- ``STATUS`` and ``DROPS`` read while the ``clk`` domain is in reset, and
--  a write of ``RUN`` while a clear runs, for which no outcome is given.
-+- ``DROPS`` read while the ``clk`` domain is in reset, and a write of
-+  ``RUN`` while a clear runs, for which no outcome is given. ``STATUS`` in
-+  that reset is checked (see Status revision).
+-- ``STATUS`` and ``DROPS`` read while the ``clk`` domain is in reset, for
+-  which no outcome is given.
++- ``DROPS`` read while the ``clk`` domain is in reset, for which no
++  outcome is given. ``STATUS`` in that reset is checked (see Status
++  revision).
  - Reset pulses shorter than 8 cycles.
  - A ``cfg_rst_n`` reset in the middle of a register write.
  - The phase during a chip reset, which is seen only after the release.
-@@ -357,6 +358,124 @@
+@@ -442,6 +443,124 @@
  - Local taps at or above ``TAPS_PER_GROUP`` in the map window, which exist
    only if ``TAPS_PER_GROUP`` is below 4.
  
@@ -196,7 +196,7 @@
  Partition testbench
  ===================
  
-@@ -596,3 +715,4 @@
+@@ -681,3 +800,4 @@
  either. Its proof of this mutant ended without a result (an empty log
  under a 20-second limit). The mutant stays a survivor, and the mutants
  item passes with it.
@@ -479,7 +479,7 @@
  
      // map words, both halves, partial strobes
      clear_maps();
-@@ -3109,6 +3255,275 @@
+@@ -3134,6 +3280,275 @@
      end
    endtask
  
@@ -755,7 +755,7 @@
    // MAIN
    task automatic finish_run();
      ready_mode = 0;
-@@ -3125,6 +3540,8 @@
+@@ -3150,6 +3565,8 @@
        $display("FIGURE power_to_ns %0.3f", window_edge_ns[window_to]);
      end
      $display("FIGURE cycles %0d", edge_no);
@@ -764,7 +764,7 @@
      $display("run %s: %0d records checked, %0d notes", test_name, records_taken, notes);
      finished = 1'b1;
      if (errors == 0)
-@@ -3188,6 +3605,11 @@
+@@ -3213,6 +3630,11 @@
  
    initial begin
      wait (ready);
@@ -776,7 +776,7 @@
      case (test_name)
        "workload": test_workload();
        "flat": test_flat();
-@@ -3208,6 +3630,7 @@
+@@ -3233,6 +3655,7 @@
        "reset_output": test_reset_output();
        "cfg_reset_edge": test_cfg_reset_edge();
        "clear_run": test_clear_run();
@@ -784,7 +784,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -3219,6 +3642,11 @@
+@@ -3244,6 +3667,11 @@
        test_cfg_reset_edge();
      if (test_name != "clear_run" && $test$plusargs("clear_run"))
        test_clear_run();

@@ -2807,23 +2807,26 @@ module torus_nme_tb;
 
   // RESET EDGES OF THE CONFIGURATION
   // rst_n alone falls after edge F, which is not a cfg_clk edge, and rises after R0 = F + 8, so
-  // the clk domain runs again from R5. Then RUN is cleared on a cfg_clk edge C: by cfg_rst_n
-  // falling after R2 (C = R5) or after R4 (C = R7), or by a write of CTRL = 0 executed on R5. The
-  // pixels of R6 to C + 1 are taken, from index 0, and must be learned and judged with the
-  // configuration programmed before the resets. Every pixel cycle is valid, of class 0 and with
-  // test = ref or ref + 1 by the bits of a counter, so each record's mask tells its pixel. Pixels
-  // before the reset use another bin than those after it, because the reset may or may not keep
-  // the updates of pixels in flight.
-  task automatic cfg_edge_case(input int kind);
+  // the clk domain runs again from R5 and takes pixels from R6. RUN is cleared on a cfg_clk edge
+  // C, either by cfg_rst_n falling after R(after), which acts on the first cfg_clk edge from
+  // R(after + 3) on, or by a write of CTRL = 0 issued after the cfg_clk edge R(after), which is
+  // executed on R(after + 4). The pixels of R6 to C + 1 are taken, from index 0, and must be
+  // learned and judged with the configuration programmed before the resets. Every pixel cycle is
+  // valid, of class 0 and with test = ref or ref + 1 by the bits of a counter, so each record's
+  // mask tells its pixel. Pixels before the reset use another bin than those after it, because
+  // the reset may or may not keep the updates of pixels in flight.
+  task automatic cfg_edge_case(input bit by_write, input int after);
     longint f;
     longint r0;
-    longint cfg_fall_edge;
+    longint cut;
     longint clear_edge;
+    longint first_edge;
     longint made;
+    int taken;
     int third_ps;
     string name;
     third_ps = int'(period_ns * 300.0);
-    name = (kind == 0) ? "cfg_rst_n after R2" : ((kind == 1) ? "cfg_rst_n after R4" : "CTRL = 0 on R5");
+    name = by_write ? $sformatf("CTRL = 0 after R%0d", after) : $sformatf("cfg_rst_n after R%0d", after);
     set_gray_standard();
     configure(8, 0, 8'h01, 8'h01, same_thr(8'h10));
     gen_mode = M_MARK;
@@ -2844,8 +2847,12 @@ module torus_nme_tb;
       @(ev_drive);
     f = edge_no + 1;
     r0 = f + 8;
-    cfg_fall_edge = (kind == 1) ? r0 + 4 : r0 + 2;
-    clear_edge = (kind == 1) ? r0 + 7 : r0 + 5;
+    cut = r0 + longint'(after);
+    clear_edge = by_write ? cut + 4 : (host_rise(cut + 3) ? cut + 3 : cut + 4);
+    first_edge = r0 + 6;
+    taken = (clear_edge + 1 >= first_edge) ? int'(clear_edge + 2 - first_edge) : 0;
+    if (by_write && !host_rise(cut))
+      fail($sformatf("bench sequence: R%0d is not a cfg_clk edge", after));
 
     // rst_n falls 300 ps after F
     schedule_port(0, f, third_ps, 1'b0);
@@ -2854,59 +2861,67 @@ module torus_nme_tb;
     gen_state = G_INERT;
     sched_edge[0] = f + 3;
     sched_state[0] = G_IGN;
-    for (int t = 0; t < TAPS; t++)
+    for (int t = 0; t < TAPS; t++) begin
       g_ref[t] = 100;
+      map_dirty[word_id(t, gray_level(100, held_gray))] = 1'b1;
+    end
 
     // rises 300 ps after R0
     wait_edge(r0);
     schedule_port(0, r0, third_ps, 1'b1);
+    if (!by_write && after == 0)
+      schedule_port(1, r0, third_ps, 1'b0);
     @(ev_drive);
     clk_rise_model(r0 + 1);
-    sched_edge[0] = r0 + 6;
-    sched_state[0] = G_ACC;
-    gen_left = clear_edge - r0 - 4;
-    gen_after = G_IGN;
+    if (taken > 0) begin
+      sched_edge[0] = first_edge;
+      sched_state[0] = G_ACC;
+      gen_left = longint'(taken);
+      gen_after = G_IGN;
+    end
     made = records_made;
 
     // RUN cleared on the cfg_clk edge C
-    if (kind == 2) begin
-      wait_edge(r0 + 2);
+    if (by_write) begin
+      wait_edge(cut + 1);
       post_write(A_CTRL, 32'h0, 4'hF, 0);
     end else begin
-      wait_edge(cfg_fall_edge);
-      schedule_port(1, cfg_fall_edge, third_ps, 1'b0);
-      @(ev_drive);
-      cfg_fall_now(cfg_fall_edge + 1, 1'b0);
+      if (after > 0) begin
+        wait_edge(cut);
+        schedule_port(1, cut, third_ps, 1'b0);
+        @(ev_drive);
+      end
+      cfg_fall_now(cut + 1, 1'b0);
     end
-    acc_ok_from = r0 + 6;
-    acc_ok_until = clear_edge + 2;
-    if (kind != 2) begin
-      wait_edge(cfg_fall_edge + 9);
-      schedule_port(1, cfg_fall_edge + 9, third_ps, 1'b1);
+    acc_ok_from = first_edge;
+    acc_ok_until = first_edge + longint'(taken);
+    if (!by_write) begin
+      wait_edge(cut + 9);
+      schedule_port(1, cut + 9, third_ps, 1'b1);
       @(ev_drive);
-      cfg_rise_model(cfg_fall_edge + 10);
+      cfg_rise_model(cut + 10);
     end
-    wait_edge(clear_edge + 12);
+    wait_edge(first_edge + longint'(taken) + 12);
     gen_state = G_OFF;
-    if (kind == 2) begin
+    if (by_write) begin
       wait (!wr_go);
       if (!wr_done || wr_resp !== OKAY)
         fail($sformatf("write clearing RUN answered %b", wr_resp));
       reg_run = 1'b0;
     end
-    if (records_made - made != clear_edge - r0 - 4)
+    if (records_made - made != longint'(taken))
       fail($sformatf("bench sequence: %0d records made for the %0d pixels after the clk reset", records_made - made,
-                     clear_edge - r0 - 4));
+                     taken));
 
     // the records of those pixels
-    wait_edge(clear_edge + 1 + LATENCY + 4);
+    wait_edge(first_edge + longint'(taken) + LATENCY + 4);
     if (exp_q.size() + pend_q.size() > 0) begin
       fail_verdict($sformatf("cfg_reset_edge, %s: %0d of the %0d pixels taken on edges %0d to %0d after the clk reset, from index 0, gave no record",
-                             name, exp_q.size() + pend_q.size(), clear_edge - r0 - 4, r0 + 6, clear_edge + 1));
+                             name, exp_q.size() + pend_q.size(), taken, first_edge, first_edge + longint'(taken) - 1));
       exp_q.delete();
       pend_q.delete();
     end
-    if (kind != 2) begin
+    if (!by_write) begin
       wait_edge(cfg_rise + 8);
       reg_expect(A_CTRL, 32'h0);
       check_config_regs();
@@ -2922,6 +2937,8 @@ module torus_nme_tb;
   task automatic cfg_in_reset_case(input bit run_in_reset);
     longint made;
     longint e;
+    int errors_before;
+    errors_before = errors;
 
     // a scan of class 0 pixels
     configure(8, 0, 8'h01, 8'h01, same_thr(8'h10));
@@ -2979,6 +2996,9 @@ module torus_nme_tb;
     wait_drained();
     check_maps();
     ign_real = 1'b0;
+    if (errors > errors_before)
+      fail_verdict($sformatf("cfg_reset_edge, configuration written in a clk reset, RUN written %s: %0d mismatches in the records and map words of the pixels after the release",
+                             run_in_reset ? "in the reset" : "after the release", errors - errors_before));
   endtask
 
   task automatic test_cfg_reset_edge();
@@ -2988,10 +3008,15 @@ module torus_nme_tb;
     ready_mode = 0;
     clear_maps();
     set_gray_standard();
-    cfg_edge_case(0);
-    cfg_edge_case(1);
-    cfg_edge_case(2);
-    cfg_edge_case(0);
+
+    // RUN cleared by cfg_rst_n, then by a write of CTRL
+    cfg_edge_case(1'b0, 2);
+    for (int after = 0; after < 6; after++)
+      cfg_edge_case(1'b0, after);
+    cfg_edge_case(1'b1, 1);
+    cfg_edge_case(1'b1, 3);
+
+    // a configuration written in a clk reset
     cfg_in_reset_case(1'b1);
     cfg_in_reset_case(1'b0);
   endtask
