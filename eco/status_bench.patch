@@ -59,7 +59,7 @@
              return OKAY, self.drops
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -432,8 +432,9 @@
+@@ -441,8 +441,9 @@
    run on the patched copy with ``ROUND_NEAREST`` set. The other cases under
    Results were run on the base revision only.
  - Wrap of the 48-bit pixel index.
@@ -71,7 +71,7 @@
  - Reset pulses shorter than 8 cycles.
  - A ``cfg_rst_n`` reset in the middle of a register write.
  - The phase during a chip reset, which is seen only after the release.
-@@ -442,6 +443,124 @@
+@@ -451,6 +452,124 @@
  - Local taps at or above ``TAPS_PER_GROUP`` in the map window, which exist
    only if ``TAPS_PER_GROUP`` is below 4.
  
@@ -196,7 +196,7 @@
  Partition testbench
  ===================
  
-@@ -681,3 +800,4 @@
+@@ -690,3 +809,4 @@
  either. Its proof of this mutant ended without a result (an empty log
  under a 20-second limit). The mutant stays a survivor, and the mutants
  item passes with it.

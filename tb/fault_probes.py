@@ -53,7 +53,9 @@ PROBES = {
     "awready_reset": ("test=resets", [
         ("nme_axil.sv", "      axi_awready <= 1'b0;", "      axi_awready <= 1'b1;")]),
     "config_always_loaded": ("test=cfg_hold", [
-        ("nme_map_bridge.sv", "      cfg_load_q <= ~busy_next;", "      cfg_load_q <= 1'b1;")]),
+        ("nme_map_bridge.sv", "      cfg_load_q <= ~(busy_next | ctrl_run);", "      cfg_load_q <= 1'b1;")]),
+    "config_not_loaded_in_reset": ("test=registers", [
+        ("nme_map_bridge.sv", "      cfg_load_q <= 1'b1;\n    end else begin", "      cfg_load_q <= 1'b0;\n    end else begin")]),
     "map_while_running": ("test=registers", [
         ("nme_map_bridge.sv", "assign refuse = serve & (~rst_n | ctrl_run | busy_q);",
          "assign refuse = serve & ~rst_n;")]),
@@ -69,8 +71,8 @@ PROBES = {
         ("tap_pipe.sv", "      count_ok_p4 <= count_stage[4] >= min_count;",
          "      count_ok_p4 <= (count_stage[4] + 12'd1) >= min_count;")]),
     "cand_valid_not_reset": ("test=resets", [
-        ("nme_cand_queue.sv", "      stage_valid_q <= '0;\n    end else begin\n      stage_valid_q <= stage_valid_next;",
-         "      stage_valid_q <= stage_valid_q;\n    end else begin\n      stage_valid_q <= stage_valid_next;")]),
+        ("nme_cand_queue.sv", "    if (!rst_n || !early_rst_n) begin\n      stage_valid_q <= '0;",
+         "    if (!rst_n || !early_rst_n) begin\n      stage_valid_q <= stage_valid_q;")]),
     "gray_compare": ("test=registers", [
         ("nme_binkey.sv", "share_ref[t*PIX_W +: PIX_W] >= threshold_q[i]",
          "share_ref[t*PIX_W +: PIX_W] > threshold_q[i]")]),
