@@ -59,7 +59,7 @@
              return OKAY, self.drops
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -441,8 +441,9 @@
+@@ -444,8 +444,9 @@
    run on the patched copy with ``ROUND_NEAREST`` set. The other cases under
    Results were run on the base revision only.
  - Wrap of the 48-bit pixel index.
@@ -71,7 +71,7 @@
  - Reset pulses shorter than 8 cycles.
  - A ``cfg_rst_n`` reset in the middle of a register write.
  - The phase during a chip reset, which is seen only after the release.
-@@ -451,6 +452,124 @@
+@@ -454,6 +455,126 @@
  - Local taps at or above ``TAPS_PER_GROUP`` in the map window, which exist
    only if ``TAPS_PER_GROUP`` is below 4.
  
@@ -185,9 +185,11 @@
 +                                                                             their way to the queue
 +========================== ======================================== ======== ======================================
 +
-+``signoff run signoff/torus_nme_status.toml --only bench,mutants -j 4``
-+(folder ``build/so_status_mutants``) passed the bench, 15 of 15 items, and
-+caught 29 of 30 mutants over all modules and 20 of 20 in control logic.
++``signoff run signoff/torus_nme_status.toml --only
++lock,design,bench,coverage,mutants -j 4`` (folder ``build/so_status``)
++passed every item: the bench 15 of 15, 557 of 559 lines and 180 of 182
++branches covered, and 29 of 30 mutants caught over all modules and 20 of
++20 in control logic.
 +The survivor is mutant 13, the map RAM's read enable held at 1 (see
 +Surviving mutants). The draw holds no mutant of ``EMPTY`` or of
 +``STATUS[2]``, so the cases above stand for the changes that it would make
@@ -196,7 +198,7 @@
  Partition testbench
  ===================
  
-@@ -690,3 +809,4 @@
+@@ -698,3 +819,4 @@
  either. Its proof of this mutant ended without a result (an empty log
  under a 20-second limit). The mutant stays a survivor, and the mutants
  item passes with it.
