@@ -964,26 +964,41 @@ eco-checks: $(ECO_PARTITION)/final/tap_group.def $(ECO_TOP)/final/torus_nme.gds
 include scripts/status.mk
 
 # SIGN-OFF
-# Every level of both revisions from a clean build to GDS, each partition
-# before its top, and the top's status revision with either partition, then
-# the sign-off of each at both speed grades and the project's own checks on
-# every layout at both grades. A failing level
-# does not stop the next one, and the target fails at the end if any step
-# failed.
+# Every level of both revisions from a clean build to GDS, and the top's
+# status revision with either partition and the square derivative with
+# either, then the sign-off of each at both speed grades and the project's
+# own checks on every layout at both grades. Every layout is built first,
+# in one make, so that no two makes build the same file. The runs then
+# stand side by side in a pool, the partitions' first, since every top
+# reads their verdicts. A failing run does not stop the next one, and the
+# target fails at the end if any step failed.
 -include scripts/checks/checks.mk
 SIGNOFF_LOG := $(BUILD)/signoff.log
-# --record renews runs/signoff.csv after a change that moves the main figures.
+# --record renews runs/signoff.csv after a change that moves the main
+# figures. Each run writes its own rows when it ends.
 SIGNOFF_ARGS ?=
-.PHONY: signoff power-sources
+SIGNOFF_POOL ?= 5
+SIGNOFF_POOL_THREADS ?= 3
+SIGNOFF_PARTITIONS := tap_group tap_group_fast tap_group_eco tap_group_eco_fast
+SIGNOFF_TOPS := torus_nme torus_nme_fast torus_nme_eco torus_nme_eco_fast \
+	torus_nme_status torus_nme_status_fast torus_nme_eco_status torus_nme_eco_status_fast \
+	torus_nme_2x2 torus_nme_2x2_fast torus_nme_2x2_eco torus_nme_2x2_eco_fast
+# $(call signoff_pool,CONFIGURATIONS,RUNS AT ONCE): one whole run of each,
+# each with its log; fails if any run failed.
+signoff_pool = printf '%s\n' $(1) | xargs -P $(2) -I NAME sh -c \
+	'signoff run signoff/NAME.toml -j $(SIGNOFF_POOL_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_logs/NAME.log 2>&1; \
+	code=$$?; tail -1 $(BUILD)/signoff_logs/NAME.log; exit $$(( code != 0 ))'
+.PHONY: signoff signoff-inputs signoff-inputs-top power-sources
 signoff:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO) $(STATUS) $(DERIVATIVE_BUILD) $(SIGNOFF_LOG)
-	mkdir -p $(BUILD)
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO) $(STATUS) $(DERIVATIVE_BUILD) $(SIGNOFF_LOG) $(BUILD)/signoff_logs
+	mkdir -p $(BUILD)/signoff_logs
 	status=0; \
-	for level in $(LEVELS) eco-tap_group eco-torus_nme status-torus_nme status-eco-torus_nme; do \
-		$(MAKE) signoff-grades-$$level 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
-	done; \
-	for level in torus_nme eco-torus_nme; do \
-		$(MAKE) derivative-signoff-grades-$$level 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+	$(MAKE) signoff-inputs 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+	$(MAKE) derivative-signoff-inputs-top 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+	$(call signoff_pool,$(SIGNOFF_PARTITIONS),4) 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+	$(call signoff_pool,$(SIGNOFF_TOPS),$(SIGNOFF_POOL)) 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+	for config in $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS); do \
+		test -s $(BUILD)/signoff_logs/$$config.log || { echo "signoff: no log of $$config" | tee -a $(SIGNOFF_LOG); status=1; }; \
 	done; \
 	if [ -f scripts/checks/checks.mk ]; then \
 		$(MAKE) checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
@@ -993,8 +1008,17 @@ signoff:
 		$(MAKE) derivative-checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 		$(MAKE) derivative-eco-checks 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 	else echo "signoff: scripts/checks/checks.mk is missing, so the project's own checks did not run" | tee -a $(SIGNOFF_LOG); status=1; fi; \
-	grep -E "^SIGNOFF " $(SIGNOFF_LOG); \
+	grep -h -E "^SIGNOFF " $(foreach config,$(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS),$(BUILD)/signoff_logs/$(config).log); \
 	exit $$status
+
+# Every input of the sign-off runs. The derivative's come from its own
+# build, as derivative-signoff-inputs-top.
+signoff-inputs-top: $(BUILD)/torus_nme/final/torus_nme.gds $(BUILD)/torus_nme/final.png $(GRADE_DESIGNS) \
+	$(ECO_SOURCE)/patched $(ECO_TOP)/final/torus_nme.gds $(ECO_GRADE_DESIGNS)
+
+signoff-inputs: signoff-inputs-top $(BUILD)/tap_group/final/tap_group.gds $(BUILD)/tap_group/final.png \
+	$(ECO_PARTITION)/synth/tap_group.v $(ECO_PARTITION)/final/tap_group.gds $(ECO_PARTITION)/final.png \
+	$(STATUS_SIGNOFF_INPUTS) $(STATUS_ECO_TOP)/final/torus_nme.gds
 
 # SQUARE DERIVATIVE
 # The derivative's layouts stand in DERIVATIVE_BUILD, which links in this
