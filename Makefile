@@ -983,20 +983,30 @@ SIGNOFF_PARTITIONS := tap_group tap_group_fast tap_group_eco tap_group_eco_fast
 SIGNOFF_TOPS := torus_nme torus_nme_fast torus_nme_eco torus_nme_eco_fast \
 	torus_nme_status torus_nme_status_fast torus_nme_eco_status torus_nme_eco_status_fast \
 	torus_nme_2x2 torus_nme_2x2_fast torus_nme_2x2_eco torus_nme_2x2_eco_fast
-# $(call signoff_pool,CONFIGURATIONS,RUNS AT ONCE): one whole run of each,
-# each with its log; fails if any run failed.
+# A release run compares the figures with runs/signoff.csv and cannot
+# write it. After a change that moves the tops' figures, SIGNOFF_RECORD=1
+# records them first, from this build, in runs of their own that take
+# only the checks that give figures, once the partitions have passed.
+SIGNOFF_RECORD ?=
+SIGNOFF_FIGURES := size,placement,routing,slack,power,bench,exceptions
+# $(call signoff_pool,CONFIGURATIONS,RUNS AT ONCE,ARGUMENTS,LOG FOLDER): one
+# run of each, each with its log; fails if any run failed.
 signoff_pool = printf '%s\n' $(1) | xargs -P $(2) -I NAME sh -c \
-	'signoff run signoff/NAME.toml -j $(SIGNOFF_POOL_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_logs/NAME.log 2>&1; \
-	code=$$?; tail -1 $(BUILD)/signoff_logs/NAME.log; exit $$(( code != 0 ))'
+	'signoff run signoff/NAME.toml -j $(SIGNOFF_POOL_THREADS) $(3) > $(4)/NAME.log 2>&1; \
+	code=$$?; tail -1 $(4)/NAME.log; exit $$(( code != 0 ))'
 .PHONY: signoff signoff-inputs signoff-inputs-top power-sources
 signoff:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO) $(STATUS) $(DERIVATIVE_BUILD) $(SIGNOFF_LOG) $(BUILD)/signoff_logs
-	mkdir -p $(BUILD)/signoff_logs
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO) $(STATUS) $(DERIVATIVE_BUILD) $(SIGNOFF_LOG) $(BUILD)/signoff_logs $(BUILD)/signoff_record
+	mkdir -p $(BUILD)/signoff_logs $(BUILD)/signoff_record/logs
 	status=0; \
-	$(MAKE) signoff-inputs 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+	$(MAKE) -j3 signoff-inputs 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 	$(MAKE) derivative-signoff-inputs-top 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
-	$(call signoff_pool,$(SIGNOFF_PARTITIONS),4) 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
-	$(call signoff_pool,$(SIGNOFF_TOPS),$(SIGNOFF_POOL)) 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+	$(call signoff_pool,$(SIGNOFF_PARTITIONS),4,$(SIGNOFF_ARGS),$(BUILD)/signoff_logs) 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+	if [ -n "$(SIGNOFF_RECORD)" ]; then \
+		$(call signoff_pool,$(SIGNOFF_TOPS),$(SIGNOFF_POOL),--only $(SIGNOFF_FIGURES) --record --out $(BUILD)/signoff_record/NAME,$(BUILD)/signoff_record/logs) \
+			2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
+	fi; \
+	$(call signoff_pool,$(SIGNOFF_TOPS),$(SIGNOFF_POOL),$(SIGNOFF_ARGS),$(BUILD)/signoff_logs) 2>&1 | tee -a $(SIGNOFF_LOG) || status=1; \
 	for config in $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS); do \
 		test -s $(BUILD)/signoff_logs/$$config.log || { echo "signoff: no log of $$config" | tee -a $(SIGNOFF_LOG); status=1; }; \
 	done; \
