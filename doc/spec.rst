@@ -920,10 +920,14 @@ towards a ``STATUS`` read with an empty queue, and takes:
 - the net that carries ``read_word_q`` == ``STATUS``, from the read decode
   (one net carries it on the base top's netlist).
 - the join point: of the nets in the fan-in of the ``axi_rdata[2]``
-  register, the one nearest the register for which feeding its loads in
-  that fan-in with ``value | select & EMPTY`` gives the patched RTL's next
-  state in every pattern. On the base top it is the output of the OR5 that
-  forms bit 2 of the read value, two levels before the register.
+  register whose wiring stays on M2 to M4, the one nearest the register
+  for which feeding its loads in that fan-in with ``value | select &
+  EMPTY`` gives the patched RTL's next state in every pattern. The join
+  net loses loads, so it is routed again in full, and a net with wiring
+  on M5 cannot be, since those layers are frozen. On the base top the
+  nearest such net, the output of the OR5 that forms bit 2 of the read
+  value, has an M5 jog, so the join takes the output of the other AO332
+  (``_04233_``), also two levels before the register.
 
 It then simulates the patched netlist again and stops if the register's
 next state differs from the patched RTL's in any pattern.
@@ -966,8 +970,8 @@ No spare flop is used. The clock tree, its sinks and the scan chains are
 therefore those of the base top, and the 20 chains, insertion and
 skew are measured again only to show that they did not move.
 
-Nets. The nine complement nets and the select gain a pin, the read value
-net loses the AO332's two inputs to the join's output and gains the
+Nets. The nine complement nets and the select gain a pin, the join net
+loses the read mux AO332's two inputs to the join's output and gains the
 join's inputs, the 12 spares leave their tie nets, and new nets join the
 spares: 34 nets in all on the base top. Nets that only gained pins and reach M5 or
 above keep their wiring and get a branch to the new pin. Every other

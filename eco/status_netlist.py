@@ -34,6 +34,9 @@ REPEATER = "BUFx2"
 # The STATUS term joins the read data where that bit's value is formed,
 # as sel & empty | value, on an AO22 with the value on both B pins.
 JOIN = "AO22x1"
+# The join net loses loads, so it is routed again in full on M2 to M4. A
+# net whose wiring reaches M5 cannot be, because those layers are frozen.
+UPPER_WIRING = re.compile(r"\b(?:M[5-9] \(|VIA[4-8][5-9](?!\d))")
 
 
 class PatchError(Exception):
@@ -67,6 +70,28 @@ def read_components(path):
     return {name: (master, x / units, y / units) for name, (master, x, y) in components.items()}
 
 
+def read_upper_nets(path):
+    """Nets whose wiring in the DEF reaches M5 or above."""
+    upper = set()
+    inside = False
+    name = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS"):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            match = re.match(r"\s*- (\S+)", line)
+            if match:
+                name = match.group(1).replace("\\", "")
+            if name and UPPER_WIRING.search(line):
+                upper.add(name)
+    return upper
+
+
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
@@ -81,6 +106,7 @@ class Netlist:
         self.design = logic.Design(args.netlist, "torus_nme", cells)
         self.registers = logic.read_registers(args.registers)
         self.components = read_components(args.defs)
+        self.upper_nets = read_upper_nets(args.defs)
         self.width = args.patterns
 
     def position(self, instance):
@@ -221,7 +247,7 @@ def simulate_cone(netlist, nets, cone, moved, new_value):
 
 
 def find_join(netlist, nets, data_net, expected, term, depth):
-    """The nearest net to D whose loads in the cone, once fed value | term, give the expected D."""
+    """The nearest net to D, wired below M5, whose loads in the cone, once fed value | term, give the expected D."""
     design = netlist.design
     cone = data_cone(netlist, data_net, depth)
     candidates = []
@@ -232,12 +258,12 @@ def find_join(netlist, nets, data_net, expected, term, depth):
                 candidates.append((level, design.net(pins[pin][0]), instance))
     for level, net, driver in sorted(candidates):
         moved = {(instance, pin) for instance, pin in design.loads.get(net, []) if instance in cone}
-        if not moved:
+        if not moved or net in netlist.upper_nets:
             continue
         values = simulate_cone(netlist, nets, cone, moved, nets[net] | term)
         if values[data_net] == expected:
             return net, sorted(moved), level
-    raise PatchError("no net in the fan-in of %s takes the STATUS term" % READ_DATA)
+    raise PatchError("no net in the fan-in of %s that stays on M2 to M4 takes the STATUS term" % READ_DATA)
 
 
 # SPARES
