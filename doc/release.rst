@@ -8,39 +8,71 @@ its own copy of ``signoff/*.limits.toml``.
 Release 1.8 (in preparation)
 ----------------------------
 
-Release 1.8 is the status revision of the top: ``STATUS[2]`` = ``EMPTY``,
-taken as a metal-only change of release 1.7's top on the top's own spare
-cells, with the base and with the rounding partitions. Both partition
-revisions, the base layers and the clock tree's cells are release 1.7's.
-The square derivative keeps release 1.7's top, and its status revision is
-open. The release run (``make signoff SIGNOFF_ARGS=--release`` in a clean
-clone) has not been made yet, so this release has no commit and nothing of
-it is signed off by that run. On the development build, whose layouts are
-release 1.7's with the status change, the four status configurations gave
-SIGNOFF PASS with the release bars (run record "Status revision
-sign-off").
+Release 1.8 mends three defects of the top's RTL, in every revision that
+carries the top, and carries the status revision of the top. The
+partition's RTL did not change, so both partition revisions are release
+1.7's. Both tops were laid out anew from the mended RTL with release
+1.7's core and pins held, and the status revision is taken as a
+metal-only change of the new base top. The release has no commit yet:
+its release run has not completed (run record "Release 1.8 sign-off,
+first run"). In that run, from a clean clone of commit 10f0168, the four
+partition configurations gave SIGNOFF PASS with the release bars, and
+the tops' results are listed there. It found the status change's join
+net routed on a frozen layer, which is mended (commit 6f51548), so the
+status revision is not signed off.
 
 What changed
 ~~~~~~~~~~~~
 
-- ``eco/status.patch`` (RTL) and ``eco/status_bench.patch`` (testbench,
-  model and the runs' list) are applied by make to copies of the base and
-  the rounding sources. The base RTL and ``tb/`` are unchanged.
-- The status change is found on the released top's netlist by simulation
-  (``eco/status_netlist.py``) and takes 12 of the top's spares: the zero
-  test of the queue's occupancy count beside the queue, three repeaters
-  and an AO22 at the read data mux. No spare flop is used. The changed 34
-  nets are routed on M2 to M4 with every other wire held, and the masks
-  V1 to V3 and M2 to M4 change (run record "Status change of the top").
-- The route's splice check takes the DEF writer's ``( * PIN )`` entries,
-  which the top's two queue RAMs need.
+- ``cand_valid`` is 0 from the second ``clk`` edge after ``rst_n`` falls,
+  so no record leaves on the edge that clears the queue. The ``clk``
+  reset synchronizer's first plain flop (``core_early_n``) clears the
+  candidate output stage's valid bits one edge ahead of the rest. Before,
+  a record could be transferred on that edge.
+- The held configuration's load is decided with the run copy's next value
+  and is on throughout a ``clk`` reset. Before, a ``cfg_rst_n`` reset that
+  cleared ``RUN`` as the ``clk`` domain left its own reset gave the next
+  pixel the reset configuration.
+- A write that sets ``RUN`` while ``STATUS.CLEARING`` is 1 ends with
+  SLVERR and changes nothing, so no pixel is accepted during a clear.
+  Before, pixels during a clear made it skip bins while ``CLEARING`` still
+  fell.
+- The testbench checks ``cand_valid`` from the second edge and has three
+  new tests (``reset_output``, ``cfg_reset_edge``, ``clear_run``), which
+  fail on release 1.7's RTL and pass on this one (run record "Tests of
+  the reset output, the configuration reset edge and RUN during a
+  clear").
+- Both tops keep release 1.7's core and every pin. The floorplan takes a
+  held core size and a generated list of pin places (``flow/pins/``,
+  ``scripts/pin_positions.py``). Without it the new synthesis would have
+  made the base top one row lower and moved 399 of its 597 pins.
+- The status revision of the top: ``STATUS[2]`` = ``EMPTY``, a metal-only
+  change of the base top on 12 of its spares (``eco/status.patch``,
+  ``eco/status_bench.patch``, ``eco/status_netlist.py``), with the base
+  and with the rounding partitions, in four configurations
+  (``torus_nme_status``, ``torus_nme_eco_status`` and their fast grades).
+  The square derivative has no status revision. The patch script takes
+  the join net only among nets wired below M5, since the join net is
+  routed again in full and M5 to M9 are frozen.
 - The rounding patch script no longer follows the order of Python's sets,
-  and the Makefile no longer fixes the hash salt. Its result under salts 0
-  to 3 is release 1.7's patch, byte for byte (run record "Rounding patch
-  script and the hash salt").
-- Four configurations: ``torus_nme_status``, ``torus_nme_status_fast``,
-  ``torus_nme_eco_status`` and ``torus_nme_eco_status_fast``, with the
-  locked top limits and a frozen table against the released top.
+  and the hash salt is free. Its patch under salts 0 to 3 is release
+  1.7's, byte for byte (run record "Rounding patch script and the hash
+  salt").
+- The interface note gives the rules that it left open: the edges of
+  ``BUSY`` and ``DROPS``, the sampling of ``BUSY`` and ``CLEARING`` for
+  register writes, a ``CLEAR`` written in a ``clk`` reset, unlisted bits,
+  map access timing, a transfer held behind a response, map accesses
+  answered before a ``clk`` reset and the write-back edge that a ``clk``
+  reset keeps. The specification's grade table no longer gives a power
+  limit, since the sign-off sets no power goal.
+- ``make signoff`` builds every layout first and then runs the sign-off
+  in a pool, the partitions first. ``SIGNOFF_RECORD=1`` records the tops'
+  figures from the same build before their release runs.
+
+No ECO script or patch of an earlier release became unneeded: the
+rounding patch still makes the rounding partition, and the status patch
+runs on the new base top. Releases 1.7 and earlier build from their own
+commits.
 
 Release 1.7
 -----------

@@ -994,10 +994,10 @@ the change, worst path through the zero test's output:
 grade          stage     func setup    func hold     shift setup   shift hold
                          (slow)        (fast)        (slow)        (fast)
 ============== ========= ============= ============= ============= =============
-standard       placed    +134.9 ps     +271.6 ps     +9120.3 ps    +280.4 ps
-standard       final     +322.0 ps     +175.1 ps     +9312.1 ps    +180.0 ps
-fast           placed    +43.9 ps      +271.6 ps     +9120.3 ps    +280.4 ps
-fast           final     +231.0 ps     +175.1 ps     +9312.1 ps    +180.0 ps
+standard       placed    +133.5 ps     +273.5 ps     +9118.8 ps    +282.3 ps
+standard       final     +320.9 ps     +176.9 ps     +9311.0 ps    +181.7 ps
+fast           placed    +42.5 ps      +273.5 ps     +9118.8 ps    +282.3 ps
+fast           final     +229.9 ps     +176.9 ps     +9311.0 ps    +181.7 ps
 ============== ========= ============= ============= ============= =============
 
 "Placed" is the patched database before the changed nets are routed, with

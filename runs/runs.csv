@@ -291,3 +291,6 @@ status_change,torus_nme,eco_route,54.4,0.0,5.2,,0,52.9,2442.1,0,"status change o
 status_signoff,torus_nme_status,signoff,114.6,0.0,5.3,,0,52.9,2442.1,0,"every check but drc passed (29) at 1.0 GHz; +54.5 ps at 1.1 GHz; 193.88 / 213.04 mW; IR 2.17 / 2.38%; frozen 16/16, 34 nets rerouted, no cell changed"
 status_signoff,torus_nme_eco_status,signoff,114.6,0.0,5.3,,0,52.9,2442.1,0,"every check but drc passed (29) at both grades; +54.5 ps at 1.1 GHz; 194.01 / 213.18 mW; IR 2.17 / 2.39%"
 status_signoff,torus_nme_status,signoff,114.6,0.0,5.3,,0,52.9,2442.1,0,"--release SIGNOFF PASS on the development build (c6e39f0) for all four status configurations (31 passed each); not the release run"
+reset_clear_mends,torus_nme,final,50.6,0.0,5.3,,0,,2468.2,,"mended RTL laid out anew with release 1.7's core and pins held (10,347 synthesized cells); flow's final report at 1.1 GHz; outline and 595 signal pins equal release 1.7's"
+reset_clear_mends,torus_nme_2x2,final,47.3,0.0,5.2,,0,,2536.1,,"derivative laid out anew with release 1.7's core and pins held; flow's final report at 1.1 GHz"
+reset_clear_mends,torus_nme_status,eco_route,,,,,0,,2468.2,0,"status change on the mended base top: 12 spares, 34 nets (29 in full, 5 branched), join _04233_ below M5; new path final +320.9 / +229.9 ps setup, +176.9 ps hold; frozen 16/16 and equiv 6/6 on the development build"

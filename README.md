@@ -17,16 +17,29 @@ between them. The base revision truncates in the mean and variance
 updates, and the rounding revision rounds to nearest as a metal-only ECO
 on the base's spare cells. The status revision of the top adds
 `STATUS.EMPTY`, so that firmware can tell when the last candidate record
-has left, as a metal-only change of the released top on its own spares,
+has left, as a metal-only change of the base top on its own spares,
 with either partition revision.
 
 ![torus_nme, routed, each unit in its own colour and the spare cells in blue](runs/layout_small.png)
 
 ## Targets and results
 
-All figures come from the release 1.7 sign-off, `make signoff
+### Release 1.8 (in preparation)
+
+The tree holds release 1.8: three defects of the top's RTL mended, both
+tops laid out anew with release 1.7's outline and pins held, and the
+status revision taken again on the new base top. Its release run has
+not completed (run record "Release 1.8 sign-off, first run", clean clone
+of commit 10f0168). So far:
+
+RELEASE18_TABLE
+
+### Release 1.7
+
+All figures below come from the release 1.7 sign-off, `make signoff
 SIGNOFF_ARGS=--release` in a clean clone of commit 6da6e14, and the
 project's checks on the same build (run record "Release 1.7 sign-off").
+They describe release 1.7's tops, not the tree's.
 Where a row has two figures, the first is the partition and the second
 the top, whose power includes its partitions. The rounding revision's
 figure follows a slash where it differs. Power, IR drop and paths through
@@ -59,79 +72,79 @@ The clock, flat timing, SLVT, utilization, channel, scan and reset
 figures come from the project's own checks, and the RAM grid via figure
 from the reading in the run record "RAM grid from the pin edge".
 
-### Status revision (release 1.8, not yet released)
+### Status revision (release 1.8, in preparation)
 
 `STATUS[2]` = `EMPTY` is 1 when the candidate queue and its output
 registers hold no record. One `STATUS` read with `BUSY` = 0 and
 `EMPTY` = 1 after `RUN` was cleared means that every record of every
 accepted pixel has left or was counted in `DROPS` (interface note,
-"Registers"). The change takes 12 of the top's spares and reroutes 34
-nets on M2 to M4. No cell is added, moved or resized, no spare flop is
-used, and only the masks V1 to V3 and M2 to M4 differ from release 1.7's
-top. The figures below come from sign-off runs on the development build
-of commits 220e565 and c6e39f0, whose status layouts were built by the stage of commit 860d361 and have not changed since, without the release run (run records "Status change of
-the top" and "Status revision sign-off").
-
-| target | limit | status top 1.0 GHz | status top 1.1 GHz |
-|---|---|---|---|
-| setup slack | >= 0 | +114.6 ps | +54.5 ps |
-| hold slack | >= 0 | +5.3 ps | +5.3 ps |
-| flat timing, both levels | >= 0 | +114.6 ps, hold +5.1 ps | +32.2 / +31.7 ps, hold +5.1 ps |
-| new path (occupancy to read data), final | >= 0 | +316.2 ps setup, +186.8 ps hold | +225.2 ps setup, +186.8 ps hold |
-| clock insertion, flat | <= 600 ps (700 via the divider) | 450.4 ps | 450.4 ps |
-| clock skew across the levels | <= 100 ps | 48.3 ps | 48.3 ps |
-| clock-path slew | <= 80 ps | 67.0 ps | 67.0 ps |
-| static IR drop at full rate | <= 2.5% | 2.17% | 2.38% / 2.39% |
-| power at full rate | none | 193.88 / 194.01 mW | 213.04 / 213.18 mW |
-| cells added, removed, resized or moved | 0 | 0 | 0 |
-| masks changed against release 1.7 | V1 to V3, M2 to M4 at most | V1 to V3, M2 to M4 | V1 to V3, M2 to M4 |
-| scan shift, four-state reset | every chain; none unknown | 20 chains; 6 runs, none unknown | 20 chains; 6 runs, none unknown |
-| LVS, DRC | no error class beyond a stock block's | LVS pass; 11 DRC draws pass, 39 of the 40 windows over the change taken | LVS pass |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS with `--release` on the development build (both partition revisions); release run open | the same |
+"Registers"). On the mended base top the change takes 12 of the top's
+spares and routes 34 nets again on M2 to M4, with the join on a net
+wired below M5. No cell is added, moved or resized and no spare flop is
+used. On the development build of commit 6f51548 the new path has
++320.9 / +229.9 ps of setup at 1.0 / 1.1 GHz and +176.9 ps of hold
+(final, `make status-paths`), and the sign-off's `frozen` (16 of 16) and
+`equiv` (6 of 6) checks pass. Its whole sign-off on the mended top is
+open. On release 1.7's top the same change passed every check with the
+release bars on the development build (run record "Status revision
+sign-off").
 
 ## Status
 
+Release 1.7 (commit 4b824d3) is the last release. The tree is release 1.8
+in preparation; its figures above come from the first release run, on
+commit 10f0168, and the development build of commit 6f51548.
+
 Closed:
 
-- Both outlines, `torus_nme` and the square derivative `torus_nme_2x2`:
-  SIGNOFF PASS with the release bars on all twelve configurations (both
-  levels, both revisions, both grades), and the project's checks on all
-  four layouts at both grades.
+- Release 1.7: both outlines, SIGNOFF PASS with the release bars on all
+  twelve configurations and the project's checks on all four layouts at
+  both grades.
+- Three defects of the top's RTL are mended: `cand_valid` is 0 from the
+  second `clk` edge after `rst_n` falls, the held configuration's load
+  is decided with the run copy's next value and is on in a `clk` reset,
+  and a write that sets `RUN` during a map clear ends with SLVERR. Each
+  has a test that fails on release 1.7's RTL and passes on this one (run
+  records "Reset and clear mends" and "Tests of the reset output, the
+  configuration reset edge and RUN during a clear").
+- Both tops keep release 1.7's outline and every pin through the new
+  layout run; the base top's, the derivative's and the status top's final
+  DEFs of the release build equal the development build's.
+- Release 1.8's four partition configurations: SIGNOFF PASS with the
+  release bars (the partition's layout is release 1.7's).
 - The partition's RAM grid is laid from each RAM's pin edge, so no grid
-  via stands near a pin access wire in either orientation (0 places at any
-  RAM of any layout, against 24 in each partition of releases 1.5 and 1.6;
-  run record "RAM grid from the pin edge").
-- The status revision of the top (release 1.8 in preparation): RTL and
-  bench patches, the metal-only change on 12 of the top's spares, SIGNOFF
-  PASS with the release bars on all four status configurations on the
-  development build, the project's checks 12 of 12 on both status tops,
-  eleven DRC draws of the status top with no judged marker (run record
-  "Status revision sign-off").
+  via stands near a pin access wire (0 places at any RAM of the new tops,
+  `scripts/ram_pin_reading.py`).
 - The rounding patch script no longer follows the order of its sets, and
-  the hash salt is free again; its patch under salts 0 to 3 is release
-  1.7's, byte for byte.
+  the hash salt is free; its patch under salts 0 to 3 is release 1.7's.
+- No ECO script or patch of an earlier release became unneeded by the new
+  layout: the rounding patch and the status patch both run in the build.
 - The release notes list every closed item, release by release.
 
 Open:
 
-- Release 1.8's release run (`make signoff SIGNOFF_ARGS=--release` in a
-  clean clone, sixteen configurations) has not been made, so the status
-  revision is not signed off by it.
+- Release 1.8's release run: the tops' runs are listed in the run record
+  "Release 1.8 sign-off, first run"; the status revision's four
+  configurations on the mended status change and `torus_nme_2x2_fast`
+  did not run to the end, and the release has no commit.
+- The status change's new wiring has had no DRC draw on the mended top.
+- The patch script's rule that the join net stays below M5 has no failing
+  case of its own; the sign-off's `frozen` check is what caught it.
 - The square derivative's status revision.
-- One of the 40 DRC windows over the status change was taken by no seed
-  from 2 to 40.
 - The sign-off's mutant draws held no mutant of the status logic; the
   status test's ten bad designs stand in.
-- The bench compares `EMPTY` with its model on every `STATUS` read (one
-  every 6 cycles while it polls), not on every cycle, since it sees the
-  design only at its ports.
-
+- The bench compares `EMPTY` with its model on every `STATUS` read, not
+  on every cycle, since it sees the design only at its ports.
+- The bench's case of a configuration written in a `clk` reset passes on
+  release 1.7's RTL too; a fault probe stands for that half of the mend.
+- An AXI master that is not reset with `cfg_rst_n`, against the
+  integration notes, could complete a transfer on the edge on which the
+  `cfg_clk` logic takes its reset.
 - The sign-off's DRC never took the partition's 12 windows that lie over a RAM with no row of cells, nor its south-west corner, in 22 seeds; a reading of the grid vias at every RAM stands for them.
 - At the partition the sign-off takes each RAM as its LEF pins and did not count the M4.S.2 markers that its deck found there in release 1.6.
-- The top's netlist is synthesized again whenever the partition's timing views move, as they did in this release.
+- The top's netlist is synthesized again whenever the partition's timing views or the top's RTL change; its outline and pins are held.
 - Timing through the RAMs at SS and FF, RAM power and the IR drop that follows are estimates.
-- Hold is the thinnest margin by design (the derivative's configuration inputs keep 4.4 ps over minimum plus margin).
-- The top's drop of 2.38% at 1.1 GHz leaves room for about 5% more current.
+- Hold is the thinnest margin by design.
 - The step from a stopped engine to full rate was not measured.
 - The flow's timer reads port budgets on a reference register more pessimistically than sign-off (tools/README.rst).
 - The top's inputs keep the specification's 0 ps minimum delay and need most of its hold buffers.
@@ -142,7 +155,7 @@ Open:
 - The current step when a scan starts and glitch power are not checked.
 - No power was recovered at full rate (specification, "Worth taking at full rate").
 - The top's IR drop counts each queue RAM's Liberty power and the specification's 3.3 mW, more than specified.
-- The spares were exercised by the rounding change alone (design review, S-F4, S-F6 to S-F8).
+- The spares were exercised by the rounding and status changes only (design review, S-F4, S-F6 to S-F8).
 
 ## Build and test
 
@@ -158,7 +171,7 @@ It ends with a line 'N passed, N failed'.
 
 | target | work |
 |---|---|
-| `make signoff` | a clean build to GDS of both outlines and the status revision, the sixteen sign-off runs and the project's checks |
+| `make signoff` | a clean build to GDS of both outlines and the status revision, the sixteen sign-off runs in a pool (partitions first; `SIGNOFF_RECORD=1` records the tops' figures first) and the project's checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, outlines and revisions |
 | `make derivative-TARGET` | any target on the square derivative, built in build/2x2 |
 | `make layout-compare` | both outlines' tops side by side: die, spine, wire and vias |
