@@ -69,7 +69,52 @@ that had finished passed, ``lvs``, ``equiv`` and ``gatesim`` among them.
 Results
 -------
 
-RESULTS
+With the release bars, from the logs of the release build::
+
+    SIGNOFF PASS torus_nme: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS torus_nme_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS torus_nme_eco_fast: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS torus_nme_2x2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS torus_nme_2x2_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS torus_nme_2x2_eco_fast: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS torus_nme_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``torus_nme_fast`` is its second run, started after the first was killed.
+
+Each passed ``record`` against the rows recorded in step 2 (20 of 20 and
+21 of 21 items). The DRC draws took 140 of the base top's 697 windows and
+136 of the derivative's 676, with no judged marker. ``torus_nme_2x2_fast``
+and the four status configurations have no verdict from this run.
+
+============================ ================== ================== ==================
+figure, 1.0 / 1.1 GHz        tap_group          torus_nme          torus_nme_2x2
+============================ ================== ================== ==================
+setup slack, ps              +123.2 / +32.2     +105.4 / +50.4     +107.3 / +47.4
+hold slack, ps               +5.5               +5.3               +5.2
+power at full rate, mW       44.91 / 49.35      194.01 / 213.17    194.18 / 213.36
+IR drop at full rate         0.27 / 0.30%       2.17 / 2.39%       1.54 / 1.69%
+cell area, um2               3,377.9            2,468.2            2,536.1
+routed wire, um              109,761            306,842            334,428
+============================ ================== ================== ==================
+
+The tops' 1.1 GHz drop is the rounding revision's run (``torus_nme_eco_fast``
+and ``torus_nme_2x2_eco_fast``); the base revision's fast-grade figures of
+slack and power are those recorded in step 2. The project's checks on the
+base outline's layouts, at the end of the recipe::
+
+    PASS scan_torus_nme   20 chains of 761 to 924 flops (17825 in all), shifted at 100 MHz
+    PASS reset_x          6 runs, 0 with unknown or wrong handshake outputs
+    PASS utilization      tap_group 53.6% start, 61.4% now; torus_nme 51.6% start, 52.9% now
+    PASS slvt             4.5% at most (limit 32%)
+    PASS channels         10.01 um widest (limit 12 um)
+    PASS flat_timing_standard setup WNS 105.3 ps TNS 0.0 ps, hold WNS 5.3 ps TNS 0.0 ps (extracted parasitics, propagated clocks)
+    PASS clock_tree_standard insertion 466.3 ps at most, skew 48.3 ps at most
+    PASS clock_slew_standard func slow 66.5 ps (20292 pins), ...
+    PASS flat_timing_fast setup WNS 32.2 ps TNS 0.0 ps, hold WNS 5.3 ps TNS 0.0 ps (extracted parasitics, propagated clocks)
+
+The flat insertion rose from 450.1 ps (release 1.7) to 466.3 ps, under
+the 600 ps limit, on the new placement. The checks of the other layouts
+were still running when this record was written, and are not claimed.
 
 What is left
 ------------

@@ -32,7 +32,24 @@ status revision taken again on the new base top. Its release run has
 not completed (run record "Release 1.8 sign-off, first run", clean clone
 of commit 10f0168). So far:
 
-RELEASE18_TABLE
+| configuration | release bars | setup, hold | power at full rate | IR drop at full rate | cell area |
+|---|---|---|---|---|---|
+| `tap_group`, `_fast` | SIGNOFF PASS, SIGNOFF PASS | +123.2 / +32.2 ps, +5.5 ps | 44.91 / 49.35 mW | 0.27 / 0.30% | 3,377.9 um2 |
+| `tap_group_eco`, `_fast` | SIGNOFF PASS, SIGNOFF PASS | +122.7 / +31.7 ps, +5.6 ps | 44.94 / 49.38 mW | 0.27 / 0.30% | 3,377.9 um2 |
+| `torus_nme`, `_fast` | SIGNOFF PASS, SIGNOFF PASS | +105.4 / +50.4 ps, +5.3 ps | 194.01 / 213.17 mW | 2.17 / 2.38% | 2,468.2 um2 |
+| `torus_nme_eco`, `_fast` | SIGNOFF PASS, SIGNOFF PASS | +105.4 / +50.4 ps, +5.2 ps | 194.14 / 213.32 mW | 2.17 / 2.39% | 2,468.2 um2 |
+| `torus_nme_2x2`, `_fast` | SIGNOFF PASS, not completed | +107.3 / +47.4 ps, +5.2 ps | 194.18 / 213.36 mW | 1.54% / not run | 2,536.1 um2 |
+| `torus_nme_2x2_eco`, `_fast` | SIGNOFF PASS, SIGNOFF PASS | +107.3 / +47.4 ps, +5.2 ps | 194.31 / 213.50 mW | 1.54 / 1.69% | 2,536.1 um2 |
+| status revision, four configurations | not run on the mended change | see below | | | |
+
+The figures are the release run's at 1.0 / 1.1 GHz; the fast grades'
+slack, power and cell area of `torus_nme_2x2_fast` are those recorded
+from the same build. `torus_nme_fast` passed in a second run, after the
+first was stopped by the machine's memory. Both tops' die areas, outlines
+and pins are release 1.7's. Power and IR drop rest on the RAMs'
+typical-only view and are estimates. The project's own checks (flat
+timing, clock tree, scan, reset) ran at the end of the run; they are in
+the run record where they finished.
 
 ### Release 1.7
 
