@@ -162,8 +162,9 @@ status-checks: $(STATUS_TOP)/final/torus_nme.gds $(STATUS_ECO_TOP)/final/torus_n
 		RESET_X_synthesis="$(ECO_PARTITION)/synth/tap_group.v $(STATUS_TOP)/synth/torus_nme.v"
 
 # The patch script must stop where no free spare stands within its reach,
-# or where a register that it needs is missing, and must pass over a spare
-# that an earlier change already uses.
+# or where a register that it needs is missing, must pass over a spare
+# that an earlier change already uses, and must pass over a join net whose
+# wiring reaches M5 (here its own join, given one M5 wire in a copy of the DEF).
 STATUS_CASES := $(STATUS)/cases
 .PHONY: check-status-patch-case check-status-splice-case
 check-status-patch-case: $(STATUS_TOP)/status_patch.tcl
@@ -180,6 +181,12 @@ check-status-patch-case: $(STATUS_TOP)/status_patch.tcl
 			--registers $(BUILD)/torus_nme/synth/registers.tsv $(addprefix --lib ,$(SLOW_LIBS) $(BUILD)/tap_group/views/tap_group_SS.lib) \
 			--segment $(STATUS_SEGMENT) --reach $(STATUS_REACH) --tcl $(STATUS_CASES)/used.tcl --report $(STATUS_CASES)/used.txt && \
 		! grep -q "{$$spare}" $(STATUS_CASES)/used.tcl && echo "status patch case: $$spare, already used, was passed over"
+	join=$$(sed -nE 's/^read data bit [0-9]+: (\S+),.*/\1/p' $(STATUS_TOP)/status_patch.txt) && test -n "$$join" && \
+		awk -v net="$$join" '{print} $$1 == "-" && $$2 == net {print "      NEW M5 ( 1000 1000 ) ( * 2000 )"; n++} END {exit n != 1}' \
+			$(BUILD)/torus_nme/final/torus_nme.def > $(STATUS_CASES)/upper.def && \
+		$(STATUS_PATCH) --def $(STATUS_CASES)/upper.def --reach $(STATUS_REACH) --tcl $(STATUS_CASES)/upper.tcl --report $(STATUS_CASES)/upper.txt && \
+		grep -q "^read data bit [0-9]*: " $(STATUS_CASES)/upper.txt && ! grep -q "^read data bit [0-9]*: $$join," $(STATUS_CASES)/upper.txt && \
+		echo "status patch case: join $$join, given an M5 wire, was passed over for $$(sed -nE 's/^read data bit [0-9]+: (\S+),.*/\1/p' $(STATUS_CASES)/upper.txt)"
 	cat $(STATUS_CASES)/reach.txt $(STATUS_CASES)/register.txt
 
 # TIMING OF THE NEW PATH
