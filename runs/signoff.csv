@@ -217,7 +217,7 @@ torus_nme_eco_status,power_mw,194.14
 torus_nme_eco_status,setup_slack_ns,0.103365
 torus_nme_eco_status,synth_cells,10347
 torus_nme_eco_status,timed_endpoints,15078
-torus_nme_eco_status,wire_length_um,307314
+torus_nme_eco_status,wire_length_um,307317
 torus_nme_eco_status_fast,bench_cycles,28453
 torus_nme_eco_status_fast,bench_gpixel_per_s,17.602
 torus_nme_eco_status_fast,bench_pixels_per_tap_cycle,1
@@ -236,7 +236,7 @@ torus_nme_eco_status_fast,power_mw,213.319
 torus_nme_eco_status_fast,setup_slack_ns,0.048365
 torus_nme_eco_status_fast,synth_cells,10347
 torus_nme_eco_status_fast,timed_endpoints,15078
-torus_nme_eco_status_fast,wire_length_um,307314
+torus_nme_eco_status_fast,wire_length_um,307317
 torus_nme_fast,bench_cycles,28453
 torus_nme_fast,bench_gpixel_per_s,17.602
 torus_nme_fast,bench_pixels_per_tap_cycle,1
@@ -273,7 +273,7 @@ torus_nme_status,power_mw,194.011
 torus_nme_status,setup_slack_ns,0.103365
 torus_nme_status,synth_cells,10347
 torus_nme_status,timed_endpoints,15078
-torus_nme_status,wire_length_um,307314
+torus_nme_status,wire_length_um,307317
 torus_nme_status_fast,bench_cycles,28453
 torus_nme_status_fast,bench_gpixel_per_s,17.602
 torus_nme_status_fast,bench_pixels_per_tap_cycle,1
@@ -292,4 +292,4 @@ torus_nme_status_fast,power_mw,213.177
 torus_nme_status_fast,setup_slack_ns,0.048365
 torus_nme_status_fast,synth_cells,10347
 torus_nme_status_fast,timed_endpoints,15078
-torus_nme_status_fast,wire_length_um,307314
+torus_nme_status_fast,wire_length_um,307317
