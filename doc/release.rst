@@ -5,21 +5,25 @@ Each release is one commit of this repository, and every earlier release
 builds from its own commit with ``make``. A release's limits are those of
 its own copy of ``signoff/*.limits.toml``.
 
-Release 1.8 (in preparation)
-----------------------------
+Release 1.8
+-----------
 
 Release 1.8 mends three defects of the top's RTL, in every revision that
 carries the top, and carries the status revision of the top. The
 partition's RTL did not change, so both partition revisions are release
 1.7's. Both tops were laid out anew from the mended RTL with release
 1.7's core and pins held, and the status revision is taken as a
-metal-only change of the new base top. The release has no commit yet:
-its release run has not completed (run record "Release 1.8 sign-off,
-first run"). In that run, from a clean clone of commit 10f0168, the four
-partition configurations gave SIGNOFF PASS with the release bars, and
-the tops' results are listed there. It found the status change's join
-net routed on a frozen layer, which is mended (commit 6f51548), so the
-status revision is not signed off.
+metal-only change of the new base top. Its layouts were built and signed
+off by ``make signoff SIGNOFF_ARGS=--release SIGNOFF_RECORD=1`` in a
+clean clone of commit 88d3173, which gave SIGNOFF PASS with the release
+bars on all sixteen configurations; the project's checks ran on every
+layout at both grades on the same build (run record "Release 1.8
+sign-off"). The partitions passed ``record`` against release 1.7's rows
+of ``runs/signoff.csv``; the tops' rows were recorded from the same build
+before their release runs. The commits after 88d3173 change documents,
+run records and one failing case of the status patch script, not the
+layouts. The earlier attempts are in the run record "Release 1.8
+sign-off, first run".
 
 What changed
 ~~~~~~~~~~~~
@@ -53,7 +57,9 @@ What changed
   (``torus_nme_status``, ``torus_nme_eco_status`` and their fast grades).
   The square derivative has no status revision. The patch script takes
   the join net only among nets wired below M5, since the join net is
-  routed again in full and M5 to M9 are frozen.
+  routed again in full and M5 to M9 are frozen; its failing case gives
+  the chosen join net an M5 wire in a copy of the DEF and sees it passed
+  over.
 - The rounding patch script no longer follows the order of Python's sets,
   and the hash salt is free. Its patch under salts 0 to 3 is release
   1.7's, byte for byte (run record "Rounding patch script and the hash
@@ -73,6 +79,73 @@ No ECO script or patch of an earlier release became unneeded: the
 rounding patch still makes the rounding partition, and the status patch
 runs on the new base top. Releases 1.7 and earlier build from their own
 commits.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+============================ ========================== ================ ================
+configuration                level                      1.0 GHz          1.1 GHz
+============================ ========================== ================ ================
+``tap_group``                partition, base            SIGNOFF PASS     SIGNOFF PASS
+``torus_nme``                top, base                  SIGNOFF PASS     SIGNOFF PASS
+``tap_group_eco``            partition, rounding        SIGNOFF PASS     SIGNOFF PASS
+``torus_nme_eco``            top, rounding              SIGNOFF PASS     SIGNOFF PASS
+``torus_nme_status``         status top, base           SIGNOFF PASS     SIGNOFF PASS
+``torus_nme_eco_status``     status top, rounding       SIGNOFF PASS     SIGNOFF PASS
+``torus_nme_2x2``            square top, base           SIGNOFF PASS     SIGNOFF PASS
+``torus_nme_2x2_eco``        square top, rounding       SIGNOFF PASS     SIGNOFF PASS
+============================ ========================== ================ ================
+
+The fast grade's configurations are the names above with ``_fast``. Each
+verdict is that of the run with the release bars and an empty pending
+list.
+
+==================================== ================ ================ ================ ================
+figure, 1.0 / 1.1 GHz                tap_group        torus_nme        torus_nme_2x2    status top
+==================================== ================ ================ ================ ================
+setup slack, ps                      +123.2 / +32.2   +105.4 / +50.4   +107.3 / +47.4   +103.4 / +48.4
+hold slack, ps                       +5.5             +5.3             +5.2             +5.4
+power at full rate, mW               44.91 / 49.35    194.01 / 213.17  194.18 / 213.36  194.01 / 213.18
+IR drop at full rate                 0.27 / 0.30%     2.17 / 2.38%     1.54 / 1.69%     2.17 / 2.38%
+cell area, um2                       3,377.9          2,468.2          2,536.1          2,468.2
+routed wire, um                      109,761          306,842          334,428          307,317
+==================================== ================ ================ ================ ================
+
+Against release 1.7 the partition's figures are the same. The base top
+lost 8.3 / 4.4 ps of setup and gained 26.1 um2 of cells, and the
+derivative lost 4.5 / 9.4 ps of setup and gained 12.2 um2, within every
+limit, on a netlist synthesized from the mended RTL (10,347 cells against
+10,366).
+
+What is closed
+~~~~~~~~~~~~~~
+
+- The three defects of the top's RTL, each with a test that fails on
+  release 1.7's RTL and passes on this one.
+- All sixteen configurations: SIGNOFF PASS with the release bars, and the
+  project's checks on every layout at both grades (12 of 12 on each of the six layouts).
+- Both tops keep release 1.7's outline and all 595 signal pins.
+- The status revision on the new base top, with either partition: 12
+  spares, 34 nets routed again on M2 to M4, only V1 to V3 and M2 to M4
+  changed, new path +320.9 / +229.9 ps of setup and +176.9 ps of hold.
+- ``make handoff`` (every revision of both outlines), ``make
+  correlation-LEVEL``, ``make derivative-correlation-torus_nme`` and
+  ``make status-correlation-torus_nme`` at both grades ran on the release
+  build.
+
+What is open
+~~~~~~~~~~~~
+
+- The square derivative's status revision.
+- The status change's new wiring lies in 39 DRC windows; the release
+  draw and three more took 24 of them.
+- The bench's case of a configuration written in a ``clk`` reset passes
+  on release 1.7's RTL too; a fault probe stands for that half of the
+  mend.
+- An AXI master that is not reset with ``cfg_rst_n``, against the
+  integration notes, could complete a transfer on the edge on which the
+  ``cfg_clk`` logic takes its reset.
+- Every open item of release 1.7 stands, with the README's list.
 
 Release 1.7
 -----------

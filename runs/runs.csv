@@ -294,3 +294,8 @@ status_signoff,torus_nme_status,signoff,114.6,0.0,5.3,,0,52.9,2442.1,0,"--releas
 reset_clear_mends,torus_nme,final,50.6,0.0,5.3,,0,,2468.2,,"mended RTL laid out anew with release 1.7's core and pins held (10,347 synthesized cells); flow's final report at 1.1 GHz; outline and 595 signal pins equal release 1.7's"
 reset_clear_mends,torus_nme_2x2,final,47.3,0.0,5.2,,0,,2536.1,,"derivative laid out anew with release 1.7's core and pins held; flow's final report at 1.1 GHz"
 reset_clear_mends,torus_nme_status,eco_route,,,,,0,,2468.2,0,"status change on the mended base top: 12 spares, 34 nets (29 in full, 5 branched), join _04233_ below M5; new path final +320.9 / +229.9 ps setup, +176.9 ps hold; frozen 16/16 and equiv 6/6 on the development build"
+release_18_signoff,tap_group,signoff,123.2,0.0,5.5,,0,61.4,3377.9,0,"--release SIGNOFF PASS at both grades, both revisions; layout release 1.7's; record passed against release 1.7's rows"
+release_18_signoff,torus_nme,signoff,105.4,0.0,5.3,,0,52.9,2468.2,0,"--release SIGNOFF PASS at both grades, both revisions; +50.4 ps at 1.1 GHz; 194.01 / 213.17 mW; IR 2.17 / 2.38%"
+release_18_signoff,torus_nme_status,signoff,103.4,0.0,5.4,,0,52.9,2468.2,0,"--release SIGNOFF PASS at both grades, both partition revisions; +48.4 ps at 1.1 GHz; frozen 16/16; DRC over the change 24 of 39 windows in 4 draws"
+release_18_signoff,torus_nme_2x2,signoff,107.3,0.0,5.2,,0,53.1,2536.1,0,"--release SIGNOFF PASS at both grades, both revisions; +47.4 ps at 1.1 GHz; 194.18 / 213.36 mW; IR 1.54 / 1.69%"
+release_18_signoff,all,signoff,,,,,,,,,"make signoff SIGNOFF_ARGS=--release SIGNOFF_RECORD=1 in a clean clone of 88d3173: sixteen SIGNOFF PASS; project checks 12 of 12 on each of the six layouts"

@@ -24,99 +24,94 @@ with either partition revision.
 
 ## Targets and results
 
-### Release 1.8 (in preparation)
-
-The tree holds release 1.8: three defects of the top's RTL mended, both
-tops laid out anew with release 1.7's outline and pins held, and the
-status revision taken again on the new base top. Its release run has
-not completed (run record "Release 1.8 sign-off, first run", clean clone
-of commit 10f0168). So far:
-
-| configuration | release bars | setup, hold | power at full rate | IR drop at full rate | cell area |
-|---|---|---|---|---|---|
-| `tap_group`, `_fast` | SIGNOFF PASS, SIGNOFF PASS | +123.2 / +32.2 ps, +5.5 ps | 44.91 / 49.35 mW | 0.27 / 0.30% | 3,377.9 um2 |
-| `tap_group_eco`, `_fast` | SIGNOFF PASS, SIGNOFF PASS | +122.7 / +31.7 ps, +5.6 ps | 44.94 / 49.38 mW | 0.27 / 0.30% | 3,377.9 um2 |
-| `torus_nme`, `_fast` | SIGNOFF PASS, SIGNOFF PASS | +105.4 / +50.4 ps, +5.3 ps | 194.01 / 213.17 mW | 2.17 / 2.38% | 2,468.2 um2 |
-| `torus_nme_eco`, `_fast` | SIGNOFF PASS, SIGNOFF PASS | +105.4 / +50.4 ps, +5.2 ps | 194.14 / 213.32 mW | 2.17 / 2.39% | 2,468.2 um2 |
-| `torus_nme_2x2`, `_fast` | SIGNOFF PASS, not completed | +107.3 / +47.4 ps, +5.2 ps | 194.18 / 213.36 mW | 1.54% / not run | 2,536.1 um2 |
-| `torus_nme_2x2_eco`, `_fast` | SIGNOFF PASS, SIGNOFF PASS | +107.3 / +47.4 ps, +5.2 ps | 194.31 / 213.50 mW | 1.54 / 1.69% | 2,536.1 um2 |
-| status revision, four configurations | not run on the mended change | see below | | | |
-
-The figures are the release run's at 1.0 / 1.1 GHz; the fast grades'
-slack, power and cell area of `torus_nme_2x2_fast` are those recorded
-from the same build. `torus_nme_fast` passed in a second run, after the
-first was stopped by the machine's memory. Both tops' die areas, outlines
-and pins are release 1.7's. Power and IR drop rest on the RAMs'
-typical-only view and are estimates. The project's own checks (flat
-timing, clock tree, scan, reset) ran at the end of the run; they are in
-the run record where they finished.
-
-### Release 1.7
-
-All figures below come from the release 1.7 sign-off, `make signoff
-SIGNOFF_ARGS=--release` in a clean clone of commit 6da6e14, and the
-project's checks on the same build (run record "Release 1.7 sign-off").
-They describe release 1.7's tops, not the tree's.
-Where a row has two figures, the first is the partition and the second
-the top, whose power includes its partitions. The rounding revision's
-figure follows a slash where it differs. Power, IR drop and paths through
-a RAM rest on the RAMs' typical-only view and are estimates.
+All figures come from the release 1.8 sign-off, `make signoff
+SIGNOFF_ARGS=--release SIGNOFF_RECORD=1` in a clean clone of commit
+88d3173, and the project's checks on the same build (run record "Release
+1.8 sign-off"). Where a row has two figures, the first is the partition
+and the second the top, whose power includes its partitions. The
+rounding revision's figure follows a slash where it differs. Power, IR
+drop and paths through a RAM rest on the RAMs' typical-only view and are
+estimates.
 
 | target | limit | torus_nme 1.0 GHz | torus_nme 1.1 GHz | torus_nme_2x2 1.0 GHz | torus_nme_2x2 1.1 GHz |
 |---|---|---|---|---|---|
 | clock period | 1.000 ns (1.0 GHz), 0.909 ns (1.1 GHz) | 1.000 ns | 0.909 ns | 1.000 ns | 0.909 ns |
-| setup slack | >= 0 | +123.2 / +122.7, +113.7 ps | +32.2 / +31.7, +54.8 ps | +123.2 / +122.7, +111.8 ps | +32.2 / +31.7, +56.8 ps |
-| hold slack | >= 0 | +5.5 / +5.6, +5.2 ps | +5.5 / +5.6, +5.2 ps | +5.5 / +5.6, +5.1 ps | +5.5 / +5.6, +5.1 ps |
-| flat timing, both levels | >= 0 | +115.8 ps, hold +5.1 ps | +32.2 / +31.7 ps, hold +5.1 ps | +111.2 ps, hold +5.2 ps | +32.2 ps, hold +5.2 ps |
-| clock insertion, flat | <= 600 ps (700 via the divider) | 450.1 ps | 450.1 ps | 409.2 ps | 409.2 ps |
-| clock skew across the levels | <= 100 ps | 48.0 ps | 48.0 ps | 42.3 ps | 42.3 ps |
-| clock-path slew | <= 80 ps | 67.0 ps | 67.0 ps | 64.6 ps | 64.6 ps |
-| SLVT share | <= 32% | 4.4% at most | 4.4% at most | 4.4% at most | 4.4% at most |
+| sign-off, release bars | SIGNOFF PASS | PASS, PASS / PASS, PASS | PASS, PASS / PASS, PASS | PASS, PASS / PASS, PASS | PASS, PASS / PASS, PASS |
+| setup slack | >= 0 | +123.2 / +122.7, +105.4 ps | +32.2 / +31.7, +50.4 ps | +123.2 / +122.7, +107.3 ps | +32.2 / +31.7, +47.4 ps |
+| hold slack | >= 0 | +5.5 / +5.6, +5.3 / +5.2 ps | +5.5 / +5.6, +5.3 / +5.2 ps | +5.5 / +5.6, +5.2 ps | +5.5 / +5.6, +5.2 ps |
+| flat timing, both levels | >= 0 | +105.3 ps, hold +5.3 ps | +32.2 / +31.7 ps, hold +5.3 ps | +107.7 ps, hold +5.2 ps | +32.2 / +31.7 ps, hold +5.2 ps |
+| clock insertion, flat | <= 600 ps (700 via the divider) | 466.3 ps | 466.3 ps | 415.8 ps | 415.8 ps |
+| clock skew across the levels | <= 100 ps | 48.3 ps | 48.3 ps | 44.2 ps | 44.2 ps |
+| clock-path slew | <= 80 ps | 66.5 ps | 66.5 ps | 64.6 ps | 64.6 ps |
+| SLVT share | <= 32% | 4.5% at most | 4.5% at most | 4.4% at most | 4.4% at most |
 | utilization at the start | 54%, 52% | 53.6%, 51.6% | 53.6%, 51.6% | 53.6%, 51.7% | 53.6%, 51.7% |
 | channels between partitions | <= 12 um | 10.01 um | 10.01 um | 10.01 um | 10.01 um |
-| cell area | <= 3,500, 2,800 um2 | 3,377.9, 2,442.1 um2 | 3,377.9, 2,442.1 um2 | 3,377.9, 2,523.9 um2 | 3,377.9, 2,523.9 um2 |
+| cell area | <= 3,500, 2,800 um2 | 3,377.9, 2,468.2 um2 | 3,377.9, 2,468.2 um2 | 3,377.9, 2,536.1 um2 | 3,377.9, 2,536.1 um2 |
 | die area | <= 7,800, 66,100 um2 | 7,765.9, 65,853.7 um2 | 7,765.9, 65,853.7 um2 | 7,765.9, 65,736.8 um2 | 7,765.9, 65,736.8 um2 |
 | die aspect of the top | 0.9 to 1.1, derivative only | 2.5:1 outline | 2.5:1 outline | 0.999 | 0.999 |
+| outline and pins of the top | as released | release 1.7's | release 1.7's | release 1.7's | release 1.7's |
 | static IR drop at full rate | <= 0.5%, 2.5% | 0.27%, 2.17% | 0.30%, 2.38% / 2.39% | 0.27%, 1.54% | 0.30%, 1.69% |
-| power at full rate | none | 44.91 / 44.94, 193.88 / 194.01 mW | 49.35 / 49.38, 213.03 / 213.17 mW | 44.91 / 44.94, 194.20 / 194.33 mW | 49.35 / 49.38, 213.38 / 213.53 mW |
+| power at full rate | none | 44.91 / 44.94, 194.01 / 194.14 mW | 49.35 / 49.38, 213.17 / 213.32 mW | 44.91 / 44.94, 194.18 / 194.31 mW | 49.35 / 49.38, 213.36 / 213.50 mW |
 | scan shift at 100 MHz | every chain | 4, 20 chains | 4, 20 chains | 4, 20 chains | 4, 20 chains |
 | four-state reset | no control output unknown | 6 runs, none unknown | 6 runs, none unknown | 6 runs, none unknown | 6 runs, none unknown |
-| DRC and LVS | no error class beyond a stock block's | pass; 5 DRC draws of the top, 9 / 8 of the partition | pass; 5 DRC draws of the top, 9 / 8 of the partition | pass; 5 DRC draws of the top | pass; 5 DRC draws of the top |
+| DRC and LVS | no error class beyond a stock block's | pass; the release draw of the top, 9 / 8 draws of the partition | pass; the release draw of the top, 9 / 8 draws of the partition | pass; the release draw of the top | pass; the release draw of the top |
 | RAM grid vias beside other M4 | none under the kit's 40 nm (M4.S.2) | 0 of 12,672 | 0 of 12,672 | 0 of 12,672 | 0 of 12,672 |
 | throughput (bench) | 1 pixel per tap and cycle | 16.0 Gpixel/s | 17.6 Gpixel/s | 16.0 Gpixel/s | 17.6 Gpixel/s |
 
 The clock, flat timing, SLVT, utilization, channel, scan and reset
-figures come from the project's own checks, and the RAM grid via figure
-from the reading in the run record "RAM grid from the pin edge".
+figures come from the project's own checks. The RAM grid via figure comes
+from `scripts/ram_pin_reading.py` on the development build of commit
+6f51548, whose final DEFs equal the release build's (run record "Reset
+and clear mends"). The partition's layout is release 1.7's, so its DRC
+draws of that release stand.
 
-### Status revision (release 1.8, in preparation)
+### Status revision
 
 `STATUS[2]` = `EMPTY` is 1 when the candidate queue and its output
 registers hold no record. One `STATUS` read with `BUSY` = 0 and
 `EMPTY` = 1 after `RUN` was cleared means that every record of every
 accepted pixel has left or was counted in `DROPS` (interface note,
-"Registers"). On the mended base top the change takes 12 of the top's
-spares and routes 34 nets again on M2 to M4, with the join on a net
-wired below M5. No cell is added, moved or resized and no spare flop is
-used. On the development build of commit 6f51548 the new path has
-+320.9 / +229.9 ps of setup at 1.0 / 1.1 GHz and +176.9 ps of hold
-(final, `make status-paths`), and the sign-off's `frozen` (16 of 16) and
-`equiv` (6 of 6) checks pass. Its whole sign-off on the mended top is
-open. On release 1.7's top the same change passed every check with the
-release bars on the development build (run record "Status revision
-sign-off").
+"Registers"). The change takes 12 of the base top's spares and routes 34
+nets again on M2 to M4, with the join on a net wired below M5. No cell is
+added, moved or resized, no spare flop is used, and only the masks V1 to
+V3 and M2 to M4 differ from the base top. The figures come from the same
+release sign-off; the rounding partition's figure follows a slash where
+it differs.
+
+| target | limit | status top 1.0 GHz | status top 1.1 GHz |
+|---|---|---|---|
+| sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS |
+| setup slack | >= 0 | +103.4 ps | +48.4 ps |
+| hold slack | >= 0 | +5.4 ps | +5.4 ps |
+| flat timing, both levels | >= 0 | +103.3 ps, hold +5.4 ps | +32.2 / +31.7 ps, hold +5.4 ps |
+| new path (occupancy to read data), final | >= 0 | +320.9 ps setup, +176.9 ps hold | +229.9 ps setup, +176.9 ps hold |
+| clock insertion, flat | <= 600 ps (700 via the divider) | 466.5 ps | 466.5 ps |
+| clock skew across the levels | <= 100 ps | 48.5 ps | 48.5 ps |
+| clock-path slew | <= 80 ps | 66.5 ps | 66.5 ps |
+| static IR drop at full rate | <= 2.5% | 2.17% | 2.38% / 2.39% |
+| power at full rate | none | 194.01 / 194.14 mW | 213.18 / 213.32 mW |
+| cells added, removed, resized or moved | 0 | 0 | 0 |
+| masks changed against the base top | V1 to V3, M2 to M4 at most | V1 to V3, M2 to M4 | V1 to V3, M2 to M4 |
+| scan shift, four-state reset | every chain; none unknown | 20 chains; 6 runs, none unknown | 20 chains; 6 runs, none unknown |
+| LVS, DRC | no error class beyond a stock block's | pass; the release draw and three more (`--seed 38` to `40`) | pass; the release draw |
+
+The new path's figures come from `make status-paths` on the development
+build of commit 6f51548, whose status layouts equal the release build's.
 
 ## Status
 
-Release 1.7 (commit 4b824d3) is the last release. The tree is release 1.8
-in preparation; its figures above come from the first release run, on
-commit 10f0168, and the development build of commit 6f51548.
+Release 1.8 is the last release. Its figures come from the release run
+on commit 88d3173; the commits after it change documents, run records and
+one failing case of the status patch script, not the layouts.
 
 Closed:
 
-- Release 1.7: both outlines, SIGNOFF PASS with the release bars on all
-  twelve configurations and the project's checks on all four layouts at
-  both grades.
+- Release 1.8: SIGNOFF PASS with the release bars on all sixteen
+  configurations (both partition revisions, both tops of both revisions,
+  the status revision with either partition, the square derivative with
+  either, each at both grades) and the project's checks on every layout
+  at both grades, from one clean clone (run record "Release 1.8
+  sign-off").
 - Three defects of the top's RTL are mended: `cand_valid` is 0 from the
   second `clk` edge after `rst_n` falls, the held configuration's load
   is decided with the run copy's next value and is on in a `clk` reset,
@@ -125,13 +120,13 @@ Closed:
   records "Reset and clear mends" and "Tests of the reset output, the
   configuration reset edge and RUN during a clear").
 - Both tops keep release 1.7's outline and every pin through the new
-  layout run; the base top's, the derivative's and the status top's final
-  DEFs of the release build equal the development build's.
-- Release 1.8's four partition configurations: SIGNOFF PASS with the
-  release bars (the partition's layout is release 1.7's).
+  layout run.
+- The status revision of the top (`STATUS.EMPTY`), as a metal-only change
+  of the base top on 12 of its spares, with either partition revision.
+  Its patch script takes the join net only among nets wired below M5, and
+  a failing case shows it passing over a join net given an M5 wire.
 - The partition's RAM grid is laid from each RAM's pin edge, so no grid
-  via stands near a pin access wire (0 places at any RAM of the new tops,
-  `scripts/ram_pin_reading.py`).
+  via stands near a pin access wire (0 places at any RAM of the new tops).
 - The rounding patch script no longer follows the order of its sets, and
   the hash salt is free; its patch under salts 0 to 3 is release 1.7's.
 - No ECO script or patch of an earlier release became unneeded by the new
@@ -140,14 +135,10 @@ Closed:
 
 Open:
 
-- Release 1.8's release run: the tops' runs are listed in the run record
-  "Release 1.8 sign-off, first run"; the status revision's four
-  configurations on the mended status change and `torus_nme_2x2_fast`
-  did not run to the end, and the release has no commit.
-- The status change's new wiring has had no DRC draw on the mended top.
-- The patch script's rule that the join net stays below M5 has no failing
-  case of its own; the sign-off's `frozen` check is what caught it.
 - The square derivative's status revision.
+- The sign-off's DRC samples windows: the status change's new wiring lies
+  in 39 windows, of which 24 were taken by the release draw and three
+  more (`--seed 38` to `40`), all clean; 15 were never taken.
 - The sign-off's mutant draws held no mutant of the status logic; the
   status test's ten bad designs stand in.
 - The bench compares `EMPTY` with its model on every `STATUS` read, not
