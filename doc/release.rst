@@ -13,8 +13,8 @@ carries the top, and carries the status revision of the top. The
 partition's RTL did not change, so both partition revisions are release
 1.7's. Both tops were laid out anew from the mended RTL with release
 1.7's core and pins held, and the status revision is taken as a
-metal-only change of the new base top. Its layouts were built and signed
-off by ``make signoff SIGNOFF_ARGS=--release SIGNOFF_RECORD=1`` in a
+metal-only change of the new base top. The release is commit 27ad7c7.
+Its layouts were built and signed off by ``make signoff SIGNOFF_ARGS=--release SIGNOFF_RECORD=1`` in a
 clean clone of commit 88d3173, which gave SIGNOFF PASS with the release
 bars on all sixteen configurations; the project's checks ran on every
 layout at both grades on the same build (run record "Release 1.8

@@ -100,8 +100,8 @@ build of commit 6f51548, whose status layouts equal the release build's.
 
 ## Status
 
-Release 1.8 is the last release. Its figures come from the release run
-on commit 88d3173; the commits after it change documents, run records and
+Release 1.8 (commit 27ad7c7) is the last release. Its figures come from
+the release run on commit 88d3173; the commits after it change documents, run records and
 one failing case of the status patch script, not the layouts.
 
 Closed:
