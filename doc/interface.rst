@@ -156,9 +156,11 @@ slave serves one transfer at a time.
   answered on the edge after it is accepted.
 - A map read or write that is served is answered on the third ``cfg_clk``
   edge after the edge that executes it. A map access refused in the ``clk``
-  domain, and a write of ``CTRL.CLEAR``, are answered on the next
-  ``cfg_clk`` edge. A write with a bad strobe, and an access from 0xC000 up,
-  are answered like a register access.
+  domain, and a write of ``CTRL.CLEAR`` that does not set ``RUN`` made
+  while ``RUN`` = 0 and ``BUSY`` = 0, are answered on the next ``cfg_clk``
+  edge. Any other write of ``CTRL.CLEAR`` is answered like a register
+  write. A write with a bad strobe, and an access from 0xC000 up, are
+  answered like a register access.
 - While a response waits for its ready, no other transfer is executed. A
   transfer that waits behind a response is executed on the ``cfg_clk`` edge
   after the one on which that response is taken.
