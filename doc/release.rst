@@ -5,6 +5,47 @@ Each release is one commit of this repository, and every earlier release
 builds from its own commit with ``make``. A release's limits are those of
 its own copy of ``signoff/*.limits.toml``.
 
+Release 1.9
+-----------
+
+Release 1.9 corrects the interface note's timing of a refused write of
+``CTRL.CLEAR``. The RTL, the testbench, the constraints, the flow, the
+limits and the layouts are release 1.8's: against commit 88d3173, from
+which release 1.8's layouts were built and signed off, only documents,
+run records and one failing case of the status patch script differ. The
+sign-off verdicts and figures are therefore release 1.8's (run record
+"Release 1.8 sign-off"); no layout or sign-off run was made for this
+release.
+
+What changed
+~~~~~~~~~~~~
+
+- Interface note, "Configuration interface": a write of ``CTRL.CLEAR``
+  that does not set ``RUN``, made while ``RUN`` = 0 and ``BUSY`` = 0, is
+  answered on the ``cfg_clk`` edge after the one that executes it, as
+  before. Any other write of ``CTRL.CLEAR`` is refused by the ``cfg_clk``
+  side and answered like a register write, on the executing edge. The
+  note had given every write of ``CTRL.CLEAR`` the later edge.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+Release 1.8's sixteen configurations, with its verdicts and figures.
+
+What is closed
+~~~~~~~~~~~~~~
+
+- The interface note gives the answer edge of every write of
+  ``CTRL.CLEAR``, as the RTL has it.
+
+What is open
+~~~~~~~~~~~~
+
+- The bench does not check the edge on which a write of ``CTRL.CLEAR``
+  is answered; the corrected sentence rests on a reading of the RTL's
+  write decode and map bridge.
+- Every open item of release 1.8 stands, with the README's list.
+
 Release 1.8
 -----------
 

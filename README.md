@@ -100,12 +100,18 @@ build of commit 6f51548, whose status layouts equal the release build's.
 
 ## Status
 
-Release 1.8 (commit 27ad7c7) is the last release. Its figures come from
-the release run on commit 88d3173; the commits after it change documents, run records and
-one failing case of the status patch script, not the layouts.
+Release 1.9 is the last release. It corrects the interface note's answer
+edge of a refused write of `CTRL.CLEAR`; its RTL, testbench, flow and
+layouts are release 1.8's (commit 27ad7c7). All figures come from release
+1.8's run on commit 88d3173; the commits after it change documents, run
+records and one failing case of the status patch script, not the layouts.
 
 Closed:
 
+- The interface note gives the answer edge of every write of
+  `CTRL.CLEAR`: only one that does not set `RUN`, made while `RUN` = 0
+  and `BUSY` = 0, waits for the `clk` domain; any other is answered like
+  a register write.
 - Release 1.8: SIGNOFF PASS with the release bars on all sixteen
   configurations (both partition revisions, both tops of both revisions,
   the status revision with either partition, the square derivative with
@@ -136,6 +142,8 @@ Closed:
 Open:
 
 - The square derivative's status revision.
+- The bench does not check the edge on which a write of `CTRL.CLEAR` is
+  answered; the interface note's sentence rests on a reading of the RTL.
 - The sign-off's DRC samples windows: the status change's new wiring lies
   in 39 windows, of which 24 were taken by the release draw and three
   more (`--seed 38` to `40`), all clean; 15 were never taken.
