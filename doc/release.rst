@@ -9,7 +9,7 @@ Release 1.9
 -----------
 
 Release 1.9 corrects the interface note's timing of a refused write of
-``CTRL.CLEAR``. The RTL, the testbench, the constraints, the flow, the
+``CTRL.CLEAR``. The release is commit 3e44238. The RTL, the testbench, the constraints, the flow, the
 limits and the layouts are release 1.8's: against commit 88d3173, from
 which release 1.8's layouts were built and signed off, only documents,
 run records and one failing case of the status patch script differ. The

@@ -100,7 +100,7 @@ build of commit 6f51548, whose status layouts equal the release build's.
 
 ## Status
 
-Release 1.9 is the last release. It corrects the interface note's answer
+Release 1.9 (commit 3e44238) is the last release. It corrects the interface note's answer
 edge of a refused write of `CTRL.CLEAR`; its RTL, testbench, flow and
 layouts are release 1.8's (commit 27ad7c7). All figures come from release
 1.8's run on commit 88d3173; the commits after it change documents, run
